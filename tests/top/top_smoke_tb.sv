@@ -1,0 +1,323 @@
+// Top-level smoke testbench
+
+`timescale 1ps / 1ps
+
+module top_smoke_tb;
+
+  localparam int CLOCK_PERIOD = 1000;
+  localparam int FABRIC_PERIOD = 2500;
+  localparam int MAX_LINES = 65536;
+  localparam int WATCHDOG_CYCLES = 200000;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic [63:0] coded_data = '0;
+  logic [1:0]  coded_radio = '0;
+  logic        coded_last = 1'b0;
+  logic        coded_valid = 1'b0;
+  logic        coded_ready;
+
+  logic        precoder_valid;
+  logic        precoder_ready = 1'b0;
+  logic [7:0]  precoder_lane_valid;
+  logic [95:0] precoder_i;
+  logic [95:0] precoder_q;
+  logic [95:0] precoder_tone;
+  logic [23:0] precoder_stream;
+  logic [1:0]  precoder_radio;
+  logic        precoder_last;
+
+  logic        ahb_hsel = 1'b0;
+  logic [12:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic [35:0] scan_out;
+
+  logic [63:0]  ahb_lines [MAX_LINES];
+  logic [79:0]  beat_lines [MAX_LINES];
+  logic [335:0] expect_lines [MAX_LINES];
+  string folder;
+  string store_folder;
+  int store_log;
+  int beats_out = 0;
+  int beats_expected = 0;
+  int errors = 0;
+  longint cycle = 0;
+  int random_ready = 0;
+  int length_errors = 0;
+  int dropped_symbols = 0;
+
+  always #(CLOCK_PERIOD / 2) clk = ~clk;
+  always #(FABRIC_PERIOD / 2) hclk = ~hclk;
+
+  tone_mapper dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (36'd0),
+    .scan_out            (scan_out),
+    .coded_data          (coded_data),
+    .coded_radio         (coded_radio),
+    .coded_last          (coded_last),
+    .coded_valid         (coded_valid),
+    .coded_ready         (coded_ready),
+    .precoder_valid      (precoder_valid),
+    .precoder_ready      (precoder_ready),
+    .precoder_lane_valid (precoder_lane_valid),
+    .precoder_i          (precoder_i),
+    .precoder_q          (precoder_q),
+    .precoder_tone       (precoder_tone),
+    .precoder_stream     (precoder_stream),
+    .precoder_radio      (precoder_radio),
+    .precoder_last       (precoder_last),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hburst          (3'd0),
+    .ahb_hprot           (4'd3),
+    .ahb_hready          (ahb_hreadyout),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_irq             (ahb_irq)
+  );
+
+  // Run one AHB transfer
+  task automatic ahb_transfer(input logic write, input logic [12:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  // Count cycles and stop a hung run
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("SMOKE FAIL watchdog after %0d cycles, %0d of %0d precoder beats", cycle, beats_out, beats_expected);
+      $fatal(1);
+    end
+  end
+
+  // Report the input rate of each symbol
+  longint symbol_start = 0;
+  int symbol_beats = 0;
+  int symbol_number = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && coded_valid && coded_ready) begin
+      if (symbol_beats == 0) begin
+        symbol_start = cycle;
+      end
+      symbol_beats++;
+      if (coded_last) begin
+        $display("symbol %0d radio %0d: %0d beats taken in %0d cycles", symbol_number, coded_radio,
+                 symbol_beats, cycle - symbol_start + 1);
+        symbol_number++;
+        symbol_beats = 0;
+      end
+    end
+  end
+
+  // Log the store writes
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (dut.store_valid[partition][slot]) begin
+            $fwrite(store_log, "%0d %0d %0d %0d %016x\n", cycle, partition, slot,
+                    dut.store_addr[partition][10 * slot +: 10], dut.store_data[partition][64 * slot +: 64]);
+          end
+        end
+      end
+    end
+  end
+
+  // Check the precoder beats
+  always @(posedge clk) begin
+    if (rst_n && precoder_valid && precoder_ready) begin
+      logic [335:0] want;
+      logic [335:0] seen;
+      want = expect_lines[beats_out];
+      seen = '0;
+      seen[7:0] = precoder_lane_valid;
+      seen[9:8] = precoder_radio;
+      seen[10] = precoder_last;
+      for (int lane = 0; lane < 8; lane++) begin
+        seen[16 + 40 * lane +: 12] = precoder_i[12 * lane +: 12];
+        seen[28 + 40 * lane +: 12] = precoder_q[12 * lane +: 12];
+        seen[40 + 40 * lane +: 12] = precoder_tone[12 * lane +: 12];
+        seen[52 + 40 * lane +: 3] = precoder_stream[3 * lane +: 3];
+      end
+      if (beats_out >= beats_expected) begin
+        $display("SMOKE FAIL extra precoder beat %0d", beats_out);
+        errors++;
+      end else if (seen !== want) begin
+        if (errors < 10) begin
+          $display("mismatch at precoder beat %0d (cycle %0d)", beats_out, cycle);
+          $display("  want %084x", want);
+          $display("  seen %084x", seen);
+        end
+        errors++;
+      end
+      beats_out++;
+      if (beats_out % 100 == 0) begin
+        $display("precoder beats %0d of %0d at cycle %0d", beats_out, beats_expected, cycle);
+      end
+    end
+  end
+
+  // Toggle the precoder's ready when asked to
+  always @(negedge clk) begin
+    precoder_ready <= (random_ready == 0) ? 1'b1 : ($urandom_range(0, 3) != 0);
+  end
+
+  initial begin
+    logic [31:0] read_data;
+    logic error;
+    int line;
+    longint first_beat_cycle;
+
+    if (!$value$plusargs("case=%s", folder)) begin
+      $display("SMOKE FAIL no +case=FOLDER");
+      $fatal(1);
+    end
+    if (!$value$plusargs("log=%s", store_folder)) begin
+      store_folder = folder;
+    end
+    void'($value$plusargs("random_ready=%d", random_ready));
+    void'($value$plusargs("length_errors=%d", length_errors));
+    void'($value$plusargs("dropped_symbols=%d", dropped_symbols));
+    for (int index = 0; index < MAX_LINES; index++) begin
+      ahb_lines[index] = '1;
+      beat_lines[index] = '1;
+      expect_lines[index] = '1;
+    end
+    $readmemh({folder, "/ahb.hex"}, ahb_lines);
+    $readmemh({folder, "/beats.hex"}, beat_lines);
+    $readmemh({folder, "/expect.hex"}, expect_lines);
+    while (expect_lines[beats_expected] !== '1) begin
+      beats_expected++;
+    end
+    store_log = $fopen({store_folder, "/store.log"}, "w");
+
+    // Leave reset
+    repeat (50) @(posedge hclk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (10) @(posedge hclk);
+
+    // Check the identity register
+    ahb_transfer(1'b0, 13'h000, 32'd0, read_data, error);
+    if (read_data !== 32'h544D_0100 || error) begin
+      $display("SMOKE FAIL ID read %08x error %0d", read_data, error);
+      $fatal(1);
+    end
+    $display("ID %08x", read_data);
+
+    // Write the tables and registers
+    line = 0;
+    while (ahb_lines[line] !== '1) begin
+      ahb_transfer(1'b1, ahb_lines[line][44:32], ahb_lines[line][31:0], read_data, error);
+      if (error) begin
+        $display("SMOKE FAIL AHB write %0d to %03x answered ERROR", line, ahb_lines[line][44:32]);
+        $fatal(1);
+      end
+      line++;
+    end
+    $display("AHB writes done: %0d", line);
+
+    // Read one table word back
+    ahb_transfer(1'b0, ahb_lines[3][44:32], 32'd0, read_data, error);
+    if (error || read_data !== ahb_lines[3][31:0]) begin
+      $display("SMOKE FAIL read back %03x: %08x, want %08x", ahb_lines[3][44:32], read_data, ahb_lines[3][31:0]);
+      $fatal(1);
+    end
+
+    // Refuse a table write while the radios run
+    ahb_transfer(1'b1, 13'h0400, 32'd0, read_data, error);
+    if (!error) begin
+      $display("SMOKE FAIL RU table write accepted while radio A runs");
+      $fatal(1);
+    end
+    $display("table write refused while running: ok");
+
+    // Refuse an unmapped address
+    ahb_transfer(1'b0, 13'h01C, 32'd0, read_data, error);
+    if (!error) begin
+      $display("SMOKE FAIL read of unmapped address 01C answered OKAY");
+      $fatal(1);
+    end
+    $display("unmapped address refused: ok");
+
+    // Send the coded beats
+    line = 0;
+    first_beat_cycle = cycle;
+    while (beat_lines[line] !== '1) begin
+      @(negedge clk);
+      coded_valid = 1'b0;
+      repeat (int'(beat_lines[line][79:72])) @(negedge clk);
+      coded_data = beat_lines[line][63:0];
+      coded_radio = beat_lines[line][65:64];
+      coded_last = beat_lines[line][66];
+      coded_valid = 1'b1;
+      do @(posedge clk); while (!coded_ready);
+      line++;
+    end
+    @(negedge clk);
+    coded_valid = 1'b0;
+    $display("coded beats sent: %0d in %0d cycles", line, cycle - first_beat_cycle);
+
+    // Wait for the precoder beats
+    while (beats_out < beats_expected) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+    $fclose(store_log);
+
+    // Check the error counters
+    ahb_transfer(1'b0, 13'h014, 32'd0, read_data, error);
+    if (read_data != 32'(length_errors)) begin
+      $display("LENGTH_ERRORS %0d, want %0d", read_data, length_errors);
+      errors++;
+    end
+    ahb_transfer(1'b0, 13'h018, 32'd0, read_data, error);
+    if (read_data != 32'(dropped_symbols)) begin
+      $display("DROPPED_SYMBOLS %0d, want %0d", read_data, dropped_symbols);
+      errors++;
+    end
+    if (errors != 0) begin
+      $display("SMOKE FAIL %0d precoder mismatches", errors);
+      $fatal(1);
+    end
+    $display("SMOKE PASS %0d precoder beats in %0d cycles", beats_out, cycle - first_beat_cycle);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+# Bit-to-tone mapper build
+
+include tools/tools.mk
+
+ifeq ($(strip $(PNR)),)
+$(error tools/tools.mk must set PNR to the place-and-route executable)
+endif
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD := build
+PARTITION_NETLIST ?= $(SYNTH_DIR)/tone_partition/synth.v
+TOP_NETLIST ?= $(SYNTH_DIR)/tone_mapper/synth.v
+
+export FLOW_THREADS := $(THREADS)
+export FLOW_LIB_DIR := $(abspath $(KIT_LIB_DIR))
+
+FLOW_LIBRARY := $(filter-out flow/lib/image.tcl flow/lib/abstract.tcl,$(wildcard flow/lib/*.tcl))
+SCAN_LIBRARY := $(wildcard flow/scan/*.tcl)
+GRADED := $(KIT_DIR)/graded
+
+.DEFAULT_GOAL := all
+.PHONY: all floorplan-partition place-partition detail-partition abstract-partition \
+        floorplan-top place-top detail-top check-floorplan test-check-floorplan images
+
+all: detail-partition detail-top
+
+# Stage runs
+#
+# Each stage keeps a digest of its inputs and is run again only when the digest
+# changes, so a rebuilt input with the same content costs nothing.
+
+define digest
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $@ changed"; fi
+endef
+
+# $(1) level, $(2) stage, $(3) script, $(4) extra environment, $(5) log name
+define run_stage
+	@echo "stage: $(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	env FLOW_LEVEL=$(1) FLOW_BUILD=$(abspath $(BUILD)/$(1)) $(4) \
+	  $(PNR) -no_init -no_splash -exit -threads $(THREADS) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(or $(5),stage).log
+endef
+
+# Partition
+
+PARTITION := $(BUILD)/tone_partition
+PARTITION_SDC := constraints/tone_partition.sdc
+PARTITION_ENV := FLOW_NETLIST=$(abspath $(PARTITION_NETLIST)) FLOW_SDC=$(abspath $(PARTITION_SDC))
+PARTITION_COMMON := $(FLOW_LIBRARY) flow/tone_partition/setup.tcl $(PARTITION_SDC) $(GRADED)
+
+$(PARTITION)/floorplan/inputs.sha: $(PARTITION_NETLIST) $(PARTITION_COMMON) \
+    flow/tone_partition/floorplan.tcl flow/tone_partition/pdn.tcl flow/scan/swap.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/floorplan/design.odb: $(PARTITION)/floorplan/inputs.sha
+	$(call run_stage,tone_partition,floorplan,flow/tone_partition/floorplan.tcl,$(PARTITION_ENV))
+
+$(PARTITION)/scan/inputs.sha: $(PARTITION)/floorplan/design.odb $(PARTITION_COMMON) $(SCAN_LIBRARY) FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/scan/design.odb: $(PARTITION)/scan/inputs.sha
+	$(call run_stage,tone_partition,scan,flow/scan/insert.tcl,$(PARTITION_ENV))
+
+$(PARTITION)/global_place/inputs.sha: $(PARTITION)/scan/design.odb $(PARTITION_COMMON) $(SCAN_LIBRARY) \
+    flow/tone_partition/place.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/global_place/design.odb: $(PARTITION)/global_place/inputs.sha
+	$(call run_stage,tone_partition,global_place,flow/tone_partition/place.tcl,$(PARTITION_ENV) FLOW_STEP=global_place)
+
+$(PARTITION)/detail_place/inputs.sha: $(PARTITION)/global_place/design.odb $(PARTITION_COMMON) \
+    flow/tone_partition/place.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/detail_place/design.odb: $(PARTITION)/detail_place/inputs.sha
+	$(call run_stage,tone_partition,detail_place,flow/tone_partition/place.tcl,$(PARTITION_ENV) FLOW_STEP=detail_place)
+
+floorplan-partition: $(PARTITION)/floorplan/design.odb
+place-partition: $(PARTITION)/global_place/design.odb
+detail-partition: $(PARTITION)/detail_place/design.odb
+
+# Partition views for the top, one corner a session
+
+$(PARTITION)/abstract/inputs.sha: $(PARTITION)/detail_place/design.odb $(PARTITION_COMMON) \
+    flow/lib/abstract.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/abstract/tone_partition.lef: $(PARTITION)/abstract/inputs.sha
+	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(PARTITION_ENV) FLOW_CORNER=TT,TT)
+	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(PARTITION_ENV) FLOW_CORNER=FF_eol,FF_eol)
+	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(PARTITION_ENV) FLOW_CORNER=SS_eol,SS_eol)
+
+$(PARTITION)/abstract/tone_partition_SS_eol.lib: $(PARTITION)/abstract/tone_partition.lef ;
+
+abstract-partition: $(PARTITION)/abstract/tone_partition.lef
+
+# Top
+
+TOP := $(BUILD)/tone_mapper
+TOP_SDC := constraints/tone_mapper.sdc
+TOP_ENV := FLOW_NETLIST=$(abspath $(TOP_NETLIST)) FLOW_SDC=$(abspath $(TOP_SDC)) \
+           FLOW_PARTITION=$(abspath $(PARTITION)/abstract)
+TOP_COMMON := $(FLOW_LIBRARY) flow/tone_mapper/setup.tcl $(TOP_SDC) $(GRADED) \
+              $(PARTITION)/abstract/tone_partition.lef $(PARTITION)/abstract/tone_partition_SS_eol.lib
+
+$(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_COMMON) \
+    flow/tone_mapper/floorplan.tcl flow/tone_mapper/pdn.tcl flow/scan/swap.tcl FORCE
+	$(call digest,$(TOP_ENV))
+
+$(TOP)/floorplan/design.odb: $(TOP)/floorplan/inputs.sha
+	$(call run_stage,tone_mapper,floorplan,flow/tone_mapper/floorplan.tcl,$(TOP_ENV))
+
+$(TOP)/scan/inputs.sha: $(TOP)/floorplan/design.odb $(TOP_COMMON) $(SCAN_LIBRARY) FORCE
+	$(call digest,$(TOP_ENV))
+
+$(TOP)/scan/design.odb: $(TOP)/scan/inputs.sha
+	$(call run_stage,tone_mapper,scan,flow/scan/insert.tcl,$(TOP_ENV))
+
+$(TOP)/global_place/inputs.sha: $(TOP)/scan/design.odb $(TOP_COMMON) $(SCAN_LIBRARY) \
+    flow/tone_mapper/place.tcl FORCE
+	$(call digest,$(TOP_ENV))
+
+$(TOP)/global_place/design.odb: $(TOP)/global_place/inputs.sha
+	$(call run_stage,tone_mapper,global_place,flow/tone_mapper/place.tcl,$(TOP_ENV) FLOW_STEP=global_place)
+
+$(TOP)/detail_place/inputs.sha: $(TOP)/global_place/design.odb $(TOP_COMMON) \
+    flow/tone_mapper/place.tcl FORCE
+	$(call digest,$(TOP_ENV))
+
+$(TOP)/detail_place/design.odb: $(TOP)/detail_place/inputs.sha
+	$(call run_stage,tone_mapper,detail_place,flow/tone_mapper/place.tcl,$(TOP_ENV) FLOW_STEP=detail_place)
+
+floorplan-top: $(TOP)/floorplan/design.odb
+place-top: $(TOP)/global_place/design.odb
+detail-top: $(TOP)/detail_place/design.odb
+
+# Floorplan and scan targets
+
+check-floorplan: $(PARTITION)/global_place/design.odb test-check-floorplan
+	python3 scripts/check_floorplan.py --level tone_partition --def $(PARTITION)/global_place/design.def
+	@if [ -f $(TOP)/detail_place/design.def ]; then \
+	  python3 scripts/check_floorplan.py --level tone_mapper --def $(TOP)/detail_place/design.def \
+	    --lef $(PARTITION)/abstract/tone_partition.lef; \
+	else \
+	  echo "check_floorplan: the top is not placed, so only the partition was checked"; \
+	fi
+
+test-check-floorplan: $(PARTITION)/global_place/design.odb
+	PLACED_DEF=$(PARTITION)/global_place/design.def python3 scripts/test_check_floorplan.py
+
+# Layout pictures, drawn by the open tool from the placed DEF
+
+IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(abspath $(PARTITION)/abstract/tone_partition.lef)
+
+define draw
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(abspath $(1)) IMAGE_PNG=$(abspath $(2)) \
+	  openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
+endef
+
+images: $(PARTITION)/detail_place/design.odb $(TOP)/detail_place/design.odb
+	$(call draw,$(PARTITION)/detail_place/design.def,doc/images/tone_partition.png)
+	$(call draw,$(TOP)/detail_place/design.def,doc/images/tone_mapper.png)
+
+# Landing checks, as continuous integration runs them
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

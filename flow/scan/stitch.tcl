@@ -1,0 +1,223 @@
+# Scan chain stitching
+
+namespace eval scan {}
+
+# Clock port that reaches a register through buffers, inverters and clock gates
+proc scan::clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach pin {CLK A} {
+      set found [$inst findITerm $pin]
+      if {$found ne "NULL"} {
+        set input $found
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A register behind a clock gate, which the timer leaves unclocked in shift while the gate's test enable is held
+proc scan::is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return 1
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# Instance that drives a net, looking back through buffers and inverters
+proc scan::source_of {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list inst $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# A synchronizer's first stage samples another clock or an asynchronous port
+proc scan::is_first_stage {inst domain asynchronous_ports} {
+  lassign [scan::source_of [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} {
+    return [expr {[lsearch -exact $asynchronous_ports $source] >= 0}]
+  }
+  if {$kind eq "inst" && [scan::is_flop [[$source getMaster] getName]]} {
+    return [expr {[scan::clock_root [$source findITerm CLK]] ne $domain}]
+  }
+  return 0
+}
+
+proc scan::flops_of_domain {domain} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]
+        && [scan::clock_root [$inst findITerm CLK]] eq $domain} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Index of the last flop that passes a test, searched from the end
+proc scan::last_match {flops test args} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[{*}$test [lindex $flops $index] {*}$args]} {
+      return $index
+    }
+  }
+  error "scan: no flop of the chain can end it"
+}
+
+# Split the flops into one band a chain and run each chain out and back in a U, so it starts and ends at the port edge
+proc scan::order_chains {insts count port_side} {
+  set across [expr {$port_side eq "west" ? 1 : 0}]
+  set along [expr {1 - $across}]
+  set keyed {}
+  foreach inst $insts {
+    set location [$inst getLocation]
+    lappend keyed [list [lindex $location $across] [lindex $location $along] $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set size [expr {int(ceil([llength $keyed] / double($count)))}]
+  set chains {}
+  for {set i 0} {$i < $count} {incr i} {
+    set band [lrange $keyed [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    if {$port_side ne "west"} {
+      set outward [lreverse $outward]
+      set back [lreverse $back]
+    }
+    set chain {}
+    foreach item [concat $outward $back] {
+      lappend chain [lindex $item 2]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Drive a port's net from the output of a new cell only
+proc scan::free_port_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        set used 0
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other isSignal]} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Stitch one chain, heads from scan_in and tails gated by scan_en
+proc scan::stitch_chain {chain flops scan_enable_port and_master} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set index 0
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_$index"]
+      [$inst findITerm QN] connect $previous
+    }
+    incr index
+  }
+
+  # Hold scan_out at 0 outside shift so the port never toggles in the function
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $and_master] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm $scan_enable_port] getNet]
+  [$gate findITerm Y] connect [scan::free_port_net "scan_out\[$chain\]"]
+  lassign [[lindex $flops end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
+proc scan::stitch {domains scan_enable_port asynchronous_ports and_master port_side} {
+  set total 0
+  dict for {domain chains} $domains {
+    set parts [scan::order_chains [scan::flops_of_domain $domain] [llength $chains] $port_side]
+    foreach chain $chains part $parts {
+      if {$part eq ""} {
+        error "scan: chain $chain of $domain has no flop"
+      }
+
+      # End each chain on a free-running register that is no synchronizer's first stage, so scan_out is timed in shift
+      set tail [scan::last_match $part {apply {{inst domain ports} {
+        expr {![scan::is_gated $inst] && ![scan::is_first_stage $inst $domain $ports]}}}} $domain $asynchronous_ports]
+      set part [concat [lreplace $part $tail $tail] [list [lindex $part $tail]]]
+
+      scan::stitch_chain $chain $part $scan_enable_port $and_master
+      puts "scan: chain $chain in $domain holds [llength $part] flop(s)"
+      incr total [llength $part]
+    }
+  }
+  puts "scan: stitched $total flop(s)"
+}

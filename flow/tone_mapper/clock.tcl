@@ -1,0 +1,4 @@
+# Top clock tree
+
+# Build the tree in a later stage, from the placed design
+error "clock: the tone_mapper clock tree stage is not written yet"

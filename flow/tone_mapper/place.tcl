@@ -1,0 +1,60 @@
+# Top placement
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow::root flow scan swap.tcl]
+source [file join $flow::root flow scan stitch.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+set step [flow::setting FLOW_STEP]
+flow::begin_stage $step
+
+flow::read_kit $macro_lefs
+flow::read_liberty_corner $corner $macro_libs
+
+if {$step eq "global_place"} {
+  # Load the scan netlist
+  flow::load scan
+  flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+  flow::set_rc
+  set_routing_layers -signal $signal_layers
+  set_dont_use $dont_use
+
+  # Place for timing, then stitch the chains along the placement
+  global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+  scan::stitch $scan_domains scan_en $asynchronous_ports $scan_gate_master $scan_port_side
+  global_connect
+  estimate_parasitics -placement
+
+  # Check and save
+  flow::check_unconstrained [file join $flow::stage_dir unconstrained.rpt]
+  flow::check_macros $macro_orients
+  flow::check_supplies 0
+  flow::report_timing_summary
+  flow::stop_on_problems "global placement"
+  flow::save
+} else {
+  # Load the global placement
+  flow::load global_place
+  flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+  flow::set_rc
+  set_routing_layers -signal $signal_layers
+  set_dont_use $dont_use
+
+  # Repair slew, capacitance and fanout, then legalize
+  estimate_parasitics -placement
+  repair_design
+  set_placement_padding -global -left $place_pad -right $place_pad
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+
+  # Check and save
+  flow::check_unconstrained [file join $flow::stage_dir unconstrained.rpt]
+  flow::check_macros $macro_orients
+  flow::check_supplies
+  report_design_area
+  flow::report_timing_summary
+  flow::stop_on_problems "detailed placement"
+  flow::save
+  flow::report_congestion
+}

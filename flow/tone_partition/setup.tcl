@@ -1,0 +1,48 @@
+# Partition settings
+
+set design tone_partition
+set corner SS_eol
+set mode func
+
+# Kit
+set macro_master fakeram_256x64
+set macro_name_pattern {buffer\D*(\d).*bank\D*(\d)}
+set macro_lefs [list $flow::platform/lef/fakeram_256x64.lef]
+set macro_libs [list [file join [flow::setting FLOW_LIB_DIR] fakeram_256x64.lib]]
+set tap_master TAPCELL_ASAP7_75t_R
+set site asap7sc7p5t
+
+# Floorplan
+set target_utilization 0.52
+
+# Repair adds about 12 points to the 52% outline before the clock tree, so the check allows up to 66%
+set utilization_limits {0.51 0.66}
+set channel_width 12.0
+set core_margin 1.08
+set macro_halo 1.0
+set macro_orients {R0 MY}
+set channel_blockage 14.0
+set pin_layer M4
+set pin_groups {
+  store_
+  {clk rst_n}
+  job_
+  point_
+  status_
+  {scan_ test_mode}
+}
+set tap_distance 25
+set signal_layers M1-M6
+
+# Scan
+set scan_domains {clk {0 1 2 3 4 5 6 7}}
+set asynchronous_ports {rst_n}
+set scan_gate_master AND2x2_ASAP7_75t_R
+set scan_port_side west
+
+# Placement
+set place_pad 1
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
+
+# The channel blockages leave the placer 79% of the free core, so a lower density would only be raised
+set place_density 0.85

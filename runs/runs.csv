@@ -1,0 +1,14 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+partition-blockage-0,tone_partition,detail_place,-0.042,-0.042,0.001,0,,3048,uncommitted,first netlist; no channel blockage
+partition-blockage-14,tone_partition,detail_place,-0.032,-0.057,0.000,0,,3033,uncommitted,first netlist; 14 um channel blockage (kept)
+partition-blockage-28,tone_partition,detail_place,-0.019,-0.038,0.001,0,,3021,uncommitted,first netlist; 28 um channel blockage; crowded mouths
+top-rows-everywhere,tone_mapper,detail_place,-0.556,-63.895,0.022,0,,5997,uncommitted,rows in the edge strips and pair channel
+top-rows-in-spine,tone_mapper,detail_place,-0.139,-0.954,0.022,0,,5471,uncommitted,rows kept to the spine
+top-chains-in-u,tone_mapper,detail_place,-0.097,-0.195,-0.005,0,,5164,uncommitted,chains run out and back from the port edge; new top netlist
+partition-density-0.80,tone_partition,detail_place,-0.053,-0.092,-0.007,0,,3035,uncommitted,second netlist; density 0.80
+partition-density-0.90,tone_partition,detail_place,0.000,0.000,-0.006,0,,3031,uncommitted,second netlist; density 0.90; worst setup slack +0.045
+top-ports-by-partition,tone_mapper,detail_place,-0.034,-0.060,-0.005,0,,5139,uncommitted,scan ports by partition; only rst_n to partitions 2 and 3 fail; reset input delay added to a copy of the constraints
+first-placement,tone_partition,global_place,0.000,0.000,-0.008,0,,3000,uncommitted,committed constraints; chains end on free-running registers; worst setup slack +0.056
+first-placement,tone_partition,detail_place,0.000,0.000,-0.008,0,,3029,uncommitted,committed constraints; worst setup slack +0.040
+first-placement,tone_mapper,global_place,0.000,0.000,-0.006,0,,5058,uncommitted,committed constraints; worst setup slack +0.003
+first-placement,tone_mapper,detail_place,-0.016,-0.042,-0.006,0,,5093,uncommitted,committed constraints; misses inside the stream parser

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Floorplan check against broken copies of the placed partition."""
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+PLACED = os.environ.get("PLACED_DEF", os.path.join(ROOT, "build", "tone_partition", "global_place", "design.def"))
+
+
+def run_check(def_path):
+    result = subprocess.run([sys.executable, CHECK, "--level", "tone_partition", "--def", def_path],
+                            capture_output=True, text=True)
+    failed = re.findall(r"FAIL ([^:]+):", result.stdout)
+    return result.returncode, failed, result.stdout
+
+
+def mirror_first_macro(text):
+    """Turn the first bank macro from MY to R0, so its pins face away from the channel."""
+    pattern = re.compile(r"(- \S+ fakeram_256x64 .*?\) )FN( ;)")
+    return pattern.sub(r"\1N\2", text, count=1)
+
+
+def move_port_east(text):
+    """Put job_valid on the east edge."""
+    die_x = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", text).group(1)
+    pattern = re.compile(r"(- job_valid \+ NET .*?\+ PLACED \( )-?\d+( -?\d+ \) )\w+", re.S)
+    return pattern.sub(lambda match: f"{match.group(1)}{die_x}{match.group(2)}W", text, count=1)
+
+
+def cut_chain(text):
+    """Take the scan_in pin of chain 3 off its net, so the chain loses its head."""
+    return text.replace("( PIN scan_in[3] )", "", 1)
+
+
+def ungate_scan_out(text):
+    """Take scan_en off the gate of chain 5, so scan_out would toggle in the function."""
+    return text.replace("( scan_out_gate_5 B )", "", 1)
+
+
+CASES = [
+    ("placed partition", None, []),
+    ("macro facing away from its channel", mirror_first_macro, ["north bank row", "south bank row"]),
+    ("port on the east edge", move_port_east, ["pin side"]),
+    ("chain without a head", cut_chain, ["scan chains"]),
+    ("scan output without its gate", ungate_scan_out, ["scan chain ends"]),
+]
+
+
+def main():
+    if not os.path.exists(PLACED):
+        print(f"test_check_floorplan: no placed partition at {PLACED}; run the partition through global placement first")
+        print("0 passed, 1 failed")
+        return 1
+    with open(PLACED) as stream:
+        original = stream.read()
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for name, change, expected in CASES:
+            text = change(original) if change else original
+            if change and text == original:
+                ok, detail = False, "the change did not apply"
+            else:
+                path = os.path.join(folder, "design.def")
+                with open(path, "w") as stream:
+                    stream.write(text)
+                status, failures, _ = run_check(path)
+                if expected:
+                    ok = status != 0 and any(check in failures for check in expected)
+                else:
+                    ok = status == 0 and not failures
+                detail = f"exit {status}, failed checks: {', '.join(failures) or 'none'}"
+            print(f"test_check_floorplan: {'PASS' if ok else 'FAIL'} {name} ({detail})")
+            passed += ok
+            failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

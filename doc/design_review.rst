@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and each finding below comes with the case that fails.
+The plan was changed as listed, and every serious finding names the test or
+run that is meant to fail without its fix. That it does fail was seen only
+where the row says so. Bench runs are named by their ``+test`` argument.
+Later changes to the architecture are listed as S1 to S3, each with the case
+that led to it. They were found during design and have not had a separate
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With coded bits in encoder order and the stream parser in the top, a
+       radio A symbol fills both buffers of every partition at once. With BCC
+       on a quarter of the tones and two bit-address units a period takes
+       about 14,600 cycles, against 13,600. The first plan avoided this by
+       asking for stream-major input, which moved the standard's stream
+       parsing out of the block.
+     - serious
+     - The top's stream parser does the stream parsing. The budget was redone
+       on the real buffer schedule and needs four bit-address units per lane,
+       about 12,300 cycles with 5% overhead (three units give about 13,650).
+     - ``workload``, the ``bench_period_cycles`` goal
+   * - R2
+     - A multi-user MIMO 4x996 RU with eight single-stream users. One
+       descriptor per RU and user walks the RU four times in each pass, about
+       8,000 cycles a pass and 19,900 a period.
+     - serious
+     - One descriptor per RU and pass, carrying each partition's user or
+       none. The RU takes the time of its slowest user.
+     - ``mimo``, within the period goal
+   * - R3
+     - The unpaired last block of a 980-tone subblock (49 blocks of 20 tones).
+       Lane 0 maps 20 tones that lane 1 does not pair, the aligner waits for
+       lane 1, lane 0's queue fills and every partition deadlocks in ordinary
+       traffic.
+     - serious
+     - A lane without a tone in a step still sends an entry with its valid bit
+       low, so every lane sends one entry per step.
+     - ``ldpc_sizes`` with its watchdog, including RU106 and RU484
+   * - R4
+     - No framing on the coded-bit port. A radio C symbol 44 beats short, a
+       core reset in mid-traffic, a radio enabled in mid-stream or radios with
+       different guard intervals shift every later symbol boundary, and no
+       error can be seen.
+     - serious
+     - ``coded_radio`` and ``coded_last`` on the port, a length check that pads
+       or drops to the boundary, error counters and ``ahb_irq``. Passes run in
+       arrival order.
+     - ``framing``
+   * - R5
+     - One shared user table. Changing a radio C user while radio A sends a
+       5.5 ms PPDU is refused for the whole PPDU, and an enable bit in the slave
+       lets through a write that lands in mid-period.
+     - serious
+     - Each radio owns a range of user entries. A table write is refused only
+       while its owning radio runs, as seen by the core.
+     - ``tables``
+   * - R6
+     - One reset for the crossing. A fabric reset during a table write clears
+       the held bundle and the core writes zero to entry 0, a core reset leaves
+       an access waiting for hundreds of cycles, and a stale acknowledgement
+       completes the first write after a short fabric reset.
+     - serious
+     - Peer-in-reset flags in each domain, ERROR for core accesses while the
+       core is in reset, held bundles without reset that load only at a
+       request, and reset lengths that cover a handshake round trip.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - R7
+     - The first plan stalled lane 1 when a BCC pair did not fit one window.
+       This happens only on rotated streams (2, 1 and 2 pairs per RU242 at
+       256-QAM), so the partitions drift apart and the aligner deadlocks.
+     - serious
+     - The window is placed for each bit group, which always fits, and no lane
+       stalls.
+     - The model's window-fit test over every RU size, modulation, rotation and
+       offset, and ``bcc_sizes`` with four-stream RU242 at 256-QAM
+   * - R8
+     - The PDK's SRAM models OR a write into the old word and read X while
+       disabled, so the first read of a bank is X and a reused buffer returns
+       old data ORed with new.
+     - serious
+     - The project models each of the three macros, with a write that
+       replaces the word and a registered read.
+     - ``tables`` (buffer reuse and table rewrite), on RTL and netlists
+   * - R9
+     - ``scan_in``, ``scan_out``, ``rst_n`` and ``hresetn`` have no budgets,
+       so they are unconstrained endpoints and the constrained check and the
+       placement step in CI fail.
+     - serious
+     - Scan ports budgeted at 4 ns in ``shift``, ``scan_out`` held at 0 by
+       ``scan_en`` in ``func``, ``scan_en`` and ``test_mode`` held by case
+       analysis, resets bounded at 1 ns without clock latency.
+     - The early sign-off run on each level in both modes
+   * - R10
+     - Sign-off's utilization counts the macros and reads about 74% for a
+       partition that is 50% by the plan's measure.
+     - minor
+     - The specification defines 52% as cell area over core area less macro
+       area, and the floorplan check reports both figures.
+     - The floorplan and scan target check in CI
+   * - R11
+     - The precoder bus cannot run east to west over a partition, because M7
+       is vertical and M1 to M6 belong to the partitions.
+     - minor
+     - The spine widens to 48 um and the lane ports lie within about 14 um of
+       the keep-out, reached through the strips beside it.
+     - The routed top, its pin-side check and the slew check on the precoder
+       nets
+   * - R12
+     - A synchronous reset misses flops behind a clock gate whose enable
+       resets to 0, so they keep their random start state.
+     - minor
+     - A clock gate's enable includes the reset.
+     - The four-state reset simulation, and ``reset_both`` from a random start
+       on netlists
+   * - R13
+     - The beat and busy-cycle figures left out subblock rounding and the idle
+       steps of unpaired blocks (5,240 LDPC busy cycles, not 5,134).
+     - minor
+     - The budget table was redone.
+     - ``workload``, the period figure
+   * - R14
+     - A source that sends at its average rate, about 0.57 beats a cycle,
+       stretches the period beyond 15,000 cycles.
+     - minor
+     - The interface requires the source to send a beat in every cycle in
+       which ``coded_ready`` is high.
+     - ``workload``, whose source keeps that rule
+   * - S1
+     - Segment parsing in the top's stream parser. At 4x996 BPSK (s = 1,
+       L = 4) every beat scatters over 32 stream-subblock packers, which fill
+       together, so a partition must take four words per buffer in one cycle
+       against a write port of one.
+     - serious
+     - The parser writes each stream in parser order, and the partition's
+       address unit applies the inverse of the segment parser. The bits of an
+       LDPC pair then span at most 78 stream bits, which still fits the
+       window.
+     - The model's LDPC window-fit test for L = 2 and 4, and ``ldpc_sizes``
+   * - S2
+     - One ``point_ready`` common to all partitions. In an RU where one
+       partition maps a BCC user at 64-QAM or above (two cycles a step) and
+       the others send idle entries at one a cycle, the fast partitions fill
+       their aligner queues, the common ready falls, and the slow partition
+       cannot deliver the entry that every beat waits for.
+     - serious
+     - Each partition gets its own ready from the room in its own aligner
+       queue, so the partitions stay aligned entry by entry.
+     - ``mimo`` and ``bcc_sizes`` pass with the fix. No bench run was seen to
+       deadlock without it (the two-entry queue and the registered ready kept
+       the slow partition supplied in every case tried), so this row rests on
+       the argument above and stays without a test that fails.
+   * - S3
+     - The fabric reset synchronized before the AHB slave. A transfer in the
+       first or second ``hclk`` cycle after ``hresetn`` rises meets a slave
+       still in reset, which answers OKAY without doing it.
+     - serious
+     - The slave's bus side is reset by ``hresetn`` directly (AHB-Lite
+       releases it on a clock edge), and an access that needs the core waits
+       in its data phase until the crossing has left its synchronized reset.
+     - ``reset_fabric`` and ``reset_both`` (the access in the first cycle
+       after the reset), which failed before the fix

@@ -1,0 +1,527 @@
+Tone mapper specification
+=========================
+
+The tone mapper is the bit-to-tone stage of a Wi-Fi 7 access point's transmit
+baseband. It serves three radios that share it symbol by symbol. Radio A has
+8 spatial streams at 320 MHz, radio B has 4 at 160 MHz and radio C has 4 at
+40 MHz. The block keeps no interleaver buffer. Coded bits are stored in the
+order in which the encoders produce them, and each tone's bits are fetched
+from that store by evaluating the inverse of the LDPC tone mapper, or of the
+three BCC interleaver permutations, in closed form.
+
+The block is built on the ASAP7 PDK at 1.0 GHz as one top level,
+``tone_mapper``, with four identical hardened partitions, ``tone_partition``.
+What you can see at the ports and registers, including the arithmetic that
+decides every output value, is given in the Tone mapper interface. This page
+explains how the design produces it and derives its sizes and margins.
+
+The arithmetic follows the EHT PHY clause of IEEE Std 802.11be-2024
+(Enhancements for Extremely High Throughput), in its stream parser, segment
+parser, BCC interleaver, constellation mapping and LDPC tone mapper
+subclauses, and the HE PHY clause of IEEE Std 802.11ax-2021 (Enhancements for
+High-Efficiency WLAN) for the RU sizes and interleaver parameters that it
+reuses.
+
+
+Normal operation
+----------------
+
+A symbol period is 13.6 us, which is 13,600 cycles of the core clock. In each
+period the block maps one symbol of every enabled radio. The coded bits of one
+spatial stream for one symbol form a stream-symbol.
+
+.. table:: Radios at 4096-QAM
+
+   =====  =======  ======================  =====================  ===================
+   Radio  Streams  Data tones per stream   Coded bits per stream  Beats per symbol
+   =====  =======  ======================  =====================  ===================
+   A      8        3,920 (four subblocks)  47,040                 5,880
+   B      4        1,960 (two subblocks)   23,520                 1,470
+   C      4        468                     5,616                  351
+   =====  =======  ======================  =====================  ===================
+
+Stream q of a radio is handled by partition q mod 4 in slot floor(q/4). A
+radio A symbol is therefore mapped in two passes, slot 0 and then slot 1, and
+a radio B or C symbol in one. In each pass the four partitions work on the
+same radio symbol, each on its own stream.
+
+The stream parser in the top splits each beat among the user's streams in
+groups of s bits and packs every stream's bits into 64-bit words. It writes
+each word in order into the buffer of the owning partition. The segment
+parser is left to the partition's address unit, which applies its inverse when
+it reads, and this keeps the parser to one word per buffer and cycle. When a
+symbol is complete the scheduler queues it, and it runs the passes of complete
+symbols in arrival order. A radio that sends no symbol costs no pass, and
+radios with different guard intervals are served as their symbols arrive.
+
+For each RU of a pass, the scheduler reads the RU table entries and the user
+entries that they name, merges the entries of the RU, and sends one
+descriptor to each partition. A descriptor carries the user that owns the
+partition's stream in that RU, or marks it inactive. A multi-user MIMO RU
+therefore costs one RU time, which is the time of its slowest user. The
+partitions map the RU and send their entries to the lane aligner, which gives
+the precoder one beat of eight lanes when every partition has an entry ready.
+
+
+Partition
+---------
+
+Store
+~~~~~
+
+The store holds two buffers. Each buffer is four banks of one 256x64 SRAM, so
+a partition has eight macros. Word w of a buffer lies in bank w mod 4 at row
+floor(w/4). A radio A symbol fills both buffers at once, slot 0 in buffer 0
+and slot 1 in buffer 1, so its next symbol waits until both have been read. A
+radio B or C symbol takes one free buffer. The write port takes one word for
+each buffer in a cycle, because the parser can fill both slots of a partition
+in the same cycle.
+
+A buffer holds 1024 words. The largest stream-symbol, one user on 4x996 tones
+at 4096-QAM, needs 3,920 x 12 / 64 = 735 words. Every further section of a
+stream adds less than one word of rounding, and a stream of radio A has at
+most 148 sections (one per 26-tone RU), so a stream never needs 883 words or
+more. The four-word read window that starts at the last word used therefore
+always stays inside the buffer.
+
+Lanes
+~~~~~
+
+A partition has two tone lanes that share each stream-symbol. Every cycle it
+reads one 256-bit window of four consecutive words, one from each bank of the
+buffer being read, and both lanes take their bits from that window. The lanes
+are paired so that their bits always lie close together:
+
+* LDPC. Lane 0 maps tone t and lane 1 tone t + D_TM. The inverse tone mapper
+  gives them the source points k and k + 1, whose bits form one field of at
+  most 24 bits in each subblock. Tone blocks of D_TM alternate between the
+  lanes. Where the number of blocks in a subblock is odd (RU106, RU484 and
+  every 980-tone subblock), lane 1 has no tone for the last block.
+* BCC. Lane 0 maps the tones of even interleaver columns and lane 1 those of
+  odd columns, so the pair covers the same rows in two adjacent columns. Each
+  lane has four bit-address units (``BCC_UNITS``) and gathers a tone's N bits
+  in ceil(N/4) groups of four, one group per cycle. Both lanes work on the same
+  group in the same cycle, and the window is placed for that group.
+
+Where a lane has no tone in a step (the unpaired last block of an LDPC RU, the
+unpaired last column of a BCC RU, or an RU that has no user on this
+partition's stream), it still sends an entry with its valid bit low. Every lane
+of every partition therefore sends exactly one entry per step, and the aligner
+can pair the entries of the four partitions by position.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. table:: Lane pipeline
+
+   ============  =======  =========================================================
+   Stage         Cycle    Work
+   ============  =======  =========================================================
+   Request       0        Lane control issues a step (BCC: its first bit group)
+   Address       1 to 2   Running index and closed-form inverse
+   Bank address  3        Window row of each bank, buffer select
+   SRAM read     4        Macro with registered output
+   Bank data     5        Buffer multiplexer and 256-bit register at the channel mouths
+   Gather        6        24 select trees, 12 per lane
+   QAM           7 to 8   Gray decoding and scaling to 12-bit I and Q
+   Output        9        Output queue and port register
+   ============  =======  =========================================================
+
+The gather takes exactly one cycle from the registered bank data to the
+registered tone bits. Every other long path is pipelined in the RTL, except the
+LDPC running index, which is a one-cycle loop.
+
+A lane issues a step only while the partition holds credit for a free entry in
+its output queue, so an entry is never dropped and no stage after the request
+ever stalls. The job queue holds at least two descriptors, so the next RU
+can start without a gap. After the last read of a descriptor with ``job_last``
+has been issued, the partition pulses ``status_released`` for the buffer.
+
+
+Arithmetic
+----------
+
+The formulas that define each output are given in the Tone mapper interface
+(sections LDPC tones, BCC tones and Constellation points). This section
+explains how the address unit evaluates them at one step per cycle.
+
+LDPC. The standard's tone mapper places point k of a subblock on tone
+D_TM x (k mod NB) + floor(k/NB), where NB = N_SD / (L x D_TM) is the number of
+tone blocks of a subblock. Its inverse is k = (t mod D_TM) x NB + floor(t/D_TM).
+Lane 0's point k0 = d x NB + 2 x bp is kept as a running index. The unit adds
+NB at each step, and at the end of a block of D_TM steps it wraps to the block
+pair's base and carries to the next pair (base + 2). This add, wrap and carry
+is a loop that pipelining cannot split, so it is kept to one adder and one
+multiplexer level. Lane 1 uses k0 + 1.
+
+Segment parser. For 2x996 and 4x996 RUs the standard's segment parser deals a
+stream's bits to the L subblocks in groups of s. Because the store keeps the
+stream in parser order, the unit maps subblock j's bit b to stream bit
+((b div s) x L + j) x s + (b mod s). The 2N bits of an LDPC pair are four
+groups of s, so they span at most (3L + 1) x s stream bits, which is 78 bits at
+4096-QAM with L = 4.
+
+BCC. The inverse of the frequency rotation, second permutation and first
+permutation is evaluated without dividers. The term floor(N_COL x j / N_CBPSS)
+equals floor(j / N_ROW), the column of j. Because N_ROW and the rotation are
+multiples of N, a tone's bits never straddle a column. The unit tracks the
+column c and row of the tone's first bit, and each bit-address unit forms
+row_i = s x floor(row_j / s) + ((row_j + c) mod s) and k = row_i x N_COL + c.
+
+Window. The window starts at word w0 = floor(a_min / 64), where a_min is the
+lowest bit address that either lane wants in the step or group. Bank b reads
+row floor((w0 + ((b - w0) mod 4)) / 4), and the window holds bank b's word at
+bits [64b+63:64b]. Bit address a is then window bit a mod 256, so the gather
+select comes straight from the address. The wanted bits of both lanes always
+lie within 192 bits of the first, and the first lies within 63 bits of the
+window's start, so every step fits one window. The model's tests check this
+fit for every RU size, modulation, rotation and offset, for L = 1, 2 and 4.
+
+Constellation. The QAM stage first converts each axis's Gray-coded bits to
+the level index v, and then looks up the scaled magnitude of the level
+2v - (2^m - 1) and applies its sign. The magnitudes are rounded values of
+1024 / sqrt(norm) times the odd levels, so no multiplier is needed.
+
+
+Top
+---
+
+.. table:: Units of the top
+
+   ====================  ===============================================================
+   Unit                  Function
+   ====================  ===============================================================
+   AHB-Lite slave        Registers, table windows and interrupt, in the ``hclk`` domain
+   Crossing              Four-phase request and acknowledge between ``hclk`` and ``clk``
+   RU tables             Three 256x32 SRAMs, one per radio, one entry per RU and user
+   User table            One 64x28 SRAM, coding, modulation and streams of each user
+   Stream parser         Stream parsing, word packing, buffer writes and length check
+   Symbol queue          Complete symbols in arrival order, and the state of each buffer
+   Scheduler             One descriptor per RU and partition, running word pointers
+   Lane aligner          Four partition queues, one precoder beat of eight lanes
+   ====================  ===============================================================
+
+Tables. RU table entry i of a radio is row i of that radio's 256x32 macro, and
+the entries of one RU are adjacent. User entry e is row e of the 64x28 macro.
+Each radio owns a range of user entries, set by its base and limit registers,
+so one radio's users can be changed while the others run. An arbiter shares
+each table between the parser, the scheduler and register accesses. Register
+writes reach a table only while its radio is stopped, so they never meet the
+parser or scheduler on the same entry.
+
+Stream parser. Each beat is split among up to eight streams in groups of s bits
+and appended to eight per-stream packers, which write full words at the
+running word pointer of their stream. With one stream a beat is exactly one
+word, and with more streams a stream receives at most 36 bits a beat, so a
+packer completes at most one word a cycle. A packer of slot 0 and one of slot 1
+can complete in the same cycle, which is why the store takes one word for each
+buffer. The parser counts beats against the expected length from the tables
+and applies the framing rules (Tone mapper interface, section Length check).
+
+Scheduler. The scheduler keeps one word pointer per stream to compute each
+section's offset, exactly as the parser did when it wrote the symbol. It frees
+a buffer when all four partitions have pulsed ``status_released`` for it.
+
+Lane aligner. The aligner keeps one queue per partition, each entry holding
+both lanes. It sends a beat when every queue holds an entry and the output
+register is free or being emptied. Each partition has its own ``point_ready``,
+driven from a flop by the room in that partition's queue. A common ready would
+deadlock: where one partition maps a BCC user at 64-QAM or above (two cycles a
+step) and the others send idle entries at one a cycle, the fast queues fill,
+the common ready falls, and the slow partition can no longer deliver the entry
+that every beat waits for. The partitions therefore stay aligned entry by
+entry, not cycle by cycle. Because the ready is registered, it falls one cycle
+after the queue state that calls for it, and every queue keeps room for the
+entry that can arrive in that cycle.
+
+Crossing. A register access crosses to the core as a four-phase request and
+acknowledge. The request bundle (address, write data and write flag) is held
+in ``hclk`` flops without reset that load only when a request starts, and the
+response bundle (read data and error) in ``clk`` flops without reset that load
+only before the acknowledge rises. Each side sees the other's reset through a
+peer-in-reset flag, which is the other domain's synchronized reset passed
+through a two-flop synchronizer. While the core is in reset the slave answers
+ERROR and clears its end of the handshake, and while the fabric side is in
+reset the core clears its end and performs no pending access. This keeps a
+fabric reset from turning a held bundle into a write of zero to entry 0, keeps
+a core reset from leaving an access waiting, and keeps a stale acknowledgement
+from completing the first access after a short fabric reset.
+
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   =====  ====  ===============================  =====================================================
+   Clock  Port  Period                           Domain
+   =====  ====  ===============================  =====================================================
+   clk    clk   1.0 ns in func, 10 ns in shift   Everything but the AHB side
+   hclk   hclk  2.5 ns in func, 10 ns in shift   AHB-Lite slave and its side of the crossing
+   =====  ====  ===============================  =====================================================
+
+The two clocks are asynchronous. In the ``func`` mode ``scan_en`` and
+``test_mode`` are low, and in ``shift`` both are high. Setup uncertainty is
+30 ps and hold uncertainty 8 ps in every mode.
+
+Every flop has a synchronous reset except the reset synchronizers, the held
+crossing bundles and data registers fed from SRAM, because the PDK's scan flops
+have no asynchronous reset. ``rst_n`` and ``hresetn`` are each sampled by a
+two-flop synchronizer in their own domain, and ``test_mode`` bypasses the
+synchronizers. The top drives each partition's ``rst_n`` from its own
+synchronized core reset, and the partition synchronizes it again, so all
+partitions leave reset in the same cycle. Clock gates are the PDK's integrated
+clock gate behind a wrapper, with the test enable tied to ``scan_en``. A clock
+gate's enable includes the reset, so that a synchronous reset reaches every
+gated flop.
+
+What each reset does alone:
+
+* ``rst_n`` clears the stream parser, buffer state, scheduler, partitions,
+  aligner and every core register, so the radios stop. Table and buffer
+  contents stay. The AHB slave keeps running and answers ERROR to every
+  access that needs the core.
+* ``hresetn`` clears the AHB slave and its side of the crossing. The core keeps
+  running, and an access that it has already taken may complete there.
+
+No port takes a transfer while the logic behind it is in reset.
+``coded_ready`` and ``precoder_valid`` are low while the core is in reset, the
+AHB slave takes no transfer while it is in reset, and the partitions hold
+``job_ready`` and ``point_valid`` low in their own reset. The exact behaviour
+at the ports, including the first access after each reset, is given in the
+Tone mapper interface (section Resets).
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 16 ``hclk`` cycles and 40 ``clk``
+cycles, which is 40 ns in ``func``. The longest chain that a reset must clear
+is the handshake round trip of the crossing. For ``hresetn`` the core must see
+the fabric reset and drop its acknowledge, and the dropped acknowledge must
+reach the fabric side, before the slave leaves reset. For ``rst_n`` the slave
+must see the core reset and drop its request before the core leaves reset.
+
+.. table:: Longest chain cleared by each reset (func)
+
+   =========  =====================================================  ===========
+   Reset      Step                                                   Cumulative
+   =========  =====================================================  ===========
+   hresetn    Reset synchronizer, 3 hclk (7.5 ns)                    7.5 ns
+   hresetn    Peer flag into clk, 3 clk                              10.5 ns
+   hresetn    Core drops acknowledge, 1 clk                          11.5 ns
+   hresetn    Acknowledge synchronizer into hclk, 3 hclk             19.0 ns
+   rst_n      Reset synchronizer, 3 clk                              3.0 ns
+   rst_n      Peer flag into hclk, 3 hclk                            10.5 ns
+   rst_n      Slave drops request, 1 hclk                            13.0 ns
+   rst_n      Request synchronizer into clk, 3 clk                   16.0 ns
+   =========  =====================================================  ===========
+
+Both chains end within 19 ns, so the 40 ns minimum leaves about twice the
+worst round trip. The pipelines need far less, because a synchronous reset
+clears every flop in the first cycle in which the synchronized reset is seen
+and the partitions see it two cycles later. The length is given in cycles of
+both clocks so that it also holds in ``shift`` and with ``test_mode`` high.
+
+Test
+~~~~
+
+Each partition has 8 scan chains and the top's own logic has 4, three in
+``clk`` and one in ``hclk``. No chain crosses a clock domain. The top brings
+every chain to its own ports, 36 in all. Shift runs at 100 MHz on both clocks.
+
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is about 93 um wide and 128 um high in R0. Its eight macros
+stand in two rows of four, one along the north edge and one along the south
+edge. Each row is a mirrored (MY) macro, a 12 um channel, an R0 macro, an MY
+macro, a 12 um channel and an R0 macro, so that the pin edge of every macro
+faces a channel. A channel holds bank b of both buffers, and its mouth holds
+the buffer multiplexer and the bank-data register. The band of about 44 um
+between the rows holds the gather at its centre, where the 256 bits of bank
+data from the eight macros converge on the 24 select trees. The address units
+and lane control sit beside it, and the QAM mappers and output registers lie
+towards the west edge, where every port is placed inside the band.
+
+The outline follows from the cell area. At an estimated 0.13 um2 a cell,
+24,000 cells take about 3,120 um2, and 52% utilization needs about 6,000 um2
+of core beside the macros. The eight macros take 8 x 16.72 x 42.00 = 5,618 um2.
+A row is 4 x 16.72 + 2 x 12 = 90.9 um wide, and two rows and the band are
+2 x 42 + 44 = 128 um high. The 93 x 128 um outline has 11,904 um2, of which
+6,286 um2 is free of macros, so the estimated cells fill about 50%.
+Utilization here is standard-cell area, taps included and fill excluded, over
+core area less macro area. The sign-off utilization also counts the macros and
+reads about 74% for the same outline. The final outline follows from the
+measured cell area at RTL freeze.
+
+Top outline
+~~~~~~~~~~~
+
+The top is about 248 um wide and 272 um high. A spine about 48 um wide runs
+north to south at the centre. Partitions 0 and 2 stand west of it in MY, so
+that their ports face east to the spine, and partitions 1 and 3 stand east of
+it in R0. Partitions 0 and 1 are the north pair. The channel between the north
+and south pairs is 6 um, and no plain channel between partitions exceeds
+12 um. The width is 2 x 93 + 48 = 234 um plus the edge channels, and the
+height 2 x 128 + 6 = 262 um plus the edge channels.
+
+The spine holds the AHB slave, crossing and stream parser at its north end,
+where coded bits and AHB-Lite enter on the north edge, the tables and
+scheduler in the middle, and the aligner at its south end. A 20 x 20 um
+keep-out at the centre of the south edge holds the chip's thermal and process
+monitor and blocks placement and routing on M1 to M7. It leaves two strips of
+(48 - 20) / 2 = 14 um in the spine, and the precoder lanes leave on the south
+edge through them. Lanes 0, 1, 4 and 5 leave west of the keep-out and lanes 2,
+3, 6 and 7 east of it. Partitions use M1 to M6 and M7 is vertical, so no east to
+west route of the top can cross a partition, and the precoder bus must stay in
+the spine.
+
+
+Physical plan
+-------------
+
+.. table:: Physical plan
+
+   ======================  =====================================  ===============================================
+   Item                    Partition                              Top
+   ======================  =====================================  ===============================================
+   Signal layers           M1 to M6                               M1 to M7
+   Supply                  Rails, M5 and M6 straps, pins on M6    Rails, straps to M7, M8 and M9 mesh from bumps
+   Clock trunk layers      M5 and M6                              M6 and M7
+   Static IR drop          0.8% from its own pins                 1.2% from the bumps
+   Clock insertion         At most 250 ps from its clock pin      At most 250 ps to each partition clock pin
+   Clock skew              At most 40 ps                          At most 100 ps over every register
+   ======================  =====================================  ===============================================
+
+IR drop. The limit is 2% per rail, and the drops of the two levels add along
+the path from the bumps through the top's mesh to a partition's pins and on to
+its rails. The top takes the larger share, 1.2%, because it carries the current
+of all four partitions as well as its own. A partition takes 0.8%, measured
+from its own M6 pins, because its grid carries only its own current. At the
+0.63 V slow corner this is about 7.6 mV for the top and 5.0 mV for a
+partition. The IR analysis uses 3.5 mW per 256x64 macro, 2.0 mW per 256x32 and 1.0 mW per 64x28,
+which is 28 mW of macro power per partition and 119 mW in all.
+
+Clock. The insertion delay is at most 600 ps through the hierarchy. The top
+takes at most 250 ps to each partition's clock pin and the partition at most
+250 ps from its pin, which leaves 100 ps for on-chip variation and the
+partitions' spread. The top's tree clocks its own registers at the partitions'
+internal insertion, so that skew holds across the hierarchy. Of the 100 ps
+skew limit, 40 ps is used inside each partition, which leaves 60 ps for the
+difference in arrival between the four partition clock pins and the top's own
+registers. Clock trunks, every clock net above the leaf drivers, get a
+non-default rule and are kept to their two layers at each level, and a project
+script reports trunk wire by layer.
+
+Port timing. Every partition port is registered on both sides, so each side of
+a partition boundary gets 500 ps of the 1 ns cycle. The clock skew between the
+two registers comes out of that margin.
+
+Grade. A project script scales the cell delay tables of the PDK's SS and FF
+libraries by 1.06 for end of life, giving the corners SS_eol for setup and
+FF_eol for hold, and TT stays the PDK's own. The constraints add 5% OCV, early
+and late, on cells and nets, and limit transition to 80 ps on data nets and
+50 ps on clock nets. SLVT cells are at most 25% of each level's cells. The
+three SRAM macros have typical timing views only, so their figures are
+estimates. They are timed with a 10% derate for the typical view and the 6%
+aging on top of it for late paths, a late derate of 1.166. Their signal pins
+lie on the west edge in M4, so in R0 a macro faces logic to its west and in MY
+logic to its east.
+
+The PDK's simulation models of the macros OR a write into the old word and
+read X while the macro is disabled, and the 64x28 model is an empty stub. The
+project therefore simulates with its own model of each macro, in which a write
+replaces the word and a read is registered.
+
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A pass costs one cycle per step for LDPC and ceil(N/4) cycles per step for
+BCC. The busy cycles of a period are the steps of radio A's two passes and of
+the B and C passes, including the idle steps of unpaired blocks. All LDPC at
+4096-QAM gives 2 x 2,000 + 1,000 + 240 = 5,240 cycles.
+
+The period follows from the buffer schedule. The radio A symbol is written
+into both buffers, one beat a cycle, and its two passes follow. Radio B is
+written into the buffer that slot 0 frees, while slot 1 runs, and radio C into
+the buffer that slot 1 frees, while B runs. The next A symbol starts when both
+buffers are free again. The B and C writes are shorter than the passes they
+overlap, so the period is the A write plus the busy cycles. With a quarter of
+the tones on BCC at 256-QAM, radio A sends 5,880 x (3/4 + 1/4 x 8/12) = 5,390
+beats.
+
+.. table:: Period against the number of BCC bit-address units (estimates)
+
+   ===========================================  ============  ==========  =======
+   Case                                         Busy cycles   A write     Period
+   ===========================================  ============  ==========  =======
+   All LDPC, 4096-QAM                           5,240         5,880       11,120
+   Quarter BCC at 256-QAM, 4 units              6,550         5,390       11,940
+   The same with 5% per-RU overhead             6,880         5,390       12,270
+   Quarter BCC, 3 units, 5% overhead            8,250         5,390       13,640
+   Quarter BCC, 2 units                         9,170         5,390       14,560
+   ===========================================  ============  ==========  =======
+
+The limit is 13,600 cycles. Only four bit-address units per lane meet it, with
+about 1,330 cycles (10%) to spare, so ``BCC_UNITS`` is 4. The A write cannot
+overlap its own passes, which is why the margin is no larger. The source must
+send a beat in every cycle in which ``coded_ready`` is high. At its average
+rate of about 0.57 beats a cycle the A write alone would take over 10,000
+cycles. The sustained workload of the testbench reports the steady-state
+period as ``FIGURE period_cycles``.
+
+Latency
+~~~~~~~
+
+The precoder's tone matching assumes that a point leaves a partition at most
+14 cycles after its request while ``point_ready`` is high. An LDPC point is
+loaded into the output register in cycle 9 and is on the port 10 cycles after
+its request. A BCC tone's last bit group is requested one cycle after the
+first, because BCC is limited to 256-QAM and so to two groups, so its point is
+on the port after 11 cycles. The margin is therefore 4 cycles for LDPC and 3
+for BCC. An assertion in the RTL checks the limit.
+
+Queues
+~~~~~~
+
+.. table:: Queue depths
+
+   =======================  ===========  =========================================================
+   Queue                    Minimum      Reason (derived)
+   =======================  ===========  =========================================================
+   Partition output         12 entries   10 entries in the pipeline, plus 2 cycles to return a credit
+   Partition job            2 entries    The shortest RU lasts 12 cycles, longer than the job port round trip
+   Aligner, per partition   2 entries    The entry that arrives after ``point_ready`` falls
+   =======================  ===========  =========================================================
+
+A partition issues a step only with credit for an output entry. With
+``point_ready`` high, the credit of an entry comes back 2 cycles after the
+entry leaves, and a new step needs 10 cycles to reach the queue, so fewer than
+12 entries would leave bubbles at one step a cycle. Under backpressure the
+credits stop the lanes before the queue overflows, whatever its depth.
+
+Sizes
+~~~~~
+
+.. table:: Sizes (estimates)
+
+   ============================  ==================  =============  ======
+   Level                         Cells (estimate)    Planned limit  Macros
+   ============================  ==================  =============  ======
+   ``tone_partition``            24,000              48,000         8
+   ``tone_mapper``, own logic    14,000              28,000         4
+   All levels                    about 110,000                      36
+   ============================  ==================  =============  ======
+
+The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
+4 and the throughput budget fixes at 4. If the partition lies far from 24,000
+cells at its first synthesis, the planned size is corrected rather than the
+design padded or cut.

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+    local name=$1
+    shift
+    echo "=== step $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== step $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Accept a sign-off verdict other than FAIL or ERROR
+verdict() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    tail -1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+step model python3 -m pytest -q model
+step grade make grade
+step rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench --out build/ci/signoff_top
+step rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench --out build/ci/signoff_partition
+step place_partition make place-partition
+step floorplan_check make check-floorplan
+step equivalence make eq-partition
+step early_partition verdict build/ci/partition_early.log signoff/tone_partition.toml --early build/tone_partition/global_place/design.def --out build/ci/early_partition
+step early_top verdict build/ci/top_early.log signoff/tone_mapper.toml --early build/synth/tone_mapper/synth.v --out build/ci/early_top
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1861 @@
+// Bit-to-tone mapper testbench
+`timescale 1ns/1ps
+
+module tone_mapper_tb;
+  import tone_bench_pkg::*;
+
+  // Run settings
+  string test_name = "";
+  string case_name = "";
+  string case_root = "tests/cases";
+  int    seed = 1;
+  real   clk_period_ns = 1.0;
+  real   hclk_period_ns = 2.5;
+  real   reset_length_ns = 40.0;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start hclk at a phase that is no multiple of the core period.
+  initial begin
+    #0.37;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // Design ports
+  logic         rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [35:0]  scan_in = '0;
+  wire  [35:0]  scan_out;
+
+  logic [63:0]  coded_data = '0;
+  logic [1:0]   coded_radio = '0;
+  logic         coded_last = 1'b0;
+  logic         coded_valid = 1'b0;
+  wire          coded_ready;
+
+  wire          precoder_valid;
+  logic         precoder_ready = 1'b0;
+  wire  [7:0]   precoder_lane_valid;
+  wire  [95:0]  precoder_i;
+  wire  [95:0]  precoder_q;
+  wire  [95:0]  precoder_tone;
+  wire  [23:0]  precoder_stream;
+  wire  [1:0]   precoder_radio;
+  wire          precoder_last;
+
+  logic         ahb_hsel = 1'b0;
+  logic [12:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = HTRANS_IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = HSIZE_WORD;
+  logic [2:0]   ahb_hburst = HBURST_SINGLE;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire          ahb_irq;
+
+  tone_mapper dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .coded_data          (coded_data),
+    .coded_radio         (coded_radio),
+    .coded_last          (coded_last),
+    .coded_valid         (coded_valid),
+    .coded_ready         (coded_ready),
+    .precoder_valid      (precoder_valid),
+    .precoder_ready      (precoder_ready),
+    .precoder_lane_valid (precoder_lane_valid),
+    .precoder_i          (precoder_i),
+    .precoder_q          (precoder_q),
+    .precoder_tone       (precoder_tone),
+    .precoder_stream     (precoder_stream),
+    .precoder_radio      (precoder_radio),
+    .precoder_last       (precoder_last),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hburst          (ahb_hburst),
+    .ahb_hprot           (ahb_hprot),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_irq             (ahb_irq)
+  );
+
+  // Cycle counters and progress
+  longint cycle = 0;
+  longint hcycle = 0;
+  longint last_progress = 0;
+  bit     judge = 1'b0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  function automatic void note_progress();
+    last_progress = cycle;
+  endfunction
+
+  task automatic stop_run(input string reason);
+    $display("BENCH FAIL %s: %s (clk cycle %0d, %0t)", test_name, reason, cycle, $time);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  // Generate random numbers here, so that every simulator repeats a run
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // AHB bus with a second slave beside the design
+  localparam int AHB_IDS = 65536;
+
+  int          request_kind    [AHB_IDS];
+  logic [12:0] request_address [AHB_IDS];
+  logic [31:0] request_data    [AHB_IDS];
+  logic [2:0]  request_size    [AHB_IDS];
+  logic [2:0]  request_burst   [AHB_IDS];
+  int          request_resp    [AHB_IDS];
+  logic [31:0] request_rdata   [AHB_IDS];
+  bit          request_started [AHB_IDS];
+
+  int  request_next = 0;
+  int  request_queue [$];
+  int  address_id = -1;
+  int  data_id = -1;
+  bit  data_to_dut = 1'b0;
+  bit  data_to_other = 1'b0;
+  int  other_wait = 0;
+  bit  bus_accept = 1'b1;
+  bit  error_first = 1'b0;
+  int  wait_cycles = 0;
+  bit  junk_in_reset = 1'b0;
+  int  hreset_cycles = 0;
+
+  assign ahb_hready = data_to_dut ? ahb_hreadyout : !(data_to_other && other_wait > 0);
+
+  function automatic void drive_address_phase();
+    ahb_hburst = HBURST_SINGLE;
+    ahb_hprot = 4'(random32());
+    if (address_id < 0) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_haddr = 13'(random32());
+      ahb_hwrite = 1'(random32());
+      ahb_hsize = HSIZE_WORD;
+      return;
+    end
+    request_started[address_id] = 1'b1;
+    ahb_haddr = request_address[address_id];
+    ahb_hsize = request_size[address_id];
+    ahb_hburst = request_burst[address_id];
+    ahb_hwrite = request_kind[address_id] == KIND_WRITE;
+    case (request_kind[address_id])
+      KIND_READ, KIND_WRITE: begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+      end
+      KIND_IDLE_SEL: begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_IDLE;
+      end
+      KIND_BUSY: begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_BUSY;
+      end
+      default: begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_hwrite = 1'(random32());
+      end
+    endcase
+  endfunction
+
+  function automatic void complete_data_phase(input int resp);
+    request_resp[data_id] = resp;
+    request_rdata[data_id] = ahb_hrdata;
+    note_progress();
+  endfunction
+
+  always @(negedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      if (address_id >= 0)
+        request_resp[address_id] = RESP_ABORTED;
+      if (data_id >= 0 && request_resp[data_id] == RESP_PENDING)
+        request_resp[data_id] = RESP_ABORTED;
+      address_id = -1;
+      data_id = -1;
+      data_to_dut = 1'b0;
+      data_to_other = 1'b0;
+      other_wait = 0;
+      error_first = 1'b0;
+      bus_accept = 1'b1;
+      wait_cycles = 0;
+      drive_address_phase();
+
+      // Drive writes into the slave while it is held in reset, which it must ignore.
+      if (junk_in_reset) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_hwrite = 1'b1;
+        ahb_haddr = 1'(random32()) ? ADDR_CONTROL : ADDR_IRQ_ENABLE;
+        ahb_hwdata = random32();
+      end
+    end else begin
+      // Move the pipeline on after a transfer boundary
+      if (bus_accept) begin
+        data_id = address_id;
+        data_to_dut = data_id >= 0 && request_kind[data_id] != KIND_OTHER;
+        data_to_other = data_id >= 0 && request_kind[data_id] == KIND_OTHER;
+        other_wait = data_to_other ? random_below(4) : 0;
+        error_first = 1'b0;
+        wait_cycles = 0;
+        ahb_hwdata = (data_id >= 0 && request_kind[data_id] == KIND_WRITE) ? request_data[data_id] : random32();
+        address_id = -1;
+        if (request_queue.size() > 0)
+          address_id = request_queue.pop_front();
+        drive_address_phase();
+      end else begin
+        if (data_to_other && other_wait > 0)
+          other_wait--;
+
+        // An IDLE address phase may turn into a transfer while the bus waits.
+        if (address_id < 0 && request_queue.size() > 0) begin
+          address_id = request_queue.pop_front();
+          drive_address_phase();
+        end
+      end
+
+      // Check the response of the design
+      if (data_to_dut && judge) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp}))
+          stop_run("ahb_hreadyout or ahb_hresp unknown in a data phase");
+        if (request_kind[data_id] == KIND_IDLE_SEL || request_kind[data_id] == KIND_BUSY) begin
+          if (!ahb_hreadyout || ahb_hresp)
+            stop_run("IDLE or BUSY transfer did not get a zero-wait OKAY");
+          complete_data_phase(RESP_OKAY);
+        end else if (ahb_hresp && !ahb_hreadyout) begin
+          if (error_first)
+            stop_run($sformatf("ERROR response to 0x%03h longer than two cycles", request_address[data_id]));
+          error_first = 1'b1;
+        end else if (ahb_hresp && ahb_hreadyout) begin
+          if (!error_first)
+            stop_run($sformatf("one-cycle ERROR response to 0x%03h", request_address[data_id]));
+          complete_data_phase(RESP_ERROR);
+        end else if (ahb_hreadyout) begin
+          if (error_first)
+            stop_run($sformatf("ERROR response to 0x%03h ended with OKAY", request_address[data_id]));
+          complete_data_phase(RESP_OKAY);
+        end else begin
+          if (error_first)
+            stop_run($sformatf("ERROR response to 0x%03h broken by a wait state", request_address[data_id]));
+          wait_cycles++;
+          if (wait_cycles > 4000)
+            stop_run($sformatf("transfer to 0x%03h waits for ever", request_address[data_id]));
+        end
+      end else if (data_to_other && other_wait == 0) begin
+        request_resp[data_id] = RESP_OKAY;
+      end
+
+      // Take the bus hready from the slave that owns the data phase, not from the net, which lags a step.
+      if (data_to_dut)
+        bus_accept = ahb_hreadyout === 1'b1;
+      else
+        bus_accept = !(data_to_other && other_wait > 0);
+    end
+  end
+
+  // Coded-bit source
+  logic [79:0] source_queue [$];
+  logic [79:0] source_beat = '0;
+  bit          source_have = 1'b0;
+  int          source_gap = 0;
+  bit          source_fire = 1'b0;
+  longint      source_sent = 0;
+
+  always @(negedge clk) begin
+    if (source_fire) begin
+      source_sent++;
+      source_have = 1'b0;
+      note_progress();
+    end
+    if (!source_have && source_queue.size() > 0) begin
+      source_beat = source_queue.pop_front();
+      source_have = 1'b1;
+      source_gap = int'(source_beat[79:72]);
+    end
+    if (source_have && source_gap == 0) begin
+      coded_valid = 1'b1;
+      coded_data = source_beat[63:0];
+      coded_radio = source_beat[65:64];
+      coded_last = source_beat[66];
+    end else begin
+      coded_valid = 1'b0;
+      coded_data = {random32(), random32()};
+      coded_radio = 2'(random32());
+      coded_last = 1'(random32());
+      if (source_have)
+        source_gap--;
+    end
+    if (judge && rst_n === 1'b1 && $isunknown(coded_ready))
+      stop_run("coded_ready unknown");
+    source_fire = coded_valid && coded_ready === 1'b1;
+  end
+
+  // Precoder sink
+  logic [335:0] precoder_beat;
+
+  always_comb begin
+    precoder_beat = '0;
+    precoder_beat[7:0] = precoder_lane_valid;
+    precoder_beat[9:8] = precoder_radio;
+    precoder_beat[10] = precoder_last;
+    for (int lane = 0; lane < 8; lane++) begin
+      precoder_beat[16 + 40 * lane +: 12] = precoder_i[12 * lane +: 12];
+      precoder_beat[28 + 40 * lane +: 12] = precoder_q[12 * lane +: 12];
+      precoder_beat[40 + 40 * lane +: 12] = precoder_tone[12 * lane +: 12];
+      precoder_beat[52 + 40 * lane +: 3] = precoder_stream[3 * lane +: 3];
+    end
+  end
+
+  logic [335:0] expect_file [EXPECT_LINES];
+  int           expect_queue [$];
+  bit           expect_full [$];
+  longint       sink_count = 0;
+  longint       sink_discarded = 0;
+  bit           sink_discard = 1'b0;
+  int           ready_percent = 100;
+  int           stall_left = 0;
+  bit           hold_pending = 1'b0;
+  logic [335:0] hold_beat = '0;
+  longint       pass_end_cycles [$];
+
+  function automatic string beat_difference(input logic [335:0] got, input logic [335:0] want,
+                                            input logic [335:0] mask);
+    string text;
+    text = $sformatf("lane_valid %02h/%02h radio %0d/%0d last %0d/%0d", got[7:0], want[7:0],
+                     got[9:8], want[9:8], got[10], want[10]);
+    for (int lane = 0; lane < 8; lane++) begin
+      if ((got[16 + 40 * lane +: 40] & mask[16 + 40 * lane +: 40]) !==
+          (want[16 + 40 * lane +: 40] & mask[16 + 40 * lane +: 40]))
+        text = {text, $sformatf("; lane %0d i %0d/%0d q %0d/%0d tone %0d/%0d stream %0d/%0d", lane,
+                                $signed(got[16 + 40 * lane +: 12]), $signed(want[16 + 40 * lane +: 12]),
+                                $signed(got[28 + 40 * lane +: 12]), $signed(want[28 + 40 * lane +: 12]),
+                                got[40 + 40 * lane +: 12], want[40 + 40 * lane +: 12],
+                                got[52 + 40 * lane +: 3], want[52 + 40 * lane +: 3])};
+    end
+    return text;
+  endfunction
+
+  task automatic take_beat();
+    int index;
+    bit full;
+    logic [335:0] mask;
+    note_progress();
+    if (sink_discard) begin
+      sink_discarded++;
+      return;
+    end
+    if (expect_queue.size() == 0)
+      stop_run($sformatf("unexpected precoder beat after %0d beats: %s", sink_count,
+                     beat_difference(precoder_beat, '0, '1)));
+    index = expect_queue.pop_front();
+    full = expect_full.pop_front();
+    mask = full ? '1 : shape_mask();
+    if ((precoder_beat & mask) !== (expect_file[index] & mask))
+      stop_run($sformatf("precoder beat %0d (line %0d of %s/expect.hex) differs, got/expected: %s",
+                     sink_count, index + 1, case_name, beat_difference(precoder_beat, expect_file[index], mask)));
+    sink_count++;
+    if (precoder_last)
+      pass_end_cycles.push_back(cycle);
+  endtask
+
+  always @(negedge clk) begin
+    // Choose precoder_ready for the next edge
+    if (ready_percent >= 100) begin
+      precoder_ready = 1'b1;
+    end else if (stall_left > 0) begin
+      precoder_ready = 1'b0;
+      stall_left--;
+    end else begin
+      precoder_ready = random_below(100) < ready_percent;
+      if (random_below(150) == 0)
+        stall_left = 20 + random_below(300);
+    end
+
+    if (judge) begin
+      if (rst_n !== 1'b1) begin
+        hold_pending = 1'b0;
+      end else begin
+        if ($isunknown(precoder_valid))
+          stop_run("precoder_valid unknown");
+        if (hold_pending && (precoder_valid !== 1'b1 || precoder_beat !== hold_beat))
+          stop_run($sformatf("precoder beat changed while precoder_ready was low: %s",
+                         beat_difference(precoder_beat, hold_beat, '1)));
+        hold_pending = precoder_valid && !precoder_ready;
+        hold_beat = precoder_beat;
+        if (precoder_valid && precoder_ready)
+          take_beat();
+      end
+    end
+  end
+
+  // Ports must take nothing while their logic is in reset
+  int core_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      core_reset_cycles <= core_reset_cycles + 1;
+    else
+      core_reset_cycles <= 0;
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1)
+      hreset_cycles <= hreset_cycles + 1;
+    else
+      hreset_cycles <= 0;
+  end
+
+  always @(negedge clk) begin
+    if (core_reset_cycles >= 6) begin
+      if (coded_ready !== 1'b0)
+        stop_run("coded_ready not low during core reset");
+      if (precoder_valid !== 1'b0)
+        stop_run("precoder_valid not low during core reset");
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (hreset_cycles >= 6 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      stop_run("ahb_hreadyout not high or ahb_hresp not low during fabric reset");
+  end
+
+  // Watchdog
+  bit busy = 1'b0;
+
+  always @(posedge clk) begin
+    busy = expect_queue.size() > 0 || source_queue.size() > 0 || source_have || request_queue.size() > 0
+           || address_id >= 0 || data_id >= 0 && request_resp[data_id] == RESP_PENDING;
+    if (!busy)
+      last_progress = cycle;
+    else if (cycle - last_progress > 50000)
+      stop_run($sformatf("watchdog: no progress for 50000 cycles, %0d beats awaited, %0d beats to send",
+                     expect_queue.size(), source_queue.size()));
+  end
+
+  initial begin
+    #20ms;
+    stop_run("run exceeded 20 ms of simulated time");
+  end
+
+  // Register and table shadow
+  logic [31:0] shadow_control;
+  logic [31:0] shadow_irq_enable;
+  logic [31:0] shadow_irq_status;
+  logic [31:0] shadow_length_errors;
+  logic [31:0] shadow_dropped;
+  logic [31:0] shadow_range [3];
+  logic [31:0] shadow_entries [3];
+  logic [31:0] shadow_ru [3][256];
+  bit          shadow_ru_known [3][256];
+  logic [31:0] shadow_user [64];
+  bit          shadow_user_known [64];
+
+  // Vector files
+  logic [63:0] ahb_file [AHB_LINES];
+  logic [79:0] beat_file [BEAT_LINES];
+  int ahb_count = 0;
+  int beat_count = 0;
+  int expect_count = 0;
+
+  int symbol_count = 0;
+  int symbol_first [MAX_SYMBOLS];
+  int symbol_beats [MAX_SYMBOLS];
+  int symbol_radio [MAX_SYMBOLS];
+  int symbol_passes [MAX_SYMBOLS];
+  int symbol_expect_first [MAX_SYMBOLS];
+  int symbol_expect_beats [MAX_SYMBOLS];
+  bit symbol_length_error [MAX_SYMBOLS];
+  bit symbol_dropped [MAX_SYMBOLS];
+  logic [2:0] radios_present = '0;
+
+  // Traffic
+  localparam int COMPARE_NONE = 0;
+  localparam int COMPARE_FULL = 1;
+  localparam int COMPARE_SHAPE = 2;
+
+  // Keep the test steps in a class, so that Verilator compiles each once instead of inlining it at every call.
+  class bench_steps;
+
+    task fail(input string reason);
+      stop_run(reason);
+    endtask
+
+    function int ahb_post(input int kind, input logic [12:0] address, input logic [31:0] data,
+                          input logic [2:0] size, input logic [2:0] burst);
+      int id;
+      id = request_next;
+      request_next = (request_next + 1) % AHB_IDS;
+      request_kind[id] = kind;
+      request_address[id] = address;
+      request_data[id] = data;
+      request_size[id] = size;
+      request_burst[id] = burst;
+      request_resp[id] = RESP_PENDING;
+      request_rdata[id] = '0;
+      request_started[id] = 1'b0;
+      request_queue.push_back(id);
+      return id;
+    endfunction
+
+    function int post_read(input logic [12:0] address);
+      return ahb_post(KIND_READ, address, '0, HSIZE_WORD, HBURST_SINGLE);
+    endfunction
+
+    function int post_write(input logic [12:0] address, input logic [31:0] data);
+      return ahb_post(KIND_WRITE, address, data, HSIZE_WORD, HBURST_SINGLE);
+    endfunction
+
+    task ahb_wait(input int id);
+      int guard;
+      guard = 0;
+      while (request_resp[id] == RESP_PENDING) begin
+        @(negedge hclk);
+        guard++;
+        if (guard > 20000)
+          fail($sformatf("AHB transfer at 0x%03h never completed", request_address[id]));
+      end
+    endtask
+
+    function void source_abort();
+      source_queue.delete();
+      source_have = 1'b0;
+      source_fire = 1'b0;
+      coded_valid = 1'b0;
+    endfunction
+
+    function longint source_target();
+      return source_sent + source_queue.size() + (source_have ? 1 : 0);
+    endfunction
+
+    task wait_source(input longint target);
+      longint start;
+      start = cycle;
+      while (source_sent < target) begin
+        @(negedge clk);
+        if (cycle - start > 400000)
+          fail("coded-bit source stalled");
+      end
+    endtask
+
+    function void reset_core_shadow();
+      shadow_control = '0;
+      shadow_irq_enable = '0;
+      shadow_irq_status = '0;
+      shadow_length_errors = '0;
+      shadow_dropped = '0;
+      for (int radio = 0; radio < 3; radio++) begin
+        shadow_range[radio] = '0;
+        shadow_entries[radio] = '0;
+      end
+    endfunction
+
+    function void forget_tables();
+      for (int radio = 0; radio < 3; radio++)
+        for (int entry = 0; entry < 256; entry++)
+          shadow_ru_known[radio][entry] = 1'b0;
+      for (int entry = 0; entry < 64; entry++)
+        shadow_user_known[entry] = 1'b0;
+    endfunction
+
+    function logic [12:0] ru_address(input int radio, input int entry);
+      return ADDR_RU_TABLE + 13'(radio * 1024 + entry * 4);
+    endfunction
+
+    function logic [12:0] user_address(input int entry);
+      return ADDR_USER_TABLE + 13'(entry * 4);
+    endfunction
+
+    function void apply_write(input logic [12:0] address, input logic [31:0] data);
+      if (is_ru_table(address)) begin
+        shadow_ru[(address - ADDR_RU_TABLE) >> 10][address[9:2]] = data;
+        shadow_ru_known[(address - ADDR_RU_TABLE) >> 10][address[9:2]] = 1'b1;
+      end else if (is_user_table(address)) begin
+        shadow_user[address[7:2]] = data & 32'h0FFF_FFFF;
+        shadow_user_known[address[7:2]] = 1'b1;
+      end else begin
+        case (address)
+          ADDR_CONTROL: shadow_control = data & 32'h7;
+          ADDR_IRQ_STATUS: shadow_irq_status = shadow_irq_status & ~(data & 32'h1);
+          ADDR_IRQ_ENABLE: shadow_irq_enable = data & 32'h1;
+          ADDR_LENGTH_ERRORS: shadow_length_errors = '0;
+          ADDR_DROPPED_SYMBOLS: shadow_dropped = '0;
+          13'h020, 13'h024, 13'h028: shadow_range[(address - ADDR_USER_RANGE) >> 2] = data & 32'h3F3F;
+          13'h030, 13'h034, 13'h038: shadow_entries[(address - ADDR_ENTRIES) >> 2] = data & 32'h1FF;
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // Expected response to a word write
+    function int write_rule(input logic [12:0] address, input logic [2:0] running);
+      int owner;
+      if (!is_mapped(address))
+        return RESP_ERROR;
+      if (address == ADDR_ID || address == ADDR_STATUS)
+        return RESP_ANY;
+      if (address >= 13'h020 && address <= 13'h028)
+        return running == 3'b000 ? RESP_OKAY : RESP_ERROR;
+      if (address >= 13'h030 && address <= 13'h038)
+        return running[(address - ADDR_ENTRIES) >> 2] ? RESP_ERROR : RESP_OKAY;
+      if (is_ru_table(address))
+        return running[(address - ADDR_RU_TABLE) >> 10] ? RESP_ERROR : RESP_OKAY;
+      if (is_user_table(address)) begin
+        owner = user_owner(int'(address[7:2]), shadow_range[0], shadow_range[1], shadow_range[2]);
+        return (owner < 3 && running[owner]) ? RESP_ERROR : RESP_OKAY;
+      end
+      return RESP_OKAY;
+    endfunction
+
+    function string resp_name(input int resp);
+      case (resp)
+        RESP_OKAY: return "OKAY";
+        RESP_ERROR: return "ERROR";
+        RESP_ABORTED: return "aborted";
+        RESP_PENDING: return "pending";
+        default: return "any";
+      endcase
+    endfunction
+
+    task check_resp(input int id, input int expected);
+      if (expected != RESP_ANY && request_resp[id] != expected)
+        fail($sformatf("%s of 0x%03h got %s, expected %s", request_kind[id] == KIND_WRITE ? "write" : "read",
+                       request_address[id], resp_name(request_resp[id]), resp_name(expected)));
+    endtask
+
+    task reg_write(input logic [12:0] address, input logic [31:0] data, input int expected);
+      int id;
+      id = post_write(address, data);
+      ahb_wait(id);
+      check_resp(id, expected);
+      if (request_resp[id] == RESP_OKAY)
+        apply_write(address, data);
+    endtask
+
+    task reg_read(input logic [12:0] address, input int expected, output logic [31:0] value);
+      int id;
+      id = post_read(address);
+      ahb_wait(id);
+      check_resp(id, expected);
+      value = request_rdata[id];
+    endtask
+
+    task reg_check(input logic [12:0] address, input logic [31:0] expected);
+      logic [31:0] value;
+      reg_read(address, RESP_OKAY, value);
+      if (value !== expected)
+        fail($sformatf("read of 0x%03h gave %08h, expected %08h", address, value, expected));
+    endtask
+
+    // Compare every register with the shadow
+    task check_registers();
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_CONTROL, shadow_control);
+      reg_check(ADDR_IRQ_STATUS, shadow_irq_status);
+      reg_check(ADDR_IRQ_ENABLE, shadow_irq_enable);
+      reg_check(ADDR_LENGTH_ERRORS, shadow_length_errors);
+      reg_check(ADDR_DROPPED_SYMBOLS, shadow_dropped);
+      for (int radio = 0; radio < 3; radio++) begin
+        reg_check(ADDR_USER_RANGE + 13'(4 * radio), shadow_range[radio]);
+        reg_check(ADDR_ENTRIES + 13'(4 * radio), shadow_entries[radio]);
+      end
+    endtask
+
+    task check_tables();
+      int ids [$];
+      logic [12:0] address;
+      logic [31:0] want;
+      for (int radio = 0; radio < 3; radio++)
+        for (int entry = 0; entry < 256; entry++)
+          if (shadow_ru_known[radio][entry])
+            ids.push_back(post_read(ru_address(radio, entry)));
+      for (int entry = 0; entry < 64; entry++)
+        if (shadow_user_known[entry])
+          ids.push_back(post_read(user_address(entry)));
+      foreach (ids[n]) begin
+        ahb_wait(ids[n]);
+        check_resp(ids[n], RESP_OKAY);
+        address = request_address[ids[n]];
+        want = is_user_table(address) ? shadow_user[address[7:2]] : shadow_ru[(address - ADDR_RU_TABLE) >> 10][address[9:2]];
+        if (request_rdata[ids[n]] !== want)
+          fail($sformatf("table read of 0x%03h gave %08h, expected %08h", address, request_rdata[ids[n]], want));
+      end
+      $display("[%0d] %0d table entries read back", cycle, ids.size());
+    endtask
+
+    // Wait until STATUS shows exactly the radios in running
+    task wait_status(input logic [2:0] running);
+      logic [31:0] value;
+      for (int poll = 0; poll < 400; poll++) begin
+        reg_read(ADDR_STATUS, RESP_OKAY, value);
+        if (value[2:0] == running && value[31:3] == '0)
+          return;
+        repeat (20) @(posedge hclk);
+      end
+      fail($sformatf("STATUS stays at %08h, expected %0h", value, running));
+    endtask
+
+    // Resets
+    task hold_resets(input bit core, input bit fabric);
+      if (core)
+        rst_n = 1'b0;
+      if (fabric)
+        hresetn = 1'b0;
+      #(reset_length_ns);
+      if (fabric)
+        junk_in_reset = 1'b0;
+    endtask
+
+    task release_core();
+      @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+    endtask
+
+    task release_fabric();
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+    endtask
+
+    task settle();
+      repeat (12) @(posedge hclk);
+    endtask
+
+    task require_file(input string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0)
+        fail($sformatf("cannot read %s", path));
+      $fclose(handle);
+    endtask
+
+    task load_case(input string name);
+      string folder;
+      case_name = name;
+      folder = {case_root, "/", name};
+      require_file({folder, "/ahb.hex"});
+      require_file({folder, "/beats.hex"});
+      require_file({folder, "/expect.hex"});
+      for (int line = 0; line < AHB_LINES; line++)
+        ahb_file[line] = AHB_END;
+      for (int line = 0; line < BEAT_LINES; line++)
+        beat_file[line] = BEAT_END;
+      for (int line = 0; line < EXPECT_LINES; line++)
+        expect_file[line] = EXPECT_END;
+      $readmemh({folder, "/ahb.hex"}, ahb_file);
+      $readmemh({folder, "/beats.hex"}, beat_file);
+      $readmemh({folder, "/expect.hex"}, expect_file);
+      ahb_count = 0;
+      while (ahb_count < AHB_LINES && ahb_file[ahb_count] !== AHB_END)
+        ahb_count++;
+      beat_count = 0;
+      while (beat_count < BEAT_LINES && beat_file[beat_count] !== BEAT_END)
+        beat_count++;
+      expect_count = 0;
+      while (expect_count < EXPECT_LINES && expect_file[expect_count] !== EXPECT_END)
+        expect_count++;
+      if (ahb_count == AHB_LINES || beat_count == BEAT_LINES || expect_count == EXPECT_LINES)
+        fail($sformatf("case %s has no terminator line or is too long", name));
+      $display("[%0d] case %s: %0d register writes, %0d beats, %0d precoder beats", cycle, name,
+               ahb_count, beat_count, expect_count);
+    endtask
+
+    // Write the configuration of the case, back to back, expecting OKAY throughout
+    task load_config(input bit tables);
+      int ids [$];
+      logic [12:0] address;
+      for (int line = 0; line < ahb_count; line++) begin
+        address = ahb_file[line][44:32];
+        if (ahb_file[line][63:45] != '0)
+          fail($sformatf("ahb.hex line %0d: address %08h outside the block", line + 1, ahb_file[line][63:32]));
+        if (tables || !(is_ru_table(address) || is_user_table(address)))
+          ids.push_back(post_write(address, ahb_file[line][31:0]));
+      end
+      foreach (ids[n]) begin
+        ahb_wait(ids[n]);
+        check_resp(ids[n], RESP_OKAY);
+        apply_write(request_address[ids[n]], request_data[ids[n]]);
+      end
+      $display("[%0d] configuration written: CONTROL %0h, ENTRIES %0d %0d %0d", cycle, shadow_control,
+               shadow_entries[0], shadow_entries[1], shadow_entries[2]);
+    endtask
+
+    // Beats a radio's symbol needs, and precoder beats of one of its passes
+    function int radio_symbol_beats(input int radio);
+      int total;
+      total = 0;
+      for (int entry = 0; entry < int'(shadow_entries[radio]); entry++)
+        total += entry_beats(shadow_ru[radio][entry], shadow_user[shadow_ru[radio][entry][20:15]][27:0]);
+      return total;
+    endfunction
+
+    function int radio_pass_beats(input int radio);
+      int total;
+      total = 0;
+      for (int entry = 0; entry < int'(shadow_entries[radio]); entry++)
+        if (entry == 0 || shadow_ru[radio][entry][21])
+          total += steps_per_ru(shadow_ru[radio][entry][2:0]);
+      return total;
+    endfunction
+
+    // Split the case into symbols and match each with its passes in expect.hex
+    task segment_case();
+      int beat;
+      int line;
+      int radio;
+      int lasts;
+      int pass_beats;
+      symbol_count = 0;
+      radios_present = '0;
+      beat = 0;
+      line = 0;
+      while (beat < beat_count) begin
+        if (symbol_count == MAX_SYMBOLS)
+          fail("too many symbols in the case");
+        radio = int'(beat_file[beat][65:64]);
+        symbol_first[symbol_count] = beat;
+        while (beat < beat_count && !beat_file[beat][66])
+          beat++;
+        if (beat == beat_count)
+          fail("beats.hex ends inside a symbol");
+        beat++;
+        symbol_beats[symbol_count] = beat - symbol_first[symbol_count];
+        symbol_radio[symbol_count] = radio;
+        symbol_dropped[symbol_count] = radio == 3 || !shadow_control[radio];
+        symbol_length_error[symbol_count] = 1'b0;
+        symbol_passes[symbol_count] = 0;
+        if (!symbol_dropped[symbol_count]) begin
+          symbol_length_error[symbol_count] = shadow_entries[radio] == 0
+                                              || symbol_beats[symbol_count] != radio_symbol_beats(radio);
+          if (shadow_entries[radio] != 0)
+            symbol_passes[symbol_count] = radio == 0 ? 2 : 1;
+        end
+        symbol_expect_first[symbol_count] = line;
+        lasts = 0;
+        pass_beats = 0;
+        while (lasts < symbol_passes[symbol_count]) begin
+          if (line >= expect_count)
+            fail($sformatf("expect.hex ends before the passes of symbol %0d", symbol_count));
+          if (int'(expect_file[line][9:8]) != radio)
+            fail($sformatf("expect.hex line %0d: radio %0d, symbol %0d is radio %0d", line + 1,
+                           expect_file[line][9:8], symbol_count, radio));
+          pass_beats++;
+          if (expect_file[line][10]) begin
+            if (pass_beats != radio_pass_beats(radio))
+              fail($sformatf("expect.hex line %0d: pass of %0d beats, the tables give %0d", line + 1,
+                             pass_beats, radio_pass_beats(radio)));
+            lasts++;
+            pass_beats = 0;
+          end
+          line++;
+        end
+        symbol_expect_beats[symbol_count] = line - symbol_expect_first[symbol_count];
+        if (symbol_passes[symbol_count] > 0)
+          radios_present[radio] = 1'b1;
+        symbol_count++;
+      end
+      if (line != expect_count)
+        fail($sformatf("expect.hex holds %0d beats, the symbols' passes %0d", expect_count, line));
+    endtask
+
+    function int count_length_errors();
+      int total;
+      total = 0;
+      for (int symbol = 0; symbol < symbol_count; symbol++)
+        total += symbol_length_error[symbol];
+      return total;
+    endfunction
+
+    function int count_dropped();
+      int total;
+      total = 0;
+      for (int symbol = 0; symbol < symbol_count; symbol++)
+        total += symbol_dropped[symbol];
+      return total;
+    endfunction
+
+    function void expect_symbol(input int symbol, input int compare);
+      if (compare == COMPARE_NONE)
+        return;
+      for (int line = 0; line < symbol_expect_beats[symbol]; line++) begin
+        expect_queue.push_back(symbol_expect_first[symbol] + line);
+        expect_full.push_back(compare == COMPARE_FULL);
+      end
+    endfunction
+
+    function void send_symbol(input int symbol, input int compare);
+      for (int beat = 0; beat < symbol_beats[symbol]; beat++)
+        source_queue.push_back(beat_file[symbol_first[symbol] + beat]);
+      expect_symbol(symbol, compare);
+    endfunction
+
+    function void send_all();
+      for (int symbol = 0; symbol < symbol_count; symbol++)
+        send_symbol(symbol, COMPARE_FULL);
+    endfunction
+
+    task wait_drain();
+      longint start;
+      start = cycle;
+      while (source_queue.size() > 0 || source_have || expect_queue.size() > 0) begin
+        @(negedge clk);
+        if (cycle - start > 2000000)
+          fail("traffic did not drain");
+      end
+    endtask
+
+    task wait_output(input longint beats);
+      longint target;
+      target = sink_count + beats;
+      while (sink_count < target && expect_queue.size() > 0)
+        @(negedge clk);
+    endtask
+
+    task check_quiet();
+      repeat (300) @(negedge clk);
+      if (expect_queue.size() != 0)
+        fail("precoder beats still awaited");
+    endtask
+
+    function int first_symbol_of(input int radio);
+      for (int symbol = 0; symbol < symbol_count; symbol++)
+        if (symbol_radio[symbol] == radio && symbol_passes[symbol] > 0)
+          return symbol;
+      return -1;
+    endfunction
+
+    function int longest_symbol();
+      int best;
+      best = -1;
+      for (int symbol = 0; symbol < symbol_count; symbol++)
+        if (symbol_passes[symbol] > 0 && (best < 0 || symbol_beats[symbol] > symbol_beats[best]))
+          best = symbol;
+      return best;
+    endfunction
+
+    // Bring the block up from its start state with both resets at their minimum length
+    task start_bench();
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      reset_core_shadow();
+      forget_tables();
+      #(reset_length_ns);
+      fork
+        release_core();
+        release_fabric();
+      join
+      settle();
+      judge = 1'b1;
+    endtask
+
+    task expect_counters(input int length_errors, input int dropped);
+      shadow_length_errors = length_errors > 65535 ? 65535 : length_errors;
+      shadow_dropped = dropped > 65535 ? 65535 : dropped;
+      reg_check(ADDR_LENGTH_ERRORS, shadow_length_errors);
+      reg_check(ADDR_DROPPED_SYMBOLS, shadow_dropped);
+      reg_check(ADDR_IRQ_STATUS, shadow_irq_status);
+    endtask
+
+    // Run a case from its vector files
+    task run_case(input string name);
+      load_case(name);
+      load_config(1'b1);
+      segment_case();
+      $display("[%0d] %0d symbols, radios %03b, %0d length errors and %0d dropped expected", cycle,
+               symbol_count, radios_present, count_length_errors(), count_dropped());
+      send_all();
+      wait_drain();
+      $display("[%0d] %0d precoder beats compared", cycle, sink_count);
+      if (count_length_errors() > 0)
+        shadow_irq_status = 32'h1;
+      expect_counters(count_length_errors(), count_dropped());
+      wait_status(shadow_control[2:0]);
+      check_quiet();
+    endtask
+
+    // Sustained workload and its period
+    task run_workload();
+      int passes_per_set [$];
+      int ends [$];
+      int pass_total;
+      int radios_in_set [$];
+      int periods [$];
+      int last_set;
+      int period;
+      run_case(case_name);
+      for (int symbol = 0; symbol < symbol_count; symbol++) begin
+        if (symbol_radio[symbol] == 0 && symbol_passes[symbol] > 0) begin
+          passes_per_set.push_back(0);
+          radios_in_set.push_back(0);
+        end
+        if (passes_per_set.size() > 0) begin
+          last_set = passes_per_set.size() - 1;
+          passes_per_set[last_set] += symbol_passes[symbol];
+          if (symbol_passes[symbol] > 0)
+            radios_in_set[last_set] |= 1 << symbol_radio[symbol];
+        end else if (symbol_passes[symbol] > 0) begin
+          fail("workload does not begin with a radio A symbol");
+        end
+      end
+      pass_total = 0;
+      foreach (passes_per_set[set]) begin
+        pass_total += passes_per_set[set];
+        if (radios_in_set[set] == 7 && pass_total <= pass_end_cycles.size())
+          ends.push_back(int'(pass_end_cycles[pass_total - 1]));
+        else
+          ends.push_back(-1);
+      end
+      for (int set = 1; set < ends.size(); set++) begin
+        if (ends[set] >= 0 && ends[set - 1] >= 0) begin
+          $display("[%0d] period %0d: %0d cycles", cycle, set, ends[set] - ends[set - 1]);
+          periods.push_back(ends[set] - ends[set - 1]);
+        end
+      end
+      if (periods.size() == 0)
+        fail("workload holds fewer than two complete sets of A, B and C symbols");
+
+      // Leave out the first period, which starts from an empty block, where there are others.
+      if (periods.size() > 1)
+        void'(periods.pop_front());
+      period = 0;
+      foreach (periods[n])
+        period = periods[n] > period ? periods[n] : period;
+      $display("FIGURE period_cycles %0d", period);
+      if (period > 13600)
+        fail($sformatf("period of %0d cycles exceeds 13600", period));
+    endtask
+
+    // Pick a value for the rule checks, keeping the ranges
+    function logic [31:0] rule_value(input logic [12:0] address);
+      if (address >= ADDR_USER_RANGE && address <= ADDR_USER_RANGE + 13'h8)
+        return shadow_range[(address - ADDR_USER_RANGE) >> 2];
+      if (address >= ADDR_ENTRIES && address <= ADDR_ENTRIES + 13'h8)
+        return 32'(random_below(257));
+      return random32();
+    endfunction
+
+    // Register access rules, ranges, ERROR cases and table read-back
+    task check_access_rules();
+      logic [31:0] value;
+      int ids [$];
+      logic [12:0] unmapped [$];
+      logic [12:0] owned [$];
+      logic [2:0] running_sets [$];
+
+      $display("[%0d] reset values and register fields", cycle);
+      check_registers();
+      reg_check(ADDR_STATUS, 32'h0);
+      for (int radio = 0; radio < 3; radio++) begin
+        reg_write(ADDR_USER_RANGE + 13'(4 * radio), 32'hFFFF_FFFF, RESP_OKAY);
+        reg_write(ADDR_ENTRIES + 13'(4 * radio), 32'hFFFF_FE00 | 32'(100 + 78 * radio), RESP_OKAY);
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, RESP_OKAY);
+      reg_write(ADDR_CONTROL, 32'hFFFF_FFF8 | 32'h5, RESP_OKAY);
+      check_registers();
+      reg_check(ADDR_STATUS, 32'h5);
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+
+      // Write the read-only registers, which must keep their values whatever the response
+      reg_write(ADDR_ID, 32'h0, RESP_ANY);
+      reg_write(ADDR_STATUS, 32'h7, RESP_ANY);
+      reg_check(ADDR_ID, ID_VALUE);
+      reg_check(ADDR_STATUS, 32'h0);
+
+      $display("[%0d] ERROR responses", cycle);
+      reg_write(ru_address(1, 9), 32'hC001_D00D, RESP_OKAY);
+      reg_write(user_address(7), 32'h0123_4567, RESP_OKAY);
+      unmapped = '{13'h01C, 13'h02C, 13'h03C, 13'h040, 13'h100, 13'h3FC, 13'h1100, 13'h1800, 13'h1FFC};
+      foreach (unmapped[n]) begin
+        ids.push_back(post_read(unmapped[n]));
+        ids.push_back(post_write(unmapped[n], random32()));
+      end
+      ids.push_back(ahb_post(KIND_READ, ADDR_CONTROL, '0, HSIZE_BYTE, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_WRITE, ADDR_CONTROL, 32'h7, HSIZE_BYTE, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_WRITE, ADDR_IRQ_ENABLE, 32'h1, HSIZE_HALF, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_WRITE, ADDR_ENTRIES, 32'h5, HSIZE_HALF, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_WRITE, ru_address(1, 9), 32'h1234_5678, HSIZE_BYTE, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_READ, user_address(7), '0, HSIZE_HALF, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_WRITE, user_address(7), 32'h0AB_CDEF, HSIZE_HALF, HBURST_SINGLE));
+      foreach (ids[n]) begin
+        ahb_wait(ids[n]);
+        check_resp(ids[n], RESP_ERROR);
+      end
+      ids.delete();
+      check_registers();
+      check_tables();
+
+      $display("[%0d] IDLE, BUSY and transfers to another slave", cycle);
+      ids.push_back(ahb_post(KIND_IDLE_SEL, ADDR_CONTROL, '0, HSIZE_WORD, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_READ, ADDR_ID, '0, HSIZE_WORD, HBURST_INCR));
+      ids.push_back(ahb_post(KIND_BUSY, ADDR_ID + 13'h4, '0, HSIZE_WORD, HBURST_INCR));
+      ids.push_back(ahb_post(KIND_OTHER, ADDR_CONTROL, 32'h7, HSIZE_WORD, HBURST_SINGLE));
+      ids.push_back(post_write(ADDR_ENTRIES + 13'h4, 32'h21));
+      ids.push_back(ahb_post(KIND_OTHER, ADDR_ENTRIES + 13'h4, 32'h3, HSIZE_WORD, HBURST_SINGLE));
+      ids.push_back(ahb_post(KIND_OTHER, ADDR_IRQ_ENABLE, 32'h1, HSIZE_WORD, HBURST_SINGLE));
+      ids.push_back(post_read(ADDR_ENTRIES + 13'h4));
+      ids.push_back(ahb_post(KIND_IDLE_SEL, ADDR_CONTROL, '0, HSIZE_WORD, HBURST_SINGLE));
+      foreach (ids[n]) begin
+        ahb_wait(ids[n]);
+        check_resp(ids[n], RESP_OKAY);
+      end
+      if (request_rdata[ids[1]] !== ID_VALUE || request_rdata[ids[7]] !== 32'h21)
+        fail("read data wrong beside IDLE, BUSY or another slave's transfers");
+      apply_write(ADDR_ENTRIES + 13'h4, 32'h21);
+      ids.delete();
+      check_registers();
+
+      $display("[%0d] write rules of the user ranges and tables", cycle);
+      reg_write(ADDR_USER_RANGE, 32'h0000_0F00, RESP_OKAY);
+      reg_write(ADDR_USER_RANGE + 13'h4, 32'h0000_1F0A, RESP_OKAY);
+      reg_write(ADDR_USER_RANGE + 13'h8, 32'h0000_2F20, RESP_OKAY);
+      owned = '{user_address(5), user_address(12), user_address(20), user_address(40), user_address(63),
+                ru_address(0, 3), ru_address(1, 7), ru_address(2, 255), ADDR_ENTRIES, ADDR_ENTRIES + 13'h4,
+                ADDR_ENTRIES + 13'h8, ADDR_USER_RANGE + 13'h4};
+      foreach (owned[n])
+        reg_write(owned[n], rule_value(owned[n]), RESP_OKAY);
+      running_sets = '{3'b001, 3'b010, 3'b100, 3'b101, 3'b111};
+      foreach (running_sets[set]) begin
+        reg_write(ADDR_CONTROL, 32'(running_sets[set]), RESP_OKAY);
+        foreach (owned[n])
+          reg_write(owned[n], rule_value(owned[n]), write_rule(owned[n], running_sets[set]));
+        check_registers();
+        check_tables();
+      end
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+      foreach (owned[n])
+        reg_write(owned[n], rule_value(owned[n]), RESP_OKAY);
+      check_tables();
+      for (int radio = 0; radio < 3; radio++) begin
+        reg_write(ADDR_USER_RANGE + 13'(4 * radio), 32'h0, RESP_OKAY);
+        reg_write(ADDR_ENTRIES + 13'(4 * radio), 32'h0, RESP_OKAY);
+      end
+    endtask
+
+    // Rewrite a stopped radio's tables while the other radios run
+    task rewrite_while_running();
+      logic [31:0] saved_ru [256];
+      logic [31:0] saved_user [64];
+      bit used_elsewhere [64];
+      bit rewrite_user [64];
+      logic [2:0] others;
+      int count;
+      int user;
+      for (int radio = 0; radio < 3; radio++) begin
+        if (!radios_present[radio])
+          continue;
+        others = radios_present & ~(3'b001 << radio);
+        count = int'(shadow_entries[radio]);
+        $display("[%0d] radio %0d stopped and its tables rewritten while radios %03b run", cycle, radio, others);
+
+        // Stop the radio and spoil its tables
+        reg_write(ADDR_CONTROL, shadow_control & ~(32'h1 << radio), RESP_OKAY);
+        wait_status(shadow_control[2:0]);
+        for (int entry = 0; entry < 64; entry++) begin
+          used_elsewhere[entry] = 1'b0;
+          rewrite_user[entry] = 1'b0;
+        end
+        for (int other = 0; other < 3; other++)
+          if (other != radio)
+            for (int entry = 0; entry < int'(shadow_entries[other]); entry++)
+              used_elsewhere[shadow_ru[other][entry][20:15]] = 1'b1;
+        for (int entry = 0; entry < count; entry++) begin
+          saved_ru[entry] = shadow_ru[radio][entry];
+          user = int'(shadow_ru[radio][entry][20:15]);
+          if (!used_elsewhere[user] && write_rule(user_address(user), shadow_control[2:0]) == RESP_OKAY)
+            rewrite_user[user] = 1'b1;
+          reg_write(ru_address(radio, entry), shadow_ru[radio][entry] ^ 32'h0000_0008, RESP_OKAY);
+        end
+        for (int entry = 0; entry < 64; entry++) begin
+          saved_user[entry] = shadow_user[entry];
+          if (rewrite_user[entry])
+            reg_write(user_address(entry), shadow_user[entry] ^ 32'h0800_0401, RESP_OKAY);
+        end
+
+        // Restore them while the others' symbols flow
+        for (int symbol = 0; symbol < symbol_count; symbol++)
+          if (symbol_radio[symbol] != radio)
+            send_symbol(symbol, symbol_passes[symbol] > 0 ? COMPARE_FULL : COMPARE_NONE);
+        for (int entry = 0; entry < count; entry++)
+          reg_write(ru_address(radio, entry), saved_ru[entry], RESP_OKAY);
+        for (int entry = 0; entry < 64; entry++)
+          if (rewrite_user[entry])
+            reg_write(user_address(entry), saved_user[entry], RESP_OKAY);
+        reg_write(ADDR_ENTRIES + 13'(4 * radio), shadow_entries[radio], RESP_OKAY);
+
+        // Refused writes while the others run
+        for (int other = 0; other < 3; other++) begin
+          if (other == radio || !shadow_control[other])
+            continue;
+          reg_write(ru_address(other, 0), random32(), RESP_ERROR);
+          reg_write(ADDR_ENTRIES + 13'(4 * other), shadow_entries[other], RESP_ERROR);
+          for (int entry = 0; entry < int'(shadow_entries[other]); entry++) begin
+            user = int'(shadow_ru[other][entry][20:15]);
+            if (write_rule(user_address(user), shadow_control[2:0]) == RESP_ERROR) begin
+              reg_write(user_address(user), shadow_user[user] ^ 32'h0000_0001, RESP_ERROR);
+              break;
+            end
+          end
+        end
+        if (shadow_control[2:0] != 3'b000)
+          reg_write(ADDR_USER_RANGE + 13'(4 * radio), shadow_range[radio], RESP_ERROR);
+        wait_drain();
+
+        // Start the radio again and send its symbols
+        reg_write(ADDR_CONTROL, shadow_control | (32'h1 << radio), RESP_OKAY);
+        for (int symbol = 0; symbol < symbol_count; symbol++)
+          if (symbol_radio[symbol] == radio)
+            send_symbol(symbol, COMPARE_FULL);
+        wait_drain();
+      end
+      check_tables();
+    endtask
+
+    // A table write racing the stop of its radio
+    task race_stop_and_write();
+      int symbol;
+      int radio;
+      int last_entry;
+      int half;
+      int stop_id;
+      int write_id;
+      logic [31:0] original;
+      int delays [$];
+      symbol = longest_symbol();
+      radio = symbol_radio[symbol];
+      last_entry = int'(shadow_entries[radio]) - 1;
+      original = shadow_ru[radio][last_entry];
+
+      // Stop while the symbol is still being written
+      half = symbol_beats[symbol] / 2;
+      if (half > 0) begin
+        $display("[%0d] radio %0d stopped halfway through a symbol", cycle, radio);
+        for (int beat = 0; beat < half; beat++)
+          source_queue.push_back(beat_file[symbol_first[symbol] + beat]);
+        expect_symbol(symbol, COMPARE_FULL);
+        wait_source(source_target());
+        reg_write(ADDR_CONTROL, shadow_control & ~(32'h1 << radio), RESP_OKAY);
+        reg_write(ru_address(radio, last_entry), original ^ 32'h0000_7FF8, RESP_ERROR);
+        for (int beat = half; beat < symbol_beats[symbol]; beat++)
+          source_queue.push_back(beat_file[symbol_first[symbol] + beat]);
+        wait_drain();
+        wait_status(shadow_control[2:0]);
+        reg_write(ru_address(radio, last_entry), original ^ 32'h0000_7FF8, RESP_OKAY);
+        reg_check(ru_address(radio, last_entry), original ^ 32'h0000_7FF8);
+        reg_write(ru_address(radio, last_entry), original, RESP_OKAY);
+        reg_write(ADDR_CONTROL, shadow_control | (32'h1 << radio), RESP_OKAY);
+      end
+
+      // Stop and write back to back at growing distances from the symbol's end
+      delays = '{0, 5, 10, 20, 40, 150, 1200};
+      foreach (delays[n]) begin
+        send_symbol(symbol, COMPARE_FULL);
+        wait_source(source_target());
+        repeat (delays[n]) @(negedge clk);
+        stop_id = post_write(ADDR_CONTROL, shadow_control & ~(32'h1 << radio));
+        write_id = post_write(ru_address(radio, last_entry), original ^ 32'h0000_7FF8);
+        ahb_wait(stop_id);
+        ahb_wait(write_id);
+        check_resp(stop_id, RESP_OKAY);
+        apply_write(ADDR_CONTROL, request_data[stop_id]);
+        if (request_resp[write_id] != RESP_OKAY && request_resp[write_id] != RESP_ERROR)
+          fail("table write after a stop was lost");
+        $display("[%0d] stop and write %0d cycles after the last beat: %s", cycle, delays[n],
+                 resp_name(request_resp[write_id]));
+        if (request_resp[write_id] == RESP_OKAY)
+          apply_write(ru_address(radio, last_entry), original ^ 32'h0000_7FF8);
+        wait_drain();
+        reg_check(ru_address(radio, last_entry), shadow_ru[radio][last_entry]);
+        wait_status(shadow_control[2:0]);
+        reg_write(ru_address(radio, last_entry), original, RESP_OKAY);
+        reg_write(ADDR_CONTROL, shadow_control | (32'h1 << radio), RESP_OKAY);
+      end
+    endtask
+
+    task run_tables();
+      check_access_rules();
+      load_case(case_name);
+      load_config(1'b1);
+      segment_case();
+      $display("[%0d] read back after configuration", cycle);
+      check_registers();
+      check_tables();
+      send_all();
+      wait_drain();
+      if (count_length_errors() > 0)
+        shadow_irq_status = 32'h1;
+      expect_counters(count_length_errors(), count_dropped());
+      rewrite_while_running();
+      race_stop_and_write();
+      check_registers();
+      check_tables();
+      wait_status(shadow_control[2:0]);
+      check_quiet();
+    endtask
+
+    // Check framing against coded_last, and dropped symbols
+    function void send_long(input int symbol, input int extra);
+      logic [79:0] beat;
+      for (int n = 0; n < symbol_beats[symbol]; n++) begin
+        beat = beat_file[symbol_first[symbol] + n];
+        beat[66] = 1'b0;
+        source_queue.push_back(beat);
+      end
+      for (int n = 0; n < extra; n++) begin
+        beat = {8'd0, 5'd0, n == extra - 1, 2'(symbol_radio[symbol]), random32(), random32()};
+        source_queue.push_back(beat);
+      end
+      expect_symbol(symbol, COMPARE_FULL);
+    endfunction
+
+    function void send_short(input int symbol, input int missing);
+      logic [79:0] beat;
+      for (int n = 0; n < symbol_beats[symbol] - missing; n++) begin
+        beat = beat_file[symbol_first[symbol] + n];
+        beat[66] = n == symbol_beats[symbol] - missing - 1;
+        source_queue.push_back(beat);
+      end
+      expect_symbol(symbol, COMPARE_SHAPE);
+    endfunction
+
+    function void send_reserved(input int symbol);
+      logic [79:0] beat;
+      for (int n = 0; n < symbol_beats[symbol]; n++) begin
+        beat = beat_file[symbol_first[symbol] + n];
+        beat[65:64] = 2'd3;
+        source_queue.push_back(beat);
+      end
+    endfunction
+
+    task check_irq(input logic expected);
+      repeat (12) @(posedge hclk);
+      if (ahb_irq !== expected)
+        fail($sformatf("ahb_irq is %b, expected %b", ahb_irq, expected));
+    endtask
+
+    task run_framing();
+      int symbol;
+      int radio;
+      int other;
+      int length_errors;
+      int dropped;
+      logic [31:0] entries;
+      longint target;
+
+      run_case(case_name);
+      reg_write(ADDR_IRQ_ENABLE, 32'h1, RESP_OKAY);
+      check_irq(count_length_errors() > 0);
+      reg_write(ADDR_IRQ_STATUS, 32'h1, RESP_OKAY);
+      check_irq(1'b0);
+
+      // Take the plain configuration for the rest
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+      load_case("tables");
+      load_config(1'b1);
+      segment_case();
+      reg_write(ADDR_LENGTH_ERRORS, 32'h0, RESP_OKAY);
+      reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
+      reg_write(ADDR_IRQ_ENABLE, 32'h1, RESP_OKAY);
+      check_irq(1'b0);
+      symbol = longest_symbol();
+      radio = symbol_radio[symbol];
+      other = radio;
+      for (int candidate = 0; candidate < 3; candidate++)
+        if (candidate != radio && radios_present[candidate])
+          other = candidate;
+      length_errors = 0;
+      dropped = 0;
+
+      $display("[%0d] long symbol of radio %0d", cycle, radio);
+      send_long(symbol, 3);
+      wait_drain();
+      length_errors++;
+      shadow_irq_status = 32'h1;
+      expect_counters(length_errors, dropped);
+      check_irq(1'b1);
+      reg_write(ADDR_IRQ_STATUS, 32'h1, RESP_OKAY);
+      check_irq(1'b0);
+
+      if (symbol_beats[symbol] > 1) begin
+        $display("[%0d] short symbol of radio %0d", cycle, radio);
+        send_short(symbol, symbol_beats[symbol] > 4 ? 3 : 1);
+        send_symbol(symbol, COMPARE_FULL);
+        wait_drain();
+        length_errors++;
+        shadow_irq_status = 32'h1;
+        expect_counters(length_errors, dropped);
+        check_irq(1'b1);
+      end
+
+      $display("[%0d] reserved radio code", cycle);
+      send_reserved(symbol);
+      send_symbol(symbol, COMPARE_FULL);
+      source_queue.push_back({8'd0, 5'd0, 1'b1, 2'd3, random32(), random32()});
+      wait_drain();
+      dropped += 2;
+      expect_counters(length_errors, dropped);
+
+      // Run a radio with no entries, which turns each of its symbols into a length error
+      $display("[%0d] radio %0d with ENTRIES 0", cycle, radio);
+      entries = shadow_entries[radio];
+      reg_write(ADDR_CONTROL, shadow_control & ~(32'h1 << radio), RESP_OKAY);
+      wait_status(shadow_control[2:0]);
+      reg_write(ADDR_ENTRIES + 13'(4 * radio), 32'h0, RESP_OKAY);
+      reg_write(ADDR_CONTROL, shadow_control | (32'h1 << radio), RESP_OKAY);
+      send_symbol(symbol, COMPARE_NONE);
+      source_queue.push_back({8'd0, 5'd0, 1'b1, 2'(radio), random32(), random32()});
+      wait_drain();
+      length_errors += 2;
+      expect_counters(length_errors, dropped);
+      reg_write(ADDR_CONTROL, shadow_control & ~(32'h1 << radio), RESP_OKAY);
+      wait_status(shadow_control[2:0]);
+      reg_write(ADDR_ENTRIES + 13'(4 * radio), entries, RESP_OKAY);
+      reg_write(ADDR_CONTROL, shadow_control | (32'h1 << radio), RESP_OKAY);
+      send_symbol(symbol, COMPARE_FULL);
+      wait_drain();
+
+      $display("[%0d] radio %0d stopped and started while radio %0d runs", cycle, radio, other);
+      if (other != radio)
+        for (int n = 0; n < symbol_count; n++)
+          if (symbol_radio[n] == other && symbol_passes[n] > 0)
+            send_symbol(n, COMPARE_FULL);
+      reg_write(ADDR_CONTROL, shadow_control & ~(32'h1 << radio), RESP_OKAY);
+      send_symbol(symbol, COMPARE_NONE);
+      target = source_target();
+      if (other != radio)
+        for (int n = 0; n < symbol_count; n++)
+          if (symbol_radio[n] == other && symbol_passes[n] > 0)
+            send_symbol(n, COMPARE_FULL);
+      wait_source(target);
+      reg_write(ADDR_CONTROL, shadow_control | (32'h1 << radio), RESP_OKAY);
+      send_symbol(symbol, COMPARE_FULL);
+      wait_drain();
+      dropped++;
+      expect_counters(length_errors, dropped);
+
+      $display("[%0d] unequal symbol rates", cycle);
+      for (int round = 0; round < 2; round++) begin
+        send_symbol(symbol, COMPARE_FULL);
+        for (int n = 0; n < symbol_count; n++)
+          if (symbol_passes[n] > 0 && symbol_radio[n] != radio) begin
+            send_symbol(n, COMPARE_FULL);
+            send_symbol(n, COMPARE_FULL);
+          end
+      end
+      wait_drain();
+      expect_counters(length_errors, dropped);
+
+      $display("[%0d] counters clear on write", cycle);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0, RESP_OKAY);
+      check_irq(1'b0);
+      reg_write(ADDR_IRQ_ENABLE, 32'h1, RESP_OKAY);
+      check_irq(shadow_irq_status[0]);
+      reg_write(ADDR_IRQ_STATUS, 32'h1, RESP_OKAY);
+      reg_write(ADDR_LENGTH_ERRORS, 32'hFFFF_FFFF, RESP_OKAY);
+      reg_write(ADDR_DROPPED_SYMBOLS, 32'h1, RESP_OKAY);
+      check_irq(1'b0);
+      check_registers();
+      wait_status(shadow_control[2:0]);
+      check_quiet();
+    endtask
+
+    // Core reset in mid-traffic, then the port accesses in the first cycle after it
+    task core_reset_in_traffic(input bit with_fabric);
+      int id;
+      int first_id;
+      int symbol;
+      logic [31:0] value;
+      $display("[%0d] %s reset in mid-traffic", cycle, with_fabric ? "both" : "core");
+      send_all();
+      wait_output(longint'(expect_queue.size() / 3));
+      #0.23;
+      rst_n = 1'b0;
+      if (with_fabric) begin
+        hresetn = 1'b0;
+        junk_in_reset = 1'b1;
+      end
+      sink_discard = 1'b1;
+      expect_queue.delete();
+      expect_full.delete();
+      source_abort();
+      if (!with_fabric) begin
+        repeat (8) @(posedge hclk);
+        id = post_read(ADDR_ID);
+        ahb_wait(id);
+        check_resp(id, RESP_OKAY);
+        if (request_rdata[id] !== ID_VALUE)
+          fail("ID read wrong during core reset");
+        reg_read(ADDR_CONTROL, RESP_ERROR, value);
+      end
+      #(reset_length_ns);
+      junk_in_reset = 1'b0;
+
+      // Offer a whole symbol from the first cycle on: the radios are off, so it is dropped.
+      symbol = first_symbol_of(symbol_radio[longest_symbol()]);
+      send_symbol(symbol, COMPARE_NONE);
+      fork
+        release_core();
+        if (with_fabric)
+          release_fabric();
+      join
+      sink_discard = 1'b0;
+      first_id = post_write(ADDR_IRQ_ENABLE, 32'h1);
+      ahb_wait(first_id);
+      if (request_resp[first_id] != RESP_OKAY && request_resp[first_id] != RESP_ERROR)
+        fail("access in the first cycle after reset lost");
+      $display("[%0d] access in the first cycle after reset: %s", cycle, resp_name(request_resp[first_id]));
+      reset_core_shadow();
+      if (request_resp[first_id] == RESP_OKAY)
+        shadow_irq_enable = 32'h1;
+      wait_drain();
+      wait_core_ready();
+      shadow_dropped = 32'h1;
+      check_registers();
+      reg_check(ADDR_STATUS, 32'h0);
+      check_tables();
+
+      // Configure the registers again and replay; the tables kept their contents
+      reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0, RESP_OKAY);
+      load_config(1'b0);
+      send_all();
+      wait_drain();
+    endtask
+
+    // Reset the fabric in mid-traffic while the core carries on
+    task fabric_reset_in_traffic();
+      int first_id;
+      $display("[%0d] fabric reset in mid-traffic", cycle);
+      send_all();
+      wait_output(longint'(expect_queue.size() / 3));
+      #0.41;
+      hresetn = 1'b0;
+      junk_in_reset = 1'b1;
+      hold_resets(1'b0, 1'b1);
+      release_fabric();
+      first_id = post_read(ADDR_CONTROL);
+      ahb_wait(first_id);
+      $display("[%0d] access in the first cycle after reset: %s", cycle, resp_name(request_resp[first_id]));
+      if (request_resp[first_id] == RESP_OKAY && request_rdata[first_id] !== shadow_control)
+        fail($sformatf("first read after fabric reset gave %08h, CONTROL is %08h", request_rdata[first_id],
+                       shadow_control));
+      if (request_resp[first_id] != RESP_OKAY && request_resp[first_id] != RESP_ERROR)
+        fail("access in the first cycle after reset lost");
+      wait_drain();
+      check_registers();
+    endtask
+
+    // Poll until the core side answers again
+    task wait_core_ready();
+      int id;
+      for (int poll = 0; poll < 100; poll++) begin
+        id = post_read(ADDR_CONTROL);
+        ahb_wait(id);
+        if (request_resp[id] == RESP_OKAY)
+          return;
+        repeat (4) @(posedge hclk);
+      end
+      fail("core side never answers after its reset");
+    endtask
+
+    // Length in clk and hclk cycles of one register write through the crossing
+    task measure_transfer(output int core_cycles, output int fabric_cycles);
+      longint core_start;
+      longint fabric_start;
+      int id;
+      id = post_write(ADDR_ENTRIES + 13'h8, 32'h3);
+      do @(posedge hclk); while (!request_started[id]);
+      core_start = cycle;
+      fabric_start = hcycle;
+      ahb_wait(id);
+      core_cycles = int'(cycle - core_start);
+      fabric_cycles = int'(hcycle - fabric_start);
+      apply_write(ADDR_ENTRIES + 13'h8, 32'h3);
+      $display("[%0d] one write through the crossing takes %0d clk or %0d hclk cycles", cycle, core_cycles,
+               fabric_cycles);
+    endtask
+
+    // Assert a reset in each cycle of a transfer, with the radios stopped
+    task reset_sweep(input bit core, input bit fabric);
+      int core_cycles;
+      int fabric_cycles;
+      int steps;
+      int id;
+      int first_id;
+      bit write;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] first_value;
+      logic [31:0] value;
+      logic [12:0] target;
+      logic [12:0] other;
+      measure_transfer(core_cycles, fabric_cycles);
+      steps = fabric ? fabric_cycles + 3 : core_cycles + 3;
+      target = ADDR_USER_RANGE + 13'h8;
+      other = ADDR_ENTRIES + 13'h4;
+      $display("[%0d] reset of %s%s in each of %0d cycles of a transfer", cycle, core ? "core " : "",
+               fabric ? "fabric" : "", steps);
+      for (int step = 0; step < steps; step++) begin
+        write = step % 2 == 0;
+        old_value = 32'h0000_0100 | 32'(step);
+        new_value = 32'h0000_2A00 | 32'(step);
+        first_value = 32'h0000_0040 | 32'(step);
+        reg_write(target, old_value, RESP_OKAY);
+        reg_write(other, 32'h11, RESP_OKAY);
+
+        // Start the transfer and hit it with the reset
+        id = write ? post_write(target, new_value) : post_read(target);
+        do @(posedge hclk); while (!request_started[id]);
+        if (fabric)
+          repeat (step) @(posedge hclk);
+        else
+          repeat (step) @(posedge clk);
+        #0.3;
+        if (core)
+          rst_n = 1'b0;
+        if (fabric) begin
+          hresetn = 1'b0;
+          junk_in_reset = step % 3 == 0;
+        end
+        hold_resets(core, fabric);
+        fork
+          if (core)
+            release_core();
+          if (fabric)
+            release_fabric();
+        join
+
+        // Access in the first cycle after the reset ends
+        first_id = write ? post_read(other) : post_write(other, first_value);
+        ahb_wait(id);
+        ahb_wait(first_id);
+        if (request_resp[first_id] != RESP_OKAY && request_resp[first_id] != RESP_ERROR)
+          fail("access in the first cycle after reset lost");
+        if (!fabric && request_resp[id] != RESP_OKAY && request_resp[id] != RESP_ERROR)
+          fail("transfer cut by core reset got no response");
+        if (!write && request_resp[id] == RESP_OKAY && request_rdata[id] !== old_value)
+          fail($sformatf("read cut by reset gave %08h, expected %08h", request_rdata[id], old_value));
+        if (core) begin
+          reset_core_shadow();
+          wait_core_ready();
+        end else begin
+          reg_read(target, RESP_OKAY, value);
+          if (value !== old_value && !(write && value === new_value))
+            fail($sformatf("register after a write cut by fabric reset is %08h, expected %08h or %08h", value,
+                           old_value, new_value));
+          shadow_range[2] = value;
+          shadow_entries[1] = 32'h11;
+        end
+        if (write) begin
+          if (request_resp[first_id] == RESP_OKAY && request_rdata[first_id] !== shadow_entries[1])
+            fail($sformatf("first read after reset gave %08h, expected %08h", request_rdata[first_id],
+                           shadow_entries[1]));
+        end else if (request_resp[first_id] == RESP_OKAY) begin
+          apply_write(other, first_value);
+        end
+        check_registers();
+      end
+    endtask
+
+    // Random activity on every port, left behind by a reset of both domains
+    task random_activity_then_reset();
+      logic [12:0] address;
+      int ids [$];
+      $display("[%0d] random activity, then both resets", cycle);
+      sink_discard = 1'b1;
+      ready_percent = 70;
+      for (int n = 0; n < 60; n++) begin
+        address = 1'(random32()) ? ru_address(random_below(3), random_below(256)) : 13'(4 * random_below(16));
+        if (1'(random32()))
+          ids.push_back(post_write(address, random32()));
+        else
+          ids.push_back(post_read(address));
+      end
+      for (int n = 0; n < 600; n++)
+        source_queue.push_back({8'(random_below(3) == 0 ? 2 : 0), 5'd0, random_below(40) == 0,
+                                2'(random_below(4)), random32(), random32()});
+      repeat (500) @(negedge clk);
+      #0.17;
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      source_abort();
+
+      // A master in reset drops the transfers it has not started.
+      while (request_queue.size() > 0)
+        request_resp[request_queue.pop_front()] = RESP_ABORTED;
+      hold_resets(1'b1, 1'b1);
+      fork
+        release_core();
+        release_fabric();
+      join
+      ready_percent = 100;
+      settle();
+      sink_discard = 1'b0;
+      foreach (ids[n])
+        if (request_resp[ids[n]] == RESP_PENDING)
+          ahb_wait(ids[n]);
+      reset_core_shadow();
+      forget_tables();
+      check_registers();
+      load_config(1'b1);
+      send_all();
+      wait_drain();
+    endtask
+
+    task run_reset(input bit core, input bit fabric);
+      load_case(case_name);
+      load_config(1'b1);
+      segment_case();
+      send_all();
+      wait_drain();
+      if (core && fabric) begin
+        random_activity_then_reset();
+        core_reset_in_traffic(1'b1);
+        core_reset_in_traffic(1'b0);
+        fabric_reset_in_traffic();
+
+        // Overlapping resets, each at its minimum length
+        $display("[%0d] resets overlapping", cycle);
+        send_all();
+        wait_output(longint'(expect_queue.size() / 2));
+        rst_n = 1'b0;
+        sink_discard = 1'b1;
+        expect_queue.delete();
+        expect_full.delete();
+        source_abort();
+        #3.3;
+        hresetn = 1'b0;
+        #(reset_length_ns - 3.3);
+        rst_n = 1'b1;
+        #3.3;
+        release_fabric();
+        settle();
+        sink_discard = 1'b0;
+        reset_core_shadow();
+        check_registers();
+        load_config(1'b0);
+        send_all();
+        wait_drain();
+      end else if (core) begin
+        core_reset_in_traffic(1'b0);
+      end else begin
+        fabric_reset_in_traffic();
+      end
+
+      // Sweep over the cycles of a transfer with the radios stopped
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+      reset_sweep(core, fabric);
+      if (core && fabric) begin
+        reset_sweep(1'b1, 1'b0);
+        reset_sweep(1'b0, 1'b1);
+      end
+
+      // Traffic once more after the last reset
+      reset_core_shadow();
+      for (int radio = 0; radio < 3; radio++) begin
+        reg_write(ADDR_USER_RANGE + 13'(4 * radio), 32'h0, RESP_OKAY);
+        reg_write(ADDR_ENTRIES + 13'(4 * radio), 32'h0, RESP_OKAY);
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h0, RESP_OKAY);
+      reg_write(ADDR_LENGTH_ERRORS, 32'h0, RESP_OKAY);
+      reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
+      load_config(1'b0);
+      send_all();
+      wait_drain();
+      check_registers();
+      check_tables();
+      wait_status(shadow_control[2:0]);
+      check_quiet();
+    endtask
+  endclass
+
+  // Run selection
+  bench_steps steps;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "ldpc_sizes";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
+    if (random_state == 0)
+      random_state = 32'h1;
+    case_name = test_name;
+    if (test_name == "random")
+      case_name = $sformatf("random%0d", seed);
+    if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_both")
+      case_name = "tables";
+    void'($value$plusargs("case=%s", case_name));
+    reset_length_ns = 16.0 * hclk_period_ns;
+    #0.01;
+    if (40.0 * clk_period_ns > reset_length_ns)
+      reset_length_ns = 40.0 * clk_period_ns;
+    $display("[0] run %s, case %s, seed %0d, clk %0.3f ns, hclk %0.3f ns, resets %0.1f ns", test_name,
+             case_name, seed, clk_period_ns, hclk_period_ns, reset_length_ns);
+    if (test_name == "backpressure")
+      ready_percent = 60;
+
+    steps = new();
+    steps.start_bench();
+    case (test_name)
+      "ldpc_sizes", "bcc_sizes", "mimo", "random", "backpressure": steps.run_case(case_name);
+      "workload": steps.run_workload();
+      "tables": steps.run_tables();
+      "framing": steps.run_framing();
+      "reset_core": steps.run_reset(1'b1, 1'b0);
+      "reset_fabric": steps.run_reset(1'b0, 1'b1);
+      "reset_both": steps.run_reset(1'b1, 1'b1);
+      default: stop_run($sformatf("unknown run %s", test_name));
+    endcase
+    $display("[%0d] %0d precoder beats compared, %0d coded beats sent", cycle, sink_count, source_sent);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -11,7 +11,7 @@ failures=()
 step() {
     local name=$1
     shift
-    echo "=== step $name: $*"
+    echo "=== step $name: $* ($(date -u +%H:%M:%S))"
     local start=$SECONDS
     if "$@"; then
         passed=$((passed + 1))
@@ -42,6 +42,7 @@ step place_partition make place-partition
 step floorplan_check make check-floorplan
 step equivalence make eq-partition
 step early_partition verdict build/ci/partition_early.log signoff/tone_partition.toml --early build/tone_partition/global_place/design.def --out build/ci/early_partition
+step partition_views make abstract-partition synth-top
 step early_top verdict build/ci/top_early.log signoff/tone_mapper.toml --early build/synth/tone_mapper/synth.v --out build/ci/early_top
 
 echo "failed steps: ${failures[*]:-none}"

@@ -18,6 +18,20 @@ lib = ["build/kit/lib/*_FF_eol.lib.gz"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# Tables of the top, simulated around the partition by the top's bench
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["job_iss[2]"]
+reason = "the stream index within a user reaches 7 on the port, but only BCC users read it, and they have at most four streams"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tone_partition.sdc"]

@@ -724,7 +724,7 @@ module tone_mapper_tb;
       $display("[%0d] %0d table entries read back", cycle, ids.size());
     endtask
 
-    // Wait until STATUS shows exactly the radios in running
+    // Wait until STATUS shows the given radios
     task wait_status(input logic [2:0] running);
       logic [31:0] value;
       for (int poll = 0; poll < 400; poll++) begin
@@ -745,6 +745,23 @@ module tone_mapper_tb;
       #(reset_length_ns);
       if (fabric)
         junk_in_reset = 1'b0;
+    endtask
+
+    // Hold the resets for their minimum length and release them on clock edges
+    task pulse_resets(input bit core, input bit fabric, input bit junk);
+      if (core)
+        rst_n = 1'b0;
+      if (fabric) begin
+        hresetn = 1'b0;
+        junk_in_reset = junk;
+      end
+      hold_resets(core, fabric);
+      fork
+        if (core)
+          release_core();
+        if (fabric)
+          release_fabric();
+      join
     endtask
 
     task release_core();
@@ -1535,7 +1552,7 @@ module tone_mapper_tb;
       #(reset_length_ns);
       junk_in_reset = 1'b0;
 
-      // Offer a whole symbol from the first cycle on: the radios are off, so it is dropped.
+      // Offer a whole symbol from the first cycle on. The radios are off after the reset, so it must be dropped.
       symbol = first_symbol_of(symbol_radio[longest_symbol()]);
       send_symbol(symbol, COMPARE_NONE);
       fork
@@ -1559,7 +1576,7 @@ module tone_mapper_tb;
       reg_check(ADDR_STATUS, 32'h0);
       check_tables();
 
-      // Configure the registers again and replay; the tables kept their contents
+      // Configure the registers again and replay, since the tables keep their contents
       reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
       reg_write(ADDR_IRQ_ENABLE, 32'h0, RESP_OKAY);
       load_config(1'b0);
@@ -1638,37 +1655,40 @@ module tone_mapper_tb;
       steps = fabric ? fabric_cycles + 3 : core_cycles + 3;
       target = ADDR_USER_RANGE + 13'h8;
       other = ADDR_ENTRIES + 13'h4;
-      $display("[%0d] reset of %s%s in each of %0d cycles of a transfer", cycle, core ? "core " : "",
-               fabric ? "fabric" : "", steps);
-      for (int step = 0; step < steps; step++) begin
-        write = step % 2 == 0;
-        old_value = 32'h0000_0100 | 32'(step);
-        new_value = 32'h0000_2A00 | 32'(step);
-        first_value = 32'h0000_0040 | 32'(step);
+      $display("[%0d] reset of %s in each of %0d cycles around a transfer", cycle,
+               core && fabric ? "both domains" : core ? "the core" : "the fabric", fabric ? steps : steps + 8);
+      // Start a core reset up to eight cycles ahead of the address phase, because the slave sees it late.
+      for (int step = fabric ? 0 : -8; step < steps; step++) begin
+        write = (step & 1) == 0;
+        old_value = 32'h0000_0100 | 32'(step & 8'hFF);
+        new_value = 32'h0000_2A00 | 32'(step & 8'hFF);
+        first_value = 32'h0000_0040 | 32'(step & 8'hFF);
         reg_write(target, old_value, RESP_OKAY);
         reg_write(other, 32'h11, RESP_OKAY);
 
         // Start the transfer and hit it with the reset
-        id = write ? post_write(target, new_value) : post_read(target);
-        do @(posedge hclk); while (!request_started[id]);
-        if (fabric)
-          repeat (step) @(posedge hclk);
-        else
-          repeat (step) @(posedge clk);
-        #0.3;
-        if (core)
-          rst_n = 1'b0;
-        if (fabric) begin
-          hresetn = 1'b0;
-          junk_in_reset = step % 3 == 0;
-        end
-        hold_resets(core, fabric);
-        fork
-          if (core)
-            release_core();
+        if (step < 0) begin
+          @(posedge clk);
+          #0.3;
+          fork
+            pulse_resets(core, fabric, 1'b0);
+          join_none
+          repeat (-step) @(posedge clk);
+          id = write ? post_write(target, new_value) : post_read(target);
+        end else begin
+          id = write ? post_write(target, new_value) : post_read(target);
+          do @(posedge hclk); while (!request_started[id]);
           if (fabric)
-            release_fabric();
-        join
+            repeat (step) @(posedge hclk);
+          else
+            repeat (step) @(posedge clk);
+          #0.3;
+          fork
+            pulse_resets(core, fabric, step % 3 == 0);
+          join_none
+        end
+        #0.1;
+        wait (rst_n === 1'b1 && hresetn === 1'b1);
 
         // Access in the first cycle after the reset ends
         first_id = write ? post_read(other) : post_write(other, first_value);
@@ -1702,7 +1722,7 @@ module tone_mapper_tb;
       end
     endtask
 
-    // Random activity on every port, left behind by a reset of both domains
+    // Leave random activity on every port and reset both domains
     task random_activity_then_reset();
       logic [12:0] address;
       int ids [$];
@@ -1803,6 +1823,7 @@ module tone_mapper_tb;
         reg_write(ADDR_ENTRIES + 13'(4 * radio), 32'h0, RESP_OKAY);
       end
       reg_write(ADDR_IRQ_ENABLE, 32'h0, RESP_OKAY);
+      reg_write(ADDR_IRQ_STATUS, 32'h1, RESP_OKAY);
       reg_write(ADDR_LENGTH_ERRORS, 32'h0, RESP_OKAY);
       reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
       load_config(1'b0);

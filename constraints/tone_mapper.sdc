@@ -92,13 +92,14 @@ set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[35]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer samples rst_n at any time, so its hold check is dropped.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asynchronous like rst_n and gets the same bound.
+# hresetn is asynchronous like rst_n and gets the same bound. It also resets the bus side of the AHB slave directly.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn]
-# The synchronizer samples hresetn at any time, so its hold check is dropped.
+# The synchronizer samples hresetn at any time, and a bus-side flop reloads its reset value whichever edge sees the release, so no hold check applies.
 set_false_path -hold -from [get_ports hresetn]
 # Each partition synchronizes its rst_n again, so the pin is bounded like a reset port.
 set_max_delay 1000 -ignore_clock_latency -to [get_pins u_partition*/rst_n]
-# The partition samples rst_n at any time, so its hold check is dropped.
+# The pin feeds only the partition's reset synchronizer, which the partition's own crossing check proves, so its hold check is dropped.
+# A partition that then leaves reset a cycle after the others only takes its first descriptor a cycle later, because each partition has its own job and point handshakes.
 set_false_path -hold -to [get_pins u_partition*/rst_n]
 
 # Crossings between the fabric and core clocks

@@ -159,9 +159,13 @@ test-check-floorplan: $(PARTITION)/global_place/design.odb
 IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(abspath $(PARTITION)/abstract/tone_partition.lef)
 
+# The viewer leaves out cells smaller than a few pixels, so draw at four times the size beside the DEF and shrink
 define draw
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(abspath $(1)) IMAGE_PNG=$(abspath $(2)) \
-	  openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
+	@mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1600 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(abspath $(1)) \
+	  IMAGE_PNG=$(abspath $(dir $(1)))/layout.png openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
+	magick $(dir $(1))layout.png -filter Box -resize 400x -strip -colors 64 $(2)
+	@echo "image: shrank $(2) to 400 px"
 endef
 
 images: $(PARTITION)/detail_place/design.odb $(TOP)/detail_place/design.odb

@@ -12,6 +12,7 @@ import sys
 TARGETS = {
     "tone_partition": {
         "utilization": 0.52,
+        "utilization_tolerance": 0.015,
         "signal_layers": ("M1", "M6"),
         "supply_top": "M6",
         "macros": {"fakeram_256x64": 8},
@@ -173,7 +174,9 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_utilization(report, design, sizes, settings, target, macro_masters):
+def check_utilization(report, design, sizes, settings, targets):
+    target = targets.get("utilization")
+    macro_masters = set(targets["macros"])
     core = core_box(design, float(settings["core_margin"]))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -194,9 +197,12 @@ def check_utilization(report, design, sizes, settings, target, macro_masters):
     if target is None:
         report.check("utilization", True, detail)
         return
-    low, high = (float(value) for value in settings["utilization_limits"].split())
-    report.check("utilization", low <= plan <= high,
-                 f"{detail}, limits {100 * low:.0f}% to {100 * high:.0f}% for a {100 * target:.0f}% outline")
+    configured = float(settings["target_utilization"])
+    report.check("utilization setting", abs(configured - target) < 1e-9,
+                 f"flow sizes the outline for {100 * configured:.1f}%, target {100 * target:.1f}%")
+    tolerance = targets["utilization_tolerance"]
+    report.check("utilization", abs(plan - target) <= tolerance + 1e-9,
+                 f"{detail}, target {100 * target:.1f}% within {100 * tolerance:.1f} points")
 
 
 def check_layers(report, design, settings, targets):
@@ -459,7 +465,7 @@ def main():
     design = Design(args.def_path)
     report = Report()
 
-    check_utilization(report, design, sizes, settings, targets.get("utilization"), set(targets["macros"]))
+    check_utilization(report, design, sizes, settings, targets)
     check_layers(report, design, settings, targets)
     if args.level == "tone_partition":
         check_partition(report, design, sizes, settings, targets)

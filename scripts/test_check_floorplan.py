@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan check against broken copies of the placed partition."""
 
+import math
 import os
 import re
 import subprocess
@@ -10,6 +11,12 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 PLACED = os.environ.get("PLACED_DEF", os.path.join(ROOT, "build", "tone_partition", "global_place", "design.def"))
+CELL_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
+                        "asap7sc7p5t_28_R_1x_220121a.lef")
+CROWD_MASTER = "BUFx4_ASAP7_75t_R"
+
+sys.path.insert(0, os.path.dirname(CHECK))
+from check_floorplan import lef_sizes  # noqa: E402
 
 
 def run_check(def_path):
@@ -42,6 +49,22 @@ def ungate_scan_out(text):
     return text.replace("( scan_out_gate_5 B )", "", 1)
 
 
+def crowd(text, figures, utilization):
+    """Add unconnected buffers until the plan's utilization reads the given figure."""
+    width, height = lef_sizes([CELL_LEF])[CROWD_MASTER]
+    cells, macros, core = figures
+    count = math.ceil((utilization * (core - macros) - cells) / (width * height))
+    x, y = (int(value) for value in re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) (\d+) \)", text).groups())
+    added = "".join(f"    - crowd_{index} {CROWD_MASTER} + PLACED ( {x // 2} {y // 2} ) N ;\n" for index in range(count))
+    return text.replace("END COMPONENTS", added + "END COMPONENTS", 1)
+
+
+def area_figures(output):
+    """Cell, macro and core area that the check printed for a design."""
+    match = re.search(r"cells and taps ([\d.]+) um2, macros ([\d.]+) um2, core ([\d.]+) um2", output)
+    return tuple(float(value) for value in match.groups()) if match else None
+
+
 CASES = [
     ("placed partition", None, []),
     ("macro facing away from its channel", mirror_first_macro, ["north bank row", "south bank row"]),
@@ -59,8 +82,15 @@ def main():
     with open(PLACED) as stream:
         original = stream.read()
     passed = failed = 0
+    _, _, output = run_check(PLACED)
+    figures = area_figures(output)
+    if figures is None:
+        print("test_check_floorplan: FAIL the check printed no area figures for the placed partition")
+        print("0 passed, 1 failed")
+        return 1
+    cases = CASES + [("partition crowded to 64%", lambda text: crowd(text, figures, 0.64), ["utilization"])]
     with tempfile.TemporaryDirectory() as folder:
-        for name, change, expected in CASES:
+        for name, change, expected in cases:
             text = change(original) if change else original
             if change and text == original:
                 ok, detail = False, "the change did not apply"

@@ -12,10 +12,11 @@ foreach lef [split $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins without the power grid
+# Draw cells, macros and pins without the power grid or instance names
 save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 400}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/Names false} \
   $::env(IMAGE_PNG)
 puts "image: wrote $::env(IMAGE_PNG)"

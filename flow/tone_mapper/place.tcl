@@ -44,6 +44,11 @@ if {$step eq "global_place"} {
   repair_design
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
+
+  # Repair setup on the legal placement, then legalize again
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
   optimize_mirroring
   check_placement -verbose
   estimate_parasitics -placement

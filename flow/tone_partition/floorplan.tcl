@@ -38,15 +38,16 @@ foreach gap [list 0.0 $channel_width 0.0 $channel_width] {
 }
 set core_width [expr {ceil($x / $site_width - 1e-6) * $site_width}]
 
-# Size the outline from the netlist, the scan flops that replace its flops, and the taps
+# Size the outline from the netlist, the scan flops that replace its flops, the growth in placement and the taps
 set netlist_area [flow::std_cell_area]
 set scan_area [scan::added_area]
+set growth_area [expr {($netlist_area + $scan_area) * ($placement_growth - 1.0)}]
 set macro_area [expr {8 * $macro_width * $macro_height}]
 
 # Fit the core height, then again once the taps are counted
 set tap_area 0.0
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set cell_area [expr {$netlist_area + $scan_area + $tap_area}]
+  set cell_area [expr {$netlist_area + $scan_area + $growth_area + $tap_area}]
   set free_area [expr {$cell_area / $target_utilization}]
   set core_height [expr {ceil(($free_area + $macro_area) / $core_width / $row_height) * $row_height}]
   set band_height [expr {$core_height - 2 * $macro_height}]
@@ -79,9 +80,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "floorplan: pass $pass core [format %.3f $core_width] x [format %.3f $core_height] um, band [format %.2f $band_height] um"
 }
 
+set free_area [expr {$core_width * $core_height - $macro_area}]
 puts "floorplan: netlist cells [format %.1f $netlist_area] um2, scan swap [format %.1f $scan_area] um2, taps [format %.1f $tap_area] um2"
+puts "floorplan: growth allowance [format %.1f $growth_area] um2 for repair and scan stitching"
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, macros [format %.1f $macro_area] um2"
-puts "floorplan: planned utilization [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]%"
+puts "floorplan: utilization [format %.1f [expr {100.0 * ($cell_area - $growth_area) / $free_area}]]% of the scan netlist, [format %.1f [expr {100.0 * $cell_area / $free_area}]]% planned after placement"
 
 # Place the ports on the west edge inside the band, grouped in data flow order
 set band_low [expr {$core_margin + $macro_height + $macro_halo}]

@@ -15,8 +15,9 @@ set site asap7sc7p5t
 # Floorplan
 set target_utilization 0.52
 
-# Repair adds about 12 points to the 52% outline before the clock tree, so the check allows up to 66%
-set utilization_limits {0.51 0.66}
+# Repair in placement and the scan chains add 23% (global) to 25% (detailed placement) to the scan netlist's cell area.
+# Without this allowance the 52% outline read 63.9% after detailed placement.
+set placement_growth 1.24
 set channel_width 12.0
 set core_margin 1.08
 set macro_halo 1.0
@@ -44,5 +45,5 @@ set scan_port_side west
 set place_pad 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
-# The channel blockages leave the placer 79% of the free core, so a lower density would only be raised
-set place_density 0.85
+# Best of a sweep from 0.70 to 0.90 on the 52% outline, whose spread in slack is mostly placement noise
+set place_density 0.80

@@ -19,7 +19,7 @@ density-0.85,tone_partition,detail_place,-0.019,-0.032,-0.007,0,,,uncommitted,52
 density-0.90,tone_partition,detail_place,0.000,0.000,-0.008,0,,,uncommitted,52% outline with the growth allowance; no setup repair; worst setup slack +0.003; 51.8%
 taller-partitions,tone_mapper,detail_place,-0.115,-1.015,-0.007,0,,5103,uncommitted,first top on the taller partition (growth 1.23; density 0.85); no setup repair; rst_n to partitions 2 and 3
 taller-partitions-repaired,tone_mapper,detail_place,0.000,0.000,-0.007,0,,5308,uncommitted,same with setup repair after legalization; worst setup slack +0.016
-partition-utilization,tone_partition,global_place,0.000,0.000,-0.007,,,3024,uncommitted,growth allowance 1.24; density 0.80; 51.5%; worst setup slack +0.023
-partition-utilization,tone_partition,detail_place,0.000,0.000,-0.007,0,,3082,uncommitted,setup repair after legalization; 52.5%; worst setup slack +0.098
-partition-utilization,tone_mapper,global_place,-0.007,-0.007,-0.006,,,5197,uncommitted,outline follows the taller partitions; top netlist synthesized again from newer RTL; misses in the entry fetch
-partition-utilization,tone_mapper,detail_place,0.000,0.000,-0.006,0,,5282,uncommitted,setup repair after legalization; worst setup slack +0.048
+partition-utilization,tone_partition,global_place,0.000,0.000,-0.007,,,3024,74d36a5,growth allowance 1.24; density 0.80; 51.5%; worst setup slack +0.023
+partition-utilization,tone_partition,detail_place,0.000,0.000,-0.007,0,,3082,74d36a5,setup repair after legalization; 52.5%; worst setup slack +0.098
+partition-utilization,tone_mapper,global_place,-0.007,-0.007,-0.006,,,5197,74d36a5,outline follows the taller partitions; top netlist synthesized again from newer RTL; misses in the entry fetch
+partition-utilization,tone_mapper,detail_place,0.000,0.000,-0.006,0,,5282,74d36a5,setup repair after legalization; worst setup slack +0.048

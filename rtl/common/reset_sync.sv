@@ -9,6 +9,7 @@ module reset_sync (
 
   logic meta;
   logic held;
+  logic test_mode_n;
 
   // Sample the raw reset level in two flops
   // The kit's scan flops have no asynchronous reset, so assertion also waits for the clock.
@@ -18,6 +19,19 @@ module reset_sync (
   end
 
   // Bypass in test mode
-  assign rst_n_sync = test_mode ? rst_n : held;
+  // The bypass is built from kit cells, because synthesis otherwise adds a consensus term
+  // (rst_n and held) that lets the raw reset reach the logic beside the synchronizer.
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (held),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

@@ -440,7 +440,10 @@ module tone_partition (
   end
 
   // Check the request to port latency
-  // These counters feed only the assertion, so synthesis removes them.
+  // These counters feed only the assertion, so synthesis removes them. The check is armed by
+  // the first reset, because a simulation that starts from a random state holds garbage here
+  // until the reset has reached this level.
+  logic       latency_armed = 1'b0;
   logic [7:0] ready_time;
   logic [7:0] request_time [16];
   logic [3:0] request_head;
@@ -448,6 +451,7 @@ module tone_partition (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      latency_armed <= 1'b1;
       ready_time <= 8'd0;
       request_head <= 4'd0;
       request_tail <= 4'd0;
@@ -463,7 +467,7 @@ module tone_partition (
     end
   end
 
-  point_latency_check: assert property (@(posedge clk) disable iff (reset)
+  point_latency_check: assert property (@(posedge clk) disable iff (reset || !latency_armed)
     point_valid & point_ready |-> (ready_time - request_time[request_head]) <= 8'd14);
 
 endmodule

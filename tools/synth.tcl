@@ -84,6 +84,13 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep the kit cells of the reset bypass as instantiated
+set bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R"]
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
+puts "synth: [llength $bypass] reset bypass cells kept"
+
 # Build
 synthesize -provable -stages $out/stages
 

@@ -115,7 +115,52 @@ proc scan::last_match {flops test args} {
       return $index
     }
   }
-  error "scan: no flop of the chain can end it"
+  return -1
+}
+
+# A flop that can end a chain: free-running, and no synchronizer's first stage
+proc scan::can_end {inst domain asynchronous_ports} {
+  expr {![scan::is_gated $inst] && ![scan::is_first_stage $inst $domain $asynchronous_ports]}
+}
+
+# Give every band a flop that can end its chain
+# A band can hold only gated registers (the output queue), so it borrows the last suitable flop of the nearest
+# band that keeps another one of its own.
+proc scan::lend_tails {parts domain asynchronous_ports} {
+  set count [llength $parts]
+  for {set index 0} {$index < $count} {incr index} {
+    if {[scan::last_match [lindex $parts $index] scan::can_end $domain $asynchronous_ports] >= 0} {
+      continue
+    }
+    set lent 0
+    for {set step 1} {$step < $count && !$lent} {incr step} {
+      foreach other [list [expr {$index - $step}] [expr {$index + $step}]] {
+        if {$other < 0 || $other >= $count || $lent} {
+          continue
+        }
+        set donor [lindex $parts $other]
+        set found {}
+        for {set position [expr {[llength $donor] - 1}]} {$position >= 0} {incr position -1} {
+          if {[scan::can_end [lindex $donor $position] $domain $asynchronous_ports]} {
+            lappend found $position
+          }
+        }
+        if {[llength $found] < 2} {
+          continue
+        }
+        set position [lindex $found 1]
+        set flop [lindex $donor $position]
+        lset parts $other [lreplace $donor $position $position]
+        lset parts $index [concat [lindex $parts $index] [list $flop]]
+        puts "scan: band $index borrows [$flop getName] from band $other to end its chain"
+        set lent 1
+      }
+    }
+    if {!$lent} {
+      error "scan: no flop can end chain $index of $domain"
+    }
+  }
+  return $parts
 }
 
 # Split the flops into one band a chain and run each chain out and back in a U, so it starts and ends at the port edge
@@ -204,14 +249,14 @@ proc scan::stitch {domains scan_enable_port asynchronous_ports and_master port_s
   set total 0
   dict for {domain chains} $domains {
     set parts [scan::order_chains [scan::flops_of_domain $domain] [llength $chains] $port_side]
+    set parts [scan::lend_tails $parts $domain $asynchronous_ports]
     foreach chain $chains part $parts {
       if {$part eq ""} {
         error "scan: chain $chain of $domain has no flop"
       }
 
       # End each chain on a free-running register that is no synchronizer's first stage, so scan_out is timed in shift
-      set tail [scan::last_match $part {apply {{inst domain ports} {
-        expr {![scan::is_gated $inst] && ![scan::is_first_stage $inst $domain $ports]}}}} $domain $asynchronous_ports]
+      set tail [scan::last_match $part scan::can_end $domain $asynchronous_ports]
       set part [concat [lreplace $part $tail $tail] [list [lindex $part $tail]]]
 
       scan::stitch_chain $chain $part $scan_enable_port $and_master

@@ -72,7 +72,9 @@
   "spec": "doc/spec.rst",
   "model": "model/tone_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {

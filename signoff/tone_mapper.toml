@@ -86,6 +86,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# AHB-Lite signals that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, the protection bits are ignored, and SEQ and NONSEQ (BUSY and IDLE) are answered alike, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
@@ -110,7 +116,7 @@ reason = "asynchronous resets, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift"
 

@@ -23,3 +23,7 @@ partition-utilization,tone_partition,global_place,0.000,0.000,-0.007,,,3024,74d3
 partition-utilization,tone_partition,detail_place,0.000,0.000,-0.007,0,,3082,74d36a5,setup repair after legalization; 52.5%; worst setup slack +0.098
 partition-utilization,tone_mapper,global_place,-0.007,-0.007,-0.006,,,5197,74d36a5,outline follows the taller partitions; top netlist synthesized again from newer RTL; misses in the entry fetch
 partition-utilization,tone_mapper,detail_place,0.000,0.000,-0.006,0,,5282,74d36a5,setup repair after legalization; worst setup slack +0.048
+reset-bypass,tone_partition,global_place,-0.012,-0.021,-0.008,,,,dc53950,reset bypass from kit cells; 15891 synthesized cells; one scan band borrows a free-running tail
+reset-bypass,tone_partition,detail_place,0.000,0.000,-0.008,0,,3139,dc53950,53.0% by the plan's definition; worst setup slack +0.060
+reset-bypass,tone_mapper,global_place,0.000,0.000,-0.009,,,,dc53950,30413 synthesized cells; worst setup slack +0.006
+reset-bypass,tone_mapper,detail_place,0.000,0.000,-0.009,0,,5431,dc53950,41589 placed cells; worst setup slack +0.047; crossings pass

@@ -16,22 +16,22 @@ The design is not signed off. Both levels are synthesized at full size and place
 clock tree, routing, ECO, GDS and the hand-off views are not built yet, so every layout, timing and deck check of a
 whole sign-off run is open ([signoff/pending](signoff/pending)).
 
-Figures below come from the runs of commit 74d36a5 (placement, `runs/runs.csv`) and of the bench on the same RTL.
+Figures below come from the placement runs of commit dc53950 (`runs/runs.csv`, rows `reset-bypass`) and from the bench on the same RTL.
 Timing is at SS_eol with ideal clocks after detailed placement, before the clock tree and hold repair.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS_eol (0.63 V, 100 C, aged) | 1.0 GHz | partition +98.5 ps, top +48.0 ps worst slack, placed | open until routed |
+| core clock at SS_eol (0.63 V, 100 C, aged) | 1.0 GHz | partition +60 ps, top +47 ps worst slack, placed | open until routed |
 | fabric clock | 400 MHz, asynchronous | in the top's placed timing above | open until routed |
-| hold at FF_eol | 8 ps uncertainty | -7 ps before hold repair (partition and top) | open |
+| hold at FF_eol | 8 ps uncertainty | -8 ps partition, -9 ps top, before hold repair | open |
 | sustained period, all three radios, BCC on a quarter of the tones | at most 13,600 cycles | 11,804 cycles (`workload` run) | met |
 | request-to-point latency at the partition port | at most 14 cycles | 12 cycles worst (RTL assertion) | met |
-| partition utilization (cells and taps over core less macros) | 52% | 52.5% placed (75.7% with macros) | met |
-| partition outline | about 93 x 128 um | 93.1 x 128.5 um | |
-| top outline | about 248 x 272 um | 246.4 x 275.4 um | |
-| channel between partition pairs | at most 12 um | 5.98 um | met |
-| SLVT share | at most 25% of cells | 2.1% partition, 6.2% top (placed) | met |
-| cells | about 110,000 placed, partition 24,000 and top 14,000 estimated | partition 21,503 placed (15,383 synthesized), top 38,834 placed (26,589 synthesized), all levels 124,846 without taps | planned sizes corrected in the specification |
+| partition utilization (cells and taps over core less macros) | 52% | 53.0% placed (75.9% with macros) | met |
+| partition outline | about 93 x 128 um | 93.1 x 129.1 um | |
+| top outline | about 248 x 272 um | 246.4 x 276.5 um | |
+| channel between partition pairs | at most 12 um | 5.96 um | met |
+| SLVT share | at most 25% of cells | 2.6% partition, 7.3% top (placed) | met |
+| cells | about 110,000 placed, partition 24,000 and top 14,000 estimated | partition 22,559 placed (15,891 synthesized), top 41,589 placed (30,413 synthesized), all levels 131,825 placed without taps | planned sizes corrected in the specification |
 | SRAM macros | 36 | 36 (8 per partition, 4 at the top) | met |
 | skew, insertion delay | 100 ps, 600 ps through the hierarchy | no clock tree yet | open |
 | static IR drop | 2% per rail (0.8% partition, 1.2% top) | not analysed | open |

@@ -172,6 +172,22 @@ images: $(PARTITION)/detail_place/design.odb $(TOP)/detail_place/design.odb
 	$(call draw,$(PARTITION)/detail_place/design.def,doc/images/tone_partition.png)
 	$(call draw,$(TOP)/detail_place/design.def,doc/images/tone_mapper.png)
 
+# Scan shift simulation of each placed level
+
+SCAN_SHIFT := python3 scripts/scan_shift.py --simulator $(abspath tools/scan_sim.sh) --liberty $(TYPICAL_LIBS)
+
+.PHONY: scan-shift-partition scan-shift-top scan-shift-selftest
+
+scan-shift-partition: $(PARTITION)/global_place/design.odb
+	$(SCAN_SHIFT) --netlist $(PARTITION)/global_place/design.v --expect-chains 8 --work $(BUILD)/scan/tone_partition
+
+# The partitions are empty blocks here, so only the top's own chains are simulated
+scan-shift-top: $(TOP)/detail_place/design.odb
+	$(SCAN_SHIFT) --netlist $(TOP)/detail_place/design.v --expect-chains 4 --work $(BUILD)/scan/tone_mapper
+
+scan-shift-selftest: $(PARTITION)/global_place/design.odb
+	$(SCAN_SHIFT) --selftest --netlist $(PARTITION)/global_place/design.v --work $(BUILD)/scan/selftest
+
 # Landing checks, as continuous integration runs them
 
 .PHONY: ci

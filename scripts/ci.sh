@@ -43,6 +43,7 @@ step rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only l
 step rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_partition
 step place_partition make place-partition
 step floorplan_check make check-floorplan
+step scan_shift make scan-shift-partition scan-shift-selftest
 step equivalence make eq-partition
 step early_partition verdict build/ci/partition_early.log signoff/tone_partition.toml --early build/tone_partition/global_place/design.def --out build/ci/early_partition
 step partition_views make abstract-partition synth-top

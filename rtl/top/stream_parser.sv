@@ -94,6 +94,8 @@ module stream_parser (
 
   // Entry fetch
   logic        fetch_start;
+  logic [2:0][1:0] busy_count;
+  logic [2:0]  busy_start;
   logic        entry_valid;
   logic        entry_pop;
   logic [2:0]  entry_group;
@@ -222,6 +224,12 @@ module stream_parser (
   );
 
   // Sequence symbols, entries and beats
+  // Mark a radio busy while any of its symbols is in the parser
+  for (genvar radio = 0; radio < 3; radio++) begin : g_busy
+    assign busy_start[radio] = fetch_start && (head.radio == 2'(radio));
+    assign radio_busy[radio] = (busy_count[radio] != 2'd0);
+  end
+
   assign last_of_entry = (beats_left == 13'd1);
   assign last_of_symbol = last_of_entry && (entries_left == 9'd1);
   assign beat_ready = seen_last || head_valid;
@@ -287,15 +295,17 @@ module stream_parser (
       allocate_buffers <= 2'd0;
       length_error <= 1'b0;
       dropped_symbol <= 1'b0;
-      radio_busy <= 3'd0;
+      busy_count <= '0;
     end else begin
       allocate <= 1'b0;
       length_error <= 1'b0;
       dropped_symbol <= 1'b0;
 
-      // Keep the radio busy until its symbol reaches the queue
-      if (symbol_done) begin
-        radio_busy[symbol_radio] <= 1'b0;
+      // Count each radio's symbols until they reach the queue
+      // A count, not a flag, because the next symbol of a radio can start before the packers
+      // have flushed the one before it.
+      for (int radio = 0; radio < 3; radio++) begin
+        busy_count[radio] <= busy_count[radio] + 2'(busy_start[radio]) - 2'(symbol_done && symbol_radio == 2'(radio));
       end
 
       case (state)
@@ -315,7 +325,6 @@ module stream_parser (
               seen_last <= 1'b0;
               allocate <= 1'b1;
               allocate_buffers <= (head.radio == 2'd0) ? 2'b11 : (buffer_free[0] ? 2'b01 : 2'b10);
-              radio_busy[head.radio] <= 1'b1;
               state <= LOAD;
             end
           end

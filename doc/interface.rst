@@ -365,7 +365,9 @@ Only word transfers are accepted. Reset values are 0 and reserved bits read 0.
    0x1000-0x10FC    ``USER_TABLE[0..63]``    RW, owning radio stopped    User entry
    ===============  =======================  ==========================  ======================================
 
-The access column names the condition under which a write is performed.
+The access column names the condition under which a write is performed. An
+``ENTRIES`` write stores bits [8:0], and any value from 257 to 511 is stored
+and read back as 256. Bits above 8 are ignored.
 
 A radio is running (``STATUS``) while it is enabled, and while any symbol of
 it is still being written, waiting for its passes or being scheduled. It is

@@ -42,6 +42,15 @@ class Case:
             self.config.ru_tables[radio].append(entry)
         self.config.entries[radio] = len(self.config.ru_tables[radio])
 
+    # Add one RU whose entries name user entries that an earlier RU created.
+    def add_shared_ru(self, radio, ru, indices, tone_base=None):
+        if tone_base is None:
+            tone_base = self.tone_base[radio]
+        self.tone_base[radio] = tone_base + tm.RU_DATA_TONES[ru]
+        for number, index in enumerate(indices):
+            self.config.ru_tables[radio].append(tm.RuEntry(ru, tone_base, index, int(number == 0)))
+        self.config.entries[radio] = len(self.config.ru_tables[radio])
+
     # Append one coded symbol of random bits, with its length changed by extra beats.
     def add_symbol(self, radio, extra=0, gaps=None, radio_noise=False):
         if radio < 3 and self.config.enabled(radio) and self.config.entries[radio]:
@@ -285,6 +294,23 @@ def build_workload():
     return case
 
 
+def build_entries():
+    case = Case("entries", 17, [
+        "Radio C alone with a full RU table of 256 entries: 64 RU26 of four single-stream users",
+        "each, where every RU names the same four user entries. The testbench replays the symbols",
+        "with ENTRIES written above 256, which the block stores as 256.",
+    ])
+    ldpc, bcc = tm.LDPC, tm.BCC
+    case.config.control = 1 << RADIO_C
+    case.add_ru(RADIO_C, 0, [(ldpc, 0, 0, 1), (bcc, 1, 1, 1), (ldpc, 1, 2, 1), (bcc, 0, 3, 1)])
+    users = [entry.user for entry in case.config.ru_tables[RADIO_C]]
+    while case.config.entries[RADIO_C] < 256:
+        case.add_shared_ru(RADIO_C, 0, users)
+    case.add_symbol(RADIO_C)
+    case.add_symbol(RADIO_C)
+    return case
+
+
 BUILDERS = {
     "ldpc_sizes": build_ldpc_sizes,
     "bcc_sizes": build_bcc_sizes,
@@ -294,6 +320,7 @@ BUILDERS = {
     "framing": build_framing,
     "tables": build_tables,
     "workload": build_workload,
+    "entries": build_entries,
 }
 
 

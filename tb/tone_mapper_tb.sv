@@ -356,6 +356,8 @@ module tone_mapper_tb;
   bit           sink_discard = 1'b0;
   int           ready_percent = 100;
   int           stall_left = 0;
+  int           stall_period = 0;
+  int           stall_phase = 0;
   bit           hold_pending = 1'b0;
   logic [335:0] hold_beat = '0;
   longint       pass_end_cycles [$];
@@ -402,7 +404,10 @@ module tone_mapper_tb;
 
   always @(negedge clk) begin
     // Choose precoder_ready for the next edge
-    if (ready_percent >= 100) begin
+    if (stall_period > 0) begin
+      precoder_ready = stall_phase == 0;
+      stall_phase = (stall_phase + 1) % stall_period;
+    end else if (ready_percent >= 100) begin
       precoder_ready = 1'b1;
     end else if (stall_left > 0) begin
       precoder_ready = 1'b0;
@@ -622,7 +627,7 @@ module tone_mapper_tb;
           ADDR_LENGTH_ERRORS: shadow_length_errors = '0;
           ADDR_DROPPED_SYMBOLS: shadow_dropped = '0;
           13'h020, 13'h024, 13'h028: shadow_range[(address - ADDR_USER_RANGE) >> 2] = data & 32'h3F3F;
-          13'h030, 13'h034, 13'h038: shadow_entries[(address - ADDR_ENTRIES) >> 2] = data & 32'h1FF;
+          13'h030, 13'h034, 13'h038: shadow_entries[(address - ADDR_ENTRIES) >> 2] = data[8] ? 32'd256 : data & 32'h1FF;
           default: ;
         endcase
       end
@@ -1032,6 +1037,20 @@ module tone_mapper_tb;
       check_quiet();
     endtask
 
+    // Replay with one precoder beat taken per stall
+    // A full output queue has its write pointer on the head slot. Each stall moves that slot on by one,
+    // so every slot of every queue is held as the head of a full queue while no entry arrives.
+    task run_backpressure();
+      run_case(case_name);
+      $display("[%0d] replay taking one precoder beat every 32 cycles", cycle);
+      stall_period = 32;
+      send_all();
+      wait_drain();
+      stall_period = 0;
+      $display("[%0d] %0d precoder beats compared", cycle, sink_count);
+      check_quiet();
+    endtask
+
     // Sustained workload and its period
     task run_workload();
       int passes_per_set [$];
@@ -1100,6 +1119,8 @@ module tone_mapper_tb;
       logic [12:0] unmapped [$];
       logic [12:0] owned [$];
       logic [2:0] running_sets [$];
+      logic [12:0] word_targets [$];
+      logic [31:0] entries_values [$];
 
       $display("[%0d] reset values and register fields", cycle);
       check_registers();
@@ -1110,6 +1131,20 @@ module tone_mapper_tb;
       end
       reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, RESP_OKAY);
       reg_write(ADDR_CONTROL, 32'hFFFF_FFF8 | 32'h5, RESP_OKAY);
+      check_registers();
+
+      // Write ENTRIES above 256, which reads back as 256
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+      for (int radio = 0; radio < 3; radio++) begin
+        entries_values = '{32'h101, 32'h1FF, 32'h180 | 32'(radio), 32'hFFFF_FF55};
+        foreach (entries_values[n]) begin
+          reg_write(ADDR_ENTRIES + 13'(4 * radio), entries_values[n], RESP_OKAY);
+          reg_check(ADDR_ENTRIES + 13'(4 * radio), 32'd256);
+        end
+        reg_write(ADDR_ENTRIES + 13'(4 * radio), 32'hFFFF_FE00 | 32'(100 + 78 * radio), RESP_OKAY);
+      end
+      reg_write(ADDR_CONTROL, 32'h5, RESP_OKAY);
       check_registers();
       reg_check(ADDR_STATUS, 32'h5);
       reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
@@ -1130,13 +1165,27 @@ module tone_mapper_tb;
         ids.push_back(post_read(unmapped[n]));
         ids.push_back(post_write(unmapped[n], random32()));
       end
-      ids.push_back(ahb_post(KIND_READ, ADDR_CONTROL, '0, HSIZE_BYTE, HBURST_SINGLE));
-      ids.push_back(ahb_post(KIND_WRITE, ADDR_CONTROL, 32'h7, HSIZE_BYTE, HBURST_SINGLE));
-      ids.push_back(ahb_post(KIND_WRITE, ADDR_IRQ_ENABLE, 32'h1, HSIZE_HALF, HBURST_SINGLE));
-      ids.push_back(ahb_post(KIND_WRITE, ADDR_ENTRIES, 32'h5, HSIZE_HALF, HBURST_SINGLE));
-      ids.push_back(ahb_post(KIND_WRITE, ru_address(1, 9), 32'h1234_5678, HSIZE_BYTE, HBURST_SINGLE));
-      ids.push_back(ahb_post(KIND_READ, user_address(7), '0, HSIZE_HALF, HBURST_SINGLE));
-      ids.push_back(ahb_post(KIND_WRITE, user_address(7), 32'h0AB_CDEF, HSIZE_HALF, HBURST_SINGLE));
+      foreach (ids[n]) begin
+        ahb_wait(ids[n]);
+        check_resp(ids[n], RESP_ERROR);
+      end
+      ids.delete();
+
+      // Misaligned addresses and sizes other than word, ID included
+      $display("[%0d] misaligned addresses and sizes other than word", cycle);
+      word_targets = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_LENGTH_ERRORS,
+                       ADDR_USER_RANGE + 13'h4, ADDR_ENTRIES, ru_address(1, 9), user_address(7)};
+      foreach (word_targets[n]) begin
+        for (int size = 0; size < 8; size++) begin
+          for (int offset = 0; offset < 4; offset++) begin
+            if (size == int'(HSIZE_WORD) && offset == 0)
+              continue;
+            ids.push_back(ahb_post(KIND_READ, word_targets[n] + 13'(offset), '0, 3'(size), HBURST_SINGLE));
+            ids.push_back(ahb_post(KIND_WRITE, word_targets[n] + 13'(offset), random32(), 3'(size),
+                                   HBURST_SINGLE));
+          end
+        end
+      end
       foreach (ids[n]) begin
         ahb_wait(ids[n]);
         check_resp(ids[n], RESP_ERROR);
@@ -1333,6 +1382,58 @@ module tone_mapper_tb;
       end
     endtask
 
+    // Stop radio B while its second symbol in a row is half written
+    // The first symbol's pass ends before the second is complete, and STATUS must still show the radio.
+    task stop_behind_symbol();
+      int symbol;
+      int half;
+      logic [31:0] value;
+      symbol = first_symbol_of(1);
+      half = symbol_beats[symbol] / 2;
+      $display("[%0d] radio B stopped with its second symbol half written", cycle);
+      send_symbol(symbol, COMPARE_FULL);
+      for (int beat = 0; beat < half; beat++)
+        source_queue.push_back(beat_file[symbol_first[symbol] + beat]);
+      expect_symbol(symbol, COMPARE_FULL);
+      wait_source(source_target());
+      while (expect_queue.size() > symbol_expect_beats[symbol])
+        @(negedge clk);
+      repeat (200) @(negedge clk);
+      reg_write(ADDR_CONTROL, shadow_control & ~32'h2, RESP_OKAY);
+      reg_read(ADDR_STATUS, RESP_OKAY, value);
+      if (!value[1])
+        fail("STATUS shows radio B stopped while its symbol is half written");
+      reg_write(ADDR_ENTRIES + 13'h4, 32'h0, RESP_ERROR);
+      for (int beat = half; beat < symbol_beats[symbol]; beat++)
+        source_queue.push_back(beat_file[symbol_first[symbol] + beat]);
+      wait_drain();
+      wait_status(shadow_control[2:0]);
+      reg_write(ADDR_CONTROL, shadow_control | 32'h2, RESP_OKAY);
+    endtask
+
+    // Replay a full RU table with ENTRIES written above 256
+    task replay_full_table();
+      logic [31:0] values [$];
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+      load_case("entries");
+      load_config(1'b1);
+      segment_case();
+      values = '{32'h1FF, 32'h101, 32'hFFFF_FF80};
+      foreach (values[n]) begin
+        $display("[%0d] radio C symbols with ENTRIES written as %08h", cycle, values[n]);
+        reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+        wait_status(3'b000);
+        reg_write(ADDR_ENTRIES + 13'h8, values[n], RESP_OKAY);
+        reg_check(ADDR_ENTRIES + 13'h8, 32'd256);
+        reg_write(ADDR_CONTROL, 32'h4, RESP_OKAY);
+        send_all();
+        wait_drain();
+      end
+      expect_counters(int'(shadow_length_errors), int'(shadow_dropped));
+      check_tables();
+    endtask
+
     task run_tables();
       check_access_rules();
       load_case(case_name);
@@ -1347,9 +1448,12 @@ module tone_mapper_tb;
         shadow_irq_status = 32'h1;
       expect_counters(count_length_errors(), count_dropped());
       rewrite_while_running();
+      stop_behind_symbol();
       race_stop_and_write();
       check_registers();
       check_tables();
+      replay_full_table();
+      check_registers();
       wait_status(shadow_control[2:0]);
       check_quiet();
     endtask
@@ -1547,6 +1651,10 @@ module tone_mapper_tb;
         check_resp(id, RESP_OKAY);
         if (request_rdata[id] !== ID_VALUE)
           fail("ID read wrong during core reset");
+        id = ahb_post(KIND_READ, ADDR_ID, '0, HSIZE_HALF, HBURST_SINGLE);
+        ahb_wait(id);
+        check_resp(id, RESP_ERROR);
+        reg_read(ADDR_ID + 13'h2, RESP_ERROR, value);
         reg_read(ADDR_CONTROL, RESP_ERROR, value);
       end
       #(reset_length_ns);
@@ -1653,7 +1761,6 @@ module tone_mapper_tb;
       logic [12:0] other;
       measure_transfer(core_cycles, fabric_cycles);
       steps = fabric ? fabric_cycles + 3 : core_cycles + 3;
-      target = ADDR_USER_RANGE + 13'h8;
       other = ADDR_ENTRIES + 13'h4;
       $display("[%0d] reset of %s in each of %0d cycles around a transfer", cycle,
                core && fabric ? "both domains" : core ? "the core" : "the fabric", fabric ? steps : steps + 8);
@@ -1663,6 +1770,9 @@ module tone_mapper_tb;
         old_value = 32'h0000_0100 | 32'(step & 8'hFF);
         new_value = 32'h0000_2A00 | 32'(step & 8'hFF);
         first_value = 32'h0000_0040 | 32'(step & 8'hFF);
+
+        // Alternate a register with a table entry, whose access in the core takes longer
+        target = (!core && step % 4 >= 2) ? ru_address(2, 17) : ADDR_USER_RANGE + 13'h8;
         reg_write(target, old_value, RESP_OKAY);
         reg_write(other, 32'h11, RESP_OKAY);
 
@@ -1708,7 +1818,7 @@ module tone_mapper_tb;
           if (value !== old_value && !(write && value === new_value))
             fail($sformatf("register after a write cut by fabric reset is %08h, expected %08h or %08h", value,
                            old_value, new_value));
-          shadow_range[2] = value;
+          apply_write(target, value);
           shadow_entries[1] = 32'h11;
         end
         if (write) begin
@@ -1816,6 +1926,17 @@ module tone_mapper_tb;
         reset_sweep(1'b0, 1'b1);
       end
 
+      // Reset the core in test mode
+      // test_mode bypasses every reset synchronizer. It stays high for the traffic below, so that a fault
+      // in a bypass shows at the ports.
+      if (core && !fabric) begin
+        $display("[%0d] core reset with test_mode high", cycle);
+        test_mode = 1'b1;
+        pulse_resets(1'b1, 1'b0, 1'b0);
+        reset_core_shadow();
+        wait_core_ready();
+      end
+
       // Traffic once more after the last reset
       reset_core_shadow();
       for (int radio = 0; radio < 3; radio++) begin
@@ -1833,6 +1954,7 @@ module tone_mapper_tb;
       check_tables();
       wait_status(shadow_control[2:0]);
       check_quiet();
+      test_mode = 1'b0;
     endtask
   endclass
 
@@ -1865,7 +1987,8 @@ module tone_mapper_tb;
     steps = new();
     steps.start_bench();
     case (test_name)
-      "ldpc_sizes", "bcc_sizes", "mimo", "random", "backpressure": steps.run_case(case_name);
+      "ldpc_sizes", "bcc_sizes", "mimo", "random": steps.run_case(case_name);
+      "backpressure": steps.run_backpressure();
       "workload": steps.run_workload();
       "tables": steps.run_tables();
       "framing": steps.run_framing();

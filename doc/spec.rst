@@ -518,14 +518,14 @@ Sizes
    Level                         Estimate    Synthesized  Placed        Planned limit  Macros
    ============================  ==========  ===========  ============  =============  ======
    ``tone_partition``            24,000      15,891       22,559        48,000         8
-   ``tone_mapper``, own logic    14,000      30,413       41,589        28,000         4
-   All levels                    110,000     93,977       131,825                      36
+   ``tone_mapper``, own logic    14,000      30,250       41,582        28,000         4
+   All levels                    110,000     93,814       131,818                      36
    ============================  ==========  ===========  ============  =============  ======
 
 The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
 4 and the throughput budget fixes at 4. Placed counts leave out the tap cells
-(1,808 in a partition, 2,636 at the top) and come from the placement runs of
-commit dc53950.
+(1,808 in a partition, 2,636 at the top) and come from a rebuild of commit
+98ddf3f in a clean checkout.
 
 The first synthesis put the partition well under its estimate, at about
 0.15 um2 a cell, and the top's own logic at about twice its estimate. The

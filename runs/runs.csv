@@ -27,3 +27,7 @@ reset-bypass,tone_partition,global_place,-0.012,-0.021,-0.008,,,,dc53950,reset b
 reset-bypass,tone_partition,detail_place,0.000,0.000,-0.008,0,,3139,dc53950,53.0% by the plan's definition; worst setup slack +0.060
 reset-bypass,tone_mapper,global_place,0.000,0.000,-0.009,,,,dc53950,30413 synthesized cells; worst setup slack +0.006
 reset-bypass,tone_mapper,detail_place,0.000,0.000,-0.009,0,,5431,dc53950,41589 placed cells; worst setup slack +0.047; crossings pass
+clean-rebuild,tone_partition,global_place,-0.012,-0.021,-0.008,,,,98ddf3f,clean checkout; same netlist as reset-bypass
+clean-rebuild,tone_partition,detail_place,0.000,0.000,-0.008,0,,3139,98ddf3f,53.0%; worst setup slack +0.060; whole sign-off run OPEN with 14 checks passed
+clean-rebuild,tone_mapper,global_place,0.000,0.000,-0.007,,,,98ddf3f,30250 synthesized cells after the parser's busy count; worst setup slack +0.019
+clean-rebuild,tone_mapper,detail_place,0.000,0.000,-0.007,0,,5422,98ddf3f,41582 placed cells; worst setup slack +0.043; whole sign-off run OPEN with 15 checks passed

@@ -18,6 +18,7 @@ TARGETS = {
         "macros": {"fakeram_256x64": 8},
         "scan_chains": 8,
         "channel_um": 12.0,
+        "slvt_share": 0.25,
     },
     "tone_mapper": {
         "signal_layers": ("M1", "M7"),
@@ -27,6 +28,7 @@ TARGETS = {
         "keepout_um": 20.0,
         "lane_reach_um": 14.0,
         "max_channel_um": 12.0,
+        "slvt_share": 0.25,
     },
 }
 
@@ -203,6 +205,18 @@ def check_utilization(report, design, sizes, settings, targets):
     tolerance = targets["utilization_tolerance"]
     report.check("utilization", abs(plan - target) <= tolerance + 1e-9,
                  f"{detail}, target {100 * target:.1f}% within {100 * tolerance:.1f} points")
+
+
+def check_threshold(report, design, targets):
+    macro_masters = set(targets["macros"])
+    skipped = ("FILLER", "DECAP", "TAPCELL")
+    cells = [component["master"] for component in design.components.values()
+             if component["master"] not in macro_masters and not component["master"].startswith(skipped)]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = slvt / len(cells) if cells else 1.0
+    limit = targets["slvt_share"]
+    report.check("SLVT share", bool(cells) and share <= limit,
+                 f"{slvt} of {len(cells)} cells SLVT ({100 * share:.1f}%), at most {100 * limit:.0f}%")
 
 
 def check_layers(report, design, settings, targets):
@@ -467,6 +481,7 @@ def main():
 
     check_utilization(report, design, sizes, settings, targets)
     check_layers(report, design, settings, targets)
+    check_threshold(report, design, targets)
     if args.level == "tone_partition":
         check_partition(report, design, sizes, settings, targets)
     else:

@@ -49,6 +49,11 @@ def ungate_scan_out(text):
     return text.replace("( scan_out_gate_5 B )", "", 1)
 
 
+def swap_to_slvt(text):
+    """Turn every regular-threshold cell into its SLVT twin."""
+    return re.sub(r"(- \S+ \w+_ASAP7_75t_)R ", r"\1SL ", text)
+
+
 def crowd(text, figures, utilization):
     """Add unconnected buffers until the plan's utilization reads the given figure."""
     width, height = lef_sizes([CELL_LEF])[CROWD_MASTER]
@@ -71,6 +76,7 @@ CASES = [
     ("port on the east edge", move_port_east, ["pin side"]),
     ("chain without a head", cut_chain, ["scan chains"]),
     ("scan output without its gate", ungate_scan_out, ["scan chain ends"]),
+    ("every cell SLVT", swap_to_slvt, ["SLVT share"]),
 ]
 
 

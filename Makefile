@@ -18,7 +18,7 @@ TOP_NETLIST ?= $(SYNTH_DIR)/tone_mapper/synth.v
 export FLOW_THREADS := $(THREADS)
 export FLOW_LIB_DIR := $(abspath $(KIT_LIB_DIR))
 
-FLOW_LIBRARY := $(filter-out flow/lib/image.tcl flow/lib/abstract.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIBRARY := $(filter-out flow/lib/image.tcl flow/lib/abstract.tcl flow/lib/layout.tcl,$(wildcard flow/lib/*.tcl))
 SCAN_LIBRARY := $(wildcard flow/scan/*.tcl)
 GRADED := $(KIT_DIR)/graded
 
@@ -193,3 +193,50 @@ scan-shift-selftest: $(PARTITION)/global_place/design.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Partition clock tree, routing and GDS
+
+.PHONY: cts-partition route-partition final-partition
+
+PARTITION_LAYOUT := $(PARTITION_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl
+
+$(PARTITION)/cts/inputs.sha: $(PARTITION)/detail_place/design.odb $(PARTITION_LAYOUT) \
+    flow/tone_partition/clock.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/cts/design.odb: $(PARTITION)/cts/inputs.sha
+	$(call run_stage,tone_partition,cts,flow/tone_partition/clock.tcl,$(PARTITION_ENV))
+
+$(PARTITION)/route/inputs.sha: $(PARTITION)/cts/design.odb $(PARTITION_LAYOUT) flow/tone_partition/route.tcl \
+    tools/hooks/clock_trunks.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/route/design.odb: $(PARTITION)/route/inputs.sha
+	$(call run_stage,tone_partition,route,flow/tone_partition/route.tcl,$(PARTITION_ENV) FLOW_HOOKS=$(abspath tools/hooks))
+
+$(PARTITION)/final/inputs.sha: $(PARTITION)/route/design.odb $(PARTITION_LAYOUT) flow/tone_partition/final.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/final/design.odb: $(PARTITION)/final/inputs.sha
+	$(call run_stage,tone_partition,final,flow/tone_partition/final.tcl,$(PARTITION_ENV))
+
+# The bank macros have no drawn layout, so they stay black boxes in the GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PARTITION_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PARTITION_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(PARTITION)/final/tone_partition.gds: $(PARTITION)/final/design.odb flow/lib/gds_merge.py
+	@echo "stage: tone_partition gds"
+	klayout -zz -rd design=tone_partition -rd def_file=$(PARTITION)/final/design.def \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(PARTITION_LEFS)" -rd cells="$(PARTITION_CELL_GDS)" \
+	  -rd allow_empty='fakeram_256x64' -rd gds_file=$@ -r flow/lib/gds_merge.py 2>&1 | tee $(PARTITION)/final/gds.log
+
+$(PARTITION)/final/layout.png: $(PARTITION)/final/design.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1600 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(abspath $(PARTITION)/final/design.def) \
+	  IMAGE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
+
+cts-partition: $(PARTITION)/cts/design.odb
+route-partition: $(PARTITION)/route/design.odb
+final-partition: $(PARTITION)/final/tone_partition.gds $(PARTITION)/final/layout.png

@@ -31,3 +31,7 @@ clean-rebuild,tone_partition,global_place,-0.012,-0.021,-0.008,,,,98ddf3f,clean 
 clean-rebuild,tone_partition,detail_place,0.000,0.000,-0.008,0,,3139,98ddf3f,53.0%; worst setup slack +0.060; whole sign-off run OPEN with 14 checks passed
 clean-rebuild,tone_mapper,global_place,0.000,0.000,-0.007,,,,98ddf3f,30250 synthesized cells after the parser's busy count; worst setup slack +0.019
 clean-rebuild,tone_mapper,detail_place,0.000,0.000,-0.007,0,,5422,98ddf3f,41582 placed cells; worst setup slack +0.043; whole sign-off run OPEN with 15 checks passed
+partition-route-unbuffered,tone_partition,final,0.000,0.000,0.010,0,,3167,uncommitted,first routed build; sign-off setup +0.099; 285 pins over the slew limit on scan enables; 148 ports without a buffer
+partition-first-route,tone_partition,cts,0.000,0.000,0.010,,,3205,uncommitted,port buffers; banks on their own BUFx12f beside the nearest leaf driver; placement estimate; worst setup slack +0.020
+partition-first-route,tone_partition,route,0.000,0.000,0.011,1,2,3199,uncommitted,global route estimate; first global route one track over the derated capacity at the south mouth of channel 1 and none after repair; 2 M4 spacing markers between the back-to-back bank columns; worst setup slack +0.047
+partition-first-route,tone_partition,final,0.000,0.000,0.008,0,0,3147,uncommitted,sign-off figures; setup +0.065; clock latency 0.150 ns; skew 0.016 ns; drc and lvs pass with no rule beyond stock

@@ -160,6 +160,10 @@ proc flow::check_unconstrained {report} {
   # An endpoint that only a set_max_delay times (a reset synchronizer's first stage) still has a slack
   set loose {}
   foreach name $listed {
+    if {[flow::is_unread_input $name]} {
+      puts "flow: $name is an input that nothing reads"
+      continue
+    }
     set object [get_pins -quiet $name]
     if {$object eq ""} {
       set object [get_ports -quiet $name]
@@ -180,6 +184,16 @@ proc flow::check_unconstrained {report} {
   } else {
     puts "flow: no unconstrained endpoint"
   }
+}
+
+# An input port whose net has no load, which the timer lists as an endpoint once its delay names a reference pin
+proc flow::is_unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 1}]
 }
 
 proc flow::check_supplies {{placed 1}} {

@@ -1,4 +1,140 @@
 # Partition clock tree
 
-# Build the tree in a later stage, from the placed design
-error "clock: the tone_partition clock tree stage is not written yet"
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow::root flow lib floorplan.tcl]
+source [file join $flow::root flow lib layout.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+flow::begin_stage cts
+
+# Load the placement with the setup and hold corners
+set timing_corners {SS_eol FF_eol}
+flow::read_kit $macro_lefs
+flow::read_liberty_corners $timing_corners $macro_libs
+flow::load detail_place
+flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+flow::set_rc
+set route_layers M2-M6
+set clock_trunk_layers M5-M6
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+set_dont_use $dont_use
+
+# Estimate clock wires as M5, where the trunks run, not by the platform's average
+set_wire_rc -clock -layer M5
+
+# Put a buffer on every port, test controls included
+# Buffering passes over ports that case analysis holds, so scan_en and test_mode are freed for it.
+set test_controls [get_ports {scan_en test_mode}]
+set test_level [expr {$mode eq "shift"}]
+unset_case_analysis $test_controls
+buffer_ports -inputs -outputs
+set_case_analysis $test_level $test_controls
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
+
+# Take the banks off the clock, so the tree builder puts them on no tree of their own
+set block [ord::get_db_block]
+set bank_clocks {}
+foreach inst [flow::macros_of $macro_master] {
+  set pin [$inst findITerm clk]
+  lappend bank_clocks $pin
+  $pin disconnect
+}
+
+# Build the tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
+report_cts -out_file [file join $flow::stage_dir cts.rpt]
+
+# Hang each bank on the register tree
+# A bank's clock pin gets a driver of its own beside the nearest leaf driver's, fed from that driver's input, so it
+# loads no leaf net with its 25 fF. The pin weighs as much as 40 register clock pins, and a copy of the leaf's
+# BUFx8 left its edge at 50.5 ps, so the bank's driver is larger. Feeding it from higher up, to clock the banks
+# early, slowed every register below the loaded trunk by about 5 ps.
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set leaf_drivers {}
+dict for {net found} [flow::clock_tree clk] {
+  if {$found ne {leaf 0}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_drivers [$iterm getInst]
+    }
+  }
+}
+if {$leaf_drivers eq ""} {
+  error "clock: the tree has no leaf buffer to hang the banks on"
+}
+foreach pin $bank_clocks {
+  set bank [$pin getInst]
+  lassign [$pin getAvgXY] located pin_x pin_y
+  set best ""
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set name "bank_clock_[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]"
+  set feed [[$best findITerm A] getNet]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] $name]
+  [$copy findITerm A] connect $feed
+  set bank_net [odb::dbNet_create $block ${name}_net]
+  $bank_net setSigType CLOCK
+  [$copy findITerm Y] connect $bank_net
+  $pin connect $bank_net
+
+  # Place the copy in the channel beside the pin, on the side that the pin faces
+  set box [$bank getBBox]
+  set gap [expr {round($macro_halo * [flow::dbu])}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - [[$copy getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $copy setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$copy getMaster] getHeight])}]
+  $copy setPlacementStatus PLACED
+  puts "clock: [$bank getName] hangs on [$feed getName] through $name"
+}
+global_connect
+detailed_placement
+
+# Give every trunk net the wider spacing
+create_ndr -name clock_trunk -spacing *2 -width *1
+set trunks [flow::trunk_nets clk]
+foreach net $trunks {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock: [llength $trunks] trunk net(s) with double spacing"
+
+# Take the port budgets from the mean register arrival of the built tree
+set ::clock_tree_built 1
+flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair limits and setup, then hold at the fast corner with a margin, and legalize
+# The margin covers the few ps that hold loses when the partition is timed flat inside the top.
+set hold_margin 10
+flow::repair_limits $test_controls $test_level
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+flow::repair_limits $test_controls $test_level
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check and save
+flow::check_unconstrained [file join $flow::stage_dir unconstrained.rpt]
+flow::check_macros $macro_orients
+flow::check_supplies
+report_design_area
+flow::report_timing_summary
+flow::report_clock_tree $timing_corners
+flow::stop_on_problems "clock tree"
+flow::save

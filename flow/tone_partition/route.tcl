@@ -1,0 +1,81 @@
+# Partition routing
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow::root flow lib layout.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+flow::begin_stage route
+
+# Load the clock tree with the setup and hold corners
+set timing_corners {SS_eol FF_eol}
+flow::read_kit $macro_lefs
+flow::read_liberty_corners $timing_corners $macro_libs
+flow::load cts
+set ::clock_tree_built 1
+flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+set_propagated_clock [all_clocks]
+flow::set_rc
+set_dont_use $dont_use
+
+# Route signals on M2 to M6 and the clock trunks on M5 and M6
+# M1 carries only the cells' own pins and the rails.
+set route_layers M2-M6
+set clock_trunk_layers M5-M6
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $route_layers 0.25
+
+# Hold the nets into the clock gates to the trunk layers as well
+set trunk_nets [flow::trunk_nets clk]
+flow::hook clock_trunks
+
+# Route globally and estimate the wires from the routes
+set congestion_report [file join $flow::stage_dir congestion.rpt]
+global_route -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+flow::report_timing_summary
+file rename -force [file join $flow::stage_dir timing.rpt] [file join $flow::stage_dir timing_global.rpt]
+
+# Repair on the global routes and update them
+set hold_margin 10
+set test_controls [get_ports {scan_en test_mode}]
+set test_level [expr {$mode eq "shift"}]
+global_route -start_incremental
+flow::repair_limits $test_controls $test_level
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+flow::repair_limits $test_controls $test_level
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+# Fill the rows before detailed routing, so the router sees the decap cells' metal
+# Each threshold flavour needs fill of its own implant beside it.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Route in detail
+set violations_report [file join $flow::stage_dir violations.rpt]
+detailed_route -output_drc $violations_report -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+set markers 0
+if {[file exists $violations_report]} {
+  set stream [open $violations_report]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+}
+puts "flow: detailed route left $markers violation(s)"
+
+# Check and save
+flow::check_supplies
+flow::check_macros $macro_orients
+report_design_area
+flow::report_timing_summary
+flow::write_metric router_violations $markers
+flow::report_clock_layers clk {M5 M6} [file join $flow::stage_dir clock_layers.rpt]
+flow::stop_on_problems routing
+flow::save

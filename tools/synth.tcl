@@ -24,7 +24,8 @@ set_thread_count $option(threads)
 set flavours {RVT LVT SLVT}
 foreach family {INVBUF SIMPLE AO OA SEQ} {
     foreach flavour $flavours {
-        read_liberty [file join $option(libs) asap7sc7p5t_${family}_${flavour}_SS_eol.lib.gz]
+        set suffix [expr {$family eq "SEQ" ? ".lib" : ".lib.gz"}]
+        read_liberty [file join $option(libs) asap7sc7p5t_${family}_${flavour}_SS_eol$suffix]
     }
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {

@@ -16,10 +16,11 @@ SYNTH_DIR := build/synth
 # Graded libraries by corner
 LIB_FAMILIES := INVBUF SIMPLE AO OA SEQ
 LIB_FLAVOURS := RVT LVT SLVT
+lib_suffix = $(if $(filter SEQ,$(1)),.lib,.lib.gz)
 SLOW_LIBS := $(foreach family,$(LIB_FAMILIES),$(foreach flavour,$(LIB_FLAVOURS),\
-               $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_eol.lib.gz))
+               $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_eol$(call lib_suffix,$(family))))
 FAST_LIBS := $(foreach family,$(LIB_FAMILIES),$(foreach flavour,$(LIB_FLAVOURS),\
-               $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_FF_eol.lib.gz))
+               $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_FF_eol$(call lib_suffix,$(family))))
 TYPICAL_LIBS := $(wildcard $(foreach flavour,$(LIB_FLAVOURS),\
                $(KIT_SOURCE)/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
 MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib $(KIT_LIB_DIR)/fakeram7_64x28.lib

@@ -276,13 +276,16 @@ def read_text(path):
     return data.decode("ascii")
 
 
-def write_gzip(path, text):
-    buffer = io.BytesIO()
-    with gzip.GzipFile(filename="", mode="wb", fileobj=buffer, mtime=0, compresslevel=6) as handle:
-        handle.write(text.encode("ascii"))
+def write_library(path, text):
+    data = text.encode("ascii")
+    if path.endswith(".gz"):
+        buffer = io.BytesIO()
+        with gzip.GzipFile(filename="", mode="wb", fileobj=buffer, mtime=0, compresslevel=6) as handle:
+            handle.write(data)
+        data = buffer.getvalue()
     temporary = path + ".part"
     with open(temporary, "wb") as handle:
-        handle.write(buffer.getvalue())
+        handle.write(data)
     os.replace(temporary, path)
 
 
@@ -314,7 +317,7 @@ def grade_file(job):
     kit_name = match.group(1)
     new_library = kit_name.replace("_SS_", f"_{corner}_").replace("_FF_", f"_{corner}_")
     graded, tables = grade(text, name, factor, new_library)
-    write_gzip(target, graded)
+    write_library(target, graded)
     worst = verify(tables, target, factor)
     counts = {kind: 0 for kind in sorted(SCALED)}
     values = 0
@@ -359,7 +362,9 @@ def main():
                 suffix = ".lib" if family == "SEQ" else ".lib.gz"
                 source = os.path.join(
                     arguments.kit, f"asap7sc7p5t_{family}_{flavour}_{kit_corner}_nldm_{stamp}{suffix}")
-                target = os.path.join(arguments.out, f"asap7sc7p5t_{family}_{flavour}_{corner}.lib.gz")
+                # Keep the sequential cells uncompressed, as the kit does, because the sign-off timer mends the
+                # clock gate's arc only in a plain file, and without it the registers behind the gates go untimed.
+                target = os.path.join(arguments.out, f"asap7sc7p5t_{family}_{flavour}_{corner}{suffix}")
                 jobs.append((source, target, arguments.factor, corner))
     if arguments.only:
         jobs = [job for job in jobs if os.path.basename(job[0]) in arguments.only]

@@ -8,11 +8,11 @@ def = "build/tone_mapper/detail_place/design.def"
 # Aged libraries written by the grade script
 [[corner]]
 name = "SS_eol"
-lib = ["build/kit/lib/*_SS_eol.lib.gz"]
+lib = ["build/kit/lib/*_SS_eol.lib*"]
 
 [[corner]]
 name = "FF_eol"
-lib = ["build/kit/lib/*_FF_eol.lib.gz"]
+lib = ["build/kit/lib/*_FF_eol.lib*"]
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -3,16 +3,17 @@ design = "designs/tone_partition.json"
 
 [files]
 synth = "build/synth/tone_partition/synth.v"
-def = "build/tone_partition/detail_place/design.def"
+def = "build/tone_partition/final/design.def"
+gds = "build/tone_partition/final/tone_partition.gds"
 
 # Aged libraries written by the grade script
 [[corner]]
 name = "SS_eol"
-lib = ["build/kit/lib/*_SS_eol.lib.gz"]
+lib = ["build/kit/lib/*_SS_eol.lib*"]
 
 [[corner]]
 name = "FF_eol"
-lib = ["build/kit/lib/*_FF_eol.lib.gz"]
+lib = ["build/kit/lib/*_FF_eol.lib*"]
 
 [[macro]]
 name = "fakeram_256x64"

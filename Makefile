@@ -234,7 +234,8 @@ $(PARTITION)/final/tone_partition.gds: $(PARTITION)/final/design.odb flow/lib/gd
 	  -rd allow_empty='fakeram_256x64' -rd gds_file=$@ -r flow/lib/gds_merge.py 2>&1 | tee $(PARTITION)/final/gds.log
 
 $(PARTITION)/final/layout.png: $(PARTITION)/final/design.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1600 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(abspath $(PARTITION)/final/design.def) \
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1600 IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+	  IMAGE_DEF=$(abspath $(PARTITION)/final/design.def) \
 	  IMAGE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
 
 cts-partition: $(PARTITION)/cts/design.odb

@@ -188,6 +188,17 @@ scan-shift-top: $(TOP)/detail_place/design.odb
 scan-shift-selftest: $(PARTITION)/global_place/design.odb
 	$(SCAN_SHIFT) --selftest --netlist $(PARTITION)/global_place/design.v --work $(BUILD)/scan/selftest
 
+# Whole sign-off of every level, with the project's own checks
+# The partition runs first, because the top's level check reads the partition's verdict.
+
+.PHONY: signoff own-checks
+signoff: final-partition abstract-partition detail-top own-checks
+	signoff run signoff/tone_partition.toml -j $(THREADS)
+	signoff run signoff/tone_mapper.toml -j $(THREADS)
+
+own-checks: check-floorplan scan-shift-partition scan-shift-top scan-shift-selftest
+	sh tools/xcheck.sh
+
 # Landing checks, as continuous integration runs them
 
 .PHONY: ci

@@ -197,6 +197,7 @@ signoff: final-partition abstract-partition detail-top own-checks
 	signoff run signoff/tone_mapper.toml -j $(THREADS)
 
 own-checks: check-floorplan scan-shift-partition scan-shift-top scan-shift-selftest
+	python3 scripts/check_floorplan.py --level tone_partition --routed --def $(PARTITION)/final/design.def
 	sh tools/xcheck.sh
 
 # Landing checks, as continuous integration runs them

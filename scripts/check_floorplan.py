@@ -149,7 +149,8 @@ class Design:
 
     def _nets(self, body):
         for chunk in body.split("\n    - ")[1:]:
-            head = chunk.split(";")[0]
+            # Keep the connections, ahead of the first property, so routed points are not read as pins
+            head = re.split(r"\s\+ ", chunk.split(";")[0], maxsplit=1)[0]
             name = head.split()[0].replace("\\", "")
             connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
             self.nets[name] = connections
@@ -176,7 +177,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_utilization(report, design, sizes, settings, targets):
+def check_utilization(report, design, sizes, settings, targets, routed):
     target = targets.get("utilization")
     macro_masters = set(targets["macros"])
     core = core_box(design, float(settings["core_margin"]))
@@ -202,9 +203,16 @@ def check_utilization(report, design, sizes, settings, targets):
     configured = float(settings["target_utilization"])
     report.check("utilization setting", abs(configured - target) < 1e-9,
                  f"flow sizes the outline for {100 * configured:.1f}%, target {100 * target:.1f}%")
+    # Hold the routed layout to the target, and an earlier stage only to its ceiling, since the tree and hold
+    # repair still add cells after placement
     tolerance = targets["utilization_tolerance"]
-    report.check("utilization", abs(plan - target) <= tolerance + 1e-9,
-                 f"{detail}, target {100 * target:.1f}% within {100 * tolerance:.1f} points")
+    if routed:
+        passed = abs(plan - target) <= tolerance + 1e-9
+        bound = f"target {100 * target:.1f}% within {100 * tolerance:.1f} points"
+    else:
+        passed = plan <= target + tolerance + 1e-9
+        bound = f"before routing at most {100 * (target + tolerance):.1f}%"
+    report.check("utilization", passed, f"{detail}, {bound}")
 
 
 def check_threshold(report, design, targets):
@@ -463,6 +471,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--setup", help="flow settings of the level (default flow/LEVEL/setup.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the partition's abstract")
+    parser.add_argument("--routed", action="store_true", help="the layout is routed, so utilization must meet its target")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -479,7 +488,7 @@ def main():
     design = Design(args.def_path)
     report = Report()
 
-    check_utilization(report, design, sizes, settings, targets)
+    check_utilization(report, design, sizes, settings, targets, args.routed)
     check_layers(report, design, settings, targets)
     check_threshold(report, design, targets)
     if args.level == "tone_partition":

@@ -15,9 +15,10 @@ set site asap7sc7p5t
 # Floorplan
 set target_utilization 0.52
 
-# Repair in placement and the scan chains add 23% (global) to 25% (detailed placement) to the scan netlist's cell area.
-# Without this allowance the 52% outline read 63.9% after detailed placement.
-set placement_growth 1.24
+# Repair in placement, the clock tree and hold repair add about 29% to the scan netlist's cell area by the routed
+# layout (25% by detailed placement). Without this allowance the 52% outline read 63.9% after detailed placement,
+# and with an allowance of 24% the routed partition read 54.0%.
+set placement_growth 1.29
 set channel_width 12.0
 set core_margin 1.08
 set macro_halo 1.0

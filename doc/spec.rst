@@ -348,27 +348,28 @@ and lane control sit beside it, and the QAM mappers and output registers lie
 towards the west edge, where every port is placed inside the band.
 
 The outline follows from the cell area. Synthesis gives 2,199 um2 of cells,
-the swap to scan flops adds 220 um2, and placement and repair grow the cells
-by a further 24% (measured). With the taps, 52% utilization then needs about
-6,400 um2 of core beside the macros. The eight macros take
-8 x 16.72 x 42.00 = 5,618 um2, and a row is 4 x 16.72 + 2 x 12 = 90.9 um wide,
-so the core is 90.9 um wide and the die comes out at 93.1 x 129.1 um, with a
-band of about 43 um between the rows. The placed partition reads 53.0%.
-Utilization here is standard-cell area, taps included and fill excluded, over
-core area less macro area. The sign-off utilization also counts the macros and
-reads 75.9% for the same layout. The flow derives the outline from the
-netlist's cell area, so it follows the design until RTL freeze.
+the swap to scan flops adds 220 um2, and placement, repair, the clock tree and
+hold repair grow the cells by a further 29% by the routed layout (measured).
+With the taps, 52% utilization then needs about 6,100 um2 of core beside the
+macros. The eight macros take 8 x 16.72 x 42.00 = 5,618 um2, and a row is
+4 x 16.72 + 2 x 12 = 90.9 um wide, so the core is 90.9 um wide and the die
+comes out at 93.1 x 131.8 um, with a band of about 46 um between the rows. The
+routed partition reads 51.6%. Utilization here is standard-cell area, taps
+included and fill excluded, over core area less macro area. The sign-off
+utilization also counts the macros and reads 74.7% for the same layout. The
+flow derives the outline from the netlist's cell area, so it follows the design
+until RTL freeze.
 
 Top outline
 ~~~~~~~~~~~
 
-The top is 246.4 um wide and 276.5 um high. A spine 48 um wide runs
+The top is 246.4 um wide and 281.9 um high. A spine 48 um wide runs
 north to south at the centre. Partitions 0 and 2 stand west of it in MY, so
 that their ports face east to the spine, and partitions 1 and 3 stand east of
 it in R0. Partitions 0 and 1 are the north pair. The channel between the north
 and south pairs is 6 um, and no plain channel between partitions exceeds
 12 um. The width is 2 x 93.1 + 48 = 234.2 um plus the edge channels, and the
-height 2 x 129.1 + 6 = 264.2 um plus the edge channels.
+height 2 x 131.8 + 6 = 269.6 um plus the edge channels.
 
 The spine holds the AHB slave, crossing and stream parser at its north end,
 where coded bits and AHB-Lite enter on the north edge, the tables and
@@ -517,15 +518,15 @@ Sizes
    ============================  ==========  ===========  ============  =============  ======
    Level                         Estimate    Synthesized  Placed        Planned limit  Macros
    ============================  ==========  ===========  ============  =============  ======
-   ``tone_partition``            24,000      15,891       22,559        48,000         8
-   ``tone_mapper``, own logic    14,000      30,250       41,582        28,000         4
-   All levels                    110,000     93,814       131,818                      36
+   ``tone_partition``            24,000      15,891       22,638        48,000         8
+   ``tone_mapper``, own logic    14,000      30,250       41,531        28,000         4
+   All levels                    110,000     93,814       132,083                      36
    ============================  ==========  ===========  ============  =============  ======
 
 The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
-4 and the throughput budget fixes at 4. Placed counts leave out the tap cells
-(1,808 in a partition, 2,636 at the top) and come from a rebuild of commit
-98ddf3f in a clean checkout.
+4 and the throughput budget fixes at 4. The partition's count is that of its
+routed layout and the top's that of its placement. Both leave out tap and fill
+cells and come from a rebuild of commit 32eabdf in a clean checkout.
 
 The first synthesis put the partition well under its estimate, at about
 0.15 um2 a cell, and the top's own logic at about twice its estimate. The

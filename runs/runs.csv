@@ -35,3 +35,7 @@ partition-route-unbuffered,tone_partition,final,0.000,0.000,0.010,0,,3167,uncomm
 partition-first-route,tone_partition,cts,0.000,0.000,0.010,,,3205,uncommitted,port buffers; banks on their own BUFx12f beside the nearest leaf driver; placement estimate; worst setup slack +0.020
 partition-first-route,tone_partition,route,0.000,0.000,0.011,1,2,3199,uncommitted,global route estimate; first global route one track over the derated capacity at the south mouth of channel 1 and none after repair; 2 M4 spacing markers between the back-to-back bank columns; worst setup slack +0.047
 partition-first-route,tone_partition,final,0.000,0.000,0.008,0,0,3147,uncommitted,sign-off figures; setup +0.065; clock latency 0.150 ns; skew 0.016 ns; drc and lvs pass with no rule beyond stock
+routed-utilization,tone_partition,detail_place,,,,0,,,32eabdf,allowance 29%; 49.3% before the tree (ceiling 53.5%)
+routed-utilization,tone_partition,final,0.000,0.000,0.011,0,0,3131,32eabdf,routed; 51.6% by the plan's definition; sign-off PASS; setup +0.081 at SS_eol; latency 151 ps; skew 21 ps; IR drop 0.29%
+routed-utilization,tone_mapper,global_place,0.000,0.000,-0.008,,,,32eabdf,taller partitions; worst setup slack +0.032
+routed-utilization,tone_mapper,detail_place,0.000,0.000,-0.008,0,,5421,32eabdf,41531 placed cells; worst setup slack +0.059; sign-off OPEN with 15 checks passed

@@ -11,8 +11,11 @@ interface, and its budgets are derived in the Tone mapper specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a checkout of the repository with the
-installed tools, and the README states whether the block is signed off.
+The Makefile is to build every view below from a checkout of the repository
+with the installed tools. Today it builds the partition's netlist, SPEF and
+GDS and the partition's LEF and Liberty views for the top. The top's views
+come with its routing, and the README states which views exist and whether
+the block is signed off.
 
 .. table:: Hand-off views
 
@@ -37,8 +40,8 @@ testbench uses.
 Placement
 ---------
 
-The block is about 248 um wide and 272 um high. This is an estimate, and the
-outline is fixed from the measured cell area at RTL freeze. It is designed for
+The block is 246.4 um wide and 281.9 um high at its latest placement. The
+outline follows the measured cell area and is fixed at RTL freeze. It is designed for
 R0, with the coded-bit and AHB-Lite ports on the north edge and the precoder
 lanes on the south edge. Precoder lanes 0, 1, 4 and 5 leave west of the centre
 of the south edge and lanes 2, 3, 6 and 7 east of it, all within about 14 um

@@ -253,3 +253,27 @@ $(PARTITION)/final/layout.png: $(PARTITION)/final/design.odb
 cts-partition: $(PARTITION)/cts/design.odb
 route-partition: $(PARTITION)/route/design.odb
 final-partition: $(PARTITION)/final/tone_partition.gds $(PARTITION)/final/layout.png
+
+# Top clock tree and routing
+
+.PHONY: cts-top route-top
+
+TOP_LAYOUT := $(TOP_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl
+TOP_LAYOUT_ENV := $(TOP_ENV) FLOW_PARTITION_METRICS=$(abspath $(PARTITION)/final/metrics.txt)
+
+$(TOP)/cts/inputs.sha: $(TOP)/detail_place/design.odb $(PARTITION)/final/design.odb $(TOP_LAYOUT) \
+    flow/tone_mapper/clock.tcl FORCE
+	$(call digest,$(TOP_LAYOUT_ENV))
+
+$(TOP)/cts/design.odb: $(TOP)/cts/inputs.sha
+	$(call run_stage,tone_mapper,cts,flow/tone_mapper/clock.tcl,$(TOP_LAYOUT_ENV))
+
+$(TOP)/route/inputs.sha: $(TOP)/cts/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl \
+    tools/hooks/clock_trunks.tcl FORCE
+	$(call digest,$(TOP_LAYOUT_ENV))
+
+$(TOP)/route/design.odb: $(TOP)/route/inputs.sha
+	$(call run_stage,tone_mapper,route,flow/tone_mapper/route.tcl,$(TOP_LAYOUT_ENV) FLOW_HOOKS=$(abspath tools/hooks))
+
+cts-top: $(TOP)/cts/design.odb
+route-top: $(TOP)/route/design.odb

@@ -39,3 +39,5 @@ routed-utilization,tone_partition,detail_place,,,,0,,,32eabdf,allowance 29%; 49.
 routed-utilization,tone_partition,final,0.000,0.000,0.011,0,0,3131,32eabdf,routed; 51.6% by the plan's definition; sign-off PASS; setup +0.081 at SS_eol; latency 151 ps; skew 21 ps; IR drop 0.29%
 routed-utilization,tone_mapper,global_place,0.000,0.000,-0.008,,,,32eabdf,taller partitions; worst setup slack +0.032
 routed-utilization,tone_mapper,detail_place,0.000,0.000,-0.008,0,,5421,32eabdf,41531 placed cells; worst setup slack +0.059; sign-off OPEN with 15 checks passed
+top-first-route,tone_mapper,cts,0.000,0.000,0.010,,,5594,uncommitted,partition views with the routed insertion and root load; partition pins 158-160 ps; hierarchy skew 74.5 ps at SS_eol; placed-view tree had 1.1 ns edges at the partition pins
+top-first-route,tone_mapper,route,-0.033,-0.540,0.010,54,,5645,uncommitted,global route only; 54 gcells over in the spine beside the tables; south strips clear; stream parser paths fail; no detailed route

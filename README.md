@@ -16,6 +16,9 @@ The partition, `tone_partition`, is signed off: a whole run of the sign-off comm
 SIGNOFF PASS in both modes at all three corners. The top level, `tone_mapper`, is placed but not routed, so its
 clock tree, routing, GDS and every check that needs them stay open ([signoff/pending](signoff/pending)), and the
 design as a whole is not signed off. ECO stages and the hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
+A first clock tree and global route of the top (`runs/top-first-route.rst`) meet the hierarchy's insertion and skew
+limits at SS_eol (343 ps, 74.5 ps) but leave 54 gcells of overflow in the spine and -33 ps of setup in the stream
+parser's packers, so detailed routing of the top was not tried.
 
 Figures below come from a rebuild of commit 32eabdf in a clean checkout (`runs/runs.csv`, rows `routed-utilization`):
 the partition's from its sign-off run (27 checks passed), the top's from its placement with ideal clocks at SS_eol
@@ -30,7 +33,7 @@ and from its sign-off run (SIGNOFF OPEN, 15 checks passed, every failure on the 
 | sustained period, all three radios, BCC on a quarter of the tones | at most 13,600 cycles | 11,804 cycles (`workload` run) | met |
 | request-to-point latency at the partition port | at most 14 cycles | 12 cycles worst (RTL assertion) | met |
 | clock insertion and skew in the partition | 250 ps, 40 ps | 151 ps, 21 ps | met |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | no top tree yet | open |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 268-343 ps, 74.5 ps at SS_eol in the top's first clock tree, before routing | open |
 | clock slew, data slew | 50 ps, 80 ps | partition 28 ps at the registers, electrical check passes | partition met |
 | clock trunk layers | M5-M6 in the partition, M6-M7 at the top | partition: 1,528 um on M5-M6, 14.4 um of pin-access pieces on M2-M4 | partition open, see below |
 | partition utilization (cells and taps over core less macros) | 52% | 51.6% routed (74.7% with macros) | met |

@@ -260,37 +260,69 @@ def build_tables():
 
 def build_workload():
     case = Case("workload", 16, [
-        "Sustained workload of back-to-back symbols in the order A, B, C, three times, then A and B.",
-        "About a quarter of each radio's data tones lie in RU242 or smaller RUs coded BCC at",
-        "256-QAM, and the rest in larger RUs coded LDPC at 4096-QAM. Radio A fills its eight streams",
-        "in the BCC RUs with two four-stream users (MU-MIMO).",
+        "Sustained workload of back-to-back symbols, three sets in the order A, B, C, then three",
+        "sets in the order A, C, B, then A and C. About a quarter of each radio's data tones lie in",
+        "RUs that carry a BCC user at 256-QAM, and every other user is coded LDPC at 4096-QAM.",
+        "Radio A's BCC RUs are RU242 shared by eight single-stream users (MU-MIMO), with BCC on",
+        "streams 0 and 4, so that both of its passes pay for BCC. Radio B's are RU242 shared by",
+        "four single-stream users with BCC on stream 0, and radio C's is a single-user RU106.",
+        "The other RUs are as large as the BCC share allows, so the symbols are as long as it allows.",
     ])
     ldpc, bcc = tm.LDPC, tm.BCC
+    case.config.user_range = [(0, 39), (40, 55), (56, 63)]
+    case.next_user = [0, 40, 56]
+
+    # Build radio A
     case.add_ru(RADIO_A, 6, [(ldpc, 6, 0, 8)])
     case.add_ru(RADIO_A, 5, [(ldpc, 6, 0, 8)])
     for _ in range(4):
-        case.add_ru(RADIO_A, 3, [(bcc, 4, 0, 4), (bcc, 4, 4, 4)])
+        users = []
+        for stream in range(8):
+            if stream in (0, 4):
+                users.append((bcc, 4, stream, 1))
+            else:
+                users.append((ldpc, 6, stream, 1))
+        case.add_ru(RADIO_A, 3, users)
+
+    # Build radio B
     case.add_ru(RADIO_B, 5, [(ldpc, 6, 0, 4)])
     case.add_ru(RADIO_B, 4, [(ldpc, 6, 0, 4)])
-    case.add_ru(RADIO_B, 3, [(bcc, 4, 0, 4)])
-    case.add_ru(RADIO_B, 3, [(bcc, 4, 0, 2), (bcc, 4, 2, 2)])
-    case.add_ru(RADIO_C, 3, [(ldpc, 6, 0, 4)])
-    case.add_ru(RADIO_C, 2, [(ldpc, 6, 0, 4)])
-    case.add_ru(RADIO_C, 2, [(bcc, 4, 0, 4)])
-    case.add_ru(RADIO_C, 0, [(bcc, 4, 0, 4)])
-    for _ in range(3):
-        for radio in (RADIO_A, RADIO_B, RADIO_C):
-            case.add_symbol(radio)
-    case.add_symbol(RADIO_A)
-    case.add_symbol(RADIO_B)
+    for _ in range(2):
+        case.add_ru(RADIO_B, 3, [(bcc, 4, 0, 1), (ldpc, 6, 1, 1), (ldpc, 6, 2, 1), (ldpc, 6, 3, 1)])
 
+    # Build radio C
+    case.add_ru(RADIO_C, 3, [(ldpc, 6, 0, 4)])
+    case.add_ru(RADIO_C, 2, [(bcc, 4, 0, 4)])
+    case.add_ru(RADIO_C, 2, [(ldpc, 6, 0, 4)])
+    case.add_ru(RADIO_C, 0, [(ldpc, 6, 0, 4)])
+
+    # Send the sets in both orders
+    for order in ((RADIO_A, RADIO_B, RADIO_C), (RADIO_A, RADIO_C, RADIO_B)):
+        for _ in range(3):
+            for radio in order:
+                case.add_symbol(radio)
+    case.add_symbol(RADIO_A)
+    case.add_symbol(RADIO_C)
+
+    # Note the BCC share of each radio
     for radio in range(3):
         table = case.config.table(radio)
-        total = sum(tm.RU_DATA_TONES[entry.ru] for entry in table if entry.ru_start)
-        coded_bcc = sum(tm.RU_DATA_TONES[entry.ru] for entry in table
-                        if entry.ru_start and case.config.users[entry.user].coding == tm.BCC)
-        case.notes.append(f"radio {tm.RADIO_NAMES[radio]}: {total} data tones, {coded_bcc} of them BCC "
-                          f"({100 * coded_bcc / total:.0f}%), {tm.symbol_beats(case.config, radio)} beats a symbol")
+        total = 0
+        coded_bcc = 0
+        for index, entry in enumerate(table):
+            if not entry.ru_start:
+                continue
+            members = [entry]
+            for other in table[index + 1:]:
+                if other.ru_start:
+                    break
+                members.append(other)
+            total += tm.RU_DATA_TONES[entry.ru]
+            if any(case.config.users[member.user].coding == tm.BCC for member in members):
+                coded_bcc += tm.RU_DATA_TONES[entry.ru]
+        case.notes.append(f"radio {tm.RADIO_NAMES[radio]}: {total} data tones, {coded_bcc} of them in RUs with "
+                          f"a BCC user ({100 * coded_bcc / total:.0f}%), "
+                          f"{tm.symbol_beats(case.config, radio)} beats a symbol")
     return case
 
 
@@ -311,6 +343,59 @@ def build_entries():
     return case
 
 
+# Radios A and B of the stop cases
+# Radio A's slot 1 pass is made long with few coded bits, through single-stream BCC users on
+# stream 4, so that a radio C symbol written beside it waits long for its own pass.
+def stop_radios(case):
+    ldpc, bcc = tm.LDPC, tm.BCC
+    case.config.user_range = [(0, 15), (16, 31), (32, 47)]
+    case.next_user = [0, 16, 32]
+    case.add_ru(RADIO_A, 3, [(bcc, 4, 0, 4), (bcc, 4, 4, 4)])
+    case.add_ru(RADIO_A, 3, [(ldpc, 6, 0, 8)])
+    case.add_ru(RADIO_A, 3, [(bcc, 4, 4, 1)])
+    case.add_ru(RADIO_A, 3, [(bcc, 4, 4, 1)])
+    case.add_ru(RADIO_B, 2, [(ldpc, 2, 0, 2)])
+    case.add_ru(RADIO_B, 1, [(bcc, 1, 3, 1)])
+
+
+def build_stop():
+    case = Case("stop", 18, [
+        "Radio C is stopped in mid-traffic while radios A and B stream. The testbench sends these",
+        "symbols in the order A, C, B and takes radio C's tables from here before the stop and",
+        "after the restart. Radio C's table has six RUs, so that its pass takes many descriptors.",
+    ])
+    ldpc, bcc = tm.LDPC, tm.BCC
+    stop_radios(case)
+    case.add_ru(RADIO_C, 2, [(bcc, 4, 0, 4)])
+    case.add_ru(RADIO_C, 2, [(ldpc, 5, 0, 2), (ldpc, 5, 2, 2)])
+    case.add_ru(RADIO_C, 0, [(ldpc, 6, 0, 4)])
+    case.add_ru(RADIO_C, 0, [(bcc, 3, 0, 4)])
+    case.add_ru(RADIO_C, 0, [(ldpc, 1, 0, 4)])
+    case.add_ru(RADIO_C, 0, [(bcc, 0, 0, 4)])
+    for radio in (RADIO_A, RADIO_C, RADIO_B, RADIO_C):
+        case.add_symbol(radio)
+    return case
+
+
+def build_restart():
+    case = Case("restart", 19, [
+        "The tables of the stop case with radio C's RU table and user entries rewritten, as the",
+        "testbench writes them while radio C is stopped and radios A and B run. Every entry that",
+        "the stop case uses is changed.",
+    ])
+    ldpc, bcc = tm.LDPC, tm.BCC
+    stop_radios(case)
+    case.add_ru(RADIO_C, 3, [(ldpc, 6, 0, 4)])
+    case.add_ru(RADIO_C, 1, [(bcc, 3, 1, 2)])
+    case.add_ru(RADIO_C, 1, [(ldpc, 2, 0, 1), (ldpc, 4, 1, 3)])
+    case.add_ru(RADIO_C, 0, [(bcc, 2, 0, 4)])
+    case.add_ru(RADIO_C, 0, [(ldpc, 3, 0, 2), (ldpc, 5, 2, 2)])
+    case.add_ru(RADIO_C, 0, [(bcc, 1, 0, 4)])
+    for radio in (RADIO_A, RADIO_C, RADIO_B, RADIO_C):
+        case.add_symbol(radio)
+    return case
+
+
 BUILDERS = {
     "ldpc_sizes": build_ldpc_sizes,
     "bcc_sizes": build_bcc_sizes,
@@ -321,6 +406,8 @@ BUILDERS = {
     "tables": build_tables,
     "workload": build_workload,
     "entries": build_entries,
+    "stop": build_stop,
+    "restart": build_restart,
 }
 
 

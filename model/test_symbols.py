@@ -84,7 +84,8 @@ def split_passes(beats):
     return passes
 
 
-@pytest.mark.parametrize("name", ["ldpc_sizes", "bcc_sizes", "mimo", "random1", "backpressure", "tables"])
+@pytest.mark.parametrize("name", ["ldpc_sizes", "bcc_sizes", "mimo", "random1", "backpressure", "tables",
+                                  "stop", "restart"])
 def test_model_matches_forward_chain(name):
     case = make_vectors.BUILDERS[name]()
     result = tm.run_symbols(case.config, case.beats)
@@ -238,3 +239,33 @@ def test_workload_fits_buffer_and_share():
                 assert entry.ru <= 3 and user.modulation == 4 and user.nss <= 4
             else:
                 assert user.modulation == 6
+
+
+def test_workload_runs_both_orders():
+    case = make_vectors.BUILDERS["workload"]()
+    orders = []
+    for beat in case.beats:
+        if not beat.last:
+            continue
+        name = tm.RADIO_NAMES[beat.radio]
+        if name == "A":
+            orders.append(name)
+        else:
+            orders[-1] += name
+    for order in ("ABC", "ACB"):
+        longest = run = 0
+        for one in orders:
+            run = run + 1 if one == order else 0
+            longest = max(longest, run)
+        assert longest >= 3, f"fewer than three sets in a row in the order {order}"
+
+
+def test_stop_cases_differ_only_in_radio_c():
+    stop = make_vectors.BUILDERS["stop"]()
+    restart = make_vectors.BUILDERS["restart"]()
+    assert stop.config.user_range == restart.config.user_range
+    for radio in (make_vectors.RADIO_A, make_vectors.RADIO_B):
+        assert stop.config.table(radio) == restart.config.table(radio)
+        for entry in stop.config.table(radio):
+            assert stop.config.users[entry.user] == restart.config.users[entry.user]
+    assert stop.config.table(make_vectors.RADIO_C) != restart.config.table(make_vectors.RADIO_C)

@@ -44,7 +44,7 @@ package tone_bench_pkg;
   // Vector file sizes
   localparam int AHB_LINES    = 4096;
   localparam int BEAT_LINES   = 65536;
-  localparam int EXPECT_LINES = 32768;
+  localparam int EXPECT_LINES = 65536;
   localparam int MAX_SYMBOLS  = 2048;
 
   localparam logic [63:0]  AHB_END    = '1;

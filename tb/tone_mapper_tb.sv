@@ -148,6 +148,7 @@ module tone_mapper_tb;
   int          request_resp    [AHB_IDS];
   logic [31:0] request_rdata   [AHB_IDS];
   bit          request_started [AHB_IDS];
+  longint      request_end_cycle [AHB_IDS];
 
   int  request_next = 0;
   int  request_queue [$];
@@ -204,6 +205,7 @@ module tone_mapper_tb;
   function automatic void complete_data_phase(input int resp);
     request_resp[data_id] = resp;
     request_rdata[data_id] = ahb_hrdata;
+    request_end_cycle[data_id] = cycle;
     note_progress();
   endfunction
 
@@ -350,7 +352,10 @@ module tone_mapper_tb;
 
   logic [335:0] expect_file [EXPECT_LINES];
   int           expect_queue [$];
+  logic [335:0] expect_value [$];
   bit           expect_full [$];
+  int           expect_tag [$];
+  string        expect_case [$];
   longint       sink_count = 0;
   longint       sink_discarded = 0;
   bit           sink_discard = 1'b0;
@@ -361,6 +366,47 @@ module tone_mapper_tb;
   bit           hold_pending = 1'b0;
   logic [335:0] hold_beat = '0;
   longint       pass_end_cycles [$];
+
+  // Tagged symbols, whose output times are kept. Tag 0 is not tracked.
+  localparam int TAGS = 256;
+  localparam int OUTCOME_PENDING = 0;
+  localparam int OUTCOME_MAPPED = 1;
+  localparam int OUTCOME_DROPPED = 2;
+
+  int     tag_next = 1;
+  bit     tag_optional [TAGS];
+  int     tag_outcome [TAGS];
+  longint tag_first_beat [TAGS];
+  int     tag_beats [TAGS];
+  longint tag_first_cycle [TAGS];
+  longint tag_end_cycle [TAGS];
+  longint tag_fall_cycle [TAGS];
+  longint tag_take_start [TAGS];
+  longint tag_take_end [TAGS];
+
+  function automatic void forget_expected();
+    expect_queue.delete();
+    expect_value.delete();
+    expect_full.delete();
+    expect_tag.delete();
+    expect_case.delete();
+  endfunction
+
+  function automatic void pop_expected();
+    void'(expect_queue.pop_front());
+    void'(expect_value.pop_front());
+    void'(expect_full.pop_front());
+    void'(expect_tag.pop_front());
+    void'(expect_case.pop_front());
+  endfunction
+
+  // Take an optional symbol off the head of the expectations, because the block dropped it
+  function automatic void skip_optional(input int tag);
+    while (expect_tag.size() > 0 && expect_tag[0] == tag)
+      pop_expected();
+    tag_outcome[tag] = OUTCOME_DROPPED;
+    $display("[%0d] optional symbol (tag %0d) was dropped", cycle, tag);
+  endfunction
 
   function automatic string beat_difference(input logic [335:0] got, input logic [335:0] want,
                                             input logic [335:0] mask);
@@ -382,21 +428,38 @@ module tone_mapper_tb;
   task automatic take_beat();
     int index;
     bit full;
+    int tag;
+    string from;
+    logic [335:0] want;
     logic [335:0] mask;
     note_progress();
     if (sink_discard) begin
       sink_discarded++;
       return;
     end
+    while (expect_tag.size() > 0 && tag_optional[expect_tag[0]] && tag_outcome[expect_tag[0]] == OUTCOME_PENDING
+           && precoder_radio != expect_value[0][9:8])
+      skip_optional(expect_tag[0]);
     if (expect_queue.size() == 0)
       stop_run($sformatf("unexpected precoder beat after %0d beats: %s", sink_count,
                      beat_difference(precoder_beat, '0, '1)));
-    index = expect_queue.pop_front();
-    full = expect_full.pop_front();
+    index = expect_queue[0];
+    full = expect_full[0];
+    tag = expect_tag[0];
+    want = expect_value[0];
+    from = expect_case[0];
+    pop_expected();
     mask = full ? '1 : shape_mask();
-    if ((precoder_beat & mask) !== (expect_file[index] & mask))
+    if ((precoder_beat & mask) !== (want & mask))
       stop_run($sformatf("precoder beat %0d (line %0d of %s/expect.hex) differs, got/expected: %s",
-                     sink_count, index + 1, case_name, beat_difference(precoder_beat, expect_file[index], mask)));
+                     sink_count, index + 1, from, beat_difference(precoder_beat, want, mask)));
+    if (tag != 0) begin
+      if (tag_outcome[tag] == OUTCOME_PENDING) begin
+        tag_outcome[tag] = OUTCOME_MAPPED;
+        tag_first_cycle[tag] = cycle;
+      end
+      tag_end_cycle[tag] = cycle;
+    end
     sink_count++;
     if (precoder_last)
       pass_end_cycles.push_back(cycle);
@@ -519,6 +582,12 @@ module tone_mapper_tb;
   localparam int COMPARE_NONE = 0;
   localparam int COMPARE_FULL = 1;
   localparam int COMPARE_SHAPE = 2;
+
+  localparam int STATUS_LEAD = 32;
+
+  localparam int C_NONE = 0;
+  localparam int C_MAPPED = 1;
+  localparam int C_DROPPED = 2;
 
   // Keep the test steps in a class, so that Verilator compiles each once instead of inlining it at every call.
   class bench_steps;
@@ -938,12 +1007,15 @@ module tone_mapper_tb;
       return total;
     endfunction
 
-    function void expect_symbol(input int symbol, input int compare);
+    function void expect_symbol(input int symbol, input int compare, input int tag = 0);
       if (compare == COMPARE_NONE)
         return;
       for (int line = 0; line < symbol_expect_beats[symbol]; line++) begin
         expect_queue.push_back(symbol_expect_first[symbol] + line);
+        expect_value.push_back(expect_file[symbol_expect_first[symbol] + line]);
         expect_full.push_back(compare == COMPARE_FULL);
+        expect_tag.push_back(tag);
+        expect_case.push_back(case_name);
       end
     endfunction
 
@@ -1051,30 +1123,53 @@ module tone_mapper_tb;
       check_quiet();
     endtask
 
-    // Sustained workload and its period
+    function string radio_letter(input int radio);
+      case (radio)
+        0: return "A";
+        1: return "B";
+        2: return "C";
+        default: return "-";
+      endcase
+    endfunction
+
+    // Sustained workload and its steady period in each order of the radios
     task run_workload();
       int passes_per_set [$];
-      int ends [$];
-      int pass_total;
       int radios_in_set [$];
-      int periods [$];
+      string order_of_set [$];
+      int ends [$];
+      string period_order [$];
+      int period_value [$];
+      bit period_first [$];
+      string needed [$];
+      int pass_total;
       int last_set;
       int period;
+      int steady;
+      int worst;
+      bit any_later;
       run_case(case_name);
+
+      // Split the symbols into sets that each begin with a radio A symbol
       for (int symbol = 0; symbol < symbol_count; symbol++) begin
-        if (symbol_radio[symbol] == 0 && symbol_passes[symbol] > 0) begin
+        if (symbol_passes[symbol] == 0)
+          continue;
+        if (symbol_radio[symbol] == 0) begin
           passes_per_set.push_back(0);
           radios_in_set.push_back(0);
-        end
-        if (passes_per_set.size() > 0) begin
-          last_set = passes_per_set.size() - 1;
-          passes_per_set[last_set] += symbol_passes[symbol];
-          if (symbol_passes[symbol] > 0)
-            radios_in_set[last_set] |= 1 << symbol_radio[symbol];
-        end else if (symbol_passes[symbol] > 0) begin
+          order_of_set.push_back("A");
+        end else if (passes_per_set.size() == 0) begin
           fail("workload does not begin with a radio A symbol");
+        end else begin
+          last_set = passes_per_set.size() - 1;
+          order_of_set[last_set] = {order_of_set[last_set], ",", radio_letter(symbol_radio[symbol])};
         end
+        last_set = passes_per_set.size() - 1;
+        passes_per_set[last_set] += symbol_passes[symbol];
+        radios_in_set[last_set] |= 1 << symbol_radio[symbol];
       end
+
+      // Take each set's end from the last beat of its last pass
       pass_total = 0;
       foreach (passes_per_set[set]) begin
         pass_total += passes_per_set[set];
@@ -1083,24 +1178,43 @@ module tone_mapper_tb;
         else
           ends.push_back(-1);
       end
-      for (int set = 1; set < ends.size(); set++) begin
-        if (ends[set] >= 0 && ends[set - 1] >= 0) begin
-          $display("[%0d] period %0d: %0d cycles", cycle, set, ends[set] - ends[set - 1]);
-          periods.push_back(ends[set] - ends[set - 1]);
-        end
-      end
-      if (periods.size() == 0)
-        fail("workload holds fewer than two complete sets of A, B and C symbols");
 
-      // Leave out the first period, which starts from an empty block, where there are others.
-      if (periods.size() > 1)
-        void'(periods.pop_front());
-      period = 0;
-      foreach (periods[n])
-        period = periods[n] > period ? periods[n] : period;
-      $display("FIGURE period_cycles %0d", period);
-      if (period > 13600)
-        fail($sformatf("period of %0d cycles exceeds 13600", period));
+      // Measure periods between sets of the same order
+      // The first period of a stretch starts from an empty block or from the other order, so it
+      // counts only where its order has no later period.
+      for (int set = 1; set < ends.size(); set++) begin
+        if (ends[set] < 0 || ends[set - 1] < 0)
+          continue;
+        period = ends[set] - ends[set - 1];
+        $display("[%0d] period %0d, order %s after %s: %0d cycles", cycle, set, order_of_set[set],
+                 order_of_set[set - 1], period);
+        if (order_of_set[set] != order_of_set[set - 1])
+          continue;
+        period_order.push_back(order_of_set[set]);
+        period_value.push_back(period);
+        period_first.push_back(set == 1 || ends[set - 2] < 0 || order_of_set[set - 2] != order_of_set[set - 1]);
+      end
+
+      // Report the steady period of each order and the worse of them as the figure
+      needed = '{"A,B,C", "A,C,B"};
+      worst = 0;
+      foreach (needed[n]) begin
+        any_later = 1'b0;
+        foreach (period_order[m])
+          if (period_order[m] == needed[n] && !period_first[m])
+            any_later = 1'b1;
+        steady = -1;
+        foreach (period_order[m])
+          if (period_order[m] == needed[n] && (!period_first[m] || !any_later) && period_value[m] > steady)
+            steady = period_value[m];
+        if (steady < 0)
+          fail($sformatf("workload holds no period between two complete sets in the order %s", needed[n]));
+        $display("[%0d] steady period in the order %s: %0d cycles", cycle, needed[n], steady);
+        worst = steady > worst ? steady : worst;
+      end
+      $display("FIGURE period_cycles %0d", worst);
+      if (worst > 13600)
+        fail($sformatf("period of %0d cycles exceeds 13600", worst));
     endtask
 
     // Pick a value for the rule checks, keeping the ranges
@@ -1498,6 +1612,362 @@ module tone_mapper_tb;
         fail($sformatf("ahb_irq is %b, expected %b", ahb_irq, expected));
     endtask
 
+    // Stops of a radio in mid-traffic
+
+    // Send a symbol whose output times are kept, mapped or meant to be dropped
+    task send_tagged(input int symbol, input bit mapped, output int tag);
+      if (tag_next == TAGS)
+        fail("too many tagged symbols");
+      tag = tag_next;
+      tag_next++;
+      tag_optional[tag] = 1'b0;
+      tag_outcome[tag] = mapped ? OUTCOME_PENDING : OUTCOME_DROPPED;
+      tag_first_beat[tag] = source_target();
+      tag_beats[tag] = symbol_beats[symbol];
+      tag_first_cycle[tag] = -1;
+      tag_end_cycle[tag] = -1;
+      for (int beat = 0; beat < symbol_beats[symbol]; beat++)
+        source_queue.push_back(beat_file[symbol_first[symbol] + beat]);
+      if (mapped)
+        expect_symbol(symbol, COMPARE_FULL, tag);
+      tag_take_start[tag] = -1;
+      tag_take_end[tag] = -1;
+      fork
+        time_taking(tag);
+      join_none
+    endtask
+
+    // Note when the first and the last beat of a symbol are taken
+    task time_taking(input int tag);
+      while (source_sent <= tag_first_beat[tag])
+        @(negedge clk);
+      tag_take_start[tag] = cycle;
+      while (source_sent < tag_first_beat[tag] + tag_beats[tag])
+        @(negedge clk);
+      tag_take_end[tag] = cycle;
+    endtask
+
+    // Take a symbol's expected beats back, because the block must drop it
+    function void withdraw(input int tag);
+      for (int n = expect_tag.size() - 1; n >= 0; n--) begin
+        if (expect_tag[n] == tag) begin
+          expect_queue.delete(n);
+          expect_value.delete(n);
+          expect_full.delete(n);
+          expect_tag.delete(n);
+          expect_case.delete(n);
+        end
+      end
+      tag_outcome[tag] = OUTCOME_DROPPED;
+    endfunction
+
+    // Tell whether the shadow already holds a configuration write
+    function bit shadow_holds(input logic [12:0] address, input logic [31:0] data);
+      if (is_ru_table(address))
+        return shadow_ru_known[(address - ADDR_RU_TABLE) >> 10][address[9:2]]
+               && shadow_ru[(address - ADDR_RU_TABLE) >> 10][address[9:2]] == data;
+      if (is_user_table(address))
+        return shadow_user_known[address[7:2]] && shadow_user[address[7:2]] == (data & 32'h0FFF_FFFF);
+      if (address >= ADDR_USER_RANGE && address <= ADDR_USER_RANGE + 13'h8)
+        return shadow_range[(address - ADDR_USER_RANGE) >> 2] == (data & 32'h3F3F);
+      if (address >= ADDR_ENTRIES && address <= ADDR_ENTRIES + 13'h8)
+        return shadow_entries[(address - ADDR_ENTRIES) >> 2] == (data[8] ? 32'd256 : data & 32'h1FF);
+      return 1'b0;
+    endfunction
+
+    // Write one radio's tables from another case, whose other settings must equal the present ones
+    task load_radio_tables(input string name, input int radio);
+      int ids [$];
+      logic [12:0] owned_address [$];
+      logic [31:0] owned_data [$];
+      logic [12:0] address;
+      logic [31:0] data;
+      logic [31:0] control;
+      bit own;
+      load_case(name);
+      for (int line = 0; line < ahb_count; line++) begin
+        address = ahb_file[line][44:32];
+        data = ahb_file[line][31:0];
+        if (address == ADDR_CONTROL || address == ADDR_IRQ_ENABLE)
+          continue;
+        if (is_ru_table(address))
+          own = int'((address - ADDR_RU_TABLE) >> 10) == radio;
+        else if (is_user_table(address))
+          own = user_owner(int'(address[7:2]), shadow_range[0], shadow_range[1], shadow_range[2]) == radio;
+        else
+          own = address == ADDR_ENTRIES + 13'(4 * radio);
+
+        // Order the writes as ENTRIES, RU entries from the last and user entries, so that a pass
+        // which still reads the tables meets a changed entry as early as possible
+        if (own && is_user_table(address)) begin
+          owned_address.push_back(address);
+          owned_data.push_back(data);
+        end else if (own) begin
+          owned_address.push_front(address);
+          owned_data.push_front(data);
+        end else if (!shadow_holds(address, data)) begin
+          fail($sformatf("case %s writes %08h to 0x%03h, which is not radio %s's", name, data, address,
+                         radio_letter(radio)));
+        end
+      end
+      foreach (owned_address[n])
+        ids.push_back(post_write(owned_address[n], owned_data[n]));
+      foreach (ids[n]) begin
+        ahb_wait(ids[n]);
+        check_resp(ids[n], RESP_OKAY);
+        apply_write(request_address[ids[n]], request_data[ids[n]]);
+      end
+      $display("[%0d] %0d table writes of radio %s from case %s taken", cycle, ids.size(), radio_letter(radio), name);
+
+      // Segment with every radio enabled, because the case's symbols are sent after the restart
+      control = shadow_control;
+      shadow_control = 32'h7;
+      segment_case();
+      shadow_control = control;
+    endtask
+
+    function int nth_symbol_of(input int radio, input int count);
+      for (int symbol = 0; symbol < symbol_count; symbol++)
+        if (symbol_radio[symbol] == radio && symbol_passes[symbol] > 0) begin
+          if (count == 0)
+            return symbol;
+          count--;
+        end
+      return -1;
+    endfunction
+
+    // Queue sets in the order A, C, B and keep their tags
+    task send_sets(input int sets, input int with_c, inout int tags_a [$], inout int tags_b [$],
+                   inout int tags_c [$]);
+      int tag;
+      int symbol_a;
+      int symbol_b;
+      int symbol_c;
+      symbol_a = nth_symbol_of(0, 0);
+      symbol_b = nth_symbol_of(1, 0);
+      for (int set = 0; set < sets; set++) begin
+        symbol_c = nth_symbol_of(2, set % 2);
+        if (symbol_a < 0 || symbol_b < 0 || symbol_c < 0)
+          fail($sformatf("case %s lacks a symbol of radio A, B or C", case_name));
+        send_tagged(symbol_a, 1'b1, tag);
+        tags_a.push_back(tag);
+        if (with_c != C_NONE) begin
+          send_tagged(symbol_c, with_c == C_MAPPED, tag);
+          tags_c.push_back(tag);
+        end
+        send_tagged(symbol_b, 1'b1, tag);
+        tags_b.push_back(tag);
+      end
+    endtask
+
+    // Poll STATUS from the stop until radio C reads stopped
+    // STATUS may fall before the last beat of the pass leaves the block, so the pass itself is
+    // checked by rewriting the tables as soon as STATUS falls.
+    task watch_stop(input int held, output longint fallen, output longint sent);
+      int id;
+      int polls;
+      bit running;
+      longint start;
+      start = cycle;
+      polls = 0;
+      running = 1'b1;
+      while (running) begin
+        id = post_read(ADDR_STATUS);
+        ahb_wait(id);
+        check_resp(id, RESP_OKAY);
+        polls++;
+        running = request_rdata[id][2];
+        if (cycle - start > 40000)
+          fail("STATUS shows radio C running 40000 cycles after its stop");
+      end
+      fallen = request_end_cycle[id];
+      sent = source_sent;
+      $display("[%0d] STATUS shows radio C stopped at read %0d, %0d cycles after the stop", cycle, polls,
+               fallen - start);
+      tag_fall_cycle[held] = fallen;
+      if (!tag_optional[held] && tag_outcome[held] != OUTCOME_DROPPED
+          && sent < tag_first_beat[held] + tag_beats[held])
+        fail("STATUS shows radio C stopped while its last symbol is still being written");
+    endtask
+
+    // Finish a stop: wait for STATUS, rewrite the tables, let the dropped symbols pass and restart
+    task finish_stop(input int held, input int dropped_tags [$], input string next_case, output longint sent);
+      int last;
+      longint fallen;
+      foreach (dropped_tags[n])
+        if (tag_first_beat[dropped_tags[n]] < source_sent)
+          fail("a radio C symbol meant to be dropped was taken before the stop was done");
+      watch_stop(held, fallen, sent);
+      load_radio_tables(next_case, 2);
+      last = dropped_tags[dropped_tags.size() - 1];
+      wait_source(tag_first_beat[last] + tag_beats[last]);
+      @(negedge clk);
+
+      // Require each dropped symbol to be taken at one beat a cycle
+      // The times are sampled on the falling edge beside the source, which can add a cycle.
+      foreach (dropped_tags[n]) begin
+        $display("[%0d] dropped radio C symbol: %0d beats taken in %0d cycles", cycle, tag_beats[dropped_tags[n]],
+                 tag_take_end[dropped_tags[n]] - tag_take_start[dropped_tags[n]] + 1);
+        if (tag_take_end[dropped_tags[n]] - tag_take_start[dropped_tags[n]] + 1 > tag_beats[dropped_tags[n]] + 2)
+          fail("a dropped radio C symbol held the coded-bit stream");
+      end
+      if (!source_have && source_queue.size() == 0)
+        fail("the source ran dry while radio C was stopped");
+      reg_write(ADDR_CONTROL, shadow_control | 32'h4, RESP_OKAY);
+      $display("[%0d] radio C started again with the tables of case %s", cycle, next_case);
+    endtask
+
+    // Stop radio C and check that the stop is done
+    task stop_radio_c();
+      int id;
+      id = post_write(ADDR_CONTROL, shadow_control & ~32'h4);
+      ahb_wait(id);
+      check_resp(id, RESP_OKAY);
+      apply_write(ADDR_CONTROL, request_data[id]);
+    endtask
+
+    // Hold each period of the given symbols after their second to a limit
+    task check_periods(input string name, input int tags [$], input longint limit);
+      longint period;
+      for (int n = 2; n < tags.size(); n++) begin
+        period = tag_end_cycle[tags[n]] - tag_end_cycle[tags[n - 1]];
+        $display("[%0d] radio %s period while radio C is stopped: %0d cycles, limit %0d", cycle, name, period, limit);
+        if (period > limit)
+          fail($sformatf("radio %s period of %0d cycles while radio C is stopped exceeds %0d", name, period, limit));
+      end
+    endtask
+
+    task stop_in_traffic();
+      int tags_a [$];
+      int tags_b [$];
+      int tags_c [$];
+      int mid_a [$];
+      int mid_b [$];
+      int mid_c [$];
+      int head_a [$];
+      int head_b [$];
+      int head_c [$];
+      int dropped_tags [$];
+      int held_mid;
+      int held_head;
+      int held [$];
+      int dropped;
+      int low_cycles;
+      longint period;
+      longint reference;
+      longint sent_mid;
+      longint sent_head;
+      bit taken_before;
+
+      $display("[%0d] radio C stopped while radios A and B stream", cycle);
+      reg_write(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      wait_status(3'b000);
+      load_case("stop");
+      load_config(1'b1);
+      segment_case();
+      reg_write(ADDR_LENGTH_ERRORS, 32'h0, RESP_OKAY);
+      reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
+      dropped = 0;
+
+      // Queue plain sets, a set whose C symbol is stopped, two sets whose C symbols are dropped, and A and B
+      send_sets(4, C_MAPPED, tags_a, tags_b, tags_c);
+      send_sets(1, C_MAPPED, mid_a, mid_b, mid_c);
+      send_sets(2, C_DROPPED, mid_a, mid_b, mid_c);
+      send_sets(1, C_NONE, mid_a, mid_b, mid_c);
+      held_mid = mid_c[0];
+
+      // Stop radio C halfway through its symbol
+      wait_source(tag_first_beat[held_mid] + tag_beats[held_mid] / 2);
+      stop_radio_c();
+      if (source_sent >= tag_first_beat[held_mid] + tag_beats[held_mid])
+        fail("the stop of radio C was done after the last beat of its symbol");
+      $display("[%0d] radio C stopped at beat %0d of %0d of its symbol", cycle,
+               source_sent - tag_first_beat[held_mid], tag_beats[held_mid]);
+      dropped_tags = '{mid_c[1], mid_c[2]};
+      finish_stop(held_mid, dropped_tags, "restart", sent_mid);
+      dropped += 2;
+
+      // Stop radio C while its symbol waits at the head of the stream for a buffer
+      send_sets(2, C_MAPPED, head_a, head_b, head_c);
+      send_sets(2, C_DROPPED, head_a, head_b, head_c);
+      send_sets(1, C_NONE, head_a, head_b, head_c);
+      held_head = head_c[1];
+      low_cycles = 0;
+      while (low_cycles < 24) begin
+        @(posedge clk);
+        if (source_sent >= tag_first_beat[held_head] + tag_beats[held_head])
+          fail("the radio C symbol never waited at the head of the stream");
+        if (coded_valid && coded_ready === 1'b0 && source_sent >= tag_first_beat[held_head])
+          low_cycles++;
+        else
+          low_cycles = 0;
+      end
+      taken_before = source_sent > tag_first_beat[held_head];
+      $display("[%0d] radio C symbol held at its beat %0d, radio C stopped", cycle,
+               source_sent - tag_first_beat[held_head]);
+      stop_radio_c();
+      if (taken_before) begin
+        $display("[%0d] its first beat was taken before the stop, so it must be mapped", cycle);
+      end else if (source_sent <= tag_first_beat[held_head]) begin
+        withdraw(held_head);
+        $display("[%0d] its first beat was not taken when the stop was done, so it must be dropped", cycle);
+      end else begin
+        tag_optional[held_head] = 1'b1;
+        $display("[%0d] its first beat was taken while the stop crossed, so it may be mapped or dropped", cycle);
+      end
+      dropped_tags = '{head_c[2], head_c[3]};
+      finish_stop(held_head, dropped_tags, "stop", sent_head);
+      dropped += 2;
+
+      // Send plain sets with the first tables again
+      send_sets(2, C_MAPPED, tags_a, tags_b, tags_c);
+      wait_drain();
+      held = '{held_mid, held_head};
+      case (tag_outcome[held_head])
+        OUTCOME_DROPPED: dropped++;
+        OUTCOME_MAPPED:
+          if (sent_head < tag_first_beat[held_head] + tag_beats[held_head])
+            fail("STATUS showed radio C stopped while its last symbol was still being written");
+        default: fail("the held radio C symbol was neither mapped nor dropped");
+      endcase
+      // Hold the fall of STATUS to the last reads of the stopped symbol's pass
+      // A point leaves its partition at most 14 cycles after its read and the aligner adds a few, so
+      // STATUS may lead the pass's last beat by STATUS_LEAD cycles at most.
+      foreach (held[n]) begin
+        if (tag_outcome[held[n]] != OUTCOME_MAPPED)
+          continue;
+        $display("[%0d] stopped symbol %0d: STATUS fell at cycle %0d, its pass ran from %0d to %0d", cycle, n,
+                 tag_fall_cycle[held[n]], tag_first_cycle[held[n]], tag_end_cycle[held[n]]);
+        if (tag_fall_cycle[held[n]] < tag_end_cycle[held[n]] - STATUS_LEAD)
+          fail($sformatf("STATUS fell %0d cycles before the last beat of the stopped symbol's pass",
+                         tag_end_cycle[held[n]] - tag_fall_cycle[held[n]]));
+      end
+      $display("[%0d] held radio C symbol %0s, %0d radio C symbols dropped", cycle,
+               tag_outcome[held_head] == OUTCOME_MAPPED ? "mapped" : "dropped", dropped);
+
+      // Hold radios A and B to the period that they had before the stops
+      reference = 0;
+      for (int n = 2; n < 4; n++) begin
+        period = tag_end_cycle[tags_a[n]] - tag_end_cycle[tags_a[n - 1]];
+        reference = period > reference ? period : reference;
+        period = tag_end_cycle[tags_b[n]] - tag_end_cycle[tags_b[n - 1]];
+        reference = period > reference ? period : reference;
+      end
+      $display("[%0d] period of the order A, C, B before the stops: %0d cycles", cycle, reference);
+      check_periods("A", mid_a, reference);
+      check_periods("B", mid_b, reference);
+      void'(head_a.pop_front());
+      void'(head_b.pop_front());
+      check_periods("A", head_a, reference);
+      check_periods("B", head_b, reference);
+
+      expect_counters(0, dropped);
+      check_registers();
+      check_tables();
+      wait_status(shadow_control[2:0]);
+      check_quiet();
+    endtask
+
     task run_framing();
       int symbol;
       int radio;
@@ -1623,6 +2093,7 @@ module tone_mapper_tb;
       check_registers();
       wait_status(shadow_control[2:0]);
       check_quiet();
+      stop_in_traffic();
     endtask
 
     // Core reset in mid-traffic, then the port accesses in the first cycle after it
@@ -1641,8 +2112,7 @@ module tone_mapper_tb;
         junk_in_reset = 1'b1;
       end
       sink_discard = 1'b1;
-      expect_queue.delete();
-      expect_full.delete();
+      forget_expected();
       source_abort();
       if (!with_fabric) begin
         repeat (8) @(posedge hclk);
@@ -1895,8 +2365,7 @@ module tone_mapper_tb;
         wait_output(longint'(expect_queue.size() / 2));
         rst_n = 1'b0;
         sink_discard = 1'b1;
-        expect_queue.delete();
-        expect_full.delete();
+        forget_expected();
         source_abort();
         #3.3;
         hresetn = 1'b0;

@@ -117,25 +117,31 @@ beats, and the expected length of a symbol is the sum over the entries 0 to
 ENTRIES-1 of its radio. Bits after the last of the N_SS x B bits in the last
 beat of an entry are padding and are discarded.
 
-``coded_ready`` is low while the core is in reset, while the block holds a beat
-that it cannot place yet, and while the buffers that the next symbol needs are
-not free. A radio A symbol needs both buffers of every partition, and a radio
-B or C symbol needs one. A buffer is free again when every partition has
-issued the last read of the pass that reads it. Beats are never lost while
-``coded_ready`` is low. The block may take the first few beats of a symbol
-before its buffers are free, and only then hold ``coded_ready`` low.
+The block keeps up to two beats that it has not placed yet. ``coded_ready`` is
+driven from a flop. It is low while the core is in reset and in the first
+cycle after, and otherwise low exactly in the cycles in which the block holds
+two beats that it has not placed. The block holds the first beat of a mapped
+symbol until the buffer space that the symbol needs is granted (see Stream
+parsing and buffer layout), so it takes the first two beats of such a symbol
+and then holds ``coded_ready`` low until the space is free. The beats of a
+dropped symbol are placed at once. Beats are never lost while ``coded_ready``
+is low.
 
 To sustain one set of A, B and C symbols in 13,600 cycles, the source must
 offer a beat in every cycle in which ``coded_ready`` is high and it has a beat
-to send. A source that sends at its average rate (about 0.57 beats a cycle)
+to send. The 13,600 cycles hold for the allocations that the
+EHT PHY clause allows, with multi-user MIMO only in RUs of 242 tones and more.
+Other tables that the registers accept are mapped correctly, but their symbols
+can take longer. A source that sends at its average rate (about 0.57 beats a cycle)
 cannot keep up, because the radio A symbol must be written in full before its
 passes start.
 
 Length check
 ~~~~~~~~~~~~
 
-Every symbol of an enabled radio is checked against its expected length. The
-error counters saturate at 65,535.
+A symbol's radio is judged when the port takes its first beat, from
+``CONTROL`` and ``ENTRIES`` at that time. Every symbol of an enabled radio is
+checked against its expected length. The error counters saturate at 65,535.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +150,14 @@ error counters saturate at 65,535.
    * - Symbol
      - Action
      - Counted in
-   * - Radio disabled in ``CONTROL``, or reserved (3), at the first beat
-     - Every beat up to the ``coded_last`` beat is taken and dropped
+   * - Radio disabled in ``CONTROL``, or reserved (3), when the first beat is
+       taken
+     - Every beat up to the ``coded_last`` beat is taken, at one a cycle, and
+       dropped
      - ``DROPPED_SYMBOLS``
-   * - Radio enabled with ``ENTRIES`` = 0
-     - Every beat up to the ``coded_last`` beat is taken and dropped, and no
-       pass runs
+   * - Radio enabled with ``ENTRIES`` = 0 when the first beat is taken
+     - Every beat up to the ``coded_last`` beat is taken, at one a cycle, and
+       dropped, and no pass runs
      - ``LENGTH_ERRORS``
    * - ``coded_last`` arrives before the expected count
      - The rest of the symbol is filled with zero bits, with ``coded_ready``
@@ -172,17 +180,30 @@ user's stream iss = g mod N_SS. That is stream q = first_stream + iss of the
 radio.
 
 Stream q is stored in partition q mod 4. Its slot is floor(q/4), so radio A
-has slots 0 and 1 and radios B and C have slot 0 only. A radio A symbol writes
-slot 0 into buffer 0 and slot 1 into buffer 1. A radio B or C symbol writes
-buffer 0 if it is free and buffer 1 otherwise.
+has slots 0 and 1 and radios B and C have slot 0 only. Each buffer of a
+partition has two halves, words 0 to 511 and words 512 to 1023, and the block
+hands out buffer space by halves, the same in every partition:
 
-Each stream of a symbol has a word pointer that starts at 0. Entry e's section
-of stream q starts at word offset(e, q), the pointer's value, and holds the
+* A radio A symbol needs all four halves free. It writes slot 0 into buffer 0
+  and slot 1 into buffer 1, from word 0.
+* A radio B or C symbol needs one free half of a buffer that no pass reads and
+  no pass starts to read in the same cycle. It takes the first of these, as
+  the halves stood a cycle before the grant: the lower half of buffer 0 if
+  both halves of buffer 0 are free, the lower half of buffer 1 if both halves
+  of buffer 1 are free, then the lower and upper half of buffer 0, then those
+  of buffer 1.
+
+Each stream of a symbol has a word pointer that starts at the first word of
+its space, 0 for radio A and 0 or 512 for radios B and C. Entry e's section of
+stream q starts at word offset(e, q), the pointer's value, and holds the
 stream's B bits in order. Stream bit m lies at bit m mod 64 of word
 offset(e, q) + floor(m/64). The pointer then advances by ceil(B/64). Sections
 are not segment parsed. The partition applies the inverse of the segment
 parser when it reads them. Words outside the written sections are never read
 for a valid tone.
+
+The space of a symbol is free again when every partition has issued the last
+read of the pass that reads it, for radio A buffer by buffer.
 
 
 Precoder beats
@@ -192,7 +213,8 @@ Passes
 ~~~~~~
 
 A symbol is complete when its last word has been written, and complete symbols
-are served in the order in which they arrived. A radio A symbol gives two
+are served in the order in which they arrived. A pass on a buffer starts only
+when no symbol is being written into that buffer. A radio A symbol gives two
 passes, slot 0 and then slot 1, and a radio B or C symbol gives one pass
 (slot 0). Radio A runs both passes even when no user has a stream in slot 1.
 That pass then gives beats whose lanes are all invalid.
@@ -369,11 +391,34 @@ The access column names the condition under which a write is performed. An
 ``ENTRIES`` write stores bits [8:0], and any value from 257 to 511 is stored
 and read back as 256. Bits above 8 are ignored.
 
-A radio is running (``STATUS``) while it is enabled, and while any symbol of
-it is still being written, waiting for its passes or being scheduled. It is
-stopped when its ``STATUS`` bit, as seen by the core when it performs the
-write, is 0. ``STATUS`` can fall before the last precoder beat of the radio's
-last pass has left the block.
+A radio is running (``STATUS``) while it is enabled, and from the first beat
+of each of its mapped symbols until every partition has issued the last read
+of that symbol's last pass. It is stopped when its ``STATUS`` bit, as seen by
+the core when it performs the write, is 0. ``STATUS`` can fall before the last
+precoder beat of the radio's last pass has left the block.
+
+Stopping a radio
+~~~~~~~~~~~~~~~~
+
+You stop a radio by clearing its enable in ``CONTROL``. The stop takes effect
+after the radio's current symbol, which is the symbol whose first beat the
+port took before the ``CONTROL`` write was performed:
+
+* The current symbol is mapped in full, with all its passes, whether the stop
+  comes in mid-symbol, while its first beat waits for buffer space, or while
+  the complete symbol waits for its passes.
+* ``STATUS`` falls only after every partition has issued the last read of that
+  symbol's last pass.
+* Every later symbol of the stopped radio is taken at one beat a cycle, dropped
+  up to its ``coded_last`` beat and counted in ``DROPPED_SYMBOLS``. It never
+  holds ``coded_ready`` low, so the other radios' beats behind it keep moving.
+* Once ``STATUS`` reads 0, the radio's RU table, its user entries and
+  ``ENTRIES`` can be written, and no symbol of the radio reads them until you
+  enable it again.
+
+To rewrite a radio's tables, clear its enable, poll ``STATUS`` until its bit
+is 0, write the tables and set the enable again. The first symbol whose first
+beat is taken after the enable is mapped with the new tables.
 
 The tables are SRAM. Reset does not clear them, and they read back as written,
 bits [31:22] of an RU entry and bits [27:10] of a user entry included. Bits
@@ -520,9 +565,13 @@ Requests that meet
      - The write gets OKAY only if the radio's ``STATUS`` bit is 0 when the
        core performs it. To change a table, clear the enable in ``CONTROL``,
        poll ``STATUS`` until the bit is 0, then write.
-   * - ``CONTROL`` write that disables a radio while its first beat arrives
+   * - ``CONTROL`` write that disables a radio while its first beat is taken
      - Order free. The symbol is either mapped in full or dropped in full, and
        ``STATUS`` and ``DROPPED_SYMBOLS`` agree with the choice.
+   * - ``CONTROL`` write that disables a radio whose symbol has begun
+     - The symbol is mapped in full, also while its first beat waits for
+       buffer space, and ``STATUS`` falls after its last pass (Stopping a
+       radio).
    * - ``CONTROL`` write that enables a radio during a symbol that is being
        dropped
      - The symbol is dropped up to its ``coded_last`` beat, and the next
@@ -532,9 +581,9 @@ Requests that meet
      - Order free. The count afterwards is 0 or 1.
    * - ``IRQ_STATUS`` write of 1 in the cycle of a new length error
      - The new error wins and ``IRQ_STATUS[0]`` stays set.
-   * - Coded beats while the next symbol's buffers are busy
-     - ``coded_ready`` stays low and the source holds the beat. Nothing is
-       lost.
+   * - Coded beats while the next symbol's buffer space is not free
+     - Up to two beats are taken, then ``coded_ready`` stays low and the
+       source holds the next beat. Nothing is lost.
    * - Precoder backpressure
      - The beat is held, the partitions stop at their credit limit and
        ``coded_ready`` eventually falls. Nothing is lost.
@@ -547,9 +596,10 @@ Requests that meet
      - Completes normally. An acknowledgement from before the reset never
        completes a later access.
    * - Store write to a buffer and a read of the same buffer (partition)
-     - The top writes a buffer only after every partition has released it,
-       and a write after the release never changes data read by the released
-       pass.
+     - Cannot happen. The top grants a half only in a buffer that no pass
+       reads, starts a pass on a buffer only when no symbol is being written
+       into it, and rewrites a half only after every partition has released
+       the pass that read it.
    * - Store writes to both buffers in one cycle (partition)
      - Both are performed.
 
@@ -566,7 +616,8 @@ The output is defined only for tables that keep these rules:
 * No stream is used by two users of one RU.
 * BCC is used only within the limits given under RU sizes and modulations.
 * ``tone_base`` plus N_SD of the RU is at most 4096.
-* Each stream's sections of a symbol take at most 1024 words.
+* Each stream's sections of a symbol take at most 1024 words for radio A and
+  at most 512 words for radios B and C.
 * ``ENTRIES`` is at most 256.
 
 Outside them every pass still finishes with the number of beats that its RUs

@@ -73,9 +73,15 @@ The store holds two buffers. Each buffer is four banks of one 256x64 SRAM, so
 a partition has eight macros. Word w of a buffer lies in bank w mod 4 at row
 floor(w/4). A radio A symbol fills both buffers at once, slot 0 in buffer 0
 and slot 1 in buffer 1, so its next symbol waits until both have been read. A
-radio B or C symbol takes one free buffer. The write port takes one word for
-each buffer in a cycle, because the parser can fill both slots of a partition
-in the same cycle.
+radio B or C symbol takes one half of a buffer, words 0 to 511 or 512 to 1023,
+so a B and a C symbol can share the buffer that radio A's slot 0 pass has
+released. The write port takes one word for each buffer in a cycle, because
+the parser can fill both slots of a partition in the same cycle.
+
+A bank cannot be written and read in the same cycle, because a write takes the
+macro's address. The top therefore never writes a buffer while a pass reads
+it. It grants a half only in a buffer that no pass reads, and it starts a pass
+on a buffer only when no symbol is being written into that buffer.
 
 A buffer holds 1024 words. The largest stream-symbol, one user on 4x996 tones
 at 4096-QAM, needs 3,920 x 12 / 64 = 735 words. Every further section of a
@@ -83,6 +89,12 @@ stream adds less than one word of rounding, and a stream of radio A has at
 most 148 sections (one per 26-tone RU), so a stream never needs 883 words or
 more. The four-word read window that starts at the last word used therefore
 always stays inside the buffer.
+
+A radio B stream-symbol holds at most 1,960 x 12 / 64 = 367.5 words of bits in
+at most 74 sections, so it never needs 442 words, and radio C needs far less.
+The read window that starts at its last word ends below word 446 of its half,
+so a half of 512 words always holds a B or C stream-symbol. Its bit addresses
+stay below (512 + 446) x 64 = 61,312, inside the partition's 16-bit address.
 
 Lanes
 ~~~~~
@@ -196,7 +208,7 @@ Top
    RU tables             Three 256x32 SRAMs, one per radio, one entry per RU and user
    User table            One 64x28 SRAM, coding, modulation and streams of each user
    Stream parser         Stream parsing, word packing, buffer writes and length check
-   Symbol queue          Complete symbols in arrival order, and the state of each buffer
+   Symbol queue          Complete symbols in arrival order, and the state of each buffer half
    Scheduler             One descriptor per RU and partition, running word pointers
    Lane aligner          Four partition queues, one precoder beat of eight lanes
    ====================  ===============================================================
@@ -218,9 +230,24 @@ can complete in the same cycle, which is why the store takes one word for each
 buffer. The parser counts beats against the expected length from the tables
 and applies the framing rules (Tone mapper interface, section Length check).
 
+The parser follows each stream by its phase, the place where a beat starts
+within the stream's round of R = s x N_SS bits. The phase steps by 64 mod R
+each beat, and a stream's count of bits in the beat and the bit at which its
+first group starts follow from the phase with small adds. A packer then works
+in four stages, one cycle each: it aligns the stream's first group to bit 0,
+compacts the stream's groups, rotates the bits to the fill of the open word,
+and merges them into that word. The fill follows from the counts alone, so it
+is tracked a stage ahead of the data. The entry sizes behind the counts come
+from tables indexed by one-hot codes, and no cycle of the parser holds an add
+wider than ten bits.
+
 Scheduler. The scheduler keeps one word pointer per stream to compute each
-section's offset, exactly as the parser did when it wrote the symbol. It frees
-a buffer when all four partitions have pulsed ``status_released`` for it.
+section's offset, exactly as the parser did when it wrote the symbol, starting
+at the first word of the symbol's half. The symbol queue frees space when all
+four partitions have pulsed ``status_released`` for a buffer once more than
+before. Passes on one buffer run in the order they started, so the release
+belongs to the oldest pass still reading that buffer, and it frees that pass's
+half, or for radio A the whole buffer.
 
 Lane aligner. The aligner keeps one queue per partition, each entry holding
 both lanes. It sends a beat when every queue holds an entry and the output
@@ -236,9 +263,13 @@ entry that can arrive in that cycle.
 
 Crossing. A register access crosses to the core as a four-phase request and
 acknowledge. The request bundle (address, write data and write flag) is held
-in ``hclk`` flops without reset that load only when a request starts, and the
-response bundle (read data and error) in ``clk`` flops without reset that load
-only before the acknowledge rises. Each side sees the other's reset through a
+in ``hclk`` flops without reset that load one ``hclk`` cycle before the
+request rises, and the request rises only if the fabric side is still out of
+reset then. A fabric reset that asserts near the loading edge can reach some
+bus-side flops an edge later than others, so a bundle loaded from a bus that
+is already in reset never reaches the core. The response bundle (read data
+and error) is held in ``clk`` flops without reset that load only before the
+acknowledge rises. Each side sees the other's reset through a
 peer-in-reset flag, which is the other domain's synchronized reset passed
 through a two-flop synchronizer. While the core is in reset the slave answers
 ERROR and clears its end of the handshake, and while the fabric side is in
@@ -452,13 +483,35 @@ the B and C passes, including the idle steps of unpaired blocks. All LDPC at
 4096-QAM gives 2 x 2,000 + 1,000 + 240 = 5,240 cycles.
 
 The period follows from the buffer schedule. The radio A symbol is written
-into both buffers, one beat a cycle, and its two passes follow. Radio B is
-written into the buffer that slot 0 frees, while slot 1 runs, and radio C into
-the buffer that slot 1 frees, while B runs. The next A symbol starts when both
-buffers are free again. The B and C writes are shorter than the passes they
-overlap, so the period is the A write plus the busy cycles. With a quarter of
-the tones on BCC at 256-QAM, radio A sends 5,880 x (3/4 + 1/4 x 8/12) = 5,390
-beats.
+into both buffers, one beat a cycle, and its two passes follow. When the slot 0
+pass has released buffer 0, the B and C symbols are written into its two
+halves, in the order in which they arrive, while the slot 1 pass reads buffer
+1. Their passes follow the slot 1 pass, and the next A symbol starts when both
+buffers are free again. The B and C writes together are shorter than the slot
+1 pass that they overlap, so in either order the period is the A write plus the
+busy cycles. With a quarter of the tones on BCC at 256-QAM, radio A sends
+5,880 x (3/4 + 1/4 x 8/12) = 5,390 beats, radio B 1,350 and radio C 320.
+
+.. table:: One period with a quarter BCC and 5% per-RU overhead, both orders (estimates)
+
+   ===========================  ===========================  ===========================
+   Step                         Order A, B, C (cycles)       Order A, C, B (cycles)
+   ===========================  ===========================  ===========================
+   A written into both buffers  0 to 5,390                   0 to 5,390
+   A slot 0 pass, buffer 0      5,390 to 8,015               5,390 to 8,015
+   A slot 1 pass, buffer 1      8,015 to 10,640              8,015 to 10,640
+   B written into buffer 0      8,015 to 9,365, lower half   8,335 to 9,685, upper half
+   C written into buffer 0      9,365 to 9,685, upper half   8,015 to 8,335, lower half
+   B pass                       10,640 to 11,950             10,960 to 12,270
+   C pass                       11,950 to 12,270             10,640 to 10,960
+   Next A symbol written        from 12,270                  from 12,270
+   ===========================  ===========================  ===========================
+
+The B and C writes take 1,670 cycles of the slot 1 pass's 2,625, and they end
+955 cycles before it. If each of them took a whole buffer, the second of them
+in the order A, C, B could only be written after the slot 1 pass, and the
+period would grow by its write, about 1,350 cycles. The halves make the two
+orders equal.
 
 .. table:: Period against the number of BCC bit-address units (estimates)
 
@@ -479,6 +532,30 @@ send a beat in every cycle in which ``coded_ready`` is high. At its average
 rate of about 0.57 beats a cycle the A write alone would take over 10,000
 cycles. The sustained workload of the testbench reports the steady-state
 period as ``FIGURE period_cycles``.
+
+The period limit holds for the allocations that the EHT PHY clause allows,
+where multi-user MIMO is used only in RUs of 242 tones and more. The
+scheduler and the stream parser take about 8 cycles for each table entry, so
+tables that the registers accept but the standard does not, with many users
+sharing RUs below 242 tones, are mapped correctly but can take longer than
+13,600 cycles. Radio A tables of 224 and
+256 entries of RU26 groups gave 15,659 and 16,703 cycles in a probe of the
+bench, while eight users in each RU52 gave 12,764.
+
+.. table:: Measured period, bench vectors and probes of the same bench
+
+   ==============================================  ============  ===========  ===========
+   Allocation (BCC on at most a quarter)           Busy cycles   A, B, C      A, C, B
+   ==============================================  ============  ===========  ===========
+   ``workload`` (RU242 with eight users, BCC in    6,371         12,232       12,232
+   both slots)
+   RU26 with one user each (148, 74, 18 RUs)       5,364         9,968        9,968
+   RU52 with eight users (not 802.11be)            6,155         12,763       12,764
+   ==============================================  ============  ===========  ===========
+
+Before the halves, the same ``workload`` gave 12,224 cycles in the order A, B,
+C and 13,418 in the order A, C, B, and the RU52 allocation gave 13,695 in the
+order A, C, B.
 
 Latency
 ~~~~~~~

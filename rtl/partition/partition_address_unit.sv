@@ -269,7 +269,16 @@ module partition_address_unit (
     end
   end
 
-  window_fit_check: assert property (@(posedge clk) disable iff (reset)
+  // Arm the check at the first reset, because the pipeline holds its random start state until then
+  logic fit_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fit_armed <= 1'b1;
+    end
+  end
+
+  window_fit_check: assert property (@(posedge clk) disable iff (reset || !fit_armed)
     address_valid & address_bcc |-> window_fits);
 
 endmodule

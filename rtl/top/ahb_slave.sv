@@ -34,6 +34,7 @@ module ahb_slave (
   typedef enum logic [2:0] {
     READY,
     START,
+    ISSUE,
     WAIT,
     ERROR_FIRST,
     ERROR_SECOND
@@ -130,6 +131,20 @@ module ahb_slave (
             ahb_hresp <= 1'b1;
             state <= ERROR_FIRST;
           end else if (!acknowledge_h) begin
+            state <= ISSUE;
+          end
+        end
+
+        // Raise the request a cycle after the bundle loads
+        // hresetn reaches these flops without a synchronizer, so where it asserts close to the
+        // edge that loads the bundle, some flops can take the reset there and others only at the
+        // next edge, and the bundle can hold the data bus of a master already in reset. By the
+        // next edge every flop sees the reset, so such a bundle never reaches the core.
+        ISSUE: begin
+          if (core_in_reset) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else begin
             request <= 1'b1;
             state <= WAIT;
           end
@@ -166,8 +181,8 @@ module ahb_slave (
   end
 
   // Hold the request bundle
-  // These flops have no reset and load only as a request starts. The core never sees them
-  // change while the request is high.
+  // These flops have no reset and load only as a request starts, a cycle ahead of the request
+  // itself. The core never sees them change while the request is high.
   always_ff @(posedge hclk) begin
     if (state == START && fabric_rst_n && !core_in_reset && !acknowledge_h) begin
       request_address <= pending_address;

@@ -5,6 +5,7 @@ module entry_fetch
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [1:0]  start_radio,
@@ -19,14 +20,12 @@ module entry_fetch
 
   output logic        entry_valid,
   input  logic        entry_pop,
-  output logic [2:0]  entry_group,
+  output logic [7:0]  entry_modulation_hot,
+  output logic [7:0]  entry_streams_hot,
   output logic [3:0]  entry_streams,
   output logic [2:0]  entry_first,
-  output logic [15:0] entry_bits,
-  output logic [12:0] entry_beats,
-  output logic [5:0]  entry_round,
-  output logic [5:0]  entry_remainder,
-  output logic [6:0]  entry_share
+  output logic [6:0]  entry_bits_low,
+  output logic [12:0] entry_beats
 );
 
   typedef enum logic [3:0] {
@@ -36,95 +35,89 @@ module entry_fetch
     USER_ASK,
     USER_WAIT,
     SIZE,
-    COUNT,
-    TOTAL,
+    PART,
+    SPLIT,
+    JOIN,
+    ROUND,
     PUSH
   } state_t;
 
-  localparam int DEPTH = 2;
-
   typedef struct packed {
-    logic [2:0]  group;
+    logic [7:0]  modulation_hot;
+    logic [7:0]  streams_hot;
     logic [3:0]  streams;
     logic [2:0]  first;
-    logic [15:0] bits;
+    logic [6:0]  bits_low;
     logic [12:0] beats;
-    logic [5:0]  round;
-    logic [5:0]  remainder;
-    logic [6:0]  share;
   } entry_t;
 
   state_t state;
   logic [1:0] radio;
-  logic [8:0] entry_count;
+  logic [8:0] entries_to_go;
+  logic       entry_final;
   logic [8:0] entry_number;
-  logic [2:0] ru;
+  logic [7:0] ru_hot;
   logic [5:0] user;
-  logic [2:0] modulation;
+  logic [7:0] modulation_hot;
+  logic [7:0] streams_hot;
   logic [2:0] first;
   logic [3:0] streams;
-  logic [2:0] group;
-  logic [15:0] bits;
-  logic [5:0] round;
-  logic [18:0] total;
-  logic [17:0] total_low;
-  logic [18:0] total_high;
-  logic [5:0]  remainder;
-  logic [6:0]  share;
-  entry_t fifo [DEPTH];
-  logic write_pointer;
-  logic read_pointer;
-  logic [1:0] count;
+  stream_size_t size;
+  logic [11:0] words_low;
+  logic [12:0] words_high;
+  logic [7:0]  tail_low;
+  logic [8:0]  tail_high;
+  logic [7:0]  sum_low;
+  logic [5:0]  sum_high;
+  logic [7:0]  beats_low;
+  logic [8:0]  tail_sum;
+  logic [3:0]  tail_beats;
+  entry_t head;
+  entry_t tail;
+  logic head_valid;
+  logic tail_valid;
+  logic take;
+  logic head_clock;
+  logic tail_clock;
   entry_t next_entry;
   logic push;
 
-  // Divide 64 by a round length
-  function automatic logic [5:0] remainder_of_beat(input logic [5:0] length);
-    remainder_of_beat = 6'd0;
-    for (int value = 1; value < 64; value++) begin
-      if (length == 6'(value)) begin
-        remainder_of_beat = 6'(64 % value);
-      end
-    end
-  endfunction
-
-  function automatic logic [6:0] rounds_of_beat(input logic [5:0] length);
-    rounds_of_beat = 7'd64;
-    for (int value = 1; value < 64; value++) begin
-      if (length == 6'(value)) begin
-        rounds_of_beat = 7'(64 / value);
-      end
-    end
-  endfunction
-
   // Walk the radio's entries
+  // The beat count ceil(N_SS * B / 64) is built over five cycles from whole words and leftover
+  // bits, so that no cycle holds a wide adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       radio <= 2'd0;
-      entry_count <= 9'd0;
+      entries_to_go <= 9'd0;
+      entry_final <= 1'b0;
       entry_number <= 9'd0;
-      ru <= 3'd0;
+      ru_hot <= 8'd0;
       user <= 6'd0;
-      modulation <= 3'd0;
+      modulation_hot <= 8'd0;
+      streams_hot <= 8'd0;
       first <= 3'd0;
       streams <= 4'd1;
-      group <= 3'd1;
-      bits <= 16'd0;
-      round <= 6'd1;
-      total <= 19'd0;
-      total_low <= 18'd0;
-      total_high <= 19'd0;
-      remainder <= 6'd0;
-      share <= 7'd0;
+      size <= '0;
+      words_low <= 12'd0;
+      words_high <= 13'd0;
+      tail_low <= 8'd0;
+      tail_high <= 9'd0;
+      sum_low <= 8'd0;
+      sum_high <= 6'd0;
+      beats_low <= 8'd0;
+      tail_sum <= 9'd0;
+      tail_beats <= 4'd0;
     end else begin
       case (state)
+        // Take the symbol's figures in every idle cycle, so that the start steers only the state
         IDLE: begin
+          radio <= start_radio;
+          entries_to_go <= start_entries;
+          entry_final <= (start_entries == 9'd1);
+          entry_number <= 9'd0;
           if (start) begin
-            radio <= start_radio;
-            entry_count <= start_entries;
-            entry_number <= 9'd0;
-            state <= (start_entries == 9'd0) ? IDLE : RU_ASK;
+            state <= RU_ASK;
           end
         end
 
@@ -136,7 +129,7 @@ module entry_fetch
 
         RU_WAIT: begin
           if (table_read_valid) begin
-            ru <= table_read_data[2:0];
+            ru_hot <= 8'd1 << table_read_data[2:0];
             user <= table_read_data[20:15];
             state <= USER_ASK;
           end
@@ -150,7 +143,8 @@ module entry_fetch
 
         USER_WAIT: begin
           if (table_read_valid) begin
-            modulation <= table_read_data[3:1];
+            modulation_hot <= 8'd1 << table_read_data[3:1];
+            streams_hot <= 8'd1 << table_read_data[9:7];
             first <= table_read_data[6:4];
             streams <= {1'b0, table_read_data[9:7]} + 4'd1;
             state <= SIZE;
@@ -158,30 +152,58 @@ module entry_fetch
         end
 
         SIZE: begin
-          bits <= stream_bits_table(ru, modulation);
-          group <= group_size(modulation);
-          round <= 6'(group_size(modulation) * streams);
-          state <= COUNT;
+          size <= stream_size_select(ru_hot, modulation_hot);
+          state <= PART;
         end
 
-        // Multiply by the stream count in two halves
-        COUNT: begin
-          total_low <= 18'(bits * streams[1:0]);
-          total_high <= 19'(bits * streams[3:2]) << 2;
-          remainder <= remainder_of_beat(round);
-          share <= 7'(rounds_of_beat(round) * group);
-          state <= TOTAL;
+        // Take one to three times the stream size, and four or eight times
+        PART: begin
+          case (streams[1:0])
+            2'd1: begin
+              words_low <= {2'd0, size.words};
+              tail_low <= {2'd0, size.tail};
+            end
+            2'd2: begin
+              words_low <= {1'b0, size.words, 1'b0};
+              tail_low <= {1'b0, size.tail, 1'b0};
+            end
+            2'd3: begin
+              words_low <= size.words_three;
+              tail_low <= size.tail_three;
+            end
+            default: begin
+              words_low <= 12'd0;
+              tail_low <= 8'd0;
+            end
+          endcase
+          words_high <= streams[3] ? {size.words, 3'd0} : (streams[2] ? {1'b0, size.words, 2'd0} : 13'd0);
+          tail_high <= streams[3] ? {size.tail, 3'd0} : (streams[2] ? {1'b0, size.tail, 2'd0} : 9'd0);
+          state <= SPLIT;
         end
 
-        TOTAL: begin
-          total <= {1'b0, total_low} + total_high;
+        SPLIT: begin
+          sum_low <= {1'b0, words_low[6:0]} + {1'b0, words_high[6:0]};
+          tail_sum <= {1'b0, tail_low} + tail_high;
+          state <= JOIN;
+        end
+
+        JOIN: begin
+          sum_high <= {1'b0, words_low[11:7]} + words_high[12:7] + {5'd0, sum_low[7]};
+          tail_beats <= {1'b0, tail_sum[8:6]} + {3'd0, (tail_sum[5:0] != 6'd0)};
+          state <= ROUND;
+        end
+
+        ROUND: begin
+          beats_low <= {1'b0, sum_low[6:0]} + {4'd0, tail_beats};
           state <= PUSH;
         end
 
         default: begin
           if (push) begin
             entry_number <= entry_number + 9'd1;
-            state <= (entry_number + 9'd1 == entry_count) ? IDLE : RU_ASK;
+            entries_to_go <= entries_to_go - 9'd1;
+            entry_final <= (entries_to_go == 9'd2);
+            state <= entry_final ? IDLE : RU_ASK;
           end
         end
       endcase
@@ -192,48 +214,72 @@ module entry_fetch
   assign table_select = (state == USER_ASK) ? 2'd3 : radio;
   assign table_index = (state == USER_ASK) ? {2'd0, user} : entry_number[7:0];
 
-  // Queue the entry constants
+  // Queue the entry
   always_comb begin
-    next_entry.group = group;
+    next_entry.modulation_hot = modulation_hot;
+    next_entry.streams_hot = streams_hot;
     next_entry.streams = streams;
     next_entry.first = first;
-    next_entry.bits = bits;
-    next_entry.beats = 13'((total + 19'd63) >> 6);
-    next_entry.round = round;
-    next_entry.remainder = remainder;
-    next_entry.share = share;
+    next_entry.bits_low = size.bits_low;
+    next_entry.beats = {sum_high + {5'd0, beats_low[7]}, beats_low[6:0]};
   end
 
-  assign push = (state == PUSH) && (count != 2'(DEPTH));
+  // Keep the oldest entry in the output register
+  // The parser reads it straight from flops, and the second slot only waits behind it. Both
+  // slots sit behind clock gates, so that a pop drives two gate pins instead of every select.
+  assign push = (state == PUSH) && !(head_valid && tail_valid);
+  assign take = entry_pop && head_valid;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (take | !head_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (push | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= 2'd0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        fifo[slot] <= '0;
-      end
+      head <= '0;
     end else begin
-      if (push) begin
-        fifo[write_pointer] <= next_entry;
-        write_pointer <= ~write_pointer;
-      end
-      if (entry_pop && count != 2'd0) begin
-        read_pointer <= ~read_pointer;
-      end
-      count <= count + 2'(push) - 2'(entry_pop && count != 2'd0);
+      head <= tail_valid ? tail : next_entry;
     end
   end
 
-  assign entry_valid = (count != 2'd0);
-  assign entry_group = fifo[read_pointer].group;
-  assign entry_streams = fifo[read_pointer].streams;
-  assign entry_first = fifo[read_pointer].first;
-  assign entry_bits = fifo[read_pointer].bits;
-  assign entry_beats = fifo[read_pointer].beats;
-  assign entry_round = fifo[read_pointer].round;
-  assign entry_remainder = fifo[read_pointer].remainder;
-  assign entry_share = fifo[read_pointer].share;
+  always_ff @(posedge tail_clock) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else begin
+      tail <= next_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      if (take || !head_valid) begin
+        head_valid <= tail_valid || push;
+        tail_valid <= tail_valid && push;
+      end else if (push) begin
+        tail_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign entry_valid = head_valid;
+  assign entry_modulation_hot = head.modulation_hot;
+  assign entry_streams_hot = head.streams_hot;
+  assign entry_streams = head.streams;
+  assign entry_first = head.first;
+  assign entry_bits_low = head.bits_low;
+  assign entry_beats = head.beats;
 
 endmodule

@@ -111,7 +111,7 @@ module lane_aligner (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      point_ready <= 1'b0;
+      point_ready <= 4'd0;
     end else begin
       for (int partition = 0; partition < 4; partition++) begin
         if (push[partition]) begin

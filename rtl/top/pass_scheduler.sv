@@ -8,10 +8,11 @@ module pass_scheduler
 
   input  logic             head_valid,
   input  logic [1:0]       head_radio,
-  input  logic             head_buffer,
+  input  logic [3:0]       head_halves,
   output logic             pop,
+  output logic             pop_empty,
+  output logic             idle_next,
   input  logic [2:0][8:0]  radio_entries,
-  output logic [1:0]       release_empty,
   output logic [2:0]       radio_busy,
 
   output logic             table_request,
@@ -53,9 +54,12 @@ module pass_scheduler
   state_t state;
   logic [1:0]  radio;
   logic        symbol_buffer;
+  logic        symbol_upper;
+  logic        pass_empty;
   logic        slot;
   logic        buffer;
-  logic [8:0]  entry_count;
+  logic [8:0]  entries_to_go;
+  logic        entry_final;
   logic [8:0]  entry_number;
   logic [2:0]  entry_ru;
   logic [11:0] entry_tone_base;
@@ -67,6 +71,8 @@ module pass_scheduler
   logic [3:0]  user_covers;
   logic [3:0][2:0] user_index;
   logic [3:0][9:0] word_pointer;
+  logic [3:0]      pointer_pending;
+  logic [3:0]      pointer_carry;
 
   // RU being gathered
   logic            gathered;
@@ -97,9 +103,12 @@ module pass_scheduler
       state <= IDLE;
       radio <= 2'd0;
       symbol_buffer <= 1'b0;
+      symbol_upper <= 1'b0;
+      pass_empty <= 1'b0;
       slot <= 1'b0;
       buffer <= 1'b0;
-      entry_count <= 9'd0;
+      entries_to_go <= 9'd0;
+      entry_final <= 1'b0;
       entry_number <= 9'd0;
       entry_ru <= 3'd0;
       entry_tone_base <= 12'd0;
@@ -111,6 +120,8 @@ module pass_scheduler
       user_covers <= 4'd0;
       user_index <= '0;
       word_pointer <= '0;
+      pointer_pending <= 4'd0;
+      pointer_carry <= 4'd0;
       gathered <= 1'b0;
       gather_ru <= 3'd0;
       gather_tone_base <= 12'd0;
@@ -120,30 +131,41 @@ module pass_scheduler
       gather_iss <= '0;
       gather_offset <= '0;
       radio_busy <= 3'd0;
-      release_empty <= 2'd0;
     end else begin
-      release_empty <= 2'd0;
+      // Finish the upper half of each pointer's add a cycle after the lower half
+      // The next entry reads the pointers no sooner than four cycles later.
+      pointer_pending <= 4'd0;
+      for (int partition = 0; partition < 4; partition++) begin
+        if (pointer_pending[partition]) begin
+          word_pointer[partition][9:5] <= word_pointer[partition][9:5] + entry_words[9:5] +
+                                          {4'd0, pointer_carry[partition]};
+        end
+      end
 
       case (state)
         IDLE: begin
           if (head_valid) begin
             radio <= head_radio;
-            symbol_buffer <= head_buffer;
+            symbol_buffer <= head_halves[2] | head_halves[3];
+            symbol_upper <= head_halves[1] | head_halves[3];
+            pass_empty <= pop_empty;
             slot <= 1'b0;
             radio_busy[head_radio] <= 1'b1;
             state <= PASS;
           end
         end
 
+        // Start the word pointers at the base of the symbol's half
+        // A pass with no entries sends nothing. The symbol queue freed its buffer space at once.
         PASS: begin
           buffer <= (radio == 2'd0) ? slot : symbol_buffer;
-          entry_count <= radio_entries[radio];
+          entries_to_go <= radio_entries[radio];
+          entry_final <= (radio_entries[radio] == 9'd1);
           entry_number <= 9'd0;
-          word_pointer <= '0;
+          word_pointer <= {4{(radio != 2'd0) && symbol_upper, 9'd0}};
           gathered <= 1'b0;
           gather_active <= 4'd0;
-          if (radio_entries[radio] == 9'd0) begin
-            release_empty[(radio == 2'd0) ? slot : symbol_buffer] <= 1'b1;
+          if (pass_empty) begin
             if (radio == 2'd0 && !slot) begin
               slot <= 1'b1;
             end else begin
@@ -213,11 +235,15 @@ module pass_scheduler
                 gather_modulation[partition] <= user_modulation;
                 gather_iss[partition] <= user_index[partition];
                 gather_offset[partition] <= word_pointer[partition];
-                word_pointer[partition] <= word_pointer[partition] + entry_words;
+                {pointer_carry[partition], word_pointer[partition][4:0]} <= {1'b0, word_pointer[partition][4:0]} +
+                                                                            {1'b0, entry_words[4:0]};
+                pointer_pending[partition] <= 1'b1;
               end
             end
             entry_number <= entry_number + 9'd1;
-            state <= (entry_number + 9'd1 == entry_count) ? LAST : RU_ASK;
+            entries_to_go <= entries_to_go - 9'd1;
+            entry_final <= (entries_to_go == 9'd2);
+            state <= entry_final ? LAST : RU_ASK;
           end
         end
 
@@ -243,7 +269,14 @@ module pass_scheduler
   end
 
   assign pop = (state == IDLE) && head_valid;
-  assign pass_push = (state == PASS) && (radio_entries[radio] != 9'd0) && !pass_full;
+
+  // Tell the symbol queue that the scheduler will be idle in the next cycle
+  // The queue then knows a cycle ahead which buffer a pop may start to read.
+  assign idle_next = ((state == IDLE) && !head_valid) ||
+                     ((state == PASS) && pass_empty && !(radio == 2'd0 && !slot)) ||
+                     ((state == LAST) && send && !(radio == 2'd0 && !slot));
+  assign pop_empty = (radio_entries[head_radio] == 9'd0);
+  assign pass_push = (state == PASS) && !pass_empty && !pass_full;
   assign pass_radio = radio;
   assign pass_slot = slot;
 

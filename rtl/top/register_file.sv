@@ -32,6 +32,8 @@ module register_file (
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
+    CHECK,
     EXECUTE,
     TABLE_ACCESS,
     TABLE_WAIT,
@@ -47,13 +49,27 @@ module register_file (
   logic irq_enable;
   logic [15:0] length_errors;
   logic [15:0] dropped_symbols;
+  logic        length_low_full;
+  logic        dropped_low_full;
   logic [2:0][5:0] range_base;
   logic [2:0][5:0] range_limit;
   logic [31:0] read_value;
+  logic refusal;
   logic refused;
+  logic table_access;
+  logic write_control;
+  logic write_irq_status;
+  logic write_irq_enable;
+  logic write_clear_length;
+  logic write_clear_dropped;
+  logic [2:0] write_range;
+  logic [2:0] write_entries;
   logic is_table;
   logic [1:0] owner;
   logic owned;
+  logic [1:0] owner_held;
+  logic owned_held;
+  logic [14:0] read_select;
   logic [10:0] word;
   logic clear_length_errors;
   logic clear_dropped_symbols;
@@ -66,7 +82,17 @@ module register_file (
     .q     (request_c)
   );
 
-  assign running = radio_enable | radio_busy;
+  // Register the running flags
+  // A radio starts to run only through a CONTROL write, an access earlier, so the flop's lag
+  // can only delay the moment that STATUS falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 3'd0;
+    end else begin
+      running <= radio_enable | radio_busy;
+    end
+  end
+
   assign word = request_address;
   assign is_table = (word >= 11'h100);
 
@@ -84,39 +110,41 @@ module register_file (
 
   // Decide whether a write is refused
   always_comb begin
-    refused = 1'b0;
+    refusal = 1'b0;
     if (request_write) begin
       if (word >= 11'h008 && word <= 11'h00A) begin
-        refused = |running;
+        refusal = |running;
       end else if (word >= 11'h00C && word <= 11'h00E) begin
-        refused = running[word[1:0]];
+        refusal = running[word[1:0]];
       end else if (word >= 11'h100 && word <= 11'h3FF) begin
-        refused = running[word[9:8] - 2'd1];
+        refusal = running[word[9:8] - 2'd1];
       end else if (word >= 11'h400) begin
-        refused = owned & running[owner];
+        refusal = owned_held & running[owner_held];
       end
     end
   end
 
   // Read the register words
+  // The address is decoded into one-hot selects a cycle ahead, so the read is an AND-OR of
+  // register values.
   always_comb begin
     read_value = 32'd0;
-    case (word)
-      11'h000: read_value = 32'h544D_0100;
-      11'h001: read_value = {29'd0, radio_enable};
-      11'h002: read_value = {29'd0, running};
-      11'h003: read_value = {31'd0, irq_status};
-      11'h004: read_value = {31'd0, irq_enable};
-      11'h005: read_value = {16'd0, length_errors};
-      11'h006: read_value = {16'd0, dropped_symbols};
-      11'h008: read_value = {18'd0, range_limit[0], 2'd0, range_base[0]};
-      11'h009: read_value = {18'd0, range_limit[1], 2'd0, range_base[1]};
-      11'h00A: read_value = {18'd0, range_limit[2], 2'd0, range_base[2]};
-      11'h00C: read_value = {23'd0, radio_entries[0]};
-      11'h00D: read_value = {23'd0, radio_entries[1]};
-      11'h00E: read_value = {23'd0, radio_entries[2]};
-      default: read_value = 32'd0;
-    endcase
+    for (int index = 0; index < 15; index++) begin
+      if (read_select[index]) begin
+        case (index)
+          0: read_value = read_value | 32'h544D_0100;
+          1: read_value = read_value | {29'd0, radio_enable};
+          2: read_value = read_value | {29'd0, running};
+          3: read_value = read_value | {31'd0, irq_status};
+          4: read_value = read_value | {31'd0, irq_enable};
+          5: read_value = read_value | {16'd0, length_errors};
+          6: read_value = read_value | {16'd0, dropped_symbols};
+          8, 9, 10: read_value = read_value | {18'd0, range_limit[index - 8], 2'd0, range_base[index - 8]};
+          12, 13, 14: read_value = read_value | {23'd0, radio_entries[index - 12]};
+          default: read_value = read_value;
+        endcase
+      end
+    end
   end
 
   // Run the handshake
@@ -125,6 +153,18 @@ module register_file (
       state <= IDLE;
       acknowledge <= 1'b0;
       abandoned <= 1'b0;
+      refused <= 1'b0;
+      owner_held <= 2'd0;
+      owned_held <= 1'b0;
+      read_select <= 15'd0;
+      table_access <= 1'b0;
+      write_control <= 1'b0;
+      write_irq_status <= 1'b0;
+      write_irq_enable <= 1'b0;
+      write_clear_length <= 1'b0;
+      write_clear_dropped <= 1'b0;
+      write_range <= 3'd0;
+      write_entries <= 3'd0;
     end else begin
       if (fabric_in_reset && state != IDLE) begin
         abandoned <= 1'b1;
@@ -134,12 +174,39 @@ module register_file (
         IDLE: begin
           abandoned <= 1'b0;
           if (request_c && !acknowledge && !fabric_in_reset) begin
-            state <= EXECUTE;
+            state <= DECODE;
           end
         end
 
+        // Find the owner of a user entry, then decode the access, each a cycle ahead of it
+        DECODE: begin
+          owner_held <= owner;
+          owned_held <= owned;
+          for (int index = 0; index < 15; index++) begin
+            read_select[index] <= (word == 11'(index));
+          end
+          state <= CHECK;
+        end
+
+        CHECK: begin
+          logic write_allowed;
+          write_allowed = request_write && !refusal;
+          refused <= refusal;
+          table_access <= is_table && !refusal;
+          write_control <= write_allowed && (word == 11'h001);
+          write_irq_status <= write_allowed && (word == 11'h003);
+          write_irq_enable <= write_allowed && (word == 11'h004);
+          write_clear_length <= write_allowed && (word == 11'h005);
+          write_clear_dropped <= write_allowed && (word == 11'h006);
+          for (int radio = 0; radio < 3; radio++) begin
+            write_range[radio] <= write_allowed && (word == 11'h008 + 11'(radio));
+            write_entries[radio] <= write_allowed && (word == 11'h00C + 11'(radio));
+          end
+          state <= EXECUTE;
+        end
+
         EXECUTE: begin
-          if (is_table && !refused) begin
+          if (table_access) begin
             state <= TABLE_ACCESS;
           end else begin
             state <= RESPOND;
@@ -217,6 +284,8 @@ module register_file (
       irq_enable <= 1'b0;
       length_errors <= 16'd0;
       dropped_symbols <= 16'd0;
+      length_low_full <= 1'b0;
+      dropped_low_full <= 1'b0;
       range_base <= '0;
       range_limit <= '0;
       radio_entries <= '0;
@@ -225,36 +294,52 @@ module register_file (
       clear_dropped_symbols <= 1'b0;
     end else begin
       // Count saturating, and clear one cycle after the write
+      // Each count steps in two bytes, and the upper byte follows a flag that tells that the
+      // lower byte is all ones, so no carry runs through sixteen bits.
       clear_length_errors <= 1'b0;
       clear_dropped_symbols <= 1'b0;
       if (clear_length_errors) begin
         length_errors <= 16'd0;
-      end else if (length_error && length_errors != 16'hFFFF) begin
-        length_errors <= length_errors + 16'd1;
+        length_low_full <= 1'b0;
+      end else if (length_error && !(length_low_full && length_errors[15:8] == 8'hFF)) begin
+        length_errors[7:0] <= length_errors[7:0] + 8'd1;
+        length_low_full <= (length_errors[7:0] == 8'hFE);
+        if (length_low_full) begin
+          length_errors[15:8] <= length_errors[15:8] + 8'd1;
+        end
       end
       if (clear_dropped_symbols) begin
         dropped_symbols <= 16'd0;
-      end else if (dropped_symbol && dropped_symbols != 16'hFFFF) begin
-        dropped_symbols <= dropped_symbols + 16'd1;
+        dropped_low_full <= 1'b0;
+      end else if (dropped_symbol && !(dropped_low_full && dropped_symbols[15:8] == 8'hFF)) begin
+        dropped_symbols[7:0] <= dropped_symbols[7:0] + 8'd1;
+        dropped_low_full <= (dropped_symbols[7:0] == 8'hFE);
+        if (dropped_low_full) begin
+          dropped_symbols[15:8] <= dropped_symbols[15:8] + 8'd1;
+        end
       end
 
-      if (state == EXECUTE && request_write && !refused) begin
-        case (word)
-          11'h001: radio_enable <= request_data[2:0];
-          11'h003: irq_status <= irq_status & ~request_data[0];
-          11'h004: irq_enable <= request_data[0];
-          11'h005: clear_length_errors <= 1'b1;
-          11'h006: clear_dropped_symbols <= 1'b1;
-          11'h008, 11'h009, 11'h00A: begin
-            range_base[word[1:0]] <= request_data[5:0];
-            range_limit[word[1:0]] <= request_data[13:8];
+      if (state == EXECUTE) begin
+        if (write_control) begin
+          radio_enable <= request_data[2:0];
+        end
+        if (write_irq_status) begin
+          irq_status <= irq_status & ~request_data[0];
+        end
+        if (write_irq_enable) begin
+          irq_enable <= request_data[0];
+        end
+        clear_length_errors <= write_clear_length;
+        clear_dropped_symbols <= write_clear_dropped;
+        for (int radio = 0; radio < 3; radio++) begin
+          if (write_range[radio]) begin
+            range_base[radio] <= request_data[5:0];
+            range_limit[radio] <= request_data[13:8];
           end
-          11'h00C, 11'h00D, 11'h00E: begin
-            radio_entries[word[1:0]] <= request_data[8] ? 9'd256 : request_data[8:0];
+          if (write_entries[radio]) begin
+            radio_entries[radio] <= request_data[8] ? 9'd256 : request_data[8:0];
           end
-          default: begin
-          end
-        endcase
+        end
       end
 
       // Let a new length error win over a clearing write

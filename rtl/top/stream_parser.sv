@@ -1,6 +1,8 @@
 // Stream parser
 
-module stream_parser (
+module stream_parser
+  import mapper_tables_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -14,12 +16,14 @@ module stream_parser (
   input  logic [2:0]       radio_enable,
   input  logic [2:0][8:0]  radio_entries,
 
-  input  logic [1:0]       buffer_free,
-  output logic             allocate,
-  output logic [1:0]       allocate_buffers,
+  output logic             allocate_request,
+  output logic             allocate_whole,
+  output logic [1:0]       allocate_radio,
+  input  logic             allocate_grant,
+  input  logic [1:0]       allocate_half,
   output logic             symbol_done,
   output logic [1:0]       symbol_radio,
-  output logic             symbol_buffer,
+  output logic [3:0]       symbol_halves,
   output logic [2:0]       radio_busy,
   output logic             length_error,
   output logic             dropped_symbol,
@@ -52,6 +56,8 @@ module stream_parser (
     logic [63:0] data;
     logic [1:0]  radio;
     logic        last;
+    logic        mapped;
+    logic        dropped;
   } beat_t;
 
   state_t state;
@@ -62,50 +68,68 @@ module stream_parser (
   logic        skid_read;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
+  logic        skid_slot;
+  logic        at_first;
+  logic        arriving_mapped;
+  logic        arriving_dropped;
+  logic        first_taken;
+  logic [1:0]  first_radio;
   logic        head_valid;
   beat_t       head;
   logic        pop;
+  logic [3:0]  radio_mapped;
+  logic [3:0]  radio_dropped;
 
   // Symbol and entry state
   logic [1:0]  current_radio;
   logic        current_radio_a;
   logic        current_buffer;
+  logic [3:0]  current_halves;
   logic [8:0]  entries_left;
+  logic        entries_last;
   logic        seen_last;
-  logic [2:0]  group;
-  logic [3:0]  streams;
-  logic [5:0]  remainder;
-  logic [6:0]  share;
   logic        bypass;
-  logic [12:0] beats_left;
+  logic [6:0]  beats_low;
+  logic [5:0]  beats_high;
+  logic        beats_low_zero;
+  logic        final_beat;
   logic [7:0]  stream_active;
-  logic [6:0]  round_above;
-  logic [7:0]  round_below;
-  logic [7:0]  wrap_limit;
-  logic [6:0]  share_low;
-  logic [6:0]  share_high;
-  logic [7:0][7:0]  position_ahead;
-  logic [7:0][7:0]  position_soon;
-  logic [7:0][5:0]  part_soon;
-  logic [7:0][6:0]  base_soon;
-  logic [7:0][7:0]  position_now;
+  phase_constants_t constants;
+  logic [7:0][5:0]  phase;
+  logic [7:0]       phase_low;
+  logic [7:0]       phase_wrap;
+  logic [7:0][6:0]  partial_soon;
+  logic [7:0][2:0]  next_soon;
+  logic [7:0][5:0]  shift_soon;
   logic [7:0][6:0]  count_now;
-  logic [7:0][15:0] remaining;
+  logic [7:0][5:0]  shift_now;
+  logic [7:0][6:0]  remaining;
+  logic [7:0][5:0]  phase_step;
+  logic [7:0]       next_low;
+  logic        beats_clock;
+  logic        entry_clock;
+  logic        phase_clock;
+  logic        walk_clock;
+  logic        remaining_clock;
 
   // Entry fetch
   logic        fetch_start;
-  logic [2:0][1:0] busy_count;
+  logic        fetch_started;
+  logic [2:0][2:0] busy_count;
   logic [2:0]  busy_start;
   logic        entry_valid;
   logic        entry_pop;
-  logic [2:0]  entry_group;
+  logic [7:0]  entry_modulation_hot;
+  logic [7:0]  entry_streams_hot;
   logic [3:0]  entry_streams;
   logic [2:0]  entry_first;
-  logic [15:0] entry_bits;
+  logic [6:0]  entry_bits_low;
+  logic [2:0]  first_packer;
+  phase_constants_t staged_constants;
+  phase_start_t [7:0] staged_start;
+  logic [7:0]  staged_active;
+  logic        staged_fresh;
   logic [12:0] entry_beats;
-  logic [5:0]  entry_round;
-  logic [5:0]  entry_remainder;
-  logic [6:0]  entry_share;
   logic        load_entry;
   logic        advance;
 
@@ -113,15 +137,16 @@ module stream_parser (
   logic        token_beat;
   logic        token_flush;
   logic        token_restart;
+  logic        token_upper;
   logic        token_end;
-  logic [63:0] token_data;
   logic [7:0][6:0] token_take;
 
   logic        compact_beat;
   logic        compact_flush;
   logic        compact_restart;
+  logic        compact_upper;
   logic        compact_end;
-  logic        compact_buffer;
+  logic [3:0]  compact_halves;
   logic [1:0]  compact_radio;
   logic [63:0] compact_data;
   logic [7:0]  compact_active;
@@ -130,21 +155,30 @@ module stream_parser (
   logic [7:0][3:0] compact_shift_lead;
   logic [7:0][6:0] compact_take;
 
-  logic        pack_beat;
   logic        pack_flush;
-  logic        pack_restart;
   logic        pack_end;
-  logic        pack_buffer;
+  logic [3:0]  pack_halves;
   logic [1:0]  pack_radio;
-  logic        pack_bypass;
-  logic [63:0] pack_data;
+  logic        rotate_flush;
+  logic        rotate_end;
+  logic [3:0]  rotate_halves;
+  logic [1:0]  rotate_radio;
+  logic        merge_flush;
+  logic        merge_end;
+  logic [3:0]  merge_halves;
+  logic [1:0]  merge_radio;
 
   select_t     select;
+  select_t     select_held;
+  logic        select_load;
+  logic        select_clock;
+  logic        data_clock;
+  logic [5:0]  group_hot;
+  logic [7:0]  streams_hot;
   logic [7:0]       emit_valid;
   logic [7:0][9:0]  emit_address;
   logic [7:0][63:0] emit_data;
 
-  logic        last_of_entry;
   logic        last_of_symbol;
   logic        beat_ready;
 
@@ -173,23 +207,65 @@ module stream_parser (
     return pattern;
   endfunction
 
+  // Find the selects that any pattern can set
+  function automatic select_t select_used();
+    select_t used;
+    used = '0;
+    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
+      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+        used = used | select_pattern(group_bits, stream_count);
+      end
+    end
+    return used;
+  endfunction
+
+  localparam select_t SELECT_USED = select_used();
+
   // Hold coded beats in a two-entry skid buffer
+  // Each entry sits behind a clock gate that its write opens, so coded_valid reaches a gate pin
+  // instead of 67 selects.
   assign head_valid = (skid_count != 2'd0);
   assign head = skid[skid_read];
   assign skid_write = coded_valid & coded_ready;
   assign skid_count_next = skid_count + 2'(skid_write) - 2'(pop);
+  assign skid_slot = skid_read ^ (skid_count == 2'd1);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_skid
+    logic skid_clock;
+    beat_t held;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((skid_write & (skid_slot == 1'(slot))) | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= {coded_data, coded_radio, coded_last, arriving_mapped, arriving_dropped};
+      end
+    end
+
+    assign skid[slot] = held;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid[0] <= '0;
-      skid[1] <= '0;
       skid_count <= 2'd0;
       skid_read <= 1'b0;
       coded_ready <= 1'b0;
+      at_first <= 1'b1;
+      first_taken <= 1'b0;
+      first_radio <= 2'd0;
     end else begin
       if (skid_write) begin
-        skid[skid_read ^ (skid_count == 2'd1)] <= {coded_data, coded_radio, coded_last};
+        at_first <= coded_last;
       end
+      first_taken <= skid_write && at_first && arriving_mapped;
+      first_radio <= coded_radio;
       if (pop) begin
         skid_read <= ~skid_read;
       end
@@ -198,40 +274,68 @@ module stream_parser (
     end
   end
 
-  // Fetch the entries of the symbol
-  entry_fetch u_entry_fetch (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .start            (fetch_start),
-    .start_radio      (head.radio),
-    .start_entries    (radio_entries[head.radio]),
-    .table_request    (table_request),
-    .table_select     (table_select),
-    .table_index      (table_index),
-    .table_grant      (table_grant),
-    .table_read_valid (table_read_valid),
-    .table_read_data  (table_read_data),
-    .entry_valid      (entry_valid),
-    .entry_pop        (entry_pop),
-    .entry_group      (entry_group),
-    .entry_streams    (entry_streams),
-    .entry_first      (entry_first),
-    .entry_bits       (entry_bits),
-    .entry_beats      (entry_beats),
-    .entry_round      (entry_round),
-    .entry_remainder  (entry_remainder),
-    .entry_share      (entry_share)
-  );
-
-  // Sequence symbols, entries and beats
-  // Mark a radio busy while any of its symbols is in the parser
-  for (genvar radio = 0; radio < 3; radio++) begin : g_busy
-    assign busy_start[radio] = fetch_start && (head.radio == 2'(radio));
-    assign radio_busy[radio] = (busy_count[radio] != 2'd0);
+  // Decide per radio code whether a symbol is mapped or dropped
+  // The flags lag CONTROL and ENTRIES by a cycle. A write of either meets a symbol's first beat
+  // only where the interface leaves the order free. The reserved code 3 is always dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      radio_mapped <= 4'd0;
+      radio_dropped <= 4'hF;
+    end else begin
+      for (int radio = 0; radio < 3; radio++) begin
+        radio_mapped[radio] <= radio_enable[radio] && (radio_entries[radio] != 9'd0);
+        radio_dropped[radio] <= !radio_enable[radio];
+      end
+      radio_mapped[3] <= 1'b0;
+      radio_dropped[3] <= 1'b1;
+    end
   end
 
-  assign last_of_entry = (beats_left == 13'd1);
-  assign last_of_symbol = last_of_entry && (entries_left == 9'd1);
+  // Decide a symbol's fate when the port takes its first beat
+  // A symbol whose first beat has been taken is mapped in full, even if its radio is stopped
+  // while the beat waits for buffer space, and it counts as running from then on. The decision
+  // travels with the beat through the skid buffer.
+  assign arriving_mapped = radio_mapped[coded_radio];
+  assign arriving_dropped = radio_dropped[coded_radio];
+
+  // Fetch the entries of the symbol
+  entry_fetch u_entry_fetch (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .start                (fetch_started),
+    .start_radio          (head.radio),
+    .start_entries        (radio_entries[head.radio]),
+    .table_request        (table_request),
+    .table_select         (table_select),
+    .table_index          (table_index),
+    .table_grant          (table_grant),
+    .table_read_valid     (table_read_valid),
+    .table_read_data      (table_read_data),
+    .entry_valid          (entry_valid),
+    .entry_pop            (entry_pop),
+    .entry_modulation_hot (entry_modulation_hot),
+    .entry_streams_hot    (entry_streams_hot),
+    .entry_streams        (entry_streams),
+    .entry_first          (entry_first),
+    .entry_bits_low       (entry_bits_low),
+    .entry_beats          (entry_beats)
+  );
+
+  // Ask for buffer space at the first beat of a mapped symbol
+  // The symbol queue grants in the same cycle, so two symbols never take the same half.
+  assign allocate_request = (state == IDLE) && head_valid && head.mapped;
+  assign allocate_whole = (head.radio == 2'd0);
+  assign allocate_radio = head.radio;
+
+  // Sequence symbols, entries and beats
+  // Mark a radio busy from the first beat of a mapped symbol until the symbol is queued
+  for (genvar radio = 0; radio < 3; radio++) begin : g_busy
+    assign busy_start[radio] = first_taken && (first_radio == 2'(radio));
+    assign radio_busy[radio] = (busy_count[radio] != 3'd0);
+  end
+
+  assign last_of_symbol = final_beat && entries_last;
   assign beat_ready = seen_last || head_valid;
 
   always_comb begin
@@ -245,20 +349,18 @@ module stream_parser (
     token_end = 1'b0;
     case (state)
       IDLE: begin
-        if (head_valid) begin
-          if (head.radio == 2'd3 || !radio_enable[head.radio] || radio_entries[head.radio] == 9'd0) begin
-            pop = 1'b1;
-          end else if (head.radio == 2'd0 ? (buffer_free == 2'b11) : (buffer_free != 2'b00)) begin
-            fetch_start = 1'b1;
-            token_restart = 1'b1;
-          end
+        if (head_valid && !head.mapped) begin
+          pop = 1'b1;
+        end else if (head_valid && allocate_grant) begin
+          fetch_start = 1'b1;
+          token_restart = 1'b1;
         end
       end
       DROP: begin
         pop = head_valid;
       end
       LOAD: begin
-        load_entry = entry_valid;
+        load_entry = entry_valid && staged_fresh;
       end
       PREPARE, PRIME: begin
         advance = 1'b1;
@@ -272,8 +374,8 @@ module stream_parser (
       end
       FLUSH: begin
         token_flush = 1'b1;
-        token_end = (entries_left == 9'd1);
-        load_entry = (entries_left != 9'd1) && entry_valid;
+        token_end = entries_last;
+        load_entry = !entries_last && entry_valid && staged_fresh;
       end
       default: begin
       end
@@ -281,7 +383,7 @@ module stream_parser (
   end
 
   assign entry_pop = load_entry;
-  assign token_data = (state == BEATS && !seen_last) ? head.data : 64'd0;
+  assign token_upper = !allocate_whole && allocate_half[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,44 +391,47 @@ module stream_parser (
       current_radio <= 2'd0;
       current_radio_a <= 1'b0;
       current_buffer <= 1'b0;
+      current_halves <= 4'd0;
       entries_left <= 9'd0;
+      entries_last <= 1'b0;
       seen_last <= 1'b0;
-      allocate <= 1'b0;
-      allocate_buffers <= 2'd0;
       length_error <= 1'b0;
       dropped_symbol <= 1'b0;
       busy_count <= '0;
+      fetch_started <= 1'b0;
     end else begin
-      allocate <= 1'b0;
+      fetch_started <= fetch_start;
+
       length_error <= 1'b0;
       dropped_symbol <= 1'b0;
 
-      // Count each radio's symbols until they reach the queue
-      // A count, not a flag, because the next symbol of a radio can start before the packers
-      // have flushed the one before it.
+      // Count each radio's mapped symbols from their first beat until they reach the queue
+      // Two first beats can wait in the skid buffer while one symbol is parsed and another is
+      // flushed from the packers, so the count needs three bits. The count starts a cycle after
+      // the first beat, and the entry fetch a cycle after the grant, while the first beat still
+      // waits at the head.
       for (int radio = 0; radio < 3; radio++) begin
-        busy_count[radio] <= busy_count[radio] + 2'(busy_start[radio]) - 2'(symbol_done && symbol_radio == 2'(radio));
+        busy_count[radio] <= busy_count[radio] + 3'(busy_start[radio]) - 3'(symbol_done && symbol_radio == 2'(radio));
       end
 
       case (state)
+        // Take the symbol's figures in every idle cycle, so that the grant steers only the state
         IDLE: begin
-          if (head_valid) begin
-            if (head.radio == 2'd3 || !radio_enable[head.radio]) begin
-              dropped_symbol <= 1'b1;
-              state <= head.last ? IDLE : DROP;
-            end else if (radio_entries[head.radio] == 9'd0) begin
-              length_error <= 1'b1;
-              state <= head.last ? IDLE : DROP;
-            end else if (fetch_start) begin
-              current_radio <= head.radio;
-              current_radio_a <= (head.radio == 2'd0);
-              current_buffer <= (head.radio == 2'd0) ? 1'b0 : !buffer_free[0];
-              entries_left <= radio_entries[head.radio];
-              seen_last <= 1'b0;
-              allocate <= 1'b1;
-              allocate_buffers <= (head.radio == 2'd0) ? 2'b11 : (buffer_free[0] ? 2'b01 : 2'b10);
-              state <= LOAD;
-            end
+          current_radio <= head.radio;
+          current_radio_a <= allocate_whole;
+          current_buffer <= !allocate_whole && allocate_half[1];
+          current_halves <= allocate_whole ? 4'b1111 : (4'b0001 << allocate_half);
+          entries_left <= radio_entries[head.radio];
+          entries_last <= (radio_entries[head.radio] == 9'd1);
+          seen_last <= 1'b0;
+          if (head_valid && head.dropped) begin
+            dropped_symbol <= 1'b1;
+            state <= head.last ? IDLE : DROP;
+          end else if (head_valid && !head.mapped) begin
+            length_error <= 1'b1;
+            state <= head.last ? IDLE : DROP;
+          end else if (fetch_start) begin
+            state <= LOAD;
           end
         end
 
@@ -337,7 +442,7 @@ module stream_parser (
         end
 
         LOAD: begin
-          if (entry_valid) begin
+          if (load_entry) begin
             state <= PREPARE;
           end
         end
@@ -358,7 +463,7 @@ module stream_parser (
                 length_error <= 1'b1;
               end
             end
-            if (last_of_entry) begin
+            if (final_beat) begin
               state <= FLUSH;
             end
           end
@@ -366,14 +471,15 @@ module stream_parser (
 
         FLUSH: begin
           entries_left <= entries_left - 9'd1;
-          if (entries_left == 9'd1) begin
+          entries_last <= (entries_left == 9'd2);
+          if (entries_last) begin
             if (seen_last) begin
               state <= IDLE;
             end else begin
               length_error <= 1'b1;
               state <= DROP;
             end
-          end else if (entry_valid) begin
+          end else if (load_entry) begin
             state <= PREPARE;
           end else begin
             state <= LOAD;
@@ -387,107 +493,167 @@ module stream_parser (
     end
   end
 
-  // Load an entry and step the stream positions
-  // Each stream's count takes two cycles. The positions therefore run two beats ahead of the
-  // beat being sent, and an entry needs two cycles to prime them.
+  // Stage the next entry's figures a cycle ahead
+  // The staged figures follow the entry at the head of the fetch queue, and an entry loads only
+  // once it has stayed there for a cycle, so that they always belong to it.
+  assign first_packer = entry_first + ((current_radio_a || !current_buffer) ? 3'd0 : 3'd4);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group <= 3'd1;
-      streams <= 4'd1;
-      remainder <= 6'd0;
-      share <= 7'd0;
-      round_above <= 7'd0;
-      round_below <= 8'd0;
-      wrap_limit <= 8'd0;
-      share_low <= 7'd0;
-      share_high <= 7'd0;
-      bypass <= 1'b0;
-      beats_left <= 13'd0;
-      stream_active <= 8'd0;
-      position_ahead <= '0;
-      position_soon <= '0;
-      part_soon <= '0;
-      base_soon <= '0;
-      position_now <= '0;
-      count_now <= '0;
-      remaining <= '0;
+      staged_fresh <= 1'b0;
     end else begin
+      staged_fresh <= entry_valid && !entry_pop && (state != IDLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_start_t [7:0] starts;
+    starts = phase_start_select(entry_modulation_hot, entry_streams_hot);
+    staged_constants <= phase_constants_select(entry_modulation_hot, entry_streams_hot);
+    for (int stream = 0; stream < 8; stream++) begin
+      logic [2:0] index;
+      index = 3'(stream) - first_packer;
+      staged_start[stream] <= starts[index];
+      staged_active[stream] <= (3'(stream) >= first_packer) && ({1'b0, index} < entry_streams) &&
+                               (current_radio_a || (stream / 4) == int'(current_buffer));
+    end
+  end
+
+  // Load an entry and walk the stream phases
+  // A stream's phase is where a beat starts within the stream's round of groups. Its count in
+  // a beat is share + (wrap ? s : 0) - min(phase, s) + min(next phase, s), and its group starts
+  // at bit (phase < s ? 0 : R) - phase of the beat. The walk runs two beats ahead of the beat
+  // being sent and keeps each comparison in a flag, so that every step is one short add.
+  clock_gate u_beats_gate (
+    .clk       (clk),
+    .enable    (load_entry | token_beat | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beats_clock)
+  );
+
+  always_ff @(posedge beats_clock) begin
+    if (!rst_n) begin
+      beats_low <= 7'd0;
+      beats_high <= 6'd0;
+      beats_low_zero <= 1'b0;
+      final_beat <= 1'b0;
+      stream_active <= 8'd0;
+    end else if (load_entry) begin
+      beats_low <= entry_beats[6:0];
+      beats_high <= entry_beats[12:7];
+      beats_low_zero <= (entry_beats[6:0] == 7'd0);
+      final_beat <= (entry_beats == 13'd1);
+      stream_active <= staged_active;
+
+    // Count the beats of the entry in two halves
+    // The upper half steps on a flag kept from the cycle before, so neither half needs a long borrow.
+    end else begin
+      if (beats_low_zero) begin
+        beats_high <= beats_high - 6'd1;
+      end
+      beats_low <= beats_low - 7'd1;
+      beats_low_zero <= (beats_low == 7'd1);
+      final_beat <= (beats_high == 6'd0) && (beats_low == 7'd2);
+    end
+  end
+
+  // Walk the phases without a reset
+  // Every value here is loaded with the entry and primed before the entry's first beat. Each
+  // group sits behind its own clock gate, so that the load and step enables drive one gate pin
+  // instead of a select at every flop.
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (load_entry),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clock)
+  );
+
+  clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (load_entry | advance),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clock)
+  );
+
+  clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clock)
+  );
+
+  clock_gate u_remaining_gate (
+    .clk       (clk),
+    .enable    (load_entry | token_beat),
+    .scan_en   (scan_en),
+    .gated_clk (remaining_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    streams_hot <= entry_streams_hot;
+    bypass <= entry_streams_hot[0];
+    constants <= staged_constants;
+    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
+      group_hot[group_bits - 1] <= 1'b0;
+      for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
+        if (int'(group_size(3'(modulation_code))) == group_bits && entry_modulation_hot[modulation_code]) begin
+          group_hot[group_bits - 1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge phase_clock) begin
+    for (int stream = 0; stream < 8; stream++) begin
       if (load_entry) begin
-        logic [2:0] first;
-        first = entry_first + ((current_radio_a || !current_buffer) ? 3'd0 : 3'd4);
-        group <= entry_group;
-        streams <= entry_streams;
-        remainder <= entry_remainder;
-        share <= entry_share;
-        round_above <= {1'b0, entry_remainder} + {1'b0, entry_round};
-        round_below <= {2'd0, entry_remainder} - {2'd0, entry_round};
-        wrap_limit <= {2'd0, entry_remainder} - {5'd0, entry_group};
-        share_low <= entry_share - {4'd0, entry_group};
-        share_high <= entry_share + {4'd0, entry_group};
-        bypass <= (entry_streams == 4'd1);
-        beats_left <= entry_beats;
-        for (int stream = 0; stream < 8; stream++) begin
-          logic [2:0] index;
-          logic active;
-          index = 3'(stream) - first;
-          active = (3'(stream) >= first) && ({1'b0, index} < entry_streams) &&
-                   (current_radio_a || (stream / 4) == int'(current_buffer));
-          stream_active[stream] <= active;
-          position_ahead[stream] <= 8'(index * entry_group);
-          remaining[stream] <= active ? entry_bits : 16'd0;
-        end
-      end
-
-      if (advance) begin
-        for (int stream = 0; stream < 8; stream++) begin
-          logic signed [7:0] ahead;
-          logic ahead_of_tail;
-          logic past_round;
-          logic [6:0] skipped;
-          ahead = $signed(position_ahead[stream]);
-          ahead_of_tail = ahead > $signed({2'd0, remainder});
-          past_round = ahead <= $signed(round_below);
-          position_ahead[stream] <= (ahead > $signed(wrap_limit)) ? 8'(ahead - $signed({2'd0, remainder})) : 8'(ahead - $signed(round_below));
-          position_soon[stream] <= position_ahead[stream];
-          // Take the skipped bits of a group that began in the previous beat off the base
-          skipped = (ahead < 0) ? 7'(ahead) : 7'd0;
-          if (ahead_of_tail) begin
-            part_soon[stream] <= 6'($signed({1'b0, round_above}) - ahead);
-            base_soon[stream] <= share_low + skipped;
-          end else if (past_round) begin
-            part_soon[stream] <= 6'($signed(round_below) - ahead);
-            base_soon[stream] <= share_high + skipped;
-          end else begin
-            part_soon[stream] <= 6'($signed({2'd0, remainder}) - ahead);
-            base_soon[stream] <= share + skipped;
-          end
-
-          position_now[stream] <= position_soon[stream];
-          if (bypass) begin
-            count_now[stream] <= 7'd64;
-          end else begin
-            logic [5:0] part;
-            part = (part_soon[stream] > {3'd0, group}) ? {3'd0, group} : part_soon[stream];
-            count_now[stream] <= base_soon[stream] + {1'b0, part};
-          end
-        end
-      end
-
-      if (token_beat) begin
-        beats_left <= beats_left - 13'd1;
-        for (int stream = 0; stream < 8; stream++) begin
-          remaining[stream] <= remaining[stream] - {9'd0, token_take[stream]};
-        end
+        phase[stream] <= staged_start[stream].phase;
+        phase_low[stream] <= staged_start[stream].low;
+        phase_wrap[stream] <= staged_start[stream].wrap;
+      end else begin
+        phase[stream] <= phase[stream] + phase_step[stream];
+        phase_low[stream] <= next_low[stream];
+        phase_wrap[stream] <= {1'b0, phase[stream]} >= (phase_wrap[stream] ? constants.wrap_wrap : constants.wrap_plain);
       end
     end
   end
 
   always_comb begin
     for (int stream = 0; stream < 8; stream++) begin
+      phase_step[stream] = phase_wrap[stream] ? constants.step_wrap : constants.step;
+      next_low[stream] = {1'b0, phase[stream]} < (phase_wrap[stream] ? constants.low_wrap : constants.low_plain);
+    end
+  end
+
+  always_ff @(posedge walk_clock) begin
+    for (int stream = 0; stream < 8; stream++) begin
+      logic [2:0] low_now;
+      low_now = phase_low[stream] ? phase[stream][2:0] : constants.group;
+      partial_soon[stream] <= (phase_wrap[stream] ? constants.share_high : constants.share) - {4'd0, low_now};
+      next_soon[stream] <= next_low[stream] ? (phase[stream][2:0] + phase_step[stream][2:0]) : constants.group;
+      shift_soon[stream] <= (phase_low[stream] ? 6'd5 : constants.shift_high) - phase[stream];
+      if (bypass) begin
+        count_now[stream] <= 7'd64;
+        shift_now[stream] <= 6'd5;
+      end else begin
+        count_now[stream] <= partial_soon[stream] + {4'd0, next_soon[stream]};
+        shift_now[stream] <= shift_soon[stream];
+      end
+    end
+  end
+
+  always_ff @(posedge remaining_clock) begin
+    for (int stream = 0; stream < 8; stream++) begin
+      remaining[stream] <= load_entry ? entry_bits_low : (remaining[stream] - count_now[stream]);
+    end
+  end
+
+  // Take the stream's count, or what is left of the entry in its last beat
+  always_comb begin
+    for (int stream = 0; stream < 8; stream++) begin
       if (!stream_active[stream]) begin
         token_take[stream] = 7'd0;
-      end else if (last_of_entry) begin
-        token_take[stream] = remaining[stream][6:0];
+      end else if (final_beat) begin
+        token_take[stream] = remaining[stream];
       end else begin
         token_take[stream] = count_now[stream];
       end
@@ -500,10 +666,10 @@ module stream_parser (
       compact_beat <= 1'b0;
       compact_flush <= 1'b0;
       compact_restart <= 1'b0;
+      compact_upper <= 1'b0;
       compact_end <= 1'b0;
-      compact_buffer <= 1'b0;
+      compact_halves <= 4'd0;
       compact_radio <= 2'd0;
-      compact_data <= 64'd0;
       compact_active <= 8'd0;
       compact_bypass <= 1'b0;
       compact_shift <= '0;
@@ -513,25 +679,38 @@ module stream_parser (
       compact_beat <= token_beat;
       compact_flush <= token_flush;
       compact_restart <= token_restart;
+      compact_upper <= token_upper;
       compact_end <= token_end;
-      compact_buffer <= current_buffer;
+      compact_halves <= current_halves;
       compact_radio <= current_radio;
-      compact_data <= token_data;
       compact_active <= stream_active;
       compact_bypass <= bypass;
       compact_take <= token_take;
       for (int stream = 0; stream < 8; stream++) begin
-        logic [5:0] shift;
-        shift = bypass ? 6'd5 : 6'(position_now[stream] + 8'd5);
-        compact_shift[stream] <= shift;
-        compact_shift_lead[stream] <= {4{shift[5]}};
+        compact_shift[stream] <= shift_now[stream];
+        compact_shift_lead[stream] <= {4{shift_now[stream][5]}};
       end
     end
   end
 
+  // Register the beat's data only for a beat
+  // After an early coded_last the packers take zero bits, so the data is cleared for padding.
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (token_beat | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    if (!rst_n || seen_last) begin
+      compact_data <= 64'd0;
+    end else begin
+      compact_data <= head.data;
+    end
+  end
+
   // Decode the compaction selects of the entry
-  // The selects follow the entry registers without a pipeline register. This is safe because
-  // a new entry loads only after the last beat of the previous one has left this stage.
   logic [47:0] pattern_match;
   select_t [47:0] pattern_select;
 
@@ -539,7 +718,7 @@ module stream_parser (
     for (genvar stream_count = 1; stream_count <= 8; stream_count++) begin : g_streams
       localparam int INDEX = (group_bits - 1) * 8 + stream_count - 1;
       localparam select_t PATTERN = select_pattern(group_bits, stream_count);
-      assign pattern_match[INDEX] = (group == 3'(group_bits)) && (streams == 4'(stream_count));
+      assign pattern_match[INDEX] = group_hot[group_bits - 1] && streams_hot[stream_count - 1];
       assign pattern_select[INDEX] = pattern_match[INDEX] ? PATTERN : '0;
     end
   end
@@ -551,26 +730,66 @@ module stream_parser (
     end
   end
 
-  // Register the common fields of the packing stage
+  // Register the selects one cycle after an entry loads
+  // The compaction stage uses them two cycles after the token stage, and the next entry's first
+  // beat reaches it no sooner than four cycles after its load. Only selects that some pattern
+  // sets get a flop. They have no reset, because no beat reaches the compaction stage before
+  // the first entry has loaded them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pack_beat <= 1'b0;
-      pack_flush <= 1'b0;
-      pack_restart <= 1'b0;
-      pack_end <= 1'b0;
-      pack_buffer <= 1'b0;
-      pack_radio <= 2'd0;
-      pack_bypass <= 1'b0;
-      pack_data <= 64'd0;
+      select_load <= 1'b0;
     end else begin
-      pack_beat <= compact_beat;
+      select_load <= load_entry;
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_load),
+    .scan_en   (scan_en),
+    .gated_clk (select_clock)
+  );
+
+  for (genvar stage = 0; stage < 6; stage++) begin : g_select_stage
+    for (genvar position = 0; position < 69; position++) begin : g_select_bit
+      if (SELECT_USED[stage][position]) begin : g_held
+        always_ff @(posedge select_clock) begin
+          select_held[stage][position] <= select[stage][position];
+        end
+      end else begin : g_unused
+        assign select_held[stage][position] = 1'b0;
+      end
+    end
+  end
+
+  // Carry the symbol's end through the packing stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_flush <= 1'b0;
+      pack_end <= 1'b0;
+      pack_halves <= 4'd0;
+      pack_radio <= 2'd0;
+      rotate_flush <= 1'b0;
+      rotate_end <= 1'b0;
+      rotate_halves <= 4'd0;
+      rotate_radio <= 2'd0;
+      merge_flush <= 1'b0;
+      merge_end <= 1'b0;
+      merge_halves <= 4'd0;
+      merge_radio <= 2'd0;
+    end else begin
       pack_flush <= compact_flush;
-      pack_restart <= compact_restart;
       pack_end <= compact_end;
-      pack_buffer <= compact_buffer;
+      pack_halves <= compact_halves;
       pack_radio <= compact_radio;
-      pack_bypass <= compact_bypass;
-      pack_data <= compact_data;
+      rotate_flush <= pack_flush;
+      rotate_end <= pack_end;
+      rotate_halves <= pack_halves;
+      rotate_radio <= pack_radio;
+      merge_flush <= rotate_flush;
+      merge_end <= rotate_end;
+      merge_halves <= rotate_halves;
+      merge_radio <= rotate_radio;
     end
   end
 
@@ -581,17 +800,16 @@ module stream_parser (
       .rst_n           (rst_n),
       .scan_en         (scan_en),
       .beat_data       (compact_data),
-      .select          (select),
       .beat_valid      (compact_beat),
       .beat_active     (compact_active[stream]),
       .beat_shift      (compact_shift[stream]),
       .beat_shift_lead (compact_shift_lead[stream]),
       .beat_take       (compact_take[stream]),
-      .pack_beat       (pack_beat),
-      .pack_bypass     (pack_bypass),
-      .pack_flush      (pack_flush),
-      .pack_restart    (pack_restart),
-      .pack_data       (pack_data),
+      .beat_bypass     (compact_bypass),
+      .beat_flush      (compact_flush),
+      .beat_restart    (compact_restart),
+      .beat_upper      (compact_upper),
+      .select          (select_held),
       .emit_valid      (emit_valid[stream]),
       .emit_address    (emit_address[stream]),
       .emit_data       (emit_data[stream])
@@ -637,16 +855,16 @@ module stream_parser (
       store_valid <= '0;
       symbol_done <= 1'b0;
       symbol_radio <= 2'd0;
-      symbol_buffer <= 1'b0;
+      symbol_halves <= 4'd0;
     end else begin
       for (int partition = 0; partition < 4; partition++) begin
         for (int slot = 0; slot < 2; slot++) begin
           store_valid[partition][slot] <= emit_valid[partition + 4 * slot];
         end
       end
-      symbol_done <= pack_flush && pack_end;
-      symbol_radio <= pack_radio;
-      symbol_buffer <= pack_buffer;
+      symbol_done <= merge_flush && merge_end;
+      symbol_radio <= merge_radio;
+      symbol_halves <= merge_halves;
     end
   end
 

@@ -59,7 +59,7 @@ module tone_mapper (
   logic [2:0]       radio_enable;
   logic [2:0][8:0]  radio_entries;
   logic [2:0]       parser_busy;
-  logic [2:0]       queue_waiting;
+  logic [2:0]       queue_holding;
   logic [2:0]       scheduler_busy;
   logic             length_error;
   logic             dropped_symbol;
@@ -73,17 +73,20 @@ module tone_mapper (
   logic [2:0]        table_read_valid;
   logic [31:0]       table_read_data;
 
-  logic [1:0]  buffer_free;
-  logic        allocate;
-  logic [1:0]  allocate_buffers;
+  logic        allocate_request;
+  logic        allocate_whole;
+  logic [1:0]  allocate_radio;
+  logic        allocate_grant;
+  logic [1:0]  allocate_half;
   logic        symbol_done;
   logic [1:0]  symbol_radio;
-  logic        symbol_buffer;
+  logic [3:0]  symbol_halves;
   logic        head_valid;
   logic [1:0]  head_radio;
-  logic        head_buffer;
+  logic [3:0]  head_halves;
   logic        head_pop;
-  logic [1:0]  release_empty;
+  logic        head_empty;
+  logic        scheduler_idle_next;
 
   logic        pass_push;
   logic [1:0]  pass_radio;
@@ -175,7 +178,7 @@ module tone_mapper (
     .table_grant      (table_grant[2]),
     .table_read_valid (table_read_valid[2]),
     .table_read_data  (table_read_data),
-    .radio_busy       (parser_busy | queue_waiting | scheduler_busy),
+    .radio_busy       (parser_busy | queue_holding | scheduler_busy),
     .length_error     (length_error),
     .dropped_symbol   (dropped_symbol),
     .radio_enable     (radio_enable),
@@ -214,12 +217,14 @@ module tone_mapper (
     .coded_ready      (coded_ready),
     .radio_enable     (radio_enable),
     .radio_entries    (radio_entries),
-    .buffer_free      (buffer_free),
-    .allocate         (allocate),
-    .allocate_buffers (allocate_buffers),
+    .allocate_request (allocate_request),
+    .allocate_whole   (allocate_whole),
+    .allocate_radio   (allocate_radio),
+    .allocate_grant   (allocate_grant),
+    .allocate_half    (allocate_half),
     .symbol_done      (symbol_done),
     .symbol_radio     (symbol_radio),
-    .symbol_buffer    (symbol_buffer),
+    .symbol_halves    (symbol_halves),
     .radio_busy       (parser_busy),
     .length_error     (length_error),
     .dropped_symbol   (dropped_symbol),
@@ -237,19 +242,22 @@ module tone_mapper (
   symbol_queue u_symbol_queue (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .allocate         (allocate),
-    .allocate_buffers (allocate_buffers),
+    .allocate_request (allocate_request),
+    .allocate_whole   (allocate_whole),
+    .allocate_radio   (allocate_radio),
+    .allocate_grant   (allocate_grant),
+    .allocate_half    (allocate_half),
     .symbol_done      (symbol_done),
     .symbol_radio     (symbol_radio),
-    .symbol_buffer    (symbol_buffer),
+    .symbol_halves    (symbol_halves),
     .status_released  (status_released),
-    .release_empty    (release_empty),
-    .buffer_free      (buffer_free),
     .head_valid       (head_valid),
     .head_radio       (head_radio),
-    .head_buffer      (head_buffer),
+    .head_halves      (head_halves),
     .pop              (head_pop),
-    .radio_waiting    (queue_waiting)
+    .pop_empty        (head_empty),
+    .idle_next        (scheduler_idle_next),
+    .radio_holding    (queue_holding)
   );
 
   // Descriptors to the partitions
@@ -258,10 +266,11 @@ module tone_mapper (
     .rst_n            (core_rst_n),
     .head_valid       (head_valid),
     .head_radio       (head_radio),
-    .head_buffer      (head_buffer),
+    .head_halves      (head_halves),
     .pop              (head_pop),
+    .pop_empty        (head_empty),
+    .idle_next        (scheduler_idle_next),
     .radio_entries    (radio_entries),
-    .release_empty    (release_empty),
     .radio_busy       (scheduler_busy),
     .table_request    (table_request[1]),
     .table_select     (table_select[1]),

@@ -22,19 +22,25 @@ def main():
             radios[int(number)] = int(radio)
 
     # Walk the writes in order and give each to the oldest symbol that still wants it
+    # A radio B or C symbol lies in one half of a buffer, so its words are matched within the half.
     writes = [line.split() for line in (arguments.folder / "store.log").read_text().split("\n") if line]
     print(f"store writes logged: {len(writes)}")
     pending = {number: dict(words) for number, words in expected.items()}
+    halves = collections.defaultdict(set)
     failures = 0
     for cycle, partition, slot, address, data in writes:
         partition, slot, address, data = int(partition), int(slot), int(address), int(data, 16)
         placed = False
         for number in sorted(pending):
-            stream = partition + 4 * slot if radios[number] == 0 else partition
-            key = (stream, address)
+            if radios[number] == 0:
+                key = (partition + 4 * slot, address)
+            else:
+                key = (partition, address % 512)
             if key in pending[number]:
                 if pending[number][key] == data:
                     del pending[number][key]
+                    if radios[number] != 0:
+                        halves[number].add((slot, address // 512))
                     placed = True
                     break
         if not placed:
@@ -46,6 +52,12 @@ def main():
     for number, words in pending.items():
         for (stream, address), data in list(words.items())[:5]:
             print(f"missing word: symbol {number} stream {stream} address {address} data {data:016x}")
+    for number, used in sorted(halves.items()):
+        if len(used) != 1:
+            failures += 1
+            print(f"symbol {number} of radio {radios[number]} spread over halves {sorted(used)}")
+    print("halves of the radio B and C symbols: " +
+          " ".join(f"{number}:{slot}.{half}" for number, used in sorted(halves.items()) for slot, half in used))
     if failures or missing:
         print(f"STORE FAIL {failures} unexpected writes, {missing} words missing")
         return 1

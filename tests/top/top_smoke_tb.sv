@@ -193,6 +193,52 @@ module top_smoke_tb;
     end
   end
 
+  // Measure the period between sets of passes that begin with radio A
+  // A set ends with the last beat of the last pass before the next radio A pass. The first
+  // period of each order is left out, since it starts from an empty block or another order.
+  longint set_end [$];
+  string set_order [$];
+  string order_now = "";
+  longint pass_end = 0;
+  int pass_radio = -1;
+
+  function automatic string radio_name(input int radio);
+    return (radio == 0) ? "A" : (radio == 1) ? "B" : "C";
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && precoder_valid && precoder_ready && precoder_last) begin
+      if (precoder_radio == 2'd0 && pass_radio != 0) begin
+        if (order_now != "") begin
+          set_end.push_back(pass_end);
+          set_order.push_back(order_now);
+        end
+        order_now = "A";
+      end else if (precoder_radio != 2'd0 && precoder_radio != 2'(pass_radio)) begin
+        order_now = {order_now, ",", radio_name(int'(precoder_radio))};
+      end
+      pass_radio = int'(precoder_radio);
+      pass_end = cycle;
+    end
+  end
+
+  task automatic report_periods();
+    longint worst [string];
+    for (int set = 1; set < set_end.size(); set++) begin
+      longint period;
+      period = set_end[set] - set_end[set - 1];
+      $display("period %0d, order %s after %s: %0d cycles", set, set_order[set], set_order[set - 1], period);
+      if (set_order[set] == set_order[set - 1] && set >= 2 && set_order[set - 2] == set_order[set - 1]) begin
+        if (!worst.exists(set_order[set]) || period > worst[set_order[set]]) begin
+          worst[set_order[set]] = period;
+        end
+      end
+    end
+    foreach (worst[order]) begin
+      $display("PERIOD order %s: %0d cycles", order, worst[order]);
+    end
+  endtask
+
   // Toggle the precoder's ready when asked to
   always @(negedge clk) begin
     precoder_ready <= (random_ready == 0) ? 1'b1 : ($urandom_range(0, 3) != 0);
@@ -203,6 +249,8 @@ module top_smoke_tb;
     logic error;
     int line;
     longint first_beat_cycle;
+    logic [2:0] enabled;
+    int running_radio;
 
     if (!$value$plusargs("case=%s", folder)) begin
       $display("SMOKE FAIL no +case=FOLDER");
@@ -260,13 +308,22 @@ module top_smoke_tb;
       $fatal(1);
     end
 
-    // Refuse a table write while the radios run
-    ahb_transfer(1'b1, 13'h0400, 32'd0, read_data, error);
-    if (!error) begin
-      $display("SMOKE FAIL RU table write accepted while radio A runs");
-      $fatal(1);
+    // Refuse a table write of a running radio
+    ahb_transfer(1'b0, 13'h004, 32'd0, read_data, error);
+    enabled = read_data[2:0];
+    for (int radio = 2; radio >= 0; radio--) begin
+      if (enabled[radio]) begin
+        running_radio = radio;
+      end
     end
-    $display("table write refused while running: ok");
+    if (enabled != 3'd0) begin
+      ahb_transfer(1'b1, 13'(13'h0400 * (running_radio + 1)), 32'd0, read_data, error);
+      if (!error) begin
+        $display("SMOKE FAIL RU table write accepted while radio %0d runs", running_radio);
+        $fatal(1);
+      end
+      $display("table write refused while radio %0d runs: ok", running_radio);
+    end
 
     // Refuse an unmapped address
     ahb_transfer(1'b0, 13'h01C, 32'd0, read_data, error);
@@ -300,6 +357,7 @@ module top_smoke_tb;
     end
     repeat (200) @(posedge clk);
     $fclose(store_log);
+    report_periods();
 
     // Check the error counters
     ahb_transfer(1'b0, 13'h014, 32'd0, read_data, error);

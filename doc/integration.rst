@@ -11,13 +11,28 @@ interface, and its budgets are derived in the Tone mapper specification.
 Hand-off views
 --------------
 
-The Makefile is to build every view below from a checkout of the repository
-with the installed tools. Today it builds the partition's netlist, SPEF and
-GDS and the partition's LEF and Liberty views for the top. The top's views
+The Makefile builds every view below from a checkout of the repository with
+the installed tools. ``make handoff-partition`` writes the partition's views
+from its routed layout into ``build/tone_partition/handoff``. The top's views
 come with its routing, and the README states which views exist and whether
 the block is signed off.
 
-.. table:: Hand-off views
+.. table:: Hand-off views of the partition
+
+   ==================================  ==========================================================
+   File                                Content
+   ==================================  ==========================================================
+   ``tone_partition.gds``              Layout, with the bank macros as black boxes
+   ``tone_partition.lef``              Abstract with pins on M4 and obstructions on M1 to M6
+   ``tone_partition_CORNER.lib``       Timing view at SS_eol, TT and FF_eol
+   ``tone_partition.v``                Routed netlist without tap, fill and decap cells
+   ``tone_partition_physical.v``       Routed netlist with every cell and the supply connections
+   ``tone_partition_CORNER.spef``      Extracted parasitics at SS_eol, TT and FF_eol
+   ``tone_partition_MODE.sdc``         Constraints of ``func`` and ``shift`` as the timer read them
+   ``contents.sha256``                 Checksums of the files above
+   ==================================  ==========================================================
+
+.. table:: Hand-off views of the block
 
    ==========  ============================================================
    View        Content
@@ -29,6 +44,12 @@ the block is signed off.
    SPEF        Extracted parasitics of the top and of the partition
    SDC         Constraints of the top for the ``func`` and ``shift`` modes
    ==========  ============================================================
+
+The PDK gives one set of extraction rules, so the three SPEF files of a
+level hold the same resistance and capacitance. Each corner still has its
+own file, which you read with ``read_spef -corner``, and for a partition
+instance also with ``-path``. The SDC files and the partition's Liberty are
+in ps and fF.
 
 The SRAM macros have typical timing views only, so every timing figure that
 passes through them is an estimate. The PDK's simulation models of the macros
@@ -80,6 +101,94 @@ transition limits of 80 ps on data nets and 50 ps on clock nets.
 Port budgets are in the Tone mapper interface (section Ports). The chip's
 logic may use 400 ps of the 1 ns cycle before a coded-bit or precoder input and
 500 ps after an output, and 1.1 ns each way of the 2.5 ns AHB-Lite cycle.
+
+
+Partition views at the top
+--------------------------
+
+The top times each partition through its LEF and Liberty views.
+``make abstract-partition`` writes them from the routed partition, one corner
+in each session of the layout tool, so that no corner leaks into another's
+view. Each session reads the parasitics that it extracts with the PDK's rules,
+propagates the clock and writes that corner's SPEF beside the view. The views
+therefore carry the partition's own clock tree. The clock pin presents the
+root buffer's input (about 4.7 fF) to the top, and the view gives the
+insertion from that pin to the registers as its clock tree path, which the
+top's tree builder balances against.
+
+.. table:: Clock insertion of the signed-off partition, at an ideal clock edge
+
+   ========  ====================  ==========================
+   Corner    In the view           With the 5% OCV of the top
+   ========  ====================  ==========================
+   SS_eol    126.1 to 164.3 ps     119.8 to 172.5 ps
+   FF_eol    74.8 to 100.5 ps      71.1 to 105.5 ps
+   ========  ====================  ==========================
+
+The delay arcs of a view (clock to output and the clock tree path) leave the
+derates out, and the top's 5% OCV applies to them once. The setup and hold
+arcs already hold the partition's derates, which the top's cell derate does
+not touch. With the top's derates, the views reproduce the partition's own
+timing within 0.5 ps at every one of its 283 ports, for setup and hold at
+SS_eol, TT and FF_eol. The partition's constraints are read without
+``set_driving_cell``, because a driving cell on the clock port would be
+counted into every arc of the view.
+
+A single view serves both modes of the top. It is written with ``test_mode``
+held at 0 and ``scan_en`` left free:
+
+* ``scan_en`` stays free, so the view keeps the ``scan_in`` setup and hold
+  arcs and the ``scan_out`` arcs that the top times in ``shift``. In ``func``
+  the top's case analysis holds the pin at 0.
+* ``test_mode`` is held at 0, so the reset bypass of test mode stays out of
+  the view. The bypass takes ``rst_n`` to every register of the partition in
+  about 670 ps at SS_eol, setup time included. Left in the view, it would
+  stand as the setup arc of ``rst_n`` in ``func`` too and use most of the
+  top's 1 ns reset bound, where the real ``func`` path ends at the
+  partition's reset synchronizer.
+
+The ``shift`` check of the 1 ns reset bound therefore cannot be made on the
+views. In ``shift`` the path runs from the top's ``rst_n`` through the top's
+bypass and each partition's bypass to every partition register, and only the
+flat timing of both levels times it. The other checks of both modes can be
+made on the views.
+
+Continuous integration routes nothing, so it writes early views from the
+placed partition with ``make abstract-partition ABSTRACT_SOURCE=detail_place``.
+Those views have an ideal clock, carry no insertion and present every
+register clock pin as one load of about 1 pF. Use them only for the early
+checks.
+
+
+Clock trunk layers
+------------------
+
+Clock trunks are the clock nets above the leaf drivers, which drive only the
+inputs of clock buffers, inverters and clock gates. They must lie on M5 and
+M6 in a partition and on M6 and M7 at the top, pin vias aside.
+``make trunk-layers`` reports the trunk wire of each routed level by layer
+into ``build/trunk_layers`` and fails when the top has no routed layout yet.
+
+Metal below the trunk layers counts as a pin via when it joins exactly one
+pin of its net, rises to the trunk layers and reaches no farther out of that
+pin than a stacked via needs. That reach is half a track pitch on each layer
+that the stack passes, to meet the next layer's track, plus a landing of
+minimum area, which gives 0.125 um for M5 and 0.139 um for M6 in the PDK.
+Anything else below the trunk layers fails the report.
+
+In the signed-off partition, 10.6 um of trunk metal lies on M2 to M4, in the
+via stacks of the 198 trunk pins. Of it, 3.3 um in 20 stacks are jogs on M4
+of up to 0.31 um that reach beyond the pin via, so the partition fails the
+report. Of those 20 stacks, 15 sit on a pin within 0.1 um of a pair of M5
+supply straps, against 22 of the 178 stacks without a jog. The stack cannot
+rise through the strap, so the router lands on the nearest free M5 track
+beside the pair and jogs on M4 to it. On an earlier routed layout of the
+partition, with 3.1 um of jogs in 20 stacks, the 36 clock cells whose trunk
+pins lay within 0.1 um of a strap pair were moved by a few sites and their
+nets routed again. That left 0.38 um in 2 stacks, with the same two router
+markers and 1 ps less setup slack. The clock tree stage must therefore keep
+the pins of clock cells on trunk nets clear of the M5 strap pairs before the
+partition is routed again.
 
 
 Resets

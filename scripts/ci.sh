@@ -46,7 +46,7 @@ step floorplan_check make check-floorplan
 step scan_shift make scan-shift-partition scan-shift-selftest
 step equivalence make eq-partition
 step early_partition verdict build/ci/partition_early.log signoff/tone_partition.toml --early build/tone_partition/global_place/design.def --out build/ci/early_partition
-step partition_views make abstract-partition synth-top
+step partition_views make abstract-partition synth-top ABSTRACT_SOURCE=detail_place
 step early_top verdict build/ci/top_early.log signoff/tone_mapper.toml --early build/synth/tone_mapper/synth.v --out build/ci/early_top
 
 echo "failed steps: ${failures[*]:-none}"

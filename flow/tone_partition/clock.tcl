@@ -126,6 +126,10 @@ repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement
 optimize_mirroring
+
+# Move the clock cells whose trunk pins lie near an M5 strap, where no pin via can rise
+set strap_margin 0.1
+flow::clear_clock_pins_of_straps clk M5 $strap_margin $place_pad
 check_placement -verbose
 estimate_parasitics -placement
 

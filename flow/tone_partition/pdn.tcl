@@ -9,7 +9,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name partition -voltage_domains Core -pins M6
 add_pdn_stripe -grid partition -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid partition -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35 -extend_to_boundary
+# Keep the M5 straps inside the core, so that the supply pins stay on M6 alone as the top's grid expects
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35 -extend_to_boundary
 add_pdn_connect -grid partition -layers {M1 M2}
 add_pdn_connect -grid partition -layers {M2 M5}

@@ -44,6 +44,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement
+
+# Move the clock cells that legalization left with a trunk pin near an M5 strap
+set strap_margin 0.1
+flow::clear_clock_pins_of_straps clk M5 $strap_margin $place_pad
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
@@ -59,16 +63,43 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route in detail
-set violations_report [file join $flow::stage_dir violations.rpt]
-detailed_route -output_drc $violations_report -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
-set markers 0
-if {[file exists $violations_report]} {
-  set stream [open $violations_report]
-  set markers [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
+# Route in detail and count the markers left
+proc route_in_detail {report} {
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  puts "flow: detailed route left $markers violation(s)"
+  return $markers
 }
-puts "flow: detailed route left $markers violation(s)"
+set violations_report [file join $flow::stage_dir violations.rpt]
+set markers [route_in_detail $violations_report]
+
+# Move the clock cells whose pin vias still leave the trunk layers, and route the moved cells' nets again
+# Where trunk nets crowd, as around the output queue's slot gates, one trunk's run on M5 can pass over another
+# trunk's pin, and the router then lands that pin's via stack beside the run with a jog on M4. Each such cell moves
+# clear of the runs. The reach is a little under the limit of the trunk layer report, so that every stack that the
+# report would count is moved.
+set pin_reach 0.12
+set jogged [flow::jogged_clock_cells clk M5 $pin_reach]
+for {set round 1} {$round <= 2 && $jogged ne ""} {incr round} {
+  puts "flow: round $round, [llength $jogged] clock cell(s) with pin vias outside M5 and M6"
+  global_route -start_incremental
+  remove_fillers
+  set places [flow::placement_snapshot]
+  flow::clear_clock_pins_of_straps clk M5 $strap_margin $place_pad $jogged
+  flow::unroute_moved $places
+  global_route -end_incremental -congestion_report_file $congestion_report
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  set markers [route_in_detail $violations_report]
+  set jogged [flow::jogged_clock_cells clk M5 $pin_reach]
+}
+puts "flow: [llength $jogged] clock cell(s) left with pin vias outside M5 and M6"
 
 # Check and save
 flow::check_supplies
@@ -76,6 +107,7 @@ flow::check_macros $macro_orients
 report_design_area
 flow::report_timing_summary
 flow::write_metric router_violations $markers
+flow::write_metric clock_cells_jogged [llength $jogged]
 flow::report_clock_layers clk {M5 M6} [file join $flow::stage_dir clock_layers.rpt]
 flow::stop_on_problems routing
 flow::save

@@ -348,33 +348,58 @@ class Instance:
 
 
 class Netlist:
-    def __init__(self, path, top=None):
+    def __init__(self, path, top=None, blocks=()):
         self.path = path
         self.text = read_text(path)
         self.modules = {}
-        self.parse()
+        self.parse(self.text, path)
+        own = set(self.modules)
+        for block in blocks:
+            self.parse(read_text(block), block)
 
-        # Pick the top and refuse hierarchy
-        defined = set(self.modules)
+        # Pick the top among the modules of the netlist's own file
         used = {instance.cell for module in self.modules.values() for instance in module["instances"]}
         if top is None:
-            roots = sorted(defined - used)
+            roots = sorted(own - used)
             if len(roots) != 1:
                 raise CheckError(f"cannot tell the top module of {path} among {roots}")
             top = roots[0]
-        if top not in self.modules:
+        if top not in own:
             raise CheckError(f"{path} has no module {top}")
         module = self.modules[top]
-        nested = sorted({instance.cell for instance in module["instances"]} & defined)
-        if nested:
-            raise CheckError(f"{top} instantiates modules of its own file ({', '.join(nested)}), flatten it first")
         self.top = top
         self.ports = module["ports"]
         self.port_order = module["port_order"]
-        self.instances = module["instances"]
+        self.instances = self.flatten(top, "", None)
+        self.blocks = sorted({instance.cell for instance in module["instances"]} & set(self.modules))
 
-    def parse(self):
-        text = COMMENT.sub(lambda match: " " * len(match.group()), self.text)
+    # Flatten a module's instances, naming those of its submodules by their path
+    def flatten(self, name, prefix, connections):
+        module = self.modules[name]
+        outer = {}
+        if connections is not None:
+            for port in module["port_order"]:
+                for bit, net in zip(bus_bits(port, module["ports"][port][1]), connections.get(port, [])):
+                    outer[bit] = net
+
+        def rename(bits):
+            return [bit if bit.startswith("'") else outer.get(bit, prefix + bit) for bit in bits]
+
+        found = []
+        for instance in module["instances"]:
+            if instance.cell in self.modules:
+                pins = {pin: rename(bits) for pin, bits in instance.pins.items()}
+                found += self.flatten(instance.cell, f"{prefix}{instance.name}/", pins)
+            elif connections is None:
+                found.append(instance)
+            else:
+                copy = Instance(instance.cell, prefix + instance.name, None, None)
+                copy.pins = {pin: rename(bits) for pin, bits in instance.pins.items()}
+                found.append(copy)
+        return found
+
+    def parse(self, source, path):
+        text = COMMENT.sub(lambda match: " " * len(match.group()), source)
         tokens = [(match.group(), match.start()) for match in NETLIST_TOKEN.finditer(text)]
         module = None
         index = 0
@@ -384,7 +409,7 @@ class Netlist:
             while end < len(tokens) and tokens[end][0] not in (";", "endmodule"):
                 end += 1
             if end == len(tokens):
-                raise CheckError(f"{self.path} ends inside a statement")
+                raise CheckError(f"{path} ends inside a statement")
             statement = [token for token, _ in tokens[index:end]]
             stop = tokens[end][1] + 1
             if word == "endmodule":
@@ -812,11 +837,12 @@ def write_patterns(work, width, shift_cycles, functional_width, seed):
     return shift
 
 
-def simulate(simulator, netlist_path, work, label):
+def simulate(simulator, netlist_path, blocks, work, label):
     files = os.path.join(work, "files.f")
     with open(files, "w") as handle:
-        handle.write("\n".join([os.path.join(work, "cells.v"), os.path.abspath(netlist_path),
-                                os.path.join(work, "bench.v")]) + "\n")
+        handle.write("\n".join([os.path.join(work, "cells.v"), os.path.abspath(netlist_path)]
+                               + [os.path.abspath(block) for block in blocks]
+                               + [os.path.join(work, "bench.v")]) + "\n")
     log = os.path.join(work, f"{label}.log")
     start = time.time()
     with open(log, "w") as handle:
@@ -867,10 +893,12 @@ def compare(samples, chains, shift, netlist, scan_in, scan_out, shift_cycles):
 def check(args, netlist_path, work, label, chains_from=None):
     start = time.time()
     os.makedirs(work, exist_ok=True)
-    netlist = Netlist(netlist_path, args.top)
+    netlist = Netlist(netlist_path, args.top, args.block_netlist)
     wanted = {instance.cell for instance in netlist.instances} - {"assign"}
     say(f"{label}: read {netlist.top}, {len(netlist.instances)} instances of {len(wanted)} cells "
         f"in {time.time() - start:.1f} s")
+    if netlist.blocks:
+        say(f"{label}: {', '.join(netlist.blocks)} taken from {', '.join(args.block_netlist)} and flattened")
     cells = read_liberty(args.liberty, wanted)
     blocks = sorted(wanted - set(cells))
     if blocks:
@@ -905,7 +933,7 @@ def check(args, netlist_path, work, label, chains_from=None):
     shift = write_patterns(work, width_of(netlist, args.scan_in), shift_cycles, functional_width, args.seed)
     say(f"{label}: shifting {shift_cycles} cycles on {', '.join(clocks)}, then {FUNCTION_CYCLES} "
         f"function cycles")
-    samples = simulate(args.simulator, netlist_path, work, label)
+    samples = simulate(args.simulator, netlist_path, args.block_netlist, work, label)
     faults = compare(samples, chains, shift, netlist, args.scan_in, args.scan_out, shift_cycles)
     for index, wrong in sorted(faults.items()):
         first = ", ".join(f"{cycle} wanted {expected} saw {seen}" for cycle, expected, seen in wrong[:3])
@@ -925,6 +953,8 @@ def mutate(netlist, chain, kind):
         edits = [(flops[len(flops) // 3], None)]
     else:
         edits = [(flops[len(flops) // 4], None)]
+    if any(instance.start is None for instance, _ in edits):
+        raise CheckError("the self-test edits the netlist's own file, so its chain must not pass through a block")
     text = netlist.text
     pattern = re.compile(r"\.\s*" + pin + r"\s*\([^()]*\)")
     for instance, net in sorted(edits, key=lambda edit: -edit[0].start):
@@ -972,6 +1002,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries, searched in order")
     parser.add_argument("--top")
+    parser.add_argument("--block-netlist", action="append", default=[],
+                        help="netlist of a block that the top instantiates, simulated and traced in place")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan"))
     parser.add_argument("--simulator", default=DEFAULT_SIMULATOR)
     parser.add_argument("--scan-in", default="scan_in")
@@ -980,7 +1012,7 @@ def main():
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--clock", action="append", default=[], help="clock port toggled beside the chains' own")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--expect-chains", type=int, help="number of the level's own chains")
+    parser.add_argument("--expect-chains", type=int, help="number of chains traced from scan_in to scan_out")
     parser.add_argument("--selftest", action="store_true",
                         help="show that a swapped link, a cut link and a cut scan enable are caught")
     args = parser.parse_args()
@@ -1005,7 +1037,7 @@ def main():
         summary += f", {len(result['passing'])} chains through blocks not simulated"
     summary += f", {time.time() - start:.0f} s"
     if args.expect_chains is not None and len(chains) != args.expect_chains:
-        print(f"SCAN FAIL: {len(chains)} chains of the level's own, not {args.expect_chains}; {summary}")
+        print(f"SCAN FAIL: {len(chains)} chains traced, not {args.expect_chains}; {summary}")
         return 1
     if result["faults"]:
         print(f"SCAN FAIL: {len(result['faults'])} chain(s) mismatched; {summary}")

@@ -9,7 +9,8 @@ run that is meant to fail without its fix. That it does fail was seen only
 where the row says so. Bench runs are named by their ``+test`` argument.
 Later changes to the architecture are listed as S1 to S3, each with the case
 that led to it. They were found during design and have not had a separate
-review.
+review. A second reading of the plan gave the cases P1 to P3, which were
+worked through the design as built and are listed with what that showed.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,45 @@ review.
        in its data phase until the crossing has left its synchronized reset.
      - ``reset_fabric`` and ``reset_both`` (the access in the first cycle
        after the reset), which failed before the fix
+   * - P1
+     - The top's static drop analysis has no load for the four partitions.
+       Their SRAMs alone draw 4 x 28 mW and the top's own macros 7 mW, so a
+       top run that counts only its own cells and tables checks the M7 to M9
+       mesh with a small part of its real current, while the partition's own
+       run sees only its pins.
+     - serious
+     - The top's sign-off configuration names the partition's own whole run,
+       which gives each copy its signed-off power in the top's power and drop
+       analysis, and ``make signoff`` runs the partition first. A top run that
+       cannot find that run fails its level check.
+     - A top run without the partition's run gave each ``u_partitionN`` 0 W
+       in its drop analysis (1.88% worst drop, at the user table). The top's
+       whole sign-off run with the partition's run loaded.
+   * - P2
+     - With radio A symbols in both buffers, a radio C symbol that arrives
+       before the radio B symbol takes the buffer freed by slot 0, and B can be
+       written only after the slot 1 pass. At the plan's budget (6,880 busy
+       cycles) the period becomes 13,820 cycles against 13,600.
+     - serious
+     - A radio B or C symbol takes one half of a buffer that no pass reads, so
+       both are written during the slot 1 pass in either order. The period
+       limit is stated for the allocations that the EHT PHY clause allows.
+     - ``workload``, which measures both orders. Before the fix it gave
+       13,418 cycles in the order A, C, B and 12,224 in A, B, C, so it did not
+       exceed the limit with the heaviest allowed allocation that was found.
+       A probe with eight users in each RU52, which the registers accept,
+       gave 13,695 before the fix and 12,764 after.
+   * - P3
+     - Radio C is stopped to rewrite its tables while A and B run, and the
+       first beat of a queued C symbol is already at the head of the single
+       coded-bit stream. Holding ``coded_ready`` low blocks A and B, and
+       taking the symbol parses it with a table that is being rewritten.
+     - serious
+     - A stop takes effect after the symbol whose first beat was taken before
+       it, and ``STATUS`` falls after that symbol's last pass. Later symbols
+       of the stopped radio are taken at one beat a cycle, dropped and
+       counted.
+     - ``framing``, which stops radio C in mid-symbol and with its first beat
+       waiting, without quieting the source, and failed before the fix
+       (``STATUS`` fell while the held symbol was still being written, and
+       the symbol was dropped).

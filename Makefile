@@ -86,15 +86,20 @@ place-partition: $(PARTITION)/global_place/design.odb
 detail-partition: $(PARTITION)/detail_place/design.odb
 
 # Partition views for the top, one corner a session
+# The views come from the routed partition and carry its clock insertion. Continuous integration routes nothing,
+# so it writes them from the placement with ABSTRACT_SOURCE=detail_place, whose clock is ideal.
 
-$(PARTITION)/abstract/inputs.sha: $(PARTITION)/detail_place/design.odb $(PARTITION_COMMON) \
+ABSTRACT_SOURCE ?= final
+ABSTRACT_ENV := $(PARTITION_ENV) FLOW_VIEW_SOURCE=$(ABSTRACT_SOURCE)
+
+$(PARTITION)/abstract/inputs.sha: $(PARTITION)/$(ABSTRACT_SOURCE)/design.odb $(PARTITION_COMMON) \
     flow/lib/abstract.tcl FORCE
-	$(call digest,$(PARTITION_ENV))
+	$(call digest,$(ABSTRACT_ENV))
 
 $(PARTITION)/abstract/tone_partition.lef: $(PARTITION)/abstract/inputs.sha
-	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(PARTITION_ENV) FLOW_CORNER=TT,TT)
-	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(PARTITION_ENV) FLOW_CORNER=FF_eol,FF_eol)
-	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(PARTITION_ENV) FLOW_CORNER=SS_eol,SS_eol)
+	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(ABSTRACT_ENV) FLOW_CORNER=TT,TT)
+	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(ABSTRACT_ENV) FLOW_CORNER=FF_eol,FF_eol)
+	$(call run_stage,tone_partition,abstract,flow/lib/abstract.tcl,$(ABSTRACT_ENV) FLOW_CORNER=SS_eol,SS_eol)
 
 $(PARTITION)/abstract/tone_partition_SS_eol.lib: $(PARTITION)/abstract/tone_partition.lef ;
 
@@ -181,9 +186,12 @@ SCAN_SHIFT := python3 scripts/scan_shift.py --simulator $(abspath tools/scan_sim
 scan-shift-partition: $(PARTITION)/global_place/design.odb
 	$(SCAN_SHIFT) --netlist $(PARTITION)/global_place/design.v --expect-chains 8 --work $(BUILD)/scan/tone_partition
 
-# The partitions are empty blocks here, so only the top's own chains are simulated
+# Put the partitions' routed netlist in place, so that all 36 chains are shifted from the top's ports
+SCAN_PARTITION_NETLIST ?= $(PARTITION)/final/design.v
+
 scan-shift-top: $(TOP)/detail_place/design.odb
-	$(SCAN_SHIFT) --netlist $(TOP)/detail_place/design.v --expect-chains 4 --work $(BUILD)/scan/tone_mapper
+	$(SCAN_SHIFT) --netlist $(TOP)/detail_place/design.v --block-netlist $(SCAN_PARTITION_NETLIST) \
+	  --expect-chains 36 --work $(BUILD)/scan/tone_mapper
 
 scan-shift-selftest: $(PARTITION)/global_place/design.odb
 	$(SCAN_SHIFT) --selftest --netlist $(PARTITION)/global_place/design.v --work $(BUILD)/scan/selftest
@@ -192,13 +200,89 @@ scan-shift-selftest: $(PARTITION)/global_place/design.odb
 # The partition runs first, because the top's level check reads the partition's verdict.
 
 .PHONY: signoff own-checks
-signoff: final-partition abstract-partition detail-top own-checks
+signoff: final-partition abstract-partition final-top own-checks
 	signoff run signoff/tone_partition.toml -j $(THREADS)
 	signoff run signoff/tone_mapper.toml -j $(THREADS)
 
-own-checks: check-floorplan scan-shift-partition scan-shift-top scan-shift-selftest
-	python3 scripts/check_floorplan.py --level tone_partition --routed --def $(PARTITION)/final/design.def
-	sh tools/xcheck.sh
+# Own checks of the finished levels
+# Each check runs on what is built, and a check whose input is missing fails.
+
+OWN_CHECKS := $(BUILD)/own_checks
+OWN_PARTITION_DEF ?= $(PARTITION)/final/design.def
+OWN_PARTITION_NETLIST ?= $(PARTITION)/final/design.v
+OWN_PARTITION_LEF ?= $(PARTITION)/abstract/tone_partition.lef
+OWN_TOP_DEF ?= $(TOP)/final/design.def
+OWN_TOP_NETLIST ?= $(TOP)/final/design.v
+
+comma := ,
+
+# Stop a check at once on a missing input
+need = { test -f $(1) || { echo "own check: FAIL, cannot read $(1)"; false; }; }
+
+# $(1) check, $(2) command, $(3) pattern of the lines that form its summary
+define own_check
+	@echo "own check: $(1)"
+	@if ( $(2) ) 2>&1 | tee $(OWN_CHECKS)/$(1).log; then verdict=PASS; else verdict=FAIL; fi; \
+	  summary=$$(grep -E '$(3)|own check: FAIL' $(OWN_CHECKS)/$(1).log | awk '{ printf "%s%s", (NR > 1 ? "; " : ""), $$0 }'); \
+	  printf '%-30s %s  %s\n' $(1) $$verdict "$$summary" >> $(OWN_CHECKS)/summary.txt; \
+	  echo "own check: $(1) $$verdict"
+endef
+
+own-checks:
+	@rm -rf $(OWN_CHECKS) && mkdir -p $(OWN_CHECKS)
+	$(call own_check,floorplan_partition,$(call need,$(OWN_PARTITION_DEF)) && python3 scripts/check_floorplan.py \
+	  --level tone_partition --routed --def $(OWN_PARTITION_DEF),from |FAIL|utilization:|SLVT share)
+	$(call own_check,floorplan_top,$(call need,$(OWN_TOP_DEF)) && python3 scripts/check_floorplan.py \
+	  --level tone_mapper --routed --def $(OWN_TOP_DEF) --lef $(OWN_PARTITION_LEF),from |FAIL|SLVT share|partition channels)
+	$(call own_check,scan_shift_partition,$(SCAN_SHIFT) --netlist $(OWN_PARTITION_NETLIST) --expect-chains 8 \
+	  --work $(OWN_CHECKS)/scan_partition,^SCAN)
+	$(call own_check,scan_shift_top,$(call need,$(OWN_TOP_NETLIST)) && $(SCAN_SHIFT) --netlist $(OWN_TOP_NETLIST) \
+	  --block-netlist $(OWN_PARTITION_NETLIST) --expect-chains 36 --work $(OWN_CHECKS)/scan_top,^SCAN)
+	$(call own_check,flat_timing,$(MAKE) --no-print-directory flat-timing,^FLAT TIMING)
+	$(call own_check,skew_insertion,python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol \
+	  $(FLAT_DIR)/func_FF_eol,^CLOCK TREE)
+	$(call own_check,clock_trunk_layers,$(MAKE) --no-print-directory trunk-layers,trunk_layers: (reading \S+def|(PASS|FAIL)$(comma)))
+	$(call own_check,xcheck,XCHECK_DIR=$(OWN_CHECKS)/xcheck sh tools/xcheck.sh,^XCHECK PASS|xcheck: FAIL)
+	@echo "own checks, as the lines to carry into signoff/pending:"
+	@cat $(OWN_CHECKS)/summary.txt
+	@! grep -q '^[a-z_]* *FAIL ' $(OWN_CHECKS)/summary.txt
+
+# Flat timing of the top with the partitions' netlists in place, one session a mode and corner
+
+FLAT_DIR := $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(TOP)/final/design.v
+FLAT_TOP_SPEF ?= $(TOP)/final/design.spef
+FLAT_TOP_SPEF_SS_eol ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_FF_eol ?= $(FLAT_TOP_SPEF)
+FLAT_PARTITION_NETLIST ?= $(PARTITION)/final/design.v
+FLAT_PARTITION_SPEF ?= $(PARTITION)/final/design.spef
+FLAT_PARTITION_SPEF_SS_eol ?= $(FLAT_PARTITION_SPEF)
+FLAT_PARTITION_SPEF_FF_eol ?= $(FLAT_PARTITION_SPEF)
+FLAT_LIBERTY_SS_eol := $(SLOW_LIBS) $(MACRO_LIBS)
+FLAT_LIBERTY_FF_eol := $(FAST_LIBS) $(MACRO_LIBS)
+FLAT_SESSIONS := func_SS_eol func_FF_eol shift_SS_eol shift_FF_eol
+
+# $(1) mode, $(2) corner; a session that stops leaves no done file, and the judgement then fails
+define flat_session
+	@rm -rf $(FLAT_DIR)/$(1)_$(2) && mkdir -p $(FLAT_DIR)/$(1)_$(2)
+	-env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SDC=$(TOP_SDC) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
+	  $(PNR) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1)_$(2)/session.log
+endef
+
+.PHONY: flat-sessions flat-timing flat-clocks
+flat-sessions: $(GRADED)
+	$(call flat_session,func,SS_eol)
+	$(call flat_session,func,FF_eol)
+	$(call flat_session,shift,SS_eol)
+	$(call flat_session,shift,FF_eol)
+
+flat-timing: flat-sessions
+	python3 scripts/flat_timing.py timing $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
+
+flat-clocks: flat-sessions
+	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_FF_eol
 
 # Landing checks, as continuous integration runs them
 
@@ -254,26 +338,118 @@ cts-partition: $(PARTITION)/cts/design.odb
 route-partition: $(PARTITION)/route/design.odb
 final-partition: $(PARTITION)/final/tone_partition.gds $(PARTITION)/final/layout.png
 
-# Top clock tree and routing
+# Partition hand-off
+# The layout, its abstract, the views and parasitics of every corner, the netlists and the constraints of each
+# mode, all from the routed partition. The flat timing of the top reads the same parasitics.
 
-.PHONY: cts-top route-top
+.PHONY: handoff-partition trunk-layers
 
-TOP_LAYOUT := $(TOP_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl
-TOP_LAYOUT_ENV := $(TOP_ENV) FLOW_PARTITION_METRICS=$(abspath $(PARTITION)/final/metrics.txt)
+HANDOFF := $(PARTITION)/handoff
+HANDOFF_CORNERS := SS_eol TT FF_eol
 
-$(TOP)/cts/inputs.sha: $(TOP)/detail_place/design.odb $(PARTITION)/final/design.odb $(TOP_LAYOUT) \
-    flow/tone_mapper/clock.tcl FORCE
+$(HANDOFF)/inputs.sha: $(PARTITION)/final/design.odb $(PARTITION_COMMON) flow/tone_partition/handoff.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(HANDOFF)/tone_partition_func.sdc: $(HANDOFF)/inputs.sha
+	$(call run_stage,tone_partition,handoff,flow/tone_partition/handoff.tcl,$(PARTITION_ENV) FLOW_MODE=shift,shift)
+	$(call run_stage,tone_partition,handoff,flow/tone_partition/handoff.tcl,$(PARTITION_ENV) FLOW_MODE=func,func)
+
+handoff-partition: $(HANDOFF)/tone_partition_func.sdc $(PARTITION)/final/tone_partition.gds \
+    $(PARTITION)/abstract/tone_partition.lef
+	@test "$(ABSTRACT_SOURCE)" = final || { echo "handoff: FAIL, views from $(ABSTRACT_SOURCE) are no hand-off"; false; }
+	cp $(PARTITION)/final/tone_partition.gds $(PARTITION)/abstract/tone_partition.lef $(HANDOFF)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(PARTITION)/abstract/tone_partition_$(corner),.lib .spef)) \
+	  $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum tone_partition* > contents.sha256
+	@echo "handoff: wrote $$(wc -l < $(HANDOFF)/contents.sha256) files to $(HANDOFF)"
+
+# Clock trunk wire by layer of each routed level, from what is built
+TRUNK_REPORTS := $(BUILD)/trunk_layers
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(PARTITION)/abstract/tone_partition.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+trunk-layers:
+	@mkdir -p $(TRUNK_REPORTS)
+	@status=0; \
+	python3 scripts/trunk_layers.py --def $(PARTITION)/final/design.def $(addprefix --lef ,$(PARTITION_LEFS)) \
+	  --clock clk --layers M5-M6 | tee $(TRUNK_REPORTS)/tone_partition.rpt || status=1; \
+	if [ -f $(TOP)/final/design.def ]; then \
+	  python3 scripts/trunk_layers.py --def $(TOP)/final/design.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --clock clk --clock hclk --layers M6-M7 | tee $(TRUNK_REPORTS)/tone_mapper.rpt || status=1; \
+	else \
+	  echo "trunk_layers: FAIL, the top has no routed layout at $(TOP)/final/design.def" \
+	    | tee $(TRUNK_REPORTS)/tone_mapper.rpt; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# Top clock tree, routing, ECO and GDS
+# Judge a floorplan or setting at global-route-top, which fails on overflow, before routing in detail.
+
+.PHONY: cts-top global-route-top route-top eco-top final-top
+
+TOP_LAYOUT := $(TOP_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl $(PARTITION)/abstract/tone_partition_FF_eol.lib
+TOP_LAYOUT_ENV := $(TOP_ENV) FLOW_HOOKS=$(abspath tools/hooks)
+
+$(PARTITION)/abstract/tone_partition_FF_eol.lib: $(PARTITION)/abstract/tone_partition.lef ;
+
+$(TOP)/cts/inputs.sha: $(TOP)/detail_place/design.odb $(TOP_LAYOUT) flow/tone_mapper/clock.tcl \
+    tools/hooks/clock_tree.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
 $(TOP)/cts/design.odb: $(TOP)/cts/inputs.sha
 	$(call run_stage,tone_mapper,cts,flow/tone_mapper/clock.tcl,$(TOP_LAYOUT_ENV))
 
-$(TOP)/route/inputs.sha: $(TOP)/cts/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl \
+$(TOP)/global_route/inputs.sha: $(TOP)/cts/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl \
     tools/hooks/clock_trunks.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
+$(TOP)/global_route/design.odb: $(TOP)/global_route/inputs.sha
+	$(call run_stage,tone_mapper,global_route,flow/tone_mapper/route.tcl,$(TOP_LAYOUT_ENV) FLOW_STEP=global_route)
+
+$(TOP)/route/inputs.sha: $(TOP)/global_route/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl FORCE
+	$(call digest,$(TOP_LAYOUT_ENV))
+
 $(TOP)/route/design.odb: $(TOP)/route/inputs.sha
-	$(call run_stage,tone_mapper,route,flow/tone_mapper/route.tcl,$(TOP_LAYOUT_ENV) FLOW_HOOKS=$(abspath tools/hooks))
+	$(call run_stage,tone_mapper,route,flow/tone_mapper/route.tcl,$(TOP_LAYOUT_ENV) FLOW_STEP=route)
+
+$(TOP)/eco/inputs.sha: $(TOP)/route/design.odb $(TOP_LAYOUT) flow/tone_mapper/eco.tcl \
+    tools/hooks/clock_trunks.tcl FORCE
+	$(call digest,$(TOP_LAYOUT_ENV))
+
+$(TOP)/eco/design.odb: $(TOP)/eco/inputs.sha
+	$(call run_stage,tone_mapper,eco,flow/tone_mapper/eco.tcl,$(TOP_LAYOUT_ENV))
+
+$(TOP)/final/inputs.sha: $(TOP)/eco/design.odb $(TOP_LAYOUT) flow/tone_mapper/final.tcl FORCE
+	$(call digest,$(TOP_LAYOUT_ENV))
+
+$(TOP)/final/design.odb: $(TOP)/final/inputs.sha
+	$(call run_stage,tone_mapper,final,flow/tone_mapper/final.tcl,$(TOP_LAYOUT_ENV))
+
+# The table macros have no drawn layout and stay black boxes, like the banks inside the partition's GDS
+# Name every LEF by its full path, since the reader looks for the others beside the DEF and then places the mirrored
+# partitions without their width
+TOP_GDS_LEFS := $(PARTITION_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                $(abspath $(PARTITION)/abstract/tone_partition.lef)
+TOP_IMAGE_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                  $(abspath $(PARTITION)/abstract/tone_partition.lef)
+
+$(TOP)/final/tone_mapper.gds: $(TOP)/final/design.odb $(PARTITION)/final/tone_partition.gds flow/lib/gds_merge.py
+	@echo "stage: tone_mapper gds"
+	klayout -zz -rd design=tone_mapper -rd def_file=$(TOP)/final/design.def \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+	  -rd cells="$(PARTITION_CELL_GDS) $(PARTITION)/final/tone_partition.gds" \
+	  -rd allow_empty='fakeram.*' -rd gds_file=$@ -r flow/lib/gds_merge.py 2>&1 | tee $(TOP)/final/gds.log
+
+$(TOP)/final/layout.png: $(TOP)/final/design.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1600 IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	  IMAGE_DEF=$(abspath $(TOP)/final/design.def) \
+	  IMAGE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
 
 cts-top: $(TOP)/cts/design.odb
+global-route-top: $(TOP)/global_route/design.odb
 route-top: $(TOP)/route/design.odb
+eco-top: $(TOP)/eco/design.odb
+final-top: $(TOP)/final/tone_mapper.gds $(TOP)/final/layout.png

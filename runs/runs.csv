@@ -41,3 +41,9 @@ routed-utilization,tone_mapper,global_place,0.000,0.000,-0.008,,,,32eabdf,taller
 routed-utilization,tone_mapper,detail_place,0.000,0.000,-0.008,0,,5421,32eabdf,41531 placed cells; worst setup slack +0.059; sign-off OPEN with 15 checks passed
 top-first-route,tone_mapper,cts,0.000,0.000,0.010,,,5594,uncommitted,partition views with the routed insertion and root load; partition pins 158-160 ps; hierarchy skew 74.5 ps at SS_eol; placed-view tree had 1.1 ns edges at the partition pins
 top-first-route,tone_mapper,route,-0.033,-0.540,0.010,54,,5645,uncommitted,global route only; 54 gcells over in the spine beside the tables; south strips clear; stream parser paths fail; no detailed route
+top-route,tone_mapper,global_route,0.000,0.000,0.010,0,,5630,uncommitted,spine 52 um; user table in an 8 um pair channel; routed partition views; shift-mode setup repaired too; worst setup slack +0.010
+top-route,tone_mapper,route,0.000,0.000,0.010,0,0,5630,uncommitted,detailed route in 3 s with no violation after fill and decap; extracted setup +0.043 at SS_eol
+top-route,tone_mapper,final,0.000,0.000,0.010,0,0,5630,uncommitted,after the ECO on extracted wires; setup +0.043 at SS_eol; 324245 um of wire; sign-off setup +0.044 and hold +0.010; whole sign-off run FAIL on stale pending rows, gate simulation of the older netlist and 4 M4.S.2 markers inside partition 3
+top-route-pipelined,tone_mapper,global_route,0.000,0.000,0.012,0,,7014,uncommitted,netlist with the parser's pipeline cut (36130 cells); rebuilt by make from synthesis; shift repair without sizing down; worst setup slack +0.046
+top-route-pipelined,tone_mapper,route,0.000,0.000,0.011,0,0,7014,uncommitted,no router violation; extracted setup +0.053 at SS_eol
+top-route-pipelined,tone_mapper,final,0.000,0.000,0.011,0,0,7014,uncommitted,after the ECO (24 cells); 337172 um of wire; sign-off setup +0.047 func and +0.152 shift at SS_eol; hold +0.011; drop 0.87% with the partitions at 0 W; whole run on the GDS before the last repair change ended SIGNOFF FAIL on stale pending rows and the rtl check's reader

@@ -6,99 +6,23 @@ source [file join $flow::root flow lib layout.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin_stage cts
 
-# Read the partition's clock insertion at each corner from its routed stage
+# Read the kit and the partition's views at both corners
+# The views come from the routed partition and carry its clock insertion, which the tree builder balances the top's
+# registers against.
 set timing_corners {SS_eol FF_eol}
-set stream [open [flow::setting FLOW_PARTITION_METRICS]]
-set partition_metrics [read $stream]
-close $stream
-set insertion {}
-foreach timing_corner $timing_corners {
-  if {![regexp "clock_latency_${timing_corner}_ps (\\S+) (\\S+)" $partition_metrics -> early late]} {
-    error "clock: no clock latency of $timing_corner in [flow::setting FLOW_PARTITION_METRICS]"
-  }
-  dict set insertion $timing_corner [list $early $late]
-  puts "clock: partition insertion at $timing_corner is $early to $late ps"
-}
-
-# Read the kit at both corners
 define_corners {*}$timing_corners
 foreach timing_corner $timing_corners {
   foreach lib [flow::liberty_files $timing_corner [lrange $macro_libs 1 end]] {
     read_liberty -corner $timing_corner $lib
   }
+  read_liberty -corner $timing_corner [file join $partition_views tone_partition_$timing_corner.lib]
 }
 flow::read_kit $macro_lefs
-
-# Copy the partition's timing views with its clock insertion put in
-# The views were written from the placed partition, whose clock is ideal, so they carry no insertion and their clock
-# pin loads the top with every register clock pin (about 1 pF). Each copy moves the clock-to-output arcs later and
-# the setup and hold arcs by the mean insertion, gives the clock pin the early and late insertion as its tree path,
-# which the tree builder balances the top's registers against, and the input load of the routed partition's root
-# buffer.
-set partition_root_buffer BUFx24_ASAP7_75t_L
-set clock_load [get_property [lindex [get_lib_pins */$partition_root_buffer/A] 0] capacitance]
-puts "clock: partition clock pin load [format %.2f $clock_load] fF"
-
-proc shift_partition_view {source target early late clock_load} {
-  set mean [expr {($early + $late) / 2.0}]
-  set tables [dict create \
-    rising_edge {cell_rise cell_fall} \
-    setup_rising {rise_constraint fall_constraint} \
-    hold_rising {rise_constraint fall_constraint} \
-    min_clock_tree_path {cell_rise cell_fall} \
-    max_clock_tree_path {cell_rise cell_fall}]
-  set offsets [dict create rising_edge $mean setup_rising [expr {-$mean}] hold_rising $mean \
-    min_clock_tree_path $early max_clock_tree_path $late]
-  set input [open $source]
-  set output [open $target w]
-  set timing_type ""
-  set table ""
-  set in_values 0
-  set pin ""
-  while {[gets $input line] >= 0} {
-    regexp {^\s*pin\("?(\w+)"?\)} $line -> pin
-    if {$pin eq "clk" && [regexp {^(\s*)(capacitance|rise_capacitance|fall_capacitance) :} $line -> indent attribute]} {
-      set line "$indent$attribute : $clock_load;"
-    }
-    if {$pin eq "clk" && [regexp {^(\s*)(rise|fall)_capacitance_range} $line -> indent edge]} {
-      set line "$indent${edge}_capacitance_range ($clock_load, $clock_load);"
-    }
-    regexp {timing_type : (\w+);} $line -> timing_type
-    regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table
-    if {[string match "*values(*" $line]} {
-      set in_values 1
-    }
-    if {$in_values && [dict exists $tables $timing_type] && $table in [dict get $tables $timing_type]} {
-      set offset [dict get $offsets $timing_type]
-      set parts [split $line \"]
-      for {set index 1} {$index < [llength $parts]} {incr index 2} {
-        set numbers [lmap value [split [lindex $parts $index] ,] {format %.2f [expr {$value + $offset}]}]
-        lset parts $index [join $numbers ,]
-      }
-      set line [join $parts \"]
-    }
-    if {$in_values && [string index [string trimright $line] end] ne "\\"} {
-      set in_values 0
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-}
-foreach timing_corner $timing_corners {
-  set target [file join $flow::stage_dir tone_partition_$timing_corner.lib]
-  shift_partition_view [file join $partition_views tone_partition_$timing_corner.lib] $target \
-    {*}[dict get $insertion $timing_corner] $clock_load
-  read_liberty -corner $timing_corner $target
-}
-puts "clock: wrote the partition views with insertion to $flow::stage_dir"
 
 # Load the placement
 flow::load detail_place
 flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
 flow::set_rc
-set route_layers M2-M7
-set clock_trunk_layers M6-M7
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer M6
@@ -123,18 +47,25 @@ foreach master [list $table_master $user_table_master] {
   }
 }
 
-# Build both trees
-# The skew limit leaves room for the 41 ps that the partition's own registers spread within 100 ps.
+# Build both trees, with the builder's own bounds on skew and slew where the tool has them
+# The skew bound leaves room for the 34 ps that the partition's own registers spread within 100 ps, and for the
+# late edge of the gated branches, which the builder balances only coarsely.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set tree_skew 50
+set tree_skew 35
+set tree_slew 40
+set tree_buffer_distance 50
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none -max_skew $tree_skew
+if {![flow::hook clock_tree]} {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+    -distance_between_buffers $tree_buffer_distance
+}
 report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
 # Hang each table SRAM on the nearest leaf driver of the register tree
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set leaf_drivers {}
+set feeds {}
 dict for {net found} [flow::clock_tree clk] {
   if {$found ne {leaf 0}} {
     continue
@@ -180,6 +111,21 @@ foreach pin $table_clocks {
   $copy setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$copy getMaster] getHeight])}]
   $copy setPlacementStatus PLACED
   puts "clock: [$sram getName] hangs on [$feed getName] through $name"
+  lappend feeds $feed
+}
+
+# Give each net that took an SRAM's buffer a stronger driver
+# The tables stand close together, so several of their buffers can land on one trunk net, whose BUFx6f then left a
+# 62 ps edge against the 50 ps clock limit.
+set feed_driver BUFx16f_ASAP7_75t_L
+foreach feed [lsort -unique $feeds] {
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUFx([0-9]+)} [[[$iterm getInst] getMaster] getName] -> strength]
+        && $strength < 16} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $feed_driver]
+      puts "clock: [[$iterm getInst] getName] drives [$feed getName] as $feed_driver"
+    }
+  }
 }
 global_connect
 detailed_placement
@@ -201,7 +147,6 @@ flow::report_timing_summary
 file rename -force [file join $flow::stage_dir timing.rpt] [file join $flow::stage_dir timing_tree.rpt]
 
 # Repair limits and setup, then hold with both corners loaded, and legalize
-set hold_margin 10
 flow::repair_limits $test_controls $test_level
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -1,4 +1,112 @@
-# Top ECO
+# Top timing ECO
 
-# Apply ECOs to the frozen database in a later stage
-error "eco: no ECO is defined for tone_mapper"
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow::root flow lib layout.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+flow::begin_stage eco
+
+# Load the routed top with the setup and hold corners and the partition views
+set timing_corners {SS_eol FF_eol}
+define_corners {*}$timing_corners
+foreach timing_corner $timing_corners {
+  foreach lib [flow::liberty_files $timing_corner [lrange $macro_libs 1 end]] {
+    read_liberty -corner $timing_corner $lib
+  }
+  read_liberty -corner $timing_corner [file join $partition_views tone_partition_$timing_corner.lib]
+}
+flow::read_kit $macro_lefs
+flow::load route
+set ::clock_tree_built 1
+flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+set_propagated_clock [all_clocks]
+flow::set_rc
+set_dont_use $dont_use
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set trunk_nets [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]]
+flow::hook clock_trunks
+
+# Time the drawn wires
+set rules $flow::platform/rcx_patterns.rules
+set spef [file join $flow::stage_dir routed.spef]
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+flow::report_timing_summary
+file rename -force [file join $flow::stage_dir timing.rpt] [file join $flow::stage_dir timing_routed.rpt]
+file rename -force [file join $flow::stage_dir metrics.txt] [file join $flow::stage_dir metrics_routed.txt]
+
+# Repair the last slew, setup and hold misses on the extracted wires, setup in the shift mode too
+# Only the cells that the repair adds or resizes may move, so the routes of the rest stay as they are.
+set block [ord::get_db_block]
+set test_controls [get_ports {scan_en test_mode}]
+set test_level [expr {$mode eq "shift"}]
+remove_fillers
+read_guides [file join [flow::setting FLOW_BUILD] global_route route.guide]
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+flow::repair_limits $test_controls $test_level
+repair_timing -setup -setup_margin $setup_margin
+flow::read_sdc_checked [flow::setting FLOW_SDC] shift
+repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
+flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+repair_timing -hold -hold_margin $eco_hold_margin
+flow::repair_limits $test_controls $test_level
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  } elseif {![$inst isFixed]} {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: $changed cell(s) added or resized"
+flow::write_metric eco_cells $changed
+global_route -end_incremental
+
+# Route the changed nets, then fill the rows again
+set violations_report [file join $flow::stage_dir violations.rpt]
+detailed_route -output_drc $violations_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+set markers 0
+if {[file exists $violations_report]} {
+  set stream [open $violations_report]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+}
+puts "eco: detailed route left $markers violation(s), listed in $violations_report"
+
+# Check, time the new wires and save
+flow::check_supplies
+flow::check_macros $macro_orients
+flow::save
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+flow::report_timing_summary
+flow::write_metric eco_cells $changed
+flow::write_metric router_violations $markers
+set antennas [check_antennas -report_file [file join $flow::stage_dir antenna.rpt]]
+flow::write_metric antenna_violations $antennas
+flow::stop_on_problems "timing ECO"

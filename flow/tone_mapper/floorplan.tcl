@@ -53,7 +53,22 @@ foreach inst $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# Stand the tables at the spine edges between the partitions' port bands, pins towards the spine centre
+# Find the top of the partitions' port band from the pins of their view
+set port_high 0.0
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set port_high [expr {max($port_high, [flow::um [$box yMax]])}]
+    }
+  }
+}
+set south_band_top [expr {$south_y + $port_high}]
+puts "floorplan: partition ports end [format %.2f $port_high] um above the partition's south edge"
+
+# Stand the RU tables at the spine edges between the port bands, pins towards the spine centre
 set middle_y [expr {$south_y + $partition_height + $pair_channel / 2.0}]
 set tables [flow::macros_of $table_master]
 set user_tables [flow::macros_of $user_table_master]
@@ -62,15 +77,26 @@ if {[llength $tables] != 3 || [llength $user_tables] != 1} {
 }
 set table_height [flow::um [[[lindex $tables 0] getMaster] getHeight]]
 set table_width [flow::um [[[lindex $tables 0] getMaster] getWidth]]
-set user_width [flow::um [[[lindex $user_tables 0] getMaster] getWidth]]
+set user_height [flow::um [[[lindex $user_tables 0] getMaster] getHeight]]
 set gap [expr {$macro_halo + 0.5}]
+set east_table_y [expr {$south_band_top + $gap}]
 set table_slots [list \
   [list [lindex $tables 0] [expr {$spine_west + $gap}] [expr {$middle_y + $gap}] MY] \
   [list [lindex $tables 1] [expr {$spine_west + $gap}] [expr {$middle_y - $gap - $table_height}] MY] \
-  [list [lindex $tables 2] [expr {$spine_east - $gap - $table_width}] [expr {$middle_y - $gap - $table_height}] R0] \
-  [list [lindex $user_tables 0] [expr {$spine_east - $gap - $user_width}] [expr {$middle_y + $gap}] R0]]
-foreach slot $table_slots {
-  lassign $slot inst x y orient
+  [list [lindex $tables 2] [expr {$spine_east - $gap - $table_width}] $east_table_y R0]]
+
+# Put the user table in the east end of the pair channel, out of the spine's north to south traffic.
+# Its 67 pins stand on 6 um of edge, so the east table is held below them by the fan-out room.
+set user_x [expr {$spine_east + $gap}]
+set user_y [expr {$middle_y - $user_height / 2.0}]
+lappend table_slots [list [lindex $user_tables 0] $user_x $user_y R0]
+if {$east_table_y + $table_height > $user_y - $user_fanout} {
+  error "floorplan: the east table reaches [format %.2f [expr {$east_table_y + $table_height}]] um, into the user table's fan-out below [format %.2f [expr {$user_y - $user_fanout}]] um"
+}
+if {$user_height + 2 * $macro_halo > $pair_channel} {
+  error "floorplan: the pair channel of $pair_channel um cannot hold the user table with its halo"
+}
+foreach {inst x y orient} [concat {*}$table_slots] {
   place_macro -macro_name [$inst getName] -location [list $x [flow::snap $y $pin_pitch]] -orientation $orient
   $inst setPlacementStatus FIRM
 }
@@ -78,9 +104,21 @@ foreach slot $table_slots {
 # Keep the top's own cells in the spine, so the edge strips and the pair channel carry only wires
 flow::trim_rows [expr {round(($spine_west + $macro_halo) * [flow::dbu])}] [expr {round(($spine_east - $macro_halo) * [flow::dbu])}]
 
+# Keep the rows off the pin face of each table, where its wires fan out
+set dbu [flow::dbu]
+foreach inst [concat $tables $user_tables] {
+  set box [$inst getBBox]
+  set clearance [expr {round($pin_clearance * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    flow::cut_rows [$box xMax] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]
+  } else {
+    flow::cut_rows [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}
+puts "floorplan: east table from [format %.2f $east_table_y] um, south port band ends at [format %.2f $south_band_top] um"
+
 # Block the monitor's keep-out at the centre of the south edge for cells and every routing layer up to M7
 set block [ord::get_db_block]
-set dbu [flow::dbu]
 set keepout_x1 [expr {$die_width / 2.0 - $keepout_size / 2.0}]
 set keepout_x2 [expr {$die_width / 2.0 + $keepout_size / 2.0}]
 set keepout_box [list [expr {round($keepout_x1 * $dbu)}] 0 [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_size * $dbu)}]]
@@ -88,7 +126,11 @@ odb::dbBlockage_create $block {*}$keepout_box
 foreach layer $keepout_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
-flow::cut_rows {*}$keepout_box
+
+# Cut the rows a little wider than the keep-out, so the rails end short of its obstruction's end-of-line zone
+set rail_gap [expr {round($keepout_rail_gap * $dbu)}]
+lassign $keepout_box x1 y1 x2 y2
+flow::cut_rows [expr {$x1 - $rail_gap}] $y1 [expr {$x2 + $rail_gap}] [expr {$y2 + $rail_gap}]
 
 # Cut rows around the macros and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -12,8 +12,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# M8 and M9 carry the current of all four partitions from the bumps, so their straps take the widest width that the
+# rules allow, at twice the bumps' density.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -25,8 +27,21 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_master -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Tables join the M5 straps from their M4 pins
-define_pdn_grid -name tables -voltage_domains Core -macro -cells [list $table_master $user_table_master] -halo {0.5 0.5 0.5 0.5}
+# Tables join the M5 straps from their M4 pins, and M6 straps of their own carry the current up to M7
+define_pdn_grid -name tables -voltage_domains Core -macro -cells $table_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid tables -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# The user table gets M5 at twice the grid's density as well
+# It is 6 um tall and stands in the pair channel, where only one M6 strap of each net crosses it, and its drop was
+# the top's worst at sign-off (13.1 mV) until it had straps of its own.
+define_pdn_grid -name user_table -voltage_domains Core -macro -cells $user_table_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid user_table -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid user_table -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid user_table -layers {M4 M5}
+add_pdn_connect -grid user_table -layers {M5 M6}
+add_pdn_connect -grid user_table -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

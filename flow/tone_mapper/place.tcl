@@ -18,8 +18,8 @@ if {$step eq "global_place"} {
   set_routing_layers -signal $signal_layers
   set_dont_use $dont_use
 
-  # Place for timing, then stitch the chains along the placement
-  global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+  # Place for timing and routes, then stitch the chains along the placement
+  global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
   scan::stitch $scan_domains scan_en $asynchronous_ports $scan_gate_master $scan_port_side
   global_connect
   estimate_parasitics -placement

@@ -21,12 +21,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
 
 # Floorplan
+# The spine is 4 um wider than planned, because at 48 um its north to south traffic overflowed the global routes
+# beside the RU tables. The pair channel is 2 um taller, so that the user table stands in it with its halo.
 set core_margin 1.08
 set edge_space 5.0
-set spine_width 48.0
-set pair_channel 6.0
+set spine_width 52.0
+set pair_channel 8.0
+set user_fanout 1.5
+set pin_clearance 2.0
 set keepout_size 20.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set keepout_rail_gap 0.5
 set lane_reach 14.0
 set macro_halo 1.0
 set macro_orients {R0 MY}
@@ -40,6 +45,29 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 set scan_port_side north
 
 # Placement
-set place_density 0.60
+set place_density 0.55
 set place_pad 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
+
+# Clock tree and routing
+set route_layers M2-M7
+set clock_trunk_layers M6-M7
+# The ECO repairs on extracted wires, so its hold margin covers only the difference to the sign-off extraction.
+# The layer adjustments are low because the router finishes the spine with no violation on these tracks, while the
+# stock 0.25 left one or two gcells of the global route over at the parser's wide multiplexers.
+set hold_margin 10
+set eco_hold_margin 3
+set setup_margin 0
+set route_adjustments {M2-M4 0.15 M5-M7 0.1}
+set route_iterations 100
+
+# Supply, for the flow's own drop analysis at SS_eol
+# Partitions draw the power of their own sign-off run, tables the planned figures of the specification.
+set partition_power_mw 57.1
+set table_power_mw 2.0
+set user_table_power_mw 1.0
+set supply_volts 0.63
+set bump_size 16.0
+set bump_row_pitch 21.6
+set bump_feed_offsets {-6.0 -2.0 2.0 6.0}
+set bump_point_size 1.0

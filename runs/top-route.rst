@@ -1,0 +1,180 @@
+Routed top to GDS
+=================
+
+The top was taken from its floorplan through the clock tree, global route,
+detailed route, the timing ECO and the final views to a merged GDS
+(``make final-top``). The stages are ``global_route``, ``route``, ``eco`` and
+``final`` under ``build/tone_mapper``, each loading SS_eol and FF_eol together.
+The partitions are macros from the views of the routed partition, which now
+carry its clock insertion (125.9 to 163.6 ps at SS_eol) and the input load of
+its root buffer, so the clock stage reads them as they are. The layout was
+first brought up on the top's earlier netlist (30,250 cells) and then rebuilt
+by make from the netlist with the stream parser's pipeline cut (36,130 cells).
+
+Congestion in the spine
+-----------------------
+
+The first route left 54 gcells over capacity in the spine beside the RU table
+on its west edge, at x 107 to 125 um and y 151 to 181 um. The user table stood
+opposite at mid-height, with its 67 pins on 6 um of edge, and narrowed the
+spine's north to south way to 20 um there. The repair's incremental update
+made it worse, because it kept the old routes and detoured the changed ones.
+On the first floorplan change it left 52 gcell edges over the adjusted
+capacity, and 1,523 tracks over before its last passes, where a full route of
+the same placement left 6.
+
+The fixes, in the order tried:
+
+* The user table now stands in the east end of the pair channel, which is 8 um
+  tall to hold it with its halo, and faces the spine. The east RU table sits
+  just above the south partitions' port band, below the user table's pins.
+* No row reaches within 2 um of a table's pin face, so its wires fan out
+  without cells under them.
+* Placement is routability-driven at a density of 0.55.
+* The global route is run afresh after the repair. It takes under a second.
+* The spine is 52 um wide. At 48 um the remaining one or two gcells moved
+  from run to run between the parser's packers, where rows of AO32 and AO332
+  cells stand, and none of the settings above cleared them in every run.
+* The layer adjustments are 0.15 on M2 to M4 and 0.1 on M5 to M7. The router
+  then finished the spine with no violation in 3 s.
+
+The global route stage now fails on any gcell over capacity, and the detailed
+route stage reads its guides, because a fresh global route in a new session
+does not repeat it.
+
+Timing and clocks
+-----------------
+
+The -33 ps of the first route came from the placed partition views, whose
+1.1 ns clock edges the tree had to balance against. On the routed views the
+earlier netlist met with 43 ps to spare, and the pipelined parser with 53 ps.
+The first whole sign-off run then found what the functional mode does not
+time: in shift, test_mode takes rst_n past the synchronizers to every register
+within the 1 ns bound.
+
+.. code-block:: text
+
+   fail setup/shift/SS_eol: -0.065372 ns (at least 0), rst_n to u_stream_parser.skid[0][36]$_SDFFE_PN0P_/D;
+   229 of 9791 endpoints miss
+
+The global route and ECO stages now repair setup in the shift mode as well,
+with no sizing down and no change of threshold. A plain repair there sized down
+and swapped to slower cells everywhere (9,441 cells) and left the functional
+mode at -29 ps. The bounded repair sizes up 1,638 cells on the new netlist. The ECO uses a hold margin of 3 ps on extracted wires. With the
+10 ps margin of the earlier stages it added 336 hold buffers for one endpoint
+at 9.7 ps and cost 47 ps of setup.
+
+The tree is built with a skew bound of 35 ps, a slew aim of 40 ps and at most
+50 um between buffers, which took a trunk edge of 57 ps back under the 50 ps
+clock limit. On the new netlist the three tables' clock buffers landed on one
+trunk net, whose BUFx6f then gave a 62 ps edge, so every net that takes an
+SRAM's buffer now gets a BUFx16f driver.
+
+Supply
+------
+
+M8 and M9 straps are 2.0 um wide at a pitch of 10.8 um. The bumps are 16 um
+pads in rows 21.6 um apart, VDD and VSS in alternate rows, and a row's pads
+stand 21.6 um apart over every other strap of their net (77 VDD and 60 VSS
+bumps). Each pad feeds its strap at four points, which
+``final/power_sources.toml`` lists for the sign-off configuration. The tables
+have M6 straps of their own, and the user table M5 as well, because the user
+table in the pair channel was the worst instance at sign-off (13.1 mV) with one
+M6 strap of each net over it.
+
+The flow's own analysis puts the worst drop at the partitions, and most of it
+comes from their views. Each partition's VDD and VSS pins hold 0.12 um stubs
+on M5 at its north and south edges, which the analysis joins to the nearest M6
+through the partition's body. Without them the drop from the same bumps is
+about a third:
+
+=========================================  ==========  ==========
+Flow's analysis at SS_eol, 0.63 V, worst   VDD         VSS
+=========================================  ==========  ==========
+Partition views as written                 15.5 mV     18.0 mV
+Same layout, views without the M5 stubs    4.7 mV      5.8 mV
+=========================================  ==========  ==========
+
+In this comparison the partitions draw 57.1 mW each and the tables their
+Liberty power with the planned figure added. Without the stubs the worst
+instances are the user table (VDD) and partition 3 (VSS), both under the
+top's 1.2% share.
+
+Figures
+-------
+
+The first route is that of the earlier record, on the placed partition views.
+This run is the new netlist, built by make from synthesis to the GDS.
+
+=============================================  ===============  ===============
+Figure                                         First route      This run
+=============================================  ===============  ===============
+Spine width, pair channel                      48 um, 6 um      52 um, 8 um
+Die                                            246.4 x 276.5    250.4 x 283.8
+Placed cells of the top, with taps             41,531           52,301
+Gcells over capacity after repair              54               0
+Setup slack SS_eol, global route               -33.1 ps         +46.1 ps
+Setup slack SS_eol, extracted, final           (not routed)     +53.1 ps
+Hold slack FF_eol, extracted, final            (not routed)     +11.5 ps
+Router violations after detailed route         (not routed)     0
+Wire length                                    (not routed)     337,172 um
+Partition clock pins, SS_eol                   158 to 160 ps    186 to 189 ps
+Latency and skew over the hierarchy, SS_eol    268 to 343 ps,   294 to 366 ps,
+                                               74.5 ps          72.7 ps
+=============================================  ===============  ===============
+
+Every trunk piece below M6 is shorter than 0.5 um and ends at a buffer or
+clock gate pin. The ECO resized or added 24 cells. The stages from the
+floorplan to the final views take under a minute on 8 threads, and the GDS
+merge 7 s.
+
+Sign-off
+--------
+
+The whole sign-off run was made on the GDS of this netlist before the shift
+repair lost its sizing down, and ends SIGNOFF FAIL with 14 checks passed.
+Every layout and timing check measures clean, and fails only on its row of
+the pending list, which still describes the placed layout:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 515 s
+           fail pending/*: nothing fails under the pending row tone_mapper:slack: remove the row
+   FAIL  drc          3 of 4 items passed, 1915 s
+           note: the deck ran on 151 of the die's 754 windows; --seed draws others
+   ERROR rtl          0 of 1 items passed, 393 s
+           error run: read_slang: yosys exited with -9: no output
+
+The slack, electrical, clocks, routing, power and ir checks were then run
+again on the final GDS, with the same result:
+
+==========================================  ==================
+Figure (sign-off, final GDS)                This run
+==========================================  ==================
+Setup slack, func, SS_eol                   +46.8 ps
+Setup slack, shift, SS_eol (rst_n bound)    +151.8 ps
+Hold slack, FF_eol                          +10.7 ps
+Clock latency, skew, slew (top registers)   329 ps, 26.8 ps, 29.2 ps
+Static drop                                 6.1 mV, 0.87%
+Router violations, vias                     0, 459,961
+Power of the top                            31.3 mW
+==========================================  ==================
+
+The rtl check could not run. Its reader was killed while reading both levels'
+RTL, and the plain reader that it tries next does not take the partition's
+SystemVerilog. The levels check reads as not applicable, because the
+partition's macro entry names no GDS. An earlier run of the same flow, on the
+earlier netlist and before the partition's views followed its taller layout,
+found four M4.S.2 markers inside partition 3 at the pin edge of a bank macro.
+
+Not run or not checked
+----------------------
+
+* The partitions drew no power in the sign-off run (``power/instances.tsv``
+  gives 0 W for each ``u_partitionN``), because no sign-off run of the routed
+  partition stood in ``build/signoff/tone_partition``. The static drop above
+  is therefore that of the top's own cells and tables. The flow's estimate with
+  57.1 mW in each partition is in the Supply section.
+* The DRC deck ran on a fifth of the die's windows.
+* The flat timing across the hierarchy and the trunk layer report are run by
+  the project's own checks, not by these stages.

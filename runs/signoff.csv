@@ -1,15 +1,15 @@
 name,figure,value
-tone_partition,bench_period_cycles,11804
-tone_partition,cell_area_um2,3131.08
+tone_partition,bench_period_cycles,12232
+tone_partition,cell_area_um2,3129.96
 tone_partition,core_area_um2,11785.3
 tone_partition,die_area_um2,12266.3
 tone_partition,excepted_endpoints,276
 tone_partition,exceptions,3
-tone_partition,hold_slack_ns,0.011372
+tone_partition,hold_slack_ns,0.010875
 tone_partition,max_delays_ns,1
 tone_partition,period_ns,1
-tone_partition,power_mw,57.1476
-tone_partition,setup_slack_ns,0.080766
+tone_partition,power_mw,56.9698
+tone_partition,setup_slack_ns,0.081562
 tone_partition,synth_cells,15891
 tone_partition,timed_endpoints,13449
-tone_partition,wire_length_um,140214
+tone_partition,wire_length_um,140240

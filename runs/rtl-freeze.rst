@@ -1,0 +1,64 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit d875c2a. From here on, a change to
+``rtl/`` needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
+
+Last changes before the freeze
+------------------------------
+
+The last changes came from the top's first global route, the second reading
+of the plan (P2 and P3 in the design review) and the sign-off command's
+mutant check:
+
+* The stream parser's bit counting, packers and entry fetch were cut into
+  short register stages, because the first route of the top failed setup by
+  33 ps inside the parser.
+* Radio B and C symbols take one half of a buffer, so the period no longer
+  depends on the order in which the radios arrive.
+* A radio stop takes effect after the symbol whose first beat was taken
+  before it, and later symbols of the stopped radio are dropped at one beat a
+  cycle.
+* The AHB slave loads its request bundle one ``hclk`` cycle before it raises
+  the request, because the unmutated run of the mutant check showed a write
+  of data taken from a bus already in reset.
+* Two checker assertions are armed at the first reset, since they fired from
+  random start states.
+
+State at the freeze
+-------------------
+
+=====================================  ==================  ==================
+Figure                                 tone_partition      tone_mapper
+=====================================  ==================  ==================
+Synthesized cells                      15,891              36,130
+Planned cell limit (size check, 1.5x)  48,000 (72,000)     28,000 (42,000)
+Layout estimate at synthesis          met, 2 ps to spare  missed by 84 ps
+Bench runs                             through the top     11 of 11 pass
+Lines and branches covered             98.4%, 97.5%        98.3%, 96.7%
+Mutants caught, all and control        28 of 30, 16 of 20  27 of 30, 17 of 20
+Sustained period, both orders          12,232 cycles       12,232 cycles
+=====================================  ==================  ==================
+
+The partition's figures come from its whole sign-off run on commit 7d79adc
+and the top's from ``signoff run --only lock,design,bench,coverage,mutants``
+on the frozen RTL. The layout estimate is the synthesis tool's own, with
+wires, clock tree and port buffers guessed. The top's miss lies on the
+``hresetn`` bound into the fabric reset synchronizer through the test-mode
+bypass, which the layout meets (see ``runs/top-route.rst``). The top's own logic has more than twice the 14,000 cells
+that the plan estimated, mostly in the pipelined parser, and stays within the
+size check's bar. The measured cell area of each level and the partition
+outline that 52% gives are in ``runs/area.rst``.
+
+Not covered at the freeze
+-------------------------
+
+* Random start states beyond the sign-off command's seeds were tried only on
+  the RTL, in Verilator with seeds 1 to 5.
+* The surviving mutants are not chased further, because both levels are above
+  the bars. The partition's are a constant of the BCC row bound
+  (``partition_address_unit.sv`` line 145), the bank read enable and the
+  data buffer select held at 1 (``partition_store.sv`` lines 76 and 105) and
+  one bit of the output queue's count (``partition_output_queue.sv`` line 98).
+  Why the bench does not see them was not analysed for this freeze.

@@ -200,9 +200,12 @@ scan-shift-selftest: $(PARTITION)/global_place/design.odb
 # The partition runs first, because the top's level check reads the partition's verdict.
 
 .PHONY: signoff own-checks
-signoff: final-partition abstract-partition final-top own-checks
-	signoff run signoff/tone_partition.toml -j $(THREADS)
-	signoff run signoff/tone_mapper.toml -j $(THREADS)
+signoff: final-partition abstract-partition handoff-partition final-top
+	status=0; \
+	signoff run signoff/tone_partition.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tone_mapper.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Own checks of the finished levels
 # Each check runs on what is built, and a check whose input is missing fails.

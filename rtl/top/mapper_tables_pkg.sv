@@ -157,6 +157,32 @@ package mapper_tables_pkg;
     return start;
   endfunction
 
+  // Tabulate the phase figures at elaboration
+  // The lookups below then only select table entries, so no divider reaches the logic even where a
+  // reader does not fold the arithmetic of a function called from a loop.
+  function automatic phase_constants_t [7:0][7:0] phase_constants_table();
+    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
+      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+        phase_constants_table[modulation_code][stream_count - 1] =
+          phase_constants(int'(group_size(3'(modulation_code))), stream_count);
+      end
+    end
+  endfunction
+
+  function automatic phase_start_t [7:0][7:0][7:0] phase_start_table();
+    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
+      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+        for (int index = 0; index < 8; index++) begin
+          phase_start_table[modulation_code][stream_count - 1][index] =
+            phase_start(int'(group_size(3'(modulation_code))), stream_count, index);
+        end
+      end
+    end
+  endfunction
+
+  localparam phase_constants_t [7:0][7:0] PHASE_CONSTANTS = phase_constants_table();
+  localparam phase_start_t [7:0][7:0][7:0] PHASE_STARTS = phase_start_table();
+
   // Look up the phase figures by one-hot modulation code and stream count
   function automatic phase_constants_t phase_constants_select(input logic [7:0] modulation_hot,
                                                               input logic [7:0] streams_hot);
@@ -164,8 +190,7 @@ package mapper_tables_pkg;
     for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
       for (int stream_count = 1; stream_count <= 8; stream_count++) begin
         if (modulation_hot[modulation_code] && streams_hot[stream_count - 1]) begin
-          phase_constants_select = phase_constants_select |
-                                   phase_constants(int'(group_size(3'(modulation_code))), stream_count);
+          phase_constants_select = phase_constants_select | PHASE_CONSTANTS[modulation_code][stream_count - 1];
         end
       end
     end
@@ -177,10 +202,7 @@ package mapper_tables_pkg;
     for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
       for (int stream_count = 1; stream_count <= 8; stream_count++) begin
         if (modulation_hot[modulation_code] && streams_hot[stream_count - 1]) begin
-          for (int index = 0; index < 8; index++) begin
-            phase_start_select[index] = phase_start_select[index] |
-                                        phase_start(int'(group_size(3'(modulation_code))), stream_count, index);
-          end
+          phase_start_select = phase_start_select | PHASE_STARTS[modulation_code][stream_count - 1];
         end
       end
     end

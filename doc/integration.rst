@@ -61,8 +61,8 @@ testbench uses.
 Placement
 ---------
 
-The block is 246.4 um wide and 281.9 um high at its latest placement. The
-outline follows the measured cell area and is fixed at RTL freeze. It is designed for
+The block is 250.4 um wide and 283.8 um high. The outline follows the
+measured cell area and is fixed at RTL freeze. It is designed for
 R0, with the coded-bit and AHB-Lite ports on the north edge and the precoder
 lanes on the south edge. Precoder lanes 0, 1, 4 and 5 leave west of the centre
 of the south edge and lanes 2, 3, 6 and 7 east of it, all within about 14 um
@@ -190,6 +190,16 @@ markers and 1 ps less setup slack. The clock tree stage must therefore keep
 the pins of clock cells on trunk nets clear of the M5 strap pairs before the
 partition is routed again.
 
+At the top the trunks rise to M6, which runs horizontally, so a stack can also
+be blocked by another net's M6 run over the pin, often a clock gate's own
+output trunk, or be joined below M6 to a neighbouring pin of its net. The top's
+clock and routing stages therefore keep every trunk pin 0.1 um clear of the M5
+and M6 straps, move the cells whose stacks still jog, or whose pins the router
+joins below M6, and route the trunks of pins that jog again last, into room
+kept free over them. On the routed top, the 696 stacks hold 33.1 um of metal
+on M2 to M5, reaching at most 0.129 um out of their pin against 0.139 um, and
+no trunk wire lies outside M6 and M7.
+
 
 Resets
 ------
@@ -213,12 +223,16 @@ Power
 -----
 
 The block has one supply pair. Its M8 and M9 mesh is fed from a bump array on
-M9, and the partitions take their supply through pins on M6. The static IR
-drop is limited to 2% per rail inside the block, measured from the bumps. The
-drop of the chip's package and bumps is outside that budget. The analysis uses
-3.5 mW per 256x64 macro, 2.0 mW per 256x32 and 1.0 mW per 64x28, which is
-119 mW of macro power in all. The power of the logic is found from the
-activity of the testbench's sustained workload.
+M9, and the partitions take their supply through pins on M6. The bumps are 16
+um pads in rows 21.6 um apart, VDD and VSS in alternate rows, and the pads of
+a row stand 21.6 um apart over every other M9 strap of their net (77 VDD and
+60 VSS bumps). The final layout stage writes their positions to
+``build/tone_mapper/final/power_sources.toml``, and the chip's bumps must land
+there. The static IR drop is limited to 2% per rail inside the block, measured
+from the bumps. The drop of the chip's package and bumps is outside that
+budget. The analysis uses 3.5 mW per 256x64 macro, 2.0 mW per 256x32 and 1.0
+mW per 64x28, which is 119 mW of macro power in all. The power of the logic is
+found from the activity of the testbench's sustained workload.
 
 
 Test

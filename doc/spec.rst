@@ -394,24 +394,31 @@ until RTL freeze.
 Top outline
 ~~~~~~~~~~~
 
-The top is 246.4 um wide and 281.9 um high. A spine 48 um wide runs
-north to south at the centre. Partitions 0 and 2 stand west of it in MY, so
-that their ports face east to the spine, and partitions 1 and 3 stand east of
-it in R0. Partitions 0 and 1 are the north pair. The channel between the north
-and south pairs is 6 um, and no plain channel between partitions exceeds
-12 um. The width is 2 x 93.1 + 48 = 234.2 um plus the edge channels, and the
-height 2 x 131.8 + 6 = 269.6 um plus the edge channels.
+The top is 250.4 um wide and 283.8 um high. A spine 52 um wide runs north to
+south at the centre. Partitions 0 and 2 stand west of it in MY, so that their
+ports face east to the spine, and partitions 1 and 3 stand east of it in R0.
+Partitions 0 and 1 are the north pair. The channel between the north and south
+pairs is 8 um, and no plain channel between partitions exceeds 12 um. The width
+is 2 x 93.1 + 52 = 238.2 um and the height 2 x 131.8 + 8 = 271.5 um, each plus
+a 5 um edge channel and a 1.08 um core margin on both sides.
+
+The spine is 4 um wider than first planned, because at 48 um its north to
+south routes overflowed beside the RU tables. The pair channel holds the user
+table (14.63 x 6.00 um) at its east end, facing the spine, and its height is
+the table's 6 um plus a 1 um halo on each side. Two RU tables stand on the
+west edge of the spine beside the pair channel, and the third on its east edge
+just above the south partitions' ports.
 
 The spine holds the AHB slave, crossing and stream parser at its north end,
 where coded bits and AHB-Lite enter on the north edge, the tables and
 scheduler in the middle, and the aligner at its south end. A 20 x 20 um
 keep-out at the centre of the south edge holds the chip's thermal and process
 monitor and blocks placement and routing on M1 to M7. It leaves two strips of
-(48 - 20) / 2 = 14 um in the spine, and the precoder lanes leave on the south
-edge through them. Lanes 0, 1, 4 and 5 leave west of the keep-out and lanes 2,
-3, 6 and 7 east of it. Partitions use M1 to M6 and M7 is vertical, so no east to
-west route of the top can cross a partition, and the precoder bus must stay in
-the spine.
+(52 - 20) / 2 = 16 um in the spine, and the precoder lanes leave on the south
+edge through them, within 14 um of the keep-out. Lanes 0, 1, 4 and 5 leave
+west of the keep-out and lanes 2, 3, 6 and 7 east of it. Partitions use M1 to
+M6 and M7 is vertical, so no east to west route of the top can cross a
+partition, and the precoder bus must stay in the spine.
 
 
 Physical plan
@@ -439,6 +446,22 @@ from its own M6 pins, because its grid carries only its own current. At the
 partition. The IR analysis uses 3.5 mW per 256x64 macro, 2.0 mW per 256x32 and 1.0 mW per 64x28,
 which is 28 mW of macro power per partition and 119 mW in all.
 
+Power grid. The top's grid has followpin rails on M1 and M2, straps 0.12 um
+wide at a 2.7 um pitch on M5, 0.288 um at 5.4 um on M6 and 0.544 um at 5.4 um
+on M7. M8 and M9 carry the current of all four partitions from the bumps, so
+their straps are 2.0 um wide at a 10.8 um pitch, twice the bumps' density.
+The bumps are 16 um pads in rows 21.6 um apart, VDD and VSS in alternate rows,
+and the pads of a row stand 21.6 um apart over every other M9 strap of their
+net. Each pad feeds its strap at four points, 2 and 6 um either side of its
+centre, and the present outline holds 77 VDD and 60 VSS bumps. Each
+partition takes its supply from the M7 straps onto its M6 pins. The RU tables
+have M6 straps of their own at a 1.35 um pitch, and the user table M5 and M6
+straps at that pitch, because only one M6 strap of each net crosses it in the
+pair channel. With each partition drawing the 57 mW of its own sign-off run,
+the flow's analysis gives a worst drop of 3.7 mV (VDD) and 5.3 mV (VSS) at the
+slow corner, both at the east partitions' pins, which is 0.84% at most against
+the top's 1.2%.
+
 Clock. The insertion delay is at most 600 ps through the hierarchy. The top
 takes at most 250 ps to each partition's clock pin and the partition at most
 250 ps from its pin, which leaves 100 ps for on-chip variation and the
@@ -448,7 +471,9 @@ skew limit, 40 ps is used inside each partition, which leaves 60 ps for the
 difference in arrival between the four partition clock pins and the top's own
 registers. Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
-script reports trunk wire by layer.
+script reports trunk wire by layer. A pin via cannot rise through a strap, so
+the trunk pins of clock cells are kept 0.1 um clear of the M5 straps in a
+partition and of the M5 and M6 straps at the top.
 
 Port timing. Every partition port is registered on both sides, so each side of
 a partition boundary gets 500 ps of the 1 ns cycle. The clock skew between the

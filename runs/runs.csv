@@ -47,3 +47,6 @@ top-route,tone_mapper,final,0.000,0.000,0.010,0,0,5630,uncommitted,after the ECO
 top-route-pipelined,tone_mapper,global_route,0.000,0.000,0.012,0,,7014,uncommitted,netlist with the parser's pipeline cut (36130 cells); rebuilt by make from synthesis; shift repair without sizing down; worst setup slack +0.046
 top-route-pipelined,tone_mapper,route,0.000,0.000,0.011,0,0,7014,uncommitted,no router violation; extracted setup +0.053 at SS_eol
 top-route-pipelined,tone_mapper,final,0.000,0.000,0.011,0,0,7014,uncommitted,after the ECO (24 cells); 337172 um of wire; sign-off setup +0.047 func and +0.152 shift at SS_eol; hold +0.011; drop 0.87% with the partitions at 0 W; whole run on the GDS before the last repair change ended SIGNOFF FAIL on stale pending rows and the rtl check's reader
+top-trunk-pins,tone_mapper,global_route,0.000,0.000,0.011,0,,7048,uncommitted,partition views with supply pins on M6 alone; trunk pins of clock cells kept 0.1 um clear of the M5 and M6 straps; worst setup slack +0.057
+top-trunk-pins,tone_mapper,route,0.000,0.000,0.010,0,0,7048,uncommitted,four rounds of moves and of trunks routed last left no trunk pin via outside M6-M7; extracted setup +0.065 at SS_eol
+top-trunk-pins,tone_mapper,final,0.000,0.000,0.012,0,0,,uncommitted,after the ECO (27 cells); 336386 um of wire; trunk report 0 um outside M6-M7 (696 stacks within 0.129 um); sign-off setup +0.070 func and +0.103 shift at SS_eol; hold +0.011; drop 0.95% with each partition at 56.97 mW; flow's drop 0.59% VDD and 0.84% VSS

@@ -167,14 +167,82 @@ partition's macro entry names no GDS. An earlier run of the same flow, on the
 earlier netlist and before the partition's views followed its taller layout,
 found four M4.S.2 markers inside partition 3 at the pin edge of a bank macro.
 
+Trunk pin access and partition supply pins
+------------------------------------------
+
+The trunk layer report failed on this layout with 17.2 um of trunk metal below
+M6 that was no pin via, in pieces on M4 and M5 that reached up to 0.36 um
+out of the pins of clock gates and leaf buffers:
+
+.. code-block:: text
+
+   trunk_layers: FAIL clknet_leaf_20_clk M5 wire of 0.188 um at (116.304 238.084)-(116.328 238.296),
+     0.172 um out of u_stream_parser.g_packer[4].u_packer.u_align_gate.u_cell/CLK
+   trunk_layers: FAIL, 17.234 um of trunk wire outside M6-M7 other than pin vias
+
+Three causes were found. A stack cannot rise through an M5 or M6 strap. M6
+runs horizontally, so another net's M6 run over a pin, most often the clock
+gate's own output trunk passing over its CLK pin, sends the stack sideways to
+the next free track. And where two pins of a trunk net share a cell of the
+global route (0.57 um), the net gets no guide above M3 there, and the router
+joined the pins on M2 and M3.
+
+The clock stage and the global route stage now move the clock cells whose
+trunk pins lie within 0.1 um of an M5 or M6 strap, as the partition does for
+M5. After the detailed route, up to five rounds mend what is left. Each round
+moves the cells whose stacks jog, for a second time to 0.6 um from their
+nets' other pins, and the loads of joined pins as well, and routes their nets
+again. The trunks into the pins that still jog are then routed last, after the
+nets over those pins were routed round obstructions that keep 0.07 um about
+each pin free, and the trunks out of them after that. The first detailed
+route left 18 cells that jogged and 5 that were joined. After the first round
+6 jogged and 1 was joined, after the second 3 jogged, after the third 1, and
+after the fourth none. The report now passes:
+
+.. code-block:: text
+
+   trunk_layers: 696 pin via stack(s) below M6, 33.066 um of wire in them,
+     reaching at most 0.129 um out of their pin (limit 0.139 um)
+   trunk_layers: PASS, 0.000 um of trunk wire outside M6-M7 other than pin vias
+
+The partition's views no longer hold the 0.12 um M5 stubs on its supply pins,
+and the top was rebuilt by make on them. The sign-off configuration now loads
+each partition copy with the 56.97 mW of the partition's own sign-off run. The
+final stage fails when its own drop passes the top's 1.2% share. Both analyses
+pass without a change to the top's grid. Sign-off puts the worst drop at the
+user table in the pair channel, and the flow's analysis at the pins of the
+east partitions.
+
+==============================================  ==================  ==================
+Figure                                          Before              After
+==============================================  ==================  ==================
+Trunk wire below M6 other than pin vias         17.234 um           0.000 um
+Trunk nets, pin via stacks, farthest reach      135, 462, 0.138 um  176, 696, 0.129 um
+Setup slack func SS_eol, sign-off               +46.8 ps            +69.8 ps
+Setup slack shift SS_eol, sign-off              +151.8 ps           +103.3 ps
+Hold slack FF_eol, sign-off                     +10.7 ps            +11.2 ps
+Router violations, vias                         0, 459,961          0, 459,077
+Wire length, sign-off                           337,172 um          336,386 um
+Flow's drop, partitions at 57.1 mW (VDD, VSS)   15.5 mV, 18.0 mV    3.7 mV, 5.3 mV
+Sign-off drop, worst rail                       0.87% (0 W)         0.95% (56.97 mW)
+Partition clock pins, SS_eol                    186 to 189 ps       205 to 206 ps
+Latency and skew at the registers, SS_eol       294 to 366 ps,      311 to 393 ps,
+                                                72.7 ps             81.5 ps
+==============================================  ==================  ==================
+
+The rebuilt tree has 176 trunk nets where the earlier one had 135, and it
+reaches the partition pins about 18 ps later. Why the builder made more levels
+was not analysed. The ECO resized or added 27 cells. Rounds of the detailed
+route vary slightly between runs of the same inputs (the first round kept 13
+pins free in one run and 14 in the next), and only one run was made after the
+last change.
+
 Not run or not checked
 ----------------------
 
-* The partitions drew no power in the sign-off run (``power/instances.tsv``
-  gives 0 W for each ``u_partitionN``), because no sign-off run of the routed
-  partition stood in ``build/signoff/tone_partition``. The static drop above
-  is therefore that of the top's own cells and tables. The flow's estimate with
-  57.1 mW in each partition is in the Supply section.
-* The DRC deck ran on a fifth of the die's windows.
-* The flat timing across the hierarchy and the trunk layer report are run by
-  the project's own checks, not by these stages.
+* Only the slack, electrical, clocks, routing, power and ir checks of sign-off
+  were run on the new GDS. DRC, LVS and the rest were not.
+* The project's own checks pass but for the flat timing in shift, whose two
+  sessions stop before timing, because the bound on ``rst_n`` into the
+  partition registers finds no register. Flat timing in func passes, with
+  +65.5 ps setup at SS_eol and +10.9 ps hold at FF_eol.

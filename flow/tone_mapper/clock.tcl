@@ -153,6 +153,9 @@ repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement
 optimize_mirroring
+
+# Move the clock cells whose trunk pins lie near an M5 or M6 strap, where no pin via can rise
+flow::clear_clock_pins_of_straps {clk hclk} $strap_layers $strap_margin $place_pad
 check_placement -verbose
 estimate_parasitics -placement
 

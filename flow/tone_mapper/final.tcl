@@ -173,6 +173,9 @@ dict for {net points} $sources {
   set percent [expr {100.0 * $worst / $supply_volts}]
   flow::write_metric ir_drop_${net}_pct [format %.3f $percent]
   puts "flow: $net drops [format %.2f [expr {$worst * 1000.0}]] mV at worst over $pins pins, [format %.2f $percent]% of $supply_volts V"
+  if {$percent > $drop_share_pct} {
+    flow::fail "$net drops [format %.2f $percent]%, over the top's share of $drop_share_pct%"
+  }
 }
 close $toml
 flow::stop_on_problems "final views"

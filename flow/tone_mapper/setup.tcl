@@ -60,10 +60,14 @@ set eco_hold_margin 3
 set setup_margin 0
 set route_adjustments {M2-M4 0.15 M5-M7 0.1}
 set route_iterations 100
+# A clock cell's pin via rises through M5 and lands on M6, so its trunk pins must stay clear of the straps on both.
+set strap_layers {M5 M6}
+set strap_margin 0.1
 
 # Supply, for the flow's own drop analysis at SS_eol
 # Partitions draw the power of their own sign-off run, tables the planned figures of the specification.
 set partition_power_mw 57.1
+set drop_share_pct 1.2
 set table_power_mw 2.0
 set user_table_power_mw 1.0
 set supply_volts 0.63

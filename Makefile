@@ -173,9 +173,11 @@ define draw
 	@echo "image: shrank $(2) to 400 px"
 endef
 
-images: $(PARTITION)/detail_place/design.odb $(TOP)/detail_place/design.odb
+images: $(PARTITION)/detail_place/design.odb $(PARTITION)/final/layout.png $(TOP)/final/layout.png
 	$(call draw,$(PARTITION)/detail_place/design.def,doc/images/tone_partition.png)
-	$(call draw,$(TOP)/detail_place/design.def,doc/images/tone_mapper.png)
+	magick $(PARTITION)/final/layout.png -filter Box -resize 400x -strip -colors 64 doc/images/tone_partition_routed.png
+	magick $(TOP)/final/layout.png -filter Box -resize 400x -strip -colors 64 doc/images/tone_mapper.png
+	@echo "image: shrank the routed pictures of both levels to 400 px"
 
 # Scan shift simulation of each placed level
 

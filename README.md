@@ -8,55 +8,60 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 `tone_partition`, and 36 SRAM macros. The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-<img src="doc/images/tone_mapper.png" width="280" alt="placed top level: four partitions beside the spine">
+<img src="doc/images/tone_mapper.png" width="280" alt="routed top level: four partitions beside the spine, keep-out at the south edge">
 
 ## Status
 
-The partition, `tone_partition`, is signed off: a whole run of the sign-off command on its routed layout ends
-SIGNOFF PASS in both modes at all three corners. The top level, `tone_mapper`, is placed but not routed, so its
-clock tree, routing, GDS and every check that needs them stay open ([signoff/pending](signoff/pending)), and the
-design as a whole is not signed off. ECO stages and the hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
-A first clock tree and global route of the top (`runs/top-first-route.rst`) meet the hierarchy's insertion and skew
-limits at SS_eol (343 ps, 74.5 ps) but leave 54 gcells of overflow in the spine and -33 ps of setup in the stream
-parser's packers, so detailed routing of the top was not tried.
+Both levels are routed to GDS by make from a clean checkout. The partition, `tone_partition`, is signed off: its
+whole sign-off run ends SIGNOFF PASS (28 checks) in both modes at all three corners. The top level, `tone_mapper`,
+passes every layout, timing, power and drop check of its whole run, and the project's own checks across the
+hierarchy (flat timing, skew and insertion, trunk layers, scan shift through all 36 chains, four-state reset) pass.
+The design as a whole is not signed off until one `make signoff` at a single commit ends SIGNOFF PASS at both levels;
+what stays open is listed in [signoff/pending](signoff/pending) and below. The RTL is frozen
+(`runs/rtl-freeze.rst`); one later RTL change, with its reason, is named there.
 
-Figures below come from a rebuild of commit 32eabdf in a clean checkout (`runs/runs.csv`, rows `routed-utilization`):
-the partition's from its sign-off run (27 checks passed), the top's from its placement with ideal clocks at SS_eol
-and from its sign-off run (SIGNOFF OPEN, 15 checks passed, every failure on the pending list).
+Figures below come from two runs. The partition's are from `make signoff` in a clean checkout of commit 6388c63
+(SIGNOFF PASS). The top's are from its whole sign-off run and `make own-checks` on a build of commit 7a6d7aa, which
+adds the top's trunk pin fix and an RTL change that leaves the synthesized netlist byte-identical.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +80.8 ps routed; top +59 ps placed, ideal clocks | partition met, top open |
-| hold at FF_eol | 8 ps uncertainty | partition +11.4 ps routed; top -8 ps placed, before hold repair | partition met, top open |
-| fabric clock | 400 MHz, asynchronous | in the top's placed timing above | open |
-| port budgets | partition 500 ps; coded 400/500, precoder 500/400, AHB 1,100 ps | partition met in its sign-off run | partition met, top open |
-| sustained period, all three radios, BCC on a quarter of the tones | at most 13,600 cycles | 11,804 cycles (`workload` run) | met |
+| core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +81.6 ps; top +69.8 ps; flat over the hierarchy +65.5 ps | met |
+| hold at FF_eol | 8 ps uncertainty | partition +10.9 ps; top +11.2 ps; flat +10.9 ps | met |
+| shift mode, 100 MHz | both levels | partition setup +324 ps; top +103 ps; flat passes with rst_n through both levels | met |
+| fabric clock | 400 MHz, asynchronous | in the top's run, crossings check passes | met |
+| port budgets | partition 500 ps; coded 400/500, precoder 500/400, AHB 1,100 ps | both runs' slack checks | met |
+| sustained period, all three radios, BCC on a quarter of the tones, both arrival orders | at most 13,600 cycles | 12,232 cycles in A, B, C and in A, C, B (`workload` run) | met |
 | request-to-point latency at the partition port | at most 14 cycles | 12 cycles worst (RTL assertion) | met |
-| clock insertion and skew in the partition | 250 ps, 40 ps | 151 ps, 21 ps | met |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 268-343 ps, 74.5 ps at SS_eol in the top's first clock tree, before routing | open |
-| clock slew, data slew | 50 ps, 80 ps | partition 28 ps at the registers, electrical check passes | partition met |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | partition: 1,528 um on M5-M6, 14.4 um of pin-access pieces on M2-M4 | partition open, see below |
+| clock insertion and skew in the partition | 250 ps, 40 ps | 151 ps, 20.6 ps (sign-off) | met |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 392.7 ps, 38.5 ps at SS_eol; partition pins 206.8 ps against 250 (own check) | met |
+| clock slew, data slew | 50 ps, 80 ps | partition 27.7 ps, top 26.5 ps at the registers; electrical checks pass | met |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 0 um of trunk wire below the allowed layers other than pin vias at both levels (`make trunk-layers`) | met |
 | partition utilization (cells and taps over core less macros) | 52% | 51.6% routed (74.7% with macros) | met |
 | partition outline | about 93 x 128 um | 93.1 x 131.8 um | |
-| top outline | about 248 x 272 um | 246.4 x 281.9 um | |
-| channel between partition pairs | at most 12 um | 6.0 um | met |
-| SLVT share | at most 25% of cells | 1.1% partition (routed), 6.5% top (placed) | met |
-| static IR drop | 2% per rail, 0.8% partition, 1.2% top | partition 0.29% at 57.1 mW (macros 3.5 mW each) | partition met, top open |
-| cells | about 110,000 placed; partition 24,000 and top 14,000 estimated | partition 22,638 routed (15,891 synthesized), top 41,531 placed (30,250 synthesized), all levels 132,083 | planned sizes corrected in the specification |
+| top outline | about 248 x 272 um | 250.4 x 283.8 um | |
+| channel between partition pairs | at most 12 um | 8.0 um north to south, spine 52 um | met |
+| SLVT share | at most 25% of cells | 2.0% partition, 0.3% top | met |
+| static IR drop | 2% per rail, 0.8% partition, 1.2% top | partition 0.29% at 57.0 mW; top 0.95% from the bump array with each partition drawing its 57.0 mW | met |
+| cells | about 110,000 placed; partition 24,000 and top 14,000 estimated | partition 22,625 placed (15,891 synthesized), top 50,330 placed (36,130 synthesized), all levels 140,830 | estimates exceeded, see below |
 | SRAM macros | 36 | 36 (8 per partition, 4 at the top) | met |
-| DRC and LVS | no class of error beyond a stock block's | partition: no rule beyond the stock ones, LVS clean | partition met, top open |
-| layers | partitions M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, checked by the floorplan check and sign-off | partition met, top open |
+| DRC and LVS | no class of error beyond a stock block's | both levels: no rule beyond the stock ones, LVS clean | met |
+| layers | partitions M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7 with the M8 and M9 mesh | met |
 
-The clock trunk report of the partition (`build/tone_partition/final/clock_layers.rpt`) still shows 14.4 um of trunk
-wire on M2 to M4, all in pieces of at most 0.31 um where the router reaches a buffer or clock-gate pin. Whether these
-count as the pin vias that the requirement sets aside is not settled, so the item stays open.
+Open items and known weaknesses:
 
-Verification on the same RTL: the eleven bench runs pass in Verilator (about 3 s of simulation), coverage reaches
-98.3% of lines and 97.0% of branches, the mutant check catches 29 of 30 mutants and 17 of 20 in control logic at the
-top (29 of 30 and 17 of 20 for the partition, with its own status bench), the four-state reset check passes, the scan
-shift simulation passes through all 8 partition chains and the top's own 4, and the partition's scan-stitched netlist
-after global placement is proved equal to its RTL. The surviving mutants and why no port sees them are in
-`runs/mutants-first.rst`.
+- The top's own logic is 36,130 cells at synthesis against the plan's 14,000, mostly in the pipelined stream parser,
+  and places at 50,330, so the design holds about 140,800 placed cells against the requirements' 110,000. The size
+  check's bar (1.5 times the planned 28,000) is met at synthesis.
+- The top's sign-off record row is written by the run cited above; the partition's was recorded on 7d79adc.
+- The period limit is promised for the allocations that the EHT PHY clause allows. Tables that the registers
+  accept but the standard does not (many users sharing RUs below 242 tones) were measured at up to 16,703 cycles.
+- Random start states beyond the sign-off command's seeds were tried only on the RTL.
+
+Verification on the frozen RTL: the eleven bench runs pass in Verilator (about 4 s of simulation), coverage reaches
+98.3% of lines and 96.7% of branches at the top (98.4% and 97.5% for the partition), the mutant check catches 27 of
+30 mutants and 17 of 20 in control logic at the top (28 of 30 and 16 of 20 for the partition), and the four-state
+reset check passes. The design review (`doc/design_review.rst`) lists each case with the run that covers it.
 
 ## Using the repository
 
@@ -69,8 +74,10 @@ simulation and equivalence tools, which are named only in [tools/](tools/README.
 | `make ci` | the landing checks that continuous integration runs: model tests, grade, four-state reset check, unit benches, bench, coverage and mutants of both levels, the partition through global placement, floorplan check, scan shift simulation, equivalence, early sign-off of both levels |
 | `make grade` | the aged SS_eol and FF_eol libraries in `build/kit/lib` |
 | `make detail-partition`, `make detail-top` | each level through detailed placement |
-| `make final-partition` | the partition through the clock tree, routing and its GDS |
-| `make signoff` | every level to its furthest stage, the project's own checks, then the sign-off command on each level |
+| `make final-partition`, `make final-top` | each level through the clock tree, routing, the top's ECO stage and its GDS |
+| `make abstract-partition`, `make handoff-partition` | the partition's LEF and Liberty for the top, and its hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/tone_partition/handoff` |
+| `make own-checks` | the project's own checks: floorplan and SLVT, scan shift of every chain, flat timing and clock tree over the hierarchy, trunk layers, four-state reset |
+| `make signoff` | every level to GDS, the sign-off command on each level, then the own checks |
 | `make images` | the layout pictures in `doc/images` |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
 

@@ -176,19 +176,15 @@ that the stack passes, to meet the next layer's track, plus a landing of
 minimum area, which gives 0.125 um for M5 and 0.139 um for M6 in the PDK.
 Anything else below the trunk layers fails the report.
 
-In the signed-off partition, 10.6 um of trunk metal lies on M2 to M4, in the
-via stacks of the 198 trunk pins. Of it, 3.3 um in 20 stacks are jogs on M4
-of up to 0.31 um that reach beyond the pin via, so the partition fails the
-report. Of those 20 stacks, 15 sit on a pin within 0.1 um of a pair of M5
-supply straps, against 22 of the 178 stacks without a jog. The stack cannot
-rise through the strap, so the router lands on the nearest free M5 track
-beside the pair and jogs on M4 to it. On an earlier routed layout of the
-partition, with 3.1 um of jogs in 20 stacks, the 36 clock cells whose trunk
-pins lay within 0.1 um of a strap pair were moved by a few sites and their
-nets routed again. That left 0.38 um in 2 stacks, with the same two router
-markers and 1 ps less setup slack. The clock tree stage must therefore keep
-the pins of clock cells on trunk nets clear of the M5 strap pairs before the
-partition is routed again.
+In a partition routed without care for the straps, 3.3 um of trunk metal in
+20 of its 198 via stacks were jogs on M4 of up to 0.31 um beyond the pin via.
+Most sat on a pin within 0.1 um of a pair of M5 supply straps, which the stack
+cannot rise through, so the router landed beside the pair and jogged on M4.
+The partition's clock stage therefore moves clock cells whose trunk pins lie
+within 0.1 um of an M5 strap, and its route stage moves the few whose stacks
+still jog and routes their nets again. The signed-off partition has no trunk
+wire below M5 other than pin vias, and its stacks reach at most 0.120 um out
+of their pin against 0.125 um.
 
 At the top the trunks rise to M6, which runs horizontally, so a stack can also
 be blocked by another net's M6 run over the pin, often a clock gate's own

@@ -231,7 +231,7 @@ Latency and skew at the registers, SS_eol       294 to 366 ps,      311 to 393 p
 ==============================================  ==================  ==================
 
 The rebuilt tree has 176 trunk nets where the earlier one had 135, and it
-reaches the partition pins about 18 ps later. Why the builder made more levels
+reaches the partition pins about 18 ps later. Why the builder made more of them
 was not analysed. The ECO resized or added 27 cells. Rounds of the detailed
 route vary slightly between runs of the same inputs (the first round kept 13
 pins free in one run and 14 in the next), and only one run was made after the
@@ -242,7 +242,14 @@ Not run or not checked
 
 * Only the slack, electrical, clocks, routing, power and ir checks of sign-off
   were run on the new GDS. DRC, LVS and the rest were not.
-* The project's own checks pass but for the flat timing in shift, whose two
-  sessions stop before timing, because the bound on ``rst_n`` into the
-  partition registers finds no register. Flat timing in func passes, with
-  +65.5 ps setup at SS_eol and +10.9 ps hold at FF_eol.
+* The project's own checks pass on this layout. The first run of them stopped
+  both flat sessions in shift, because their reset bound found no partition
+  register. With the bound taken through the partitions' ``rst_n`` pins, flat
+  timing passes in both modes:
+
+  .. code-block:: text
+
+     FLAT TIMING PASS (ps): func SS_eol setup 65.5 (clk) hold 34.2 (clk) boundary 66.5;
+       func FF_eol setup 272.0 (clk) hold 10.9 (clk) boundary 23.9; shift SS_eol setup 93.9
+       (max_delay) hold 34.2 (clk) boundary 66.5; shift FF_eol setup 508.2 (max_delay) ...
+     CLOCK TREE PASS (ps): func SS_eol clk insertion 392.7 skew 38.5 partition pins 206.8; ...

@@ -50,3 +50,6 @@ top-route-pipelined,tone_mapper,final,0.000,0.000,0.011,0,0,7014,uncommitted,aft
 top-trunk-pins,tone_mapper,global_route,0.000,0.000,0.011,0,,7048,uncommitted,partition views with supply pins on M6 alone; trunk pins of clock cells kept 0.1 um clear of the M5 and M6 straps; worst setup slack +0.057
 top-trunk-pins,tone_mapper,route,0.000,0.000,0.010,0,0,7048,uncommitted,four rounds of moves and of trunks routed last left no trunk pin via outside M6-M7; extracted setup +0.065 at SS_eol
 top-trunk-pins,tone_mapper,final,0.000,0.000,0.012,0,0,,uncommitted,after the ECO (27 cells); 336386 um of wire; trunk report 0 um outside M6-M7 (696 stacks within 0.129 um); sign-off setup +0.070 func and +0.103 shift at SS_eol; hold +0.011; drop 0.95% with each partition at 56.97 mW; flow's drop 0.59% VDD and 0.84% VSS
+release-6388c63,tone_partition,final,0.082,0.000,0.011,0,0,3184,6388c63,clean checkout through make signoff; SIGNOFF PASS 28 checks
+release-6388c63,tone_mapper,final,0.007,0.000,0.011,0,0,6954,6388c63,clean checkout through make signoff; 28 checks passed; rtl check timed out (fixed in 8b3e0dd); own checks: flat shift sessions stopped and top trunk jogs (fixed in 7a6d7aa)
+top-final-7a6d7aa,tone_mapper,final,0.070,0.000,0.011,0,0,6970,7a6d7aa,whole sign-off with --record: 28 checks passed; level check passed after the partition was run again; drop 0.95% with the partitions loaded; all own checks pass

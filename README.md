@@ -53,7 +53,16 @@ Open items and known weaknesses:
 - The top's own logic is 36,130 cells at synthesis against the plan's 14,000, mostly in the pipelined stream parser,
   and places at 50,330, so the design holds about 140,800 placed cells against the requirements' 110,000. The size
   check's bar (1.5 times the planned 28,000) is met at synthesis.
-- The top's sign-off record row is written by the run cited above; the partition's was recorded on 7d79adc.
+- No single `make signoff` of one commit has ended SIGNOFF PASS at both levels yet. The release run of 6388c63
+  found the two faults fixed since (the rtl check's time-out on the top and the flat shift sessions' reset query),
+  and the top's run at 7a6d7aa failed its level check only because the partition's run predated an RTL change;
+  the partition was then run again (`runs/signoff-release.rst`).
+- The top's detailed route moves clock cells in a few rounds until no trunk pin jogs. The number of pins a round
+  frees varied by one between two runs of the same inputs, so a clean rebuild can differ slightly from the build
+  whose figures are given here.
+- The sign-off command's DRC runs its deck on a sample of windows (36 of 140 for the partition, 151 of 754 for the top), not the whole die.
+- The top's hand-off set is its GDS, netlist and SPEF per corner in `build/tone_mapper/final` with
+  `constraints/tone_mapper.sdc`; no LEF or Liberty of the top is written.
 - The period limit is promised for the allocations that the EHT PHY clause allows. Tables that the registers
   accept but the standard does not (many users sharing RUs below 242 tones) were measured at up to 16,703 cycles.
 - Random start states beyond the sign-off command's seeds were tried only on the RTL.

@@ -99,6 +99,18 @@ Partition     93.096 x 131.49 um    93.096 x 131.76 um
 Top           246.402 x 281.34 um   246.402 x 281.88 um
 ============  ====================  ======================
 
+Top at RTL freeze
+-----------------
+
+The frozen RTL synthesizes the top's own logic into 36,130 cells (5,919.6 um2
+of Liberty area), and the routed top of commit 7a6d7aa holds 50,330 placed
+cells with 6,970.4 um2 of cell area by the sign-off command's count, which
+takes Liberty areas. The top's outline follows from the partitions and the
+spine, not from a utilization target: it is 250.4 x 283.8 um, with a 52 um
+spine and an 8 um channel between the partition pairs that holds the user
+table. The tables above were not measured again for the frozen RTL, so the
+top's LEF-outline area of the routed layout is not given.
+
 Not measured
 ------------
 

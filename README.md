@@ -14,11 +14,12 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 Both levels are routed to GDS by make from a clean checkout. The partition, `tone_partition`, is signed off: its
 whole sign-off run ends SIGNOFF PASS (28 checks) in both modes at all three corners. The top level, `tone_mapper`,
-passes every layout, timing, power and drop check of its whole run, and the project's own checks across the
-hierarchy (flat timing, skew and insertion, trunk layers, scan shift through all 36 chains, four-state reset) pass.
-The design as a whole is not signed off until one `make signoff` at a single commit ends SIGNOFF PASS at both levels;
-what stays open is listed in [signoff/pending](signoff/pending) and below. The RTL is frozen
-(`runs/rtl-freeze.rst`); one later RTL change, with its reason, is named there.
+passed every check of its whole run, its level check once the partition had been run again on the same RTL, and
+the project's own checks across the hierarchy (flat timing, skew and insertion, trunk layers, scan shift through
+all 36 chains, four-state reset) pass. [signoff/pending](signoff/pending) is therefore empty. The design is not
+yet signed off as a whole, because no single `make signoff` of one commit has ended SIGNOFF PASS at both levels
+(see the open items below). The RTL is frozen (`runs/rtl-freeze.rst`), with one later change whose reason is in
+its commit and in `runs/signoff-release.rst`.
 
 Figures below come from two runs. The partition's are from `make signoff` in a clean checkout of commit 6388c63
 (SIGNOFF PASS). The top's are from its whole sign-off run and `make own-checks` on a build of commit 7a6d7aa, which

@@ -83,3 +83,8 @@ macro_mw = { fakeram7_256x32 = 2.0, fakeram7_64x28 = 1.0 }
 [[goal]]
 figure = "bench_period_cycles"
 max = 13600
+
+# Outline of four partitions at 52%, the 52 um spine and the 8 um pair channel (250.4 x 283.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 71100

@@ -42,3 +42,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.5 }
+
+# Outline at 52% utilization of the routed partition (93.1 x 131.5 um), with two rows of rounding
+[[goal]]
+figure = "die_area_um2"
+max = 12300

@@ -252,6 +252,26 @@ own-checks:
 	@cat $(OWN_CHECKS)/summary.txt
 	@! grep -q '^[a-z_]* *FAIL ' $(OWN_CHECKS)/summary.txt
 
+# Cell inventory of both levels, by RTL unit and by what the layout added
+# It reads what is built and builds nothing, so a level that is not routed fails.
+
+AREA := $(BUILD)/area
+AREA_PLATFORM = $(FLOW_HOME)/platforms/asap7/lef
+INVENTORY = python3 scripts/cell_inventory.py \
+            $(foreach flavour,R L SL,--lef $(AREA_PLATFORM)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: area
+area:
+	@mkdir -p $(AREA)
+	$(INVENTORY) --level tone_partition --netlist $(PARTITION_NETLIST) --lef $(AREA_PLATFORM)/fakeram_256x64.lef \
+	  --layout detail_place=$(PARTITION)/detail_place/design.def --layout routed=$(PARTITION)/final/design.def \
+	  --out $(AREA)/tone_partition.rst
+	$(INVENTORY) --level tone_mapper --netlist $(TOP_NETLIST) --expand u_stream_parser \
+	  --lef $(AREA_PLATFORM)/fakeram7_256x32.lef --lef $(AREA_PLATFORM)/fakeram7_64x28.lef \
+	  --lef $(PARTITION)/abstract/tone_partition.lef \
+	  --layout detail_place=$(TOP)/detail_place/design.def --layout routed=$(TOP)/final/design.def \
+	  --out $(AREA)/tone_mapper.rst
+
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 
 FLAT_DIR := $(BUILD)/flat

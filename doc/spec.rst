@@ -378,18 +378,18 @@ data from the eight macros converge on the 24 select trees. The address units
 and lane control sit beside it, and the QAM mappers and output registers lie
 towards the west edge, where every port is placed inside the band.
 
-The outline follows from the cell area. Synthesis gives 2,199 um2 of cells,
+The outline follows from the cell area. Synthesis gives 2,220 um2 of cells,
 the swap to scan flops adds 220 um2, and placement, repair, the clock tree and
-hold repair grow the cells by a further 29% by the routed layout (measured).
-With the taps, 52% utilization then needs about 6,100 um2 of core beside the
-macros. The eight macros take 8 x 16.72 x 42.00 = 5,618 um2, and a row is
-4 x 16.72 + 2 x 12 = 90.9 um wide, so the core is 90.9 um wide and the die
-comes out at 93.1 x 131.8 um, with a band of about 46 um between the rows. The
-routed partition reads 51.6%. Utilization here is standard-cell area, taps
-included and fill excluded, over core area less macro area. The sign-off
-utilization also counts the macros and reads 74.7% for the same layout. The
-flow derives the outline from the netlist's cell area, so it follows the design
-until RTL freeze.
+hold repair grow the cells by a further 28% to 3,130 um2 in the routed layout
+(measured). With 54 um2 of taps, 52% utilization then needs about 6,120 um2 of
+core beside the macros. The eight macros take 8 x 16.72 x 42.00 = 5,618 um2,
+and a row is 4 x 16.72 + 2 x 12 = 90.9 um wide, so the core is 90.9 um wide
+and the die comes out at 93.1 x 131.8 um, with a band of about 46 um between
+the rows. The routed partition reads 51.6%. Utilization here is standard-cell
+area, taps included and fill excluded, over core area less macro area. The
+sign-off utilization also counts the macros and reads 74.7% for the same
+layout. The flow derives the outline from the netlist's cell area, so it
+follows the design until RTL freeze.
 
 Top outline
 ~~~~~~~~~~~
@@ -617,25 +617,40 @@ Sizes
 
 .. table:: Sizes
 
-   ============================  ==========  ===========  ============  =============  ======
-   Level                         Estimate    Synthesized  Placed        Planned limit  Macros
-   ============================  ==========  ===========  ============  =============  ======
-   ``tone_partition``            24,000      15,891       22,638        48,000         8
-   ``tone_mapper``, own logic    14,000      30,250       41,531        28,000         4
-   All levels                    110,000     93,814       132,083                      36
-   ============================  ==========  ===========  ============  =============  ======
+   ============================  ========  ===========  ============  ===========  ======
+   Level                         Estimate  Synthesized  Planned size  Cell limit   Macros
+   ============================  ========  ===========  ============  ===========  ======
+   ``tone_partition``            24,000    15,891       22,625        48,000       8
+   ``tone_mapper``, own logic    14,000    36,122       50,330        28,000       4
+   All levels                    110,000   99,686       140,830                    36
+   ============================  ========  ===========  ============  ===========  ======
 
 The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
-4 and the throughput budget fixes at 4. The partition's count is that of its
-routed layout and the top's that of its placement. Both leave out tap and fill
-cells and come from a rebuild of commit 32eabdf in a clean checkout.
+4 and the throughput budget fixes at 4. Counts are standard cells without taps,
+fill and macros. The planned size is the routed count of a clean rebuild of
+commit 62ec564 (Standard-cell area and outline, in the run records). It
+replaces the estimates, and the design is neither padded nor cut to meet them.
+The cell limit binds the synthesized netlist, at 1.5 times the limit at most.
 
-The first synthesis put the partition well under its estimate, at about
-0.15 um2 a cell, and the top's own logic at about twice its estimate. The
-estimates are corrected to these counts rather than the design padded or cut.
-The top is dominated by the stream parser (eight compaction networks and
-packers, about 18,000 cells), which the estimate did not foresee at full rate.
-Placement adds about 40% to each level, mostly buffers of the repair of slew
-and setup, so the placed total lies about 20% above the requirements' figure
-of 110,000. The top's placed count exceeds its planned limit of 28,000, which
-binds the synthesized netlist (1.5 times the limit at most).
+The partition routes 6% below its estimate, at 0.138 um2 a cell, so its routed
+area of 3,130 um2 is close to the 3,100 um2 that the estimate implied. The
+gather's 24 select trees hold a third of its synthesized cells (5,159).
+
+The top's own logic is 3.6 times its estimate because of the stream parser,
+which holds 28,662 of its 36,122 synthesized cells. The eight stream packers
+take 20,160 of them, since each aligns, compacts, rotates and merges its
+stream's share of a full-rate 64-bit beat in four registered stages. The
+parser's phase tracking, compaction selects and beat pipeline take 6,311 more,
+and its table entry fetch 1,440. The estimate did not provide for a parser
+that splits every beat among eight streams at full rate. The rest of the top
+holds 7,460 cells.
+
+From synthesis to the routed layout the partition grows by 1.42 times in cells
+and the top by 1.39 times. About a quarter of each level's routed cells are
+buffers that the timing-driven global placement inserts for slew,
+capacitance and fan-out (5,996 in the partition and 12,035 in the top). Hold
+buffers, the clock tree and the port buffers add 3% to 4%. The swap to scan
+flops adds about 10% to the area but no cells. The total of 140,830 routed
+cells lies 28% above the requirements' figure of about 110,000. The top's
+routed count exceeds its cell limit of 28,000, while its synthesized count
+stays within 1.5 times that limit.

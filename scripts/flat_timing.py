@@ -217,8 +217,9 @@ def judge_clocks(folder, failures):
         failures.append(f"{label} {len(missing)} clock pin(s) without a rising clock edge, such as {missing[0]}")
         say(f"{label}: {len(missing)} clock pin(s) without a rising clock edge, such as {missing[0]}")
 
-    # Judge skew as the spread of late arrivals at one corner, the way a tree's skew is built and reported.
-    # The 5% OCV between two registers is a margin of the setup and hold checks, so it is shown but not added here.
+    # Judge global skew: the latest late arrival less the earliest late arrival over every sink of the clock at one
+    # corner, both levels included. The 5% OCV between two registers is a margin of the setup and hold checks, so
+    # the spread from the earliest early arrival is shown beside it but not judged.
     figures = []
     for clock in sorted(sinks):
         records = sinks[clock]
@@ -229,7 +230,7 @@ def judge_clocks(folder, failures):
         with_ocv = latest[3] - min(record[2] for record in records)
         macros = sum(1 for record in records if record[1].startswith("fakeram"))
         say(f"{label} {clock}: {len(records)} sinks ({macros} SRAM), insertion {earliest[3]:.1f} to "
-            f"{insertion:.1f} ps, skew {skew:.1f} ps (latest late less earliest early {with_ocv:.1f} ps)")
+            f"{insertion:.1f} ps, global skew {skew:.1f} ps (latest late less earliest early {with_ocv:.1f} ps)")
         say(f"  earliest {earliest[0]}, latest {latest[0]}")
         by_level = {}
         for record in records:
@@ -239,6 +240,16 @@ def judge_clocks(folder, failures):
             say(f"  {level:<13} {len(group):>6} sinks, early {min(r[2] for r in group):7.1f} ps, "
                 f"late {max(r[3] for r in group):7.1f} ps")
         pins = partition_pins.get(clock, [])
+
+        # Refuse a skew that leaves out the registers of a partition that the clock reaches
+        counts = {level_of(pin): len(by_level.get(level_of(pin), [])) for pin, _, _, _ in pins}
+        empty = sorted(level for level, count in counts.items() if count == 0)
+        if empty:
+            failures.append(f"{label} {clock} reaches the clock pin of {', '.join(empty)} but none of its sinks, "
+                            f"so the skew is not global")
+        elif len(set(counts.values())) > 1:
+            failures.append(f"{label} {clock} sinks differ between the partition copies: "
+                            + ", ".join(f"{level} {count}" for level, count in sorted(counts.items())))
         for pin, _, early, late in pins:
             say(f"  {pin:<17} {early:7.1f} to {late:7.1f} ps")
         if insertion > INSERTION_LIMIT:
@@ -250,7 +261,7 @@ def judge_clocks(folder, failures):
         if late_pin and late_pin[3] > PARTITION_PIN_LIMIT:
             failures.append(f"{label} {clock} partition pin {late_pin[0]} at {late_pin[3]:.1f} ps over "
                             f"{PARTITION_PIN_LIMIT:.0f}")
-        text = f"{label} {clock} insertion {insertion:.1f} skew {skew:.1f}"
+        text = f"{label} {clock} insertion {insertion:.1f} global skew {skew:.1f}"
         if late_pin:
             text += f" partition pins {max(record[3] for record in pins):.1f}"
         figures.append(text)

@@ -576,6 +576,7 @@ def main():
                         help="farthest that the metal of a pin via may reach out of its pin, in um "
                              "(default: from the tracks and minimum areas of the LEF)")
     parser.add_argument("--list", action="store_true", help="list every piece below the allowed layers")
+    parser.add_argument("--table-layers", default="M1-M9", help="layers of the table by clock (default: M1-M9)")
     options = parser.parse_args()
 
     try:
@@ -589,6 +590,7 @@ def main():
             raise ParseError("the DEF has %d units a micron and the LEF %d" % (design.dbu, library.dbu))
         metals, lowest, highest = layer_range(options.layers, library)
         allowed = metals[lowest:highest + 1]
+        _, table_first, table_last = layer_range(options.table_layers, library)
 
         def is_low(layer):
             return layer in metals and metals.index(layer) < lowest
@@ -610,6 +612,9 @@ def main():
             limit = options.pin_reach * design.dbu
         wire = defaultdict(int)
         pin_wire = defaultdict(int)
+        clock_wire = defaultdict(int)
+        clock_pin_wire = defaultdict(int)
+        clock_stacks = defaultdict(int)
         pin_pieces = defaultdict(int)
         patches = defaultdict(int)
         vias = defaultdict(int)
@@ -625,12 +630,14 @@ def main():
             for kind, layers, _, length, _ in elements:
                 if kind == "wire":
                     wire[layers] += length
+                    clock_wire[(trunks[net], layers)] += length
                 elif kind == "via":
                     vias["-".join(layers)] += 1
             for group in low_groups(elements, pin_shapes(design, library, net), is_low):
                 pin = next(iter(group["pins"])) if len(group["pins"]) == 1 else None
                 stack = pin is not None and group["rises"] > 0
                 stacks += stack
+                clock_stacks[trunks[net]] += stack
                 for (element, _), reach in zip(group["elements"], group["reach"]):
                     kind, layer, box, length, _ = element
                     if kind == "via":
@@ -638,6 +645,7 @@ def main():
                     if stack and reach <= limit:
                         farthest = max(farthest, reach)
                         pin_wire[layer] += length
+                        clock_pin_wire[(trunks[net], layer)] += length
                         pin_pieces[layer] += kind == "wire"
                         patches[layer] += kind == "patch"
                         if options.list:
@@ -670,6 +678,36 @@ def main():
     print("%-8s %8s" % ("via", "count"))
     for name in sorted(vias, key=lambda key: metals.index(key.split("-")[0])):
         print("%-8s %8d" % (name, vias[name]))
+    print()
+
+    # Print each clock's trunk wire on every layer, pin vias apart, as a table for the run records
+    clocks = list(dict.fromkeys(options.clock))
+    columns = [("Layer", None, None)]
+    for port in clocks:
+        columns += [("%s wire (um)" % port, port, "wire"), ("%s pin vias (um)" % port, port, "pin")]
+    rows = []
+    for layer in metals[table_first:table_last + 1]:
+        row = [layer]
+        for _, port, what in columns[1:]:
+            pin = clock_pin_wire[(port, layer)]
+            row.append("%.3f" % ((pin if what == "pin" else clock_wire[(port, layer)] - pin) / um))
+        rows.append(row)
+    row = ["Stacks"]
+    for _, port, what in columns[1:]:
+        row.append("" if what == "wire" else str(clock_stacks[port]))
+    rows.append(row)
+    widths = [max(len(columns[index][0]), max(len(row[index]) for row in rows)) for index in range(len(columns))]
+    rule = "  ".join("=" * width for width in widths)
+    print("Trunk wire of %s by clock and layer, wire other than pin vias and pin vias apart" % design_name(
+        options.def_file))
+    print()
+    print(rule)
+    print("  ".join(name.ljust(width) for (name, _, _), width in zip(columns, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(value.ljust(width) if index == 0 else value.rjust(width)
+                        for index, (value, width) in enumerate(zip(row, widths))).rstrip())
+    print(rule)
     print()
 
     # Judge the trunks

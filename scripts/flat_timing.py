@@ -237,8 +237,9 @@ def judge_clocks(folder, failures):
             by_level.setdefault(level_of(record[0]), []).append(record)
         for level in sorted(by_level):
             group = by_level[level]
+            late = [record[3] for record in group]
             say(f"  {level:<13} {len(group):>6} sinks, early {min(r[2] for r in group):7.1f} ps, "
-                f"late {max(r[3] for r in group):7.1f} ps")
+                f"late {min(late):7.1f} to {max(late):7.1f} ps, skew {max(late) - min(late):5.1f} ps")
         pins = partition_pins.get(clock, [])
 
         # Refuse a skew that leaves out the registers of a partition that the clock reaches

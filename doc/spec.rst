@@ -466,10 +466,18 @@ Clock. The insertion delay is at most 600 ps through the hierarchy. The top
 takes at most 250 ps to each partition's clock pin and the partition at most
 250 ps from its pin, which leaves 100 ps for on-chip variation and the
 partitions' spread. The top's tree clocks its own registers at the partitions'
-internal insertion, so that skew holds across the hierarchy. Of the 100 ps
-skew limit, 40 ps is used inside each partition, which leaves 60 ps for the
-difference in arrival between the four partition clock pins and the top's own
-registers. Clock trunks, every clock net above the leaf drivers, get a
+internal insertion, so that skew holds across the hierarchy. Skew is the
+latest late arrival of a clock's rising edge less its earliest late arrival,
+taken at one corner over every register and SRAM clock pin of that clock at
+both levels, the partitions' registers included. Both arrivals carry the same
+late derate, because the 5% OCV between a launching and a capturing register
+is already a margin of the setup and hold checks. A figure that subtracts an
+early arrival from a late one, as the timer's latency report does, is larger
+by that OCV spread and is not the skew. Within a partition the same definition
+is taken over the partition's own registers. Of the 100 ps skew limit, 40 ps
+is used inside each partition, which leaves 60 ps for the difference in
+arrival between the four partition clock pins and the top's own registers.
+Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
 script reports trunk wire by layer. A pin via cannot rise through a strap, so
 the trunk pins of clock cells are kept 0.1 um clear of the M5 straps in a

@@ -253,3 +253,82 @@ Not run or not checked
        func FF_eol setup 272.0 (clk) hold 10.9 (clk) boundary 23.9; shift SS_eol setup 93.9
        (max_delay) hold 34.2 (clk) boundary 66.5; shift FF_eol setup 508.2 (max_delay) ...
      CLOCK TREE PASS (ps): func SS_eol clk insertion 392.7 skew 38.5 partition pins 206.8; ...
+
+Clock figures reconciled
+------------------------
+
+The final stage's clock report gives the top's register latency at SS_eol as
+311.2 to 392.7 ps with 81.5 ps of skew, and the flat check of the same
+layout gives 392.7 ps of insertion and 38.5 ps of skew through the hierarchy.
+Both were read again on a rebuild of commit 62ec564 (``make final-top``,
+then ``make flat-clocks``), and both came out as recorded. They agree on the
+latest arrival and count different things at the earliest one.
+
+.. code-block:: text
+
+   311.2         network latency u_partition3/clk
+           392.7 network latency u_stream_parser.g_skid[0].held[3]$_SDFF_PN0_/CLK
+   311.2   392.7 latency
+            81.5 skew
+
+   func SS_eol clk: 18975 sinks (36 SRAM), insertion 354.2 to 392.7 ps, global skew 38.5 ps
+     (latest late less earliest early 88.3 ps)
+
+The latency report of the final stage (``flow::report_clock_tree`` and
+``skew.rpt``) runs at the top with the partitions as their views. Its sinks
+are the top's 6,871 registers, its four SRAM clock pins and the four partition
+clock pins, where each pin stands for its registers by the view's minimum and
+maximum clock tree path. The figures are taken from the rising edge. Its
+minimum column holds early arrivals (cell and net derate 0.95) and its
+maximum column late ones (1.05), and the skew line is their difference
+without pessimism removal. The earliest sink is ``u_partition3/clk``, with an
+early arrival of 178.2 ps at the pin and the view's 133.0 ps behind it. The
+view's arc is added without the early derate.
+
+The flat check links both levels' routed netlists with their parasitics and
+reads the rising-edge arrival at every register and SRAM clock pin of both
+levels, 18,975 sinks of ``clk`` (6,875 at the top and 3,025 in each
+partition). Its skew takes late arrivals only, from 354.2 ps at a lane control
+register of partition 3 to 392.7 ps at the stream parser.
+
+=================================================  ==========  ==========  ========
+Figure at SS_eol, ``clk``                          Earliest    Latest      Spread
+=================================================  ==========  ==========  ========
+Latency report, partitions by their views          311.2 ps    392.7 ps    81.5 ps
+Flat, latest late less earliest early              304.4 ps    392.7 ps    88.3 ps
+Flat, latest late less earliest late (skew)        354.2 ps    392.7 ps    38.5 ps
+=================================================  ==========  ==========  ========
+
+The 6.8 ps between the first two rows is the early derate that the latency
+report leaves off the view's clock tree path (133.0 ps against 0.95 x 132.4 ps
+in the flat timing). The 49.8 ps between the last two rows is the spread of
+the 5% OCV at the earliest sink, which the setup and hold checks already
+charge between a launching and a capturing register, less the pessimism
+removed on their common tree. The skew limit of 100 ps is judged on the last
+row, as the specification now defines it (section Physical plan). The
+``report_clock_skew`` part of ``skew.rpt`` gives a third figure, 202.5 ps,
+which is a launch and capture pair from a reset synchronizer to a clock gate's
+clock pin with the setup uncertainty added, so it says nothing about the
+tree's balance. The partition's own latency report reads 46.4 ps on the same
+early to late basis, while its registers spread 21.5 ps in late arrival in
+place at the top.
+
+The flat check now calls its figure global skew and fails when the clock
+reaches a partition pin but none of that partition's registers, or when the
+copies list different numbers of registers, because the figure would then
+leave out part of a level. A copy of ``arrivals.txt`` without partition 2's
+sinks and one with half of partition 1's sinks each fail it, where the
+earlier script passed both with 38.5 ps.
+
+========  =======================  ===========  =======================  ===========  ===================
+Corner    ``clk`` late arrival     Global skew  Latency report           ``hclk``     ``hclk`` skew
+========  =======================  ===========  =======================  ===========  ===================
+SS_eol    354.2 to 392.7 ps        38.5 ps      311.2 to 392.7, 81.5 ps  220.8 ps     1.7 ps
+TT        247.0 to 275.9 ps        28.9 ps      (not made)               157.4 ps     2.5 ps
+FF_eol    210.4 to 238.5 ps        28.1 ps      187.3 to 238.5, 51.3 ps  136.8 ps     3.3 ps
+========  =======================  ===========  =======================  ===========  ===================
+
+The TT session was started by hand with the flow's flat timing script and the
+PDK's typical libraries, since ``make flat-clocks`` times SS_eol and FF_eol
+only. Only the ``func`` mode was read, and only the rising edge, which is the
+active edge of every register in the design.

@@ -3,79 +3,147 @@ Integration notes
 
 The tone mapper is delivered as one hard block, ``tone_mapper``, which
 contains four instances of the hardened partition ``tone_partition``. You
-place it in the chip as a macro with its own clock trees, power grid and scan
+place it in the chip as a macro with its own clock trees, power mesh and scan
 chains. Its ports, registers and behaviour are given in the Tone mapper
 interface, and its budgets are derived in the Tone mapper specification.
 
-
-Hand-off views
---------------
-
-The Makefile builds every view below from a checkout of the repository with
-the installed tools. ``make handoff-partition`` writes the partition's views
-from its routed layout into ``build/tone_partition/handoff``. The top's views
-come with its routing, and the README states which views exist and whether
-the block is signed off.
-
-.. table:: Hand-off views of the partition
-
-   ==================================  ==========================================================
-   File                                Content
-   ==================================  ==========================================================
-   ``tone_partition.gds``              Layout, with the bank macros as black boxes
-   ``tone_partition.lef``              Abstract with pins on M4 and obstructions on M1 to M6
-   ``tone_partition_CORNER.lib``       Timing view at SS_eol, TT and FF_eol
-   ``tone_partition.v``                Routed netlist without tap, fill and decap cells
-   ``tone_partition_physical.v``       Routed netlist with every cell and the supply connections
-   ``tone_partition_CORNER.spef``      Extracted parasitics at SS_eol, TT and FF_eol
-   ``tone_partition_MODE.sdc``         Constraints of ``func`` and ``shift`` as the timer read them
-   ``contents.sha256``                 Checksums of the files above
-   ==================================  ==========================================================
-
-.. table:: Hand-off views of the block
-
-   ==========  ============================================================
-   View        Content
-   ==========  ============================================================
-   GDS         Layout of the top with the partitions and the SRAM macros merged in
-   LEF         Abstract with pins, obstructions on M1 to M7, and the M8 and M9 supply
-   Liberty     Timing model of the top at its ports
-   Netlist     Gate-level netlist of the top and of the partition
-   SPEF        Extracted parasitics of the top and of the partition
-   SDC         Constraints of the top for the ``func`` and ``shift`` modes
-   ==========  ============================================================
-
-The PDK gives one set of extraction rules, so the three SPEF files of a
-level hold the same resistance and capacitance. Each corner still has its
-own file, which you read with ``read_spef -corner``, and for a partition
-instance also with ``-path``. The SDC files and the partition's Liberty are
-in ps and fF.
-
-The SRAM macros have typical timing views only, so every timing figure that
-passes through them is an estimate. The PDK's simulation models of the macros
-are not usable (a write is ORed into the old word, and a disabled read gives
-X). Simulate the netlists with the project's own macro models, which the
-testbench uses.
+Unless stated otherwise, the figures on this page come from a rebuild of the
+block from a clean checkout with its routed layout, flat timing of both levels
+with extracted parasitics, and the sign-off command's power and IR checks.
+Every timing figure that passes through an SRAM macro is an estimate, because
+the macros have typical timing views only.
 
 
-Placement
----------
+Outline and orientation
+-----------------------
 
-The block is 250.4 um wide and 283.8 um high. The outline follows the
-measured cell area and is fixed at RTL freeze. It is designed for
-R0, with the coded-bit and AHB-Lite ports on the north edge and the precoder
-lanes on the south edge. Precoder lanes 0, 1, 4 and 5 leave west of the centre
-of the south edge and lanes 2, 3, 6 and 7 east of it, all within about 14 um
-of the centre keep-out.
+The block is 250.4 um wide and 283.8 um high. It was designed and timed
+in R0, with the coded-bit and AHB-Lite ports on the north edge and the
+precoder lanes on the south edge. The partitions stand two by two beside a
+52 um spine that runs north to south through the centre. The block uses M1 to
+M7 for signals and M8 and M9 for its supply mesh, so keep chip-level signal
+routing off the block on M1 to M7.
 
-A 20 x 20 um keep-out at the centre of the south edge is reserved for the
-chip's thermal and process monitor, which senses junction temperature beside
-the transmit path. The block places no cell there and routes nothing on M1 to
-M7 over it. Because the keep-out touches the south edge, you connect the
-monitor from outside the block.
 
-The block uses M1 to M7 for signals and M8 and M9 for power. Keep chip-level
-signal routing off the block up to M7.
+Pin map
+-------
+
+Every signal pin lies on the north or south edge, on the vertical layers M5
+and M7, whose tracks have a pitch of 48 nm and 64 nm. The pins of an
+interface alternate between the two layers and are spread over the span given
+below, at least one track apart. An M5 pin is 0.024 x 0.084 um and an M7 pin
+0.032 x 0.069 um. The positions are in microns from the block's lower left
+corner in R0.
+
+.. table:: Signal pins by interface
+
+   ===========================================  =====  ========  ================  ====================
+   Interface                                    Edge   Pins      x (um)            Layers (pins)
+   ===========================================  =====  ========  ================  ====================
+   Scan chains 0 to 7 (partition 0)             North  16        100.2 to 100.6    M5 (10), M7 (6)
+   AHB-Lite, ``hclk``, ``hresetn``              North  97        109.3 to 116.8    M5 (61), M7 (36)
+   Scan chains 32 to 35 (top)                   North  8         116.8 to 123.2    M5 (6), M7 (2)
+   ``scan_en``, ``test_mode``                   North  2         123.2             M5 (1), M7 (1)
+   Coded bits, ``clk``, ``rst_n``               North  71        133.5 to 140.4    M5 (39), M7 (32)
+   Scan chains 8 to 15 (partition 1)            North  16        149.8 to 150.2    M5 (9), M7 (7)
+   Scan chains 16 to 23 (partition 2)           South  16        101.2 to 101.6    M5 (9), M7 (7)
+   Precoder lanes 0, 1, 4 and 5                 South  160       102.6 to 114.9    M5 (88), M7 (72)
+   Precoder lanes 2, 3, 6 and 7                 South  160       135.5 to 148.6    M5 (90), M7 (70)
+   Precoder valid, ready, last and radio        South  5         135.4 to 135.9    M5 (4), M7 (1)
+   Scan chains 24 to 31 (partition 3)           South  16        148.8 to 149.2    M5 (10), M7 (6)
+   ===========================================  =====  ========  ================  ====================
+
+The precoder bus is parted around the keep-out at the centre of the south
+edge. A lane's ``precoder_i``, ``precoder_q``, ``precoder_tone``,
+``precoder_stream`` and ``precoder_lane_valid`` bits leave west of the
+keep-out for lanes 0, 1, 4 and 5 and east of it for lanes 2, 3, 6 and 7, each
+group within 14 um of the keep-out. The beat's common signals leave just east
+of it. Plan the precoder's wiring for two bundles about 20 um apart.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the mesh (see
+Power).
+
+
+Monitor keep-out
+----------------
+
+A 20 x 20 um area at the centre of the south edge, from x = 115.2 to 135.2 um
+and y = 0 to 20 um, is kept free for the chip's thermal and process monitor,
+which senses junction temperature beside the transmit path. The block places
+no cell there and has no wire of any net on M1 to M7 over it, so no rail,
+strap, tap or fill stands in it. Above M7 the block's supply mesh continues
+over the area with straps of both nets on M8 and M9, and part of one VDD
+bump pad (centred at x = 116.1 um, y = 12.3 um) stands above its west side.
+
+The top's LEF abstract leaves the area free of obstructions on M1 to M7 and
+shows the M8 and M9 straps over it. Place the monitor inside the area and
+connect its signals and supply from outside the block through the south edge,
+on M1 to M7, because the keep-out touches that edge and no block pin serves
+it. The monitor cannot take its supply from the block's M8 and M9 straps
+without vias that the block's analysis does not include.
+
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top's grid has
+followpin rails on M1 and M2 and straps on M5, M6 and M7, and the M8 and M9
+mesh (straps 2.0 um wide at a 10.8 um pitch, ``VDD`` and ``VSS`` side by side)
+carries the current of all four partitions from the bumps. Each partition
+takes its supply from the top's M7 straps onto its own M6 pins.
+
+The block is fed from a bump array on M9. The bumps are 16 um pads in rows
+21.6 um apart, ``VDD`` and ``VSS`` in alternate rows, and the pads of a row
+stand 21.6 um apart over every other M9 strap of their net, which gives 77
+``VDD`` and 60 ``VSS`` bumps. Each pad feeds its strap at four points, 2 and
+6 um either side of its centre. The final layout stage writes the feed points
+to ``build/tone_mapper/final/power_sources.toml`` (and ``bumps_VDD.csv`` and
+``bumps_VSS.csv`` beside it), and the chip's bumps must land on them.
+
+.. table:: Power of the block, one supply pair
+
+   ========  ======  ==============  ========================  ======================================
+   Corner    Supply  Power           Current (``VDD`` in,      Source
+                                     ``VSS`` out)
+   ========  ======  ==============  ========================  ======================================
+   TT        0.70 V  260.0 mW        371 mA                    Sign-off power check on the workload
+   SS_eol    0.63 V  214.6 mW        341 mA                    Flat estimate, default activity
+   TT        0.70 V  243.4 mW        348 mA                    Flat estimate, default activity
+   FF_eol    0.77 V  285.4 mW        371 mA                    Flat estimate, default activity
+   ========  ======  ==============  ========================  ======================================
+
+The sign-off figure is the top's own 32.1 mW plus 57.0 mW for each
+partition, from the activity of the testbench's sustained workload at 1.0 GHz
+and 400 MHz. It adds the specification's planned macro power (3.5 mW per
+256x64, 2.0 mW per 256x32 and 1.0 mW per 64x28, 119 mW in all) to the SRAMs'
+Liberty power. The three flat rows time both levels together at each corner
+with the timer's default switching activity and the SRAMs' Liberty power
+alone. They show how the logic's power moves between corners and are
+estimates. The larger of the TT workload and the FF_eol estimate is 371 mA
+per rail.
+
+The static IR drop is limited to 2% per rail inside the block, measured from
+the bumps, and it is shared between the levels because their drops add. The
+top takes 1.2% from the bumps to the partitions' pins and each partition 0.8%
+from its own pins.
+
+.. table:: Static IR drop, worst instance
+
+   ==============================  ======  =====================  =====================
+   Share                           Limit   ``VDD``                ``VSS``
+   ==============================  ======  =====================  =====================
+   Top, sign-off at TT             1.2%    5.42 mV (0.77%)        6.10 mV (0.87%)
+   Top, flow's analysis at SS_eol  1.2%    3.73 mV (0.59%)        5.26 mV (0.84%)
+   Partition, sign-off at TT       0.8%    1.58 mV (0.23%)        2.06 mV (0.29%)
+   ==============================  ======  =====================  =====================
+
+The sign-off figures take each partition copy at its 57.0 mW and the tables
+at their planned power, and put the worst drop at the user table in the
+channel between the partition pairs. The two worst shares add to 1.16% of
+the 2%. The drop is found with every feed point held at the nominal supply,
+so the chip's package, bumps and grid up to the feed points are outside the
+block's 2%. Your grid must hold every ``VDD`` and ``VSS`` bump at the corner's
+nominal supply within the chip's own budget, and no bump may be left out.
 
 
 Clocks
@@ -90,161 +158,198 @@ Clocks
    hclk   400 MHz                    100 MHz                  AHB-Lite slave and ``ahb_irq``
    =====  =========================  =======================  ===================================
 
-``clk`` and ``hclk`` are asynchronous to each other, and every path between
-them passes through the block's own synchronizers or held bundles. Declare the
-two clocks asynchronous at chip level. The insertion delay inside the block is
-at most 600 ps and the skew over its registers at most 100 ps, so you balance
-the chip's tree to the block's clock pins with that insertion in mind. The
-block was timed with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV, and
-transition limits of 80 ps on data nets and 50 ps on clock nets.
+``clk`` and ``hclk`` are asynchronous to each other. Every path between them
+passes through the block's own two-flop synchronizers or held bundles, each
+bounded in the block's constraints, so declare the two clocks asynchronous at
+chip level. The block was timed with 30 ps of setup and 8 ps of hold
+uncertainty, 5% OCV early and late, and transition limits of 80 ps on data
+nets and 50 ps on clock nets.
 
-Port budgets are in the Tone mapper interface (section Ports). The chip's
-logic may use 400 ps of the 1 ns cycle before a coded-bit or precoder input and
-500 ps after an output, and 1.1 ns each way of the 2.5 ns AHB-Lite cycle.
+The insertion delay below runs from each clock port to every register and
+SRAM clock pin of both levels, with the port driven by a ``BUFx4_ASAP7_75t_R``
+as in the constraints. It is the late arrival (5% late derate) at the
+``func`` clock frequencies. Skew is the latest late arrival less the earliest
+late arrival over every sink of the clock, as the specification defines it
+(section Physical plan). The limits through the hierarchy are 600 ps of
+insertion and 100 ps of skew.
 
+.. table:: Clock insertion and skew from each port
 
-Partition views at the top
---------------------------
+   ========  ======================  =============  ======================  =============
+   Corner    ``clk`` insertion       ``clk`` skew   ``hclk`` insertion      ``hclk`` skew
+   ========  ======================  =============  ======================  =============
+   SS_eol    354.2 to 392.7 ps       38.5 ps        219.1 to 220.8 ps       1.7 ps
+   TT        247.0 to 275.9 ps       28.9 ps        154.9 to 157.4 ps       2.5 ps
+   FF_eol    210.4 to 238.5 ps       28.1 ps        133.4 to 136.8 ps       3.3 ps
+   ========  ======================  =============  ======================  =============
 
-The top times each partition through its LEF and Liberty views.
-``make abstract-partition`` writes them from the routed partition, one corner
-in each session of the layout tool, so that no corner leaks into another's
-view. Each session reads the parasitics that it extracts with the PDK's rules,
-propagates the clock and writes that corner's SPEF beside the view. The views
-therefore carry the partition's own clock tree. The clock pin presents the
-root buffer's input (about 4.7 fF) to the top, and the view gives the
-insertion from that pin to the registers as its clock tree path, which the
-top's tree builder balances against.
+``clk`` reaches 18,975 sinks, 6,875 in the top and 3,025 in each partition,
+and ``hclk`` reaches 102, all in the top. The earliest early arrivals (5% early
+derate) are 304.4, 213.8 and 183.2 ps for ``clk`` and 189.3, 134.3 and
+116.2 ps for ``hclk`` at SS_eol, TT and FF_eol. The timer's latency report of
+the top, which subtracts an early arrival from a late one, reads 81.5 ps for
+``clk`` at SS_eol. That figure holds the OCV spread and is not the skew.
 
-.. table:: Clock insertion of the signed-off partition, at an ideal clock edge
-
-   ========  ====================  ==========================
-   Corner    In the view           With the 5% OCV of the top
-   ========  ====================  ==========================
-   SS_eol    126.1 to 164.3 ps     119.8 to 172.5 ps
-   FF_eol    74.8 to 100.5 ps      71.1 to 105.5 ps
-   ========  ====================  ==========================
-
-The delay arcs of a view (clock to output and the clock tree path) leave the
-derates out, and the top's 5% OCV applies to them once. The setup and hold
-arcs already hold the partition's derates, which the top's cell derate does
-not touch. With the top's derates, the views reproduce the partition's own
-timing within 0.5 ps at every one of its 283 ports, for setup and hold at
-SS_eol, TT and FF_eol. The partition's constraints are read without
-``set_driving_cell``, because a driving cell on the clock port would be
-counted into every arc of the view.
-
-A single view serves both modes of the top. It is written with ``test_mode``
-held at 0 and ``scan_en`` left free:
-
-* ``scan_en`` stays free, so the view keeps the ``scan_in`` setup and hold
-  arcs and the ``scan_out`` arcs that the top times in ``shift``. In ``func``
-  the top's case analysis holds the pin at 0.
-* ``test_mode`` is held at 0, so the reset bypass of test mode stays out of
-  the view. The bypass takes ``rst_n`` to every register of the partition in
-  about 670 ps at SS_eol, setup time included. Left in the view, it would
-  stand as the setup arc of ``rst_n`` in ``func`` too and use most of the
-  top's 1 ns reset bound, where the real ``func`` path ends at the
-  partition's reset synchronizer.
-
-The ``shift`` check of the 1 ns reset bound therefore cannot be made on the
-views. In ``shift`` the path runs from the top's ``rst_n`` through the top's
-bypass and each partition's bypass to every partition register, and only the
-flat timing of both levels times it. The other checks of both modes can be
-made on the views.
-
-Continuous integration routes nothing, so it writes early views from the
-placed partition with ``make abstract-partition ABSTRACT_SOURCE=detail_place``.
-Those views have an ideal clock, carry no insertion and present every
-register clock pin as one load of about 1 pF. Use them only for the early
-checks.
-
-
-Clock trunk layers
-------------------
-
-Clock trunks are the clock nets above the leaf drivers, which drive only the
-inputs of clock buffers, inverters and clock gates. They must lie on M5 and
-M6 in a partition and on M6 and M7 at the top, pin vias aside.
-``make trunk-layers`` reports the trunk wire of each routed level by layer
-into ``build/trunk_layers`` and fails when the top has no routed layout yet.
-
-Metal below the trunk layers counts as a pin via when it joins exactly one
-pin of its net, rises to the trunk layers and reaches no farther out of that
-pin than a stacked via needs. That reach is half a track pitch on each layer
-that the stack passes, to meet the next layer's track, plus a landing of
-minimum area, which gives 0.125 um for M5 and 0.139 um for M6 in the PDK.
-Anything else below the trunk layers fails the report.
-
-In a partition routed without care for the straps, 3.3 um of trunk metal in
-20 of its 198 via stacks were jogs on M4 of up to 0.31 um beyond the pin via.
-Most sat on a pin within 0.1 um of a pair of M5 supply straps, which the stack
-cannot rise through, so the router landed beside the pair and jogged on M4.
-The partition's clock stage therefore moves clock cells whose trunk pins lie
-within 0.1 um of an M5 strap, and its route stage moves the few whose stacks
-still jog and routes their nets again. The signed-off partition has no trunk
-wire below M5 other than pin vias, and its stacks reach at most 0.120 um out
-of their pin against 0.125 um.
-
-At the top the trunks rise to M6, which runs horizontally, so a stack can also
-be blocked by another net's M6 run over the pin, often a clock gate's own
-output trunk, or be joined below M6 to a neighbouring pin of its net. The top's
-clock and routing stages therefore keep every trunk pin 0.1 um clear of the M5
-and M6 straps, move the cells whose stacks still jog, or whose pins the router
-joins below M6, and route the trunks of pins that jog again last, into room
-kept free over them. On the routed top, the 696 stacks hold 33.1 um of metal
-on M2 to M5, reaching at most 0.129 um out of their pin against 0.139 um, and
-no trunk wire lies outside M6 and M7.
+Every register of a clock is reached from its one port, so the chip's tree
+adds no skew inside the block. Between the chip's registers and the block's,
+the skew counts against the chip's share of the port budgets (see Port
+budgets). Balance the chip's tree so that your interface registers are
+clocked about one mean insertion (see Port budgets) after the edge at the
+block's clock port.
 
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``hresetn`` the AHB side. Both are asynchronous
-and active low, and each is synchronized inside the block, so you can drive
-them from any source and in any order. Each must be held low for at least 16
-``hclk`` cycles and 40 ``clk`` cycles, with both clocks running. Their path
-into the block is bounded at 1 ns without clock latency.
+and active low, and each is synchronized inside the block by a two-flop
+synchronizer in its own clock, so you can drive them from any source and in
+any order. Each must be held low for at least 16 ``hclk`` cycles and 40
+``clk`` cycles (40 ns in ``func``), with both clocks running. Their path into
+the block is bounded at 1 ns without clock latency, and they have no hold
+check. In ``shift``, ``test_mode`` bypasses the synchronizers of both levels,
+and ``rst_n`` then reaches every register directly.
 
-A core reset alone leaves the AHB side running, and it answers ERROR to
-accesses that need the core until the core is out of reset. A fabric reset
-alone leaves the core mapping symbols. After ``hresetn`` rises, the AHB master
-must wait for the block's synchronizer before its first transfer to the block
-(Tone mapper interface, section Resets). After a core reset, software must
-write the user ranges, ``ENTRIES`` and ``CONTROL`` again. The tables keep their
-contents and need rewriting only where they are to change.
+.. table:: Resets
+
+   ===========  =======================================  ==========================================
+   Reset alone  Effect                                   First access after it
+   ===========  =======================================  ==========================================
+   ``rst_n``    Stops the radios and clears the core.    An access whose address phase is sampled
+                Tables and buffers keep their contents.  at the first ``hclk`` edge after ``rst_n``
+                The AHB side answers ERROR to accesses   rises gets ERROR, and ERROR continues
+                that need the core.                      until the fabric side sees the core out
+                                                         of reset (at most 3 ``clk`` plus 3
+                                                         ``hclk`` cycles).
+   ``hresetn``  Clears the AHB slave and its side of     A transfer sampled at the first ``hclk``
+                the crossing. The core keeps mapping.    edge after the release is taken, and one
+                                                         that needs the core waits in its data
+                                                         phase for about two ``hclk`` cycles.
+   ===========  =======================================  ==========================================
+
+``hresetn`` must be released on a rising edge of ``hclk``, as AHB-Lite
+requires. After a core reset, software writes the user ranges, ``ENTRIES`` and
+``CONTROL`` again before it enables a radio. The exact behaviour at the ports
+is in the Tone mapper interface (section Resets).
 
 
-Power
------
+Port budgets
+------------
 
-The block has one supply pair. Its M8 and M9 mesh is fed from a bump array on
-M9, and the partitions take their supply through pins on M6. The bumps are 16
-um pads in rows 21.6 um apart, VDD and VSS in alternate rows, and the pads of
-a row stand 21.6 um apart over every other M9 strap of their net (77 VDD and
-60 VSS bumps). The final layout stage writes their positions to
-``build/tone_mapper/final/power_sources.toml``, and the chip's bumps must land
-there. The static IR drop is limited to 2% per rail inside the block, measured
-from the bumps. The drop of the chip's package and bumps is outside that
-budget. The analysis uses 3.5 mW per 256x64 macro, 2.0 mW per 256x32 and 1.0
-mW per 64x28, which is 119 mW of macro power in all. The power of the logic is
-found from the activity of the testbench's sustained workload.
+The budgets below are the chip's share of each cycle. The input delay is the
+time that your logic may use before the block's input, and the output delay
+the time that it needs after the block's output. Every budget counts from the
+mean clock arrival at the block's own registers, not from the edge at the
+clock port, and the constraints refer each delay to that mean at every
+corner. For orientation, the top's ``clk`` registers have a
+mean arrival of 325.6 ps (early) and 378.4 ps (late) at SS_eol, 229.5 and
+265.6 ps at TT, and 198.1 and 228.1 ps at FF_eol. For ``hclk`` the figures
+are 190.2 and 220.1, 135.1 and 155.9, and 117.2 and 134.7 ps.
+
+.. table:: Port budgets, chip side
+
+   ===========================================  ===========  ============  =====================
+   Ports                                        Input delay  Output delay  Clock
+   ===========================================  ===========  ============  =====================
+   ``coded_`` inputs                            400 ps                     ``clk``
+   ``coded_ready``                                           500 ps        ``clk``
+   ``precoder_ready``                           400 ps                     ``clk``
+   ``precoder_`` outputs                                     500 ps        ``clk``
+   ``ahb_`` ports                               1.1 ns       1.1 ns        ``hclk`` (2.5 ns)
+   ``scan_in``, ``scan_out`` in ``shift``       4 ns         4 ns          the chain's clock
+   ``rst_n``, ``hresetn``                       1 ns                       none (maximum delay)
+   ===========================================  ===========  ============  =====================
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's analysis and
+each output loads 5 fF, so a stronger load or a weaker driver at chip level
+must be timed again. Any skew between your registers and the block's mean
+arrival comes out of your budget.
 
 
 Test
 ----
 
-The block is full scan, with clock gating. It has 36 scan chains on
-``scan_in[35:0]`` and ``scan_out[35:0]``. Chains 0 to 31 lie in the
-partitions, chains 32 to 34 in the top's ``clk`` logic and chain 35 in its
-``hclk`` logic, and no chain crosses a clock domain. To shift, hold
-``scan_en`` and ``test_mode`` high and run both clocks at 100 MHz. The scan
-ports are budgeted at 4 ns each way in ``shift``. ``test_mode`` bypasses the
-reset synchronizers, so both resets are controlled straight from their ports
-during test. In ``func`` hold both low, and ``scan_out`` is then 0.
+The block is full scan, with clock gating, and has 36 scan chains on
+``scan_in[35:0]`` and ``scan_out[35:0]``. Bit 8p + c is chain c of partition p,
+and bits 32 to 35 are the top's own chains. No chain crosses a clock domain.
 
-Only the ``func`` and ``shift`` modes are constrained and signed off. A
-capture at speed is not part of the block's sign-off.
+.. table:: Scan chains
 
-The block has no memory built-in self-test, and scan does not test the SRAM
-macros.
+   =============  ===========  ======  ============================================
+   Chains         Clock        Length  Ports
+   =============  ===========  ======  ============================================
+   8p to 8p + 6   ``clk``      378     Partition 0 and 1 north, 2 and 3 south
+   8p + 7         ``clk``      371     With the other chains of the partition
+   32 and 33      ``clk``      2,291   North, in the spine
+   34             ``clk``      2,289   North, in the spine
+   35             ``hclk``     102     North, in the spine
+   =============  ===========  ======  ============================================
+
+.. table:: Test controls by mode
+
+   =========  ===========  =============  ======================  =============================
+   Mode       ``scan_en``  ``test_mode``  Clocks                  ``scan_out``
+   =========  ===========  =============  ======================  =============================
+   ``func``   0            0              1.0 GHz and 400 MHz     Held at 0
+   ``shift``  1            1              Both at 100 MHz         Chain data, 4 ns budget
+   =========  ===========  =============  ======================  =============================
+
+The top's chains are six times as long as a partition's, so a full load takes
+2,291 shift cycles, 22.9 us at 100 MHz. ``test_mode`` bypasses the reset
+synchronizers, so both resets act straight from their ports during test. Only
+``func`` and ``shift`` are constrained and signed off. A capture at speed is
+not part of the block's sign-off. The block has no memory built-in self-test,
+and scan does not test the SRAM macros.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their routed layouts
+with the installed tools. Its targets ``handoff-partition`` and
+``handoff-top`` write them to ``build/tone_partition/handoff`` and
+``build/tone_mapper/handoff``. ``make handoff-check`` then reads them back.
+The README states whether the block is signed off.
+
+.. table:: Views of each level (LEVEL is ``tone_partition`` or ``tone_mapper``)
+
+   =============================  ===================================================================
+   File                           Content
+   =============================  ===================================================================
+   ``LEVEL.gds``                  Layout, with the SRAM macros as black boxes
+   ``LEVEL.lef``                  Abstract with pins, obstructions and the supply pins
+   ``LEVEL_CORNER.lib``           Timing view in ``func`` at SS_eol, TT and FF_eol
+   ``LEVEL.v``                    Netlist for simulation, without tap, fill and decap cells
+   ``LEVEL_physical.v``           Netlist for LVS, with every cell and the supply connections
+   ``LEVEL_CORNER.spef``          Extracted parasitics at SS_eol, TT and FF_eol
+   ``LEVEL_func.sdc``             Constraints of ``func`` as the timer read them
+   ``LEVEL_shift.sdc``            Constraints of ``shift`` as the timer read them
+   ``contents.sha256``            Checksums of the files above
+   =============================  ===================================================================
+
+The Liberty views describe ``func``. The ``shift`` timing is carried either by
+a view of its own or by the ``func`` view, with the reason stated beside it in
+the hand-off. The top's SPEF covers the top's own nets. To time the block
+flat, read the partition's SPEF once for each instance with ``read_spef -path
+u_partitionN`` (N from 0 to 3) beside the top's.
+
+``make handoff-check`` makes two checks. The boundary check reads the LEF and
+Liberty views back and compares every port's slack with the routed layout's
+own port slacks. The SDC check reads each SDC back and compares it with the
+constraints that the layout was timed with.
+
+What the views leave out:
+
+* The SRAM macros have typical timing views only. Every figure through them is
+  an estimate, timed with a 10% derate for the typical view and the 6% aging on
+  top of it for late paths.
+* The GDS holds the SRAM macros as black boxes, because the PDK draws no
+  layout for them. The PDK's simulation models of the macros are not usable
+  (a write is ORed into the old word, and a disabled read gives X), so simulate
+  the netlists with the project's own macro models, which the testbench uses.
+* The sign-off DRC runs the PDK's deck on a sample of the die's windows, not on
+  the whole die.
+* The PDK gives one set of extraction rules, so the three SPEF files of a level
+  hold the same resistance and capacitance. Each corner still has its own file
+  for ``read_spef -corner``.
+* The SDC files and the Liberty views are in ps and fF.

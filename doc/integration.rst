@@ -194,8 +194,8 @@ Every register of a clock is reached from its one port, so the chip's tree
 adds no skew inside the block. Between the chip's registers and the block's,
 the skew counts against the chip's share of the port budgets (see Port
 budgets). Balance the chip's tree so that your interface registers are
-clocked about one mean insertion (see Port budgets) after the edge at the
-block's clock port.
+clocked one mean insertion (see Port budgets) after the edge at the block's
+clock port.
 
 
 Resets
@@ -241,10 +241,10 @@ time that your logic may use before the block's input, and the output delay
 the time that it needs after the block's output. Every budget counts from the
 mean clock arrival at the block's own registers, not from the edge at the
 clock port, and the constraints refer each delay to that mean at every
-corner. For orientation, the top's ``clk`` registers have a
-mean arrival of 325.6 ps (early) and 378.4 ps (late) at SS_eol, 229.5 and
-265.6 ps at TT, and 198.1 and 228.1 ps at FF_eol. For ``hclk`` the figures
-are 190.2 and 220.1, 135.1 and 155.9, and 117.2 and 134.7 ps.
+corner. The sign-off clock check puts that mean at 352.9 ps for
+``clk`` and 209.6 ps for ``hclk`` at SS_eol, 248.6 and 149.3 ps at TT, and
+214.1 and 129.4 ps at FF_eol, and finds every register on a port path within
+17.1 ps of the mean (limit 50 ps for ``clk`` and 125 ps for ``hclk``).
 
 .. table:: Port budgets, chip side
 

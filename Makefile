@@ -363,30 +363,96 @@ cts-partition: $(PARTITION)/cts/design.odb
 route-partition: $(PARTITION)/route/design.odb
 final-partition: $(PARTITION)/final/tone_partition.gds $(PARTITION)/final/layout.png
 
-# Partition hand-off
-# The layout, its abstract, the views and parasitics of every corner, the netlists and the constraints of each
-# mode, all from the routed partition. The flat timing of the top reads the same parasitics.
+# Hand-off of both levels
+# Each level's hand-off folder holds its layout, abstract, timing views and parasitics of every corner, its netlists
+# and the constraints of each mode, all from the routed layout, with the checksums of every file. The work of the
+# stages stays in their own folders. The flat timing of the top reads the partition's parasitics.
 
-.PHONY: handoff-partition trunk-layers
+.PHONY: handoff handoff-partition handoff-top trunk-layers
 
-HANDOFF := $(PARTITION)/handoff
 HANDOFF_CORNERS := SS_eol TT FF_eol
+HANDOFF_MODES := func shift
 
-$(HANDOFF)/inputs.sha: $(PARTITION)/final/design.odb $(PARTITION_COMMON) flow/tone_partition/handoff.tcl FORCE
+# $(1) folder; list every other file of the folder in its checksums
+define seal_handoff
+	cd $(1) && find . -maxdepth 1 -type f ! -name contents.sha256 -printf '%f\n' | LC_ALL=C sort \
+	  | xargs sha256sum > contents.sha256
+	@echo "handoff: wrote $$(wc -l < $(1)/contents.sha256) files and their checksums to $(1)"
+endef
+
+handoff: handoff-partition handoff-top
+
+# Partition
+
+PARTITION_HANDOFF := $(PARTITION)/handoff
+
+PARTITION_TIMED_SPEF := $(foreach corner,SS_eol FF_eol,$(PARTITION)/abstract/tone_partition_$(corner).spef)
+
+$(PARTITION)/abstract/tone_partition_TT.lib $(PARTITION_TIMED_SPEF): $(PARTITION)/abstract/tone_partition.lef ;
+
+# The constraints are timed on the parasitics that the views hand off
+$(PARTITION)/constraints/inputs.sha: $(PARTITION)/final/design.odb $(PARTITION_COMMON) flow/lib/layout.tcl \
+    $(PARTITION_TIMED_SPEF) flow/tone_partition/handoff.tcl FORCE
 	$(call digest,$(PARTITION_ENV))
 
-$(HANDOFF)/tone_partition_func.sdc: $(HANDOFF)/inputs.sha
-	$(call run_stage,tone_partition,handoff,flow/tone_partition/handoff.tcl,$(PARTITION_ENV) FLOW_MODE=shift,shift)
-	$(call run_stage,tone_partition,handoff,flow/tone_partition/handoff.tcl,$(PARTITION_ENV) FLOW_MODE=func,func)
+$(PARTITION)/constraints/tone_partition_func.sdc: $(PARTITION)/constraints/inputs.sha
+	$(call run_stage,tone_partition,constraints,flow/tone_partition/handoff.tcl,$(PARTITION_ENV) FLOW_MODE=shift,shift)
+	$(call run_stage,tone_partition,constraints,flow/tone_partition/handoff.tcl,$(PARTITION_ENV) FLOW_MODE=func,func)
 
-handoff-partition: $(HANDOFF)/tone_partition_func.sdc $(PARTITION)/final/tone_partition.gds \
+handoff-partition: $(PARTITION)/constraints/tone_partition_func.sdc $(PARTITION)/final/tone_partition.gds \
     $(PARTITION)/abstract/tone_partition.lef
 	@test "$(ABSTRACT_SOURCE)" = final || { echo "handoff: FAIL, views from $(ABSTRACT_SOURCE) are no hand-off"; false; }
-	cp $(PARTITION)/final/tone_partition.gds $(PARTITION)/abstract/tone_partition.lef $(HANDOFF)/
+	rm -rf $(PARTITION_HANDOFF) && mkdir -p $(PARTITION_HANDOFF)
+	cp $(PARTITION)/final/tone_partition.gds $(PARTITION)/abstract/tone_partition.lef $(PARTITION_HANDOFF)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(PARTITION)/abstract/tone_partition_$(corner),.lib .spef)) \
-	  $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum tone_partition* > contents.sha256
-	@echo "handoff: wrote $$(wc -l < $(HANDOFF)/contents.sha256) files to $(HANDOFF)"
+	  $(PARTITION_HANDOFF)/
+	cp $(addprefix $(PARTITION)/constraints/tone_partition,.v _physical.v $(HANDOFF_MODES:%=_%.sdc)) $(PARTITION_HANDOFF)/
+	$(call seal_handoff,$(PARTITION_HANDOFF))
+
+# Top
+# The top's views are written in one session for each mode and corner, because its constraints hold scan_en and
+# test_mode in each mode. They are timed with the partition views of the same corner.
+
+TOP_HANDOFF := $(TOP)/handoff
+TOP_HANDOFF_INPUTS := $(TOP)/final/design.odb $(TOP_LAYOUT) $(PARTITION)/abstract/tone_partition_TT.lib \
+                      flow/tone_mapper/handoff.tcl
+
+# $(1) mode, $(2) corner
+top_view = $(call run_stage,tone_mapper,views,flow/tone_mapper/handoff.tcl,$(TOP_ENV) FLOW_STEP=views \
+             FLOW_MODE=$(1) FLOW_CORNER=$(2),$(1)_$(2))
+
+$(TOP)/views/inputs.sha: $(TOP_HANDOFF_INPUTS) FORCE
+	$(call digest,$(TOP_ENV))
+
+$(TOP)/views/tone_mapper.lef: $(TOP)/views/inputs.sha
+	$(call top_view,shift,TT)
+	$(call top_view,shift,FF_eol)
+	$(call top_view,shift,SS_eol)
+	$(call top_view,func,TT)
+	$(call top_view,func,FF_eol)
+	$(call top_view,func,SS_eol)
+
+TOP_TIMED_SPEF := $(foreach corner,SS_eol FF_eol,$(TOP)/views/tone_mapper_$(corner).spef)
+
+$(TOP_TIMED_SPEF): $(TOP)/views/tone_mapper.lef ;
+
+$(TOP)/constraints/inputs.sha: $(TOP_HANDOFF_INPUTS) $(TOP_TIMED_SPEF) FORCE
+	$(call digest,$(TOP_ENV))
+
+$(TOP)/constraints/tone_mapper_func.sdc: $(TOP)/constraints/inputs.sha
+	$(call run_stage,tone_mapper,constraints,flow/tone_mapper/handoff.tcl,$(TOP_ENV) FLOW_STEP=constraints \
+	  FLOW_MODE=shift,shift)
+	$(call run_stage,tone_mapper,constraints,flow/tone_mapper/handoff.tcl,$(TOP_ENV) FLOW_STEP=constraints \
+	  FLOW_MODE=func,func)
+
+handoff-top: $(TOP)/views/tone_mapper.lef $(TOP)/constraints/tone_mapper_func.sdc $(TOP)/final/tone_mapper.gds
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	cp $(TOP)/final/tone_mapper.gds $(TOP)/views/tone_mapper.lef $(TOP_HANDOFF)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(TOP)/views/tone_mapper_,$(corner).lib shift_$(corner).lib \
+	  $(corner).spef)) $(TOP_HANDOFF)/
+	cp $(addprefix $(TOP)/constraints/tone_mapper,.v _physical.v _spef_paths.txt $(HANDOFF_MODES:%=_%.sdc)) \
+	  $(TOP_HANDOFF)/
+	$(call seal_handoff,$(TOP_HANDOFF))
 
 # Clock trunk wire by layer of each routed level, from what is built
 TRUNK_REPORTS := $(BUILD)/trunk_layers

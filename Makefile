@@ -454,6 +454,43 @@ handoff-top: $(TOP)/views/tone_mapper.lef $(TOP)/constraints/tone_mapper_func.sd
 	  $(TOP_HANDOFF)/
 	$(call seal_handoff,$(TOP_HANDOFF))
 
+# Hand-off checks
+# Each check reads a level's hand-off folder back in fresh timing sessions and ends with one PASS or FAIL line. The
+# boundary check times the level's abstract and views in a netlist that holds the level as one macro, against the
+# routed netlist and parasitics with the committed constraints. The constraints check times the hand-off constraints
+# on the hand-off netlist and parasitics against what the stage that wrote them recorded.
+
+.PHONY: handoff-check handoff-selftest
+
+HANDOFF_CHECKS := $(BUILD)/handoff_check
+HANDOFF_CHECK := python3 scripts/handoff_check.py --timer $(PNR) --threads $(THREADS)
+PARTITION_CHECK_LIBS := --liberty "SS_eol=$(SLOW_LIBS) $(KIT_LIB_DIR)/fakeram_256x64.lib" \
+                        --liberty "FF_eol=$(FAST_LIBS) $(KIT_LIB_DIR)/fakeram_256x64.lib"
+TABLE_LIBS := $(KIT_LIB_DIR)/fakeram7_256x32.lib $(KIT_LIB_DIR)/fakeram7_64x28.lib
+TOP_CHECK_LIBS := $(foreach corner,SS_eol FF_eol,--liberty "$(corner)=$(if $(filter SS_eol,$(corner)),$(SLOW_LIBS),$(FAST_LIBS)) \
+                    $(TABLE_LIBS) $(PARTITION_HANDOFF)/tone_partition_$(corner).lib")
+PARTITION_CHECK := --level tone_partition --handoff $(PARTITION_HANDOFF) $(PARTITION_CHECK_LIBS)
+TOP_CHECK := --level tone_mapper --handoff $(TOP_HANDOFF) $(TOP_CHECK_LIBS)
+
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(HANDOFF_CHECK) boundary $(PARTITION_CHECK) --constraints $(PARTITION_SDC) \
+	  --work $(HANDOFF_CHECKS)/boundary_tone_partition || status=1; \
+	$(HANDOFF_CHECK) boundary $(TOP_CHECK) --constraints $(TOP_SDC) --mode-views \
+	  --work $(HANDOFF_CHECKS)/boundary_tone_mapper || status=1; \
+	$(HANDOFF_CHECK) constraints $(PARTITION_CHECK) --recorded $(PARTITION)/constraints \
+	  --work $(HANDOFF_CHECKS)/constraints_tone_partition || status=1; \
+	$(HANDOFF_CHECK) constraints $(TOP_CHECK) --recorded $(TOP)/constraints \
+	  --work $(HANDOFF_CHECKS)/constraints_tone_mapper || status=1; \
+	exit $$status
+
+# Show that each check fails on a bad input: the slow view read as the fast one, and constraints without one port's
+# input delay
+handoff-selftest: handoff
+	$(HANDOFF_CHECK) selftest $(PARTITION_CHECK) --constraints $(PARTITION_SDC) --recorded $(PARTITION)/constraints \
+	  --work $(HANDOFF_CHECKS)/selftest
+
 # Clock trunk wire by layer of each routed level, from what is built
 TRUNK_REPORTS := $(BUILD)/trunk_layers
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

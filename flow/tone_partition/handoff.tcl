@@ -28,7 +28,19 @@ set_propagated_clock [all_clocks]
 read_view_parasitics $timing_corners
 
 # Write the constraints as read, without the sign-off helper that the committed file sources
-write_sdc -digits 3 [file join $flow::stage_dir ${design}_$handoff_mode.sdc]
+set handoff_sdc [file join $flow::stage_dir ${design}_$handoff_mode.sdc]
+write_sdc -digits 3 $handoff_sdc
+
+# Drop the library name of the port drivers, which the timer takes from the slow corner and which would stop the
+# file at every other corner
+set stream [open $handoff_sdc]
+set text [read $stream]
+close $stream
+set drivers [regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text]
+set stream [open $handoff_sdc w]
+puts -nonewline $stream $text
+close $stream
+puts "flow: wrote $handoff_sdc with $drivers port drivers free of a corner's library"
 
 # Record the worst slack of each corner, which the constraints check reads back
 set stream [open [file join $flow::stage_dir slack_$handoff_mode.txt] w]
@@ -39,6 +51,18 @@ foreach timing_corner $timing_corners {
   puts $stream "$timing_corner setup [format %.3f $setup] hold [format %.3f $hold]"
   puts "flow: $handoff_mode at $timing_corner, worst setup slack [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 }
+
+# Count the ports that reach a setup and a hold check, which a lost port delay changes
+set timed {max 0 min 0}
+foreach port [get_ports *] {
+  foreach side {max min} {
+    set slack [get_property $port slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      dict incr timed $side
+    }
+  }
+}
+puts $stream "ports setup [dict get $timed max] hold [dict get $timed min]"
 close $stream
 
 # Write the netlists once, with and without the physical cells

@@ -472,9 +472,21 @@ TOP_CHECK_LIBS := $(foreach corner,SS_eol FF_eol,--liberty "$(corner)=$(if $(fil
 PARTITION_CHECK := --level tone_partition --handoff $(PARTITION_HANDOFF) $(PARTITION_CHECK_LIBS)
 TOP_CHECK := --level tone_mapper --handoff $(TOP_HANDOFF) $(TOP_CHECK_LIBS)
 
+# The abstract and layout are read with the Python that has the layout viewer's module
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ROUTING_LAYERS := M1 M2 M3 M4 M5 M6
+
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
+	$(LAYOUT_PYTHON) scripts/handoff_check.py contents $(PARTITION_CHECK) --layout-def $(PARTITION)/final/design.def \
+	  --supply-layers M6 --obstructed-layers $(ROUTING_LAYERS) --black-boxes 'fakeram_256x64' \
+	  --expect-cell fakeram_256x64=8 --work $(HANDOFF_CHECKS)/contents_tone_partition || status=1; \
+	$(LAYOUT_PYTHON) scripts/handoff_check.py contents $(TOP_CHECK) --layout-def $(TOP)/final/design.def \
+	  --supply-layers M9 --obstructed-layers $(ROUTING_LAYERS) M7 M8 M9 --bumps $(TOP)/final/power_sources.toml \
+	  --black-boxes 'fakeram.*' --expect-cell tone_partition=4 --expect-cell fakeram_256x64=8 \
+	  --expect-cell fakeram7_256x32=3 --expect-cell fakeram7_64x28=1 \
+	  --work $(HANDOFF_CHECKS)/contents_tone_mapper || status=1; \
 	$(HANDOFF_CHECK) boundary $(PARTITION_CHECK) --constraints $(PARTITION_SDC) \
 	  --work $(HANDOFF_CHECKS)/boundary_tone_partition || status=1; \
 	$(HANDOFF_CHECK) boundary $(TOP_CHECK) --constraints $(TOP_SDC) --mode-views \
@@ -485,10 +497,11 @@ handoff-check: handoff
 	  --work $(HANDOFF_CHECKS)/constraints_tone_mapper || status=1; \
 	exit $$status
 
-# Show that each check fails on a bad input: the slow view read as the fast one, and constraints without one port's
-# input delay
+# Show that each check fails on a bad input: the slow view read as the fast one, constraints without one port's
+# input delay, and an abstract with a pin off the outline
 handoff-selftest: handoff
 	$(HANDOFF_CHECK) selftest $(PARTITION_CHECK) --constraints $(PARTITION_SDC) --recorded $(PARTITION)/constraints \
+	  --layout-def $(PARTITION)/final/design.def --supply-layers M6 --obstructed-layers $(ROUTING_LAYERS) \
 	  --work $(HANDOFF_CHECKS)/selftest
 
 # Clock trunk wire by layer of each routed level, from what is built

@@ -324,6 +324,27 @@ def selftest(args):
     failures, _ = constraints(args)
     outcomes.append(("constraints check on an SDC without one set_input_delay", failures))
 
+    # An abstract with one signal pin moved off the outline
+    if args.layout_def:
+        lef_path = handoff_file(args, f"{args.level}.lef")
+        moved = os.path.join(work, "moved_pin")
+        os.makedirs(moved, exist_ok=True)
+        with open(lef_path) as handle:
+            text = handle.read()
+        text, count = re.subn(r"(PIN clk\b.*?RECT\s+)0 (\S+) (\S+)",
+                              lambda match: f"{match.group(1)}1.0 {match.group(2)} {float(match.group(3)) + 1.0:.3f}",
+                              text, count=1, flags=re.S)
+        if count != 1:
+            raise CheckError(f"{lef_path} has no clk pin shape on the west edge to move")
+        with open(os.path.join(moved, f"{args.level}.lef"), "w") as handle:
+            handle.write(text)
+        say("moved the clk pin of the abstract 1 um into the level")
+        original = args.handoff
+        args.handoff = moved
+        failures = check_abstract(args, read_def(args.layout_def))
+        args.handoff = original
+        outcomes.append(("contents check on an abstract with a pin off the outline", failures))
+
     missed = []
     for name, failures in outcomes:
         if failures:
@@ -357,10 +378,188 @@ def verify_contents(args):
     return failures
 
 
+# Abstract and layout read-back
+
+def read_def(path):
+    die = None
+    pins = {}
+    keepouts = []
+    components = 0
+    section = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "DIEAREA":
+                die = tuple(int(fields[index]) for index in (2, 3, 6, 7))
+            elif fields[0] in ("PINS", "COMPONENTS", "BLOCKAGES") and section is None:
+                section = fields[0]
+            elif fields[0] == "END" and len(fields) > 1 and fields[1] == section:
+                section = None
+            elif section == "COMPONENTS" and fields[0] == "-":
+                components += 1
+            elif section == "PINS":
+                if fields[0] == "-":
+                    pin = fields[1]
+                    pins[pin] = set()
+                elif "LAYER" in fields:
+                    pins[pin].add(fields[fields.index("LAYER") + 1])
+            elif section == "BLOCKAGES" and fields[:2] == ["-", "LAYER"] and "RECT" in fields:
+                at = fields.index("RECT")
+                keepouts.append((fields[2], tuple(int(fields[at + offset]) for offset in (2, 3, 6, 7))))
+    if die is None or not pins or not components:
+        raise CheckError(f"cannot read the die, pins or components of {path}")
+    return {"die": die, "pins": pins, "keepouts": keepouts, "components": components}
+
+
+def read_lef(path, design):
+    pins = {}
+    obstructions = {}
+    size = None
+    target = None
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.replace(";", " ").split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "SIZE":
+                size = (float(fields[1]), float(fields[3]))
+            elif fields[0] == "PIN":
+                target = pins.setdefault(fields[1], {"use": None, "shapes": []})
+            elif fields[0] == "USE" and isinstance(target, dict):
+                target["use"] = fields[1]
+            elif fields[0] == "OBS":
+                target = obstructions
+            elif fields[0] == "END" and len(fields) > 1 and fields[1] in pins:
+                target = None
+            elif fields[0] == "LAYER":
+                layer = fields[1]
+            elif fields[0] == "RECT":
+                box = (layer,) + tuple(float(value) for value in fields[1:5])
+                if isinstance(target, dict) and "shapes" in target:
+                    target["shapes"].append(box)
+                elif target is obstructions:
+                    obstructions.setdefault(layer, []).append(box[1:])
+                else:
+                    raise CheckError(f"{path}: a rectangle outside any pin or obstruction")
+    if size is None or not pins:
+        raise CheckError(f"cannot read the size or pins of {design} in {path}")
+    return {"size": size, "pins": pins, "obstructions": obstructions}
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def check_abstract(args, layout):
+    failures = []
+    lef = read_lef(handoff_file(args, f"{args.level}.lef"), args.level)
+    die = tuple(value / 1000.0 for value in layout["die"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(lef["size"][0] - width) > 0.001 or abs(lef["size"][1] - height) > 0.001:
+        failures.append(f"the abstract is {lef['size'][0]} x {lef['size'][1]} um, the layout {width} x {height} um")
+
+    # Signal pins on the outline, on the layer of the layout's pin
+    signals = 0
+    for name, pin in lef["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        signals += 1
+        layers = {shape[0] for shape in pin["shapes"]}
+        if name not in layout["pins"]:
+            failures.append(f"pin {name} is not a pin of the layout")
+        elif layers != layout["pins"][name]:
+            failures.append(f"pin {name} lies on {sorted(layers)}, in the layout on {sorted(layout['pins'][name])}")
+        for _, x1, y1, x2, y2 in pin["shapes"]:
+            if not (min(x1, y1) < 0.001 or x2 > width - 0.001 or y2 > height - 0.001):
+                failures.append(f"pin {name} has a shape off the outline at {x1} {y1}")
+    missing = {name for name in layout["pins"] if name not in ("VDD", "VSS")} - set(lef["pins"])
+    failures += [f"pin {name} of the layout is missing from the abstract" for name in sorted(missing)]
+
+    # Supply pins on the layer where the grid is joined from outside
+    for net in ("VDD", "VSS"):
+        pin = lef["pins"].get(net)
+        if pin is None or not pin["shapes"]:
+            failures.append(f"no {net} pin in the abstract")
+            continue
+        layers = {shape[0] for shape in pin["shapes"]}
+        if layers != set(args.supply_layers):
+            failures.append(f"{net} pins lie on {sorted(layers)}, expected {args.supply_layers}")
+        say(f"{net}: {len(pin['shapes'])} pin shapes on {', '.join(sorted(layers))}")
+
+    # Bump feed points on a pin of their own net
+    if args.bumps:
+        with open(args.bumps) as handle:
+            text = handle.read()
+        for net, body in re.findall(r"sources\.(\w+)\s*=\s*\[(.*?)\n\]", text, re.S):
+            points = [(layer, float(x), float(y)) for layer, x, y in
+                      re.findall(r'\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]', body)]
+            shapes = lef["pins"].get(net, {"shapes": []})["shapes"]
+            outside = [point for point in points if not any(
+                layer == point[0] and x1 <= point[1] <= x2 and y1 <= point[2] <= y2
+                for layer, x1, y1, x2, y2 in shapes)]
+            failures += [f"the {net} bump point {point} lies on no {net} pin" for point in outside]
+            say(f"{net}: {len(points) - len(outside)} of {len(points)} bump feed points on its pins")
+            if not points:
+                failures.append(f"no {net} bump points in {args.bumps}")
+
+    # Obstructions on every layer the level uses, and none over the keep-out
+    obstructed = set(lef["obstructions"])
+    for layer in args.obstructed_layers:
+        if layer not in obstructed:
+            failures.append(f"no obstruction on {layer}")
+    for layer, box in layout["keepouts"]:
+        keepout = tuple(value / 1000.0 for value in box)
+        for obstruction in lef["obstructions"].get(layer, []):
+            if overlaps(obstruction, keepout):
+                failures.append(f"the obstruction {obstruction} on {layer} covers the keep-out {keepout}")
+        say(f"keep-out {keepout} free on {layer}")
+    say(f"abstract: {width:.3f} x {height:.3f} um, {signals} signal pins, obstructions on {', '.join(sorted(obstructed))}")
+    return failures
+
+
+def check_layout(args, layout):
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise CheckError("this Python has no klayout module")
+    failures = []
+    gds = db.Layout()
+    gds.read(handoff_file(args, f"{args.level}.gds"))
+    top = gds.cell(args.level)
+    if top is None:
+        raise CheckError(f"the GDS has no cell {args.level}")
+    instances = sum(1 for instance in top.each_inst() if not gds.cell(instance.cell_index).name.startswith("VIA"))
+    if instances != layout["components"]:
+        failures.append(f"the GDS places {instances} cell instances in {args.level}, the layout has "
+                        f"{layout['components']} components")
+    say(f"GDS: {instances} cell instances in {args.level}, the layout has {layout['components']} components")
+    empty = sorted(cell.name for cell in gds.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
+    unexpected = [name for name in empty if not re.fullmatch(args.black_boxes, name)]
+    say(f"GDS: black boxes without drawn layout: {', '.join(empty) or 'none'}")
+    failures += [f"{name} has no layout in the GDS" for name in unexpected]
+    for name, count in (entry.split("=") for entry in args.expect_cell):
+        cell = gds.cell(name)
+        placed = 0 if cell is None else sum(1 for _ in cell.each_parent_inst())
+        if placed != int(count):
+            failures.append(f"the GDS places {placed} copies of {name}, expected {count}")
+        say(f"GDS: {placed} copies of {name}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views of a level back in fresh timing sessions")
-    parser.add_argument("check", choices=["boundary", "constraints", "selftest"])
-    parser.add_argument("--timer", required=True, help="the timing executable")
+    parser.add_argument("check", choices=["contents", "boundary", "constraints", "selftest"])
+    parser.add_argument("--timer", help="the timing executable")
+    parser.add_argument("--layout-def", help="the routed DEF of the level")
+    parser.add_argument("--supply-layers", nargs="+", default=[])
+    parser.add_argument("--obstructed-layers", nargs="+", default=[])
+    parser.add_argument("--bumps", help="the bump feed points that the layout stage wrote")
+    parser.add_argument("--black-boxes", default="", help="pattern of the cells that may have no layout")
+    parser.add_argument("--expect-cell", action="append", default=[], help="CELL=COUNT placed in the GDS")
     parser.add_argument("--level", required=True)
     parser.add_argument("--handoff", required=True, help="the level's hand-off folder")
     parser.add_argument("--constraints", help="the level's committed constraints")
@@ -378,9 +577,19 @@ def main():
     if os.path.isdir(args.work):
         shutil.rmtree(args.work)
 
-    name = {"boundary": "BOUNDARY", "constraints": "SDC", "selftest": "SELFTEST"}[args.check]
+    name = {"contents": "CONTENTS", "boundary": "BOUNDARY", "constraints": "SDC", "selftest": "SELFTEST"}[args.check]
     try:
-        if args.check == "boundary":
+        if args.check != "contents" and not args.timer:
+            raise CheckError("--timer is needed")
+        if args.check == "contents":
+            if not args.layout_def:
+                raise CheckError("--layout-def is needed")
+            failures = verify_contents(args)
+            layout = read_def(args.layout_def)
+            failures += check_abstract(args, layout)
+            failures += check_layout(args, layout)
+            summary = f"{len(os.listdir(args.handoff)) - 1} files and their checksums, abstract and layout read back"
+        elif args.check == "boundary":
             if not args.constraints:
                 raise CheckError("--constraints is needed")
             failures = verify_contents(args)

@@ -18,7 +18,8 @@ TOP_NETLIST ?= $(SYNTH_DIR)/tone_mapper/synth.v
 export FLOW_THREADS := $(THREADS)
 export FLOW_LIB_DIR := $(abspath $(KIT_LIB_DIR))
 
-FLOW_LIBRARY := $(filter-out flow/lib/image.tcl flow/lib/abstract.tcl flow/lib/layout.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIBRARY := $(filter-out flow/lib/image.tcl flow/lib/abstract.tcl flow/lib/layout.tcl flow/lib/route.tcl,\
+                  $(wildcard flow/lib/*.tcl))
 SCAN_LIBRARY := $(wildcard flow/scan/*.tcl)
 GRADED := $(KIT_DIR)/graded
 
@@ -319,7 +320,7 @@ ci:
 
 .PHONY: cts-partition route-partition final-partition
 
-PARTITION_LAYOUT := $(PARTITION_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl
+PARTITION_LAYOUT := $(PARTITION_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl flow/lib/route.tcl
 
 $(PARTITION)/cts/inputs.sha: $(PARTITION)/detail_place/design.odb $(PARTITION_LAYOUT) \
     flow/tone_partition/clock.tcl FORCE
@@ -531,7 +532,8 @@ trunk-layers:
 
 .PHONY: cts-top global-route-top route-top eco-top final-top
 
-TOP_LAYOUT := $(TOP_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl $(PARTITION)/abstract/tone_partition_FF_eol.lib
+TOP_LAYOUT := $(TOP_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl flow/lib/route.tcl \
+              $(PARTITION)/abstract/tone_partition_FF_eol.lib
 TOP_LAYOUT_ENV := $(TOP_ENV) FLOW_HOOKS=$(abspath tools/hooks)
 
 $(PARTITION)/abstract/tone_partition_FF_eol.lib: $(PARTITION)/abstract/tone_partition.lef ;
@@ -550,7 +552,8 @@ $(TOP)/global_route/inputs.sha: $(TOP)/cts/design.odb $(TOP_LAYOUT) flow/tone_ma
 $(TOP)/global_route/design.odb: $(TOP)/global_route/inputs.sha
 	$(call run_stage,tone_mapper,global_route,flow/tone_mapper/route.tcl,$(TOP_LAYOUT_ENV) FLOW_STEP=global_route)
 
-$(TOP)/route/inputs.sha: $(TOP)/global_route/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl FORCE
+$(TOP)/route/inputs.sha: $(TOP)/global_route/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl \
+    tools/hooks/clock_trunks.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
 $(TOP)/route/design.odb: $(TOP)/route/inputs.sha

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join $flow::root flow lib layout.tcl]
+source [file join $flow::root flow lib route.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin_stage eco
 
@@ -52,9 +53,7 @@ foreach inst [$block getInsts] {
 }
 flow::repair_limits $test_controls $test_level
 repair_timing -setup -setup_margin $setup_margin
-flow::read_sdc_checked [flow::setting FLOW_SDC] shift
-repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
-flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+flow::repair_shift_setup [flow::setting FLOW_SDC] $mode $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 flow::repair_limits $test_controls $test_level
 set changed 0
@@ -79,23 +78,10 @@ global_route -end_incremental
 
 # Route the changed nets, then fill the rows again
 set violations_report [file join $flow::stage_dir violations.rpt]
-detailed_route -output_drc $violations_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
+set markers [flow::detailed_route_markers $violations_report M7]
+filler_placement [flow::filler_masters]
 global_connect
 check_placement -verbose
-set markers 0
-if {[file exists $violations_report]} {
-  set stream [open $violations_report]
-  set markers [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-}
-puts "eco: detailed route left $markers violation(s), listed in $violations_report"
 
 # Check, time the new wires and save
 flow::check_supplies

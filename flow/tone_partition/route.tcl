@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join $flow::root flow lib layout.tcl]
+source [file join $flow::root flow lib route.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin_stage route
 
@@ -52,31 +53,14 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
 # Fill the rows before detailed routing, so the router sees the decap cells' metal
-# Each threshold flavour needs fill of its own implant beside it.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
+set fillers [flow::filler_masters]
 filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route in detail and count the markers left
-proc route_in_detail {report} {
-  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
-  set markers 0
-  if {[file exists $report]} {
-    set stream [open $report]
-    set markers [regexp -all -line {^\s*violation type} [read $stream]]
-    close $stream
-  }
-  puts "flow: detailed route left $markers violation(s)"
-  return $markers
-}
+# Route in detail
 set violations_report [file join $flow::stage_dir violations.rpt]
-set markers [route_in_detail $violations_report]
+set markers [flow::detailed_route_markers $violations_report M6]
 
 # Move the clock cells whose pin vias still leave the trunk layers, and route the moved cells' nets again
 # Where trunk nets crowd, as around the output queue's slot gates, one trunk's run on M5 can pass over another
@@ -96,7 +80,7 @@ for {set round 1} {$round <= 2 && $jogged ne ""} {incr round} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  set markers [route_in_detail $violations_report]
+  set markers [flow::detailed_route_markers $violations_report M6]
   set jogged [flow::jogged_clock_cells clk M5 $pin_reach]
 }
 puts "flow: [llength $jogged] clock cell(s) left with pin vias outside M5 and M6"

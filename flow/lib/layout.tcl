@@ -283,13 +283,28 @@ proc flow::cell_fits {inst x y pad rows obstacles held} {
   return 1
 }
 
+# Trunk pins of the other clock cells near a box, as boxes with their nets
+proc flow::trunk_pin_boxes {pins inst box distance} {
+  set boxes {}
+  dict for {other iterms} $pins {
+    if {$other eq $inst || [flow::boxes_near [list [flow::box_of $other]] $box [expr {$distance + 2000}]] eq ""} {
+      continue
+    }
+    foreach iterm $iterms {
+      lappend boxes [list {*}[flow::box_of $iterm] [$iterm getNet]]
+    }
+  }
+  return $boxes
+}
+
 # Move clock cells so that their trunk pins lie clear of the supply straps below the trunks
 # A via stack from a pin near a strap has no room to rise beside it, so the router lands it to one side and jogs on a
 # layer below the trunk layers. The layers given are those whose straps the stacks pass, up to the lowest trunk layer.
 # Each such cell moves to the nearest place where every trunk pin is the margin clear of those straps and of the other
-# trunk nets' routed wires there. Given a list of cells, only those move. All clock cells are locked while the other
-# cells legalize, so that none is pushed back.
-proc flow::clear_clock_pins_of_straps {ports layers margin padding {cells {}}} {
+# trunk nets' routed wires there. Given a list of cells, only those move. Given a pin gap, a cell also moves while a
+# trunk pin of another net on another clock cell lies within that gap of its own trunk pins. All clock cells are locked
+# while the other cells legalize, so that none is pushed back.
+proc flow::clear_clock_pins_of_straps {ports layers margin padding {cells {}} {pin_gap 0}} {
   set block [ord::get_db_block]
   set gap [expr {round($margin * [flow::dbu])}]
   set straps {}
@@ -369,9 +384,11 @@ proc flow::clear_clock_pins_of_straps {ports layers margin padding {cells {}}} {
     }
   }
   set moved 0
+  set apart [expr {round($pin_gap * [flow::dbu])}]
   foreach inst $candidates {
     set iterms [dict get $pins $inst]
-    if {$cells eq "" && [flow::pins_clear $iterms $straps $gap]} {
+    if {$cells eq "" && [flow::pins_clear $iterms $straps $gap]
+        && ($apart == 0 || [flow::pins_clear $iterms [flow::trunk_pin_boxes $pins $inst [flow::box_of $inst] $apart] $apart])} {
       continue
     }
     set here [flow::box_of $inst]
@@ -399,7 +416,8 @@ proc flow::clear_clock_pins_of_straps {ports layers margin padding {cells {}}} {
       set new_orient [lindex [dict get {R0 {R0 MY} MX {MX R180}} [dict get $orient_at $new_y]] $mirrored]
       $inst setOrient $new_orient
       $inst setLocation $new_x $new_y
-      if {[flow::pins_clear $iterms $local_keep_out $gap]} {
+      if {[flow::pins_clear $iterms $local_keep_out $gap]
+          && ($apart == 0 || [flow::pins_clear $iterms [flow::trunk_pin_boxes $pins $inst [flow::box_of $inst] $apart] $apart])} {
         set placed 1
         incr moved
         puts "flow: moved [$inst getName] by [format %.3f [flow::um $dx]] [format %.3f [flow::um $dy]] um"

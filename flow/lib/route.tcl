@@ -173,236 +173,145 @@ proc flow::joined_clock_cells {ports layer} {
   return [dict keys $found]
 }
 
-# Move each given clock cell to the nearest place that stands apart from the other pins of its trunks
-# The distance is one cell of the global route (0.57 um) and a little, so the net takes guides on the trunk layers
-# between the pins. The place must keep the cell's trunk pins clear of the straps as well, and the other cells are
-# legalized around the held clock cells.
-proc flow::spread_clock_cells {cells ports strap_layers margin padding spread} {
+# Trunk nets of some clocks in two halves by the parity of their depth below the port
+# A clock cell's input and output trunks then always fall in different halves.
+proc flow::trunk_halves {ports} {
   set block [ord::get_db_block]
-  set apart [expr {round($spread * [flow::dbu])}]
-  set gap [expr {round($margin * [flow::dbu])}]
-  set straps {}
-  foreach layer $strap_layers {
-    lappend straps {*}[flow::strap_boxes $layer]
-  }
-  set pins {}
+  set halves {0 {} 1 {}}
   foreach port $ports {
-    foreach net [flow::trunk_nets $port] {
+    set depths {}
+    set queue [list [list [[$block findBTerm $port] getNet] 0]]
+    while {$queue ne ""} {
+      lassign [lindex $queue 0] net depth
+      set queue [lrange $queue 1 end]
+      if {[dict exists $depths $net]} {
+        continue
+      }
+      dict set depths $net $depth
       foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-          dict lappend pins $inst $iterm
+        set output [expr {[$iterm isOutputSignal] ? "" : [flow::clock_cell_output $iterm]}]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}]]
         }
       }
     }
-  }
-  set held [dict keys $pins]
-
-  # Collect the rows and what a cell must not overlap
-  set rows {}
-  set orient_at {}
-  foreach row [$block getRows] {
-    lappend rows [flow::box_of $row]
-    dict set orient_at [lindex $rows end 1] [$row getOrient]
-  }
-  set site [[lindex [$block getRows] 0] getSite]
-  set pad [expr {$padding * [$site getWidth]}]
-  set obstacles {}
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed]} {
-      lappend obstacles [flow::box_of $inst]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      lappend obstacles [flow::box_of $blockage]
-    }
-  }
-  set shifts {}
-  for {set sites -30} {$sites <= 30} {incr sites} {
-    for {set rows_across -4} {$rows_across <= 4} {incr rows_across} {
-      set dx [expr {$sites * [$site getWidth]}]
-      set dy [expr {$rows_across * [$site getHeight]}]
-      if {$dx != 0 || $dy != 0} {
-        lappend shifts [list [expr {abs($dx) + abs($dy)}] $dx $dy]
-      }
-    }
-  }
-  set shifts [lsort -integer -index 0 $shifts]
-
-  # Try the nearest places first
-  set moved 0
-  foreach inst $cells {
-    set iterms [dict get $pins $inst]
-    set others {}
-    foreach iterm $iterms {
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other getInst] ne $inst} {
-          lappend others [flow::box_of $other]
-        }
-      }
-    }
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    set mirrored [expr {$orient in {MY R180}}]
-    set placed 0
-    foreach shift $shifts {
-      lassign $shift length dx dy
-      set new_x [expr {$x + $dx}]
-      set new_y [expr {$y + $dy}]
-      if {![dict exists $orient_at $new_y] || ![flow::cell_fits $inst $new_x $new_y $pad $rows $obstacles $held]} {
-        continue
-      }
-      $inst setOrient [lindex [dict get {R0 {R0 MY} MX {MX R180}} [dict get $orient_at $new_y]] $mirrored]
-      $inst setLocation $new_x $new_y
-      set clear [flow::pins_clear $iterms $straps $gap]
-      foreach iterm $iterms {
-        if {[flow::boxes_near $others [flow::box_of $iterm] $apart] ne ""} {
-          set clear 0
-        }
-      }
-      if {$clear} {
-        set placed 1
-        incr moved
-        puts "flow: moved [$inst getName] by [format %.3f [flow::um $dx]] [format %.3f [flow::um $dy]] um"
-        break
-      }
-      $inst setOrient $orient
-      $inst setLocation $x $y
-    }
-    if {!$placed} {
-      puts "flow: found no place for [$inst getName] apart from the other pins of its trunks"
-    }
-  }
-  foreach inst $held {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  return $moved
-}
-
-# Trunk pins of the given cells whose pin vias reach farther out of the pin than the reach allows
-proc flow::jogged_trunk_pins {cells ports layer reach} {
-  set lowest [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
-  set limit [expr {round($reach * [flow::dbu])}]
-  set trunks {}
-  foreach port $ports {
     foreach net [flow::trunk_nets $port] {
-      dict set trunks $net 1
+      dict lappend halves [expr {[dict get $depths $net] % 2}] $net
     }
   }
-  set found {}
-  set shape [odb::dbShape]
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![dict exists $trunks $net] || [$net getWire] eq "NULL"} {
-        continue
-      }
-
-      # Measure the low pieces that lie nearer this pin than any other pin of the net
-      set own [flow::box_of $iterm]
-      set others {}
-      foreach other [$net getITerms] {
-        if {$other ne $iterm} {
-          lappend others [flow::box_of $other]
-        }
-      }
-      set shapes [odb::dbWireShapeItr]
-      $shapes begin [$net getWire]
-      while {[$shapes next $shape]} {
-        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $lowest} {
-          continue
-        }
-        set least ""
-        foreach box [concat [list $own] $others] {
-          lassign $box x1 y1 x2 y2
-          set beyond [expr {max($x1 - [$shape xMin], [$shape xMax] - $x2, $y1 - [$shape yMin], [$shape yMax] - $y2, 0)}]
-          if {$least eq "" || $beyond < $least} {
-            set least $beyond
-            set nearest $box
-          }
-        }
-        if {$nearest eq $own && $least > $limit} {
-          dict set found $iterm 1
-        }
-      }
-    }
-  }
-  return [dict keys $found]
+  return $halves
 }
 
-# Route the nets that hold the tracks over some trunk pins around them first, then route the trunks into the room
-# A stack jogs where other nets, often a clock gate's own output trunk, already hold the M5 and M6 tracks over its
-# pin. Obstructions keep that room while those nets are routed again. The trunks into the pins are routed next, and
-# the trunks out of them last, so that a gate's output cannot take the tracks over its own clock pin again.
-proc flow::route_trunks_last {pins layers room report top_layer} {
+# Pin boxes of some nets on cells and ports, hardened blocks left out
+proc flow::net_pin_boxes {nets} {
+  set boxes {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend boxes [flow::box_of $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Windows of pin-via reach round some pins, each cut back before the midline to any other of the given pins
+# A window that stops a wall's half short of the midline keeps the pieces of one pin's stack out of its neighbour's
+# window, so no piece inside a window lies farther than the reach from its own pin.
+proc flow::via_reach_windows {pins others reach wall} {
+  set grow [expr {round($reach * [flow::dbu])}]
+  set half [expr {round($wall * [flow::dbu] / 2.0)}]
+  set windows {}
+  foreach pin $pins {
+    lassign $pin px1 py1 px2 py2
+    set wx1 [expr {$px1 - $grow}]
+    set wy1 [expr {$py1 - $grow}]
+    set wx2 [expr {$px2 + $grow}]
+    set wy2 [expr {$py2 + $grow}]
+    foreach other [flow::boxes_near $others $pin [expr {2 * $grow}]] {
+      lassign $other qx1 qy1 qx2 qy2
+      if {$other eq $pin} {
+        continue
+      }
+      set gap_x [expr {max($qx1 - $px2, $px1 - $qx2)}]
+      set gap_y [expr {max($qy1 - $py2, $py1 - $qy2)}]
+      if {$gap_x >= $gap_y && $qx1 >= $px2} {
+        set wx2 [expr {min($wx2, ($px2 + $qx1) / 2 - $half)}]
+      } elseif {$gap_x >= $gap_y} {
+        set wx1 [expr {max($wx1, ($qx2 + $px1) / 2 + $half)}]
+      } elseif {$qy1 >= $py2} {
+        set wy2 [expr {min($wy2, ($py2 + $qy1) / 2 - $half)}]
+      } else {
+        set wy1 [expr {max($wy1, ($qy2 + $py1) / 2 + $half)}]
+      }
+    }
+    lappend windows [list $wx1 $wy1 $wx2 $wy2]
+  }
+  return $windows
+}
+
+# Obstruct some layers over the whole die outside the given windows, in bands between the windows' edges
+proc flow::obstruct_outside {windows layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set grow [expr {round($room * [flow::dbu])}]
-  set zones {}
-  set steps {inputs {} outputs {}}
-  foreach iterm $pins {
-    lassign [flow::box_of $iterm] x1 y1 x2 y2
-    set zone [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
-    lappend zones $zone
-    set obstructions {}
-    foreach layer $layers {
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$zone]
-    }
-    dict lappend steps [expr {[$iterm isOutputSignal] ? "outputs" : "inputs"}] [list [$iterm getNet] $obstructions]
+  set die [$block getDieArea]
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    lappend edges [lindex $window 1] [lindex $window 3]
   }
-
-  # Take the wires off every net that crosses the room, the trunks of the pins included
-  set crossing {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
+  set edges [lsort -integer -unique $edges]
+  set obstructions {}
+  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    set y1 [lindex $edges $index]
+    set y2 [lindex $edges [expr {$index + 1}]]
+    set open {}
+    foreach window $windows {
+      if {[lindex $window 1] < $y2 && [lindex $window 3] > $y1} {
+        lappend open [list [lindex $window 0] [lindex $window 2]]
+      }
     }
-    set bounds [$wire getBBox]
-    if {[flow::boxes_near $zones [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] 0] eq ""} {
-      continue
-    }
-    foreach layer $layers {
-      foreach box [flow::wire_boxes [list $net] $layer] {
-        if {[flow::boxes_near $zones $box 0] ne ""} {
-          dict set crossing $net 1
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $open] {
+      lassign $span open_x1 open_x2
+      if {$open_x1 > $x} {
+        foreach layer $layers {
+          lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x $y1 $open_x1 $y2]
         }
       }
+      set x [expr {max($x, $open_x2)}]
     }
-  }
-  foreach net [dict keys $crossing] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "flow: [llength $pins] trunk pin(s) kept free while [dict size $crossing] net(s) route round them"
-  set markers [flow::detailed_route_markers $report $top_layer]
-
-  # Free the room of each step and route its trunks into it
-  dict for {step entries} $steps {
-    if {$entries eq ""} {
-      continue
-    }
-    foreach entry $entries {
-      lassign $entry net obstructions
-      foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {$x < [$die xMax]} {
+      foreach layer $layers {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x $y1 [$die xMax] $y2]
       }
     }
-    puts "flow: routing the trunks of [llength $entries] $step into their room"
-    set markers [flow::detailed_route_markers $report $top_layer]
   }
-  return $markers
+  return $obstructions
 }
 
-# Order database objects by name
-# Their handles name memory addresses, which differ between runs, so a list sorted by handle changes its order.
-proc flow::compare_names {first second} {
-  return [string compare [$first getName] [$second getName]]
+# Markers of a detailed route report that name one of the given nets
+proc flow::markers_of_nets {report nets} {
+  set names {}
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set stream [open $report]
+  set count 0
+  foreach entry [lrange [regexp -all -inline -line {^\s*srcs:.*$} [read $stream]] 0 end] {
+    foreach source [regexp -all -inline {net:\S+} $entry] {
+      if {[dict exists $names [string range $source 4 end]]} {
+        incr count
+        break
+      }
+    }
+  }
+  close $stream
+  return $count
 }

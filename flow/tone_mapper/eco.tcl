@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 flow::repair_limits $test_controls $test_level
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 flow::repair_shift_setup [flow::setting FLOW_SDC] $mode $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 flow::repair_limits $test_controls $test_level
@@ -77,8 +77,33 @@ flow::write_metric eco_cells $changed
 global_route -end_incremental
 
 # Route the changed nets, then fill the rows again
+# The router would route the clock trunks afresh as well and lose the room kept over their pins, so every trunk
+# whose cells are all unchanged stays as it is, held as a special net.
+set kept_trunks {}
+foreach net [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]] {
+  set unchanged 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+      set unchanged 0
+    }
+  }
+  if {$unchanged} {
+    $net setSpecial
+    lappend kept_trunks $net
+  }
+}
+puts "eco: [llength $kept_trunks] clock trunk(s) kept as routed"
 set violations_report [file join $flow::stage_dir violations.rpt]
 set markers [flow::detailed_route_markers $violations_report M7]
+foreach net $kept_trunks {
+  $net clearSpecial
+}
+set jogged [flow::jogged_clock_cells {clk hclk} M6 0.139]
+set joined [flow::joined_clock_cells {clk hclk} M6]
+if {$jogged ne "" || $joined ne ""} {
+  flow::fail "trunk pins jog or join below M6 at [lmap inst [concat $jogged $joined] {$inst getName}]"
+}
 filler_placement [flow::filler_masters]
 global_connect
 check_placement -verbose

@@ -59,8 +59,9 @@ if {$step eq "global_route"} {
   flow::repair_limits $test_controls $test_level
   detailed_placement
 
-  # Move the clock cells that legalization left with a trunk pin near a strap
-  flow::clear_clock_pins_of_straps {clk hclk} $strap_layers $strap_margin $place_pad
+  # Move the clock cells that legalization left with a trunk pin near a strap or near another clock cell's trunk pin
+  set trunk_pin_gap 0.1
+  flow::clear_clock_pins_of_straps {clk hclk} $strap_layers $strap_margin $place_pad {} $trunk_pin_gap
 
   # Route the repaired placement afresh, which takes a second and leaves no detours of an update behind
   set overflow [flow::global_route_overflow $congestion_report $route_iterations]
@@ -137,67 +138,77 @@ if {$step eq "global_route"} {
   read_guides [file join [flow::setting FLOW_BUILD] global_route route.guide]
 
   # Fill the rows before detailed routing, so the router sees the decap cells' metal
-  set fillers [flow::filler_masters]
-  filler_placement $fillers
+  filler_placement [flow::filler_masters]
   global_connect
   check_placement -verbose
 
+  # Route the clock trunks first, one half of the tree at a time, with M2 to M5 closed outside each pin's via reach
+  # The top's lowest trunk layer, M6, runs along the rows, so a clock cell's own output trunk can pass over its input
+  # pin and take the track that the input's stack needs, and the router then lands the stack beside it with a jog
+  # below M6. The partition's M5 runs across the rows and meets this only where another trunk passes. Each pin keeps
+  # a window of the reach that the trunk layer report allows a pin via (0.139 um on M6), cut back short of the
+  # midline to any other trunk pin, and the layers below M6 are closed outside the windows, so no trunk can run
+  # there. The halves split the tree by depth, so that a cell's input and output trunks are never routed together
+  # and one cannot run through the other's window. The second half is routed with every window open, because the
+  # first half's stacks already fill their own. M4 windows are a little wider, because an M4 landing between two
+  # crowded pins otherwise has no room for its spacing to the obstruction. The other nets wait as special nets. Their
+  # port pins on M4 and M5 lie under the obstructions, so the router reports markers against them that it cannot
+  # clear, and these passes show only the markers of the trunks.
+  set trunks [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]]
+  set trunk_pins [flow::net_pin_boxes $trunks]
+  set waiting {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $trunks $net] < 0} {
+      $net setSpecial
+      lappend waiting $net
+    }
+  }
+  set pin_reach 0.139
+  set window_wall 0.02
+  set landing_room 0.03
+  set halves [flow::trunk_halves {clk hclk}]
+  foreach half {0 1} {
+    set resting [dict get $halves [expr {1 - $half}]]
+    foreach net $resting {
+      $net setSpecial
+    }
+    set pins [expr {$half == 0 ? [flow::net_pin_boxes [dict get $halves 0]] : $trunk_pins}]
+    set windows [flow::via_reach_windows $pins $trunk_pins $pin_reach $window_wall]
+    set obstructions [flow::obstruct_outside $windows {M2 M3 M5}]
+    set windows [flow::via_reach_windows $pins $trunk_pins [expr {$pin_reach + $landing_room}] $window_wall]
+    lappend obstructions {*}[flow::obstruct_outside $windows M4]
+    puts "route: trunk half $half, [llength [dict get $halves $half]] net(s) in [llength $windows] window(s)"
+    set report [file join $flow::stage_dir trunks_$half.rpt]
+    flow::detailed_route_markers $report M7
+    puts "route: [flow::markers_of_nets $report [dict get $halves $half]] marker(s) on the trunks of half $half"
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach net $resting {
+      $net clearSpecial
+    }
+  }
+
+  # Route the other nets round the trunks, which stay as they are while special
+  foreach net $trunks {
+    $net setSpecial
+  }
+  foreach net $waiting {
+    $net clearSpecial
+  }
   set violations_report [file join $flow::stage_dir violations.rpt]
   set markers [flow::detailed_route_markers $violations_report M7]
+  foreach net $trunks {
+    $net clearSpecial
+  }
 
-  # Mend the trunk pins whose pin vias leave M6 and M7 or join another pin below them
-  # The top's lowest trunk layer, M6, runs along the rows, so a clock cell's own output trunk on M6 can pass over its
-  # input pin in the same row and take the track that the input's stack needs. The partition's M5 runs across the
-  # rows and meets this only where another trunk passes. Where that happens, the router lands the stack beside the
-  # run with a jog on M4 or M5. Each round moves such cells clear of the straps and the other trunks' runs, and moves
-  # the loads of joined pins and the cells that jog a second time apart from their nets' other pins. It routes the
-  # moved cells' nets again, and then routes the trunks of the pins that still jog last, into room kept over them.
-  # The reach is a little under the trunk layer report's 0.139 um for M6, so that every stack it would count is mended.
-  set pin_reach 0.13
-  set pin_room 0.07
-  set trunk_spread 0.6
+  # Check that no trunk pin's stack leaves its reach or joins another pin below M6
   set jogged [flow::jogged_clock_cells {clk hclk} M6 $pin_reach]
   set joined [flow::joined_clock_cells {clk hclk} M6]
-  set tried {}
-  for {set round 1} {$round <= 8 && ($jogged ne "" || $joined ne "")} {incr round} {
-    puts "route: round $round, [llength $jogged] clock cell(s) with pin vias outside M6 and M7, [llength $joined] joined below M6"
-    global_route -start_incremental
-    remove_fillers
-    set places [flow::placement_snapshot]
-    set fresh {}
-    set spread $joined
-    foreach inst $jogged {
-      if {[dict exists $tried $inst]} {
-        lappend spread $inst
-      } else {
-        lappend fresh $inst
-        dict set tried $inst 1
-      }
-    }
-    if {$fresh ne ""} {
-      flow::clear_clock_pins_of_straps {clk hclk} $strap_layers $strap_margin $place_pad $fresh
-    }
-    if {$spread ne ""} {
-      set spread [lsort -unique -command flow::compare_names $spread]
-      flow::spread_clock_cells $spread {clk hclk} $strap_layers $strap_margin $place_pad $trunk_spread
-    }
-    flow::unroute_moved $places
-    global_route -end_incremental -congestion_report_file $congestion_report
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    set markers [flow::detailed_route_markers $violations_report M7]
-
-    # Route the trunks of the pins that still jog into room kept over them
-    set jogged [flow::jogged_clock_cells {clk hclk} M6 $pin_reach]
-    if {$jogged ne ""} {
-      set markers [flow::route_trunks_last [flow::jogged_trunk_pins $jogged {clk hclk} M6 $pin_reach] {M5 M6} $pin_room \
-        $violations_report M7]
-      set jogged [flow::jogged_clock_cells {clk hclk} M6 $pin_reach]
-    }
-    set joined [flow::joined_clock_cells {clk hclk} M6]
+  puts "route: [llength $jogged] clock cell(s) with pin vias outside M6 and M7, [llength $joined] joined below M6"
+  if {$jogged ne "" || $joined ne ""} {
+    flow::fail "trunk pins jog or join below M6 at [lmap inst [concat $jogged $joined] {$inst getName}]"
   }
-  puts "route: [llength $jogged] clock cell(s) left with pin vias outside M6 and M7, [llength $joined] joined below M6"
 
   # Check and save, then time the drawn wires, since extraction drops the router's patches
   flow::check_supplies

@@ -57,6 +57,8 @@ set clock_trunk_layers M6-M7
 # stock 0.25 left one or two gcells of the global route over at the parser's wide multiplexers.
 set hold_margin 10
 set eco_hold_margin 3
+# The ECO repairs setup up to the flat check's margin, so that no layout change costs the design its +65 ps.
+set eco_setup_margin 70
 set setup_margin 0
 set route_adjustments {M2-M4 0.15 M5-M7 0.1}
 set route_iterations 100

@@ -202,12 +202,22 @@ scan-shift-selftest: $(PARTITION)/global_place/design.odb
 # Whole sign-off of every level, with the project's own checks
 # The partition runs first, because the top's level check reads the partition's verdict.
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks release
+SIGNOFF_FLAGS ?=
+
 signoff: final-partition abstract-partition handoff-partition final-top
 	status=0; \
-	signoff run signoff/tone_partition.toml -j $(THREADS) || status=1; \
-	signoff run signoff/tone_mapper.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tone_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tone_mapper.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Release: both whole runs under the release bars, recorded in runs/signoff.csv, the own checks, then both hand-off
+# sets and their read-back checks, which run even when sign-off fails so that every result is seen
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # Own checks of the finished levels

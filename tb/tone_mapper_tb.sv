@@ -547,6 +547,125 @@ module tone_mapper_tb;
     stop_run("run exceeded 20 ms of simulated time");
   end
 
+  // Partition alone
+  // The top leaves status_idle unread, so every run also drives one more partition from its own ports,
+  // beside the design. Its clock stops once the check is done, to keep the runs short.
+  logic         alone_running = 1'b1;
+  logic         alone_done = 1'b0;
+  logic         alone_rst_n = 1'b0;
+  logic         alone_job_valid = 1'b0;
+  logic         alone_job_last = 1'b0;
+  logic         alone_job_buffer = 1'b0;
+  logic         alone_point_ready = 1'b0;
+  wire          alone_clk = clk & alone_running;
+  wire  [7:0]   alone_scan_out;
+  wire          alone_job_ready;
+  wire          alone_point_valid;
+  wire  [1:0]   alone_point_lane_valid;
+  wire  [23:0]  alone_point_i;
+  wire  [23:0]  alone_point_q;
+  wire  [23:0]  alone_point_tone;
+  wire          alone_point_last;
+  wire  [1:0]   alone_status_released;
+  wire          alone_status_idle;
+
+  tone_partition partition_alone (
+    .clk              (alone_clk),
+    .rst_n            (alone_rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (alone_scan_out),
+    .store_valid      (2'b00),
+    .store_addr       (20'd0),
+    .store_data       (128'd0),
+    .job_valid        (alone_job_valid),
+    .job_ready        (alone_job_ready),
+    .job_last         (alone_job_last),
+    .job_buffer       (alone_job_buffer),
+    .job_active       (1'b0),
+    .job_ru           (3'd0),
+    .job_coding       (1'b0),
+    .job_modulation   (3'd0),
+    .job_iss          (3'd0),
+    .job_offset       (10'd0),
+    .job_tone_base    (12'd0),
+    .point_valid      (alone_point_valid),
+    .point_ready      (alone_point_ready),
+    .point_lane_valid (alone_point_lane_valid),
+    .point_i          (alone_point_i),
+    .point_q          (alone_point_q),
+    .point_tone       (alone_point_tone),
+    .point_last       (alone_point_last),
+    .status_released  (alone_status_released),
+    .status_idle      (alone_status_idle)
+  );
+
+  int alone_entries = 0;
+  int alone_lasts = 0;
+  int alone_releases [2] = '{0, 0};
+
+  // Count the entries and release pulses
+  always @(negedge alone_clk) begin
+    if (alone_rst_n === 1'b1) begin
+      if (alone_point_valid === 1'b1 && alone_point_ready === 1'b1) begin
+        alone_entries++;
+        if (alone_point_lane_valid !== 2'b00 || alone_point_i !== '0 || alone_point_q !== '0
+            || alone_point_tone !== '0)
+          stop_run("partition alone: an entry of an inactive descriptor carries a tone");
+        alone_lasts += int'(alone_point_last);
+      end
+      for (int buffer = 0; buffer < 2; buffer++)
+        alone_releases[buffer] += int'(alone_status_released[buffer]);
+    end
+  end
+
+  initial begin
+    int guard;
+
+    repeat (40) @(negedge clk);
+    alone_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    // Check the idle state after reset
+    $display("[%0d] partition alone: idle after reset", cycle);
+    if (alone_status_idle !== 1'b1 || alone_point_valid !== 1'b0 || alone_status_released !== 2'b00)
+      stop_run("partition alone: status_idle low, or an output active, after reset");
+
+    // Offer an inactive RU26 descriptor on buffer 1 and hold point_ready low
+    alone_job_valid = 1'b1;
+    alone_job_last = 1'b1;
+    alone_job_buffer = 1'b1;
+    guard = 0;
+    while (alone_job_ready !== 1'b1) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 100)
+        stop_run("partition alone: job_ready never rose");
+    end
+    @(negedge clk);
+    alone_job_valid = 1'b0;
+    repeat (40) @(negedge clk);
+    $display("[%0d] partition alone: entries held by point_ready", cycle);
+    if (alone_status_idle !== 1'b0)
+      stop_run("partition alone: status_idle high while entries wait");
+
+    // Drain the entries
+    alone_point_ready = 1'b1;
+    repeat (40) @(negedge clk);
+    $display("[%0d] partition alone: %0d entries, %0d last, releases %0d and %0d", cycle, alone_entries,
+             alone_lasts, alone_releases[0], alone_releases[1]);
+    if (alone_entries != 12 || alone_lasts != 1)
+      stop_run("partition alone: an RU26 descriptor must give 12 entries and one last");
+    if (alone_releases[0] != 0 || alone_releases[1] != 1)
+      stop_run("partition alone: buffer 1 must be released once, in one cycle, and buffer 0 never");
+    if (alone_status_idle !== 1'b1)
+      stop_run("partition alone: status_idle low after the entries drained");
+    alone_done = 1'b1;
+    @(negedge clk);
+    alone_running = 1'b0;
+  end
+
   // Register and table shadow
   logic [31:0] shadow_control;
   logic [31:0] shadow_irq_enable;
@@ -2467,6 +2586,8 @@ module tone_mapper_tb;
       default: stop_run($sformatf("unknown run %s", test_name));
     endcase
     $display("[%0d] %0d precoder beats compared, %0d coded beats sent", cycle, sink_count, source_sent);
+    if (!alone_done)
+      stop_run("partition alone: the check did not finish");
     $display("BENCH PASS");
     $finish;
   end

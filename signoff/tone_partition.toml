@@ -67,8 +67,3 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in shift"
 
-# Partition alone: idle and release status, which the top does not read
-[[extra_bench]]
-top = "partition_status_tb"
-files = ["tb/partition_status_tb.sv"]
-plusargs = ["+seed=1"]

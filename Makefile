@@ -320,6 +320,14 @@ flat-timing: flat-sessions
 flat-clocks: flat-sessions
 	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_FF_eol
 
+# Compare this build's layouts with another build's, to show that the flow repeats itself
+.PHONY: compare-builds
+OTHER_BUILD ?=
+
+compare-builds:
+	@test -n "$(OTHER_BUILD)" || { echo "compare_builds: FAIL, name the other build with OTHER_BUILD"; false; }
+	python3 scripts/compare_builds.py $(BUILD) $(OTHER_BUILD)
+
 # Landing checks, as continuous integration runs them
 
 .PHONY: ci

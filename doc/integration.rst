@@ -319,24 +319,60 @@ The README states whether the block is signed off.
    ``LEVEL.gds``                  Layout, with the SRAM macros as black boxes
    ``LEVEL.lef``                  Abstract with pins, obstructions and the supply pins
    ``LEVEL_CORNER.lib``           Timing view in ``func`` at SS_eol, TT and FF_eol
+   ``LEVEL_shift_CORNER.lib``     Timing view in ``shift`` at each corner (top only)
    ``LEVEL.v``                    Netlist for simulation, without tap, fill and decap cells
    ``LEVEL_physical.v``           Netlist for LVS, with every cell and the supply connections
    ``LEVEL_CORNER.spef``          Extracted parasitics at SS_eol, TT and FF_eol
+   ``LEVEL_spef_paths.txt``       The ``read_spef -path`` command of each partition instance (top only)
    ``LEVEL_func.sdc``             Constraints of ``func`` as the timer read them
    ``LEVEL_shift.sdc``            Constraints of ``shift`` as the timer read them
    ``contents.sha256``            Checksums of the files above
    =============================  ===================================================================
 
-The Liberty views describe ``func``. The ``shift`` timing is carried either by
-a view of its own or by the ``func`` view, with the reason stated beside it in
-the hand-off. The top's SPEF covers the top's own nets. To time the block
-flat, read the partition's SPEF once for each instance with ``read_spef -path
-u_partitionN`` (N from 0 to 3) beside the top's.
+Each Liberty view is written in a session that holds only its own corner, and
+from constraints without a driving cell on the clock ports, so that no corner's
+delays and no driver's delay leak into another view. The top's views carry its
+clock insertion with the partitions inside, because the top is timed with the
+partition views of the same corner. The top has a ``shift`` view of its own,
+since its constraints hold ``scan_en`` and ``test_mode`` by mode. The
+partition has one view for both modes, written with ``test_mode`` at 0 and
+``scan_en`` free. With ``test_mode`` at 1 the view would give the reset
+bypass as a path from ``rst_n`` to every register, which the ``func`` mode must
+not time. The ``shift`` check of the 1 ns reset bound, from the top's
+``rst_n`` through both bypasses to every partition register, is therefore made
+only by the flat timing of both levels.
 
-``make handoff-check`` makes two checks. The boundary check reads the LEF and
-Liberty views back and compares every port's slack with the routed layout's
-own port slacks. The SDC check reads each SDC back and compares it with the
-constraints that the layout was timed with.
+The top's SPEF covers the top's own nets. To time the block flat, read the
+partition's SPEF once for each instance, as ``tone_mapper_spef_paths.txt``
+lists (``read_spef -path u_partitionN`` for N from 0 to 3), beside the top's.
+
+``make handoff-check`` makes three checks on each level:
+
+* The contents check compares the checksums, reads the LEF back against the
+  routed DEF (outline, every pin on its edge and layer, the keep-out free of
+  obstructions on M1 to M7, every bump point on a supply pin of its own net)
+  and counts the GDS's cell instances against the DEF.
+* The boundary check reads the LEF and Liberty views in a fresh timing session
+  with the same port budgets, and compares every port's worst setup and hold
+  slack in both modes at SS_eol and FF_eol with the routed layout's own, within
+  2 ps. A view keeps one arc for both edges and interpolates its tables, which
+  moved no port by more than 0.93 ps.
+* The SDC check reads each hand-off SDC in a fresh session on the hand-off
+  netlist and SPEF and must give the worst slacks that the session which wrote
+  it recorded.
+
+``make handoff-selftest`` shows each check failing on a bad input: the SS_eol
+view given as FF_eol, an SDC with one input delay dropped, and a LEF with a pin
+moved off the edge.
+
+Two kinds of port differ between a view and the layout, and the boundary check
+prints them apart from its verdict. Output ports are up to 30 ps worse through
+the top's view (17 ps for the partition's) at SS_eol, because the layout's own
+timing takes the common clock path between the launching register and the
+register its budget counts from, which a register outside the block does not
+share. The reset ports come out looser through a view by the clock insertion,
+because a view cannot carry ``-ignore_clock_latency``. Time ``rst_n`` and
+``hresetn`` from the SDC on the netlist, not from the views.
 
 What the views leave out:
 
@@ -348,7 +384,7 @@ What the views leave out:
   (a write is ORed into the old word, and a disabled read gives X), so simulate
   the netlists with the project's own macro models, which the testbench uses.
 * The sign-off DRC runs the PDK's deck on a sample of the die's windows, not on
-  the whole die.
+  the whole die (36 of 140 windows for the partition, 151 of 754 for the top).
 * The PDK gives one set of extraction rules, so the three SPEF files of a level
   hold the same resistance and capacitance. Each corner still has its own file
   for ``read_spef -corner``.

@@ -481,7 +481,11 @@ Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
 script reports trunk wire by layer. A pin via cannot rise through a strap, so
 the trunk pins of clock cells are kept 0.1 um clear of the M5 straps in a
-partition and of the M5 and M6 straps at the top.
+partition and of the M5 and M6 straps at the top. At the top they are also
+kept 0.1 um clear of other clock cells' trunk pins, and the trunks are routed
+before every other net, with the layers below M6 closed outside each pin's via
+reach. The top needs this because its lowest trunk layer, M6, runs along the
+rows, where a cell's own output trunk can take the track over its input pin.
 
 Port timing. Every partition port is registered on both sides, so each side of
 a partition boundary gets 500 ps of the 1 ns cycle. The clock skew between the

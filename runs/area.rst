@@ -215,7 +215,20 @@ The cells that reach no port or macro are left by the layout flow. Scan
 stitching connects the scan outputs to the chains' last flops but leaves the
 buffers that drove the tied scan outputs in synthesis, with their tie cell.
 That is 9 cells in each partition and 5 in the top (one of them a tie copy),
-41 in the design. The other findings are in the RTL:
+41 in the design. They are still in the layout. Two ways of removing them
+were tried and reverted:
+
+* Removed at stitching, they changed the partition's placement, and its route
+  then ended with 2 router markers and 12.1 um of trunk wire below M5.
+* Removed from the routed partition with their sites filled, they changed an
+  output load index of the partition's views (0.9971 to 0.9965 fF). The top's
+  floorplan and placement follow its views, so the top was placed anew, and
+  its clock stage then stopped on a padding check beside an SRAM's clock
+  buffer.
+
+Either fix needs the layout of both levels closed again, which was not done
+for this release, so the 41 cells remain a listed defect. The other findings
+are in the RTL:
 
 * ``u_stream_parser.radio_mapped[3]`` and ``radio_dropped[3]`` hold the fixed
   fate of the reserved radio code 3.

@@ -202,7 +202,7 @@ scan-shift-selftest: $(PARTITION)/global_place/design.odb
 # Whole sign-off of every level, with the project's own checks
 # The partition runs first, because the top's level check reads the partition's verdict.
 
-.PHONY: signoff own-checks release
+.PHONY: signoff own-checks release record
 SIGNOFF_FLAGS ?=
 
 signoff: final-partition abstract-partition handoff-partition final-top
@@ -212,13 +212,18 @@ signoff: final-partition abstract-partition handoff-partition final-top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Release: both whole runs under the release bars, recorded in runs/signoff.csv, the own checks, then both hand-off
-# sets and their read-back checks, which run even when sign-off fails so that every result is seen
+# Release: both whole runs under the release bars, the own checks, then both hand-off sets and their read-back
+# checks, which run even when sign-off fails so that every result is seen
 release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
+
+# Renew runs/signoff.csv from what is built, after the release run of the same build
+record:
+	signoff run signoff/tone_partition.toml -j $(THREADS) --record
+	signoff run signoff/tone_mapper.toml -j $(THREADS) --record
 
 # Own checks of the finished levels
 # Each check runs on what is built, and a check whose input is missing fails.

@@ -1644,6 +1644,39 @@ module tone_mapper_tb;
       reg_write(ADDR_CONTROL, shadow_control | 32'h2, RESP_OKAY);
     endtask
 
+    // Stop radio B while its first beat waits for buffer space behind a radio A symbol
+    // No buffer half is granted to the symbol yet, so only the parser holds it as running.
+    task stop_waiting_for_space();
+      int symbol_a;
+      int symbol_b;
+      longint first_b;
+      logic [31:0] value;
+      symbol_a = first_symbol_of(0);
+      symbol_b = first_symbol_of(1);
+      if (symbol_a < 0 || symbol_b < 0)
+        fail($sformatf("case %s lacks a symbol of radio A or B", case_name));
+      $display("[%0d] radio B stopped while its first beat waits behind a radio A symbol", cycle);
+      send_symbol(symbol_a, COMPARE_FULL);
+      first_b = source_target();
+      send_symbol(symbol_b, COMPARE_FULL);
+
+      // Stop once the first two beats are held
+      wait_source(first_b + 2);
+      reg_write(ADDR_CONTROL, shadow_control & ~32'h2, RESP_OKAY);
+      reg_read(ADDR_STATUS, RESP_OKAY, value);
+      if (source_sent != first_b + 2)
+        fail("the radio B symbol left the wait for buffer space before STATUS was read");
+      if (!value[1])
+        fail("STATUS shows radio B stopped while its first beat waits for buffer space");
+      reg_write(ADDR_ENTRIES + 13'h4, 32'h0, RESP_ERROR);
+      $display("[%0d] STATUS %0h read while the radio B symbol waits for buffer space", cycle, value[2:0]);
+
+      // Map the held symbol in full, then start the radio again
+      wait_drain();
+      wait_status(shadow_control[2:0]);
+      reg_write(ADDR_CONTROL, shadow_control | 32'h2, RESP_OKAY);
+    endtask
+
     // Replay a full RU table with ENTRIES written above 256
     task replay_full_table();
       logic [31:0] values [$];
@@ -1682,6 +1715,7 @@ module tone_mapper_tb;
       expect_counters(count_length_errors(), count_dropped());
       rewrite_while_running();
       stop_behind_symbol();
+      stop_waiting_for_space();
       race_stop_and_write();
       check_registers();
       check_tables();

@@ -2244,6 +2244,14 @@ module tone_mapper_tb;
       reg_write(ADDR_DROPPED_SYMBOLS, 32'h1, RESP_OKAY);
       check_irq(1'b0);
       check_registers();
+
+      // Send one-beat symbols of the reserved radio code past the top of the count
+      $display("[%0d] DROPPED_SYMBOLS saturates", cycle);
+      for (int n = 0; n < 65537; n++)
+        source_queue.push_back({8'd0, 5'd0, 1'b1, 2'd3, random32(), random32()});
+      wait_drain();
+      expect_counters(int'(shadow_length_errors), 65537);
+      reg_write(ADDR_DROPPED_SYMBOLS, 32'h0, RESP_OKAY);
       wait_status(shadow_control[2:0]);
       check_quiet();
       stop_in_traffic();

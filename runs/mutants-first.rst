@@ -6,6 +6,9 @@ sign-off command's default draw. Each survivor was reproduced from its
 ``.cmd`` file and either given a test that fails on it or traced to show that
 no port can see it. The design and the draw were left as they were.
 
+The line numbers below are those of the RTL at the time. For the present RTL,
+Mutant survivors of the frozen RTL supersedes this record.
+
 =========  ======================  ======================  =======================
 Level      All modules             Control logic           Coverage, lines/branches
 =========  ======================  ======================  =======================

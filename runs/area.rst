@@ -242,6 +242,24 @@ are in the RTL:
   rotation in four copies, one for each quarter of the word, to limit fan-out.
   The RTL states that purpose, so these are not counted as faults.
 
+These RTL findings are open defects in release 1.0. A change to the frozen
+RTL that removes the first four (121 flops, with two more from the list
+below) was written and tried, with the inventory as its reason, and was not
+taken into the repository:
+
+* The bench passed unchanged (11 runs, ``FIGURE period_cycles 12232``), and a
+  simulation of the old and new top side by side matched every output port at
+  every clock edge in 10 of the 11 bench cases. The eleventh (``reset_core``)
+  stalled alike in both copies inside that comparison, so it is unchecked, and
+  the equivalence checker's run of the old RTL against the new netlist ended
+  undecided at its 1,800 s limit. The change therefore has no proof.
+* On the changed netlist the top's layout did not close. One build stopped in
+  the clock stage on a padding check beside a tap cell, and another in the
+  route stage on two trunk pins that jogged below M6.
+
+The change needs the top's layout closed again, which was not done for this
+release.
+
 Flops that stay equal or constant only through their logic are not visible to
 this structural search. A synthesis of the same sources with the register
 policy left at its default, which may drop or join registers that are

@@ -178,17 +178,20 @@ insertion and 100 ps of skew.
    ========  ======================  =============  ======================  =============
    Corner    ``clk`` insertion       ``clk`` skew   ``hclk`` insertion      ``hclk`` skew
    ========  ======================  =============  ======================  =============
-   SS_eol    354.2 to 392.7 ps       38.5 ps        219.1 to 220.8 ps       1.7 ps
+   SS_eol    354.2 to 394.1 ps       39.8 ps        219.5 to 223.3 ps       3.9 ps
    TT        247.0 to 275.9 ps       28.9 ps        154.9 to 157.4 ps       2.5 ps
-   FF_eol    210.4 to 238.5 ps       28.1 ps        133.4 to 136.8 ps       3.3 ps
+   FF_eol    210.1 to 241.3 ps       31.1 ps        133.4 to 138.2 ps       4.9 ps
    ========  ======================  =============  ======================  =============
 
-``clk`` reaches 18,975 sinks, 6,875 in the top and 3,025 in each partition,
-and ``hclk`` reaches 102, all in the top. The earliest early arrivals (5% early
-derate) are 304.4, 213.8 and 183.2 ps for ``clk`` and 189.3, 134.3 and
-116.2 ps for ``hclk`` at SS_eol, TT and FF_eol. The timer's latency report of
-the top, which subtracts an early arrival from a late one, reads 81.5 ps for
-``clk`` at SS_eol. That figure holds the OCV spread and is not the skew.
+The SS_eol and FF_eol rows come from the own checks of the release 1.0 build.
+The TT row was measured on the layout before its clock trunks were routed
+first (commit 62ec564) and was not measured again; the trunk routing moved the
+other corners' figures by at most 3 ps. ``clk`` reaches 18,975 sinks, 6,875 in
+the top and 3,025 in each partition, and ``hclk`` reaches 102, all in the top.
+The earliest early arrivals (5% early derate) are 304.5 and 183.1 ps for
+``clk`` and 189.6 and 116.1 ps for ``hclk`` at SS_eol and FF_eol. The
+difference between a late and an early arrival holds the OCV spread and is not
+the skew.
 
 Every register of a clock is reached from its one port, so the chip's tree
 adds no skew inside the block. Between the chip's registers and the block's,

@@ -10,8 +10,8 @@ trunk layers and reaches no farther from that pin than a stacked via needs
 
 The tables are printed by ``make trunk-layers`` into
 ``build/trunk_layers/tone_partition.rpt`` and ``tone_mapper.rpt`` and are
-copied here as printed. They come from a rebuild of commit 62ec564
-(``make final-top``) read by the report of commit dc878f9. The wire column
+copied here as printed. They come from the release 1.0 build, a clean
+checkout of commit 03843ea (``make release``). The wire column
 of each clock is trunk wire other than pin vias, and the pin via column is the
 wire inside pin via stacks. Stacks counts the pin via stacks of the clock.
 
@@ -56,12 +56,12 @@ table.
    Layer   clk wire (um)  clk pin vias (um)  hclk wire (um)  hclk pin vias (um)
    ======  =============  =================  ==============  ==================
    M1              0.000              0.000           0.000               0.000
-   M2              0.000              7.974           0.000               0.270
-   M3              0.000              7.473           0.000               0.249
-   M4              0.000              6.849           0.000               0.255
-   M5              0.000              9.474           0.000               0.522
-   M6           1425.656              0.000          39.976               0.000
-   M7           3243.392              0.000         351.104               0.000
+   M2              0.000              6.591           0.000               0.270
+   M3              0.000              6.333           0.000               0.273
+   M4              0.000              6.615           0.000               0.255
+   M5              0.000              7.842           0.000               0.370
+   M6           1481.020              0.000          40.816               0.000
+   M7           3297.280              0.000         351.424               0.000
    M8              0.000              0.000           0.000               0.000
    M9              0.000              0.000           0.000               0.000
    Stacks                               670                                  26
@@ -69,8 +69,8 @@ table.
 
 .. code-block:: text
 
-   trunk_layers: 176 trunk net(s), 5093.194 um of wire, 5060.128 um on M6-M7
-   trunk_layers: 696 pin via stack(s) below M6, 33.066 um of wire in them, reaching at most 0.129 um out of their pin (limit 0.139 um)
+   trunk_layers: 176 trunk net(s), 5199.089 um of wire, 5170.540 um on M6-M7
+   trunk_layers: 696 pin via stack(s) below M6, 28.549 um of wire in them, reaching at most 0.091 um out of their pin (limit 0.139 um)
    trunk_layers: PASS, 0.000 um of trunk wire outside M6-M7 other than pin vias
 
 No trunk wire lies below the allowed layers other than pin vias, and none
@@ -86,5 +86,5 @@ The table was seen to fail once. With one 11.2 um run of the partition's
    trunk_layers: FAIL clknet_0_clk M4 wire of 11.204 um at (49.488 68.736)-(49.512 79.964), 11.188 um out of u_store.u_bank_data_gate.u_cell/CLK
    trunk_layers: FAIL, 11.204 um of trunk wire outside M5-M6 other than pin vias
 
-Only the routed layouts of this rebuild were read. The hand-off GDS was not
+Only the routed layouts of the release build were read. The hand-off GDS was not
 read back for this table.

@@ -74,6 +74,7 @@ Detailed route time in the route stage            11 s           128 s
 Lines of ``flow/tone_mapper/route.tcl``           610            230
 Router markers after route and ECO                0 / 0          0 / 0
 Trunk wire below the allowed layers (both levels) 0 um           0 um
+Farthest reach of a top pin via out of its pin    0.129 um       0.091 um
 Setup after route, SS_eol (flow's timing)         +65.5 ps       +63.7 ps
 Setup after ECO, SS_eol (flow's timing)           +65.5 ps       +77.9 ps
 Flat setup, SS_eol / hold, FF_eol                 +65.5 / +10.9  +75.0 / +10.9

@@ -8,7 +8,9 @@ the sign-off command's whole run of each level under the release bars
 SIGNOFF_FLAGS=--release``), the own checks, both hand-off sets and their
 read-back checks. It ended with exit status 0. ``make record`` then renewed
 ``runs/signoff.csv`` from the same build in runs of their own, since the
-sign-off command takes no record in a release.
+sign-off command takes no record in a release. Both record runs ended SIGNOFF
+PASS (28 and 29 checks, the record check itself not applicable), and the top's
+setup, hold, power, cell area and wire length moved in the file.
 
 Sign-off
 --------

@@ -261,7 +261,7 @@ own-checks:
 	  --block-netlist $(OWN_PARTITION_NETLIST) --expect-chains 36 --work $(OWN_CHECKS)/scan_top,^SCAN)
 	$(call own_check,flat_timing,$(MAKE) --no-print-directory flat-timing,^FLAT TIMING)
 	$(call own_check,skew_insertion,python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol \
-	  $(FLAT_DIR)/func_FF_eol,^CLOCK TREE)
+	  $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol,^CLOCK TREE)
 	$(call own_check,clock_trunk_layers,$(MAKE) --no-print-directory trunk-layers,trunk_layers: (reading \S+def|(PASS|FAIL)$(comma)))
 	$(call own_check,xcheck,XCHECK_DIR=$(OWN_CHECKS)/xcheck sh tools/xcheck.sh,^XCHECK PASS|xcheck: FAIL)
 	@echo "own checks, as the lines to carry into signoff/pending:"
@@ -301,6 +301,9 @@ FLAT_PARTITION_SPEF_SS_eol ?= $(FLAT_PARTITION_SPEF)
 FLAT_PARTITION_SPEF_FF_eol ?= $(FLAT_PARTITION_SPEF)
 FLAT_LIBERTY_SS_eol := $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBERTY_FF_eol := $(FAST_LIBS) $(MACRO_LIBS)
+FLAT_LIBERTY_TT := $(TYPICAL_LIBS) $(MACRO_LIBS)
+FLAT_TOP_SPEF_TT ?= $(FLAT_TOP_SPEF)
+FLAT_PARTITION_SPEF_TT ?= $(FLAT_PARTITION_SPEF)
 FLAT_SESSIONS := func_SS_eol func_FF_eol shift_SS_eol shift_FF_eol
 
 # $(1) mode, $(2) corner; a session that stops leaves no done file, and the judgement then fails
@@ -318,12 +321,13 @@ flat-sessions: $(GRADED)
 	$(call flat_session,func,FF_eol)
 	$(call flat_session,shift,SS_eol)
 	$(call flat_session,shift,FF_eol)
+	$(call flat_session,func,TT)
 
 flat-timing: flat-sessions
 	python3 scripts/flat_timing.py timing $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
 
 flat-clocks: flat-sessions
-	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_FF_eol
+	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol
 
 # Compare this build's layouts with another build's, to show that the flow repeats itself
 .PHONY: compare-builds

@@ -37,10 +37,10 @@ module lane_aligner (
     logic [23:0] i;
     logic [23:0] q;
     logic [23:0] tone;
-    logic        last;
   } entry_t;
 
   entry_t [3:0][DEPTH-1:0] queue;
+  logic [DEPTH-1:0] queue_last;
   logic [3:0]      write_pointer;
   logic [3:0]      read_pointer;
   logic [3:0][1:0] count;
@@ -53,6 +53,8 @@ module lane_aligner (
   logic            all_held;
   logic            load;
   entry_t [3:0]    head;
+  logic            head_last;
+  logic [7:0]      stream_slot;
 
   logic [PASSES-1:0][2:0] pass_info;
   logic [2:0]      pass_write;
@@ -85,11 +87,27 @@ module lane_aligner (
         if (!rst_n) begin
           stored <= '0;
         end else begin
-          stored <= {point_lane_valid[partition], point_i[partition], point_q[partition], point_tone[partition], point_last[partition]};
+          stored <= {point_lane_valid[partition], point_i[partition], point_q[partition], point_tone[partition]};
         end
       end
 
       assign queue[partition][slot] = stored;
+
+      // Keep the last flag of partition 0 alone
+      // The partitions run in lock-step, so their last flags are equal and only one is stored.
+      if (partition == 0) begin : g_last
+        logic stored_last;
+
+        always_ff @(posedge slot_clock) begin
+          if (!rst_n) begin
+            stored_last <= 1'b0;
+          end else begin
+            stored_last <= point_last[0];
+          end
+        end
+
+        assign queue_last[slot] = stored_last;
+      end
     end
 
     assign head[partition] = queue[partition][read_pointer[partition]];
@@ -151,7 +169,8 @@ module lane_aligner (
     end
   end
 
-  assign pass_done = load && head[0].last;
+  assign head_last = queue_last[read_pointer[0]];
+  assign pass_done = load && head_last;
   assign pass_full = (pass_write[1:0] == pass_read[1:0]) && (pass_write[2] != pass_read[2]);
   assign beat_radio = pass_info[pass_read[1:0]][2:1];
   assign beat_slot = pass_info[pass_read[1:0]][0];
@@ -172,7 +191,7 @@ module lane_aligner (
       precoder_i <= 96'd0;
       precoder_q <= 96'd0;
       precoder_tone <= 96'd0;
-      precoder_stream <= 24'd0;
+      stream_slot <= 8'd0;
       precoder_radio <= 2'd0;
       precoder_last <= 1'b0;
     end else begin
@@ -182,12 +201,18 @@ module lane_aligner (
           precoder_i[24 * partition + 12 * lane +: 12] <= head[partition].i[12 * lane +: 12];
           precoder_q[24 * partition + 12 * lane +: 12] <= head[partition].q[12 * lane +: 12];
           precoder_tone[24 * partition + 12 * lane +: 12] <= head[partition].tone[12 * lane +: 12];
-          precoder_stream[6 * partition + 3 * lane +: 3] <= head[partition].lane_valid[lane] ? {beat_slot, 2'(partition)} : 3'd0;
+          stream_slot[2 * partition + lane] <= head[partition].lane_valid[lane] & beat_slot;
         end
       end
       precoder_radio <= beat_radio;
-      precoder_last <= head[0].last;
+      precoder_last <= head_last;
     end
+  end
+
+  // Form each lane's stream from its slot and partition
+  // Only the slot bit is stored. The partition bits are fixed by the lane and follow its valid bit.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_stream
+    assign precoder_stream[3 * lane +: 3] = {stream_slot[lane], {2{precoder_lane_valid[lane]}} & 2'(lane / 2)};
   end
 
   always_ff @(posedge clk) begin

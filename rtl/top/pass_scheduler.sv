@@ -69,7 +69,8 @@ module pass_scheduler
   logic [2:0]  user_modulation;
   logic [9:0]  entry_words;
   logic [3:0]  user_covers;
-  logic [3:0][2:0] user_index;
+  logic [3:0][2:1] user_index;
+  logic        user_first_odd;
   logic [3:0][9:0] word_pointer;
   logic [3:0]      pointer_pending;
   logic [3:0]      pointer_carry;
@@ -119,6 +120,7 @@ module pass_scheduler
       entry_words <= 10'd0;
       user_covers <= 4'd0;
       user_index <= '0;
+      user_first_odd <= 1'b0;
       word_pointer <= '0;
       pointer_pending <= 4'd0;
       pointer_carry <= 4'd0;
@@ -204,13 +206,16 @@ module pass_scheduler
             user_coding <= table_read_data[0];
             user_modulation <= table_read_data[3:1];
             // Find the partitions whose stream of this slot the user carries
+            // Bit 0 of a stream index is the partition's parity against the first stream, so one
+            // flop holds it for all four partitions.
+            user_first_odd <= table_read_data[4];
             for (int partition = 0; partition < 4; partition++) begin
               logic [3:0] stream;
               logic [3:0] index;
               stream = 4'(partition) + (slot ? 4'd4 : 4'd0);
               index = stream - {1'b0, table_read_data[6:4]};
               user_covers[partition] <= (stream >= {1'b0, table_read_data[6:4]}) && (index <= {1'b0, table_read_data[9:7]});
-              user_index[partition] <= index[2:0];
+              user_index[partition] <= index[2:1];
             end
             entry_words <= stream_words_table(entry_ru, table_read_data[3:1]);
             state <= ENTRY;
@@ -233,7 +238,7 @@ module pass_scheduler
                 gather_active[partition] <= 1'b1;
                 gather_coding[partition] <= user_coding;
                 gather_modulation[partition] <= user_modulation;
-                gather_iss[partition] <= user_index[partition];
+                gather_iss[partition] <= {user_index[partition], user_first_odd ^ 1'(partition % 2)};
                 gather_offset[partition] <= word_pointer[partition];
                 {pointer_carry[partition], word_pointer[partition][4:0]} <= {1'b0, word_pointer[partition][4:0]} +
                                                                             {1'b0, entry_words[4:0]};

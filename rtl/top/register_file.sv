@@ -41,6 +41,11 @@ module register_file (
     HOLD
   } state_t;
 
+  // Register words answered here
+  // ID never reaches the core, because the slave answers it on the fabric side.
+  localparam int READ_WORDS = 12;
+  localparam int READ_WORD [READ_WORDS] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 13, 14};
+
   state_t state;
   logic request_c;
   logic abandoned;
@@ -54,6 +59,7 @@ module register_file (
   logic [2:0][5:0] range_base;
   logic [2:0][5:0] range_limit;
   logic [31:0] read_value;
+  logic [31:0] word_value [READ_WORDS];
   logic refusal;
   logic refused;
   logic table_access;
@@ -69,7 +75,7 @@ module register_file (
   logic owned;
   logic [1:0] owner_held;
   logic owned_held;
-  logic [14:0] read_select;
+  logic [READ_WORDS-1:0] read_select;
   logic [10:0] word;
   logic clear_length_errors;
   logic clear_dropped_symbols;
@@ -128,21 +134,23 @@ module register_file (
   // The address is decoded into one-hot selects a cycle ahead, so the read is an AND-OR of
   // register values.
   always_comb begin
+    word_value[0] = {29'd0, radio_enable};
+    word_value[1] = {29'd0, running};
+    word_value[2] = {31'd0, irq_status};
+    word_value[3] = {31'd0, irq_enable};
+    word_value[4] = {16'd0, length_errors};
+    word_value[5] = {16'd0, dropped_symbols};
+    for (int radio = 0; radio < 3; radio++) begin
+      word_value[6 + radio] = {18'd0, range_limit[radio], 2'd0, range_base[radio]};
+      word_value[9 + radio] = {23'd0, radio_entries[radio]};
+    end
+  end
+
+  always_comb begin
     read_value = 32'd0;
-    for (int index = 0; index < 15; index++) begin
-      if (read_select[index]) begin
-        case (index)
-          0: read_value = read_value | 32'h544D_0100;
-          1: read_value = read_value | {29'd0, radio_enable};
-          2: read_value = read_value | {29'd0, running};
-          3: read_value = read_value | {31'd0, irq_status};
-          4: read_value = read_value | {31'd0, irq_enable};
-          5: read_value = read_value | {16'd0, length_errors};
-          6: read_value = read_value | {16'd0, dropped_symbols};
-          8, 9, 10: read_value = read_value | {18'd0, range_limit[index - 8], 2'd0, range_base[index - 8]};
-          12, 13, 14: read_value = read_value | {23'd0, radio_entries[index - 12]};
-          default: read_value = read_value;
-        endcase
+    for (int position = 0; position < READ_WORDS; position++) begin
+      if (read_select[position]) begin
+        read_value = read_value | word_value[position];
       end
     end
   end
@@ -156,7 +164,7 @@ module register_file (
       refused <= 1'b0;
       owner_held <= 2'd0;
       owned_held <= 1'b0;
-      read_select <= 15'd0;
+      read_select <= '0;
       table_access <= 1'b0;
       write_control <= 1'b0;
       write_irq_status <= 1'b0;
@@ -182,8 +190,8 @@ module register_file (
         DECODE: begin
           owner_held <= owner;
           owned_held <= owned;
-          for (int index = 0; index < 15; index++) begin
-            read_select[index] <= (word == 11'(index));
+          for (int position = 0; position < READ_WORDS; position++) begin
+            read_select[position] <= (word == 11'(READ_WORD[position]));
           end
           state <= CHECK;
         end

@@ -370,7 +370,8 @@ Only word transfers are accepted. Reset values are 0 and reserved bits read 0.
    ===============  =======================  ==========================  ======================================
    0x000            ``ID``                   RO                          0x544D_0100
    0x004            ``CONTROL``              RW                          [2:0] enable of radio A, B, C
-   0x008            ``STATUS``               RO                          [2:0] radio A, B, C running
+   0x008            ``STATUS``               RO                          [2:0] radio A, B, C running,
+                                                                         [3] partitions busy
    0x00C            ``IRQ_STATUS``           RW1C                        [0] length error
    0x010            ``IRQ_ENABLE``           RW                          [0] length error
    0x014            ``LENGTH_ERRORS``        RO, a write clears          [15:0] count
@@ -396,6 +397,15 @@ of each of its mapped symbols until every partition has issued the last read
 of that symbol's last pass. It is stopped when its ``STATUS`` bit, as seen by
 the core when it performs the write, is 0. ``STATUS`` can fall before the last
 precoder beat of the radio's last pass has left the block.
+
+``STATUS[3]`` is 1 while any partition holds a descriptor or has points in its
+pipeline or output queue, that is while any partition's ``status_idle`` is
+low, and it follows the partitions within two ``clk`` cycles. It is 0 after
+reset. A read of 0 from the whole register therefore means that no radio is
+enabled, no symbol is held and every partition is empty. Poll for it after you
+clear the enables, for example before you stop ``clk``. Up to two entries of
+each partition and one precoder beat can then still wait in the aligner, and
+they leave as the precoder takes them.
 
 Stopping a radio
 ~~~~~~~~~~~~~~~~
@@ -691,4 +701,5 @@ store write reads the written word.
 
 While the partition is in reset, ``job_ready``, ``point_valid`` and
 ``status_released`` are 0, and store writes are ignored. After reset
-``status_idle`` is 1.
+``status_idle`` is 1. The top shows the four ``status_idle`` outputs together
+in ``STATUS[3]``.

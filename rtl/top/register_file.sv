@@ -25,6 +25,7 @@ module register_file (
   input  logic [2:0]       radio_busy,
   input  logic             length_error,
   input  logic             dropped_symbol,
+  input  logic [3:0]       partition_idle,
   output logic [2:0]       radio_enable,
   output logic [2:0][8:0]  radio_entries,
   output logic             core_irq
@@ -50,6 +51,7 @@ module register_file (
   logic request_c;
   logic abandoned;
   logic [2:0] running;
+  logic partitions_busy;
   logic irq_status;
   logic irq_enable;
   logic [15:0] length_errors;
@@ -94,8 +96,10 @@ module register_file (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 3'd0;
+      partitions_busy <= 1'b0;
     end else begin
       running <= radio_enable | radio_busy;
+      partitions_busy <= ~&partition_idle;
     end
   end
 
@@ -135,7 +139,7 @@ module register_file (
   // register values.
   always_comb begin
     word_value[0] = {29'd0, radio_enable};
-    word_value[1] = {29'd0, running};
+    word_value[1] = {28'd0, partitions_busy, running};
     word_value[2] = {31'd0, irq_status};
     word_value[3] = {31'd0, irq_enable};
     word_value[4] = {16'd0, length_errors};

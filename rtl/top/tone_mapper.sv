@@ -181,6 +181,7 @@ module tone_mapper (
     .radio_busy       (parser_busy | queue_holding | scheduler_busy),
     .length_error     (length_error),
     .dropped_symbol   (dropped_symbol),
+    .partition_idle   (status_idle),
     .radio_enable     (radio_enable),
     .radio_entries    (radio_entries),
     .core_irq         (core_irq)

@@ -53,6 +53,8 @@ module top_smoke_tb;
   int errors = 0;
   longint cycle = 0;
   int random_ready = 0;
+  logic hold_ready = 1'b0;
+  logic busy_seen = 1'b0;
   int length_errors = 0;
   int dropped_symbols = 0;
 
@@ -241,7 +243,26 @@ module top_smoke_tb;
 
   // Toggle the precoder's ready when asked to
   always @(negedge clk) begin
-    precoder_ready <= (random_ready == 0) ? 1'b1 : ($urandom_range(0, 3) != 0);
+    precoder_ready <= hold_ready ? 1'b0 : (random_ready == 0) ? 1'b1 : ($urandom_range(0, 3) != 0);
+  end
+
+  // Read STATUS while the first beat is held
+  // With precoder_ready low the partitions stop at their credit limit with points queued, so
+  // STATUS[3] must show them busy.
+  initial begin
+    logic [31:0] status;
+    logic status_error;
+    @(posedge precoder_valid);
+    hold_ready = 1'b1;
+    repeat (100) @(posedge clk);
+    ahb_transfer(1'b0, 13'h008, 32'd0, status, status_error);
+    $display("STATUS %08x with the first beat held", status);
+    if (status_error || status[3] !== 1'b1 || status[31:4] !== '0) begin
+      $display("SMOKE FAIL STATUS %08x error %0d while points wait, want bit 3 set", status, status_error);
+      $fatal(1);
+    end
+    busy_seen = 1'b1;
+    hold_ready = 1'b0;
   end
 
   initial begin
@@ -288,6 +309,13 @@ module top_smoke_tb;
       $fatal(1);
     end
     $display("ID %08x", read_data);
+
+    // Check that STATUS shows an idle block after reset
+    ahb_transfer(1'b0, 13'h008, 32'd0, read_data, error);
+    if (read_data !== 32'd0 || error) begin
+      $display("SMOKE FAIL STATUS after reset %08x error %0d", read_data, error);
+      $fatal(1);
+    end
 
     // Write the tables and registers
     line = 0;
@@ -370,8 +398,28 @@ module top_smoke_tb;
       $display("DROPPED_SYMBOLS %0d, want %0d", read_data, dropped_symbols);
       errors++;
     end
+    if (beats_expected > 0 && !busy_seen) begin
+      $display("SMOKE FAIL STATUS was not read while the partitions were busy");
+      errors++;
+    end
+
+    // Stop every radio and wait for STATUS to read 0
+    // Every beat has left, so the partitions are idle and only the stop has to take effect.
+    ahb_transfer(1'b1, 13'h004, 32'd0, read_data, error);
+    for (int poll = 0; poll < 20; poll++) begin
+      ahb_transfer(1'b0, 13'h008, 32'd0, read_data, error);
+      if (read_data == 32'd0 && !error) begin
+        break;
+      end
+    end
+    $display("STATUS %08x after the stop", read_data);
+    if (read_data !== 32'd0 || error) begin
+      $display("SMOKE FAIL STATUS %08x error %0d after the radios stopped and the points left", read_data, error);
+      errors++;
+    end
+
     if (errors != 0) begin
-      $display("SMOKE FAIL %0d precoder mismatches", errors);
+      $display("SMOKE FAIL %0d errors", errors);
       $fatal(1);
     end
     $display("SMOKE PASS %0d precoder beats in %0d cycles", beats_out, cycle - first_beat_cycle);

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Run the smoke testbench on the model's vector cases
-set -uo pipefail
+set -u
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 work=${SMOKE_BUILD:-$repository/build/top/smoke}
@@ -12,13 +12,12 @@ if [ ! -x "$binary" ]; then
   exit 1
 fi
 
-folders=("$repository"/tests/cases/*/)
-if [ ! -d "${folders[0]}" ]; then
+if [ -z "$(ls -d "$repository"/tests/cases/*/ 2>/dev/null)" ]; then
   echo "cases: no case folders in tests/cases"
   exit 1
 fi
 
-for folder in "${folders[@]}"; do
+for folder in "$repository"/tests/cases/*/; do
   name=$(basename "$folder")
   length_errors=$(sed -n 's/^length_errors \([0-9]*\)$/\1/p' "$folder/case.txt")
   dropped=$(sed -n 's/^dropped_symbols \([0-9]*\)$/\1/p' "$folder/case.txt")

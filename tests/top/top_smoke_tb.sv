@@ -248,19 +248,48 @@ module top_smoke_tb;
 
   // Read STATUS while the first beat is held
   // With precoder_ready low the partitions stop at their credit limit with points queued, so
-  // STATUS[3] must show them busy.
-  initial begin
+  // STATUS[3] must show them busy. Each partition is then read alone, with the idle flags of
+  // the other three forced high, so that every partition's own flag is seen.
+  task automatic check_busy(input int partition);
     logic [31:0] status;
     logic status_error;
+    ahb_transfer(1'b0, 13'h008, 32'd0, status, status_error);
+    if (partition < 0) begin
+      $display("STATUS %08x with the first beat held", status);
+    end else begin
+      $display("STATUS %08x with the first beat held, partition %0d alone", status, partition);
+    end
+    if (status_error || status[3] !== 1'b1 || status[31:4] !== '0) begin
+      $display("SMOKE FAIL STATUS %08x error %0d while points wait, want bit 3 set (partition %0d)", status,
+               status_error, partition);
+      $fatal(1);
+    end
+  endtask
+
+  initial begin
     @(posedge precoder_valid);
     hold_ready = 1'b1;
     repeat (100) @(posedge clk);
-    ahb_transfer(1'b0, 13'h008, 32'd0, status, status_error);
-    $display("STATUS %08x with the first beat held", status);
-    if (status_error || status[3] !== 1'b1 || status[31:4] !== '0) begin
-      $display("SMOKE FAIL STATUS %08x error %0d while points wait, want bit 3 set", status, status_error);
-      $fatal(1);
-    end
+    check_busy(-1);
+
+    // Show each partition's flag alone
+    force dut.status_idle[1] = 1'b1;
+    force dut.status_idle[2] = 1'b1;
+    force dut.status_idle[3] = 1'b1;
+    check_busy(0);
+    release dut.status_idle[1];
+    force dut.status_idle[0] = 1'b1;
+    check_busy(1);
+    release dut.status_idle[2];
+    force dut.status_idle[1] = 1'b1;
+    check_busy(2);
+    release dut.status_idle[3];
+    force dut.status_idle[2] = 1'b1;
+    check_busy(3);
+    release dut.status_idle[0];
+    release dut.status_idle[1];
+    release dut.status_idle[2];
+
     busy_seen = 1'b1;
     hold_ready = 1'b0;
   end

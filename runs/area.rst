@@ -302,6 +302,84 @@ The RTL is frozen, so none of these registers was removed. The scan output
 buffers can go in the scan stitching without an RTL change. No cell of either
 synthesized netlist drives nothing.
 
+Functionless registers removed in 1.1
+-------------------------------------
+
+The register record above comes from the whole top, so the units outside the
+stream parser were read from it again. A synthesis of commit 08adee5 with the
+register policy left at its default (the synthesis script run once from a
+scratch copy without its two keep lines) lists 27 registers of these units as
+removed or merged. The lane aligner, pass scheduler and register file hold
+26 of them and the symbol queue one, and the AHB slave, table store, reset
+control and the top's glue have none. Each was taken out of the RTL, and none
+was a copy kept to split a load.
+
+.. table:: Registers outside the stream parser that served no function
+
+   ==================================================  =====  ==================================  ======================================================
+   Register                                            Flops  Finding                             Change
+   ==================================================  =====  ==================================  ======================================================
+   ``u_lane_aligner.precoder_stream`` (8 bits)         8      constant 0                          Only the slot bit of each lane is stored
+                                                                                                  (``stream_slot``). The partition bits are the lane's
+                                                                                                  valid flop or 0.
+   ``u_lane_aligner.precoder_stream`` (8 more bits)    8      equal to ``precoder_lane_valid``    As above
+   ``u_lane_aligner.g_queue[1..3].g_slot[*].stored``,  6      never read                          Only partition 0's last flag is stored, because the
+   the last flag of partitions 1 to 3                                                             partitions run in lock-step.
+   ``u_pass_scheduler.user_index[6]`` and ``[9]``      2      equal to ``user_index[0]`` and      Bit 0 of the four stream indices is the parity of the
+                                                              ``[3]``                             user's first stream against the partition, held in one
+                                                                                                  flop (``user_first_odd``). ``[3]`` was the complement
+                                                                                                  of ``[0]``, so four flops became one.
+   ``u_register_file.read_select[7]`` and ``[11]``     2      never read                          The selects are decoded only for the words that the
+                                                                                                  core answers.
+   ``u_register_file.read_select[0]``                  1      never set, because the slave        Removed with the same change. Found by reading the
+                                                              answers ``ID`` itself               RTL, since the record cannot see across the units.
+   ``u_symbol_queue.pop_check_armed``                  1      feeds only an assertion             None. It is in no netlist.
+   ==================================================  =====  ==================================  ======================================================
+
+The record read, for example::
+
+   u_lane_aligner/precoder_stream[0]                 removed  constant 0
+   u_lane_aligner/precoder_stream[6]                 merged   u_lane_aligner/precoder_lane_valid[2]
+   u_lane_aligner/g_queue[1].g_slot[0].stored[0]     removed  unused
+   u_pass_scheduler/user_index[6]                    merged   u_pass_scheduler/user_index[0]
+   u_register_file/read_select[7]                    removed  unused
+
+The build keeps registers by name, but it had already dropped the unused
+ones. Its netlist loses the 16 aligner flops, three of the four bit-0 flops of
+``user_index`` and ``read_select[0]``, 20 flops in all, and the register file
+gains one flop for ``STATUS[3]``, which shows the partitions' ``status_idle``. The figures below come from ``make synth-top`` at commits
+08adee5 and c16aaed, and from the search of this page's inventory run on the
+synthesized netlist alone.
+
+==========================================================  =======  =======
+Figure                                                      08adee5  c16aaed
+==========================================================  =======  =======
+Flops of the synthesized top                                6,973    6,954
+Flops of ``u_lane_aligner``                                 956      940
+Flops of ``u_pass_scheduler``                               312      309
+Flops of ``u_register_file``                                177      177
+Cells of the synthesized top                                36,122   36,166
+Inventory findings outside the parser (synthesis)           8        0
+Default-policy record, entries outside the parser           27       1
+==========================================================  =======  =======
+
+The cell count rose by 44, although 19 flops went, because synthesis is timing
+driven over the whole level. The stream parser, whose RTL did not change,
+moved from 28,662 to 28,695 cells, and the pass scheduler read 1,442 and 1,462
+cells in two runs of the same RTL. The one record entry left is
+``pop_check_armed``.
+
+The change keeps every port's behaviour. A scratch copy of each testbench
+printed every output port of the top at each falling edge of ``clk`` and
+``hclk``, once with the RTL of 08adee5 and once with the new RTL. Without
+``STATUS[3]`` (commit 8b1df18) the two traces were identical in all eleven
+bench runs and in all eleven model cases of the smoke testbench, with the
+precoder ready held high and toggled at random. With ``STATUS[3]`` the only
+difference is bit 3 of ``ahb_hrdata`` in the framing run (33,516 samples),
+where the bench reads ``STATUS`` while the partitions are busy. The same
+comparison reported a difference when a copy of the aligner took the wrong
+partition bits. No equivalence proof of the old RTL against the new was run.
+
 Partition outline at 52%
 ------------------------
 

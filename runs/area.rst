@@ -348,11 +348,11 @@ The build keeps registers by name, but it had already dropped the unused
 ones. Its netlist loses the 16 aligner flops, three of the four bit-0 flops of
 ``user_index`` and ``read_select[0]``, 20 flops in all, and the register file
 gains one flop for ``STATUS[3]``, which shows the partitions' ``status_idle``. The figures below come from ``make synth-top`` at commits
-08adee5 and c16aaed, and from the search of this page's inventory run on the
+08adee5 and 64895d5, and from the search of this page's inventory run on the
 synthesized netlist alone.
 
 ==========================================================  =======  =======
-Figure                                                      08adee5  c16aaed
+Figure                                                      08adee5  64895d5
 ==========================================================  =======  =======
 Flops of the synthesized top                                6,973    6,954
 Flops of ``u_lane_aligner``                                 956      940
@@ -372,7 +372,7 @@ cells in two runs of the same RTL. The one record entry left is
 The change keeps every port's behaviour. A scratch copy of each testbench
 printed every output port of the top at each falling edge of ``clk`` and
 ``hclk``, once with the RTL of 08adee5 and once with the new RTL. Without
-``STATUS[3]`` (commit 8b1df18) the two traces were identical in all eleven
+``STATUS[3]`` (commit 33d404a) the two traces were identical in all eleven
 bench runs and in all eleven model cases of the smoke testbench, with the
 precoder ready held high and toggled at random. With ``STATUS[3]`` the only
 difference is bit 3 of ``ahb_hrdata`` in the framing run (33,516 samples),

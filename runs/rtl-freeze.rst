@@ -67,10 +67,10 @@ Release 1.1 changes the lane aligner, pass scheduler, register file and top
 level under this rule. The reason is the cell inventory of release 1.0
 (``runs/area.rst``, Cells that serve no function), which lists constant,
 copied and unused registers in these units and the partitions' unread
-``status_idle``. Commit 8b1df18 removes those registers, and commit 27c90b9
+``status_idle``. Commit 33d404a removes those registers, and commit 01d847d
 shows ``status_idle`` in ``STATUS[3]``. Every output port kept its value at
 every clock edge in the bench runs and model cases, apart from that bit (see
-Functionless registers removed in 1.1 in ``runs/area.rst``). On commit c16aaed
+Functionless registers removed in 1.1 in ``runs/area.rst``). On commit 64895d5
 ``signoff run --only lock,design,bench,coverage,mutants`` passed all eleven
 bench runs with ``bench_period_cycles`` at 12,232, covered 98.5% of lines and
 97.1% of branches, and caught 28 of 30 mutants and 18 of 20 in control logic.

@@ -19,7 +19,10 @@ if {$step eq "global_place"} {
   set_dont_use $dont_use
 
   # Place for timing and routes, then stitch the chains along the placement
-  global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+  # Keep the placement's own buffering and sizing off. It plans buffers on overlapping cells for more than the
+  # limits ask, and the detailed placement repairs the limits again on legal places.
+  global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+    -density $place_density -pad_left $place_pad -pad_right $place_pad
   scan::stitch $scan_domains scan_en $asynchronous_ports $scan_gate_master $scan_port_side
   global_connect
   estimate_parasitics -placement
@@ -45,10 +48,14 @@ if {$step eq "global_place"} {
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
 
-  # Repair setup on the legal placement, then legalize again
+  # Repair setup on the legal placement only where it misses, then legalize again
+  # A repair that aims past zero here buys its margin with thousands of buffers, before the clock tree and the
+  # routes change every path.
   estimate_parasitics -placement
-  repair_timing -setup
-  detailed_placement
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup
+    detailed_placement
+  }
   optimize_mirroring
   check_placement -verbose
   estimate_parasitics -placement

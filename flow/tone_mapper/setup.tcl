@@ -25,7 +25,7 @@ set site asap7sc7p5t
 # beside the RU tables. The pair channel is 2 um taller, so that the user table stands in it with its halo.
 set core_margin 1.08
 set edge_space 5.0
-set spine_width 52.0
+set spine_width [flow::setting FLOW_SPINE_WIDTH 52.0]
 set pair_channel 8.0
 set user_fanout 1.5
 set pin_clearance 2.0

@@ -110,8 +110,10 @@ abstract-partition: $(PARTITION)/abstract/tone_partition.lef
 
 TOP := $(BUILD)/tone_mapper
 TOP_SDC := constraints/tone_mapper.sdc
+# SPINE_WIDTH in um stands in for the floorplan's own width, for trials at global route
+SPINE_WIDTH ?=
 TOP_ENV := FLOW_NETLIST=$(abspath $(TOP_NETLIST)) FLOW_SDC=$(abspath $(TOP_SDC)) \
-           FLOW_PARTITION=$(abspath $(PARTITION)/abstract)
+           FLOW_PARTITION=$(abspath $(PARTITION)/abstract) FLOW_SPINE_WIDTH=$(SPINE_WIDTH)
 TOP_COMMON := $(FLOW_LIBRARY) flow/tone_mapper/setup.tcl $(TOP_SDC) $(GRADED) \
               $(PARTITION)/abstract/tone_partition.lef $(PARTITION)/abstract/tone_partition_SS_eol.lib
 

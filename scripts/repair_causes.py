@@ -90,11 +90,69 @@ def analyse(cells, nets, library):
     return trees
 
 
+def violating_nets(path, layout, cells, nets, library):
+    # Take the worst slew on each net from the report of the limits that a placement breaks
+    pin_net = {"%s/%s" % (cell, pin): net for cell, pins in nets.items() for pin, net in pins.items()}
+    section = None
+    worst = defaultdict(float)
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("max "):
+                section = line.strip()
+            match = re.match(r"^(\S+)\s+[\d.]+\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)", line)
+            if match and section == "max slew" and match.group(1).replace("\\", "") in pin_net:
+                net = pin_net[match.group(1).replace("\\", "")]
+                worst[net] = max(worst[net], float(match.group(2)))
+
+    # Measure each net's loads and the box of its cells
+    with open(layout) as stream:
+        text = stream.read()
+    places = {}
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        places[name.replace("\\", "")] = (int(x) / 1000.0, int(y) / 1000.0)
+    members = defaultdict(list)
+    drivers = {}
+    for cell, pins in nets.items():
+        for pin, net in pins.items():
+            members[net].append(cell)
+            if library[cells[cell]]["pins"].get(re.sub(r"\[\d+\]$", "", pin)) == "OUTPUT":
+                drivers[net] = cell
+    rows = []
+    for net, slew in worst.items():
+        points = [places[cell] for cell in members[net] if cell in places]
+        span = 0.0
+        if points:
+            span = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+        master = cells.get(drivers.get(net), "input port")
+        rows.append((net, len(members[net]) - (net in drivers), span, re.sub(r"_ASAP7.*$", "", master), slew))
+    return rows
+
+
+def print_bands(rows):
+    def band(value, edges):
+        for low, high in edges:
+            if value <= high:
+                return "%g-%s" % (low, high if high < 1e9 else "up")
+        return "other"
+
+    print("repair_causes: %d nets break the slew limit" % len(rows))
+    for title, column, edges in (("loads", 1, [(1, 1), (2, 2), (3, 4), (5, 8), (9, 16), (17, 64), (65, 1e9)]),
+                                 ("wire box um", 2, [(0, 10), (10, 20), (20, 40), (40, 80), (80, 160), (160, 1e9)])):
+        counts = Counter(band(row[column], edges) for row in rows)
+        labels = ["%g-%s" % (low, high if high < 1e9 else "up") for low, high in edges]
+        print("%-12s %s" % (title, ", ".join("%s: %d" % (label, counts[label]) for label in labels)))
+    print("%-12s %s" % ("drivers", ", ".join("%s %d" % pair for pair in Counter(row[3] for row in rows).most_common(8))))
+    short = [row for row in rows if row[1] <= 4 and row[2] <= 20]
+    print("repair_causes: %d of them have at most 4 loads within 20 um (%s)" % (
+        len(short), ", ".join("%s %d" % pair for pair in Counter(row[3] for row in short).most_common(5))))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="DEF of a placed or routed level")
     parser.add_argument("--rows", type=int, default=40)
+    parser.add_argument("--violators", help="limit violators of the same placement, before its repair")
     args = parser.parse_args()
 
     library = {}
@@ -106,6 +164,9 @@ def main():
     except InventoryError as error:
         print("repair_causes: FAIL, %s" % error)
         return 1
+    if args.violators:
+        print_bands(violating_nets(args.violators, args.layout, cells, nets, library))
+        return 0
     trees = analyse(cells, nets, library)
     total = sum(tree["buffers"] for tree in trees.values())
     print("repair_causes: %d repair buffers on %d nets" % (total, len(trees)))

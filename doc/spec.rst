@@ -221,25 +221,128 @@ each table between the parser, the scheduler and register accesses. Register
 writes reach a table only while its radio is stopped, so they never meet the
 parser or scheduler on the same entry.
 
-Stream parser. Each beat is split among up to eight streams in groups of s bits
-and appended to eight per-stream packers, which write full words at the
-running word pointer of their stream. With one stream a beat is exactly one
-word, and with more streams a stream receives at most 36 bits a beat, so a
-packer completes at most one word a cycle. A packer of slot 0 and one of slot 1
-can complete in the same cycle, which is why the store takes one word for each
-buffer. The parser counts beats against the expected length from the tables
-and applies the framing rules (Tone mapper interface, section Length check).
+Stream parser. The parser writes each user's coded bits into the stores of
+the user's streams, one 64-bit word per stream at a time, and applies the
+framing rules (Tone mapper interface, section Length check). It takes one
+beat a cycle. Every beat passes the same two stages, whatever the user's
+group size s and stream count N_SS: a shared frame stage that places the beat
+on a round boundary, and eight packers that each rotate one stream's bits to
+the fill of its open word. A beat of entry e meets no other entry in either
+stage.
 
-The parser follows each stream by its phase, the place where a beat starts
-within the stream's round of R = s x N_SS bits. The phase steps by 64 mod R
-each beat, and a stream's count of bits in the beat and the bit at which its
-first group starts follow from the phase with small adds. A packer then works
-in four stages, one cycle each: it aligns the stream's first group to bit 0,
-compacts the stream's groups, rotates the bits to the fill of the open word,
-and merges them into that word. The fill follows from the counts alone, so it
-is tracked a stage ahead of the data. The entry sizes behind the counts come
-from tables indexed by one-hot codes, and no cycle of the parser holds an add
-wider than ten bits.
+The coded port ends in plain flops. ``coded_data``, ``coded_radio`` and
+``coded_last`` are registered in every cycle, and ``coded_valid`` reaches
+only the data pin of the flop that marks a taken beat. From this input
+register a beat moves into a two-entry hold buffer, whose entries load
+behind their own clock gates with enables taken from flops. The input
+register and the hold buffer together hold at most two beats, and
+``coded_ready``, driven from a flop, is low exactly in the cycles in which
+they hold two. The fate of a symbol is decided from ``coded_radio`` when the port takes
+its first beat, from ``CONTROL`` and ``ENTRIES`` as they stood a cycle
+earlier, and travels with the beat. A mapped symbol's first beat asks the
+symbol queue for space at the head of the hold buffer and waits there until
+it is granted, so that the port takes exactly two beats of a symbol that
+waits for space.
+
+The entry fetch reads the RU entry and the user entry of each table entry
+and works out the entry's figures, up to two entries ahead of the beats.
+
+.. table:: Figures of an entry
+
+   =================  ==================================================================
+   Figure             Value
+   =================  ==================================================================
+   s                  max(1, N_BPSCS/2), and 1 when N_SS is 1
+   R                  s x N_SS, the bits of one round, 1 to 48
+   step               64 mod R, the advance of the phase in a beat
+   share              floor(64/R) x s, the stream bits of the whole rounds in a beat
+   B                  N_SD x N_BPSCS, the bits of each stream, kept modulo 128
+   Beats              ceil(N_SS x B / 64)
+   Final bits         N_SS x B mod 64, the bits of the last beat (64 when 0)
+   Base               ``first_stream``, plus 4 x b for a radio B or C symbol in buffer b
+   =================  ==================================================================
+
+Setting s to 1 for a single stream changes nothing at the ports, because every
+bit of the entry then goes to the one stream in order.
+
+Beat k of an entry starts at entry bit 64k, which is bit p = 64k mod R of
+round Q = floor(64k/R). The parser keeps p, and Q x s modulo 64, as running
+values that step by ``step`` and ``share`` in each beat, and by R and s more
+when p wraps. The frame stage clears the bits of the last beat beyond the
+final bits, and the whole beat when it pads a short symbol, and registers the
+beat shifted up by p into a frame of 111 bits (64 + 47). The frame therefore
+starts at the first bit of round Q, and the first p bits are 0.
+
+In the frame, round r holds the groups of the N_SS streams in order, so
+stream i of the user owns frame bits r x R + i x s + j for j below s. The
+packer stage first regroups the frame into lanes by a fixed pattern for each
+(s, N_SS): bit t of lane i is frame bit (t div s) x R + i x s + (t mod s).
+Lane 0 has 64 bits, because a single stream takes the whole beat, and lanes 1
+to 7 have 37 bits. Packer q takes lane q - base, so packer q always writes
+partition q mod 4 and buffer q div 4. Bit t of the lane is bit Q x s + t of
+the stream, and the stream's bits of the beat are lane bits lead to
+lead + c - 1, where lead = min(s, max(0, p - i x s)) counts the bits of the
+stream's current group that came in earlier beats. Every other lane bit is 0.
+The fill of the stream's open word is (Q x s + lead) mod 64, so each packer
+rotates its lane by fill - lead, which is Q x s mod 64 in every packer, and
+merges the result into its open word from the fill up.
+
+.. table:: Bits of a stream in one beat
+
+   ============  ============================================================
+   Beat          Count c of the stream's bits
+   ============  ============================================================
+   Any but last  share + (s if p wraps) + lead of the next beat - lead
+   Last          B - Q x s - lead, what is left of the stream's B bits
+   ============  ============================================================
+
+A stream receives at most 34 bits a beat when N_SS is 2 or more, and its bits
+never reach beyond lane bit 36. A packer holds its open word in the flops that
+drive ``store_data``, and the bits that pass the end of the word in a carry
+register of 33 bits. When fill + c reaches 64, the completed word stays in the
+open word register for one cycle with its ``store_valid`` bit high, and the
+next beat of the stream starts from the carry. After the last beat of an
+entry, one flush cycle writes the open word of every stream of the user when
+B mod 64 is not 0, and empties the carry, so each entry's section of a stream
+holds exactly ceil(B/64) words. The bits of a word beyond B are 0.
+
+Each packer keeps the word pointer of its stream, which drives ``store_addr``
+and steps after each write. It is set at a symbol's first beat to the first
+word of the symbol's space, 0 for radio A and 0 or 512 for radios B and C. A
+packer writes at most one word a cycle, so each buffer of a partition gets at
+most one word a cycle, and both buffers of a partition can be written in the
+same cycle. ``store_valid``, ``store_addr`` and ``store_data`` are driven from
+flops, as the partition port budget requires.
+
+.. table:: Stream parser pipeline
+
+   =====  ===============================================================
+   Cycle  Work
+   =====  ===============================================================
+   0      The port takes the beat into the input register
+   1      The beat enters the hold buffer
+   2      At the head of the hold buffer, cleared and shifted into the frame
+   3      Regrouped into lanes, rotated and merged into the open words
+   4      A completed word is on the store port
+   =====  ===============================================================
+
+An entry costs its beats and one flush cycle, and a following entry can start
+in the cycle after the flush, while the entry fetch has it ready. The last
+flush of a symbol gives ``symbol_done`` in the cycle of its store writes, so
+the symbol is queued no earlier than its last word is written. A radio counts
+as busy from the first beat of each of its mapped symbols until that
+``symbol_done``. A short symbol continues with zero beats while
+``coded_ready`` stays low, and the beats of a long symbol after the expected
+count are taken and dropped, as are all beats of a dropped symbol, at one a
+cycle.
+
+The lane pattern, the shift and the rotations take their selects from flops
+of the parser's own stages: the pattern from the entry's one-hot codes of s
+and N_SS, the shift from p, and each packer's rotation from its own fill and
+lead. No register of the parser is a copy of another or holds a constant. A
+core reset clears every flop of the parser, including the frame, the open
+words and the carries, and a symbol in progress is lost. ``coded_ready`` is
+low during the reset and in the first cycle after it.
 
 Scheduler. The scheduler keeps one word pointer per stream to compute each
 section's offset, exactly as the parser did when it wrote the symbol, starting

@@ -25,6 +25,7 @@ module entry_fetch
   output logic [3:0]  entry_streams,
   output logic [2:0]  entry_first,
   output logic [6:0]  entry_bits_low,
+  output logic [5:0]  entry_final_bits,
   output logic [12:0] entry_beats
 );
 
@@ -48,6 +49,7 @@ module entry_fetch
     logic [3:0]  streams;
     logic [2:0]  first;
     logic [6:0]  bits_low;
+    logic [5:0]  final_bits;
     logic [12:0] beats;
   } entry_t;
 
@@ -221,6 +223,7 @@ module entry_fetch
     next_entry.streams = streams;
     next_entry.first = first;
     next_entry.bits_low = size.bits_low;
+    next_entry.final_bits = tail_sum[5:0];
     next_entry.beats = {sum_high + {5'd0, beats_low[7]}, beats_low[6:0]};
   end
 
@@ -280,6 +283,7 @@ module entry_fetch
   assign entry_streams = head.streams;
   assign entry_first = head.first;
   assign entry_bits_low = head.bits_low;
+  assign entry_final_bits = head.final_bits;
   assign entry_beats = head.beats;
 
 endmodule

@@ -97,115 +97,79 @@ package mapper_tables_pkg;
     end
   endfunction
 
-  // Constants of the stream parser's phase walk
-  // For a user of N_SS streams and group size s, a round of the encoder's bits is R = s * N_SS bits,
-  // a beat holds 64 div R whole rounds and 64 mod R bits more, and the phase of a stream is where the
-  // beat starts within that stream's round, counted from the start of its own group.
+  // Figures of the stream parser's beat walk
+  // A round holds R = s * N_SS bits, one group of s bits for each stream. Beat k of an entry starts
+  // at bit p = 64k mod R of round floor(64k/R). The phase steps by 64 mod R in a beat and wraps at R,
+  // and the stream bits of whole rounds in a beat are share, or share_high where the phase wraps.
   typedef struct packed {
-    logic [2:0] group;
     logic [5:0] step;
     logic [5:0] step_wrap;
+    logic [5:0] wrap_at;
     logic [6:0] share;
     logic [6:0] share_high;
-    logic [6:0] low_plain;
-    logic [6:0] low_wrap;
-    logic [6:0] wrap_plain;
-    logic [6:0] wrap_wrap;
-    logic [5:0] shift_high;
-  } phase_constants_t;
+  } walk_figures_t;
 
-  typedef struct packed {
-    logic       wrap;
-    logic       low;
-    logic [5:0] phase;
-  } phase_start_t;
-
-  // Clamp a comparison bound to 0 to 64, since a phase lies between 0 and 47
-  function automatic logic [6:0] bound(input int value);
-    return 7'((value < 0) ? 0 : (value > 64) ? 64 : value);
+  // Parser group of an entry, 1 for a single stream since one stream takes every bit in order
+  function automatic int parser_group(input int modulation_code, input int stream_count);
+    return (stream_count == 1) ? 1 : int'(group_size(3'(modulation_code)));
   endfunction
 
-  function automatic phase_constants_t phase_constants(input int group_bits, input int stream_count);
+  function automatic walk_figures_t walk_figures(input int group_bits, input int stream_count);
     int round;
     int step;
-    phase_constants_t constants;
+    walk_figures_t figures;
     round = group_bits * stream_count;
     step = 64 % round;
-    constants.group = 3'(group_bits);
-    constants.step = 6'(step);
-    constants.step_wrap = 6'(step - round + 64);
-    constants.share = 7'((64 / round) * group_bits);
-    constants.share_high = 7'((64 / round) * group_bits + group_bits);
-    constants.low_plain = bound(group_bits - step);
-    constants.low_wrap = bound(round + group_bits - step);
-    constants.wrap_plain = bound(round - 2 * step);
-    constants.wrap_wrap = bound(2 * round - 2 * step);
-    constants.shift_high = 6'(round + 5);
-    return constants;
+    figures.step = 6'(step);
+    figures.step_wrap = 6'(step - round + 64);
+    figures.wrap_at = 6'(round - step);
+    figures.share = 7'((64 / round) * group_bits);
+    figures.share_high = 7'((64 / round) * group_bits + group_bits);
+    return figures;
   endfunction
 
-  // Start phase of the stream with index j within its user
-  function automatic phase_start_t phase_start(input int group_bits, input int stream_count, input int index);
+  // Tabulate the walk figures at elaboration
+  // The lookup below then only selects table rows, so no divider reaches the logic.
+  function automatic walk_figures_t [7:0][7:0] walk_figures_table();
+    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
+      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+        walk_figures_table[modulation_code][stream_count - 1] =
+          walk_figures(parser_group(modulation_code, stream_count), stream_count);
+      end
+    end
+  endfunction
+
+  localparam walk_figures_t [7:0][7:0] WALK_FIGURES = walk_figures_table();
+
+  // Look up the walk figures by one-hot modulation code and stream count
+  function automatic walk_figures_t walk_figures_select(input logic [7:0] modulation_hot,
+                                                        input logic [7:0] streams_hot);
+    walk_figures_select = '0;
+    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
+      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+        if (modulation_hot[modulation_code] && streams_hot[stream_count - 1]) begin
+          walk_figures_select = walk_figures_select | WALK_FIGURES[modulation_code][stream_count - 1];
+        end
+      end
+    end
+  endfunction
+
+  // Frame bit that gives bit t of lane i, or -1
+  // The frame starts on a round boundary, so stream i owns frame bits r * R + i * s + j (j < s). A lane
+  // holds 37 bits where N_SS is 2 or more and 64 bits for a single stream, and no frame bit lies past
+  // 64 + R - 2.
+  function automatic int lane_source(input int group_bits, input int stream_count, input int lane, input int position);
     int round;
-    int phase;
-    phase_start_t start;
+    int source;
     round = group_bits * stream_count;
-    phase = (index == 0 || index >= stream_count) ? 0 : round - index * group_bits;
-    start.phase = 6'(phase);
-    start.low = (phase < group_bits);
-    start.wrap = (phase >= round - 64 % round);
-    return start;
-  endfunction
-
-  // Tabulate the phase figures at elaboration
-  // The lookups below then only select table entries, so no divider reaches the logic even where a
-  // reader does not fold the arithmetic of a function called from a loop.
-  function automatic phase_constants_t [7:0][7:0] phase_constants_table();
-    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
-      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
-        phase_constants_table[modulation_code][stream_count - 1] =
-          phase_constants(int'(group_size(3'(modulation_code))), stream_count);
-      end
+    if (lane >= stream_count || (stream_count == 1 && group_bits != 1)) begin
+      return -1;
     end
-  endfunction
-
-  function automatic phase_start_t [7:0][7:0][7:0] phase_start_table();
-    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
-      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
-        for (int index = 0; index < 8; index++) begin
-          phase_start_table[modulation_code][stream_count - 1][index] =
-            phase_start(int'(group_size(3'(modulation_code))), stream_count, index);
-        end
-      end
+    if (position >= ((stream_count == 1) ? 64 : 37)) begin
+      return -1;
     end
-  endfunction
-
-  localparam phase_constants_t [7:0][7:0] PHASE_CONSTANTS = phase_constants_table();
-  localparam phase_start_t [7:0][7:0][7:0] PHASE_STARTS = phase_start_table();
-
-  // Look up the phase figures by one-hot modulation code and stream count
-  function automatic phase_constants_t phase_constants_select(input logic [7:0] modulation_hot,
-                                                              input logic [7:0] streams_hot);
-    phase_constants_select = '0;
-    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
-      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
-        if (modulation_hot[modulation_code] && streams_hot[stream_count - 1]) begin
-          phase_constants_select = phase_constants_select | PHASE_CONSTANTS[modulation_code][stream_count - 1];
-        end
-      end
-    end
-  endfunction
-
-  function automatic phase_start_t [7:0] phase_start_select(input logic [7:0] modulation_hot,
-                                                            input logic [7:0] streams_hot);
-    phase_start_select = '0;
-    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
-      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
-        if (modulation_hot[modulation_code] && streams_hot[stream_count - 1]) begin
-          phase_start_select = phase_start_select | PHASE_STARTS[modulation_code][stream_count - 1];
-        end
-      end
-    end
+    source = (position / group_bits) * round + lane * group_bits + position % group_bits;
+    return (source < 64 + round - 1) ? source : -1;
   endfunction
 
 endpackage

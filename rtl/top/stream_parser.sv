@@ -44,13 +44,9 @@ module stream_parser
     IDLE,
     DROP,
     LOAD,
-    PREPARE,
-    PRIME,
     BEATS,
     FLUSH
   } state_t;
-
-  typedef logic [5:0][68:0] select_t;
 
   typedef struct packed {
     logic [63:0] data;
@@ -62,250 +58,226 @@ module stream_parser
 
   state_t state;
 
-  // Input skid buffer
-  beat_t       skid [2];
-  logic        skid_write;
-  logic        skid_read;
-  logic [1:0]  skid_count;
-  logic [1:0]  skid_count_next;
-  logic        skid_slot;
-  logic        at_first;
-  logic        arriving_mapped;
-  logic        arriving_dropped;
-  logic        first_taken;
-  logic [1:0]  first_radio;
+  // Input register and hold buffer
+  beat_t       arriving;
+  beat_t       taken;
+  logic        taken_valid;
+  beat_t       hold [2];
+  logic [1:0]  hold_count;
+  logic [1:0]  hold_count_next;
+  logic        hold_read;
+  logic        hold_slot;
+  logic        hold_write;
   logic        head_valid;
   beat_t       head;
   logic        pop;
-  logic [3:0]  radio_mapped;
-  logic [3:0]  radio_dropped;
+  logic        at_first;
+  logic        first_taken;
+  logic [1:0]  first_radio;
+  logic [2:0]  radio_mapped;
+  logic [2:0]  radio_dropped;
+  logic [8:0]  head_entries;
 
   // Symbol and entry state
   logic [1:0]  current_radio;
-  logic        current_radio_a;
   logic        current_buffer;
   logic [3:0]  current_halves;
   logic [8:0]  entries_left;
   logic        entries_last;
   logic        seen_last;
-  logic        bypass;
+  logic        final_beat;
   logic [6:0]  beats_low;
   logic [5:0]  beats_high;
   logic        beats_low_zero;
-  logic        final_beat;
-  logic [7:0]  stream_active;
-  phase_constants_t constants;
-  logic [7:0][5:0]  phase;
-  logic [7:0]       phase_low;
-  logic [7:0]       phase_wrap;
-  logic [7:0][6:0]  partial_soon;
-  logic [7:0][2:0]  next_soon;
-  logic [7:0][5:0]  shift_soon;
-  logic [7:0][6:0]  count_now;
-  logic [7:0][5:0]  shift_now;
-  logic [7:0][6:0]  remaining;
-  logic [7:0][5:0]  phase_step;
-  logic [7:0]       next_low;
-  logic        beats_clock;
-  logic        entry_clock;
-  logic        phase_clock;
-  logic        walk_clock;
-  logic        remaining_clock;
-
-  // Entry fetch
+  logic        last_of_symbol;
+  logic        beat_ready;
+  logic        load_entry;
   logic        fetch_start;
   logic        fetch_started;
   logic [2:0][2:0] busy_count;
   logic [2:0]  busy_start;
+
+  // Entry fetch outputs
   logic        entry_valid;
-  logic        entry_pop;
   logic [7:0]  entry_modulation_hot;
   logic [7:0]  entry_streams_hot;
   logic [3:0]  entry_streams;
   logic [2:0]  entry_first;
   logic [6:0]  entry_bits_low;
-  logic [2:0]  first_packer;
-  phase_constants_t staged_constants;
-  phase_start_t [7:0] staged_start;
-  logic [7:0]  staged_active;
-  logic        staged_fresh;
+  logic [5:0]  entry_final_bits;
   logic [12:0] entry_beats;
-  logic        load_entry;
-  logic        advance;
+  logic [2:0]  entry_base;
+  logic [5:0]  entry_group_hot;
 
-  // Token into the compaction stage
+  // Figures of the entry being parsed
+  logic        entry_clock;
+  logic [5:0]  group_hot;
+  logic [7:0]  streams_hot;
+  logic [2:0]  group;
+  logic [3:0]  streams;
+  logic [2:0]  base;
+  walk_figures_t figures;
+  logic [5:0]  final_bits;
+  logic        end_partial;
+
+  // Beat walk
+  logic        walk_clock;
+  logic [5:0]  phase;
+  logic [6:0]  remaining;
+  logic        wrap;
+  logic [6:0]  delta;
+
+  // Frame stage
   logic        token_beat;
   logic        token_flush;
   logic        token_restart;
-  logic        token_upper;
   logic        token_end;
-  logic [7:0][6:0] token_take;
+  logic        token_upper;
+  logic [63:0] beat_mask;
+  logic [63:0] beat_bits;
+  logic [110:0] frame_next;
+  logic        frame_clock;
+  logic [110:0] frame;
+  logic        frame_beat;
+  logic        frame_final;
+  logic        frame_wrap;
+  logic        frame_flush;
+  logic        frame_restart;
+  logic        frame_upper;
+  logic        frame_end;
+  logic [1:0]  frame_radio;
+  logic [3:0]  frame_halves;
 
-  logic        compact_beat;
-  logic        compact_flush;
-  logic        compact_restart;
-  logic        compact_upper;
-  logic        compact_end;
-  logic [3:0]  compact_halves;
-  logic [1:0]  compact_radio;
-  logic [63:0] compact_data;
-  logic [7:0]  compact_active;
-  logic        compact_bypass;
-  logic [7:0][5:0] compact_shift;
-  logic [7:0][3:0] compact_shift_lead;
-  logic [7:0][6:0] compact_take;
-
-  logic        pack_flush;
-  logic        pack_end;
-  logic [3:0]  pack_halves;
-  logic [1:0]  pack_radio;
-  logic        rotate_flush;
-  logic        rotate_end;
-  logic [3:0]  rotate_halves;
-  logic [1:0]  rotate_radio;
-  logic        merge_flush;
-  logic        merge_end;
-  logic [3:0]  merge_halves;
-  logic [1:0]  merge_radio;
-
-  select_t     select;
-  select_t     select_held;
-  logic        select_load;
-  logic        select_clock;
-  logic        data_clock;
-  logic [5:0]  group_hot;
-  logic [7:0]  streams_hot;
+  // Packer stage
+  logic [47:0] config_hot;
+  logic [7:0][63:0] lanes;
+  logic [6:0]  frame_delta;
   logic [7:0]       emit_valid;
   logic [7:0][9:0]  emit_address;
   logic [7:0][63:0] emit_data;
 
-  logic        last_of_symbol;
-  logic        beat_ready;
-
-  // Build the compaction selects of one group size and stream count
-  function automatic select_t select_pattern(input int group_bits, input int stream_count);
-    int position [69];
-    int shift [69];
-    select_t pattern;
-    pattern = '0;
-    for (int bit_index = 0; bit_index < 69; bit_index++) begin
-      position[bit_index] = bit_index;
-      if (bit_index % (group_bits * stream_count) < group_bits) begin
-        shift[bit_index] = (bit_index / (group_bits * stream_count)) * group_bits * (stream_count - 1);
-      end else begin
-        shift[bit_index] = -1;
+  // Take a beat into plain flops
+  // Only coded_ready's flop and the taken flag read coded_valid, so no port reaches a clock gate
+  // or a wide select. The fate of a symbol is judged here, from CONTROL and ENTRIES as registered a
+  // cycle before, and travels with the beat. The reserved radio code 3 is always dropped.
+  always_comb begin
+    arriving.data = coded_data;
+    arriving.radio = coded_radio;
+    arriving.last = coded_last;
+    arriving.mapped = 1'b0;
+    arriving.dropped = 1'b1;
+    case (coded_radio)
+      2'd0: begin
+        arriving.mapped = radio_mapped[0];
+        arriving.dropped = radio_dropped[0];
       end
-    end
-    for (int stage = 0; stage < 6; stage++) begin
-      for (int bit_index = 0; bit_index < 69; bit_index++) begin
-        if (shift[bit_index] >= 0 && ((shift[bit_index] >> stage) & 1) == 1) begin
-          pattern[stage][position[bit_index] - (1 << stage)] = 1'b1;
-          position[bit_index] = position[bit_index] - (1 << stage);
-        end
+      2'd1: begin
+        arriving.mapped = radio_mapped[1];
+        arriving.dropped = radio_dropped[1];
       end
-    end
-    return pattern;
-  endfunction
-
-  // Find the selects that any pattern can set
-  function automatic select_t select_used();
-    select_t used;
-    used = '0;
-    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
-      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
-        used = used | select_pattern(group_bits, stream_count);
+      2'd2: begin
+        arriving.mapped = radio_mapped[2];
+        arriving.dropped = radio_dropped[2];
       end
-    end
-    return used;
-  endfunction
-
-  localparam select_t SELECT_USED = select_used();
-
-  // Hold coded beats in a two-entry skid buffer
-  // Each entry sits behind a clock gate that its write opens, so coded_valid reaches a gate pin
-  // instead of 67 selects.
-  assign head_valid = (skid_count != 2'd0);
-  assign head = skid[skid_read];
-  assign skid_write = coded_valid & coded_ready;
-  assign skid_count_next = skid_count + 2'(skid_write) - 2'(pop);
-  assign skid_slot = skid_read ^ (skid_count == 2'd1);
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_skid
-    logic skid_clock;
-    beat_t held;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((skid_write & (skid_slot == 1'(slot))) | !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (skid_clock)
-    );
-
-    always_ff @(posedge skid_clock) begin
-      if (!rst_n) begin
-        held <= '0;
-      end else begin
-        held <= {coded_data, coded_radio, coded_last, arriving_mapped, arriving_dropped};
+      default: begin
       end
-    end
-
-    assign skid[slot] = held;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
-      skid_read <= 1'b0;
+      taken <= '0;
+      taken_valid <= 1'b0;
       coded_ready <= 1'b0;
       at_first <= 1'b1;
       first_taken <= 1'b0;
       first_radio <= 2'd0;
     end else begin
-      if (skid_write) begin
+      taken <= arriving;
+      taken_valid <= coded_valid & coded_ready;
+      coded_ready <= (hold_count_next + 2'(coded_valid & coded_ready)) < 2'd2;
+      if (coded_valid & coded_ready) begin
         at_first <= coded_last;
       end
-      first_taken <= skid_write && at_first && arriving_mapped;
+      first_taken <= coded_valid && coded_ready && at_first && arriving.mapped;
       first_radio <= coded_radio;
-      if (pop) begin
-        skid_read <= ~skid_read;
-      end
-      skid_count <= skid_count_next;
-      coded_ready <= (skid_count_next != 2'd2);
     end
   end
 
-  // Decide per radio code whether a symbol is mapped or dropped
-  // The flags lag CONTROL and ENTRIES by a cycle. A write of either meets a symbol's first beat
-  // only where the interface leaves the order free. The reserved code 3 is always dropped.
+  // Register the radios' fate a cycle after CONTROL and ENTRIES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      radio_mapped <= 4'd0;
-      radio_dropped <= 4'hF;
+      radio_mapped <= 3'd0;
+      radio_dropped <= 3'd0;
     end else begin
       for (int radio = 0; radio < 3; radio++) begin
         radio_mapped[radio] <= radio_enable[radio] && (radio_entries[radio] != 9'd0);
         radio_dropped[radio] <= !radio_enable[radio];
       end
-      radio_mapped[3] <= 1'b0;
-      radio_dropped[3] <= 1'b1;
     end
   end
 
-  // Decide a symbol's fate when the port takes its first beat
-  // A symbol whose first beat has been taken is mapped in full, even if its radio is stopped
-  // while the beat waits for buffer space, and it counts as running from then on. The decision
-  // travels with the beat through the skid buffer.
-  assign arriving_mapped = radio_mapped[coded_radio];
-  assign arriving_dropped = radio_dropped[coded_radio];
+  // Hold taken beats in two entries
+  // The input register is the head while the hold buffer is empty, so a beat that the parser places
+  // in the cycle after it was taken never enters the buffer. The input register and the hold buffer
+  // keep at most two beats, and coded_ready falls with the second. Each entry loads behind its own
+  // clock gate, opened by flops of the parser.
+  assign head_valid = (hold_count != 2'd0) || taken_valid;
+  assign head = (hold_count != 2'd0) ? hold[hold_read] : taken;
+  assign hold_write = taken_valid && !(pop && hold_count == 2'd0);
+  assign hold_count_next = hold_count + 2'(hold_write) - 2'(pop && hold_count != 2'd0);
+  assign hold_slot = hold_read ^ (hold_count == 2'd1);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_hold
+    logic hold_clock;
+    beat_t held;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((hold_write & (hold_slot == 1'(slot))) | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= taken;
+      end
+    end
+
+    assign hold[slot] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= 2'd0;
+      hold_read <= 1'b0;
+    end else begin
+      hold_count <= hold_count_next;
+      if (pop && hold_count != 2'd0) begin
+        hold_read <= ~hold_read;
+      end
+    end
+  end
 
   // Fetch the entries of the symbol
+  always_comb begin
+    case (head.radio)
+      2'd1: head_entries = radio_entries[1];
+      2'd2: head_entries = radio_entries[2];
+      default: head_entries = radio_entries[0];
+    endcase
+  end
+
   entry_fetch u_entry_fetch (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .start                (fetch_started),
     .start_radio          (head.radio),
-    .start_entries        (radio_entries[head.radio]),
+    .start_entries        (head_entries),
     .table_request        (table_request),
     .table_select         (table_select),
     .table_index          (table_index),
@@ -313,12 +285,13 @@ module stream_parser
     .table_read_valid     (table_read_valid),
     .table_read_data      (table_read_data),
     .entry_valid          (entry_valid),
-    .entry_pop            (entry_pop),
+    .entry_pop            (load_entry),
     .entry_modulation_hot (entry_modulation_hot),
     .entry_streams_hot    (entry_streams_hot),
     .entry_streams        (entry_streams),
     .entry_first          (entry_first),
     .entry_bits_low       (entry_bits_low),
+    .entry_final_bits     (entry_final_bits),
     .entry_beats          (entry_beats)
   );
 
@@ -328,21 +301,21 @@ module stream_parser
   assign allocate_whole = (head.radio == 2'd0);
   assign allocate_radio = head.radio;
 
-  // Sequence symbols, entries and beats
   // Mark a radio busy from the first beat of a mapped symbol until the symbol is queued
   for (genvar radio = 0; radio < 3; radio++) begin : g_busy
     assign busy_start[radio] = first_taken && (first_radio == 2'(radio));
     assign radio_busy[radio] = (busy_count[radio] != 3'd0);
   end
 
+  // Sequence symbols, entries and beats
   assign last_of_symbol = final_beat && entries_last;
   assign beat_ready = seen_last || head_valid;
+  assign token_upper = !allocate_whole && allocate_half[0];
 
   always_comb begin
     pop = 1'b0;
     fetch_start = 1'b0;
     load_entry = 1'b0;
-    advance = 1'b0;
     token_beat = 1'b0;
     token_flush = 1'b0;
     token_restart = 1'b0;
@@ -360,36 +333,28 @@ module stream_parser
         pop = head_valid;
       end
       LOAD: begin
-        load_entry = entry_valid && staged_fresh;
-      end
-      PREPARE, PRIME: begin
-        advance = 1'b1;
+        load_entry = entry_valid;
       end
       BEATS: begin
         if (beat_ready) begin
           pop = !seen_last;
-          advance = 1'b1;
           token_beat = 1'b1;
         end
       end
       FLUSH: begin
         token_flush = 1'b1;
         token_end = entries_last;
-        load_entry = !entries_last && entry_valid && staged_fresh;
+        load_entry = !entries_last && entry_valid;
       end
       default: begin
       end
     endcase
   end
 
-  assign entry_pop = load_entry;
-  assign token_upper = !allocate_whole && allocate_half[0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       current_radio <= 2'd0;
-      current_radio_a <= 1'b0;
       current_buffer <= 1'b0;
       current_halves <= 4'd0;
       entries_left <= 9'd0;
@@ -401,28 +366,25 @@ module stream_parser
       fetch_started <= 1'b0;
     end else begin
       fetch_started <= fetch_start;
-
       length_error <= 1'b0;
       dropped_symbol <= 1'b0;
 
-      // Count each radio's mapped symbols from their first beat until they reach the queue
-      // Two first beats can wait in the skid buffer while one symbol is parsed and another is
-      // flushed from the packers, so the count needs three bits. The count starts a cycle after
-      // the first beat, and the entry fetch a cycle after the grant, while the first beat still
-      // waits at the head.
+      // Count each radio's mapped symbols from their first beat until they are queued
+      // Two first beats can wait while one symbol is parsed and another leaves the packers, so the
+      // count needs three bits.
       for (int radio = 0; radio < 3; radio++) begin
-        busy_count[radio] <= busy_count[radio] + 3'(busy_start[radio]) - 3'(symbol_done && symbol_radio == 2'(radio));
+        busy_count[radio] <= busy_count[radio] + 3'(busy_start[radio])
+                             - 3'(symbol_done && symbol_radio == 2'(radio));
       end
 
       case (state)
         // Take the symbol's figures in every idle cycle, so that the grant steers only the state
         IDLE: begin
           current_radio <= head.radio;
-          current_radio_a <= allocate_whole;
           current_buffer <= !allocate_whole && allocate_half[1];
           current_halves <= allocate_whole ? 4'b1111 : (4'b0001 << allocate_half);
-          entries_left <= radio_entries[head.radio];
-          entries_last <= (radio_entries[head.radio] == 9'd1);
+          entries_left <= head_entries;
+          entries_last <= (head_entries == 9'd1);
           seen_last <= 1'b0;
           if (head_valid && head.dropped) begin
             dropped_symbol <= 1'b1;
@@ -443,16 +405,8 @@ module stream_parser
 
         LOAD: begin
           if (load_entry) begin
-            state <= PREPARE;
+            state <= BEATS;
           end
-        end
-
-        PREPARE: begin
-          state <= PRIME;
-        end
-
-        PRIME: begin
-          state <= BEATS;
         end
 
         BEATS: begin
@@ -480,7 +434,7 @@ module stream_parser
               state <= DROP;
             end
           end else if (load_entry) begin
-            state <= PREPARE;
+            state <= BEATS;
           end else begin
             state <= LOAD;
           end
@@ -493,61 +447,94 @@ module stream_parser
     end
   end
 
-  // Stage the next entry's figures a cycle ahead
-  // The staged figures follow the entry at the head of the fetch queue, and an entry loads only
-  // once it has stayed there for a cycle, so that they always belong to it.
-  assign first_packer = entry_first + ((current_radio_a || !current_buffer) ? 3'd0 : 3'd4);
+  // Work out the entry's group and first packer
+  // A single stream takes every bit in order, so its group is 1 and its phase stays 0. Radios B and C
+  // write buffer b through packers 4b to 4b + 3.
+  assign entry_base = entry_first + ((current_radio == 2'd0 || !current_buffer) ? 3'd0 : 3'd4);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    entry_group_hot = 6'd0;
+    for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
+      if (entry_modulation_hot[modulation_code]) begin
+        entry_group_hot[parser_group(modulation_code, 2) - 1] = 1'b1;
+      end
+    end
+    if (entry_streams_hot[0]) begin
+      entry_group_hot = 6'd1;
+    end
+  end
+
+  // Load the entry's figures
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (load_entry | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     if (!rst_n) begin
-      staged_fresh <= 1'b0;
+      group_hot <= 6'd0;
+      streams_hot <= 8'd0;
+      streams <= 4'd0;
+      base <= 3'd0;
+      figures <= '0;
+      final_bits <= 6'd0;
+      end_partial <= 1'b0;
     end else begin
-      staged_fresh <= entry_valid && !entry_pop && (state != IDLE);
+      group_hot <= entry_group_hot;
+      streams_hot <= entry_streams_hot;
+      streams <= entry_streams;
+      base <= entry_base;
+      figures <= walk_figures_select(entry_modulation_hot, entry_streams_hot);
+      final_bits <= entry_final_bits;
+      end_partial <= (entry_bits_low[5:0] != 6'd0);
     end
   end
 
-  always_ff @(posedge clk) begin
-    phase_start_t [7:0] starts;
-    starts = phase_start_select(entry_modulation_hot, entry_streams_hot);
-    staged_constants <= phase_constants_select(entry_modulation_hot, entry_streams_hot);
-    for (int stream = 0; stream < 8; stream++) begin
-      logic [2:0] index;
-      index = 3'(stream) - first_packer;
-      staged_start[stream] <= starts[index];
-      staged_active[stream] <= (3'(stream) >= first_packer) && ({1'b0, index} < entry_streams) &&
-                               (current_radio_a || (stream / 4) == int'(current_buffer));
+  always_comb begin
+    group = 3'd0;
+    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
+      if (group_hot[group_bits - 1]) begin
+        group = group | 3'(group_bits);
+      end
     end
   end
 
-  // Load an entry and walk the stream phases
-  // A stream's phase is where a beat starts within the stream's round of groups. Its count in
-  // a beat is share + (wrap ? s : 0) - min(phase, s) + min(next phase, s), and its group starts
-  // at bit (phase < s ? 0 : R) - phase of the beat. The walk runs two beats ahead of the beat
-  // being sent and keeps each comparison in a flag, so that every step is one short add.
-  clock_gate u_beats_gate (
+  // Walk the phase and count the beats of the entry
+  // The phase is where the beat starts within its round, and remaining is B less the stream bits of
+  // the whole rounds before the beat, modulo 128. The walk and the beat count step only for a beat.
+  assign wrap = (phase >= figures.wrap_at);
+  assign delta = wrap ? figures.share_high : figures.share;
+
+  clock_gate u_walk_gate (
     .clk       (clk),
     .enable    (load_entry | token_beat | !rst_n),
     .scan_en   (scan_en),
-    .gated_clk (beats_clock)
+    .gated_clk (walk_clock)
   );
 
-  always_ff @(posedge beats_clock) begin
+  always_ff @(posedge walk_clock) begin
     if (!rst_n) begin
+      phase <= 6'd0;
+      remaining <= 7'd0;
       beats_low <= 7'd0;
       beats_high <= 6'd0;
       beats_low_zero <= 1'b0;
       final_beat <= 1'b0;
-      stream_active <= 8'd0;
     end else if (load_entry) begin
+      phase <= 6'd0;
+      remaining <= entry_bits_low;
       beats_low <= entry_beats[6:0];
       beats_high <= entry_beats[12:7];
       beats_low_zero <= (entry_beats[6:0] == 7'd0);
       final_beat <= (entry_beats == 13'd1);
-      stream_active <= staged_active;
 
-    // Count the beats of the entry in two halves
+    // Count the beats in two halves
     // The upper half steps on a flag kept from the cycle before, so neither half needs a long borrow.
     end else begin
+      phase <= phase + (wrap ? figures.step_wrap : figures.step);
+      remaining <= remaining - delta;
       if (beats_low_zero) begin
         beats_high <= beats_high - 6'd1;
       end
@@ -557,314 +544,130 @@ module stream_parser
     end
   end
 
-  // Walk the phases without a reset
-  // Every value here is loaded with the entry and primed before the entry's first beat. Each
-  // group sits behind its own clock gate, so that the load and step enables drive one gate pin
-  // instead of a select at every flop.
-  clock_gate u_entry_gate (
-    .clk       (clk),
-    .enable    (load_entry),
-    .scan_en   (scan_en),
-    .gated_clk (entry_clock)
-  );
+  // Clear what the stream does not own and shift the beat onto its round
+  // The last beat of an entry keeps only its final bits, and the beats that pad a short symbol are 0.
+  assign beat_mask = (final_beat && final_bits != 6'd0) ? ~({64{1'b1}} << final_bits) : {64{1'b1}};
+  assign beat_bits = seen_last ? 64'd0 : (head.data & beat_mask);
+  assign frame_next = {47'd0, beat_bits} << phase;
 
-  clock_gate u_phase_gate (
-    .clk       (clk),
-    .enable    (load_entry | advance),
-    .scan_en   (scan_en),
-    .gated_clk (phase_clock)
-  );
-
-  clock_gate u_walk_gate (
-    .clk       (clk),
-    .enable    (advance),
-    .scan_en   (scan_en),
-    .gated_clk (walk_clock)
-  );
-
-  clock_gate u_remaining_gate (
-    .clk       (clk),
-    .enable    (load_entry | token_beat),
-    .scan_en   (scan_en),
-    .gated_clk (remaining_clock)
-  );
-
-  always_ff @(posedge entry_clock) begin
-    streams_hot <= entry_streams_hot;
-    bypass <= entry_streams_hot[0];
-    constants <= staged_constants;
-    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
-      group_hot[group_bits - 1] <= 1'b0;
-      for (int modulation_code = 0; modulation_code < 8; modulation_code++) begin
-        if (int'(group_size(3'(modulation_code))) == group_bits && entry_modulation_hot[modulation_code]) begin
-          group_hot[group_bits - 1] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge phase_clock) begin
-    for (int stream = 0; stream < 8; stream++) begin
-      if (load_entry) begin
-        phase[stream] <= staged_start[stream].phase;
-        phase_low[stream] <= staged_start[stream].low;
-        phase_wrap[stream] <= staged_start[stream].wrap;
-      end else begin
-        phase[stream] <= phase[stream] + phase_step[stream];
-        phase_low[stream] <= next_low[stream];
-        phase_wrap[stream] <= {1'b0, phase[stream]} >= (phase_wrap[stream] ? constants.wrap_wrap : constants.wrap_plain);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int stream = 0; stream < 8; stream++) begin
-      phase_step[stream] = phase_wrap[stream] ? constants.step_wrap : constants.step;
-      next_low[stream] = {1'b0, phase[stream]} < (phase_wrap[stream] ? constants.low_wrap : constants.low_plain);
-    end
-  end
-
-  always_ff @(posedge walk_clock) begin
-    for (int stream = 0; stream < 8; stream++) begin
-      logic [2:0] low_now;
-      low_now = phase_low[stream] ? phase[stream][2:0] : constants.group;
-      partial_soon[stream] <= (phase_wrap[stream] ? constants.share_high : constants.share) - {4'd0, low_now};
-      next_soon[stream] <= next_low[stream] ? (phase[stream][2:0] + phase_step[stream][2:0]) : constants.group;
-      shift_soon[stream] <= (phase_low[stream] ? 6'd5 : constants.shift_high) - phase[stream];
-      if (bypass) begin
-        count_now[stream] <= 7'd64;
-        shift_now[stream] <= 6'd5;
-      end else begin
-        count_now[stream] <= partial_soon[stream] + {4'd0, next_soon[stream]};
-        shift_now[stream] <= shift_soon[stream];
-      end
-    end
-  end
-
-  always_ff @(posedge remaining_clock) begin
-    for (int stream = 0; stream < 8; stream++) begin
-      remaining[stream] <= load_entry ? entry_bits_low : (remaining[stream] - count_now[stream]);
-    end
-  end
-
-  // Take the stream's count, or what is left of the entry in its last beat
-  always_comb begin
-    for (int stream = 0; stream < 8; stream++) begin
-      if (!stream_active[stream]) begin
-        token_take[stream] = 7'd0;
-      end else if (final_beat) begin
-        token_take[stream] = remaining[stream];
-      end else begin
-        token_take[stream] = count_now[stream];
-      end
-    end
-  end
-
-  // Register the token for compaction
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      compact_beat <= 1'b0;
-      compact_flush <= 1'b0;
-      compact_restart <= 1'b0;
-      compact_upper <= 1'b0;
-      compact_end <= 1'b0;
-      compact_halves <= 4'd0;
-      compact_radio <= 2'd0;
-      compact_active <= 8'd0;
-      compact_bypass <= 1'b0;
-      compact_shift <= '0;
-      compact_shift_lead <= '0;
-      compact_take <= '0;
-    end else begin
-      compact_beat <= token_beat;
-      compact_flush <= token_flush;
-      compact_restart <= token_restart;
-      compact_upper <= token_upper;
-      compact_end <= token_end;
-      compact_halves <= current_halves;
-      compact_radio <= current_radio;
-      compact_active <= stream_active;
-      compact_bypass <= bypass;
-      compact_take <= token_take;
-      for (int stream = 0; stream < 8; stream++) begin
-        compact_shift[stream] <= shift_now[stream];
-        compact_shift_lead[stream] <= {4{shift_now[stream][5]}};
-      end
-    end
-  end
-
-  // Register the beat's data only for a beat
-  // After an early coded_last the packers take zero bits, so the data is cleared for padding.
-  clock_gate u_data_gate (
+  clock_gate u_frame_gate (
     .clk       (clk),
     .enable    (token_beat | !rst_n),
     .scan_en   (scan_en),
-    .gated_clk (data_clock)
+    .gated_clk (frame_clock)
   );
 
-  always_ff @(posedge data_clock) begin
-    if (!rst_n || seen_last) begin
-      compact_data <= 64'd0;
+  always_ff @(posedge frame_clock) begin
+    if (!rst_n) begin
+      frame <= '0;
     end else begin
-      compact_data <= head.data;
+      frame <= frame_next;
     end
   end
 
-  // Decode the compaction selects of the entry
-  logic [47:0] pattern_match;
-  select_t [47:0] pattern_select;
-
-  for (genvar group_bits = 1; group_bits <= 6; group_bits++) begin : g_group
-    for (genvar stream_count = 1; stream_count <= 8; stream_count++) begin : g_streams
-      localparam int INDEX = (group_bits - 1) * 8 + stream_count - 1;
-      localparam select_t PATTERN = select_pattern(group_bits, stream_count);
-      assign pattern_match[INDEX] = group_hot[group_bits - 1] && streams_hot[stream_count - 1];
-      assign pattern_select[INDEX] = pattern_match[INDEX] ? PATTERN : '0;
-    end
-  end
-
-  always_comb begin
-    select = '0;
-    for (int index = 0; index < 48; index++) begin
-      select = select | pattern_select[index];
-    end
-  end
-
-  // Register the selects one cycle after an entry loads
-  // The compaction stage uses them two cycles after the token stage, and the next entry's first
-  // beat reaches it no sooner than four cycles after its load. Only selects that some pattern
-  // sets get a flop. They have no reset, because no beat reaches the compaction stage before
-  // the first entry has loaded them.
+  // Carry the beat's marks into the packer stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_load <= 1'b0;
+      frame_beat <= 1'b0;
+      frame_final <= 1'b0;
+      frame_wrap <= 1'b0;
+      frame_flush <= 1'b0;
+      frame_restart <= 1'b0;
+      frame_upper <= 1'b0;
+      frame_end <= 1'b0;
+      frame_radio <= 2'd0;
+      frame_halves <= 4'd0;
     end else begin
-      select_load <= load_entry;
+      frame_beat <= token_beat;
+      frame_final <= final_beat;
+      frame_wrap <= wrap;
+      frame_flush <= token_flush;
+      frame_restart <= token_restart;
+      frame_upper <= token_upper;
+      frame_end <= token_end;
+      frame_radio <= current_radio;
+      frame_halves <= current_halves;
     end
   end
 
-  clock_gate u_select_gate (
-    .clk       (clk),
-    .enable    (select_load),
-    .scan_en   (scan_en),
-    .gated_clk (select_clock)
-  );
+  assign frame_delta = frame_wrap ? figures.share_high : figures.share;
 
-  for (genvar stage = 0; stage < 6; stage++) begin : g_select_stage
-    for (genvar position = 0; position < 69; position++) begin : g_select_bit
-      if (SELECT_USED[stage][position]) begin : g_held
-        always_ff @(posedge select_clock) begin
-          select_held[stage][position] <= select[stage][position];
-        end
-      end else begin : g_unused
-        assign select_held[stage][position] = 1'b0;
+  // Regroup the frame into lanes
+  // Bit t of lane i is frame bit (t div s) * R + i * s + t mod s, a fixed pattern for each group size
+  // and stream count, so every lane bit is an OR of a few frame bits under the entry's one-hot codes.
+  always_comb begin
+    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
+      for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+        config_hot[(group_bits - 1) * 8 + stream_count - 1] = group_hot[group_bits - 1] && streams_hot[stream_count - 1];
       end
     end
   end
 
-  // Carry the symbol's end through the packing stages
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pack_flush <= 1'b0;
-      pack_end <= 1'b0;
-      pack_halves <= 4'd0;
-      pack_radio <= 2'd0;
-      rotate_flush <= 1'b0;
-      rotate_end <= 1'b0;
-      rotate_halves <= 4'd0;
-      rotate_radio <= 2'd0;
-      merge_flush <= 1'b0;
-      merge_end <= 1'b0;
-      merge_halves <= 4'd0;
-      merge_radio <= 2'd0;
-    end else begin
-      pack_flush <= compact_flush;
-      pack_end <= compact_end;
-      pack_halves <= compact_halves;
-      pack_radio <= compact_radio;
-      rotate_flush <= pack_flush;
-      rotate_end <= pack_end;
-      rotate_halves <= pack_halves;
-      rotate_radio <= pack_radio;
-      merge_flush <= rotate_flush;
-      merge_end <= rotate_end;
-      merge_halves <= rotate_halves;
-      merge_radio <= rotate_radio;
+  always_comb begin
+    lanes = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int position = 0; position < 64; position++) begin
+        for (int group_bits = 1; group_bits <= 6; group_bits++) begin
+          for (int stream_count = 1; stream_count <= 8; stream_count++) begin
+            if (lane_source(group_bits, stream_count, lane, position) >= 0) begin
+              lanes[lane][position] = lanes[lane][position]
+                | (frame[lane_source(group_bits, stream_count, lane, position)]
+                   & config_hot[(group_bits - 1) * 8 + stream_count - 1]);
+            end
+          end
+        end
+      end
     end
   end
 
   // Pack each stream
-  for (genvar stream = 0; stream < 8; stream++) begin : g_packer
-    stream_packer u_packer (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .beat_data       (compact_data),
-      .beat_valid      (compact_beat),
-      .beat_active     (compact_active[stream]),
-      .beat_shift      (compact_shift[stream]),
-      .beat_shift_lead (compact_shift_lead[stream]),
-      .beat_take       (compact_take[stream]),
-      .beat_bypass     (compact_bypass),
-      .beat_flush      (compact_flush),
-      .beat_restart    (compact_restart),
-      .beat_upper      (compact_upper),
-      .select          (select_held),
-      .emit_valid      (emit_valid[stream]),
-      .emit_address    (emit_address[stream]),
-      .emit_data       (emit_data[stream])
+  for (genvar packer = 0; packer < 8; packer++) begin : g_packer
+    stream_packer #(
+      .INDEX (packer)
+    ) u_packer (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .load          (load_entry),
+      .load_base     (entry_base),
+      .load_streams  (entry_streams),
+      .group         (group),
+      .end_partial   (end_partial),
+      .lanes         (lanes),
+      .beat_valid    (frame_beat),
+      .beat_final    (frame_final),
+      .beat_delta    (frame_delta),
+      .phase_next    (phase),
+      .remaining     (remaining),
+      .flush         (frame_flush),
+      .restart       (frame_restart),
+      .restart_upper (frame_upper),
+      .emit_valid    (emit_valid[packer]),
+      .emit_address  (emit_address[packer]),
+      .emit_data     (emit_data[packer])
     );
   end
 
-  // Register the store writes
-  // Packer q always writes buffer q div 4 of partition q mod 4. Radio A runs stream q in
-  // packer q, and radios B and C run stream q in packer q + 4b for buffer b.
+  // Drive the store port from the packers' flops
+  // Packer q writes buffer q div 4 of partition q mod 4.
   for (genvar partition = 0; partition < 4; partition++) begin : g_store
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      logic store_clock;
-      logic [9:0] address_held;
-      logic [63:0] data_held;
-
-      // Gate the word register by its write
-      // A packer of an N_SS-stream user emits about one word in N_SS beats. The 74 flops of a
-      // slot are clocked only when a word leaves, with the reset in the enable to clear them.
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (emit_valid[partition + 4 * slot] | !rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (store_clock)
-      );
-
-      always_ff @(posedge store_clock) begin
-        if (!rst_n) begin
-          address_held <= 10'd0;
-          data_held <= 64'd0;
-        end else begin
-          address_held <= emit_address[partition + 4 * slot];
-          data_held <= emit_data[partition + 4 * slot];
-        end
-      end
-
-      assign store_addr[partition][10 * slot +: 10] = address_held;
-      assign store_data[partition][64 * slot +: 64] = data_held;
+      assign store_valid[partition][slot] = emit_valid[partition + 4 * slot];
+      assign store_addr[partition][10 * slot +: 10] = emit_address[partition + 4 * slot];
+      assign store_data[partition][64 * slot +: 64] = emit_data[partition + 4 * slot];
     end
   end
 
+  // Queue the symbol with its last store writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_valid <= '0;
       symbol_done <= 1'b0;
       symbol_radio <= 2'd0;
       symbol_halves <= 4'd0;
     end else begin
-      for (int partition = 0; partition < 4; partition++) begin
-        for (int slot = 0; slot < 2; slot++) begin
-          store_valid[partition][slot] <= emit_valid[partition + 4 * slot];
-        end
-      end
-      symbol_done <= merge_flush && merge_end;
-      symbol_radio <= merge_radio;
-      symbol_halves <= merge_halves;
+      symbol_done <= frame_flush && frame_end;
+      symbol_radio <= frame_radio;
+      symbol_halves <= frame_halves;
     end
   end
 

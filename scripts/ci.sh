@@ -38,6 +38,7 @@ step model python3 -m pytest -q model
 step grade make grade
 step xcheck sh tools/xcheck.sh
 step partition_unit sh tests/partition/run.sh
+step parser_unit sh tests/parser/run.sh
 step top_smoke sh tests/top/run_smoke.sh
 step rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 step rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_partition

@@ -10,15 +10,19 @@ module stream_packer #(
   input  logic             load,
   input  logic [2:0]       load_base,
   input  logic [3:0]       load_streams,
+  input  logic [2:0]       load_group,
   input  logic [2:0]       group,
   input  logic             end_partial,
+
+  input  logic             token,
+  input  logic             token_final,
+  input  logic [6:0]       token_delta,
+  input  logic [5:0]       phase_ahead,
+  input  logic [6:0]       remaining,
 
   input  logic [7:0][63:0] lanes,
   input  logic             beat_valid,
   input  logic             beat_final,
-  input  logic [6:0]       beat_delta,
-  input  logic [5:0]       phase_next,
-  input  logic [6:0]       remaining,
   input  logic             flush,
   input  logic             restart,
   input  logic             restart_upper,
@@ -32,8 +36,12 @@ module stream_packer #(
   logic        active;
   logic [5:0]  offset;
   logic [63:0] lane;
-  logic [6:0]  lead_difference;
-  logic [2:0]  lead_next;
+  logic [5:0]  offset_end;
+  logic [2:0]  lead_ahead;
+  logic [6:0]  take_next;
+  logic        count_clock;
+  logic [2:0]  lead;
+  logic [2:0]  beat_lead;
   logic [6:0]  take;
   logic [6:0]  fill_sum;
   logic        overflow;
@@ -49,17 +57,26 @@ module stream_packer #(
   logic [32:0] carry;
   logic        carry_open;
   logic [5:0]  fill;
-  logic [2:0]  lead;
   logic        flush_pending;
 
   // Choose the lane of this packer's stream for the entry
-  // Packer q takes lane q - base, which exists only while it is below the user's stream count.
+  // Packer q takes lane q - base, which exists only while it is below the user's stream count. The
+  // stream's group lies at bits (q - base) * s to (q - base + 1) * s - 1 of a round, and both bounds
+  // are loaded with the entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_hot <= '0;
+      offset <= 6'd0;
+      offset_end <= 6'd0;
     end else if (load) begin
+      offset <= 6'd0;
+      offset_end <= 6'd0;
       for (int index = 0; index <= INDEX; index++) begin
         lane_hot[index] <= (3'(INDEX) - load_base == 3'(index)) && (4'(index) < load_streams);
+        if (3'(INDEX) - load_base == 3'(index)) begin
+          offset <= 6'(index * int'(load_group));
+          offset_end <= 6'((index + 1) * int'(load_group));
+        end
       end
     end
   end
@@ -67,32 +84,52 @@ module stream_packer #(
   assign active = |lane_hot;
 
   always_comb begin
-    offset = 6'd0;
     lane = 64'd0;
     for (int index = 0; index <= INDEX; index++) begin
       if (lane_hot[index]) begin
-        offset = offset | 6'(index * int'(group));
         lane = lane | lanes[index];
       end
     end
   end
 
-  // Count the stream's bits in the beat
+  // Count the stream's bits in the beat as it enters the frame stage
   // The lead is the part of the stream's current group that came in earlier beats. A beat brings
   // the bits of its whole rounds and the lead of the next beat, less its own lead, and the last beat
-  // brings what is left of the stream's B bits.
-  assign lead_difference = {1'b0, phase_next} - {1'b0, offset};
-  assign lead_next = lead_difference[6] ? 3'd0
-                   : (lead_difference[5:0] > {3'd0, group}) ? group
-                   : lead_difference[2:0];
-  assign take = beat_delta + (beat_final ? remaining : {4'd0, lead_next}) - {4'd0, lead};
+  // brings what is left of the stream's B bits. The count is registered with the frame, so the
+  // packer stage only adds it to the fill.
+  // Between the bounds the lead is below s, so a three-bit difference gives it.
+  assign lead_ahead = (phase_ahead < offset) ? 3'd0
+                    : (phase_ahead >= offset_end) ? group
+                    : (phase_ahead[2:0] - offset[2:0]);
+  assign take_next = token_final ? (remaining - {4'd0, lead})
+                                 : (token_delta - {4'd0, lead} + {4'd0, lead_ahead});
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (token | load | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (!rst_n || load) begin
+      lead <= 3'd0;
+      beat_lead <= 3'd0;
+      take <= 7'd0;
+    end else begin
+      lead <= lead_ahead;
+      beat_lead <= lead;
+      take <= take_next;
+    end
+  end
+
   assign fill_sum = {1'b0, fill} + take;
   assign overflow = fill_sum[6];
 
   // Rotate the lane to the fill of the open word
   // Lane bit t is stream bit Q * s + t, so the rotation fill - lead is the same in every packer.
   // Lane bits 37 and up come only from a single stream, whose rotation is always 0.
-  assign amount = fill - {3'd0, lead};
+  assign amount = fill - {3'd0, beat_lead};
   assign rotate_level[0] = {27'd0, lane[36:0]};
 
   for (genvar stage = 0; stage < 6; stage++) begin : g_rotate
@@ -123,19 +160,16 @@ module stream_packer #(
       carry <= 33'd0;
       carry_open <= 1'b1;
       fill <= 6'd0;
-      lead <= 3'd0;
     end else if (flush) begin
       word <= open_word;
       carry <= 33'd0;
       carry_open <= 1'b1;
       fill <= 6'd0;
-      lead <= 3'd0;
     end else begin
       word <= word_next;
       carry <= carry_next;
       carry_open <= overflow;
       fill <= fill_sum[5:0];
-      lead <= lead_next;
     end
   end
 

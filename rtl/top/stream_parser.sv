@@ -108,6 +108,7 @@ module stream_parser
   logic [12:0] entry_beats;
   logic [2:0]  entry_base;
   logic [5:0]  entry_group_hot;
+  logic [2:0]  entry_group;
 
   // Figures of the entry being parsed
   logic        entry_clock;
@@ -123,6 +124,8 @@ module stream_parser
   // Beat walk
   logic        walk_clock;
   logic [5:0]  phase;
+  logic [5:0]  phase_ahead;
+  walk_figures_t entry_figures;
   logic [6:0]  remaining;
   logic        wrap;
   logic [6:0]  delta;
@@ -140,7 +143,6 @@ module stream_parser
   logic [110:0] frame;
   logic        frame_beat;
   logic        frame_final;
-  logic        frame_wrap;
   logic        frame_flush;
   logic        frame_restart;
   logic        frame_upper;
@@ -151,7 +153,6 @@ module stream_parser
   // Packer stage
   logic [47:0] config_hot;
   logic [7:0][63:0] lanes;
-  logic [6:0]  frame_delta;
   logic [7:0]       emit_valid;
   logic [7:0][9:0]  emit_address;
   logic [7:0][63:0] emit_data;
@@ -462,6 +463,12 @@ module stream_parser
     if (entry_streams_hot[0]) begin
       entry_group_hot = 6'd1;
     end
+    entry_group = 3'd0;
+    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
+      if (entry_group_hot[group_bits - 1]) begin
+        entry_group = entry_group | 3'(group_bits);
+      end
+    end
   end
 
   // Load the entry's figures
@@ -475,6 +482,7 @@ module stream_parser
   always_ff @(posedge entry_clock) begin
     if (!rst_n) begin
       group_hot <= 6'd0;
+      group <= 3'd0;
       streams_hot <= 8'd0;
       streams <= 4'd0;
       base <= 3'd0;
@@ -483,27 +491,22 @@ module stream_parser
       end_partial <= 1'b0;
     end else begin
       group_hot <= entry_group_hot;
+      group <= entry_group;
       streams_hot <= entry_streams_hot;
       streams <= entry_streams;
       base <= entry_base;
-      figures <= walk_figures_select(entry_modulation_hot, entry_streams_hot);
+      figures <= entry_figures;
       final_bits <= entry_final_bits;
       end_partial <= (entry_bits_low[5:0] != 6'd0);
     end
   end
 
-  always_comb begin
-    group = 3'd0;
-    for (int group_bits = 1; group_bits <= 6; group_bits++) begin
-      if (group_hot[group_bits - 1]) begin
-        group = group | 3'(group_bits);
-      end
-    end
-  end
-
   // Walk the phase and count the beats of the entry
   // The phase is where the beat starts within its round, and remaining is B less the stream bits of
-  // the whole rounds before the beat, modulo 128. The walk and the beat count step only for a beat.
+  // the whole rounds before the beat, modulo 128. The phase of the following beat is kept too, so
+  // that the packers can count a beat's bits as it enters the frame stage. The walk and the beat
+  // count step only for a beat.
+  assign entry_figures = walk_figures_select(entry_modulation_hot, entry_streams_hot);
   assign wrap = (phase >= figures.wrap_at);
   assign delta = wrap ? figures.share_high : figures.share;
 
@@ -517,6 +520,7 @@ module stream_parser
   always_ff @(posedge walk_clock) begin
     if (!rst_n) begin
       phase <= 6'd0;
+      phase_ahead <= 6'd0;
       remaining <= 7'd0;
       beats_low <= 7'd0;
       beats_high <= 6'd0;
@@ -524,6 +528,7 @@ module stream_parser
       final_beat <= 1'b0;
     end else if (load_entry) begin
       phase <= 6'd0;
+      phase_ahead <= entry_figures.step;
       remaining <= entry_bits_low;
       beats_low <= entry_beats[6:0];
       beats_high <= entry_beats[12:7];
@@ -533,7 +538,8 @@ module stream_parser
     // Count the beats in two halves
     // The upper half steps on a flag kept from the cycle before, so neither half needs a long borrow.
     end else begin
-      phase <= phase + (wrap ? figures.step_wrap : figures.step);
+      phase <= phase_ahead;
+      phase_ahead <= phase_ahead + ((phase_ahead >= figures.wrap_at) ? figures.step_wrap : figures.step);
       remaining <= remaining - delta;
       if (beats_low_zero) begin
         beats_high <= beats_high - 6'd1;
@@ -570,7 +576,6 @@ module stream_parser
     if (!rst_n) begin
       frame_beat <= 1'b0;
       frame_final <= 1'b0;
-      frame_wrap <= 1'b0;
       frame_flush <= 1'b0;
       frame_restart <= 1'b0;
       frame_upper <= 1'b0;
@@ -580,7 +585,6 @@ module stream_parser
     end else begin
       frame_beat <= token_beat;
       frame_final <= final_beat;
-      frame_wrap <= wrap;
       frame_flush <= token_flush;
       frame_restart <= token_restart;
       frame_upper <= token_upper;
@@ -589,8 +593,6 @@ module stream_parser
       frame_halves <= current_halves;
     end
   end
-
-  assign frame_delta = frame_wrap ? figures.share_high : figures.share;
 
   // Regroup the frame into lanes
   // Bit t of lane i is frame bit (t div s) * R + i * s + t mod s, a fixed pattern for each group size
@@ -631,14 +633,17 @@ module stream_parser
       .load          (load_entry),
       .load_base     (entry_base),
       .load_streams  (entry_streams),
+      .load_group    (entry_group),
       .group         (group),
       .end_partial   (end_partial),
+      .token         (token_beat),
+      .token_final   (final_beat),
+      .token_delta   (delta),
+      .phase_ahead   (phase_ahead),
+      .remaining     (remaining),
       .lanes         (lanes),
       .beat_valid    (frame_beat),
       .beat_final    (frame_final),
-      .beat_delta    (frame_delta),
-      .phase_next    (phase),
-      .remaining     (remaining),
       .flush         (frame_flush),
       .restart       (frame_restart),
       .restart_upper (frame_upper),

@@ -39,6 +39,8 @@ class Writer:
 
     def beats(self, beats, gap_percent, rng):
         for beat in beats:
+            if beat.drop_mark:
+                self.commands.append(f"D {beat.drop_mark}")
             gap = rng.randrange(1, 4) if rng.randrange(100) < gap_percent else 0
             self.commands.append(f"B {beat.radio} {beat.last} {gap} {beat.data:016X}")
 
@@ -101,6 +103,14 @@ def symbol_beats(rng, config, radio, kind="plain"):
         count += rng.randrange(1, 6)
     beats = [model.Beat(rng.getrandbits(64), radio, 0) for _ in range(count)]
     beats[-1].last = 1
+    for beat in beats:
+        beat.drop_mark = 0
+    return beats
+
+
+def mark_dropped(beats):
+    # Ask the bench to see a dropped symbol taken at one beat a cycle
+    beats[0].drop_mark = len(beats)
     return beats
 
 
@@ -149,6 +159,43 @@ def random_users(rng, radio):
     return users
 
 
+def single_streams(writer, rng):
+    # Give every RU size and modulation a single-stream entry, whose last beat can fill a whole word
+    users = []
+    for ru in range(8):
+        for modulation in range(7):
+            user = model.User(0, modulation, rng.randrange(8), 1)
+            if not fits(users, 0, ru, user):
+                sweep_symbol(writer, rng, users)
+                users = []
+            users.append((ru, user))
+    sweep_symbol(writer, rng, users)
+
+
+def word_ends(writer, rng):
+    # Complete a word in the last beat of an entry, so that the flush must write the carry
+    users = [(0, model.User(0, 3, 0, 2)), (0, model.User(0, 3, 2, 3)), (1, model.User(0, 3, 5, 2)),
+             (0, model.User(0, 3, 3, 3)), (1, model.User(0, 3, 0, 3))]
+    sweep_symbol(writer, rng, users)
+
+
+def back_to_back(writer, rng):
+    # Write a radio B symbol and, with no gap, a radio C symbol into the other half of the same buffer
+    config = make_config(rng, [[], [(3, model.User(0, 4, 0, 4)), (0, model.User(0, 3, 1, 2))],
+                               [(3, model.User(0, 5, 0, 3))]], 6)
+    writer.configure(config, (0, 0, 0))
+    for kind in ("plain", "short", "long"):
+        beats = symbol_beats(rng, config, 1, kind) + symbol_beats(rng, config, 2)
+        writer.commands.append("H 0")
+        writer.commands.append("H 1")
+        writer.beats(beats, 0, rng)
+        writer.expect(config, beats)
+        beats = symbol_beats(rng, config, 1, "short") + mark_dropped(symbol_beats(rng, config, 0))
+        beats += symbol_beats(rng, config, 2)
+        writer.beats(beats, 0, rng)
+        writer.expect(config, beats)
+
+
 def mixed(writer, rng, symbols):
     # Interleave symbols of all three radios, with framing errors, drops and reserved codes
     config = make_config(rng, [random_users(rng, radio) for radio in range(3)], 7)
@@ -169,7 +216,8 @@ def disabled(writer, rng):
     users[2] = []
     config = make_config(rng, users, 0b101)
     writer.configure(config, (0, 0, 0))
-    beats = symbol_beats(rng, config, 1) + symbol_beats(rng, config, 2) + symbol_beats(rng, config, 0)
+    beats = (mark_dropped(symbol_beats(rng, config, 1)) + symbol_beats(rng, config, 2)
+             + symbol_beats(rng, config, 0) + mark_dropped(symbol_beats(rng, config, 3)))
     writer.beats(beats, 0, rng)
     writer.expect(config, beats)
 
@@ -198,6 +246,9 @@ def main():
     writer = Writer()
 
     sweep(writer, rng)
+    single_streams(writer, rng)
+    word_ends(writer, rng)
+    back_to_back(writer, rng)
     for _ in range(6):
         mixed(writer, rng, 8)
     disabled(writer, rng)

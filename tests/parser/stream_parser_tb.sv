@@ -157,9 +157,11 @@ module stream_parser_tb;
   int  grant_whole [$];
   int  grant_half [$];
 
+  int  forced_half [$];
+
   always @(negedge clk) begin
     grant_allow <= ($urandom_range(99) >= grant_stall);
-    allocate_half <= 2'($urandom_range(3));
+    allocate_half <= (forced_half.size() > 0) ? 2'(forced_half[0]) : 2'($urandom_range(3));
   end
   assign allocate_grant = allocate_request && grant_allow;
 
@@ -167,13 +169,15 @@ module stream_parser_tb;
     if (rst_n && allocate_request && allocate_grant) begin
       grant_whole.push_back(allocate_whole);
       grant_half.push_back(allocate_whole ? 0 : allocate_half);
+      if (!allocate_whole && forced_half.size() > 0)
+        void'(forced_half.pop_front());
       if (allocate_whole != (allocate_radio == 2'd0))
         fail("allocation of the whole store for a radio other than A");
     end
   end
 
   // Source of coded beats
-  logic [67:0] source_queue [$];
+  logic [68:0] source_queue [$];
   int          source_gap = 0;
   longint      beats_taken = 0;
   bit          previous_rst_n = 1'b1;
@@ -194,8 +198,26 @@ module stream_parser_tb;
     end
   end
 
+  int          drop_marks [$];
+  int          drop_total = 0;
+  int          drop_index = 0;
+  longint      drop_previous = 0;
+
   always @(posedge clk) begin
+    // Hold coded_ready to the two-beat rule: low exactly while two beats wait to be placed
+    if (rst_n && previous_rst_n && coded_ready !== (int'(dut.hold_count) + int'(dut.taken_valid) < 2))
+      fail($sformatf("coded_ready %b with %0d beats held", coded_ready, dut.hold_count + dut.taken_valid));
     if (coded_valid && coded_ready === 1'b1) begin
+      // Take a dropped symbol at one beat a cycle once the beats held before it have left
+      if (source_queue[0][68]) begin
+        drop_total = drop_marks.pop_front();
+        drop_index = 1;
+      end else if (drop_index > 0 && drop_index < drop_total) begin
+        drop_index++;
+        if (drop_index >= 4 && cycle != drop_previous + 1)
+          fail($sformatf("beat %0d of a dropped symbol waited %0d cycles", drop_index, cycle - drop_previous - 1));
+      end
+      drop_previous = cycle;
       void'(source_queue.pop_front());
       beats_taken++;
       last_progress = cycle;
@@ -312,6 +334,8 @@ module stream_parser_tb;
     string kind;
     int value [4];
     logic [63:0] data;
+    bit mark_next;
+    mark_next = 1'b0;
     handle = $fopen({folder, "/commands.txt"}, "r");
     if (handle == 0) begin
       $display("BENCH FAIL no %s/commands.txt", folder);
@@ -345,7 +369,15 @@ module stream_parser_tb;
         void'($fscanf(handle, "%d %d %d %h", value[0], value[1], value[2], data));
         if (source_queue.size() == 0)
           source_gap = value[2];
-        source_queue.push_back({1'(value[2] != 0), 1'(value[1]), 2'(value[0]), data});
+        source_queue.push_back({mark_next, 1'(value[2] != 0), 1'(value[1]), 2'(value[0]), data});
+        mark_next = 1'b0;
+      end else if (kind == "D") begin
+        void'($fscanf(handle, "%d", value[0]));
+        drop_marks.push_back(value[0]);
+        mark_next = 1'b1;
+      end else if (kind == "H") begin
+        void'($fscanf(handle, "%d", value[0]));
+        forced_half.push_back(value[0]);
       end else if (kind == "I") begin
         // Leave the writes of a symbol that a reset will cut unchecked
         ignore = 1'b1;

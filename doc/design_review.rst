@@ -11,6 +11,11 @@ Later changes to the architecture are listed as S1 to S3, each with the case
 that led to it. They were found during design and have not had a separate
 review. A second reading of the plan gave the cases P1 to P3, which were
 worked through the design as built and are listed with what that showed.
+The stream parser was rebuilt for release 1.1 to recover its area. Its new
+section of the specification was read against the interface and the
+requirements by a reviewer who had no part in it, and the findings are N1 to
+N6. Parser unit bench segments are named by the functions of
+``tests/parser/make_parser_cases.py`` that write them.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +220,75 @@ worked through the design as built and are listed with what that showed.
        waiting, without quieting the source, and failed before the fix
        (``STATUS`` fell while the held symbol was still being written, and
        the symbol was dropped).
+   * - N1
+     - An input register in front of the two-entry hold buffer. In a steady
+       stream the input register holds beat k + 1 while the head holds beat
+       k, which is two beats, so ``coded_ready`` falls in every other cycle,
+       the radio A write takes about 8,000 cycles and the period about
+       15,000. Keeping the ready high instead would take a third beat of a
+       symbol that waits for space.
+     - serious
+     - The input register is the head while the hold buffer is empty, and
+       ``coded_valid`` reaches the data pin of the ready flop as well as the
+       taken flag, through two or three gates and no clock gate.
+     - ``workload`` and ``framing``, which failed on the first RTL of the new
+       parser (period 15,210 cycles, and a dropped radio C symbol that held
+       the stream). In ``tests/parser`` the two-beat rule is checked in every
+       cycle, and dropped symbols must be taken at one beat a cycle. That
+       check failed with the bypass removed.
+   * - N2
+     - The last count of a stream, B - Q x s - lead, formed from B and
+       Q x s kept at 6 or 7 bits. A single stream of RU52 at 256-QAM
+       (B = 384) gets 0 bits in its last beat, and its last word is never
+       written. Eight single-stream entries lose a word, among them 4x996 at
+       4096-QAM.
+     - serious
+     - The specification keeps the remainder B - Q x s modulo 128 and forms
+       each count modulo 128, which is exact because a count is at most 64.
+       The RTL worked this way from the start.
+     - The ``single_streams`` segment, one single-stream entry of every RU
+       size and modulation, with every word checked against the model. No
+       failure was seen, because the RTL never had the fault.
+   * - N3
+     - The flush after an entry's last beat writes "the open word". Where the
+       last beat completes a word (RU26 at 64-QAM with two streams, where
+       stream 1 has fill 63 and 17 bits to come), that word is written twice
+       and the tail in the carry is lost.
+     - minor
+     - The flush takes the last partial word from the carry where the last
+       beat completed a word, and from the open word otherwise.
+     - The ``word_ends`` segment (RU26 and RU52 at 64-QAM with two and three
+       streams). With the flush taken from the open word the bench failed in
+       its first symbol.
+   * - N4
+     - The word pointers set when the next symbol's first beat is granted.
+       A radio B symbol followed at once by a radio C symbol in the other
+       half of the same buffer writes its last words at C's addresses.
+     - serious
+     - The grant travels through the frame stage with the symbol, and the
+       space is asked for only after the flush of the previous symbol's last
+       entry, so the pointers change after that symbol's last write.
+     - The ``back_to_back`` segment (radio B then radio C in the two halves of
+       buffer 0, with B whole, short and long). With the pointers set at
+       the grant the bench failed at its sixth symbol, whose first words
+       went to wrong addresses.
+   * - N5
+     - Packers outside the user's streams. Lanes N_SS to 7 of the fixed
+       pattern hold bits of later rounds, so a packer without a stream would
+       complete words and step its pointer, and the next entry's section of
+       its stream would start at the wrong word.
+     - minor
+     - A packer whose lane q - base lies outside 0 to N_SS - 1 keeps its clock
+       gate closed and neither merges, writes nor steps its pointer.
+     - Every segment of ``tests/parser``, which fails on any store write that
+       the model does not list, with users whose first stream is not 0.
+   * - N6
+     - The text kept ``coded_ready`` low while a short symbol is padded, but
+       the padding is made behind the port, so the two-beat rule takes up to
+       two beats of the next symbol meanwhile.
+     - minor
+     - The specification states that ``coded_ready`` follows the two-beat
+       rule during the padding. The interface's Length check still says that
+       ``coded_ready`` is low meanwhile, as it did for release 1.0.
+     - The ``back_to_back`` segment, a short radio B symbol followed at once
+       by a mapped and a dropped symbol, under the two-beat check.

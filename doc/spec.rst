@@ -232,12 +232,16 @@ stage.
 
 The coded port ends in plain flops. ``coded_data``, ``coded_radio`` and
 ``coded_last`` are registered in every cycle, and ``coded_valid`` reaches
-only the data pin of the flop that marks a taken beat. From this input
-register a beat moves into a two-entry hold buffer, whose entries load
-behind their own clock gates with enables taken from flops. The input
-register and the hold buffer together hold at most two beats, and
-``coded_ready``, driven from a flop, is low exactly in the cycles in which
-they hold two. The fate of a symbol is decided from ``coded_radio`` when the port takes
+only the data pins of the flop that marks a taken beat and of the flop that
+drives ``coded_ready``, through two or three gates. No port reaches a clock
+gate enable or a wide select. While the two-entry hold buffer is empty, the
+input register is the head, and a beat that the parser places in the cycle
+after it was taken never enters the buffer. Otherwise the taken beat joins the
+buffer behind the older ones, whose entries load behind their own clock gates
+with enables taken from flops. The input register and the hold buffer together
+hold at most two beats. ``coded_ready`` is low exactly in the cycles in which
+they hold two, so in a steady stream, with one beat held, it stays high. The
+fate of a symbol is decided from ``coded_radio`` when the port takes
 its first beat, from ``CONTROL`` and ``ENTRIES`` as they stood a cycle
 earlier, and travels with the beat. A mapped symbol's first beat asks the
 symbol queue for space at the head of the hold buffer and waits there until
@@ -256,7 +260,7 @@ and works out the entry's figures, up to two entries ahead of the beats.
    R                  s x N_SS, the bits of one round, 1 to 48
    step               64 mod R, the advance of the phase in a beat
    share              floor(64/R) x s, the stream bits of the whole rounds in a beat
-   B                  N_SD x N_BPSCS, the bits of each stream, kept modulo 128
+   B                  N_SD x N_BPSCS, the bits of each stream
    Beats              ceil(N_SS x B / 64)
    Final bits         N_SS x B mod 64, the bits of the last beat (64 when 0)
    Base               ``first_stream``, plus 4 x b for a radio B or C symbol in buffer b
@@ -266,9 +270,10 @@ Setting s to 1 for a single stream changes nothing at the ports, because every
 bit of the entry then goes to the one stream in order.
 
 Beat k of an entry starts at entry bit 64k, which is bit p = 64k mod R of
-round Q = floor(64k/R). The parser keeps p, and Q x s modulo 64, as running
-values that step by ``step`` and ``share`` in each beat, and by R and s more
-when p wraps. The frame stage clears the bits of the last beat beyond the
+round Q = floor(64k/R). The parser keeps p, and the remainder B - Q x s
+modulo 128, as running values. In each beat p steps by ``step`` and the
+remainder falls by ``share``, and where p wraps, p falls by R and the
+remainder by s more. The frame stage clears the bits of the last beat beyond the
 final bits, and the whole beat when it pads a short symbol, and registers the
 beat shifted up by p into a frame of 111 bits (64 + 47). The frame therefore
 starts at the first bit of round Q, and the first p bits are 0.
@@ -296,19 +301,35 @@ merges the result into its open word from the fill up.
    Last          B - Q x s - lead, what is left of the stream's B bits
    ============  ============================================================
 
+A count is at most 64, so it is formed modulo 128 from the remainder without
+loss. With a single stream every beat but the last brings 64 bits, and the
+last brings from 1 to 64.
+
+A packer whose lane q - base lies outside 0 to N_SS - 1 has no stream in the
+entry. Its lane is not used, its clock gate stays closed, and it neither
+merges, writes nor steps its word pointer until an entry gives it a stream.
+
 A stream receives at most 34 bits a beat when N_SS is 2 or more, and its bits
 never reach beyond lane bit 36. A packer holds its open word in the flops that
 drive ``store_data``, and the bits that pass the end of the word in a carry
 register of 33 bits. When fill + c reaches 64, the completed word stays in the
 open word register for one cycle with its ``store_valid`` bit high, and the
 next beat of the stream starts from the carry. After the last beat of an
-entry, one flush cycle writes the open word of every stream of the user when
-B mod 64 is not 0, and empties the carry, so each entry's section of a stream
-holds exactly ceil(B/64) words. The bits of a word beyond B are 0.
+entry, one flush cycle writes every stream's last partial word when B mod 64
+is not 0. It takes the word from the carry where the last beat completed a
+word, and from the open word otherwise, and it empties the carry. Each entry's
+section of a stream therefore holds exactly ceil(B/64) words, and the bits of
+a word beyond B are 0. Because the port is driven from the open word register
+itself, no rotated data passes through a second register on its way to the
+partition.
 
 Each packer keeps the word pointer of its stream, which drives ``store_addr``
-and steps after each write. It is set at a symbol's first beat to the first
-word of the symbol's space, 0 for radio A and 0 or 512 for radios B and C. A
+and steps after each write. It is set to the first word of a symbol's space,
+0 for radio A and 0 or 512 for radios B and C, when the grant of that space
+reaches the packer stage. The space is asked for only in the cycle after the
+flush of the previous symbol's last entry, so the pointers change no earlier
+than the end of the cycle in which the previous symbol's last word is written.
+Base follows the same grant and is loaded with the symbol's first entry. A
 packer writes at most one word a cycle, so each buffer of a partition gets at
 most one word a cycle, and both buffers of a partition can be written in the
 same cycle. ``store_valid``, ``store_addr`` and ``store_data`` are driven from
@@ -320,10 +341,9 @@ flops, as the partition port budget requires.
    Cycle  Work
    =====  ===============================================================
    0      The port takes the beat into the input register
-   1      The beat enters the hold buffer
-   2      At the head of the hold buffer, cleared and shifted into the frame
-   3      Regrouped into lanes, rotated and merged into the open words
-   4      A completed word is on the store port
+   1      At the head, cleared and shifted into the frame
+   2      Regrouped into lanes, rotated and merged into the open words
+   3      A completed word is on the store port
    =====  ===============================================================
 
 An entry costs its beats and one flush cycle, and a following entry can start
@@ -331,10 +351,11 @@ in the cycle after the flush, while the entry fetch has it ready. The last
 flush of a symbol gives ``symbol_done`` in the cycle of its store writes, so
 the symbol is queued no earlier than its last word is written. A radio counts
 as busy from the first beat of each of its mapped symbols until that
-``symbol_done``. A short symbol continues with zero beats while
-``coded_ready`` stays low, and the beats of a long symbol after the expected
-count are taken and dropped, as are all beats of a dropped symbol, at one a
-cycle.
+``symbol_done``. A short symbol continues with zero beats that the
+frame stage makes behind the port. Meanwhile ``coded_ready`` follows the
+two-beat rule, so up to two beats of the next symbol are taken and wait for
+the padding to end. The beats of a long symbol after the expected count are
+taken and dropped, as are all beats of a dropped symbol, at one a cycle.
 
 The lane pattern, the shift and the rotations take their selects from flops
 of the parser's own stages: the pattern from the entry's one-hot codes of s

@@ -24,8 +24,8 @@ module entry_fetch
   output logic [7:0]  entry_streams_hot,
   output logic [3:0]  entry_streams,
   output logic [2:0]  entry_first,
-  output logic [6:0]  entry_bits_low,
-  output logic [5:0]  entry_final_bits,
+  output logic [6:1]  entry_bits_low,
+  output logic [5:1]  entry_final_bits,
   output logic [12:0] entry_beats
 );
 
@@ -48,8 +48,8 @@ module entry_fetch
     logic [7:0]  streams_hot;
     logic [3:0]  streams;
     logic [2:0]  first;
-    logic [6:0]  bits_low;
-    logic [5:0]  final_bits;
+    logic [6:1]  bits_low;
+    logic [5:1]  final_bits;
     logic [12:0] beats;
   } entry_t;
 
@@ -66,13 +66,13 @@ module entry_fetch
   logic [3:0] streams;
   stream_size_t size;
   logic [11:0] words_low;
-  logic [12:0] words_high;
-  logic [7:0]  tail_low;
-  logic [8:0]  tail_high;
+  logic [12:2] words_high;
+  logic [7:1]  tail_low;
+  logic [8:3]  tail_high;
   logic [7:0]  sum_low;
   logic [5:0]  sum_high;
   logic [7:0]  beats_low;
-  logic [8:0]  tail_sum;
+  logic [8:1]  tail_sum;
   logic [3:0]  tail_beats;
   entry_t head;
   entry_t tail;
@@ -102,13 +102,13 @@ module entry_fetch
       streams <= 4'd1;
       size <= '0;
       words_low <= 12'd0;
-      words_high <= 13'd0;
-      tail_low <= 8'd0;
-      tail_high <= 9'd0;
+      words_high <= 11'd0;
+      tail_low <= 7'd0;
+      tail_high <= 6'd0;
       sum_low <= 8'd0;
       sum_high <= 6'd0;
       beats_low <= 8'd0;
-      tail_sum <= 9'd0;
+      tail_sum <= 8'd0;
       tail_beats <= 4'd0;
     end else begin
       case (state)
@@ -159,6 +159,8 @@ module entry_fetch
         end
 
         // Take one to three times the stream size, and four or eight times
+        // B is even, and bit 0 of three times a figure is bit 0 of the figure, so neither is kept.
+        // The fourfold and eightfold parts have two zero bits at the bottom, which are not kept.
         PART: begin
           case (streams[1:0])
             2'd1: begin
@@ -170,28 +172,28 @@ module entry_fetch
               tail_low <= {1'b0, size.tail, 1'b0};
             end
             2'd3: begin
-              words_low <= size.words_three;
-              tail_low <= size.tail_three;
+              words_low <= {size.words_three, size.words[0]};
+              tail_low <= {size.tail_three, size.tail[1]};
             end
             default: begin
               words_low <= 12'd0;
-              tail_low <= 8'd0;
+              tail_low <= 7'd0;
             end
           endcase
-          words_high <= streams[3] ? {size.words, 3'd0} : (streams[2] ? {1'b0, size.words, 2'd0} : 13'd0);
-          tail_high <= streams[3] ? {size.tail, 3'd0} : (streams[2] ? {1'b0, size.tail, 2'd0} : 9'd0);
+          words_high <= streams[3] ? {size.words, 1'b0} : (streams[2] ? {1'b0, size.words} : 11'd0);
+          tail_high <= streams[3] ? {size.tail, 1'b0} : (streams[2] ? {1'b0, size.tail} : 6'd0);
           state <= SPLIT;
         end
 
         SPLIT: begin
-          sum_low <= {1'b0, words_low[6:0]} + {1'b0, words_high[6:0]};
-          tail_sum <= {1'b0, tail_low} + tail_high;
+          sum_low <= {1'b0, words_low[6:0]} + {1'b0, words_high[6:2], 2'd0};
+          tail_sum <= {1'b0, tail_low} + {tail_high, 2'd0};
           state <= JOIN;
         end
 
         JOIN: begin
           sum_high <= {1'b0, words_low[11:7]} + words_high[12:7] + {5'd0, sum_low[7]};
-          tail_beats <= {1'b0, tail_sum[8:6]} + {3'd0, (tail_sum[5:0] != 6'd0)};
+          tail_beats <= {1'b0, tail_sum[8:6]} + {3'd0, (tail_sum[5:1] != 5'd0)};
           state <= ROUND;
         end
 
@@ -222,8 +224,8 @@ module entry_fetch
     next_entry.streams_hot = streams_hot;
     next_entry.streams = streams;
     next_entry.first = first;
-    next_entry.bits_low = size.bits_low;
-    next_entry.final_bits = tail_sum[5:0];
+    next_entry.bits_low = {size.words[0], size.tail};
+    next_entry.final_bits = tail_sum[5:1];
     next_entry.beats = {sum_high + {5'd0, beats_low[7]}, beats_low[6:0]};
   end
 

@@ -51,24 +51,28 @@ package mapper_tables_pkg;
 
   // Look up the stream sizes by RU and modulation code
   // A table indexed by both codes keeps a multiplier out of the logic. Three times each figure is
-  // kept too, for the beat count of a user with three streams or more.
+  // kept too, for the beat count of a user with three streams. Every B is even, so the tail of
+  // leftover bits keeps bits 5 to 1, and a threefold figure drops the bit 0 that it shares with
+  // the figure itself.
   typedef struct packed {
     logic [9:0]  words;
-    logic [11:0] words_three;
-    logic [5:0]  tail;
-    logic [7:0]  tail_three;
-    logic [6:0]  bits_low;
+    logic [11:1] words_three;
+    logic [5:1]  tail;
+    logic [7:2]  tail_three;
   } stream_size_t;
 
   function automatic stream_size_t stream_size(input logic [2:0] ru, input logic [2:0] modulation);
     logic [15:0] bits;
+    logic [11:0] words_three;
+    logic [7:0]  tail_three;
     stream_size_t size;
     bits = stream_bits(ru, modulation);
+    words_three = 12'(3 * int'(bits[15:6]));
+    tail_three = 8'(3 * int'(bits[5:0]));
     size.words = bits[15:6];
-    size.words_three = 12'(3 * int'(bits[15:6]));
-    size.tail = bits[5:0];
-    size.tail_three = 8'(3 * int'(bits[5:0]));
-    size.bits_low = bits[6:0];
+    size.words_three = words_three[11:1];
+    size.tail = bits[5:1];
+    size.tail_three = tail_three[7:2];
     return size;
   endfunction
 
@@ -99,14 +103,15 @@ package mapper_tables_pkg;
 
   // Figures of the stream parser's beat walk
   // A round holds R = s * N_SS bits, one group of s bits for each stream. Beat k of an entry starts
-  // at bit p = 64k mod R of round floor(64k/R). The phase steps by 64 mod R in a beat and wraps at R,
-  // and the stream bits of whole rounds in a beat are share, or share_high where the phase wraps.
+  // at bit p = 64k mod R of round floor(64k/R). The phase steps by 64 mod R in a beat and wraps where
+  // it reaches wrap_at = R - 64 mod R, and the stream bits of whole rounds in a beat are share, or
+  // share_high where the phase wraps. The step stays below 32. A share of 64 belongs only to a single
+  // stream, whose phase never wraps, so only the lower six bits of each share are kept.
   typedef struct packed {
-    logic [5:0] step;
-    logic [5:0] step_wrap;
+    logic [4:0] step;
     logic [5:0] wrap_at;
-    logic [6:0] share;
-    logic [6:0] share_high;
+    logic [5:0] share;
+    logic [5:0] share_high;
   } walk_figures_t;
 
   // Parser group of an entry, 1 for a single stream since one stream takes every bit in order
@@ -120,11 +125,10 @@ package mapper_tables_pkg;
     walk_figures_t figures;
     round = group_bits * stream_count;
     step = 64 % round;
-    figures.step = 6'(step);
-    figures.step_wrap = 6'(step - round + 64);
+    figures.step = 5'(step);
     figures.wrap_at = 6'(round - step);
-    figures.share = 7'((64 / round) * group_bits);
-    figures.share_high = 7'((64 / round) * group_bits + group_bits);
+    figures.share = 6'((64 / round) * group_bits);
+    figures.share_high = 6'((64 / round) * group_bits + group_bits);
     return figures;
   endfunction
 

@@ -10,8 +10,9 @@ module stream_packer #(
   input  logic             load,
   input  logic [2:0]       load_base,
   input  logic [3:0]       load_streams,
-  input  logic [2:0]       load_group,
   input  logic [2:0]       group,
+  input  logic [5:0]       offset,
+  input  logic [5:0]       offset_end,
   input  logic             end_partial,
 
   input  logic             token,
@@ -34,9 +35,7 @@ module stream_packer #(
 
   logic [INDEX:0] lane_hot;
   logic        active;
-  logic [5:0]  offset;
   logic [63:0] lane;
-  logic [5:0]  offset_end;
   logic [2:0]  lead_ahead;
   logic [6:0]  take_next;
   logic        count_clock;
@@ -60,23 +59,13 @@ module stream_packer #(
   logic        flush_pending;
 
   // Choose the lane of this packer's stream for the entry
-  // Packer q takes lane q - base, which exists only while it is below the user's stream count. The
-  // stream's group lies at bits (q - base) * s to (q - base + 1) * s - 1 of a round, and both bounds
-  // are loaded with the entry.
+  // Packer q takes lane q - base, which exists only while it is below the user's stream count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_hot <= '0;
-      offset <= 6'd0;
-      offset_end <= 6'd0;
     end else if (load) begin
-      offset <= 6'd0;
-      offset_end <= 6'd0;
       for (int index = 0; index <= INDEX; index++) begin
         lane_hot[index] <= (3'(INDEX) - load_base == 3'(index)) && (4'(index) < load_streams);
-        if (3'(INDEX) - load_base == 3'(index)) begin
-          offset <= 6'(index * int'(load_group));
-          offset_end <= 6'((index + 1) * int'(load_group));
-        end
       end
     end
   end

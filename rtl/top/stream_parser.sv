@@ -73,7 +73,6 @@ module stream_parser
   logic        pop;
   logic        at_first;
   logic        first_taken;
-  logic [1:0]  first_radio;
   logic [2:0]  radio_mapped;
   logic [2:0]  radio_dropped;
   logic [8:0]  head_entries;
@@ -103,8 +102,8 @@ module stream_parser
   logic [7:0]  entry_streams_hot;
   logic [3:0]  entry_streams;
   logic [2:0]  entry_first;
-  logic [6:0]  entry_bits_low;
-  logic [5:0]  entry_final_bits;
+  logic [6:1]  entry_bits_low;
+  logic [5:1]  entry_final_bits;
   logic [12:0] entry_beats;
   logic [2:0]  entry_base;
   logic [5:0]  entry_group_hot;
@@ -115,10 +114,10 @@ module stream_parser
   logic [5:0]  group_hot;
   logic [7:0]  streams_hot;
   logic [2:0]  group;
-  logic [3:0]  streams;
-  logic [2:0]  base;
+  logic [8:1][5:0] bound;
+  logic [8:1][5:0] entry_bound;
   walk_figures_t figures;
-  logic [5:0]  final_bits;
+  logic [5:1]  final_bits;
   logic        end_partial;
 
   // Beat walk
@@ -144,7 +143,6 @@ module stream_parser
   logic        frame_beat;
   logic        frame_final;
   logic        frame_flush;
-  logic        frame_restart;
   logic        frame_upper;
   logic        frame_end;
   logic [1:0]  frame_radio;
@@ -192,7 +190,6 @@ module stream_parser
       coded_ready <= 1'b0;
       at_first <= 1'b1;
       first_taken <= 1'b0;
-      first_radio <= 2'd0;
     end else begin
       taken <= arriving;
       taken_valid <= coded_valid & coded_ready;
@@ -201,7 +198,6 @@ module stream_parser
         at_first <= coded_last;
       end
       first_taken <= coded_valid && coded_ready && at_first && arriving.mapped;
-      first_radio <= coded_radio;
     end
   end
 
@@ -304,7 +300,7 @@ module stream_parser
 
   // Mark a radio busy from the first beat of a mapped symbol until the symbol is queued
   for (genvar radio = 0; radio < 3; radio++) begin : g_busy
-    assign busy_start[radio] = first_taken && (first_radio == 2'(radio));
+    assign busy_start[radio] = first_taken && (taken.radio == 2'(radio));
     assign radio_busy[radio] = (busy_count[radio] != 3'd0);
   end
 
@@ -471,6 +467,31 @@ module stream_parser
     end
   end
 
+  // Bound each packer's group within a round
+  // Packer q's stream owns bits bound[q] to bound[q + 1] - 1 of a round, with bound[i] = (i - base) * s
+  // from the base on and 0 below it. bound[0] is always 0, and bound[i] needs only the bits of 6i.
+  always_comb begin
+    for (int index = 1; index <= 8; index++) begin
+      entry_bound[index] = (index >= int'(entry_base)) ? 6'((index - int'(entry_base)) * int'(entry_group)) : 6'd0;
+    end
+  end
+
+  for (genvar index = 1; index <= 8; index++) begin : g_bound
+    localparam int WIDTH = $clog2(6 * index + 1);
+
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n) begin
+        bound[index][WIDTH - 1:0] <= '0;
+      end else begin
+        bound[index][WIDTH - 1:0] <= entry_bound[index][WIDTH - 1:0];
+      end
+    end
+
+    if (WIDTH < 6) begin : g_upper
+      assign bound[index][5:WIDTH] = '0;
+    end
+  end
+
   // Load the entry's figures
   clock_gate u_entry_gate (
     .clk       (clk),
@@ -484,20 +505,16 @@ module stream_parser
       group_hot <= 6'd0;
       group <= 3'd0;
       streams_hot <= 8'd0;
-      streams <= 4'd0;
-      base <= 3'd0;
       figures <= '0;
-      final_bits <= 6'd0;
+      final_bits <= 5'd0;
       end_partial <= 1'b0;
     end else begin
       group_hot <= entry_group_hot;
       group <= entry_group;
       streams_hot <= entry_streams_hot;
-      streams <= entry_streams;
-      base <= entry_base;
       figures <= entry_figures;
       final_bits <= entry_final_bits;
-      end_partial <= (entry_bits_low[5:0] != 6'd0);
+      end_partial <= (entry_bits_low[5:1] != 5'd0);
     end
   end
 
@@ -508,7 +525,7 @@ module stream_parser
   // count step only for a beat.
   assign entry_figures = walk_figures_select(entry_modulation_hot, entry_streams_hot);
   assign wrap = (phase >= figures.wrap_at);
-  assign delta = wrap ? figures.share_high : figures.share;
+  assign delta = wrap ? {1'b0, figures.share_high} : {streams_hot[0], figures.share};
 
   clock_gate u_walk_gate (
     .clk       (clk),
@@ -528,8 +545,8 @@ module stream_parser
       final_beat <= 1'b0;
     end else if (load_entry) begin
       phase <= 6'd0;
-      phase_ahead <= entry_figures.step;
-      remaining <= entry_bits_low;
+      phase_ahead <= {1'b0, entry_figures.step};
+      remaining <= {entry_bits_low, 1'b0};
       beats_low <= entry_beats[6:0];
       beats_high <= entry_beats[12:7];
       beats_low_zero <= (entry_beats[6:0] == 7'd0);
@@ -539,7 +556,7 @@ module stream_parser
     // The upper half steps on a flag kept from the cycle before, so neither half needs a long borrow.
     end else begin
       phase <= phase_ahead;
-      phase_ahead <= phase_ahead + ((phase_ahead >= figures.wrap_at) ? figures.step_wrap : figures.step);
+      phase_ahead <= (phase_ahead >= figures.wrap_at) ? phase_ahead - figures.wrap_at : phase_ahead + {1'b0, figures.step};
       remaining <= remaining - delta;
       if (beats_low_zero) begin
         beats_high <= beats_high - 6'd1;
@@ -552,7 +569,7 @@ module stream_parser
 
   // Clear what the stream does not own and shift the beat onto its round
   // The last beat of an entry keeps only its final bits, and the beats that pad a short symbol are 0.
-  assign beat_mask = (final_beat && final_bits != 6'd0) ? ~({64{1'b1}} << final_bits) : {64{1'b1}};
+  assign beat_mask = (final_beat && final_bits != 5'd0) ? ~({64{1'b1}} << {final_bits, 1'b0}) : {64{1'b1}};
   assign beat_bits = seen_last ? 64'd0 : (head.data & beat_mask);
   assign frame_next = {47'd0, beat_bits} << phase;
 
@@ -577,7 +594,6 @@ module stream_parser
       frame_beat <= 1'b0;
       frame_final <= 1'b0;
       frame_flush <= 1'b0;
-      frame_restart <= 1'b0;
       frame_upper <= 1'b0;
       frame_end <= 1'b0;
       frame_radio <= 2'd0;
@@ -586,7 +602,6 @@ module stream_parser
       frame_beat <= token_beat;
       frame_final <= final_beat;
       frame_flush <= token_flush;
-      frame_restart <= token_restart;
       frame_upper <= token_upper;
       frame_end <= token_end;
       frame_radio <= current_radio;
@@ -633,8 +648,9 @@ module stream_parser
       .load          (load_entry),
       .load_base     (entry_base),
       .load_streams  (entry_streams),
-      .load_group    (entry_group),
       .group         (group),
+      .offset        ((packer == 0) ? 6'd0 : bound[(packer == 0) ? 1 : packer]),
+      .offset_end    (bound[packer + 1]),
       .end_partial   (end_partial),
       .token         (token_beat),
       .token_final   (final_beat),
@@ -645,7 +661,7 @@ module stream_parser
       .beat_valid    (frame_beat),
       .beat_final    (frame_final),
       .flush         (frame_flush),
-      .restart       (frame_restart),
+      .restart       (fetch_started),
       .restart_upper (frame_upper),
       .emit_valid    (emit_valid[packer]),
       .emit_address  (emit_address[packer]),

@@ -273,7 +273,9 @@ Beat k of an entry starts at entry bit 64k, which is bit p = 64k mod R of
 round Q = floor(64k/R). The parser keeps p, and the remainder B - Q x s
 modulo 128, as running values. In each beat p steps by ``step`` and the
 remainder falls by ``share``, and where p wraps, p falls by R and the
-remainder by s more. The frame stage clears the bits of the last beat beyond the
+remainder by s more. The walk also keeps the phase of the following beat, so
+that each packer forms its count of a beat (below) in the cycle in which the
+beat enters the frame, and the packer stage only adds it to the fill. The frame stage clears the bits of the last beat beyond the
 final bits, and the whole beat when it pads a short symbol, and registers the
 beat shifted up by p into a frame of 111 bits (64 + 47). The frame therefore
 starts at the first bit of round Q, and the first p bits are 0.
@@ -341,7 +343,7 @@ flops, as the partition port budget requires.
    Cycle  Work
    =====  ===============================================================
    0      The port takes the beat into the input register
-   1      At the head, cleared and shifted into the frame
+   1      At the head, cleared and shifted into the frame, and each packer's count formed
    2      Regrouped into lanes, rotated and merged into the open words
    3      A completed word is on the store port
    =====  ===============================================================
@@ -757,8 +759,8 @@ Sizes
    Level                         Estimate  Synthesized  Planned size  Cell limit   Macros
    ============================  ========  ===========  ============  ===========  ======
    ``tone_partition``            24,000    15,891       22,625        48,000       8
-   ``tone_mapper``, own logic    14,000    36,122       50,330        28,000       4
-   All levels                    110,000   99,686       140,830                    36
+   ``tone_mapper``, own logic    14,000    21,635       50,330        28,000       4
+   All levels                    110,000   85,199       140,830                    36
    ============================  ========  ===========  ============  ===========  ======
 
 The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
@@ -767,19 +769,23 @@ fill and macros. The planned size is the routed count of a clean rebuild of
 commit 62ec564 (Standard-cell area and outline, in the run records). It
 replaces the estimates, and the design is neither padded nor cut to meet them.
 The cell limit binds the synthesized netlist, at 1.5 times the limit at most.
+The top's synthesized count is that of ``make synth-top`` at commit 4e953f7,
+with the rebuilt stream parser (Stream parser area, in the run records). Its
+planned size is still the routed count of the parser of release 1.0, because
+the rebuilt parser has not been laid out yet.
 
 The partition routes 6% below its estimate, at 0.138 um2 a cell, so its routed
 area of 3,130 um2 is close to the 3,100 um2 that the estimate implied. The
 gather's 24 select trees hold a third of its synthesized cells (5,159).
 
-The top's own logic is 3.6 times its estimate because of the stream parser,
-which holds 28,662 of its 36,122 synthesized cells. The eight stream packers
-take 20,160 of them, since each aligns, compacts, rotates and merges its
-stream's share of a full-rate 64-bit beat in four registered stages. The
-parser's phase tracking, compaction selects and beat pipeline take 6,311 more,
-and its table entry fetch 1,440. The estimate did not provide for a parser
-that splits every beat among eight streams at full rate. The rest of the top
-holds 7,460 cells.
+The top's own logic is 1.5 times its estimate. The stream parser holds 14,147
+of its 21,635 synthesized cells, because it splits every beat among up to
+eight streams at full rate, which the estimate did not provide for. Its eight
+packers take 8,505 cells, the frame stage, regrouping and control 4,112, the
+table entry fetch 1,387 and the hold buffer 143. The rest of the top holds
+7,488 cells. In release 1.0 the parser held 28,662 cells, of which 20,160 were
+packers that each aligned, compacted, rotated and merged their stream's share
+of a beat in four registered stages.
 
 From synthesis to the routed layout the partition grows by 1.42 times in cells
 and the top by 1.39 times. About a quarter of each level's routed cells are
@@ -787,6 +793,6 @@ buffers that the timing-driven global placement inserts for slew,
 capacitance and fan-out (5,996 in the partition and 12,035 in the top). Hold
 buffers, the clock tree and the port buffers add 3% to 4%. The swap to scan
 flops adds about 10% to the area but no cells. The total of 140,830 routed
-cells lies 28% above the requirements' figure of about 110,000. The top's
-routed count exceeds its cell limit of 28,000, while its synthesized count
-stays within 1.5 times that limit.
+cells lies 28% above the requirements' figure of about 110,000. These growth
+figures are those of release 1.0, whose top's routed count exceeded its cell
+limit of 28,000.

@@ -34,7 +34,7 @@ Figure                                 tone_partition      tone_mapper
 =====================================  ==================  ==================
 Synthesized cells                      15,891              36,130
 Planned cell limit (size check, 1.5x)  48,000 (72,000)     28,000 (42,000)
-Layout estimate at synthesis          met, 2 ps to spare  missed by 84 ps
+Layout estimate at synthesis           met, 2 ps to spare  missed by 84 ps
 Bench runs                             through the top     11 of 11 pass
 Lines and branches covered             98.4%, 97.5%        98.3%, 96.7%
 Mutants caught, all and control        28 of 30, 16 of 20  27 of 30, 17 of 20
@@ -77,3 +77,49 @@ bench runs with ``bench_period_cycles`` at 12,232, covered 98.5% of lines and
 Three survivors are the pass scheduler's known ones, now at lines 162 and 284.
 The fourth, ``status_idle`` of ``u_partition1`` stuck at 1, is new because the
 bit is now read, and the smoke test fails on it.
+
+Stream parser rebuilt for release 1.1
+-------------------------------------
+
+The stream parser was rebuilt under the freeze rule. The reason is the cell
+inventory of the Standard-cell area and outline record, where the parser held
+28,662 of the top's 36,122 synthesized cells and carried constant and copied
+registers (``radio_mapped[3]``, ``radio_dropped[3]``, ``staged_constants``,
+``constants``, ``select_held``, ``rotate_amount``, ``compact_shift_lead``, the
+entry fetch's counters and each packer's ``word``). The specification's
+section came first (77cdac8), and the RTL followed in these commits:
+
+=======  ==================================================================
+Commit   Change
+=======  ==================================================================
+d79136a  One frame stage and eight rotate-and-merge packers replace the four
+         registered stages of each packer, and the coded port ends in plain
+         flops
+771160e  Each packer's count is formed as its beat enters the frame stage,
+         because the worst path of d79136a ran through the count
+4e953f7  The registers that a synthesis with the default register policy
+         listed as constant, equal or unread are removed
+=======  ==================================================================
+
+The ports and the contract with the rest of the top are unchanged. Only
+``design.json`` lost the deleted ``group_compress.sv``, and ``tone_mapper.sv``
+was not touched. On 4e953f7,
+``signoff run signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 4``
+gives:
+
+================================  ==================  ==================
+Figure                            Release 1.0         4e953f7
+================================  ==================  ==================
+Synthesized cells of the top      36,122              21,635
+Bench runs                        pass at sign-off    15 of 15 pass
+Sustained period, both orders     12,232 cycles       12,160 cycles
+Lines and branches covered        98.3%, 96.7%        98.3%, 96.9%
+Mutants caught, all and control   28 of 30, 17 of 20  29 of 30, 16 of 20
+================================  ==================  ==================
+
+The release 1.0 figures are those of its release record. The mutants are
+drawn anew from the changed RTL, and the surviving ones of 4e953f7 all lie
+outside the parser (pass scheduler, AHB slave and symbol queue). The model comparison (``tests/top/run_cases.sh``)
+passes all 11 cases, and the parser's own unit bench (``tests/parser/run.sh``)
+passes. The alternatives weighed, the synthesis figures and the register check
+are in the Stream parser area record.

@@ -769,7 +769,7 @@ fill and macros. The planned size is the routed count of a clean rebuild of
 commit 62ec564 (Standard-cell area and outline, in the run records). It
 replaces the estimates, and the design is neither padded nor cut to meet them.
 The cell limit binds the synthesized netlist, at 1.5 times the limit at most.
-The top's synthesized count is that of ``make synth-top`` at commit 4e953f7,
+The top's synthesized count is that of ``make synth-top`` at commit faa17fa,
 with the rebuilt stream parser (Stream parser area, in the run records). Its
 planned size is still the routed count of the parser of release 1.0, because
 the rebuilt parser has not been laid out yet.

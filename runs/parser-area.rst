@@ -29,12 +29,12 @@ Alternative                                        Top cells    Parser       Sla
 1.0 as built (08adee5)                             36,122       28,662       met
 1.0 packers without their three data registers     33,526       25,993       not read
 Shared frame stage, lanes, rotate-and-merge        21,393       13,935       +14.3 ps
-(d79136a)
+(f0e13b4)
 The same with the lanes registered instead of      21,748       14,255       -9.4 ps
 the frame (prototype)
 Lanes by packer, no lane select (counted only)     not built    not built
-Chosen, counts at the frame stage (771160e)        22,035       14,595       +48.0 ps
-Chosen, no constant or equal register (4e953f7)    21,635       14,147       +7.3 ps
+Chosen, counts at the frame stage (7ccb3d6)        22,035       14,595       +48.0 ps
+Chosen, no constant or equal register (faa17fa)    21,635       14,147       +7.3 ps
 =================================================  ===========  ===========  ========
 
 Keeping the 1.0 packers and dropping the registers between their stages
@@ -59,22 +59,22 @@ with the beat shifted by p + base x s, would save the lane select (about 1,300
 AND-OR inputs), but its regrouping needs 6,109 terms against 1,958 and a frame
 of 153 bits, so it was only counted.
 
-Timing decided the last two steps. On d79136a and on the prototypes the worst
+Timing decided the last two steps. On f0e13b4 and on the prototypes the worst
 parser path ran from the group code through a multiply (the stream's offset
-in the round) and four ripple adds to a packer's fill. In 771160e each packer
+in the round) and four ripple adds to a packer's fill. In 7ccb3d6 each packer
 forms its count as the beat enters the frame stage, from the phase of the
 following beat that the walk keeps, with the group bounds loaded with the
 entry. The packer stage then adds one count to the fill. The remaining worst
 path runs from a packer's fill through its rotation amount to the open word.
-Its slack in the synthesis report moved from +48.0 ps on 771160e to +7.3 ps on
-4e953f7, where that path is unchanged, so the report varies by tens of
+Its slack in the synthesis report moved from +48.0 ps on 7ccb3d6 to +7.3 ps on
+faa17fa, where that path is unchanged, so the report varies by tens of
 picoseconds between builds. The synthesis tool's estimate of the layout gives
-that path +33.6 ps on 4e953f7.
+that path +33.6 ps on faa17fa.
 
 Result
 ------
 
-.. table:: Synthesized cells of 4e953f7
+.. table:: Synthesized cells of faa17fa
 
    ======================================  ======  =====
    Unit                                    Cells   Flops
@@ -103,16 +103,16 @@ packer's rotated word to the store's held data).
 Registers that stay equal or constant
 -------------------------------------
 
-A synthesis of 4e953f7 with the register policy left at its default, in a
+A synthesis of faa17fa with the register policy left at its default, in a
 scratch folder with a copy of the synthesis script that differs only there,
 lists no register of the parser as constant, equal or unread. It gives 21,383
-cells, against 21,635 as built. The same check on 771160e listed 36 parser
+cells, against 21,635 as built. The same check on 7ccb3d6 listed 36 parser
 registers besides the packers' group bounds, among them the unread ``base`` and
 ``streams``, the step's top bit (the step stays below 32), the top bit of the
 two shares (equal), ``first_radio`` (equal to the taken radio), ``fetch_started`` and
 ``frame_restart`` (equal), bit 0 of every B-derived figure (B is even), and
 each packer's upper group bound (equal to the next packer's lower bound).
-4e953f7 removed them all. The check still lists 27 registers outside the
+faa17fa removed them all. The check still lists 27 registers outside the
 parser: 22 in ``u_lane_aligner``, 2 in ``u_pass_scheduler``, 2 in
 ``u_register_file`` and 1 in ``u_symbol_queue``.
 

@@ -87,28 +87,28 @@ inventory of the Standard-cell area and outline record, where the parser held
 registers (``radio_mapped[3]``, ``radio_dropped[3]``, ``staged_constants``,
 ``constants``, ``select_held``, ``rotate_amount``, ``compact_shift_lead``, the
 entry fetch's counters and each packer's ``word``). The specification's
-section came first (77cdac8), and the RTL followed in these commits:
+section came first (a471c7c), and the RTL followed in these commits:
 
 =======  ==================================================================
 Commit   Change
 =======  ==================================================================
-d79136a  One frame stage and eight rotate-and-merge packers replace the four
+f0e13b4  One frame stage and eight rotate-and-merge packers replace the four
          registered stages of each packer, and the coded port ends in plain
          flops
-771160e  Each packer's count is formed as its beat enters the frame stage,
-         because the worst path of d79136a ran through the count
-4e953f7  The registers that a synthesis with the default register policy
+7ccb3d6  Each packer's count is formed as its beat enters the frame stage,
+         because the worst path of f0e13b4 ran through the count
+faa17fa  The registers that a synthesis with the default register policy
          listed as constant, equal or unread are removed
 =======  ==================================================================
 
 The ports and the contract with the rest of the top are unchanged. Only
 ``design.json`` lost the deleted ``group_compress.sv``, and ``tone_mapper.sv``
-was not touched. On 4e953f7,
+was not touched. On faa17fa,
 ``signoff run signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 4``
 gives:
 
 ================================  ==================  ==================
-Figure                            Release 1.0         4e953f7
+Figure                            Release 1.0         faa17fa
 ================================  ==================  ==================
 Synthesized cells of the top      36,122              21,635
 Bench runs                        pass at sign-off    15 of 15 pass
@@ -118,7 +118,7 @@ Mutants caught, all and control   28 of 30, 17 of 20  29 of 30, 16 of 20
 ================================  ==================  ==================
 
 The release 1.0 figures are those of its release record. The mutants are
-drawn anew from the changed RTL, and the surviving ones of 4e953f7 all lie
+drawn anew from the changed RTL, and the surviving ones of faa17fa all lie
 outside the parser (pass scheduler, AHB slave and symbol queue). The model comparison (``tests/top/run_cases.sh``)
 passes all 11 cases, and the parser's own unit bench (``tests/parser/run.sh``)
 passes. The alternatives weighed, the synthesis figures and the register check

@@ -193,6 +193,57 @@ proc scan::order_chains {insts count port_side} {
   return $chains
 }
 
+# Whether a net has no load left, nor a port
+proc scan::is_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Remove a cell that drove a tied port, with the buffers and tie cells behind it that load nothing else
+# Synthesis ties each scan output through a buffer, and stitching then gives the port another driver.
+proc scan::remove_unloaded {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|HB|TIE)} $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![scan::is_unloaded $net]} {
+      return 0
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  set removed 1
+  foreach net $inputs {
+    if {![scan::is_unloaded $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      incr removed [scan::remove_unloaded [$iterm getInst]]
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: removed $name ($master), which drove a tied scan output"
+  return $removed
+}
+
 # Drive a port's net from the output of a new cell only
 proc scan::free_port_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -200,17 +251,7 @@ proc scan::free_port_net {port} {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       $iterm disconnect
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        set used 0
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [$other isSignal]} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $inst
-        }
-      }
+      scan::remove_unloaded $inst
     }
   }
   return $net

@@ -189,43 +189,33 @@ proc flow::strap_boxes {layer} {
   return $boxes
 }
 
-# Routed shapes of some nets that touch one layer, vias included, as boxes with their net
-proc flow::wire_boxes {nets layer} {
-  set boxes {}
-  set shape [odb::dbShape]
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set touches [expr {$via ne "NULL" && $layer in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
-      } else {
-        set touches [expr {[[$shape getTechLayer] getName] eq $layer}]
-      }
-      if {$touches} {
-        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net]
-      }
-    }
-  }
-  return $boxes
-}
-
-# Whether every pin lies at least the gap away from every box that belongs to none of its own nets
+# Whether every pin lies at least the gap away from every box that is not on its own net
 proc flow::pins_clear {iterms boxes gap} {
-  set own [lmap iterm $iterms {$iterm getNet}]
   foreach iterm $iterms {
+    set own [$iterm getNet]
     set pin [$iterm getBBox]
     foreach box $boxes {
       lassign $box x1 y1 x2 y2 net
-      if {$net ne "" && $net in $own} {
+      if {$net ne "" && $net eq $own} {
         continue
       }
       if {[$pin xMin] < $x2 + $gap && $x1 - $gap < [$pin xMax] && [$pin yMin] < $y2 + $gap && $y1 - $gap < [$pin yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Whether every pin lies the gap away from every box of another net, and the net gap away from those of its own net
+proc flow::pins_apart {iterms boxes gap net_gap} {
+  foreach iterm $iterms {
+    set own [$iterm getNet]
+    set pin [$iterm getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 net
+      set room [expr {$net eq $own ? $net_gap : $gap}]
+      if {[$pin xMin] < $x2 + $room && $x1 - $room < [$pin xMax] && [$pin yMin] < $y2 + $room && $y1 - $room < [$pin yMax]} {
         return 0
       }
     }
@@ -251,104 +241,77 @@ proc flow::boxes_near {boxes box distance} {
   return $near
 }
 
-# Whether a cell fits in one row at a new origin, with its padding clear of the fixed cells and the other held cells
-# Two padded cells need the padding of both between them.
-proc flow::cell_fits {inst x y pad rows obstacles held} {
-  set master [$inst getMaster]
-  set x2 [expr {$x + [$master getWidth]}]
-  set y2 [expr {$y + [$master getHeight]}]
-  set in_row 0
-  foreach row $rows {
-    lassign $row row_x1 row_y1 row_x2 row_y2
-    if {$y == $row_y1 && $y2 <= $row_y2 && $x >= $row_x1 && $x2 <= $row_x2} {
-      set in_row 1
-      break
-    }
-  }
-  if {!$in_row} {
-    return 0
-  }
-  foreach box $obstacles {
-    lassign $box box_x1 box_y1 box_x2 box_y2
-    if {$x - $pad < $box_x2 && $box_x1 < $x2 + $pad && $y < $box_y2 && $box_y1 < $y2} {
-      return 0
-    }
-  }
-  foreach other $held {
-    set box [$other getBBox]
-    if {$other ne $inst && $x - 2 * $pad < [$box xMax] && [$box xMin] < $x2 + 2 * $pad && $y < [$box yMax] && [$box yMin] < $y2} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Trunk pins of the other clock cells near a box, as boxes with their nets
-proc flow::trunk_pin_boxes {pins inst box distance} {
-  set boxes {}
-  dict for {other iterms} $pins {
-    if {$other eq $inst || [flow::boxes_near [list [flow::box_of $other]] $box [expr {$distance + 2000}]] eq ""} {
-      continue
-    }
-    foreach iterm $iterms {
-      lappend boxes [list {*}[flow::box_of $iterm] [$iterm getNet]]
-    }
-  }
-  return $boxes
-}
-
-# Move clock cells so that their trunk pins lie clear of the supply straps below the trunks
-# A via stack from a pin near a strap has no room to rise beside it, so the router lands it to one side and jogs on a
-# layer below the trunk layers. The layers given are those whose straps the stacks pass, up to the lowest trunk layer.
-# Each such cell moves to the nearest place where every trunk pin is the margin clear of those straps and of the other
-# trunk nets' routed wires there. Given a list of cells, only those move. Given a pin gap, a cell also moves while a
-# trunk pin of another net on another clock cell lies within that gap of its own trunk pins. All clock cells are locked
-# while the other cells legalize, so that none is pushed back.
-proc flow::clear_clock_pins_of_straps {ports layers margin padding {cells {}} {pin_gap 0}} {
-  set block [ord::get_db_block]
-  set gap [expr {round($margin * [flow::dbu])}]
-  set straps {}
-  foreach layer $layers {
-    lappend straps {*}[flow::strap_boxes $layer]
-  }
-  if {$straps eq ""} {
-    flow::fail "no supply strap on [join $layers ,] to clear the clock pins of"
-    return
-  }
-
-  # Collect the trunk pins of each clock cell and the trunk wires on the layers
+# Trunk pins of the clock cells of some clocks, by cell
+proc flow::clock_cell_pins {ports} {
   set pins {}
-  set trunks {}
   foreach port $ports {
     foreach net [flow::trunk_nets $port] {
-      lappend trunks $net
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        if {![[$inst getMaster] isBlock]} {
           dict lappend pins $inst $iterm
         }
       }
     }
   }
-  set keep_out $straps
+  return $pins
+}
+
+proc flow::by_name {objects} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $objects]
+}
+
+# Lock or free the clock cells of some clocks, so that legalization and repair leave them where they stand
+proc flow::hold_clock_cells {ports status} {
+  set count 0
+  foreach inst [dict keys [flow::clock_cell_pins $ports]] {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  puts "flow: $count clock cell(s) [string tolower $status]"
+}
+
+# Place the clock cells of some clocks on sites of their own, before the other cells are legalized
+# A trunk pin's via stack cannot rise beside a strap or beside another trunk's pin stack, and the router then lands it
+# to one side with a jog below the trunk layers. The route also keeps each stack inside a window that ends halfway to
+# the next trunk pin, and a landing there needs the layer's minimum area. Each clock cell therefore takes the nearest
+# site, in its row's orientation, where every trunk pin lies the margin clear of the straps on the given layers and
+# the pin gap clear of the trunk pins of every other clock cell, the net gap clear of those on its own nets, and where
+# the cell with its padding keeps clear of the padding of the fixed cells, the blockages and the clock cells placed
+# before it. Two pins of one net in a cell of the global route get no guide up to the trunks there, and the router
+# then joins them below the trunk layers. The cells are then locked, and the others are legalized around them.
+proc flow::place_clock_cells {ports layers margin pin_gap net_gap padding} {
+  set block [ord::get_db_block]
+  set dbu [flow::dbu]
+  set gap [expr {round($margin * $dbu)}]
+  set apart [expr {round($pin_gap * $dbu)}]
+  set net_apart [expr {round($net_gap * $dbu)}]
+  set straps {}
   foreach layer $layers {
-    lappend keep_out {*}[flow::wire_boxes $trunks $layer]
+    lappend straps {*}[flow::strap_boxes $layer]
+  }
+  if {$straps eq ""} {
+    flow::fail "no supply strap on [join $layers ,] to keep the clock pins clear of"
+    return 0
   }
 
-  # Collect the rows and what a cell must not overlap
-  set rows {}
-  set orient_at {}
-  foreach row [$block getRows] {
-    lappend rows [flow::box_of $row]
-    dict set orient_at [lindex $rows end 1] [$row getOrient]
-  }
+  # Collect the row segments by their height and the spans that are taken in each
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
   set pad [expr {$padding * $site_width}]
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set pins [flow::clock_cell_pins $ports]
+  set taken {}
   set obstacles {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed]} {
+    if {[$inst isFixed] && ![dict exists $pins $inst]} {
       lappend obstacles [flow::box_of $inst]
     }
   }
@@ -357,101 +320,172 @@ proc flow::clear_clock_pins_of_straps {ports layers margin padding {cells {}} {p
       lappend obstacles [flow::box_of $blockage]
     }
   }
+  foreach box $obstacles {
+    lassign $box x1 y1 x2 y2
+    dict for {y spans} $segments {
+      if {$y < $y2 && $y + $row_height > $y1} {
+        dict lappend taken $y [list $x1 $x2]
+      }
+    }
+  }
 
-  # List the shifts by distance, up to 20 sites along a row and 4 rows across
+  # List the shifts by distance, up to 60 sites along a row and 6 rows across
   set shifts {}
-  for {set sites -20} {$sites <= 20} {incr sites} {
-    for {set rows_across -4} {$rows_across <= 4} {incr rows_across} {
+  for {set sites -60} {$sites <= 60} {incr sites} {
+    for {set rows_across -6} {$rows_across <= 6} {incr rows_across} {
       set dx [expr {$sites * $site_width}]
       set dy [expr {$rows_across * $row_height}]
-      if {$dx != 0 || $dy != 0} {
-        lappend shifts [list [expr {abs($dx) + abs($dy)}] $dx $dy]
-      }
+      lappend shifts [list [expr {abs($dx) + abs($dy)}] $rows_across $sites $dx $dy]
     }
   }
-  set shifts [lsort -integer -index 0 $shifts]
-  set distance [expr {max(20 * $site_width, 4 * $row_height) + $gap + 2 * $pad}]
+  set shifts [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $shifts]]]
+  set reach [expr {60 * $site_width + 6 * $row_height + $gap}]
 
-  # Try the nearest places first
-  set held [dict keys $pins]
-  set candidates $held
-  if {$cells ne ""} {
-    set candidates {}
-    foreach inst $cells {
-      if {[dict exists $pins $inst]} {
-        lappend candidates $inst
-      }
-    }
-  }
+  # Place the cells in name order, each on the nearest free site from where the tree builder put it
+  set bucket 5000
+  set placed_pins {}
   set moved 0
-  set apart [expr {round($pin_gap * [flow::dbu])}]
-  foreach inst $candidates {
+  set farthest 0
+  set missed {}
+  foreach inst [flow::by_name [dict keys $pins]] {
     set iterms [dict get $pins $inst]
-    if {$cells eq "" && [flow::pins_clear $iterms $straps $gap]
-        && ($apart == 0 || [flow::pins_clear $iterms [flow::trunk_pin_boxes $pins $inst [flow::box_of $inst] $apart] $apart])} {
-      continue
-    }
-    set here [flow::box_of $inst]
-    set local_rows [flow::boxes_near $rows $here $distance]
-    set local_obstacles [flow::boxes_near $obstacles $here $distance]
-    set local_keep_out [flow::boxes_near $keep_out $here $distance]
-    set local_held {}
-    foreach other $held {
-      if {[flow::boxes_near [list [flow::box_of $other]] $here $distance] ne ""} {
-        lappend local_held $other
-      }
-    }
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    set mirrored [expr {$orient in {MY R180}}]
-    set placed 0
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x0 y0
+    set mirrored [expr {[$inst getOrient] in {MY R180}}]
+    set home [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $row_height}]]
+    set local_straps [flow::boxes_near $straps $home $reach]
+    set base_y [lindex [lsort -integer [dict keys $segments]] 0]
+    set base_y [expr {$base_y + round(double($y0 - $base_y) / $row_height) * $row_height}]
+    set done 0
     foreach shift $shifts {
-      lassign $shift length dx dy
-      set new_x [expr {$x + $dx}]
-      set new_y [expr {$y + $dy}]
-      if {![dict exists $orient_at $new_y]
-          || ![flow::cell_fits $inst $new_x $new_y $pad $local_rows $local_obstacles $local_held]} {
+      lassign $shift cost rows_across sites dx dy
+      set y [expr {$base_y + $dy}]
+      if {![dict exists $segments $y]} {
         continue
       }
-      set new_orient [lindex [dict get {R0 {R0 MY} MX {MX R180}} [dict get $orient_at $new_y]] $mirrored]
-      $inst setOrient $new_orient
-      $inst setLocation $new_x $new_y
-      if {[flow::pins_clear $iterms $local_keep_out $gap]
-          && ($apart == 0 || [flow::pins_clear $iterms [flow::trunk_pin_boxes $pins $inst [flow::box_of $inst] $apart] $apart])} {
-        set placed 1
-        incr moved
-        puts "flow: moved [$inst getName] by [format %.3f [flow::um $dx]] [format %.3f [flow::um $dy]] um"
+
+      # Find the row segment that holds the cell on the site grid
+      set fits ""
+      foreach segment [dict get $segments $y] {
+        lassign $segment row_x1 row_x2 row_orient
+        set x [expr {$row_x1 + round(double($x0 - $row_x1) / $site_width) * $site_width + $dx}]
+        if {$x >= $row_x1 && $x + $width <= $row_x2} {
+          set fits [list $x $row_orient]
+          break
+        }
+      }
+      if {$fits eq ""} {
+        continue
+      }
+      lassign $fits x row_orient
+
+      # Keep the padding clear of the padding of everything placed or fixed in the row
+      set free 1
+      if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+          lassign $span a b
+          if {$x - 2 * $pad < $b && $a < $x + $width + 2 * $pad} {
+            set free 0
+            break
+          }
+        }
+      }
+      if {!$free} {
+        continue
+      }
+
+      # Keep the trunk pins clear of the straps and of the other nets' trunk pins
+      $inst setOrient [lindex [dict get {R0 {R0 MY} MX {MX R180}} $row_orient] $mirrored]
+      $inst setLocation $x $y
+      set near {}
+      foreach iterm $iterms {
+        lassign [flow::box_of $iterm] px1 py1 px2 py2
+        for {set bx [expr {($px1 - $net_apart) / $bucket}]} {$bx <= ($px2 + $net_apart) / $bucket} {incr bx} {
+          for {set by [expr {($py1 - $net_apart) / $bucket}]} {$by <= ($py2 + $net_apart) / $bucket} {incr by} {
+            if {[dict exists $placed_pins "$bx $by"]} {
+              lappend near {*}[dict get $placed_pins "$bx $by"]
+            }
+          }
+        }
+      }
+      if {[flow::pins_clear $iterms $local_straps $gap] && [flow::pins_apart $iterms $near $apart $net_apart]} {
+        set done 1
         break
       }
-      $inst setOrient $orient
-      $inst setLocation $x $y
     }
-    if {!$placed} {
-      puts "flow: found no clear place for [$inst getName]"
+    if {!$done} {
+      $inst setLocation $x0 $y0
+      lappend missed [$inst getName]
+      continue
     }
-  }
 
-  # Legalize the other cells around the held clock cells
-  foreach inst $held {
+    # Take the site and record the trunk pins
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    foreach iterm $iterms {
+      set box [flow::box_of $iterm]
+      lassign $box px1 py1 px2 py2
+      for {set bx [expr {$px1 / $bucket}]} {$bx <= $px2 / $bucket} {incr bx} {
+        for {set by [expr {$py1 / $bucket}]} {$by <= $py2 / $bucket} {incr by} {
+          dict lappend placed_pins "$bx $by" [list {*}$box [$iterm getNet]]
+        }
+      }
+    }
     $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Count the pins still near a strap
-  set near {}
-  dict for {inst iterms} $pins {
-    if {![flow::pins_clear $iterms $straps $gap]} {
-      lappend near [$inst getName]
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > 0} {
+      incr moved
     }
+    set farthest [expr {max($farthest, $distance)}]
   }
-  puts "flow: moved $moved of [llength $candidates] clock cell(s) to keep their trunk pins [format %.2f $margin] um clear on [join $layers ,]"
-  if {$near ne ""} {
-    flow::fail "[llength $near] clock cell(s) keep a trunk pin near a strap on [join $layers ,]: [lrange $near 0 9]"
+  puts "flow: placed [dict size $pins] clock cell(s) with trunk pins [format %.2f $margin] um clear of the straps on\
+    [join $layers ,], [format %.2f $pin_gap] um apart and [format %.2f $net_gap] um on one net,\
+    [format %.2f [flow::um $farthest]] um from the tree's place at most"
+  if {$missed ne ""} {
+    flow::fail "[llength $missed] clock cell(s) found no clear site: [lrange $missed 0 9]"
   }
   return $moved
+}
+
+# Check that every trunk pin of some clocks lies clear of the straps and of the other clock cells' trunk pins
+proc flow::check_clock_pins {ports layers margin pin_gap net_gap} {
+  set gap [expr {round($margin * [flow::dbu])}]
+  set apart [expr {round($pin_gap * [flow::dbu])}]
+  set net_apart [expr {round($net_gap * [flow::dbu])}]
+  set straps {}
+  foreach layer $layers {
+    lappend straps {*}[flow::strap_boxes $layer]
+  }
+  set pins [flow::clock_cell_pins $ports]
+  set boxes {}
+  dict for {inst iterms} $pins {
+    foreach iterm $iterms {
+      lappend boxes [list {*}[flow::box_of $iterm] [$iterm getNet] $inst]
+    }
+  }
+
+  # A cell's own pins on two trunks stand as its master has them
+  set near {}
+  dict for {inst iterms} $pins {
+    set box [flow::box_of $inst]
+    set others {}
+    foreach other [flow::boxes_near $boxes $box [expr {$net_apart + 1000}]] {
+      if {[lindex $other 5] ne $inst} {
+        lappend others $other
+      }
+    }
+    if {![flow::pins_clear $iterms [flow::boxes_near $straps $box [expr {$gap + 1000}]] $gap]} {
+      lappend near [$inst getName]
+      puts "flow: [$inst getName] has a trunk pin within [format %.2f $margin] um of a strap"
+    } elseif {![flow::pins_apart $iterms $others $apart $net_apart]} {
+      lappend near [$inst getName]
+      puts "flow: [$inst getName] has a trunk pin too near another clock cell's trunk pin"
+    }
+  }
+  if {$near ne ""} {
+    flow::fail "[llength $near] clock cell(s) have a trunk pin near a strap or another trunk's pin: [lrange [lsort $near] 0 9]"
+  } else {
+    puts "flow: every trunk pin of [dict size $pins] clock cell(s) is clear of the straps on [join $layers ,] and of the others"
+  }
 }
 
 # Clock cells whose routed pin vias leave the trunk layers
@@ -509,37 +543,4 @@ proc flow::jogged_clock_cells {ports layer reach} {
     }
   }
   return [dict keys $found]
-}
-
-# Placement of every cell, to find the cells that a later legalization moves
-proc flow::placement_snapshot {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places $inst [list {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-# Take the wires off every net of a cell that moved since the snapshot, so that the router routes them again
-proc flow::unroute_moved {places} {
-  set nets {}
-  dict for {inst place} $places {
-    if {[list {*}[$inst getLocation] [$inst getOrient]] eq $place} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $net 1
-      }
-    }
-  }
-  foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "flow: [dict size $nets] net(s) of moved cells to route again"
-  return [dict size $nets]
 }

@@ -315,3 +315,196 @@ proc flow::markers_of_nets {report nets} {
   close $stream
   return $count
 }
+
+# Metal of a net's routing on some layers, vias' landings included, as boxes with their layer
+proc flow::net_layer_boxes {net layers} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in $layers} {
+        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set outline [$via getBBox]
+    set origin_x [expr {[$shape xMin] - [$outline xMin]}]
+    set origin_y [expr {[$shape yMin] - [$outline yMin]}]
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in $layers} {
+        lappend boxes [list $layer [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+                         [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Guard some held trunks with the spacing of their non-default rule while other nets are routed
+# The router keeps only the layer's own spacing to a held net's wires. Each trunk shape on the trunk layers therefore
+# gets an obstruction over it, grown by what the rule's spacing adds to the spacing that the layer asks of a shape that
+# wide, and read by the router at the shape's own width. The router counts the overlap of each trunk with its guard as
+# a short that it cannot clear, so the markers are counted again once the guards are gone. Returns the guards.
+proc flow::guard_trunks {nets layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set guards {}
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      flow::fail "trunk [$net getName] has no non-default rule to guard"
+      continue
+    }
+    foreach box [flow::net_layer_boxes $net $layers] {
+      lassign $box layer x1 y1 x2 y2
+      set tech_layer [$tech findLayer $layer]
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      set grow [expr {[[$rule getLayerRule $tech_layer] getSpacing] - [$tech_layer getSpacing $width]}]
+      if {$grow <= 0} {
+        continue
+      }
+      set guard [odb::dbObstruction_create $block $tech_layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+                   [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+      $guard setEffectiveWidth $width
+      lappend guards $guard
+    }
+  }
+  puts "flow: [llength $guards] trunk shape(s) on [join $layers ,] guarded with their rule's spacing"
+  return $guards
+}
+
+# Count the markers that a route left, once the guards are gone
+proc flow::count_markers {report top_layer} {
+  detailed_route -check_only -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
+  set markers 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  puts "flow: $markers violation(s) left, listed in $report"
+  return $markers
+}
+
+# Route the clock trunks of some clocks before every other net, then the others round them
+# A clock cell's own output trunk can pass over its input pin on the lowest trunk layer and take the track that the
+# input's stack needs, and the router then lands the stack beside it with a jog below the trunk layers. Each trunk pin
+# therefore keeps a window of the reach that the trunk layer report allows a pin via, cut back short of the midline to
+# any other trunk pin, and the layers below the trunks are closed outside the windows, so no trunk can run there. The
+# trunks are routed in two halves by depth, so that a cell's input and output trunks are never routed together and one
+# cannot run through the other's window. Each half opens only its own windows, and the second leaves the first half's
+# metal below the trunks uncovered, grown by the layer's spacing, so that no obstruction lies over it and no wire of
+# the second half can pass beside it. Some layers get wider windows, because a landing there between two crowded pins
+# otherwise has no room for its spacing to the obstruction. The other nets wait as special nets. Their port pins
+# below the trunks lie under the obstructions, so the router reports markers against them that it cannot clear, and
+# these passes count only the markers of the trunks. The other nets are then routed with the trunks held and guarded.
+# Returns the markers left once the guards are gone.
+proc flow::route_trunks_first {ports below top_layer reach wide_layers wide_room} {
+  variable stage_dir
+  set block [ord::get_db_block]
+  set trunks {}
+  foreach port $ports {
+    lappend trunks {*}[flow::trunk_nets $port]
+  }
+  set layers [flow::routing_layers]
+  set trunk_layers [lrange $layers [expr {[lsearch -exact $layers [lindex $below end]] + 1}] \
+                      [lsearch -exact $layers $top_layer]]
+  set trunk_pins [flow::net_pin_boxes $trunks]
+  set waiting {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $trunks $net] < 0} {
+      $net setSpecial
+      lappend waiting $net
+    }
+  }
+  set narrow_layers {}
+  foreach layer $below {
+    if {$layer ni $wide_layers} {
+      lappend narrow_layers $layer
+    }
+  }
+  set window_wall 0.02
+  set halves [flow::trunk_halves $ports]
+  foreach half {0 1} {
+    set resting [dict get $halves [expr {1 - $half}]]
+    foreach net $resting {
+      $net setSpecial
+    }
+    set pins [flow::net_pin_boxes [dict get $halves $half]]
+    set kept {}
+    foreach net $resting {
+      foreach box [flow::net_layer_boxes $net $below] {
+        lassign $box layer x1 y1 x2 y2
+        set margin [[[ord::get_db_tech] findLayer $layer] getSpacing]
+        lappend kept [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+      }
+    }
+    set windows [concat [flow::via_reach_windows $pins $trunk_pins $reach $window_wall] $kept]
+    set obstructions [flow::obstruct_outside $windows $narrow_layers]
+    if {$wide_layers ne ""} {
+      set windows [concat [flow::via_reach_windows $pins $trunk_pins [expr {$reach + $wide_room}] $window_wall] $kept]
+      lappend obstructions {*}[flow::obstruct_outside $windows $wide_layers]
+    }
+    puts "flow: trunk half $half, [llength [dict get $halves $half]] net(s) in [llength $windows] window(s)"
+    set report [file join $stage_dir trunks_$half.rpt]
+    flow::detailed_route_markers $report $top_layer
+    puts "flow: [flow::markers_of_nets $report [dict get $halves $half]] marker(s) on the trunks of half $half"
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach net $resting {
+      $net clearSpecial
+    }
+  }
+
+  # Route the other nets round the trunks, which stay as they are while special
+  foreach net $trunks {
+    $net setSpecial
+  }
+  set guards [flow::guard_trunks $trunks $trunk_layers]
+  foreach net $waiting {
+    $net clearSpecial
+  }
+  flow::detailed_route_markers [file join $stage_dir guarded.rpt] $top_layer
+  foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+  }
+  foreach net $trunks {
+    $net clearSpecial
+  }
+  return [flow::count_markers [file join $stage_dir violations.rpt] $top_layer]
+}
+
+# Routing layers of the technology from the lowest up
+proc flow::routing_layers {} {
+  set names {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend names [$layer getName]
+    }
+  }
+  return $names
+}
+
+# Markers of a detailed route report that name at least one net, as against those between fixed shapes alone
+proc flow::markers_with_nets {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [llength [regexp -all -inline -line {^\s*srcs:.*net:\S+.*$} [read $stream]]]
+  close $stream
+  return $count
+}

@@ -127,6 +127,9 @@ foreach feed [lsort -unique $feeds] {
     }
   }
 }
+
+# Place the clock cells clear of the straps and of each other's trunk pins, then legalize the rest around them
+flow::place_clock_cells {clk hclk} $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap $place_pad
 global_connect
 detailed_placement
 
@@ -154,8 +157,8 @@ flow::repair_limits $test_controls $test_level
 detailed_placement
 optimize_mirroring
 
-# Move the clock cells whose trunk pins lie near an M5 or M6 strap, where no pin via can rise
-flow::clear_clock_pins_of_straps {clk hclk} $strap_layers $strap_margin $place_pad
+# Check that the locked clock cells kept their sites
+flow::check_clock_pins {clk hclk} $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -185,4 +188,5 @@ foreach pin [get_pins u_partition*/clk] {
 }
 
 flow::stop_on_problems "clock tree"
+flow::hold_clock_cells {clk hclk} PLACED
 flow::save

@@ -78,7 +78,7 @@ global_route -end_incremental
 
 # Route the changed nets, then fill the rows again
 # The router would route the clock trunks afresh as well and lose the room kept over their pins, so every trunk
-# whose cells are all unchanged stays as it is, held as a special net.
+# whose cells are all unchanged stays as it is, held as a special net with its rule's spacing.
 set kept_trunks {}
 foreach net [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]] {
   set unchanged 1
@@ -94,15 +94,22 @@ foreach net [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]] {
   }
 }
 puts "eco: [llength $kept_trunks] clock trunk(s) kept as routed"
-set violations_report [file join $flow::stage_dir violations.rpt]
-set markers [flow::detailed_route_markers $violations_report M7]
+set guards [flow::guard_trunks $kept_trunks [split $clock_trunk_layers -]]
+flow::detailed_route_markers [file join $flow::stage_dir guarded.rpt] M7
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
 foreach net $kept_trunks {
   $net clearSpecial
 }
+set markers [flow::count_markers [file join $flow::stage_dir violations.rpt] M7]
 set jogged [flow::jogged_clock_cells {clk hclk} M6 0.139]
 set joined [flow::joined_clock_cells {clk hclk} M6]
 if {$jogged ne "" || $joined ne ""} {
   flow::fail "trunk pins jog or join below M6 at [lmap inst [concat $jogged $joined] {$inst getName}]"
+}
+if {$markers > 0} {
+  flow::fail "the router left $markers violation(s)"
 }
 filler_placement [flow::filler_masters]
 global_connect

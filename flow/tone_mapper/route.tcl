@@ -50,6 +50,7 @@ if {$step eq "global_route"} {
   puts "route: first global route left $first_overflow gcell(s) over capacity"
 
   # Repair limits and hold on the global routes, and setup only where it misses
+  flow::hold_clock_cells {clk hclk} LOCKED
   flow::repair_limits $test_controls $test_level
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
@@ -59,9 +60,9 @@ if {$step eq "global_route"} {
   flow::repair_limits $test_controls $test_level
   detailed_placement
 
-  # Move the clock cells that legalization left with a trunk pin near a strap or near another clock cell's trunk pin
-  set trunk_pin_gap 0.1
-  flow::clear_clock_pins_of_straps {clk hclk} $strap_layers $strap_margin $place_pad {} $trunk_pin_gap
+  # Check that the locked clock cells kept their sites
+  flow::check_clock_pins {clk hclk} $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap
+  flow::hold_clock_cells {clk hclk} PLACED
 
   # Route the repaired placement afresh, which takes a second and leaves no detours of an update behind
   set overflow [flow::global_route_overflow $congestion_report $route_iterations]
@@ -144,63 +145,10 @@ if {$step eq "global_route"} {
 
   # Route the clock trunks first, one half of the tree at a time, with M2 to M5 closed outside each pin's via reach
   # The top's lowest trunk layer, M6, runs along the rows, so a clock cell's own output trunk can pass over its input
-  # pin and take the track that the input's stack needs, and the router then lands the stack beside it with a jog
-  # below M6. The partition's M5 runs across the rows and meets this only where another trunk passes. Each pin keeps
-  # a window of the reach that the trunk layer report allows a pin via (0.139 um on M6), cut back short of the
-  # midline to any other trunk pin, and the layers below M6 are closed outside the windows, so no trunk can run
-  # there. The halves split the tree by depth, so that a cell's input and output trunks are never routed together
-  # and one cannot run through the other's window. The second half is routed with every window open, because the
-  # first half's stacks already fill their own. M4 windows are a little wider, because an M4 landing between two
-  # crowded pins otherwise has no room for its spacing to the obstruction. The other nets wait as special nets. Their
-  # port pins on M4 and M5 lie under the obstructions, so the router reports markers against them that it cannot
-  # clear, and these passes show only the markers of the trunks.
-  set trunks [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]]
-  set trunk_pins [flow::net_pin_boxes $trunks]
-  set waiting {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $trunks $net] < 0} {
-      $net setSpecial
-      lappend waiting $net
-    }
-  }
+  # pin. The windows keep the reach that the trunk layer report allows a pin via (0.139 um on M6), and M4's are wider
+  # by 0.03 um.
   set pin_reach 0.139
-  set window_wall 0.02
-  set landing_room 0.03
-  set halves [flow::trunk_halves {clk hclk}]
-  foreach half {0 1} {
-    set resting [dict get $halves [expr {1 - $half}]]
-    foreach net $resting {
-      $net setSpecial
-    }
-    set pins [expr {$half == 0 ? [flow::net_pin_boxes [dict get $halves 0]] : $trunk_pins}]
-    set windows [flow::via_reach_windows $pins $trunk_pins $pin_reach $window_wall]
-    set obstructions [flow::obstruct_outside $windows {M2 M3 M5}]
-    set windows [flow::via_reach_windows $pins $trunk_pins [expr {$pin_reach + $landing_room}] $window_wall]
-    lappend obstructions {*}[flow::obstruct_outside $windows M4]
-    puts "route: trunk half $half, [llength [dict get $halves $half]] net(s) in [llength $windows] window(s)"
-    set report [file join $flow::stage_dir trunks_$half.rpt]
-    flow::detailed_route_markers $report M7
-    puts "route: [flow::markers_of_nets $report [dict get $halves $half]] marker(s) on the trunks of half $half"
-    foreach obstruction $obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    foreach net $resting {
-      $net clearSpecial
-    }
-  }
-
-  # Route the other nets round the trunks, which stay as they are while special
-  foreach net $trunks {
-    $net setSpecial
-  }
-  foreach net $waiting {
-    $net clearSpecial
-  }
-  set violations_report [file join $flow::stage_dir violations.rpt]
-  set markers [flow::detailed_route_markers $violations_report M7]
-  foreach net $trunks {
-    $net clearSpecial
-  }
+  set markers [flow::route_trunks_first {clk hclk} {M2 M3 M4 M5} M7 $pin_reach M4 0.03]
 
   # Check that no trunk pin's stack leaves its reach or joins another pin below M6
   set jogged [flow::jogged_clock_cells {clk hclk} M6 $pin_reach]
@@ -208,6 +156,9 @@ if {$step eq "global_route"} {
   puts "route: [llength $jogged] clock cell(s) with pin vias outside M6 and M7, [llength $joined] joined below M6"
   if {$jogged ne "" || $joined ne ""} {
     flow::fail "trunk pins jog or join below M6 at [lmap inst [concat $jogged $joined] {$inst getName}]"
+  }
+  if {$markers > 0} {
+    flow::fail "the router left $markers violation(s)"
   }
 
   # Check and save, then time the drawn wires, since extraction drops the router's patches

@@ -64,8 +64,13 @@ set setup_margin 0
 set route_adjustments {M2-M4 0.15 M5-M7 0.1}
 set route_iterations 100
 # A clock cell's pin via rises through M5 and lands on M6, so its trunk pins must stay clear of the straps on both.
+# Trunk pins of two clock cells stay 0.2 um apart, so that the route's window about each pin, which ends halfway to
+# the next, holds an M4 landing of the layer's minimum area (0.083 um) and its spacing to the window's edge.
 set strap_layers {M5 M6}
 set strap_margin 0.1
+set trunk_pin_gap 0.2
+# Trunk pins of one net stay a cell of the global route (0.57 um) apart, or the router may join them below the trunks.
+set trunk_net_gap 0.6
 
 # Supply, for the flow's own drop analysis at SS_eol
 # Partitions draw the power of their own sign-off run, tables the planned figures of the specification.

@@ -100,6 +100,9 @@ foreach pin $bank_clocks {
   $copy setPlacementStatus PLACED
   puts "clock: [$bank getName] hangs on [$feed getName] through $name"
 }
+
+# Place the clock cells clear of the straps and of each other's trunk pins, then legalize the rest around them
+flow::place_clock_cells clk $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap $place_pad
 global_connect
 detailed_placement
 
@@ -127,9 +130,8 @@ flow::repair_limits $test_controls $test_level
 detailed_placement
 optimize_mirroring
 
-# Move the clock cells whose trunk pins lie near an M5 strap, where no pin via can rise
-set strap_margin 0.1
-flow::clear_clock_pins_of_straps clk M5 $strap_margin $place_pad
+# Check that the locked clock cells kept their sites
+flow::check_clock_pins clk $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -141,4 +143,5 @@ report_design_area
 flow::report_timing_summary
 flow::report_clock_tree $timing_corners
 flow::stop_on_problems "clock tree"
+flow::hold_clock_cells clk PLACED
 flow::save

@@ -40,15 +40,16 @@ set hold_margin 10
 set test_controls [get_ports {scan_en test_mode}]
 set test_level [expr {$mode eq "shift"}]
 global_route -start_incremental
+flow::hold_clock_cells clk LOCKED
 flow::repair_limits $test_controls $test_level
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement
 
-# Move the clock cells that legalization left with a trunk pin near an M5 strap
-set strap_margin 0.1
-flow::clear_clock_pins_of_straps clk M5 $strap_margin $place_pad
+# Check that the locked clock cells kept their sites
+flow::check_clock_pins clk $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap
+flow::hold_clock_cells clk PLACED
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
@@ -58,32 +59,26 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route in detail
-set violations_report [file join $flow::stage_dir violations.rpt]
-set markers [flow::detailed_route_markers $violations_report M6]
-
-# Move the clock cells whose pin vias still leave the trunk layers, and route the moved cells' nets again
+# Route the clock trunks first, with M2 to M4 closed outside each pin's via reach, then the other nets
 # Where trunk nets crowd, as around the output queue's slot gates, one trunk's run on M5 can pass over another
-# trunk's pin, and the router then lands that pin's via stack beside the run with a jog on M4. Each such cell moves
-# clear of the runs. The reach is a little under the limit of the trunk layer report, so that every stack that the
-# report would count is moved.
-set pin_reach 0.12
+# trunk's pin and send its stack aside with a jog on M4. The windows keep the reach that the trunk layer report allows
+# a pin via on M5 (0.125 um), M4's wider by 0.03 um, as at the top.
+set pin_reach 0.125
+set markers [flow::route_trunks_first clk {M2 M3 M4} M6 $pin_reach M4 0.03]
+
+# Check that no trunk pin's stack leaves its reach or joins another pin below M5
+# The two bank pairs that stand back to back in each row leave 0.02 um between their obstructions on M4, which the
+# router counts as two markers that no wire can clear, so only the markers of the nets count.
 set jogged [flow::jogged_clock_cells clk M5 $pin_reach]
-for {set round 1} {$round <= 2 && $jogged ne ""} {incr round} {
-  puts "flow: round $round, [llength $jogged] clock cell(s) with pin vias outside M5 and M6"
-  global_route -start_incremental
-  remove_fillers
-  set places [flow::placement_snapshot]
-  flow::clear_clock_pins_of_straps clk M5 $strap_margin $place_pad $jogged
-  flow::unroute_moved $places
-  global_route -end_incremental -congestion_report_file $congestion_report
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  set markers [flow::detailed_route_markers $violations_report M6]
-  set jogged [flow::jogged_clock_cells clk M5 $pin_reach]
+set joined [flow::joined_clock_cells clk M5]
+puts "flow: [llength $jogged] clock cell(s) with pin vias outside M5 and M6, [llength $joined] joined below M5"
+if {$jogged ne "" || $joined ne ""} {
+  flow::fail "trunk pins jog or join below M5 at [lmap inst [concat $jogged $joined] {$inst getName}]"
 }
-puts "flow: [llength $jogged] clock cell(s) left with pin vias outside M5 and M6"
+set net_markers [flow::markers_with_nets [file join $flow::stage_dir violations.rpt]]
+if {$net_markers > 0} {
+  flow::fail "the router left $net_markers violation(s) on nets"
+}
 
 # Check and save
 flow::check_supplies
@@ -91,7 +86,9 @@ flow::check_macros $macro_orients
 report_design_area
 flow::report_timing_summary
 flow::write_metric router_violations $markers
+flow::write_metric router_violations_on_nets $net_markers
 flow::write_metric clock_cells_jogged [llength $jogged]
+flow::write_metric clock_cells_joined [llength $joined]
 flow::report_clock_layers clk {M5 M6} [file join $flow::stage_dir clock_layers.rpt]
 flow::stop_on_problems routing
 flow::save

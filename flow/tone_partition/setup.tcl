@@ -46,5 +46,14 @@ set scan_port_side west
 set place_pad 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
+# Clock cells
+# A clock cell's pin via lands on M5, so its trunk pins stay clear of the M5 straps. Trunk pins of two clock cells
+# stay 0.2 um apart, as at the top, so that each pin's window in the route holds an M4 landing.
+set strap_layers {M5}
+set strap_margin 0.1
+set trunk_pin_gap 0.2
+# Trunk pins of one net stay a cell of the global route (0.57 um) apart, or the router may join them below the trunks.
+set trunk_net_gap 0.6
+
 # Best of a sweep from 0.70 to 0.90 on the 52% outline, whose spread in slack is mostly placement noise
 set place_density 0.80

@@ -265,6 +265,7 @@ own-checks:
 	$(call own_check,skew_insertion,python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol \
 	  $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol,^CLOCK TREE)
 	$(call own_check,clock_trunk_layers,$(MAKE) --no-print-directory trunk-layers,trunk_layers: (reading \S+def|(PASS|FAIL)$(comma)))
+	$(call own_check,clock_trunk_spacing,$(MAKE) --no-print-directory trunk-spacing test-trunk-spacing,trunk_spacing: (reading \S+def|(PASS|FAIL)$(comma))|^[0-9]+ passed)
 	$(call own_check,xcheck,XCHECK_DIR=$(OWN_CHECKS)/xcheck sh tools/xcheck.sh,^XCHECK PASS|xcheck: FAIL)
 	@echo "own checks, as the lines to carry into signoff/pending:"
 	@cat $(OWN_CHECKS)/summary.txt
@@ -555,6 +556,25 @@ trunk-layers:
 	  status=1; \
 	fi; \
 	exit $$status
+
+# Clock trunk spacing on the trunk layers of each routed level, against the trunks' non-default rule
+.PHONY: trunk-spacing test-trunk-spacing
+TRUNK_SPACING := $(BUILD)/trunk_spacing
+PARTITION_SPACING := $(addprefix --lef ,$(PARTITION_LEFS)) --clock clk --layers M5-M6
+TOP_SPACING := $(addprefix --lef ,$(TOP_LEFS)) --clock clk --clock hclk --layers M6-M7
+
+trunk-spacing:
+	@mkdir -p $(TRUNK_SPACING)
+	@status=0; \
+	python3 scripts/trunk_spacing.py --def $(PARTITION)/final/design.def $(PARTITION_SPACING) \
+	  | tee $(TRUNK_SPACING)/tone_partition.rpt || status=1; \
+	python3 scripts/trunk_spacing.py --def $(TOP)/final/design.def $(TOP_SPACING) \
+	  | tee $(TRUNK_SPACING)/tone_mapper.rpt || status=1; \
+	exit $$status
+
+# Show that the report fails on a wire moved next to a trunk and on a trunk without its rule
+test-trunk-spacing:
+	python3 scripts/test_trunk_spacing.py --def $(PARTITION)/final/design.def $(PARTITION_SPACING)
 
 # Top clock tree, routing, ECO and GDS
 # Judge a floorplan or setting at global-route-top, which fails on overflow, before routing in detail.

@@ -160,8 +160,9 @@ checked against its expected length. The error counters saturate at 65,535.
        dropped, and no pass runs
      - ``LENGTH_ERRORS``
    * - ``coded_last`` arrives before the expected count
-     - The rest of the symbol is filled with zero bits, with ``coded_ready``
-       low meanwhile, and the passes run
+     - The rest of the symbol is filled with zero bits and the passes run.
+       Meanwhile the port takes up to two beats of the next symbol, which
+       wait until the padding ends
      - ``LENGTH_ERRORS``
    * - The expected count is reached without ``coded_last``
      - The symbol ends at the expected count and its passes run, and further

@@ -36,7 +36,6 @@
       "rtl/top/mapper_tables_pkg.sv",
       "rtl/top/ahb_slave.sv",
       "rtl/top/entry_fetch.sv",
-      "rtl/top/group_compress.sv",
       "rtl/top/lane_aligner.sv",
       "rtl/top/pass_scheduler.sv",
       "rtl/top/register_file.sv",

@@ -458,10 +458,13 @@ proc flow::route_trunks_first {ports below top_layer reach wide_layers wide_room
       lappend obstructions {*}[flow::obstruct_outside $windows $wide_layers]
     }
     puts "flow: trunk half $half, [llength [dict get $halves $half]] net(s) in [llength $windows] window(s)"
+
+    # Keep the routed half's trunks at their rule's spacing from the half that is routed now
+    set guards [flow::guard_trunks $resting $trunk_layers]
     set report [file join $stage_dir trunks_$half.rpt]
     flow::detailed_route_markers $report $top_layer
     puts "flow: [flow::markers_of_nets $report [dict get $halves $half]] marker(s) on the trunks of half $half"
-    foreach obstruction $obstructions {
+    foreach obstruction [concat $obstructions $guards] {
       odb::dbObstruction_destroy $obstruction
     }
     foreach net $resting {

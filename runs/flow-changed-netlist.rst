@@ -91,9 +91,9 @@ Every run was ``make final-partition abstract-partition final-top`` from a
 clean clone at four threads, followed by
 ``signoff run signoff/NAME.toml --only slack,electrical -j 4``. "Release 1.0"
 is commit 08adee5 as built. "1.0 flow, changed" is 08adee5 with only the
-stitching change of commit 92e80f6. "This flow" is commit 91ad76b. "1.1 RTL"
-is commit 91ad76b in a scratch clone with the top's RTL of the parser work
-(4e953f7) and of the clean-up of functionless registers (7d6f0be), which
+stitching change of commit e76827f. "This flow" is commit 28a2522. "1.1 RTL"
+is commit 28a2522 in a scratch clone with the top's RTL of the parser work
+(faa17fa) and of the clean-up of functionless registers (5fda996), which
 touch different files.
 
 =============================================  ===========  ==============  ===========  ===========
@@ -116,7 +116,7 @@ Setup / hold, partition, sign-off (ps)         +81.6/+10.9  not measured    +85.
 =============================================  ===========  ==============  ===========  ===========
 
 The layouts of "This flow" were made by a tree that differed from commit
-91ad76b in one comment of the top's route stage. ``make final-top`` at 91ad76b
+28a2522 in one comment of the top's route stage. ``make final-top`` at 28a2522
 then ran the global route and route stages again and wrote the same routed
 database, so the later stages kept their results.
 

@@ -131,6 +131,25 @@ width that passed, because the 1.0 record found the last gcells moving from
 run to run at the edge of a width. The die is then 242.4 x 283.8 um, or
 68,772 um2 against the 71,100 um2 goal.
 
+The same trials were repeated on the 1.1 netlist (the rebuilt stream parser,
+21,440 synthesized cells at the time), from a clean clone of commit 41922fc
+with the parser's RTL of commit f0e13b4, ``make global-route-top
+SPINE_WIDTH=N`` at two threads:
+
+=====  =====================================  ===========
+Spine  Gcells over capacity after repair      Result
+=====  =====================================  ===========
+44 um  0                                      passes (``make final-top`` went on to GDS)
+42 um  0                                      passes
+40 um  2                                      fails
+38 um  0                                      passes
+36 um  1                                      fails
+=====  =====================================  ===========
+
+The smaller parser lowers the demand, but the result at 36 to 42 um turns on
+one or two gcells and is not monotonic in the width, so no width below 44 um
+passes with a margin. The spine therefore stays at 44 um for release 1.1.
+
 The bump array does not change at 44 um. The final stage places 77 VDD and
 60 VSS bumps on the same straps, and ``scripts/power_sources.py --check``
 found the sign-off configuration's list equal to the one that stage wrote.
@@ -161,7 +180,7 @@ Not checked
 
 * The whole sign-off, the own checks and the flat timing were not run on these
   layouts.
-* The new parser's netlist did not exist yet, so the spine and the counts must
-  be taken again on it.
+* The buffer counts above are from the 1.0 netlist. The release 1.1 record
+  gives the counts of the 1.1 netlist.
 * The global route stage's shift-mode setup repair still buys margin with
   buffers (see above).

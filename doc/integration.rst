@@ -17,10 +17,10 @@ the macros have typical timing views only.
 Outline and orientation
 -----------------------
 
-The block is 250.4 um wide and 283.8 um high. It was designed and timed
+The block is 242.4 um wide and 283.8 um high. It was designed and timed
 in R0, with the coded-bit and AHB-Lite ports on the north edge and the
 precoder lanes on the south edge. The partitions stand two by two beside a
-52 um spine that runs north to south through the centre. The block uses M1 to
+44 um spine that runs north to south through the centre. The block uses M1 to
 M7 for signals and M8 and M9 for its supply mesh, so keep chip-level signal
 routing off the block on M1 to M7.
 

@@ -520,16 +520,19 @@ follows the design until RTL freeze.
 Top outline
 ~~~~~~~~~~~
 
-The top is 250.4 um wide and 283.8 um high. A spine 52 um wide runs north to
+The top is 242.4 um wide and 283.8 um high. A spine 44 um wide runs north to
 south at the centre. Partitions 0 and 2 stand west of it in MY, so that their
 ports face east to the spine, and partitions 1 and 3 stand east of it in R0.
 Partitions 0 and 1 are the north pair. The channel between the north and south
 pairs is 8 um, and no plain channel between partitions exceeds 12 um. The width
-is 2 x 93.1 + 52 = 238.2 um and the height 2 x 131.8 + 8 = 271.5 um, each plus
+is 2 x 93.1 + 44 = 230.2 um and the height 2 x 131.8 + 8 = 271.5 um, each plus
 a 5 um edge channel and a 1.08 um core margin on both sides.
 
-The spine is 4 um wider than first planned, because at 48 um its north to
-south routes overflowed beside the RU tables. The pair channel holds the user
+The spine is as narrow as its north to south routes beside the RU tables
+allow. Release 1.0 needed 52 um. With the smaller stream parser and fewer
+placement buffers, 44 um routes without overflow, while narrower widths
+passed or failed on one or two gcells (Repair buffers of the top and the
+spine width, in the run records). The pair channel holds the user
 table (14.63 x 6.00 um) at its east end, facing the spine, and its height is
 the table's 6 um plus a 1 um halo on each side. Two RU tables stand on the
 west edge of the spine beside the pair channel, and the third on its east edge

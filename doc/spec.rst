@@ -608,13 +608,18 @@ is used inside each partition, which leaves 60 ps for the difference in
 arrival between the four partition clock pins and the top's own registers.
 Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
-script reports trunk wire by layer. A pin via cannot rise through a strap, so
-the trunk pins of clock cells are kept 0.1 um clear of the M5 straps in a
-partition and of the M5 and M6 straps at the top. At the top they are also
-kept 0.1 um clear of other clock cells' trunk pins, and the trunks are routed
-before every other net, with the layers below M6 closed outside each pin's via
-reach. The top needs this because its lowest trunk layer, M6, runs along the
-rows, where a cell's own output trunk can take the track over its input pin.
+script reports trunk wire by layer. A second script reports each trunk
+wire's spacing to its neighbours on the trunk layers against the rule. A pin
+via cannot rise through a strap, so at both levels the clock cells are placed
+on sites chosen before the other cells are legalized, with their trunk pins
+0.1 um clear of the straps and 0.2 um clear of other clock cells' trunk pins,
+and the legalizer's padding kept free. The trunks are routed before every
+other net, in two halves by tree depth, with the layers below the trunk layers
+closed outside each pin's via reach and the first half guarded at its rule's
+spacing while the second is routed. The other nets are then routed with every
+trunk held and guarded the same way. The top needs the halves because its
+lowest trunk layer, M6, runs along the rows, where a cell's own output trunk
+can take the track over its input pin.
 
 Port timing. Every partition port is registered on both sides, so each side of
 a partition boundary gets 500 ps of the 1 ns cycle. The clock skew between the

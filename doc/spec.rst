@@ -612,7 +612,8 @@ script reports trunk wire by layer. A second script reports each trunk
 wire's spacing to its neighbours on the trunk layers against the rule. A pin
 via cannot rise through a strap, so at both levels the clock cells are placed
 on sites chosen before the other cells are legalized, with their trunk pins
-0.1 um clear of the straps and 0.2 um clear of other clock cells' trunk pins,
+0.1 um clear of the straps and 0.2 um clear of other clock cells' trunk pins
+(0.6 um where both pins are on one net),
 and the legalizer's padding kept free. The trunks are routed before every
 other net, in two halves by tree depth, with the layers below the trunk layers
 closed outside each pin's via reach and the first half guarded at its rule's

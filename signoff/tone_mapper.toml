@@ -236,6 +236,11 @@ load_ff = 5.0
 
 # AHB-Lite signals that the slave does not need
 [[allow]]
+what = "constant_output"
+names = ["precoder_stream[0]", "precoder_stream[1]", "precoder_stream[3]", "precoder_stream[4]", "precoder_stream[7]", "precoder_stream[10]", "precoder_stream[12]", "precoder_stream[15]"]
+reason = "lane n's stream field is p + 4 x slot with p = n div 2, and 0 where the lane is idle, so the bits where p has a 0 are 0 in every cycle, as the interface specifies"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, the protection bits are ignored, and SEQ and NONSEQ (BUSY and IDLE) are answered alike, as the interface specifies"

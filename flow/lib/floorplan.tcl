@@ -142,3 +142,47 @@ proc flow::trim_rows {x1 x2} {
     }
   }
 }
+
+# Remove the supply vias whose bottom layer is the pin layer and that stand within a clearance of a macro's signal
+# pin column
+proc flow::clear_macro_pin_vias {masters pin_layer clearance} {
+  set block [ord::get_db_block]
+  set gap [expr {round($clearance * [flow::dbu])}]
+  set removed 0
+  foreach master $masters {
+    foreach inst [flow::macros_of $master] {
+      set column {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+          set box [$iterm getBBox]
+          lappend column [$box xMin] [$box xMax]
+        }
+      }
+      set column_left [tcl::mathfunc::min {*}$column]
+      set column_right [tcl::mathfunc::max {*}$column]
+      set outline [$inst getBBox]
+      foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+          foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} {
+              continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne $pin_layer} {
+              continue
+            }
+            if {max($column_left - [$box xMax], [$box xMin] - $column_right) < $gap} {
+              odb::dbSBox_destroy $box
+              incr removed
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "pdn: $removed supply via(s) beside the signal pins of [join $masters {, }] taken out"
+  return $removed
+}

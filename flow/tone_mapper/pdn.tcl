@@ -45,3 +45,6 @@ add_pdn_connect -grid user_table -layers {M5 M6}
 add_pdn_connect -grid user_table -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Take out the table vias that stand beside the tables' signal pin column, as in the partition
+flow::clear_macro_pin_vias [list $table_master $user_table_master] M4 0.05

@@ -21,3 +21,8 @@ define_pdn_grid -name banks -voltage_domains Core -macro -cells $macro_master -h
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# Take out the bank vias that stand beside the banks' signal pin column
+# A strap that crosses a bank just inside its pin edge puts the via's M4 enclosure 34 nm from a signal pin, below
+# M4's 40 nm spacing, and the router does not check the supply's own shapes against macro pins.
+flow::clear_macro_pin_vias [list $macro_master] M4 0.05

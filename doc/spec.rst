@@ -767,41 +767,39 @@ Sizes
    ============================  ========  ===========  ============  ===========  ======
    Level                         Estimate  Synthesized  Planned size  Cell limit   Macros
    ============================  ========  ===========  ============  ===========  ======
-   ``tone_partition``            24,000    15,891       22,625        48,000       8
-   ``tone_mapper``, own logic    14,000    21,635       50,330        28,000       4
-   All levels                    110,000   85,199       140,830                    36
+   ``tone_partition``            24,000    15,891       22,879        48,000       8
+   ``tone_mapper``, own logic    14,000    21,550       29,285        28,000       4
+   All levels                    110,000   85,114       120,801                    36
    ============================  ========  ===========  ============  ===========  ======
 
 The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
 4 and the throughput budget fixes at 4. Counts are standard cells without taps,
-fill and macros. The planned size is the routed count of a clean rebuild of
-commit 62ec564 (Standard-cell area and outline, in the run records). It
-replaces the estimates, and the design is neither padded nor cut to meet them.
-The cell limit binds the synthesized netlist, at 1.5 times the limit at most.
-The top's synthesized count is that of ``make synth-top`` at commit faa17fa,
-with the rebuilt stream parser (Stream parser area, in the run records). Its
-planned size is still the routed count of the parser of release 1.0, because
-the rebuilt parser has not been laid out yet.
+fill and macros. The synthesized and planned sizes are the synthesized and
+routed counts of the release 1.1 build (commit 36f49ae, Standard-cell
+inventory of release 1.1, in the run records). They replace the estimates,
+and the design is neither padded nor cut to meet them. The cell limit binds
+the synthesized netlist, at 1.5 times the limit at most.
 
 The partition routes 6% below its estimate, at 0.138 um2 a cell, so its routed
 area of 3,130 um2 is close to the 3,100 um2 that the estimate implied. The
 gather's 24 select trees hold a third of its synthesized cells (5,159).
 
-The top's own logic is 1.5 times its estimate. The stream parser holds 14,147
-of its 21,635 synthesized cells, because it splits every beat among up to
+The top's own logic is 1.5 times its estimate. The stream parser holds 14,122
+of its 21,550 synthesized cells, because it splits every beat among up to
 eight streams at full rate, which the estimate did not provide for. Its eight
-packers take 8,505 cells, the frame stage, regrouping and control 4,112, the
-table entry fetch 1,387 and the hold buffer 143. The rest of the top holds
-7,488 cells. In release 1.0 the parser held 28,662 cells, of which 20,160 were
+packers take 8,485 cells, the frame stage, regrouping and control 4,131, the
+table entry fetch 1,363 and the hold buffer 143. The rest of the top holds
+7,428 cells. In release 1.0 the parser held 28,662 cells, of which 20,160 were
 packers that each aligned, compacted, rotated and merged their stream's share
 of a beat in four registered stages.
 
-From synthesis to the routed layout the partition grows by 1.42 times in cells
-and the top by 1.39 times. About a quarter of each level's routed cells are
-buffers that the timing-driven global placement inserts for slew,
-capacitance and fan-out (5,996 in the partition and 12,035 in the top). Hold
-buffers, the clock tree and the port buffers add 3% to 4%. The swap to scan
-flops adds about 10% to the area but no cells. The total of 140,830 routed
-cells lies 28% above the requirements' figure of about 110,000. These growth
-figures are those of release 1.0, whose top's routed count exceeded its cell
-limit of 28,000.
+From synthesis to the routed layout the partition grows by 1.44 times in cells
+and the top by 1.36 times. The largest part is the buffers that repair the
+80 ps slew limit and the wire lengths: 6,772 in the partition, most of them
+placed by its timing-driven global placement, and 6,702 in the top, whose
+placement does not buffer and leaves that repair to the detailed placement.
+Hold buffers, the clock tree and the port buffers add 4% to 5%. The swap to
+scan flops adds about 10% to the area but no cells. The total of 120,801
+routed cells lies 10% above the requirements' figure of about 110,000. The
+top's routed count exceeds its cell limit of 28,000, while its synthesized
+count stays below it.

@@ -798,7 +798,8 @@ and the top by 1.36 times. The largest part is the buffers that repair the
 80 ps slew limit and the wire lengths: 6,772 in the partition, most of them
 placed by its timing-driven global placement, and 6,702 in the top, whose
 placement does not buffer and leaves that repair to the detailed placement.
-Hold buffers, the clock tree and the port buffers add 4% to 5%. The swap to
+Hold buffers, the clock tree and the port buffers add 5% to 6% of the
+synthesized cells. The swap to
 scan flops adds about 10% to the area but no cells. The total of 120,801
 routed cells lies 10% above the requirements' figure of about 110,000. The
 top's routed count exceeds its cell limit of 28,000, while its synthesized

@@ -799,8 +799,8 @@ and the top by 1.36 times. The largest part is the buffers that repair the
 placed by its timing-driven global placement, and 6,702 in the top, whose
 placement does not buffer and leaves that repair to the detailed placement.
 Hold buffers, the clock tree and the port buffers add 5% to 6% of the
-synthesized cells. The swap to
-scan flops adds about 10% to the area but no cells. The total of 120,801
+synthesized cells. The swap to scan flops adds about 10% to the area but no
+cells. The total of 120,801
 routed cells lies 10% above the requirements' figure of about 110,000. The
 top's routed count exceeds its cell limit of 28,000, while its synthesized
 count stays below it.

@@ -141,27 +141,32 @@ The trunk layer report passes both levels of this flow:
 Open
 ----
 
-* The trunk spacing report fails at both levels. No signal wire lies below
-  the rule beside a trunk of this flow's layout, against 297 places in
-  release 1.0. Every place left is between two trunks of different halves,
-  which the second half keeps at the layer's own spacing from the held first
-  half, mostly where a clock gate's input and output stacks land side by side
-  on M6:
+* The trunk spacing report failed at both levels on commit 28a2522. No signal
+  wire lay below the rule beside a trunk, against 297 places in release 1.0.
+  Every place left was between two trunks of different halves, which the
+  second half kept at the layer's own spacing from the held first half, mostly
+  where a clock gate's input and output stacks land side by side on M6:
 
   .. code-block:: text
 
      trunk_spacing: 39 place(s): via of the trunk beside another trunk, routed apart and held at the layer's own spacing
      trunk_spacing: FAIL clknet_leaf_12_clk M6 via at (120.181 270.208)-(120.227 270.240) is 0.032 um from trunk u_stream_parser._01949_, rule 0.064 um
 
-  Three attempts did not close them. Guards over the first half cleared the
-  partition, but at the top they left one cut spacing fault and took 399 s for
-  the second half. The first half left a regular net, with or without
-  dont_touch, left three cut spacing faults on its own nets in the partition.
-  The first half's wires taken off and stood in for by obstructions left two
-  jogged and two joined cells at the top.
-* On the 1.1 RTL, two of the top's places are the ``clk`` port's M7 landing
-  beside the wires of ``coded_data[31]`` and ``coded_data[61]``, whose ports
-  stand one track from it on the north edge.
+  Commit 2e443a1 guards the first half's trunk-layer shapes at their rule's
+  spacing while the second half is routed, the same guard that the other
+  nets' route uses. On the 1.1 RTL the route then left no marker at either
+  level, and the report passed both levels with no place below the rule. An
+  earlier trial of guards in a scratch tree had left one cut spacing fault at
+  the top; the committed version left none on the release 1.1 netlist. The
+  other two attempts, kept here for the record, were the first half left a
+  regular net, with or without dont_touch, which left three cut spacing faults
+  on its own nets in the partition, and the first half's wires taken off and
+  stood in for by obstructions, which left two jogged and two joined cells at
+  the top.
+* On the 1.1 RTL before commit 2e443a1, two of the top's places were the
+  ``clk`` port's M7 landing beside the wires of ``coded_data[31]`` and
+  ``coded_data[61]``, whose ports stand one track from it on the north edge.
+  The release 1.1 layout has no such place.
 * Partition hold at sign-off fell from +10.9 ps to +8.1 ps. The flat timing
   of the hierarchy, which reads hold inside a partition a few ps worse, was
   not run on these layouts.

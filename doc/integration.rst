@@ -178,18 +178,16 @@ insertion and 100 ps of skew.
    ========  ======================  =============  ======================  =============
    Corner    ``clk`` insertion       ``clk`` skew   ``hclk`` insertion      ``hclk`` skew
    ========  ======================  =============  ======================  =============
-   SS_eol    354.2 to 394.1 ps       39.8 ps        219.5 to 223.3 ps       3.9 ps
-   TT        247.0 to 275.9 ps       28.9 ps        154.9 to 157.4 ps       2.5 ps
-   FF_eol    210.1 to 241.3 ps       31.1 ps        133.4 to 138.2 ps       4.9 ps
+   SS_eol    351.1 to 374.9 ps       23.9 ps        188.6 to 191.5 ps       2.9 ps
+   TT        244.3 to 264.5 ps       20.2 ps        130.7 to 133.1 ps       2.4 ps
+   FF_eol    206.4 to 230.7 ps       24.3 ps        111.6 to 114.0 ps       2.4 ps
    ========  ======================  =============  ======================  =============
 
-The SS_eol and FF_eol rows come from the own checks of the release 1.0 build.
-The TT row was measured on the layout before its clock trunks were routed
-first (commit 62ec564) and was not measured again; the trunk routing moved the
-other corners' figures by at most 3 ps. ``clk`` reaches 18,975 sinks, 6,875 in
-the top and 3,025 in each partition, and ``hclk`` reaches 102, all in the top.
-The earliest early arrivals (5% early derate) are 304.5 and 183.1 ps for
-``clk`` and 189.6 and 116.1 ps for ``hclk`` at SS_eol and FF_eol. The
+Every row comes from the own checks of the release 1.1 build, which time the
+hierarchy flat at each corner. ``clk`` reaches 15,548 sinks, 3,448 in the top
+and 3,025 in each partition, and ``hclk`` reaches 102, all in the top.
+The earliest early arrivals (5% early derate) are 301.1 and 180.2 ps for
+``clk`` and 163.0 and 97.3 ps for ``hclk`` at SS_eol and FF_eol. The
 difference between a late and an early arrival holds the OCV spread and is not
 the skew.
 
@@ -244,10 +242,10 @@ time that your logic may use before the block's input, and the output delay
 the time that it needs after the block's output. Every budget counts from the
 mean clock arrival at the block's own registers, not from the edge at the
 clock port, and the constraints refer each delay to that mean at every
-corner. The sign-off clock check puts that mean at 352.9 ps for
-``clk`` and 209.6 ps for ``hclk`` at SS_eol, 248.6 and 149.3 ps at TT, and
-214.1 and 129.4 ps at FF_eol, and finds every register on a port path within
-17.1 ps of the mean (limit 50 ps for ``clk`` and 125 ps for ``hclk``).
+corner. The sign-off clock check puts that mean at 337.1 ps for
+``clk`` and 178.8 ps for ``hclk`` at SS_eol, 236.1 and 124.4 ps at TT, and
+202.3 and 106.6 ps at FF_eol, and finds every register on a port path within
+13.2 ps of the mean (limit 50 ps for ``clk`` and 125 ps for ``hclk``).
 
 .. table:: Port budgets, chip side
 

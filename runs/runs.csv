@@ -56,3 +56,4 @@ top-final-7a6d7aa,tone_mapper,final,0.070,0.000,0.011,0,0,6970,7a6d7aa,whole sig
 release-1.0-03843ea,tone_mapper,final,0.075,0.000,0.011,0,0,6971,03843ea,clean checkout through make release: both levels SIGNOFF PASS under the release bars (29 and 30 checks); all own checks and hand-off checks pass; a second clean build gave the same layout
 top-repair-52,tone_mapper,final,0.063,0.000,0.012,0,0,7024,3f25826,1.0 netlist; placement buffering off; clock stage legalized again by hand after DPL-0033; slack and electrical checks pass; 10221 repair buffers routed
 top-repair-44,tone_mapper,final,0.074,0.000,0.010,0,0,6883,3f25826,1.0 netlist; spine 44 um (die 68772 um2); clock stage legalized again by hand after DPL-0033; slack electrical and clocks checks pass; 9506 repair buffers routed
+release-1.1-36f49ae,tone_mapper,final,0.080,0.000,0.010,0,0,4086,36f49ae,clean checkout through make release: both levels SIGNOFF PASS under the release bars (29 and 30 checks); all own checks and hand-off checks pass; a second clean build gave the same layout

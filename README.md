@@ -10,68 +10,90 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 <img src="doc/images/tone_mapper.png" width="280" alt="routed top level: four partitions beside the spine, keep-out at the south edge">
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit 03843ea. From a clean checkout of it, `make release` built both levels from synthesis to GDS,
+Release 1.1 is commit 36f49ae. From a clean checkout of it, `make release` built both levels from synthesis to GDS,
 ran the sign-off command's whole run of each level under the release bars, the project's own checks and both
-hand-off sets with their read-back checks, and ended with every one passing: SIGNOFF PASS for `tone_partition` (29
-checks) and for `tone_mapper` (30 checks, the level check on the partition's run included), in both modes at SS_eol,
-TT and FF_eol, with both die-area goals met. [signoff/pending](signoff/pending) is empty. A second clean build of
-the same commit gave byte-identical routed DEF at both levels and GDS that differ only in their date stamps. The
-runs, their excerpts, the view checksums and what was not run are in `runs/release-1.0.rst`; every figure in the
-table below comes from that build. The commits after 03843ea add two bench tests and run records only.
+hand-off sets with their read-back checks, and ended with every one passing: SIGNOFF PASS for `tone_partition`
+and for `tone_mapper` (the level check on the partition's run included), in both modes at SS_eol, TT and FF_eol,
+with both die-area goals met. [signoff/pending](signoff/pending) is empty. The runs, their excerpts, the view
+checksums, the side-by-side figures of 1.0 and 1.1 and what was not run are in `runs/release-1.1.rst`; every figure
+in the table below comes from that build.
 
-| target | specification | measured (release 1.0) | state |
+Release 1.1 rebuilds the top's stream parser (36,122 synthesized cells at the top in 1.0, 21,550 now),
+removes every register and cell that the inventory found without a function, reads the partitions' `status_idle`
+in `STATUS[3]`, places the clock cells and routes the clock trunks by construction at both levels, removes most of
+the top's placement buffers, and narrows the spine from 52 um to 44 um.
+
+Release 1.0 is commit 03843ea. To rebuild it, check that commit out into a clean folder and run `make release`
+there; its record is `runs/release-1.0.rst`, and a rebuild of it on this team's machine gave the same layout
+(`make compare-builds`).
+
+| target | specification | measured (release 1.1) | state |
 |---|---|---|---|
-| core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +81.6 ps; top +75.4 ps; flat over the hierarchy +75.0 ps | met |
-| hold at FF_eol | 8 ps uncertainty | partition +10.9 ps; top +11.3 ps; flat +10.9 ps | met |
-| shift mode, 100 MHz | both levels | partition setup +323.9 ps; top +109.3 ps; flat +106.2 ps with rst_n through both levels | met |
+| core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +85.2 ps; top +79.8 ps; flat over the hierarchy +70.4 ps | met |
+| hold at FF_eol | 8 ps uncertainty | partition +7.7 ps; top +10.0 ps; flat +9.7 ps | met |
+| shift mode, 100 MHz | both levels | partition setup +263.0 ps; top +160.1 ps; flat +150.9 ps with rst_n through both levels | met |
 | fabric clock | 400 MHz, asynchronous | crossings check of the top passes | met |
 | port budgets | partition 500 ps; coded 400/500, precoder 500/400, AHB 1,100 ps | both runs' slack checks pass | met |
-| sustained period, all three radios, BCC on a quarter of the tones, both arrival orders | at most 13,600 cycles | 12,232 cycles in A, B, C and in A, C, B (`workload` run) | met |
+| sustained period, all three radios, BCC on a quarter of the tones, both arrival orders | at most 13,600 cycles | 12,160 cycles in both orders (`workload` run) | met |
 | request-to-point latency at the partition port | at most 14 cycles | 12 cycles worst (RTL assertion) | met |
-| clock insertion and skew in the partition | 250 ps, 40 ps | 151.2 ps, 20.6 ps | met |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 394.1 ps, 39.8 ps global skew at SS_eol; partition pins 206.7 ps against 250 | met |
-| clock slew, data slew | 50 ps, 80 ps | partition 27.7 ps, top 30.7 ps at the registers; electrical checks pass | met |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 0 um of trunk wire below the allowed layers other than pin vias at both levels | met |
-| partition utilization (cells and taps over core less macros) | 52% | 51.6% (74.7% with macros) | met |
-| die area | at most 12,300 um2 partition, 71,100 um2 top | 12,266 um2 (93.1 x 131.8 um); 71,055 um2 (250.4 x 283.8 um) | met |
-| channel between partition pairs | at most 12 um | 8.0 um north to south, spine 52 um | met |
-| SLVT share | at most 25% of cells | 2.0% partition, 0.3% top | met |
-| static IR drop | 2% per rail, 0.8% partition, 1.2% top | partition 0.29% at 57.0 mW; top 0.95% from the bump array, 260 mW in all at TT | met |
-| cells | about 110,000 placed (corrected plan: 140,800, see the specification) | partition 22,625 placed (15,891 synthesized), top 50,340 placed (36,122 synthesized), all levels 140,840 | planned size corrected |
+| clock insertion and skew in the partition | 250 ps, 40 ps | 162.2 ps, 15.2 ps | met |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 374.9 ps, 23.9 ps global skew at SS_eol; partition pins 199.6 ps against 250 | met |
+| clock slew, data slew | 50 ps, 80 ps | partition 24.3 ps, top 25.6 ps at the registers; electrical checks pass | met |
+| clock trunk layers and spacing | M5-M6 in the partition, M6-M7 at the top, non-default rule | 0 um of trunk wire below the allowed layers other than pin vias, and no trunk wire below its rule's spacing, at both levels | met |
+| partition utilization (cells and taps over core less macros) | 52% | 51.7% (74.7% with macros) | met |
+| SLVT share | at most 25% of cells | 0.9% partition, 8.1% top | met |
+| die area | at most 12,300 um2 partition, 71,100 um2 top | 12,266 um2 (93.1 x 131.8 um); 68,772 um2 (242.4 x 283.8 um) | met |
+| channel between partition pairs | at most 12 um | 8.0 um north to south, spine 44 um | met |
+| static IR drop | 2% per rail, 0.8% partition, 1.2% top | partition 0.29% at 57.0 mW; top 1.18% from the bump array, 254 mW in all at TT | met, top close to its share |
+| cells | top synthesized at most 28,000 | partition 22,879 placed (15,891 synthesized), top 29,285 placed (21,550 synthesized) | met |
+| cells without a function | none | the cell inventory finds none in either level's routed netlist | met |
 | SRAM macros | 36 | 36 (8 per partition, 4 at the top) | met |
 | DRC and LVS | no class of error beyond a stock block's | both levels: no rule beyond the stock ones on the sampled windows, LVS clean | met |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7 with the M8 and M9 mesh | met |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC of both levels | `make handoff`; contents, boundary (worst 1.06 ps against 2 ps) and SDC read-back checks pass | met |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC of both levels | `make handoff`; contents, boundary and SDC read-back checks pass | met |
 
-Verification of release 1.0: the eleven bench runs pass, coverage reaches 98.3% of lines and 96.7% of branches at
-the top (98.4% and 97.5% for the partition), the mutant check catches 28 of 30 mutants and 17 of 20 in control logic
-at the top (29 of 30 and 17 of 20 for the partition), and the four-state reset check passes. With the two tests
-added after the release, the top catches 29 of 30 and 18 of 20; every remaining survivor has a written trace
-(`runs/mutants-release.rst`). The design review (`doc/design_review.rst`) lists each case with the run that
-covers it.
+Verification of release 1.1: the locked bench's runs pass, coverage reaches 98.4% of lines and
+97.2% of branches at the top (98.4% and 97.5% for the partition), the mutant check
+catches 28 of 30 mutants and 16 of 20 in control logic at the top
+(29 of 30 and 17 of 20 for the partition; every survivor lies outside the new parser), and the four-state reset check passes. The new
+parser also has its own unit bench against the reference model (`tests/parser`), and the model comparison passes
+all eleven cases. The design review (`doc/design_review.rst`) lists each case with the run that covers it,
+including the six findings of the parser specification's review.
 
 Open items and known weaknesses:
 
-- Functionless cells remain. The cell inventory (`runs/area.rst`) lists 41 tie cells and buffers that scan stitching
-  leaves behind the tied scan outputs, and 121 flops in the top's RTL that hold constants or copy another flop.
-  Removing them was tried and not taken: the changed netlists moved the top's placement, whose clock stage then
-  stopped on a padding check and whose route left two trunk pins jogging below M6. They need the layout of both
-  levels closed again.
-- The top's layout flow is sensitive to its inputs. The trunk routing (`runs/top-trunks.rst`) leaves no jog on the
-  release netlist, and the route stage fails rather than pass a jog, but on the changed netlist above it left two.
-- While the top's trunks are held during the other nets' route, the router keeps the LEF spacing next to them, not
-  the double spacing of their non-default rule, at about 1,500 places. Sign-off checks the LEF spacing only.
-- The sign-off command's DRC runs its deck on a sample of windows (36 of 140 for the partition, 151 of 754 for the
-  top), not the whole die.
+- The sign-off command's DRC runs its deck on a sample of windows, not the whole die. A 1.1 build's top sample
+  found M4 spacing faults inside the partitions, between the supply vias of one bank column and the SRAM's signal
+  pins, which had been in the partition since release 1.0 and which the partition's own samples had missed. The
+  power grid now leaves those vias out at both levels (runs/release-1.1.rst), but windows that no run sampled
+  are unchecked.
+- The top's IR drop is close to its share: 1.18% against 1.2% in the 1.1 build, against 0.95% in 1.0, because the
+  user table stands 8 um further west under the same mesh once the spine is 44 um. The spine should not narrow
+  further without more supply over that table.
+- Narrower spines were tried on the 1.1 netlist: 42 um and 38 um routed globally without overflow, 40 um and 36 um
+  left one or two gcells over capacity, so the spine stays at 44 um (`runs/top-repair.rst`).
+- The partition's hold margin fell from +10.9 ps to +7.7 ps at sign-off with the new clock-cell placement; the flat
+  check over the hierarchy reads +9.7 ps.
+- The sign-off routing check holds nets with a non-default rule to the LEF spacing only. The rule's spacing of
+  the clock trunks is checked by the project's own trunk spacing report.
+- The partition's placement still inserts its repair buffers as in 1.0 (about 6,200 routed); only the top's were
+  reworked.
+- The sign-off mutant check counts the locked bench alone. One mutant of the new `STATUS[3]` path
+  (`status_idle` of one partition stuck at 1) survives it and is caught only by the smoke test of `tests/top`.
+- The 1.1 RTL was compared with 1.0 by simulation (every output port at every clock edge in the bench runs and
+  model cases, apart from `STATUS[3]`) and by the benches; no formal equivalence of the old and new RTL was run.
 - The top's SPEF differs between extraction sessions in the fifth digit of one net, so the hand-off's SDC read-back
   times the very SPEF that it hands off.
 - Through the views, the top's output ports read up to 30 ps worse than in its own timing, and the reset ports
   cannot be compared (`doc/integration.rst`, Hand-off views).
 - The period limit is promised for the allocations that the EHT PHY clause allows. Tables that the registers
-  accept but the standard does not (many users sharing RUs below 242 tones) were measured at up to 16,703 cycles.
+  accept but the standard does not (many users sharing RUs below 242 tones) were measured at up to 16,703 cycles
+  in 1.0 and were not measured again.
 - Random start states beyond the sign-off command's seeds were tried only on the RTL.
+- The power table of the integration notes still gives release 1.0's figures (260 mW at TT on the workload); the
+  release 1.1 sign-off reads 254 mW.
 
 ## Using the repository
 

@@ -18,7 +18,7 @@ hand-off sets with their read-back checks, and ended with every one passing: SIG
 and for `tone_mapper` (the level check on the partition's run included), in both modes at SS_eol, TT and FF_eol,
 with both die-area goals met. [signoff/pending](signoff/pending) is empty. The runs, their excerpts, the view
 checksums, the side-by-side figures of 1.0 and 1.1 and what was not run are in `runs/release-1.1.rst`; every figure
-in the table below comes from that build.
+in the table below comes from that build. The commits after 36f49ae change records and documents only.
 
 Release 1.1 rebuilds the top's stream parser (36,122 synthesized cells at the top in 1.0, 21,550 now),
 removes every register and cell that the inventory found without a function, reads the partitions' `status_idle`

@@ -109,7 +109,7 @@ simulation and equivalence tools, which are named only in [tools/](tools/README.
 | `make final-partition`, `make final-top` | each level through the clock tree, routing, the top's ECO stage and its GDS |
 | `make abstract-partition` | the partition's LEF and Liberty for the top, one corner a session |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/LEVEL/handoff`, and their read-back checks |
-| `make own-checks` | the project's own checks: floorplan and SLVT, scan shift of every chain, flat timing and clock tree over the hierarchy, trunk layers, four-state reset |
+| `make own-checks` | the project's own checks: floorplan and SLVT, scan shift of every chain, flat timing and clock tree over the hierarchy at SS_eol, TT and FF_eol, trunk layers and trunk spacing, four-state reset |
 | `make signoff` | every level to GDS, the sign-off command on each level, then the own checks |
 | `make release`, `make record` | `make signoff` under the release bars followed by the hand-off checks; then the record of the sign-off figures in `runs/signoff.csv` |
 | `make area`, `make compare-builds OTHER_BUILD=...` | the cell inventory by unit and kind; the comparison of two builds' layouts |

@@ -234,12 +234,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# AHB-Lite signals that the slave does not need
+# Stream-field bits of the precoder lanes that the lane numbering fixes at 0
 [[allow]]
 what = "constant_output"
 names = ["precoder_stream[0]", "precoder_stream[1]", "precoder_stream[3]", "precoder_stream[4]", "precoder_stream[7]", "precoder_stream[10]", "precoder_stream[12]", "precoder_stream[15]"]
 reason = "lane n's stream field is p + 4 x slot with p = n div 2, and 0 where the lane is idle, so the bits where p has a 0 are 0 in every cycle, as the interface specifies"
 
+# AHB-Lite signals that the slave does not need
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]

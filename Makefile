@@ -291,6 +291,32 @@ area:
 	  --layout detail_place=$(TOP)/detail_place/design.def --layout routed=$(TOP)/final/design.def \
 	  --out $(AREA)/tone_mapper.rst
 
+# Power of both levels by kind of cell, from each level's sign-off run and routed DEF
+# It reads what is built and builds nothing, so a level without a power file fails.
+
+POWER_SHARE := $(BUILD)/power
+POWER_PARTITION_RUN ?= $(BUILD)/signoff/tone_partition
+POWER_TOP_RUN ?= $(BUILD)/signoff/tone_mapper
+POWER_PARTITION_DEF ?= $(PARTITION)/final/design.def
+POWER_TOP_DEF ?= $(TOP)/final/design.def
+
+.PHONY: power-share test-power-share
+power-share: test-power-share
+	@mkdir -p $(POWER_SHARE)
+	@status=0; \
+	python3 scripts/power_share.py --level tone_partition --run $(POWER_PARTITION_RUN) --def $(POWER_PARTITION_DEF) \
+	  $(addprefix --lef ,$(PARTITION_LEFS)) --config signoff/tone_partition.toml \
+	  --out $(POWER_SHARE)/tone_partition.txt || status=1; \
+	python3 scripts/power_share.py --level tone_mapper --run $(POWER_TOP_RUN) --def $(POWER_TOP_DEF) \
+	  $(addprefix --lef ,$(TOP_LEFS)) --config signoff/tone_mapper.toml \
+	  --out $(POWER_SHARE)/tone_mapper.txt || status=1; \
+	echo; grep -h '^POWER SHARE' $(POWER_SHARE)/tone_partition.txt $(POWER_SHARE)/tone_mapper.txt 2>/dev/null; \
+	exit $$status
+
+# Show that the table fails on a cut power file, an instance outside the layout and a total unlike the report's
+test-power-share:
+	python3 -m pytest -q scripts/test_power_share.py
+
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 
 FLAT_DIR := $(BUILD)/flat

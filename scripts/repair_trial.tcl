@@ -1,12 +1,12 @@
-# Placement repair trial of the top
+# Placement repair trial of a level
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source [file join $flow::root flow scan swap.tcl]
 source [file join $flow::root flow scan stitch.tcl]
-source [file join $flow::root flow tone_mapper setup.tcl]
+source [file join $flow::root flow [flow::setting FLOW_LEVEL] setup.tcl]
 flow::begin_stage [flow::setting TRIAL_NAME]
 
-# Load the scan database of a top build
+# Load the scan database of a build
 flow::read_kit $macro_lefs
 flow::read_liberty_corner $corner $macro_libs
 read_db [flow::setting TRIAL_FROM]

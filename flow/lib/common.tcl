@@ -307,3 +307,78 @@ proc flow::report_congestion {} {
   flow::write_metric overflow_gcells $markers
   puts "flow: global route estimate left $markers congestion marker(s)"
 }
+
+# Drivers of the nets that break a slew or capacitance limit, other than ports and the clock network
+proc flow::limit_drivers {} {
+  set report [file join $flow::stage_dir limit_drivers.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set drivers [dict create]
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      error "flow: cannot read the limit report line '$line'"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin is_register_clock]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Next larger cell of the same function, threshold voltage and family, or nothing
+proc flow::next_size {master dont_use} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f?)(_ASAP7_75t_\w+)$} $master -> family drive fraction flavour suffix]} {
+    return ""
+  }
+  set current [expr {$drive + ($fraction ne "" ? 0.5 : 0.0)}]
+  set best ""
+  set best_drive 0
+  foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)(p\\d+)?f?${suffix}\$" $name -> other other_fraction]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    set value [expr {$other + ($other_fraction ne "" ? 0.5 : 0.0)}]
+    if {!$skip && $value > $current && ($best eq "" || $value < $best_drive)} {
+      set best $name
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+# Size up the drivers of nets over a limit, a step at a time, before the repair buffers them
+proc flow::size_limit_drivers {dont_use rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [flow::limit_drivers]
+    set sized 0
+    foreach name $drivers {
+      set inst [get_cells $name]
+      set next [flow::next_size [get_property $inst ref_name] $dont_use]
+      if {$next ne ""} {
+        replace_cell $inst $next
+        incr sized
+      }
+    }
+    estimate_parasitics -placement
+    puts "flow: sizing round $round made $sized of [llength $drivers] driver(s) of nets over a limit larger"
+    if {$sized == 0} {
+      break
+    }
+  }
+}

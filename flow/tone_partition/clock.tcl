@@ -120,11 +120,15 @@ flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair limits and setup, then hold at the fast corner with a margin, and legalize
-# The margin covers the few ps that hold loses when the partition is timed flat inside the top.
+# Repair limits, setup only where it misses, then hold at the fast corner with a margin, and legalize
+# A setup repair with nothing to mend still sizes cells for area and buffers again, which took 42 ps of slack and
+# added 288 cells in trial. The hold margin covers the few ps that hold loses when the partition is timed flat
+# inside the top.
 set hold_margin 10
 flow::repair_limits $test_controls $test_level
-repair_timing -setup
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement

@@ -19,7 +19,10 @@ if {$step eq "global_place"} {
   set_dont_use $dont_use
 
   # Place for timing, then stitch the chains along the placement
-  global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+  # Keep the placement's own buffering and sizing off. It plans buffers on overlapping cells for more than the
+  # limits ask, and the detailed placement repairs the limits again on legal places.
+  global_placement -timing_driven -keep_resize_below_overflow 0 \
+    -density $place_density -pad_left $place_pad -pad_right $place_pad
   scan::stitch $scan_domains scan_en $asynchronous_ports $scan_gate_master $scan_port_side
   global_connect
   estimate_parasitics -placement
@@ -39,16 +42,22 @@ if {$step eq "global_place"} {
   set_routing_layers -signal $signal_layers
   set_dont_use $dont_use
 
-  # Repair slew, capacitance and fanout, then legalize
+  # Size up the drivers of nets over a limit, then repair slew, capacitance and fanout, and legalize
+  # Most of these nets have one x1 driver for ten loads or so, which the next size up drives within the limit.
+  # The repair alone splits such a net with buffers, two or three for each.
   estimate_parasitics -placement
+  flow::size_limit_drivers $dont_use $size_rounds
   repair_design
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
 
-  # Repair setup on the legal placement, then legalize again
+  # Repair setup on the legal placement where it is short of the margin, then legalize again
+  # The tree, the routes and the hold repair each take some slack, and no later stage repairs setup that still meets.
   estimate_parasitics -placement
-  repair_timing -setup
-  detailed_placement
+  if {[sta::worst_slack_cmd max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+  }
   optimize_mirroring
   check_placement -verbose
   estimate_parasitics -placement

@@ -35,14 +35,16 @@ estimate_parasitics -global_routing
 flow::report_timing_summary
 file rename -force [file join $flow::stage_dir timing.rpt] [file join $flow::stage_dir timing_global.rpt]
 
-# Repair on the global routes and update them
+# Repair on the global routes, setup only where it misses, and update them
 set hold_margin 10
 set test_controls [get_ports {scan_en test_mode}]
 set test_level [expr {$mode eq "shift"}]
 global_route -start_incremental
 flow::hold_clock_cells clk LOCKED
 flow::repair_limits $test_controls $test_level
-repair_timing -setup
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement

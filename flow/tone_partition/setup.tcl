@@ -15,10 +15,9 @@ set site asap7sc7p5t
 # Floorplan
 set target_utilization 0.52
 
-# Repair in placement, the clock tree and hold repair add about 29% to the scan netlist's cell area by the routed
-# layout (25% by detailed placement). Without this allowance the 52% outline read 63.9% after detailed placement,
-# and with an allowance of 24% the routed partition read 54.0%.
-set placement_growth 1.29
+# Sizing and repair in placement, the clock tree and hold repair add about 21% to the scan netlist's cell area by
+# the routed layout. In release 1.1, whose placement also buffered while it spread the cells, they added 29%.
+set placement_growth 1.21
 set channel_width 12.0
 set core_margin 1.08
 set macro_halo 1.0
@@ -55,5 +54,13 @@ set trunk_pin_gap 0.2
 # Trunk pins of one net stay a cell of the global route (0.57 um) apart, or the router may join them below the trunks.
 set trunk_net_gap 0.6
 
-# Best of a sweep from 0.70 to 0.90 on the 52% outline, whose spread in slack is mostly placement noise
-set place_density 0.80
+# The global routes take about a quarter of the tracks, with a few gcells over in the first pass and none after,
+# while the bank-data, select and store write nets need buffers for their length and fan-out. A density of 0.90
+# packs that logic tighter than 0.80 did, with 2,577 slew buffers against 2,876 and 12 ps more setup slack at the
+# global route.
+set place_density 0.90
+# A fourth round of sizing mended as many nets as the larger inputs broke upstream.
+set size_rounds 3
+# Setup repair of the placement aims this far past zero. In trial it cost no more buffers than an aim of zero,
+# and left the routed partition about 40 ps more slack.
+set setup_margin 40

@@ -372,9 +372,9 @@ compare-builds:
 ci:
 	bash scripts/ci.sh
 
-# Partition clock tree, routing and GDS
+# Partition clock tree, routing, ECO and GDS
 
-.PHONY: cts-partition route-partition final-partition
+.PHONY: cts-partition route-partition eco-partition final-partition
 
 PARTITION_LAYOUT := $(PARTITION_COMMON) flow/lib/floorplan.tcl flow/lib/layout.tcl flow/lib/route.tcl
 
@@ -392,7 +392,14 @@ $(PARTITION)/route/inputs.sha: $(PARTITION)/cts/design.odb $(PARTITION_LAYOUT) f
 $(PARTITION)/route/design.odb: $(PARTITION)/route/inputs.sha
 	$(call run_stage,tone_partition,route,flow/tone_partition/route.tcl,$(PARTITION_ENV) FLOW_HOOKS=$(abspath tools/hooks))
 
-$(PARTITION)/final/inputs.sha: $(PARTITION)/route/design.odb $(PARTITION_LAYOUT) flow/tone_partition/final.tcl FORCE
+$(PARTITION)/eco/inputs.sha: $(PARTITION)/route/design.odb $(PARTITION_LAYOUT) flow/tone_partition/eco.tcl \
+    tools/hooks/clock_trunks.tcl tools/hooks/hold_repair.tcl FORCE
+	$(call digest,$(PARTITION_ENV))
+
+$(PARTITION)/eco/design.odb: $(PARTITION)/eco/inputs.sha
+	$(call run_stage,tone_partition,eco,flow/tone_partition/eco.tcl,$(PARTITION_ENV) FLOW_HOOKS=$(abspath tools/hooks))
+
+$(PARTITION)/final/inputs.sha: $(PARTITION)/eco/design.odb $(PARTITION_LAYOUT) flow/tone_partition/final.tcl FORCE
 	$(call digest,$(PARTITION_ENV))
 
 $(PARTITION)/final/design.odb: $(PARTITION)/final/inputs.sha
@@ -418,6 +425,7 @@ $(PARTITION)/final/layout.png: $(PARTITION)/final/design.odb
 
 cts-partition: $(PARTITION)/cts/design.odb
 route-partition: $(PARTITION)/route/design.odb
+eco-partition: $(PARTITION)/eco/design.odb
 final-partition: $(PARTITION)/final/tone_partition.gds $(PARTITION)/final/layout.png
 
 # Hand-off of both levels

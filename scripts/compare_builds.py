@@ -11,6 +11,7 @@ DATED_RECORDS = {0x0102: "BGNLIB", 0x0502: "BGNSTR"}
 
 LAYOUT_FILES = [
     "tone_partition/route/design.def",
+    "tone_partition/eco/design.def",
     "tone_partition/final/design.def",
     "tone_partition/final/tone_partition.gds",
     "tone_mapper/global_route/design.def",

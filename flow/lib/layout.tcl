@@ -11,6 +11,24 @@ proc flow::read_liberty_corners {corners macro_libs} {
   puts "flow: read the corners $corners"
 }
 
+# Extract the routed wires and time each corner on them, then read the constraints again
+# The port delays count from the register nearest the mean clock arrival, which the constraints find as they are
+# read. Read before the extraction on the routed partition, they took a register that the clock reached 5.5 ps later
+# at FF_eol than the one that sign-off takes after its own extraction, and every hold path from a port read that much
+# better than there.
+proc flow::time_extracted {corners name mode} {
+  variable platform
+  variable stage_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  foreach corner $corners {
+    set spef [file join $stage_dir ${name}_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+  flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+  set_propagated_clock [all_clocks]
+}
+
 # Clock tree cells are passed through, every other clock pin ends the walk
 proc flow::clock_cell_output {iterm} {
   set inst [$iterm getInst]

@@ -5,14 +5,12 @@ source [file join $flow::root flow lib layout.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin_stage final
 
-# Load the routed partition with the setup and hold corners
+# Load the ECO stage with the setup and hold corners
 set timing_corners {SS_eol FF_eol}
 flow::read_kit $macro_lefs
 flow::read_liberty_corners $timing_corners $macro_libs
-flow::load route
+flow::load eco
 set ::clock_tree_built 1
-flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
-set_propagated_clock [all_clocks]
 flow::set_rc
 
 # Check the rows and supplies, and save before extraction, which drops the router's patches
@@ -20,11 +18,9 @@ check_placement -verbose
 flow::check_supplies
 flow::save
 
-# Extract and time every corner on the routed wires
-extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
-set spef [file join $flow::stage_dir design.spef]
-write_spef $spef
-read_spef $spef
+# Time each corner on the routed wires, and keep the extraction under the name that the views and flat timing read
+flow::time_extracted $timing_corners design $mode
+write_spef [file join $flow::stage_dir design.spef]
 flow::report_timing_summary
 flow::report_clock_tree $timing_corners
 flow::report_clock_layers clk {M5 M6} [file join $flow::stage_dir clock_layers.rpt]

@@ -55,6 +55,9 @@ flow::hold_clock_cells clk PLACED
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
+# Keep the guides for the timing ECO, since a fresh global route in another session differs from them
+write_guides [file join $flow::stage_dir route.guide]
+
 # Fill the rows before detailed routing, so the router sees the decap cells' metal
 set fillers [flow::filler_masters]
 filler_placement $fillers

@@ -106,7 +106,7 @@ simulation and equivalence tools, which are named only in [tools/](tools/README.
 | `make ci` | the landing checks that continuous integration runs: model tests, grade, four-state reset check, unit benches, bench, coverage and mutants of both levels, the partition through global placement, floorplan check, scan shift simulation, equivalence, early sign-off of both levels |
 | `make grade` | the aged SS_eol and FF_eol libraries in `build/kit/lib` |
 | `make detail-partition`, `make detail-top` | each level through detailed placement |
-| `make final-partition`, `make final-top` | each level through the clock tree, routing, the top's ECO stage and its GDS |
+| `make final-partition`, `make final-top` | each level through the clock tree, routing, its timing ECO stage and its GDS |
 | `make abstract-partition` | the partition's LEF and Liberty for the top, one corner a session |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/LEVEL/handoff`, and their read-back checks |
 | `make own-checks` | the project's own checks: floorplan and SLVT, scan shift of every chain, flat timing and clock tree over the hierarchy at SS_eol, TT and FF_eol, trunk layers and trunk spacing, four-state reset |

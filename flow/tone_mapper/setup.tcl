@@ -21,12 +21,12 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
 
 # Floorplan
-# The spine is 4 um narrower than planned. At 40 um its north to south traffic overflows the global routes beside
-# the north-west RU table, and 44 um keeps one step of margin over the 42 um that passed. The pair channel is 2 um
-# taller, so that the user table stands in it with its halo.
+# The spine is 10 um narrower than planned. Beside the partitions of 127.7 um, 38 um and 40 um routed globally without
+# overflow, and 36 um left one gcell over capacity beside the north-west RU table, where the spine's M3 tracks are
+# two thirds used. The pair channel is 2 um taller, so that the user table stands in it with its halo.
 set core_margin 1.08
 set edge_space 5.0
-set spine_width [flow::setting FLOW_SPINE_WIDTH 44.0]
+set spine_width [flow::setting FLOW_SPINE_WIDTH 38.0]
 set pair_channel 8.0
 set user_fanout 1.5
 set pin_clearance 2.0

@@ -498,41 +498,45 @@ stand in two rows of four, one along the north edge and one along the south
 edge. Each row is a mirrored (MY) macro, a 12 um channel, an R0 macro, an MY
 macro, a 12 um channel and an R0 macro, so that the pin edge of every macro
 faces a channel. A channel holds bank b of both buffers, and its mouth holds
-the buffer multiplexer and the bank-data register. The band of about 44 um
+the buffer multiplexer and the bank-data register. The band of about 42 um
 between the rows holds the gather at its centre, where the 256 bits of bank
 data from the eight macros converge on the 24 select trees. The address units
 and lane control sit beside it, and the QAM mappers and output registers lie
 towards the west edge, where every port is placed inside the band.
 
 The outline follows from the cell area. Synthesis gives 2,220 um2 of cells,
-the swap to scan flops adds 220 um2, and placement, repair, the clock tree and
-hold repair grow the cells by a further 28% to 3,130 um2 in the routed layout
-(measured). With 54 um2 of taps, 52% utilization then needs about 6,120 um2 of
-core beside the macros. The eight macros take 8 x 16.72 x 42.00 = 5,618 um2,
-and a row is 4 x 16.72 + 2 x 12 = 90.9 um wide, so the core is 90.9 um wide
-and the die comes out at 93.1 x 131.8 um, with a band of about 46 um between
-the rows. The routed partition reads 51.6%. Utilization here is standard-cell
+the swap to scan flops adds 220 um2, and the sizing and repair of placement,
+the clock tree and hold repair grow the cells by a further 21% to 2,950 um2 in
+the routed layout (measured in release 1.2, against 28% in 1.1, whose
+placement buffered while it spread the cells). With 52 um2 of taps, 52%
+utilization then needs about 5,780 um2 of core beside the macros. The eight
+macros take 8 x 16.72 x 42.00 = 5,618 um2, and a row is
+4 x 16.72 + 2 x 12 = 90.9 um wide, so the core is 90.9 um wide and the die
+comes out at 93.1 x 127.7 um, with a band of about 42 um between the rows.
+Only the band's height follows the cell area, since the macros fix the width.
+The routed partition reads 52.8%. Utilization here is standard-cell
 area, taps included and fill excluded, over core area less macro area. The
-sign-off utilization also counts the macros and reads 74.7% for the same
+sign-off utilization also counts the macros and reads 76.0% for the same
 layout. The flow derives the outline from the netlist's cell area, so it
 follows the design until RTL freeze.
 
 Top outline
 ~~~~~~~~~~~
 
-The top is 242.4 um wide and 283.8 um high. A spine 44 um wide runs north to
+The top is 236.4 um wide and 275.7 um high. A spine 38 um wide runs north to
 south at the centre. Partitions 0 and 2 stand west of it in MY, so that their
 ports face east to the spine, and partitions 1 and 3 stand east of it in R0.
 Partitions 0 and 1 are the north pair. The channel between the north and south
 pairs is 8 um, and no plain channel between partitions exceeds 12 um. The width
-is 2 x 93.1 + 44 = 230.2 um and the height 2 x 131.8 + 8 = 271.5 um, each plus
+is 2 x 93.1 + 38 = 224.2 um and the height 2 x 127.7 + 8 = 263.4 um, each plus
 a 5 um edge channel and a 1.08 um core margin on both sides.
 
 The spine is as narrow as its north to south routes beside the RU tables
-allow. Release 1.0 needed 52 um. With the smaller stream parser and fewer
-placement buffers, 44 um routes without overflow, while narrower widths
-passed or failed on one or two gcells (Repair buffers of the top and the
-spine width, in the run records). The pair channel holds the user
+allow. Release 1.0 needed 52 um and release 1.1 44 um. Beside the shorter
+partitions of release 1.2, 38 um routes globally without overflow, while
+36 um leaves one gcell over capacity beside the north-west RU table, where
+the spine's M3 tracks are already two thirds used (Release 1.2, in the run
+records). The pair channel holds the user
 table (14.63 x 6.00 um) at its east end, facing the spine, and its height is
 the table's 6 um plus a 1 um halo on each side. Two RU tables stand on the
 west edge of the spine beside the pair channel, and the third on its east edge
@@ -543,7 +547,7 @@ where coded bits and AHB-Lite enter on the north edge, the tables and
 scheduler in the middle, and the aligner at its south end. A 20 x 20 um
 keep-out at the centre of the south edge holds the chip's thermal and process
 monitor and blocks placement and routing on M1 to M7. It leaves two strips of
-(52 - 20) / 2 = 16 um in the spine, and the precoder lanes leave on the south
+(38 - 20) / 2 = 9 um in the spine, and the precoder lanes leave on the south
 edge through them, within 14 um of the keep-out. Lanes 0, 1, 4 and 5 leave
 west of the keep-out and lanes 2, 3, 6 and 7 east of it. Partitions use M1 to
 M6 and M7 is vertical, so no east to west route of the top can cross a

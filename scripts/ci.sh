@@ -35,6 +35,7 @@ verdict() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q model
+step power_share_test make test-power-share
 step grade make grade
 step xcheck sh tools/xcheck.sh
 step partition_unit sh tests/partition/run.sh

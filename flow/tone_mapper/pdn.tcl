@@ -12,9 +12,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
-# M8 and M9 carry the current of all four partitions from the bumps, so their straps take the widest width that the
-# rules allow, at twice the bumps' density.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
+# M8 and M9 carry the current of all four partitions from the bumps. M9 takes the widest straps that the rules allow,
+# at twice the bumps' density. M8 runs narrower at the M7 pitch, so that a strap of each net crosses every block in
+# the pair channel, because at 10.8 um the user table stood between two rows and drew its current through up to 6 um
+# of M7, which gave the top's worst drop.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -34,15 +36,18 @@ add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
 add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# The user table gets M5 at twice the grid's density as well
-# It is 6 um tall and stands in the pair channel, where only one M6 strap of each net crosses it, and its drop was
-# the top's worst at sign-off (13.1 mV) until it had straps of its own.
+# Denser stack over the user table
+# Its current enters through thin M4 pin rows, and only two M7 straps of each net cross its 14.6 um. M5 at 0.54 um
+# puts a via on each pin row every 0.54 um, and its own M7 straps at 1.8 um take the current straight up to the M8
+# straps over it.
 define_pdn_grid -name user_table -voltage_domains Core -macro -cells $user_table_master -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid user_table -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid user_table -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_stripe -grid user_table -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid user_table -layer M7 -width 0.544 -spacing 0.192 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid user_table -layers {M4 M5}
 add_pdn_connect -grid user_table -layers {M5 M6}
 add_pdn_connect -grid user_table -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid user_table -layers {M7 M8}
 
 pdngen
 

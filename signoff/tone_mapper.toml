@@ -9,145 +9,145 @@ gds = "build/tone_mapper/final/tone_mapper.gds"
 # Bump array on M9, from the final layout stage: four feed points on the net's own strap under each 16 um pad
 [power]
 sources.VDD = [
-  ["M9", 8.080, 6.285], ["M9", 8.080, 10.285], ["M9", 8.080, 14.285], ["M9", 8.080, 18.285],
-  ["M9", 29.680, 6.285], ["M9", 29.680, 10.285], ["M9", 29.680, 14.285], ["M9", 29.680, 18.285],
-  ["M9", 51.280, 6.285], ["M9", 51.280, 10.285], ["M9", 51.280, 14.285], ["M9", 51.280, 18.285],
-  ["M9", 72.880, 6.285], ["M9", 72.880, 10.285], ["M9", 72.880, 14.285], ["M9", 72.880, 18.285],
-  ["M9", 94.480, 6.285], ["M9", 94.480, 10.285], ["M9", 94.480, 14.285], ["M9", 94.480, 18.285],
-  ["M9", 116.080, 6.285], ["M9", 116.080, 10.285], ["M9", 116.080, 14.285], ["M9", 116.080, 18.285],
-  ["M9", 137.680, 6.285], ["M9", 137.680, 10.285], ["M9", 137.680, 14.285], ["M9", 137.680, 18.285],
-  ["M9", 159.280, 6.285], ["M9", 159.280, 10.285], ["M9", 159.280, 14.285], ["M9", 159.280, 18.285],
-  ["M9", 180.880, 6.285], ["M9", 180.880, 10.285], ["M9", 180.880, 14.285], ["M9", 180.880, 18.285],
-  ["M9", 202.480, 6.285], ["M9", 202.480, 10.285], ["M9", 202.480, 14.285], ["M9", 202.480, 18.285],
-  ["M9", 224.080, 6.285], ["M9", 224.080, 10.285], ["M9", 224.080, 14.285], ["M9", 224.080, 18.285],
-  ["M9", 8.080, 49.485], ["M9", 8.080, 53.485], ["M9", 8.080, 57.485], ["M9", 8.080, 61.485],
-  ["M9", 29.680, 49.485], ["M9", 29.680, 53.485], ["M9", 29.680, 57.485], ["M9", 29.680, 61.485],
-  ["M9", 51.280, 49.485], ["M9", 51.280, 53.485], ["M9", 51.280, 57.485], ["M9", 51.280, 61.485],
-  ["M9", 72.880, 49.485], ["M9", 72.880, 53.485], ["M9", 72.880, 57.485], ["M9", 72.880, 61.485],
-  ["M9", 94.480, 49.485], ["M9", 94.480, 53.485], ["M9", 94.480, 57.485], ["M9", 94.480, 61.485],
-  ["M9", 116.080, 49.485], ["M9", 116.080, 53.485], ["M9", 116.080, 57.485], ["M9", 116.080, 61.485],
-  ["M9", 137.680, 49.485], ["M9", 137.680, 53.485], ["M9", 137.680, 57.485], ["M9", 137.680, 61.485],
-  ["M9", 159.280, 49.485], ["M9", 159.280, 53.485], ["M9", 159.280, 57.485], ["M9", 159.280, 61.485],
-  ["M9", 180.880, 49.485], ["M9", 180.880, 53.485], ["M9", 180.880, 57.485], ["M9", 180.880, 61.485],
-  ["M9", 202.480, 49.485], ["M9", 202.480, 53.485], ["M9", 202.480, 57.485], ["M9", 202.480, 61.485],
-  ["M9", 224.080, 49.485], ["M9", 224.080, 53.485], ["M9", 224.080, 57.485], ["M9", 224.080, 61.485],
-  ["M9", 8.080, 92.685], ["M9", 8.080, 96.685], ["M9", 8.080, 100.685], ["M9", 8.080, 104.685],
-  ["M9", 29.680, 92.685], ["M9", 29.680, 96.685], ["M9", 29.680, 100.685], ["M9", 29.680, 104.685],
-  ["M9", 51.280, 92.685], ["M9", 51.280, 96.685], ["M9", 51.280, 100.685], ["M9", 51.280, 104.685],
-  ["M9", 72.880, 92.685], ["M9", 72.880, 96.685], ["M9", 72.880, 100.685], ["M9", 72.880, 104.685],
-  ["M9", 94.480, 92.685], ["M9", 94.480, 96.685], ["M9", 94.480, 100.685], ["M9", 94.480, 104.685],
-  ["M9", 116.080, 92.685], ["M9", 116.080, 96.685], ["M9", 116.080, 100.685], ["M9", 116.080, 104.685],
-  ["M9", 137.680, 92.685], ["M9", 137.680, 96.685], ["M9", 137.680, 100.685], ["M9", 137.680, 104.685],
-  ["M9", 159.280, 92.685], ["M9", 159.280, 96.685], ["M9", 159.280, 100.685], ["M9", 159.280, 104.685],
-  ["M9", 180.880, 92.685], ["M9", 180.880, 96.685], ["M9", 180.880, 100.685], ["M9", 180.880, 104.685],
-  ["M9", 202.480, 92.685], ["M9", 202.480, 96.685], ["M9", 202.480, 100.685], ["M9", 202.480, 104.685],
-  ["M9", 224.080, 92.685], ["M9", 224.080, 96.685], ["M9", 224.080, 100.685], ["M9", 224.080, 104.685],
-  ["M9", 8.080, 135.885], ["M9", 8.080, 139.885], ["M9", 8.080, 143.885], ["M9", 8.080, 147.885],
-  ["M9", 29.680, 135.885], ["M9", 29.680, 139.885], ["M9", 29.680, 143.885], ["M9", 29.680, 147.885],
-  ["M9", 51.280, 135.885], ["M9", 51.280, 139.885], ["M9", 51.280, 143.885], ["M9", 51.280, 147.885],
-  ["M9", 72.880, 135.885], ["M9", 72.880, 139.885], ["M9", 72.880, 143.885], ["M9", 72.880, 147.885],
-  ["M9", 94.480, 135.885], ["M9", 94.480, 139.885], ["M9", 94.480, 143.885], ["M9", 94.480, 147.885],
-  ["M9", 116.080, 135.885], ["M9", 116.080, 139.885], ["M9", 116.080, 143.885], ["M9", 116.080, 147.885],
-  ["M9", 137.680, 135.885], ["M9", 137.680, 139.885], ["M9", 137.680, 143.885], ["M9", 137.680, 147.885],
-  ["M9", 159.280, 135.885], ["M9", 159.280, 139.885], ["M9", 159.280, 143.885], ["M9", 159.280, 147.885],
-  ["M9", 180.880, 135.885], ["M9", 180.880, 139.885], ["M9", 180.880, 143.885], ["M9", 180.880, 147.885],
-  ["M9", 202.480, 135.885], ["M9", 202.480, 139.885], ["M9", 202.480, 143.885], ["M9", 202.480, 147.885],
-  ["M9", 224.080, 135.885], ["M9", 224.080, 139.885], ["M9", 224.080, 143.885], ["M9", 224.080, 147.885],
-  ["M9", 8.080, 179.085], ["M9", 8.080, 183.085], ["M9", 8.080, 187.085], ["M9", 8.080, 191.085],
-  ["M9", 29.680, 179.085], ["M9", 29.680, 183.085], ["M9", 29.680, 187.085], ["M9", 29.680, 191.085],
-  ["M9", 51.280, 179.085], ["M9", 51.280, 183.085], ["M9", 51.280, 187.085], ["M9", 51.280, 191.085],
-  ["M9", 72.880, 179.085], ["M9", 72.880, 183.085], ["M9", 72.880, 187.085], ["M9", 72.880, 191.085],
-  ["M9", 94.480, 179.085], ["M9", 94.480, 183.085], ["M9", 94.480, 187.085], ["M9", 94.480, 191.085],
-  ["M9", 116.080, 179.085], ["M9", 116.080, 183.085], ["M9", 116.080, 187.085], ["M9", 116.080, 191.085],
-  ["M9", 137.680, 179.085], ["M9", 137.680, 183.085], ["M9", 137.680, 187.085], ["M9", 137.680, 191.085],
-  ["M9", 159.280, 179.085], ["M9", 159.280, 183.085], ["M9", 159.280, 187.085], ["M9", 159.280, 191.085],
-  ["M9", 180.880, 179.085], ["M9", 180.880, 183.085], ["M9", 180.880, 187.085], ["M9", 180.880, 191.085],
-  ["M9", 202.480, 179.085], ["M9", 202.480, 183.085], ["M9", 202.480, 187.085], ["M9", 202.480, 191.085],
-  ["M9", 224.080, 179.085], ["M9", 224.080, 183.085], ["M9", 224.080, 187.085], ["M9", 224.080, 191.085],
-  ["M9", 8.080, 222.285], ["M9", 8.080, 226.285], ["M9", 8.080, 230.285], ["M9", 8.080, 234.285],
-  ["M9", 29.680, 222.285], ["M9", 29.680, 226.285], ["M9", 29.680, 230.285], ["M9", 29.680, 234.285],
-  ["M9", 51.280, 222.285], ["M9", 51.280, 226.285], ["M9", 51.280, 230.285], ["M9", 51.280, 234.285],
-  ["M9", 72.880, 222.285], ["M9", 72.880, 226.285], ["M9", 72.880, 230.285], ["M9", 72.880, 234.285],
-  ["M9", 94.480, 222.285], ["M9", 94.480, 226.285], ["M9", 94.480, 230.285], ["M9", 94.480, 234.285],
-  ["M9", 116.080, 222.285], ["M9", 116.080, 226.285], ["M9", 116.080, 230.285], ["M9", 116.080, 234.285],
-  ["M9", 137.680, 222.285], ["M9", 137.680, 226.285], ["M9", 137.680, 230.285], ["M9", 137.680, 234.285],
-  ["M9", 159.280, 222.285], ["M9", 159.280, 226.285], ["M9", 159.280, 230.285], ["M9", 159.280, 234.285],
-  ["M9", 180.880, 222.285], ["M9", 180.880, 226.285], ["M9", 180.880, 230.285], ["M9", 180.880, 234.285],
-  ["M9", 202.480, 222.285], ["M9", 202.480, 226.285], ["M9", 202.480, 230.285], ["M9", 202.480, 234.285],
-  ["M9", 224.080, 222.285], ["M9", 224.080, 226.285], ["M9", 224.080, 230.285], ["M9", 224.080, 234.285],
-  ["M9", 8.080, 265.485], ["M9", 8.080, 269.485], ["M9", 8.080, 273.485], ["M9", 8.080, 277.485],
-  ["M9", 29.680, 265.485], ["M9", 29.680, 269.485], ["M9", 29.680, 273.485], ["M9", 29.680, 277.485],
-  ["M9", 51.280, 265.485], ["M9", 51.280, 269.485], ["M9", 51.280, 273.485], ["M9", 51.280, 277.485],
-  ["M9", 72.880, 265.485], ["M9", 72.880, 269.485], ["M9", 72.880, 273.485], ["M9", 72.880, 277.485],
-  ["M9", 94.480, 265.485], ["M9", 94.480, 269.485], ["M9", 94.480, 273.485], ["M9", 94.480, 277.485],
-  ["M9", 116.080, 265.485], ["M9", 116.080, 269.485], ["M9", 116.080, 273.485], ["M9", 116.080, 277.485],
-  ["M9", 137.680, 265.485], ["M9", 137.680, 269.485], ["M9", 137.680, 273.485], ["M9", 137.680, 277.485],
-  ["M9", 159.280, 265.485], ["M9", 159.280, 269.485], ["M9", 159.280, 273.485], ["M9", 159.280, 277.485],
-  ["M9", 180.880, 265.485], ["M9", 180.880, 269.485], ["M9", 180.880, 273.485], ["M9", 180.880, 277.485],
-  ["M9", 202.480, 265.485], ["M9", 202.480, 269.485], ["M9", 202.480, 273.485], ["M9", 202.480, 277.485],
-  ["M9", 224.080, 265.485], ["M9", 224.080, 269.485], ["M9", 224.080, 273.485], ["M9", 224.080, 277.485],
+  ["M9", 8.080, 2.235], ["M9", 8.080, 6.235], ["M9", 8.080, 10.235], ["M9", 8.080, 14.235],
+  ["M9", 29.680, 2.235], ["M9", 29.680, 6.235], ["M9", 29.680, 10.235], ["M9", 29.680, 14.235],
+  ["M9", 51.280, 2.235], ["M9", 51.280, 6.235], ["M9", 51.280, 10.235], ["M9", 51.280, 14.235],
+  ["M9", 72.880, 2.235], ["M9", 72.880, 6.235], ["M9", 72.880, 10.235], ["M9", 72.880, 14.235],
+  ["M9", 94.480, 2.235], ["M9", 94.480, 6.235], ["M9", 94.480, 10.235], ["M9", 94.480, 14.235],
+  ["M9", 116.080, 2.235], ["M9", 116.080, 6.235], ["M9", 116.080, 10.235], ["M9", 116.080, 14.235],
+  ["M9", 137.680, 2.235], ["M9", 137.680, 6.235], ["M9", 137.680, 10.235], ["M9", 137.680, 14.235],
+  ["M9", 159.280, 2.235], ["M9", 159.280, 6.235], ["M9", 159.280, 10.235], ["M9", 159.280, 14.235],
+  ["M9", 180.880, 2.235], ["M9", 180.880, 6.235], ["M9", 180.880, 10.235], ["M9", 180.880, 14.235],
+  ["M9", 202.480, 2.235], ["M9", 202.480, 6.235], ["M9", 202.480, 10.235], ["M9", 202.480, 14.235],
+  ["M9", 224.080, 2.235], ["M9", 224.080, 6.235], ["M9", 224.080, 10.235], ["M9", 224.080, 14.235],
+  ["M9", 8.080, 45.435], ["M9", 8.080, 49.435], ["M9", 8.080, 53.435], ["M9", 8.080, 57.435],
+  ["M9", 29.680, 45.435], ["M9", 29.680, 49.435], ["M9", 29.680, 53.435], ["M9", 29.680, 57.435],
+  ["M9", 51.280, 45.435], ["M9", 51.280, 49.435], ["M9", 51.280, 53.435], ["M9", 51.280, 57.435],
+  ["M9", 72.880, 45.435], ["M9", 72.880, 49.435], ["M9", 72.880, 53.435], ["M9", 72.880, 57.435],
+  ["M9", 94.480, 45.435], ["M9", 94.480, 49.435], ["M9", 94.480, 53.435], ["M9", 94.480, 57.435],
+  ["M9", 116.080, 45.435], ["M9", 116.080, 49.435], ["M9", 116.080, 53.435], ["M9", 116.080, 57.435],
+  ["M9", 137.680, 45.435], ["M9", 137.680, 49.435], ["M9", 137.680, 53.435], ["M9", 137.680, 57.435],
+  ["M9", 159.280, 45.435], ["M9", 159.280, 49.435], ["M9", 159.280, 53.435], ["M9", 159.280, 57.435],
+  ["M9", 180.880, 45.435], ["M9", 180.880, 49.435], ["M9", 180.880, 53.435], ["M9", 180.880, 57.435],
+  ["M9", 202.480, 45.435], ["M9", 202.480, 49.435], ["M9", 202.480, 53.435], ["M9", 202.480, 57.435],
+  ["M9", 224.080, 45.435], ["M9", 224.080, 49.435], ["M9", 224.080, 53.435], ["M9", 224.080, 57.435],
+  ["M9", 8.080, 88.635], ["M9", 8.080, 92.635], ["M9", 8.080, 96.635], ["M9", 8.080, 100.635],
+  ["M9", 29.680, 88.635], ["M9", 29.680, 92.635], ["M9", 29.680, 96.635], ["M9", 29.680, 100.635],
+  ["M9", 51.280, 88.635], ["M9", 51.280, 92.635], ["M9", 51.280, 96.635], ["M9", 51.280, 100.635],
+  ["M9", 72.880, 88.635], ["M9", 72.880, 92.635], ["M9", 72.880, 96.635], ["M9", 72.880, 100.635],
+  ["M9", 94.480, 88.635], ["M9", 94.480, 92.635], ["M9", 94.480, 96.635], ["M9", 94.480, 100.635],
+  ["M9", 116.080, 88.635], ["M9", 116.080, 92.635], ["M9", 116.080, 96.635], ["M9", 116.080, 100.635],
+  ["M9", 137.680, 88.635], ["M9", 137.680, 92.635], ["M9", 137.680, 96.635], ["M9", 137.680, 100.635],
+  ["M9", 159.280, 88.635], ["M9", 159.280, 92.635], ["M9", 159.280, 96.635], ["M9", 159.280, 100.635],
+  ["M9", 180.880, 88.635], ["M9", 180.880, 92.635], ["M9", 180.880, 96.635], ["M9", 180.880, 100.635],
+  ["M9", 202.480, 88.635], ["M9", 202.480, 92.635], ["M9", 202.480, 96.635], ["M9", 202.480, 100.635],
+  ["M9", 224.080, 88.635], ["M9", 224.080, 92.635], ["M9", 224.080, 96.635], ["M9", 224.080, 100.635],
+  ["M9", 8.080, 131.835], ["M9", 8.080, 135.835], ["M9", 8.080, 139.835], ["M9", 8.080, 143.835],
+  ["M9", 29.680, 131.835], ["M9", 29.680, 135.835], ["M9", 29.680, 139.835], ["M9", 29.680, 143.835],
+  ["M9", 51.280, 131.835], ["M9", 51.280, 135.835], ["M9", 51.280, 139.835], ["M9", 51.280, 143.835],
+  ["M9", 72.880, 131.835], ["M9", 72.880, 135.835], ["M9", 72.880, 139.835], ["M9", 72.880, 143.835],
+  ["M9", 94.480, 131.835], ["M9", 94.480, 135.835], ["M9", 94.480, 139.835], ["M9", 94.480, 143.835],
+  ["M9", 116.080, 131.835], ["M9", 116.080, 135.835], ["M9", 116.080, 139.835], ["M9", 116.080, 143.835],
+  ["M9", 137.680, 131.835], ["M9", 137.680, 135.835], ["M9", 137.680, 139.835], ["M9", 137.680, 143.835],
+  ["M9", 159.280, 131.835], ["M9", 159.280, 135.835], ["M9", 159.280, 139.835], ["M9", 159.280, 143.835],
+  ["M9", 180.880, 131.835], ["M9", 180.880, 135.835], ["M9", 180.880, 139.835], ["M9", 180.880, 143.835],
+  ["M9", 202.480, 131.835], ["M9", 202.480, 135.835], ["M9", 202.480, 139.835], ["M9", 202.480, 143.835],
+  ["M9", 224.080, 131.835], ["M9", 224.080, 135.835], ["M9", 224.080, 139.835], ["M9", 224.080, 143.835],
+  ["M9", 8.080, 175.035], ["M9", 8.080, 179.035], ["M9", 8.080, 183.035], ["M9", 8.080, 187.035],
+  ["M9", 29.680, 175.035], ["M9", 29.680, 179.035], ["M9", 29.680, 183.035], ["M9", 29.680, 187.035],
+  ["M9", 51.280, 175.035], ["M9", 51.280, 179.035], ["M9", 51.280, 183.035], ["M9", 51.280, 187.035],
+  ["M9", 72.880, 175.035], ["M9", 72.880, 179.035], ["M9", 72.880, 183.035], ["M9", 72.880, 187.035],
+  ["M9", 94.480, 175.035], ["M9", 94.480, 179.035], ["M9", 94.480, 183.035], ["M9", 94.480, 187.035],
+  ["M9", 116.080, 175.035], ["M9", 116.080, 179.035], ["M9", 116.080, 183.035], ["M9", 116.080, 187.035],
+  ["M9", 137.680, 175.035], ["M9", 137.680, 179.035], ["M9", 137.680, 183.035], ["M9", 137.680, 187.035],
+  ["M9", 159.280, 175.035], ["M9", 159.280, 179.035], ["M9", 159.280, 183.035], ["M9", 159.280, 187.035],
+  ["M9", 180.880, 175.035], ["M9", 180.880, 179.035], ["M9", 180.880, 183.035], ["M9", 180.880, 187.035],
+  ["M9", 202.480, 175.035], ["M9", 202.480, 179.035], ["M9", 202.480, 183.035], ["M9", 202.480, 187.035],
+  ["M9", 224.080, 175.035], ["M9", 224.080, 179.035], ["M9", 224.080, 183.035], ["M9", 224.080, 187.035],
+  ["M9", 8.080, 218.235], ["M9", 8.080, 222.235], ["M9", 8.080, 226.235], ["M9", 8.080, 230.235],
+  ["M9", 29.680, 218.235], ["M9", 29.680, 222.235], ["M9", 29.680, 226.235], ["M9", 29.680, 230.235],
+  ["M9", 51.280, 218.235], ["M9", 51.280, 222.235], ["M9", 51.280, 226.235], ["M9", 51.280, 230.235],
+  ["M9", 72.880, 218.235], ["M9", 72.880, 222.235], ["M9", 72.880, 226.235], ["M9", 72.880, 230.235],
+  ["M9", 94.480, 218.235], ["M9", 94.480, 222.235], ["M9", 94.480, 226.235], ["M9", 94.480, 230.235],
+  ["M9", 116.080, 218.235], ["M9", 116.080, 222.235], ["M9", 116.080, 226.235], ["M9", 116.080, 230.235],
+  ["M9", 137.680, 218.235], ["M9", 137.680, 222.235], ["M9", 137.680, 226.235], ["M9", 137.680, 230.235],
+  ["M9", 159.280, 218.235], ["M9", 159.280, 222.235], ["M9", 159.280, 226.235], ["M9", 159.280, 230.235],
+  ["M9", 180.880, 218.235], ["M9", 180.880, 222.235], ["M9", 180.880, 226.235], ["M9", 180.880, 230.235],
+  ["M9", 202.480, 218.235], ["M9", 202.480, 222.235], ["M9", 202.480, 226.235], ["M9", 202.480, 230.235],
+  ["M9", 224.080, 218.235], ["M9", 224.080, 222.235], ["M9", 224.080, 226.235], ["M9", 224.080, 230.235],
+  ["M9", 8.080, 261.435], ["M9", 8.080, 265.435], ["M9", 8.080, 269.435], ["M9", 8.080, 273.435],
+  ["M9", 29.680, 261.435], ["M9", 29.680, 265.435], ["M9", 29.680, 269.435], ["M9", 29.680, 273.435],
+  ["M9", 51.280, 261.435], ["M9", 51.280, 265.435], ["M9", 51.280, 269.435], ["M9", 51.280, 273.435],
+  ["M9", 72.880, 261.435], ["M9", 72.880, 265.435], ["M9", 72.880, 269.435], ["M9", 72.880, 273.435],
+  ["M9", 94.480, 261.435], ["M9", 94.480, 265.435], ["M9", 94.480, 269.435], ["M9", 94.480, 273.435],
+  ["M9", 116.080, 261.435], ["M9", 116.080, 265.435], ["M9", 116.080, 269.435], ["M9", 116.080, 273.435],
+  ["M9", 137.680, 261.435], ["M9", 137.680, 265.435], ["M9", 137.680, 269.435], ["M9", 137.680, 273.435],
+  ["M9", 159.280, 261.435], ["M9", 159.280, 265.435], ["M9", 159.280, 269.435], ["M9", 159.280, 273.435],
+  ["M9", 180.880, 261.435], ["M9", 180.880, 265.435], ["M9", 180.880, 269.435], ["M9", 180.880, 273.435],
+  ["M9", 202.480, 261.435], ["M9", 202.480, 265.435], ["M9", 202.480, 269.435], ["M9", 202.480, 273.435],
+  ["M9", 224.080, 261.435], ["M9", 224.080, 265.435], ["M9", 224.080, 269.435], ["M9", 224.080, 273.435],
 ]
 sources.VSS = [
-  ["M9", 26.680, 27.885], ["M9", 26.680, 31.885], ["M9", 26.680, 35.885], ["M9", 26.680, 39.885],
-  ["M9", 48.280, 27.885], ["M9", 48.280, 31.885], ["M9", 48.280, 35.885], ["M9", 48.280, 39.885],
-  ["M9", 69.880, 27.885], ["M9", 69.880, 31.885], ["M9", 69.880, 35.885], ["M9", 69.880, 39.885],
-  ["M9", 91.480, 27.885], ["M9", 91.480, 31.885], ["M9", 91.480, 35.885], ["M9", 91.480, 39.885],
-  ["M9", 113.080, 27.885], ["M9", 113.080, 31.885], ["M9", 113.080, 35.885], ["M9", 113.080, 39.885],
-  ["M9", 134.680, 27.885], ["M9", 134.680, 31.885], ["M9", 134.680, 35.885], ["M9", 134.680, 39.885],
-  ["M9", 156.280, 27.885], ["M9", 156.280, 31.885], ["M9", 156.280, 35.885], ["M9", 156.280, 39.885],
-  ["M9", 177.880, 27.885], ["M9", 177.880, 31.885], ["M9", 177.880, 35.885], ["M9", 177.880, 39.885],
-  ["M9", 199.480, 27.885], ["M9", 199.480, 31.885], ["M9", 199.480, 35.885], ["M9", 199.480, 39.885],
-  ["M9", 221.080, 27.885], ["M9", 221.080, 31.885], ["M9", 221.080, 35.885], ["M9", 221.080, 39.885],
-  ["M9", 26.680, 71.085], ["M9", 26.680, 75.085], ["M9", 26.680, 79.085], ["M9", 26.680, 83.085],
-  ["M9", 48.280, 71.085], ["M9", 48.280, 75.085], ["M9", 48.280, 79.085], ["M9", 48.280, 83.085],
-  ["M9", 69.880, 71.085], ["M9", 69.880, 75.085], ["M9", 69.880, 79.085], ["M9", 69.880, 83.085],
-  ["M9", 91.480, 71.085], ["M9", 91.480, 75.085], ["M9", 91.480, 79.085], ["M9", 91.480, 83.085],
-  ["M9", 113.080, 71.085], ["M9", 113.080, 75.085], ["M9", 113.080, 79.085], ["M9", 113.080, 83.085],
-  ["M9", 134.680, 71.085], ["M9", 134.680, 75.085], ["M9", 134.680, 79.085], ["M9", 134.680, 83.085],
-  ["M9", 156.280, 71.085], ["M9", 156.280, 75.085], ["M9", 156.280, 79.085], ["M9", 156.280, 83.085],
-  ["M9", 177.880, 71.085], ["M9", 177.880, 75.085], ["M9", 177.880, 79.085], ["M9", 177.880, 83.085],
-  ["M9", 199.480, 71.085], ["M9", 199.480, 75.085], ["M9", 199.480, 79.085], ["M9", 199.480, 83.085],
-  ["M9", 221.080, 71.085], ["M9", 221.080, 75.085], ["M9", 221.080, 79.085], ["M9", 221.080, 83.085],
-  ["M9", 26.680, 114.285], ["M9", 26.680, 118.285], ["M9", 26.680, 122.285], ["M9", 26.680, 126.285],
-  ["M9", 48.280, 114.285], ["M9", 48.280, 118.285], ["M9", 48.280, 122.285], ["M9", 48.280, 126.285],
-  ["M9", 69.880, 114.285], ["M9", 69.880, 118.285], ["M9", 69.880, 122.285], ["M9", 69.880, 126.285],
-  ["M9", 91.480, 114.285], ["M9", 91.480, 118.285], ["M9", 91.480, 122.285], ["M9", 91.480, 126.285],
-  ["M9", 113.080, 114.285], ["M9", 113.080, 118.285], ["M9", 113.080, 122.285], ["M9", 113.080, 126.285],
-  ["M9", 134.680, 114.285], ["M9", 134.680, 118.285], ["M9", 134.680, 122.285], ["M9", 134.680, 126.285],
-  ["M9", 156.280, 114.285], ["M9", 156.280, 118.285], ["M9", 156.280, 122.285], ["M9", 156.280, 126.285],
-  ["M9", 177.880, 114.285], ["M9", 177.880, 118.285], ["M9", 177.880, 122.285], ["M9", 177.880, 126.285],
-  ["M9", 199.480, 114.285], ["M9", 199.480, 118.285], ["M9", 199.480, 122.285], ["M9", 199.480, 126.285],
-  ["M9", 221.080, 114.285], ["M9", 221.080, 118.285], ["M9", 221.080, 122.285], ["M9", 221.080, 126.285],
-  ["M9", 26.680, 157.485], ["M9", 26.680, 161.485], ["M9", 26.680, 165.485], ["M9", 26.680, 169.485],
-  ["M9", 48.280, 157.485], ["M9", 48.280, 161.485], ["M9", 48.280, 165.485], ["M9", 48.280, 169.485],
-  ["M9", 69.880, 157.485], ["M9", 69.880, 161.485], ["M9", 69.880, 165.485], ["M9", 69.880, 169.485],
-  ["M9", 91.480, 157.485], ["M9", 91.480, 161.485], ["M9", 91.480, 165.485], ["M9", 91.480, 169.485],
-  ["M9", 113.080, 157.485], ["M9", 113.080, 161.485], ["M9", 113.080, 165.485], ["M9", 113.080, 169.485],
-  ["M9", 134.680, 157.485], ["M9", 134.680, 161.485], ["M9", 134.680, 165.485], ["M9", 134.680, 169.485],
-  ["M9", 156.280, 157.485], ["M9", 156.280, 161.485], ["M9", 156.280, 165.485], ["M9", 156.280, 169.485],
-  ["M9", 177.880, 157.485], ["M9", 177.880, 161.485], ["M9", 177.880, 165.485], ["M9", 177.880, 169.485],
-  ["M9", 199.480, 157.485], ["M9", 199.480, 161.485], ["M9", 199.480, 165.485], ["M9", 199.480, 169.485],
-  ["M9", 221.080, 157.485], ["M9", 221.080, 161.485], ["M9", 221.080, 165.485], ["M9", 221.080, 169.485],
-  ["M9", 26.680, 200.685], ["M9", 26.680, 204.685], ["M9", 26.680, 208.685], ["M9", 26.680, 212.685],
-  ["M9", 48.280, 200.685], ["M9", 48.280, 204.685], ["M9", 48.280, 208.685], ["M9", 48.280, 212.685],
-  ["M9", 69.880, 200.685], ["M9", 69.880, 204.685], ["M9", 69.880, 208.685], ["M9", 69.880, 212.685],
-  ["M9", 91.480, 200.685], ["M9", 91.480, 204.685], ["M9", 91.480, 208.685], ["M9", 91.480, 212.685],
-  ["M9", 113.080, 200.685], ["M9", 113.080, 204.685], ["M9", 113.080, 208.685], ["M9", 113.080, 212.685],
-  ["M9", 134.680, 200.685], ["M9", 134.680, 204.685], ["M9", 134.680, 208.685], ["M9", 134.680, 212.685],
-  ["M9", 156.280, 200.685], ["M9", 156.280, 204.685], ["M9", 156.280, 208.685], ["M9", 156.280, 212.685],
-  ["M9", 177.880, 200.685], ["M9", 177.880, 204.685], ["M9", 177.880, 208.685], ["M9", 177.880, 212.685],
-  ["M9", 199.480, 200.685], ["M9", 199.480, 204.685], ["M9", 199.480, 208.685], ["M9", 199.480, 212.685],
-  ["M9", 221.080, 200.685], ["M9", 221.080, 204.685], ["M9", 221.080, 208.685], ["M9", 221.080, 212.685],
-  ["M9", 26.680, 243.885], ["M9", 26.680, 247.885], ["M9", 26.680, 251.885], ["M9", 26.680, 255.885],
-  ["M9", 48.280, 243.885], ["M9", 48.280, 247.885], ["M9", 48.280, 251.885], ["M9", 48.280, 255.885],
-  ["M9", 69.880, 243.885], ["M9", 69.880, 247.885], ["M9", 69.880, 251.885], ["M9", 69.880, 255.885],
-  ["M9", 91.480, 243.885], ["M9", 91.480, 247.885], ["M9", 91.480, 251.885], ["M9", 91.480, 255.885],
-  ["M9", 113.080, 243.885], ["M9", 113.080, 247.885], ["M9", 113.080, 251.885], ["M9", 113.080, 255.885],
-  ["M9", 134.680, 243.885], ["M9", 134.680, 247.885], ["M9", 134.680, 251.885], ["M9", 134.680, 255.885],
-  ["M9", 156.280, 243.885], ["M9", 156.280, 247.885], ["M9", 156.280, 251.885], ["M9", 156.280, 255.885],
-  ["M9", 177.880, 243.885], ["M9", 177.880, 247.885], ["M9", 177.880, 251.885], ["M9", 177.880, 255.885],
-  ["M9", 199.480, 243.885], ["M9", 199.480, 247.885], ["M9", 199.480, 251.885], ["M9", 199.480, 255.885],
-  ["M9", 221.080, 243.885], ["M9", 221.080, 247.885], ["M9", 221.080, 251.885], ["M9", 221.080, 255.885],
+  ["M9", 26.680, 23.835], ["M9", 26.680, 27.835], ["M9", 26.680, 31.835], ["M9", 26.680, 35.835],
+  ["M9", 48.280, 23.835], ["M9", 48.280, 27.835], ["M9", 48.280, 31.835], ["M9", 48.280, 35.835],
+  ["M9", 69.880, 23.835], ["M9", 69.880, 27.835], ["M9", 69.880, 31.835], ["M9", 69.880, 35.835],
+  ["M9", 91.480, 23.835], ["M9", 91.480, 27.835], ["M9", 91.480, 31.835], ["M9", 91.480, 35.835],
+  ["M9", 113.080, 23.835], ["M9", 113.080, 27.835], ["M9", 113.080, 31.835], ["M9", 113.080, 35.835],
+  ["M9", 134.680, 23.835], ["M9", 134.680, 27.835], ["M9", 134.680, 31.835], ["M9", 134.680, 35.835],
+  ["M9", 156.280, 23.835], ["M9", 156.280, 27.835], ["M9", 156.280, 31.835], ["M9", 156.280, 35.835],
+  ["M9", 177.880, 23.835], ["M9", 177.880, 27.835], ["M9", 177.880, 31.835], ["M9", 177.880, 35.835],
+  ["M9", 199.480, 23.835], ["M9", 199.480, 27.835], ["M9", 199.480, 31.835], ["M9", 199.480, 35.835],
+  ["M9", 221.080, 23.835], ["M9", 221.080, 27.835], ["M9", 221.080, 31.835], ["M9", 221.080, 35.835],
+  ["M9", 26.680, 67.035], ["M9", 26.680, 71.035], ["M9", 26.680, 75.035], ["M9", 26.680, 79.035],
+  ["M9", 48.280, 67.035], ["M9", 48.280, 71.035], ["M9", 48.280, 75.035], ["M9", 48.280, 79.035],
+  ["M9", 69.880, 67.035], ["M9", 69.880, 71.035], ["M9", 69.880, 75.035], ["M9", 69.880, 79.035],
+  ["M9", 91.480, 67.035], ["M9", 91.480, 71.035], ["M9", 91.480, 75.035], ["M9", 91.480, 79.035],
+  ["M9", 113.080, 67.035], ["M9", 113.080, 71.035], ["M9", 113.080, 75.035], ["M9", 113.080, 79.035],
+  ["M9", 134.680, 67.035], ["M9", 134.680, 71.035], ["M9", 134.680, 75.035], ["M9", 134.680, 79.035],
+  ["M9", 156.280, 67.035], ["M9", 156.280, 71.035], ["M9", 156.280, 75.035], ["M9", 156.280, 79.035],
+  ["M9", 177.880, 67.035], ["M9", 177.880, 71.035], ["M9", 177.880, 75.035], ["M9", 177.880, 79.035],
+  ["M9", 199.480, 67.035], ["M9", 199.480, 71.035], ["M9", 199.480, 75.035], ["M9", 199.480, 79.035],
+  ["M9", 221.080, 67.035], ["M9", 221.080, 71.035], ["M9", 221.080, 75.035], ["M9", 221.080, 79.035],
+  ["M9", 26.680, 110.235], ["M9", 26.680, 114.235], ["M9", 26.680, 118.235], ["M9", 26.680, 122.235],
+  ["M9", 48.280, 110.235], ["M9", 48.280, 114.235], ["M9", 48.280, 118.235], ["M9", 48.280, 122.235],
+  ["M9", 69.880, 110.235], ["M9", 69.880, 114.235], ["M9", 69.880, 118.235], ["M9", 69.880, 122.235],
+  ["M9", 91.480, 110.235], ["M9", 91.480, 114.235], ["M9", 91.480, 118.235], ["M9", 91.480, 122.235],
+  ["M9", 113.080, 110.235], ["M9", 113.080, 114.235], ["M9", 113.080, 118.235], ["M9", 113.080, 122.235],
+  ["M9", 134.680, 110.235], ["M9", 134.680, 114.235], ["M9", 134.680, 118.235], ["M9", 134.680, 122.235],
+  ["M9", 156.280, 110.235], ["M9", 156.280, 114.235], ["M9", 156.280, 118.235], ["M9", 156.280, 122.235],
+  ["M9", 177.880, 110.235], ["M9", 177.880, 114.235], ["M9", 177.880, 118.235], ["M9", 177.880, 122.235],
+  ["M9", 199.480, 110.235], ["M9", 199.480, 114.235], ["M9", 199.480, 118.235], ["M9", 199.480, 122.235],
+  ["M9", 221.080, 110.235], ["M9", 221.080, 114.235], ["M9", 221.080, 118.235], ["M9", 221.080, 122.235],
+  ["M9", 26.680, 153.435], ["M9", 26.680, 157.435], ["M9", 26.680, 161.435], ["M9", 26.680, 165.435],
+  ["M9", 48.280, 153.435], ["M9", 48.280, 157.435], ["M9", 48.280, 161.435], ["M9", 48.280, 165.435],
+  ["M9", 69.880, 153.435], ["M9", 69.880, 157.435], ["M9", 69.880, 161.435], ["M9", 69.880, 165.435],
+  ["M9", 91.480, 153.435], ["M9", 91.480, 157.435], ["M9", 91.480, 161.435], ["M9", 91.480, 165.435],
+  ["M9", 113.080, 153.435], ["M9", 113.080, 157.435], ["M9", 113.080, 161.435], ["M9", 113.080, 165.435],
+  ["M9", 134.680, 153.435], ["M9", 134.680, 157.435], ["M9", 134.680, 161.435], ["M9", 134.680, 165.435],
+  ["M9", 156.280, 153.435], ["M9", 156.280, 157.435], ["M9", 156.280, 161.435], ["M9", 156.280, 165.435],
+  ["M9", 177.880, 153.435], ["M9", 177.880, 157.435], ["M9", 177.880, 161.435], ["M9", 177.880, 165.435],
+  ["M9", 199.480, 153.435], ["M9", 199.480, 157.435], ["M9", 199.480, 161.435], ["M9", 199.480, 165.435],
+  ["M9", 221.080, 153.435], ["M9", 221.080, 157.435], ["M9", 221.080, 161.435], ["M9", 221.080, 165.435],
+  ["M9", 26.680, 196.635], ["M9", 26.680, 200.635], ["M9", 26.680, 204.635], ["M9", 26.680, 208.635],
+  ["M9", 48.280, 196.635], ["M9", 48.280, 200.635], ["M9", 48.280, 204.635], ["M9", 48.280, 208.635],
+  ["M9", 69.880, 196.635], ["M9", 69.880, 200.635], ["M9", 69.880, 204.635], ["M9", 69.880, 208.635],
+  ["M9", 91.480, 196.635], ["M9", 91.480, 200.635], ["M9", 91.480, 204.635], ["M9", 91.480, 208.635],
+  ["M9", 113.080, 196.635], ["M9", 113.080, 200.635], ["M9", 113.080, 204.635], ["M9", 113.080, 208.635],
+  ["M9", 134.680, 196.635], ["M9", 134.680, 200.635], ["M9", 134.680, 204.635], ["M9", 134.680, 208.635],
+  ["M9", 156.280, 196.635], ["M9", 156.280, 200.635], ["M9", 156.280, 204.635], ["M9", 156.280, 208.635],
+  ["M9", 177.880, 196.635], ["M9", 177.880, 200.635], ["M9", 177.880, 204.635], ["M9", 177.880, 208.635],
+  ["M9", 199.480, 196.635], ["M9", 199.480, 200.635], ["M9", 199.480, 204.635], ["M9", 199.480, 208.635],
+  ["M9", 221.080, 196.635], ["M9", 221.080, 200.635], ["M9", 221.080, 204.635], ["M9", 221.080, 208.635],
+  ["M9", 26.680, 239.835], ["M9", 26.680, 243.835], ["M9", 26.680, 247.835], ["M9", 26.680, 251.835],
+  ["M9", 48.280, 239.835], ["M9", 48.280, 243.835], ["M9", 48.280, 247.835], ["M9", 48.280, 251.835],
+  ["M9", 69.880, 239.835], ["M9", 69.880, 243.835], ["M9", 69.880, 247.835], ["M9", 69.880, 251.835],
+  ["M9", 91.480, 239.835], ["M9", 91.480, 243.835], ["M9", 91.480, 247.835], ["M9", 91.480, 251.835],
+  ["M9", 113.080, 239.835], ["M9", 113.080, 243.835], ["M9", 113.080, 247.835], ["M9", 113.080, 251.835],
+  ["M9", 134.680, 239.835], ["M9", 134.680, 243.835], ["M9", 134.680, 247.835], ["M9", 134.680, 251.835],
+  ["M9", 156.280, 239.835], ["M9", 156.280, 243.835], ["M9", 156.280, 247.835], ["M9", 156.280, 251.835],
+  ["M9", 177.880, 239.835], ["M9", 177.880, 243.835], ["M9", 177.880, 247.835], ["M9", 177.880, 251.835],
+  ["M9", 199.480, 239.835], ["M9", 199.480, 243.835], ["M9", 199.480, 247.835], ["M9", 199.480, 251.835],
+  ["M9", 221.080, 239.835], ["M9", 221.080, 243.835], ["M9", 221.080, 247.835], ["M9", 221.080, 251.835],
 ]
 
 # Aged libraries written by the grade script

@@ -181,6 +181,20 @@ past the placement's margin, and the tree and the routes take about 25 ps after
 it. An aim of 60 ps at the detailed placement gave +72.5 ps at sign-off, the
 same within noise, so the margin stays at 40 ps.
 
+Power
+-----
+
+Sign-off's power check on the workload at TT (``--only power``) reads
+57.368 mW for the 1.2 partition against 57.025 mW in 1.1. By kind of cell
+(``make power-share``), the repair buffers fell from 1.327 to 0.783 mW, while
+the registers rose from 2.813 to 3.354 mW and the other logic from 0.938 to
+1.259 mW, because the sizing also made flip-flops larger, whose clock pins
+switch every cycle: 743 of the 3,017 scan flops are ``SDFHx4`` against 134 in
+1.1. A trial that sized no register drivers read
+57.238 mW, with 19,774 routed cells and +72.1 ps of setup. It saved 0.13 mW
+for 324 more cells, so the flow keeps sizing registers. The macros take 88%
+of the partition's power in both releases.
+
 Trials not kept
 ---------------
 
@@ -198,6 +212,7 @@ C: B, driver sizing                   19,805  +25.7 ps   6, then 0   in part
 D80: C, 40 ps aim, 1.26 outline       19,495  +77.7 ps   2, then 0   no
 D90: D80 at density 0.90              19,258  +89.5 ps   5, then 0   yes
 1.2, 1.21 outline                     19,450  +64.5 ps   0           yes
+No register sizing, 1.21 outline      19,774  +62.0 ps   not read    no
 ====================================  ======  =========  ==========  ============
 
 The setup column is the route stage's figure after its repair on the global

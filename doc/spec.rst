@@ -581,19 +581,26 @@ which is 28 mW of macro power per partition and 119 mW in all.
 
 Power grid. The top's grid has followpin rails on M1 and M2, straps 0.12 um
 wide at a 2.7 um pitch on M5, 0.288 um at 5.4 um on M6 and 0.544 um at 5.4 um
-on M7. M8 and M9 carry the current of all four partitions from the bumps, so
-their straps are 2.0 um wide at a 10.8 um pitch, twice the bumps' density.
-The bumps are 16 um pads in rows 21.6 um apart, VDD and VSS in alternate rows,
-and the pads of a row stand 21.6 um apart over every other M9 strap of their
-net. Each pad feeds its strap at four points, 2 and 6 um either side of its
-centre, and the present outline holds 77 VDD and 60 VSS bumps. Each
-partition takes its supply from the M7 straps onto its M6 pins. The RU tables
-have M6 straps of their own at a 1.35 um pitch, and the user table M5 and M6
-straps at that pitch, because only one M6 strap of each net crosses it in the
-pair channel. With each partition drawing the 57 mW of its own sign-off run,
-the flow's analysis gives a worst drop of 3.7 mV (VDD) and 5.3 mV (VSS) at the
-slow corner, both at the east partitions' pins, which is 0.84% at most against
-the top's 1.2%.
+on M7. M8 and M9 carry the current of all four partitions from the bumps. The
+M9 straps are 2.0 um wide at a 10.8 um pitch, twice the bumps' density. The M8
+straps are 1.6 um wide at the M7 pitch of 5.4 um, so that a strap of each net
+crosses every block in the pair channel. At a 10.8 um pitch the user table
+stood between two M8 straps and drew its current through up to 6 um of M7,
+which gave the top's worst drop. The bumps are 16 um pads in rows 21.6 um
+apart, VDD and VSS in alternate rows, and the pads of a row stand 21.6 um apart
+over every other M9 strap of their net. Each pad feeds its strap at four
+points, 2 and 6 um either side of its centre, and the 236.4 x 275.7 um outline
+holds 77 VDD bumps in seven rows and 60 VSS bumps in six. Each partition takes
+its supply from the M7 straps onto its M6 pins. The RU tables have M6 straps of
+their own at a 1.35 um pitch. The user table's current enters through thin M4
+pin rows, and only two M7 straps of each net cross its 14.6 um width, so it has
+a denser stack of its own. Its M5 straps stand at a 0.54 um pitch, which puts
+a via on each pin row every 0.54 um, its M6 straps at 1.35 um, and its own M7
+straps (0.544 um wide at a 1.8 um pitch) join the M8 straps over it. With each
+partition drawing 57.1 mW, the flow's analysis at the slow corner gives a worst
+drop of 4.90 mV (0.78%) on VDD and 4.73 mV (0.75%) on VSS against the top's
+1.2%. Both lie among the spine's own cells just north of the pair channel,
+and no partition's pins see more than 3.3 mV.
 
 Clock. The insertion delay is at most 600 ps through the hierarchy. The top
 takes at most 250 ps to each partition's clock pin and the partition at most

@@ -57,3 +57,8 @@ release-1.0-03843ea,tone_mapper,final,0.075,0.000,0.011,0,0,6971,03843ea,clean c
 top-repair-52,tone_mapper,final,0.063,0.000,0.012,0,0,7024,3f25826,1.0 netlist; placement buffering off; clock stage legalized again by hand after DPL-0033; slack and electrical checks pass; 10221 repair buffers routed
 top-repair-44,tone_mapper,final,0.074,0.000,0.010,0,0,6883,3f25826,1.0 netlist; spine 44 um (die 68772 um2); clock stage legalized again by hand after DPL-0033; slack electrical and clocks checks pass; 9506 repair buffers routed
 release-1.1-36f49ae,tone_mapper,final,0.080,0.000,0.010,0,0,4086,36f49ae,clean checkout through make release: both levels SIGNOFF PASS under the release bars (29 and 30 checks); all own checks and hand-off checks pass; a second clean build gave the same layout
+partition-trial-A,tone_partition,route,0.040,0.000,0.013,3,0,n/a,f9bd72a,1.1 netlist; placement without its own buffering; 20587 routed cells; setup +40.1 ps after the global-route repair
+partition-trial-B,tone_partition,route,0.062,0.000,0.011,n/a,0,n/a,f9bd72a,trial A with setup repair at the tree and global route only where it misses; 20395 routed cells
+partition-trial-C,tone_partition,route,0.026,0.000,0.011,6,0,3117,f9bd72a,trial B with driver sizing before the slew repair; 19805 routed cells; 50.5% on the 1.1 outline
+partition-trial-D80,tone_partition,route,0.078,0.000,0.010,2,0,3039,f9bd72a,trial C with a 40 ps setup aim and a 1.26 allowance; density 0.80; 19495 routed cells
+partition-trial-D90,tone_partition,route,0.090,0.000,0.012,5,0,3067,f9bd72a,as D80 at density 0.90; 19258 routed cells; kept

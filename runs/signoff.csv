@@ -1,29 +1,29 @@
 name,figure,value
 tone_mapper,bench_period_cycles,12160
-tone_mapper,cell_area_um2,4086.38
-tone_mapper,core_area_um2,11800.6
-tone_mapper,die_area_um2,68772.2
+tone_mapper,cell_area_um2,4128.44
+tone_mapper,core_area_um2,9821.74
+tone_mapper,die_area_um2,65156.8
 tone_mapper,excepted_endpoints,7962
 tone_mapper,exceptions,11
-tone_mapper,hold_slack_ns,0.009997
+tone_mapper,hold_slack_ns,0.011305
 tone_mapper,max_delays_ns,1
 tone_mapper,period_ns,1
-tone_mapper,power_mw,253.995
-tone_mapper,setup_slack_ns,0.079768
+tone_mapper,power_mw,255.659
+tone_mapper,setup_slack_ns,0.124661
 tone_mapper,synth_cells,21550
 tone_mapper,timed_endpoints,16906
-tone_mapper,wire_length_um,247264
+tone_mapper,wire_length_um,249619
 tone_partition,bench_period_cycles,12160
-tone_partition,cell_area_um2,3133.55
-tone_partition,core_area_um2,11785.3
-tone_partition,die_area_um2,12266.3
+tone_partition,cell_area_um2,3012.14
+tone_partition,core_area_um2,11417
+tone_partition,die_area_um2,11889.3
 tone_partition,excepted_endpoints,276
 tone_partition,exceptions,3
-tone_partition,hold_slack_ns,0.007715
+tone_partition,hold_slack_ns,0.011334
 tone_partition,max_delays_ns,1
 tone_partition,period_ns,1
-tone_partition,power_mw,57.0245
-tone_partition,setup_slack_ns,0.085248
+tone_partition,power_mw,57.3676
+tone_partition,setup_slack_ns,0.073645
 tone_partition,synth_cells,15891
 tone_partition,timed_endpoints,13449
-tone_partition,wire_length_um,141406
+tone_partition,wire_length_um,145770

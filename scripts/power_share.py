@@ -166,7 +166,8 @@ def read_power(path):
             internal, switching, leakage, total = (float(field) for field in fields[2:])
         except ValueError:
             raise ShareError("%s line %d: a power is not a number: %s" % (path, number, line))
-        if min(internal, switching, leakage, total) < 0:
+        # Liberty's internal power tables may hold negative entries, so only the other parts and the total must not be
+        if min(switching, leakage, total) < 0:
             raise ShareError("%s line %d: a power is negative" % (path, number))
         if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
             raise ShareError("%s line %d: the total is not the sum of its parts" % (path, number))

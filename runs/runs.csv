@@ -62,3 +62,4 @@ partition-trial-B,tone_partition,route,0.062,0.000,0.011,n/a,0,n/a,f9bd72a,trial
 partition-trial-C,tone_partition,route,0.026,0.000,0.011,6,0,3117,f9bd72a,trial B with driver sizing before the slew repair; 19805 routed cells; 50.5% on the 1.1 outline
 partition-trial-D80,tone_partition,route,0.078,0.000,0.010,2,0,3039,f9bd72a,trial C with a 40 ps setup aim and a 1.26 allowance; density 0.80; 19495 routed cells
 partition-trial-D90,tone_partition,route,0.090,0.000,0.012,5,0,3067,f9bd72a,as D80 at density 0.90; 19258 routed cells; kept
+release-1.2-1f83b5f,tone_mapper,final,0.125,0.000,0.011,0,0,4128,1f83b5f,clean checkout through make release: both levels SIGNOFF PASS under the release bars (28 and 29 checks; lock N/A outside the lock's folder, passes beside it); own checks pass; top hand-off boundary check fails at 2.54 ps against 2.0 ps; a second clean build gave the same layout

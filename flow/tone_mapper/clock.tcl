@@ -26,15 +26,7 @@ flow::set_rc
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer M6
-
-# Buffer every port, test controls included
-set test_controls [get_ports {scan_en test_mode}]
-set test_level [expr {$mode eq "shift"}]
-unset_case_analysis $test_controls
-buffer_ports -inputs -outputs
-set_case_analysis $test_level $test_controls
 set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
 
 # Take the table SRAMs off the clock before the tree is built
 set block [ord::get_db_block]
@@ -150,6 +142,8 @@ flow::report_timing_summary
 file rename -force [file join $flow::stage_dir timing.rpt] [file join $flow::stage_dir timing_tree.rpt]
 
 # Repair limits and setup, then hold with both corners loaded, and legalize
+set test_controls [get_ports {scan_en test_mode}]
+set test_level [expr {$mode eq "shift"}]
 flow::repair_limits $test_controls $test_level
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

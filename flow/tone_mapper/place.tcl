@@ -42,6 +42,14 @@ if {$step eq "global_place"} {
   set_routing_layers -signal $signal_layers
   set_dont_use $dont_use
 
+  # Buffer every port, test controls included, ahead of the slew repair
+  # The port buffering leaves out a port that already drives a buffer. Run after the repair, it left 61 inputs on a
+  # slew buffer 36 to 56 um from the pin, so the view gave each the whole wire as its pin load.
+  set test_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  buffer_ports -inputs -outputs
+  set_case_analysis [expr {$mode eq "shift"}] $test_controls
+
   # Repair slew, capacitance and fanout, then legalize
   estimate_parasitics -placement
   repair_design

@@ -81,9 +81,14 @@ report_wire_length -summary -detailed_route > [file join $flow::stage_dir wire_l
 
 # Feed the supply from the bump array and find the static drop
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' values for this estimate.
-# Partitions and tables draw their planned power, which their timing views do not carry.
+# Partitions draw the power of their own sign-off run at TT and tables the specification's planned figures, which
+# their timing views do not carry.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set partition_power_mw 57.4
+set table_power_mw 2.0
+set user_table_power_mw 1.0
+set drop_share_pct 1.2
 foreach inst [get_cells -filter "ref_name == $partition_master"] {
   set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$partition_power_mw / 1000.0}]
 }

@@ -72,12 +72,7 @@ set trunk_pin_gap 0.2
 # Trunk pins of one net stay a cell of the global route (0.57 um) apart, or the router may join them below the trunks.
 set trunk_net_gap 0.6
 
-# Supply, for the flow's own drop analysis at SS_eol
-# Partitions draw the power of their own sign-off run, tables the planned figures of the specification.
-set partition_power_mw 57.1
-set drop_share_pct 1.2
-set table_power_mw 2.0
-set user_table_power_mw 1.0
+# Supply and bumps
 set supply_volts 0.63
 set bump_size 16.0
 set bump_row_pitch 21.6

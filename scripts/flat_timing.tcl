@@ -208,5 +208,11 @@ foreach name $partition_names {
 write_file [file join $out_dir arrivals.txt] [join $lines \n]\n
 puts "flat_timing: clock arrival at [llength $lines] pins"
 
+# Write the power at the timer's default activity, in the functional mode
+if {$mode eq "func"} {
+  report_power -digits 4 > [file join $out_dir power.rpt]
+  puts "flat_timing: power at the default activity written to power.rpt"
+}
+
 write_file [file join $out_dir done] "mode $mode corner $corner seconds [expr {[clock seconds] - $start}]\n"
 puts "flat_timing: finished in [expr {[clock seconds] - $start}] s"

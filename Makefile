@@ -629,7 +629,7 @@ $(TOP)/cts/design.odb: $(TOP)/cts/inputs.sha
 	$(call run_stage,tone_mapper,cts,flow/tone_mapper/clock.tcl,$(TOP_LAYOUT_ENV))
 
 $(TOP)/global_route/inputs.sha: $(TOP)/cts/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl \
-    tools/hooks/clock_trunks.tcl FORCE
+    tools/hooks/clock_trunks.tcl tools/hooks/setup_repair.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
 $(TOP)/global_route/design.odb: $(TOP)/global_route/inputs.sha
@@ -643,7 +643,7 @@ $(TOP)/route/design.odb: $(TOP)/route/inputs.sha
 	$(call run_stage,tone_mapper,route,flow/tone_mapper/route.tcl,$(TOP_LAYOUT_ENV) FLOW_STEP=route)
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/design.odb $(TOP_LAYOUT) flow/tone_mapper/eco.tcl \
-    tools/hooks/clock_trunks.tcl FORCE
+    tools/hooks/clock_trunks.tcl tools/hooks/setup_repair.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
 $(TOP)/eco/design.odb: $(TOP)/eco/inputs.sha

@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 flow::repair_limits $test_controls $test_level
-repair_timing -setup -setup_margin $eco_setup_margin
+set repair_margin $eco_setup_margin
+if {![flow::hook setup_repair]} {
+  repair_timing -setup -setup_margin $repair_margin
+}
 flow::repair_shift_setup [flow::setting FLOW_SDC] $mode $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 flow::repair_limits $test_controls $test_level

@@ -53,7 +53,10 @@ if {$step eq "global_route"} {
   flow::hold_clock_cells {clk hclk} LOCKED
   flow::repair_limits $test_controls $test_level
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin
+    set repair_margin $setup_margin
+    if {![flow::hook setup_repair]} {
+      repair_timing -setup -setup_margin $repair_margin
+    }
   }
   flow::repair_shift_setup [flow::setting FLOW_SDC] $mode $setup_margin
   repair_timing -hold -hold_margin $hold_margin

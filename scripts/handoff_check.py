@@ -16,7 +16,9 @@ CORNERS = ("SS_eol", "FF_eol")
 # Worst slack of a port through the views against the routed layout, in ps.
 # A view holds each arc as a table over input slew and output load, met here between its index points (the port
 # driver's slew, the 5 fF load), and keeps one arc for both edges where the layout times each. Both levels showed up to
-# 0.93 ps from that. A view of the wrong corner or mode, or a lost arc, moves a port by tens of ps or leaves it untimed.
+# 1.38 ps from that. An input whose first cell stands tens of um from its pin gives the view its whole wire as a lumped
+# pin load, which the port driver sees as slower than the layout's wire (2.54 ps at 10 fF). A view of the wrong corner
+# or mode, or a lost arc, moves a port by tens of ps or leaves it untimed.
 BOUNDARY_TOLERANCE = 2.0
 
 # Worst slack read back through the hand-off constraints, in ps: the constraints are written with three decimals.

@@ -597,8 +597,8 @@ pin rows, and only two M7 straps of each net cross its 14.6 um width, so it has
 a denser stack of its own. Its M5 straps stand at a 0.54 um pitch, which puts
 a via on each pin row every 0.54 um, its M6 straps at 1.35 um, and its own M7
 straps (0.544 um wide at a 1.8 um pitch) join the M8 straps over it. With each
-partition drawing 57.1 mW, the flow's analysis at the slow corner gives a worst
-drop of 4.90 mV (0.78%) on VDD and 4.73 mV (0.75%) on VSS against the top's
+partition drawing 57.4 mW, the flow's analysis at the slow corner gives a worst
+drop of 3.94 mV (0.63%) on VDD and 3.85 mV (0.61%) on VSS against the top's
 1.2%. Both lie among the spine's own cells just north of the pair channel,
 and no partition's pins see more than 3.3 mV.
 

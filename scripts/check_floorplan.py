@@ -329,9 +329,11 @@ def clock_root(design, flop):
 
 def source_of(design, net):
     """Port or instance that drives a net, looking back through buffers and inverters."""
-    for _ in range(16):
+    visited = set()
+    while net not in visited:
         if net is None:
             return (None, None)
+        visited.add(net)
         connections = design.nets.get(net, [])
         ports = [pin for inst, pin in connections if inst == "PIN"]
         if ports:

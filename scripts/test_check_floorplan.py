@@ -49,6 +49,18 @@ def ungate_scan_out(text):
     return text.replace("( scan_out_gate_5 B )", "", 1)
 
 
+def deepen_scan_enable(text, depth=24):
+    """Feed the gate of chain 5 its scan_en through a long string of buffers, as a capacitance repair may leave it."""
+    x, y = (int(value) for value in re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) (\d+) \)", text).groups())
+    text = text.replace("( scan_out_gate_5 B )", "( deep_0 A )", 1)
+    cells = "".join(f"    - deep_{index} {CROWD_MASTER} + PLACED ( {x // 2} {y // 2} ) N ;\n" for index in range(depth))
+    loads = [f"deep_{index} A" for index in range(1, depth)] + ["scan_out_gate_5 B"]
+    nets = "".join(f"    - deep_net_{index} ( deep_{index} Y ) ( {load} ) + USE SIGNAL ;\n"
+                   for index, load in enumerate(loads))
+    text = text.replace("END COMPONENTS", cells + "END COMPONENTS", 1)
+    return text.replace("END NETS", nets + "END NETS", 1)
+
+
 def swap_to_slvt(text):
     """Turn every regular-threshold cell into its SLVT twin."""
     return re.sub(r"(- \S+ \w+_ASAP7_75t_)R ", r"\1SL ", text)
@@ -76,6 +88,7 @@ CASES = [
     ("port on the east edge", move_port_east, ["pin side"]),
     ("chain without a head", cut_chain, ["scan chains"]),
     ("scan output without its gate", ungate_scan_out, ["scan chain ends"]),
+    ("scan_en through 24 buffers to a gate", deepen_scan_enable, []),
     ("every cell SLVT", swap_to_slvt, ["SLVT share"]),
 ]
 

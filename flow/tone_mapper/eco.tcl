@@ -6,6 +6,67 @@ source [file join $flow::root flow lib route.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin_stage eco
 
+# Trunks that stand nearer to another trunk than their rules' spacing on some layers
+# The router can land a trunk's via a track from another trunk, at the layer's own spacing, and counts no marker for
+# it. Shapes are compared within buckets of a few um, at their Euclidean distance where they only meet at a corner.
+# Returns each crowded pair once as {net other layer distance_um}.
+proc flow::crowded_trunks {nets layers} {
+  set tech [ord::get_db_tech]
+  set bucket [expr {2 * [flow::dbu]}]
+  set spacing {}
+  set buckets {}
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    foreach layer $layers {
+      set tech_layer [$tech findLayer $layer]
+      set value [$tech_layer getSpacing]
+      if {$rule ne "NULL" && [$rule getLayerRule $tech_layer] ne "NULL"} {
+        set value [expr {max($value, [[$rule getLayerRule $tech_layer] getSpacing])}]
+      }
+      dict set spacing [$net getName] $layer $value
+    }
+    foreach box [flow::net_layer_boxes $net $layers] {
+      lassign $box layer x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+          dict lappend buckets "$layer $bx $by" [list $net $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+  set pairs {}
+  dict for {key shapes} $buckets {
+    set layer [lindex $key 0]
+    set count [llength $shapes]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $shapes $i] net ax1 ay1 ax2 ay2
+      set need [dict get $spacing [$net getName] $layer]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $shapes $j] other bx1 by1 bx2 by2
+        if {$other eq $net} {
+          continue
+        }
+        set rule_spacing [expr {max($need, [dict get $spacing [$other getName] $layer])}]
+        set dx [expr {max(0, max($ax1, $bx1) - min($ax2, $bx2))}]
+        set dy [expr {max(0, max($ay1, $by1) - min($ay2, $by2))}]
+        set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+        if {$distance < $rule_spacing} {
+          set names [lsort [list [$net getName] [$other getName]]]
+          if {![dict exists $pairs "$names $layer"] || $distance < [lindex [dict get $pairs "$names $layer"] end]} {
+            dict set pairs "$names $layer" [list $net $other $layer $distance]
+          }
+        }
+      }
+    }
+  }
+  set crowded {}
+  foreach entry [dict values $pairs] {
+    lassign $entry net other layer distance
+    lappend crowded [list $net $other $layer [flow::um $distance]]
+  }
+  return $crowded
+}
+
 # Load the routed top with the setup and hold corners and the partition views
 set timing_corners {SS_eol FF_eol}
 define_corners {*}$timing_corners
@@ -77,6 +138,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cell(s) added or resized"
 flow::write_metric eco_cells $changed
+
+# Route afresh each trunk that stands nearer to another trunk than its rule's spacing
+# Of each such pair, the trunk with fewer shapes on the trunk layers loses its wires and is routed again beside the
+# other, which stays held and guarded.
+set trunk_layers [split $clock_trunk_layers -]
+set rerouted {}
+foreach entry [flow::crowded_trunks $trunk_nets $trunk_layers] {
+  lassign $entry net other layer distance
+  set pair "[$net getName] and [$other getName]"
+  if {[llength [flow::net_layer_boxes $net $trunk_layers]] > [llength [flow::net_layer_boxes $other $trunk_layers]]} {
+    set net $other
+  }
+  if {$net ni $rerouted && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+  }
+  puts "eco: trunks $pair [format %.3f $distance] um apart on $layer, [$net getName] routed again"
+}
 global_route -end_incremental
 
 # Route the changed nets, then fill the rows again
@@ -91,13 +170,13 @@ foreach net [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]] {
       set unchanged 0
     }
   }
-  if {$unchanged} {
+  if {$unchanged && $net ni $rerouted} {
     $net setSpecial
     lappend kept_trunks $net
   }
 }
 puts "eco: [llength $kept_trunks] clock trunk(s) kept as routed"
-set guards [flow::guard_trunks $kept_trunks [split $clock_trunk_layers -]]
+set guards [flow::guard_trunks $kept_trunks $trunk_layers]
 flow::detailed_route_markers [file join $flow::stage_dir guarded.rpt] M7
 foreach guard $guards {
   odb::dbObstruction_destroy $guard
@@ -113,6 +192,10 @@ if {$jogged ne "" || $joined ne ""} {
 }
 if {$markers > 0} {
   flow::fail "the router left $markers violation(s)"
+}
+foreach entry [flow::crowded_trunks $trunk_nets $trunk_layers] {
+  lassign $entry net other layer distance
+  flow::fail "trunks [$net getName] and [$other getName] stand [format %.3f $distance] um apart on $layer"
 }
 filler_placement [flow::filler_masters]
 global_connect

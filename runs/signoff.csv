@@ -5,14 +5,14 @@ tone_mapper,core_area_um2,9821.74
 tone_mapper,die_area_um2,65156.8
 tone_mapper,excepted_endpoints,7962
 tone_mapper,exceptions,11
-tone_mapper,hold_slack_ns,0.009178
+tone_mapper,hold_slack_ns,0.009181
 tone_mapper,max_delays_ns,1
 tone_mapper,period_ns,1
-tone_mapper,power_mw,255.444
-tone_mapper,setup_slack_ns,0.075428
+tone_mapper,power_mw,255.443
+tone_mapper,setup_slack_ns,0.075394
 tone_mapper,synth_cells,21550
 tone_mapper,timed_endpoints,16906
-tone_mapper,wire_length_um,249819
+tone_mapper,wire_length_um,249804
 tone_partition,bench_period_cycles,12160
 tone_partition,cell_area_um2,3012.14
 tone_partition,core_area_um2,11417

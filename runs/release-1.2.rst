@@ -1,16 +1,24 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 1f83b5f. A clean checkout of it was built and signed
+Release 1.2 is commit 9e29d56. A clean checkout of it was built and signed
 off with ``make release`` at four threads: both levels from synthesis to GDS,
 the sign-off command's whole run of each level under the release bars
 (``make signoff SIGNOFF_FLAGS=--release``), the own checks, both hand-off sets
-and their read-back checks. Both sign-off runs, every own check and every hand-off check but one passed; the top's hand-off boundary check failed, so ``make release`` exited 2. The sign-off record that the release
-compares with (``runs/signoff.csv``) was renewed beforehand with ``--record``
-runs on a build of commit 15f65ce, whose layout inputs are the release's.
-A second clean build of 15f65ce gave routed DEFs identical to the release
-build's at both levels and GDS that differ only in date stamps
-(``make compare-builds``).
+and their read-back checks. Every one of them passed, and ``make release``
+exited 0. The sign-off record that the release compares with
+(``runs/signoff.csv``) was renewed beforehand with ``--record`` runs on builds
+whose layout inputs are the release's (the partition's on commit 57ee9b1, the
+top's on commit 7ca9b0c). A second clean build of 7ca9b0c gave routed DEFs
+identical to the release build's at both levels and GDS that differ only in
+date stamps (``make compare-builds``).
+
+A first release run, of commit 1f83b5f, passed both sign-off runs and every
+own check but failed the top's hand-off boundary check (2.54 ps against its
+tolerance of 2.0 ps on 18 input-port arcs). Its cause, its fix and the three
+other changes to the top that followed are in the record of the top's ports,
+setup repair and trunk spacing (``runs/top-ports.rst``). The partition is the
+same in both runs.
 
 The function, the RTL, the ports, the clocks and the modes are those of
 release 1.1. What changed:
@@ -27,6 +35,10 @@ release 1.1. What changed:
 * The spine is 38 um (1.1: 44 um), and the top 236.4 x 275.7 um.
 * The top's M8 mesh runs at the M7 pitch and the user table has straps of
   its own (Static IR drop of the top).
+* The top buffers its ports before the slew repair, repairs setup at the
+  global route and in its ECO only on the failing paths, and its ECO routes
+  again any clock trunk that stands nearer to another than its rule's
+  spacing.
 
 Spine width
 -----------
@@ -60,15 +72,14 @@ Sign-off
 
 Both whole runs ended SIGNOFF PASS under the release bars, in both modes at
 SS_eol, TT and FF_eol, with ``signoff/pending`` empty and no extra bench. The
-lock check read N/A in this run, because the clean checkout stood in a folder
-with no locked limits beside it. Run again on commit 1f83b5f from a checkout
-beside them (``signoff run ... --only lock``), it passed at both levels, as it
-did in the record runs:
+checkout stood beside the locked limits, so the lock check ran and passed at
+both levels, and the record check found the run's figures within 2% of
+``runs/signoff.csv``:
 
 ::
 
-   SIGNOFF PASS tone_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS tone_mapper: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tone_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tone_mapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both ``report.json`` files read ``"verdict": "PASS"`` and ``"release": true``
 with no check left unrun.
@@ -79,11 +90,11 @@ Own checks
 ::
 
    floorplan_partition            PASS  check_floorplan: tone_partition from build/tone_partition/final/design.def; check_floorplan: PASS utilization: cells and taps 3064.3 um2, macros 5617.9 um2, core 1
-   floorplan_top                  PASS  check_floorplan: tone_mapper from build/tone_mapper/final/design.def; check_floorplan: PASS SLVT share: 6471 of 29002 cells SLVT (22.3%), at most 25%; check_floorp
+   floorplan_top                  PASS  check_floorplan: tone_mapper from build/tone_mapper/final/design.def; check_floorplan: PASS SLVT share: 1977 of 29016 cells SLVT (6.8%), at most 25%; check_floorpl
    scan_shift_partition           PASS  SCAN PASS: 8 chains of 371 to 378 flops (3017 in all), 764 shift and 64 function cycles, 6 s
-   scan_shift_top                 PASS  SCAN PASS: 36 chains of 102 to 1148 flops (15614 in all), 2304 shift and 64 function cycles, 16 s
-   flat_timing                    PASS  FLAT TIMING PASS (ps): func SS_eol setup 62.3 (clk) hold 27.5 (clk) boundary 78.7; func FF_eol setup 309.4 (clk) hold 11.7 (clk) boundary 26.6; shift SS_eol setup 
-   skew_insertion                 PASS  CLOCK TREE PASS (ps): func SS_eol clk insertion 380.0 global skew 29.5 partition pins 209.2; func SS_eol hclk insertion 168.7 global skew 4.9; func TT clk insertio
+   scan_shift_top                 PASS  SCAN PASS: 36 chains of 102 to 1148 flops (15614 in all), 2304 shift and 64 function cycles, 15 s
+   flat_timing                    PASS  FLAT TIMING PASS (ps): func SS_eol setup 62.3 (clk) hold 26.9 (clk) boundary 57.5; func FF_eol setup 275.9 (clk) hold 9.4 (clk) boundary 20.4; shift SS_eol setup 9
+   skew_insertion                 PASS  CLOCK TREE PASS (ps): func SS_eol clk insertion 384.0 global skew 33.6 partition pins 209.5; func SS_eol hclk insertion 174.7 global skew 7.5; func TT clk insertio
    clock_trunk_layers             PASS  trunk_layers: reading build/tone_partition/final/design.def; trunk_layers: PASS, 0.000 um of trunk wire outside M5-M6 other than pin vias; trunk_layers: reading bu
    clock_trunk_spacing            PASS  trunk_spacing: reading build/tone_partition/final/design.def; trunk_spacing: PASS, 0 place(s) below the rule on M5-M6, 0 trunk net(s) without it; trunk_spacing: re
    xcheck                         PASS  XCHECK PASS 222 samples of the control outputs
@@ -98,29 +109,15 @@ Hand-off
    HANDOFF CONTENTS PASS tone_partition: 12 files and their checksums, abstract and layout read back
    HANDOFF CONTENTS PASS tone_mapper: 16 files and their checksums, abstract and layout read back
    HANDOFF BOUNDARY PASS tone_partition: worst difference -1.028 ps (tone_partition shift SS_eol scan_out[7] setup), tolerance 2.0 ps
-   HANDOFF BOUNDARY FAIL tone_mapper: worst difference -2.537 ps (tone_mapper func SS_eol coded_last setup), tolerance 2.0 ps, 18 fault(s)
+   HANDOFF BOUNDARY PASS tone_mapper: worst difference -1.384 ps (tone_mapper func SS_eol ahb_hrdata[25] setup), tolerance 2.0 ps
    HANDOFF SDC PASS tone_partition: worst difference 0.000 ps, tolerance 0.01 ps
    HANDOFF SDC PASS tone_mapper: worst difference 0.000 ps, tolerance 0.01 ps
-
-The top's boundary check failed. Its views read the input ports
-``coded_last``, ``ahb_hwdata[6]`` and ``ahb_hwdata[13]`` up to 2.54 ps away
-from the layout's own timing, against the check's tolerance of 2.0 ps, on 18
-arcs in both modes (1.1: worst 1.56 ps). Two of the lines:
-
-::
-
-   handoff_check: FAIL tone_mapper func SS_eol: ahb_hwdata[13] setup: 1042.446 ps in the layout, 1040.158 ps through the view
-   handoff_check: FAIL tone_mapper func SS_eol: ahb_hwdata[6] setup: 1060.276 ps in the layout, 1058.228 ps through the view
-
-The release run is the first to show it, since the record runs do not run the
-hand-off checks. Its cause was not analysed, and it stands in
-``signoff/pending`` as a miss of the own check.
 
 The checksums, first 16 hex digits of each SHA-256 from ``contents.sha256``:
 
 ::
 
-   18afddf65ccdd2fa  tone_partition.gds
+   50575fbda56b27a6  tone_partition.gds
    7c25a71dab6457c6  tone_partition.lef
    19f41564680e93c1  tone_partition.v
    e2ef39ee6c57cf18  tone_partition_FF_eol.lib
@@ -132,30 +129,33 @@ The checksums, first 16 hex digits of each SHA-256 from ``contents.sha256``:
    932cfd2495e28135  tone_partition_func.sdc
    5e5bb0ce2046a343  tone_partition_physical.v
    e2bdc7c9c3e79a28  tone_partition_shift.sdc
-   07e4a245dffa1b9d  tone_mapper.gds
+   0c5f2e7e3cfa6b5c  tone_mapper.gds
    2026467f378ce46b  tone_mapper.lef
-   a01a513e3ae7cc5c  tone_mapper.v
-   3447bdb21d27eced  tone_mapper_FF_eol.lib
-   15fd080fb69bec0a  tone_mapper_FF_eol.spef
-   0b1c2858a177f341  tone_mapper_SS_eol.lib
-   15fd080fb69bec0a  tone_mapper_SS_eol.spef
-   abd84aa7ebcc93d0  tone_mapper_TT.lib
-   15fd080fb69bec0a  tone_mapper_TT.spef
-   bbb0bd1f4350a3bd  tone_mapper_func.sdc
-   bb79c318d8afb0cf  tone_mapper_physical.v
-   115fbc9e0e3cd997  tone_mapper_shift.sdc
-   d808531c30744b5f  tone_mapper_shift_FF_eol.lib
-   3b6e3d336bca25cd  tone_mapper_shift_SS_eol.lib
-   0f61e689546c5194  tone_mapper_shift_TT.lib
+   ce4e2d031f0e3d7c  tone_mapper.v
+   6422e7d89937e464  tone_mapper_FF_eol.lib
+   68a8fbdb1022a97b  tone_mapper_FF_eol.spef
+   6de5afa0d23de407  tone_mapper_SS_eol.lib
+   68a8fbdb1022a97b  tone_mapper_SS_eol.spef
+   b990fa06901a8ebb  tone_mapper_TT.lib
+   68a8fbdb1022a97b  tone_mapper_TT.spef
+   db9af1edc0220a33  tone_mapper_func.sdc
+   d57c3099c3b7801d  tone_mapper_physical.v
+   de22d5e2064256c0  tone_mapper_shift.sdc
+   34440fb0fc9972df  tone_mapper_shift_FF_eol.lib
+   f5181f9081af622c  tone_mapper_shift_SS_eol.lib
+   be9f23fb4f6089ed  tone_mapper_shift_TT.lib
    fbbe97eda431c9de  tone_mapper_spef_paths.txt
+
+The partition's files equal those of the first run (1f83b5f) but for the
+GDS, whose date stamps differ.
 
 Release 1.1 and 1.2
 -------------------
 
-The 1.1 column is the table of the Release 1.1 record, whose build this
-session rebuilt at the partition with the same verdict and figures (setup
-+85.2 ps, hold +7.7 ps, 57.025 mW, commit f9bd72a). The 1.2 column comes from
-this release run's ``report.json`` files and own checks. The cells by kind come
+The 1.1 column is the table of the Release 1.1 record, whose partition was
+rebuilt from commit f9bd72a with the same verdict and figures (setup +85.2 ps,
+hold +7.7 ps, 57.025 mW). The 1.2 column comes from the release run's
+``report.json`` files and own checks. The cells by kind come
 from ``scripts/cell_inventory.py`` on both routed layouts.
 
    ==================  =================================================  =============  =============
@@ -182,28 +182,28 @@ from ``scripts/cell_inventory.py`` on both routed layouts.
    ``tone_partition``  routed wire length (um)                            141,406        145,770
    ``tone_partition``  IR drop, worst rail                                0.29%          0.27%
    ``tone_mapper``     synthesized cells                                  21,550         21,550
-   ``tone_mapper``     placed cells (no taps, fill or macros)             29,285         29,002
-   ``tone_mapper``     of which repair buffers (rebuffer, load_slew)      6,702          6,366
-   ``tone_mapper``     of which hold buffers                              480            496
-   ``tone_mapper``     of which port buffers                              483            488
-   ``tone_mapper``     of which clock tree                                244            275
-   ``tone_mapper``     standard-cell area (um2)                           4,086.4        4,128.4
+   ``tone_mapper``     placed cells (no taps, fill or macros)             29,285         29,016
+   ``tone_mapper``     of which repair buffers (rebuffer, load_slew)      6,702          5,923
+   ``tone_mapper``     of which hold buffers                              480            487
+   ``tone_mapper``     of which port buffers                              483            549
+   ``tone_mapper``     of which clock tree                                244            278
+   ``tone_mapper``     standard-cell area (um2)                           4,086.4        4,114.0
    ``tone_mapper``     die area (um2)                                     68,772         65,157
    ``tone_mapper``     die (um)                                           242.4 x 283.8  236.4 x 275.7
-   ``tone_mapper``     power at TT, workload, partitions included (mW)    254.0          255.7
-   ``tone_mapper``     of which repair buffers (mW)                       1.585          1.563
-   ``tone_mapper``     of which clock tree (mW)                           1.770          1.839
-   ``tone_mapper``     setup slack, func at SS_eol (ps)                   +79.8          +124.7
-   ``tone_mapper``     setup slack, shift at SS_eol (ps)                  +160.1         +160.7
-   ``tone_mapper``     hold slack, worst corner (ps)                      +10.0          +11.3
-   ``tone_mapper``     clock insertion, sign-off check of the level (ps)  337.1          341.7
-   ``tone_mapper``     clock skew, sign-off check of the level (ps)       26.0           26.9
-   ``tone_mapper``     routed wire length (um)                            247,264        249,619
+   ``tone_mapper``     power at TT, workload, partitions included (mW)    254.0          255.4
+   ``tone_mapper``     of which repair buffers (mW)                       1.585          1.506
+   ``tone_mapper``     of which clock tree (mW)                           1.770          1.826
+   ``tone_mapper``     setup slack, func at SS_eol (ps)                   +79.8          +75.4
+   ``tone_mapper``     setup slack, shift at SS_eol (ps)                  +160.1         +101.5
+   ``tone_mapper``     hold slack, worst corner (ps)                      +10.0          +9.2
+   ``tone_mapper``     clock insertion, sign-off check of the level (ps)  337.1          339.0
+   ``tone_mapper``     clock skew, sign-off check of the level (ps)       26.0           30.9
+   ``tone_mapper``     routed wire length (um)                            247,264        249,804
    ``tone_mapper``     IR drop, worst rail                                1.18%          0.78%
-   ``tone_mapper``     SLVT share of cells                                8.1%           22.3%
+   ``tone_mapper``     SLVT share of cells                                8.1%           6.8%
    flat                setup, func at SS_eol (ps)                         +70.4          +62.3
-   flat                hold, func at FF_eol (ps)                          +9.7           +11.7
-   flat                clk insertion and global skew at SS_eol (ps)       374.9, 23.9    380.0, 29.5
+   flat                hold, func at FF_eol (ps)                          +9.7           +9.4
+   flat                clk insertion and global skew at SS_eol (ps)       374.9, 23.9    384.0, 33.6
    ==================  =================================================  =============  =============
 
 The power rows by kind come from ``make power-share`` on each build's sign-off
@@ -212,13 +212,16 @@ partitions at their own whole run's 57.025 mW. The macros take 88% of the
 partition's power and 97% of the top's in both releases. The partition's
 repair buffers now draw 0.54 mW less, and its registers 0.54 mW more, since
 the sizing made flip-flops larger (Repair buffers and outline of the
-partition), so its power rose by 0.34 mW and the top's by 1.7 mW.
+partition), so its power rose by 0.34 mW and the top's by 1.4 mW.
 
 The partition's setup margin fell by 11.6 ps and its worst path is named in
 the partition's record. The flat setup over the hierarchy fell by 8.1 ps, on
-the same partition path. The top's SLVT share rose from 8.1% to 22.3%, under
-its limit of 25%, because its repairs on the new grid swapped more cells to
-SLVT; that was not analysed further.
+the same partition path. The top's setup margin is 4.4 ps below 1.1's, since
+its repair now changes only the cells of failing paths and its ECO aims at
+70 ps. Its shift margin on the 1 ns reset bound fell by 58.6 ps from 1.1 and
+its hold margin by 0.8 ps; the paths and causes are in the record of the
+top's ports, setup repair and trunk spacing. The top's SLVT share is 6.8%
+(1.1: 8.1%).
 
 Worst paths at sign-off
 -----------------------
@@ -250,28 +253,31 @@ clock branches, limited by the skew between the two slot gates.
         2    1.2183    0.0170    0.0395    0.1193 v u_output_queue.g_slot[5].data[18]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
                                            0.0113   slack (MET)
 
-``tone_mapper``, setup at SS_eol: a packer of the stream parser, from its
-beat lead through the rotate select, whose fan-out the slew buffers split,
-into the carry register.
+``tone_mapper``, setup at SS_eol: the stream parser's phase into a packer's
+take register, through the select that the slew and setup buffers split and
+the packer's count adder (a ripple of ``FAx1`` and majority cells), which
+limits it.
 
 ::
 
-   Startpoint: u_stream_parser.g_packer[2].u_packer.beat_lead[1]$_SDFF_PN0_
-   Endpoint: u_stream_parser.g_packer[2].u_packer.carry[31]$_SDFF_PN0_
-       10    6.8020    0.0330    0.0440    0.7338 ^ load_slew42054/Y (BUFx4f_ASAP7_75t_R)
-       12    9.2246    0.0381    0.0548    0.7886 ^ load_slew42053/Y (BUFx5_ASAP7_75t_R)
-                                           0.1247   slack (MET)
+   Startpoint: u_stream_parser.phase[2]$_SDFF_PN0_
+   Endpoint: u_stream_parser.g_packer[0].u_packer.take[5]$_SDFF_PN0_
+        4    8.4816    0.0420    0.0433    0.7756 ^ rebuffer43405/Y (BUFx3_ASAP7_75t_L)
+        1    0.5576    0.0480    0.0478    0.8234 ^ u_stream_parser.g_packer[0].u_packer._1675_/SN (FAx1_ASAP7_75t_L)
+        2    2.2605    0.0231    0.0344    0.9849 ^ remap44182/Y (MAJx2_ASAP7_75t_L)
+                                        0.0754   slack (MET)
 
-``tone_mapper``, hold at FF_eol: the scheduler's word pointer, one flop's QN
-straight into the next chain flop's scan input, limited by the 32 ps between
-the two leaves of the tree.
+``tone_mapper``, hold at FF_eol: the parser's frame register, one flop's QN
+straight into the next chain flop's scan input, limited by the skew between
+two leaves of the frame gate's branch.
 
 ::
 
-   Startpoint: u_pass_scheduler.word_pointer[33]$_SDFFE_PN0P_
-   Endpoint: u_pass_scheduler.word_pointer[31]$_SDFFE_PN0P_
-                       0.0144    0.0003    0.2250 v u_pass_scheduler.word_pointer[31]$_SDFFE_PN0P_/SI (SDFHx1_ASAP7_75t_R)
-                                           0.0113   slack (MET)
+   Startpoint: u_stream_parser.frame[50]$_SDFF_PN0_
+   Endpoint: u_stream_parser.frame[55]$_SDFF_PN0_
+        2    1.9579    0.0173    0.0286    0.2190 v u_stream_parser.frame[50]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_SL)
+                    0.0173    0.0001    0.2191 v u_stream_parser.frame[55]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_SL)
+                                        0.0092   slack (MET)
 
 Not run or not checked
 ----------------------
@@ -280,4 +286,4 @@ Not run or not checked
 * The partition's views carry its new clock insertion, 120.4 to 152.4 ps at
   SS_eol from its clock pin.
 * No placement of the gather and select logic by region was tried.
-* The 1.1 top was not rebuilt in this session; its column is the 1.1 record's.
+* The 1.1 top was not rebuilt for this record; its column is the 1.1 record's.

@@ -43,7 +43,7 @@ top-first-route,tone_mapper,cts,0.000,0.000,0.010,,,5594,uncommitted,partition v
 top-first-route,tone_mapper,route,-0.033,-0.540,0.010,54,,5645,uncommitted,global route only; 54 gcells over in the spine beside the tables; south strips clear; stream parser paths fail; no detailed route
 top-route,tone_mapper,global_route,0.000,0.000,0.010,0,,5630,uncommitted,spine 52 um; user table in an 8 um pair channel; routed partition views; shift-mode setup repaired too; worst setup slack +0.010
 top-route,tone_mapper,route,0.000,0.000,0.010,0,0,5630,uncommitted,detailed route in 3 s with no violation after fill and decap; extracted setup +0.043 at SS_eol
-top-route,tone_mapper,final,0.000,0.000,0.010,0,0,5630,uncommitted,after the ECO on extracted wires; setup +0.043 at SS_eol; 324245 um of wire; sign-off setup +0.044 and hold +0.010; whole sign-off run FAIL on stale pending rows, gate simulation of the older netlist and 4 M4.S.2 markers inside partition 3
+top-route,tone_mapper,final,0.000,0.000,0.010,0,0,5630,uncommitted,"after the ECO on extracted wires; setup +0.043 at SS_eol; 324245 um of wire; sign-off setup +0.044 and hold +0.010; whole sign-off run FAIL on stale pending rows, gate simulation of the older netlist and 4 M4.S.2 markers inside partition 3"
 top-route-pipelined,tone_mapper,global_route,0.000,0.000,0.012,0,,7014,uncommitted,netlist with the parser's pipeline cut (36130 cells); rebuilt by make from synthesis; shift repair without sizing down; worst setup slack +0.046
 top-route-pipelined,tone_mapper,route,0.000,0.000,0.011,0,0,7014,uncommitted,no router violation; extracted setup +0.053 at SS_eol
 top-route-pipelined,tone_mapper,final,0.000,0.000,0.011,0,0,7014,uncommitted,after the ECO (24 cells); 337172 um of wire; sign-off setup +0.047 func and +0.152 shift at SS_eol; hold +0.011; drop 0.87% with the partitions at 0 W; whole run on the GDS before the last repair change ended SIGNOFF FAIL on stale pending rows and the rtl check's reader
@@ -62,4 +62,8 @@ partition-trial-B,tone_partition,route,0.062,0.000,0.011,n/a,0,n/a,f9bd72a,trial
 partition-trial-C,tone_partition,route,0.026,0.000,0.011,6,0,3117,f9bd72a,trial B with driver sizing before the slew repair; 19805 routed cells; 50.5% on the 1.1 outline
 partition-trial-D80,tone_partition,route,0.078,0.000,0.010,2,0,3039,f9bd72a,trial C with a 40 ps setup aim and a 1.26 allowance; density 0.80; 19495 routed cells
 partition-trial-D90,tone_partition,route,0.090,0.000,0.012,5,0,3067,f9bd72a,as D80 at density 0.90; 19258 routed cells; kept
-release-1.2-1f83b5f,tone_mapper,final,0.125,0.000,0.011,0,0,4128,1f83b5f,clean checkout through make release: both levels SIGNOFF PASS under the release bars (28 and 29 checks; lock N/A outside the lock's folder, passes beside it); own checks pass; top hand-off boundary check fails at 2.54 ps against 2.0 ps; a second clean build gave the same layout
+release-1.2-1f83b5f,tone_mapper,final,0.125,0.000,0.011,0,0,4128,1f83b5f,"clean checkout through make release: both levels SIGNOFF PASS under the release bars (28 and 29 checks; lock N/A outside the lock's folder, passes beside it); own checks pass; top hand-off boundary check fails at 2.54 ps against 2.0 ps; a second clean build gave the same layout"
+top-ports-57ee9b1,tone_mapper,final,0.109,0.000,0.010,0,0,n/a,57ee9b1,ports buffered at detailed placement; flow's final stage; hand-off boundary check passes at 1.41 ps; global route's repair resized 5465 cells; not signed off
+top-setup-hook-e12ad4f,tone_mapper,final,0.075,0.000,0.009,0,0,4114,e12ad4f,setup repair on failing paths at the global route and in the ECO; sign-off slack and electrical groups; SLVT 6.8%; own trunk spacing check fails on one trunk pair
+top-trunk-eco-7ca9b0c,tone_mapper,final,0.075,0.000,0.009,0,0,4114,7ca9b0c,ECO routes the crowded trunk again; whole sign-off run with --record passes; every own check and hand-off check passes
+release-1.2-9e29d56,tone_mapper,final,0.075,0.000,0.009,0,0,4114,9e29d56,clean checkout through make release exits 0: both levels SIGNOFF PASS under the release bars (29 and 30 checks with lock and record); own and hand-off checks pass; a second clean build of 7ca9b0c gave the same layout

@@ -680,3 +680,5 @@ global-route-top: $(TOP)/global_route/design.odb
 route-top: $(TOP)/route/design.odb
 eco-top: $(TOP)/eco/design.odb
 final-top: $(TOP)/final/tone_mapper.gds $(TOP)/final/layout.png
+
+include eco/overrun/overrun.mk

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import re
 import subprocess
 import sys
@@ -17,6 +18,7 @@ from scan_shift import CheckError, Netlist, read_liberty  # noqa: E402
 PREFIX = "overrun_"
 CLOCK_PORTS = ("clk", "hclk")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
+INVERTER = "INVx1_ASAP7_75t_R"
 SCAN_FLOP = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$")
 SCAN_OUTPUT = re.compile(r"^scan_out(\[|$)")
 LEF_PIN = re.compile(r"^\s*MACRO\s+(\S+)|^\s*PIN\s+(\S+)|^\s*DIRECTION\s+(\w+)", re.M)
@@ -397,6 +399,39 @@ class Comparison:
         return None
 
 
+# Random simulation of both netlists from the same source values
+
+class Simulation:
+    def __init__(self, comparison, width=256, seed=1):
+        self.comparison = comparison
+        self.random = random.Random(seed)
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.sources = {}
+        self.values = {"base": {}, "new": {}}
+
+    def value(self, side, net):
+        memo = self.values[side.label]
+        if net in memo:
+            return memo[net]
+        key = self.comparison.source_key(side, net)
+        if key is not None:
+            # Give half the patterns sparse ones, which reach the terms of wide ORs and decoders
+            if key not in self.sources:
+                half = self.width // 2
+                dense = self.random.getrandbits(half)
+                sparse = self.random.getrandbits(half) & self.random.getrandbits(half) & self.random.getrandbits(half)
+                self.sources[key] = dense | sparse << half
+            result = self.sources[key]
+        else:
+            name, pin = side.driver[net]
+            cell = side.cells[side.masters[name]]
+            inputs = {input_pin: self.value(side, side.pins[name][input_pin]) for input_pin in side.inputs(name)}
+            result = vector(cell.functions[pin], inputs, self.mask)
+        memo[net] = result
+        return result
+
+
 # Combinational logic of both netlists for the equivalence checker
 
 class LogicWriter:
@@ -438,8 +473,9 @@ class LogicWriter:
             return net_names[net]
 
         # Collect the logic behind the sinks
+        sink_nets = {output: net if isinstance(net, tuple) else (net, 0) for output, net in sink_nets.items()}
         wanted = set()
-        pending = list(sink_nets.values())
+        pending = [net for net, _ in sink_nets.values()]
         while pending:
             net = pending.pop()
             if net in wanted:
@@ -461,14 +497,15 @@ class LogicWriter:
             handle.write(f".model {side.label}\n")
             handle.write(".inputs " + " ".join(sorted(set(source_names.values()))) + "\n")
             handle.write(".outputs " + " ".join(sorted(sink_nets)) + "\n")
-            for output, net in sorted(sink_nets.items()):
-                handle.write(f".names {name_of(net)} {output}\n1 1\n")
+            for output, (net, invert) in sorted(sink_nets.items()):
+                handle.write(f".names {name_of(net)} {output}\n{1 - invert} 1\n")
             handle.write("\n".join(lines) + "\n.end\n")
 
 
-# Prove each sink pair equal, and return the sinks that are not
+# Prove each pair of nets equal, and return the pairs that are not
 def prove(comparison, pairs, work):
     base, new = comparison.base, comparison.new
+    os.makedirs(work, exist_ok=True)
     source_names = {}
     for side in (base, new):
         for net in list(side.driver):
@@ -489,7 +526,7 @@ def prove(comparison, pairs, work):
         handle.write(run.stdout + run.stderr)
     if run.returncode != 0 or not os.path.exists(result_path):
         raise CheckError(f"the equivalence run failed, see {work}/abc.log")
-    say(f"proved {len(pairs)} sink pair(s) in {time.time() - started:.1f} s")
+    say(f"compared {len(pairs)} pair(s) of nets in {time.time() - started:.1f} s")
 
     # Read the miter: an output that is still logic is not proved equal
     with open(result_path) as handle:
@@ -504,8 +541,67 @@ def prove(comparison, pairs, work):
         raise CheckError(f"the miter has {len(names)} outputs for {len(outputs)} sinks")
     # The miter keeps the order of the outputs, which sort as their names do
     order = sorted(outputs)
-    changed = [outputs[order[index]] for index, name in enumerate(names) if name not in constant]
-    return sorted(changed)
+    open_outputs = [index for index, name in enumerate(names) if name not in constant]
+
+    # Settle each output that fraiging left, alone
+    results = []
+    if open_outputs:
+        script = "".join(f"read_blif miter.blif; strash; cone -O {index}; sat -C 1000000; " for index in open_outputs)
+        run = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True, cwd=work)
+        with open(os.path.join(work, "sat.log"), "w") as handle:
+            handle.write(run.stdout + run.stderr)
+        results = re.findall(r"^(SATISFIABLE|UNSATISFIABLE|UNDECIDED)", run.stdout, re.M)
+        if run.returncode != 0 or len(results) != len(open_outputs):
+            raise CheckError(f"the output checks failed, see {work}/sat.log")
+    changed = []
+    for index, result in zip(open_outputs, results):
+        if result != "UNSATISFIABLE":
+            changed.append((outputs[order[index]], "differs" if result == "SATISFIABLE" else "undecided"))
+    return dict(changed)
+
+
+# Base nets that carry the function of new logic, found by simulation and then proved
+def equal_nets(comparison, simulation, wanted, work):
+    base, new = comparison.base, comparison.new
+    by_value = defaultdict(list)
+    for net, source in base.driver.items():
+        if net in comparison.base_clock_nets or net != comparison.base_root(net)[0]:
+            continue
+        if source[0] != "port" and source[0] in comparison.removed:
+            continue
+        by_value[simulation.value(base, net)].append(net)
+    candidates = {}
+    for net in sorted(wanted):
+        value = simulation.value(new, net)
+        for other, invert in ((value, 0), (simulation.mask ^ value, 1)):
+            for base_net in by_value.get(other, [])[:2]:
+                candidates[(net, base_net, invert)] = (base_net, (net, invert))
+    if not candidates:
+        return {}
+    differ = prove(comparison, candidates, work)
+    equal = {}
+    for key in sorted(candidates):
+        net, base_net, invert = key
+        if key not in differ and (net not in equal or equal[net][1] > invert):
+            equal[net] = (base_net, invert)
+    say(f"{len(equal)} of {len(wanted)} new nets have a proved equal in the base, "
+        f"{len(candidates)} candidate pair(s)")
+    return equal
+
+
+# New logic behind some nets, up to the sources
+def cone(comparison, nets):
+    side = comparison.new
+    found = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in found or comparison.source_key(side, net) is not None:
+            continue
+        found.add(net)
+        name, _ = side.driver[net]
+        pending += [side.pins[name][pin] for pin in side.inputs(name)]
+    return found
 
 
 # Registers that the patch may add or drop: those of modules that the RTL patch changes
@@ -561,6 +657,7 @@ class Edits:
         self.lines = []
         self.added_cells = []
         self.reused = defaultdict(int)
+        self.equal = {}
         self.taken = set(self.base.masters) | set(self.base.driver) | set(self.base.loads)
 
     def unique(self, name):
@@ -600,8 +697,19 @@ class Edits:
             return self.made[net]
         new = self.new
         found = self.comparison.mapped(net)
-        if found is not None and found[1] == 0 and not found[0].startswith("'"):
+        if found is None or found[0].startswith("'"):
+            found = self.equal.get(net)
+        if found is not None and found[1] == 0:
             reference = self.reference(found[0])
+        elif found is not None:
+            name = self.unique(f"{PREFIX}inverter_{len(self.added_cells)}")
+            net_name = database_name(self.unique(f"{PREFIX}inverted_{len(self.added_cells)}"))
+            self.lines.append(f"patch::add_cell {{{database_name(name)}}} {INVERTER}")
+            self.added_cells.append((name, INVERTER))
+            self.lines.append(f"patch::connect {{{database_name(name)}}} A {{{self.reference(found[0])}}}")
+            self.lines.append(f"patch::add_net {{{net_name}}}")
+            self.lines.append(f"patch::connect {{{database_name(name)}}} Y {{new {{{net_name}}}}}")
+            reference = f"new {{{net_name}}}"
         else:
             source = new.driver.get(net)
             if source is None or source[0] == "port":
@@ -695,10 +803,13 @@ def main():
         if unpaired:
             raise CheckError(f"{len(unpaired)} sink(s) of the new netlist are not in the base, such as {unpaired[:3]}")
         os.makedirs(args.work, exist_ok=True)
-        changed = prove(comparison, pairs, args.work)
-        say(f"{len(pairs)} sinks compared, {len(changed)} changed")
+        verdicts = prove(comparison, pairs, os.path.join(args.work, "sinks"))
+        changed = sorted(verdicts)
+        undecided = [key for key in changed if verdicts[key] != "differs"]
+        say(f"{len(pairs)} sinks compared, {len(changed)} changed, {len(undecided)} of them undecided "
+            f"and taken from the new netlist")
         for key in changed:
-            say(f"changed {' '.join(key[1:])}")
+            say(f"changed {' '.join(key[1:])} ({verdicts[key]})")
         if args.check:
             if changed:
                 raise CheckError(f"{len(changed)} sink(s) differ from the new netlist")
@@ -707,7 +818,11 @@ def main():
 
         # Copy the new cones of the changed sinks and of the new registers
         comparison.build_index()
+        simulation = Simulation(comparison)
         edits = Edits(comparison)
+        wanted = cone(comparison, [pairs[key][1] for key in changed] +
+                      [new.pins[new_registers[key]]["D"] for key in added])
+        edits.equal = equal_nets(comparison, simulation, wanted, os.path.join(args.work, "nets"))
         for key in added:
             edits.add_flop(new_registers[key])
         for key in added:

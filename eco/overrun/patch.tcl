@@ -266,30 +266,55 @@ if {[llength $pending] > 0} {
 }
 
 # Clock each new flop from the nearest leaf driver of the ungated clk tree
+# A leaf takes new flops only up to the largest fanout of the ungated leaves of the built tree, so that its slew and
+# delay stay within what the tree builder balanced there. Leaves that also clock a macro are left alone.
 set leaves {}
+set room {}
+set widest 0
 dict for {net found} [flow::clock_tree clk] {
   lassign $found kind gated
-  if {$kind eq "leaf" && !$gated} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set leaves $net [patch::centre [$iterm getInst]]
+  if {$kind ne "leaf"} {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set flops_only 0
       }
     }
   }
+  if {!$gated && $flops_only && $driver ne ""} {
+    set widest [expr {max($widest, $sinks)}]
+    dict set leaves $net [patch::centre $driver]
+    dict set room $net $sinks
+  }
 }
-puts "patch: [dict size $leaves] leaf nets of the ungated clk tree"
+dict for {net sinks} $room {
+  dict set room $net [expr {$widest - $sinks}]
+}
+puts "patch: [dict size $leaves] leaf nets of the ungated clk tree clock flops alone, the widest has $widest sinks"
 foreach name $patch::flops {
   set inst [patch::inst $name]
   set here [patch::centre $inst]
   set best ""
   dict for {net point} $leaves {
     set distance [patch::distance $here $point]
-    if {$best eq "" || $distance < $nearest} {
+    if {[dict get $room $net] > 0 && ($best eq "" || $distance < $nearest)} {
       set best $net
       set nearest $distance
     }
   }
+  if {$best eq ""} {
+    error "patch: no leaf of the clk tree has room for $name"
+  }
   [$inst findITerm CLK] connect $best
+  dict incr room $best -1
   patch::touch $best
   puts "patch: $name clocked from [$best getName], [format %.1f [flow::um $nearest]] um from its driver"
 }

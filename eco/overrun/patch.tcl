@@ -7,6 +7,7 @@ source [file join $flow::root flow tone_mapper setup.tcl]
 source [file join $flow::root flow scan swap.tcl]
 source [file join $flow::root flow scan stitch.tcl]
 flow::begin_stage patch
+file delete [file join $flow::stage_dir metrics.txt]
 
 namespace eval patch {
   variable added {}

@@ -696,9 +696,14 @@ class Edits:
         if net in self.made:
             return self.made[net]
         new = self.new
-        found = self.comparison.mapped(net)
-        if found is None or found[0].startswith("'"):
-            found = self.equal.get(net)
+        # Copy the new netlist's buffers and inverters rather than load the base net behind them, so that the
+        # fanout stays as synthesis buffered it
+        source = new.driver.get(net)
+        found = None
+        if source is None or source[0] == "port" or new.kind(source[0]) != "logic" or not new.transparent(source[0]):
+            found = self.comparison.mapped(net)
+            if found is None or found[0].startswith("'"):
+                found = self.equal.get(net)
         if found is not None and found[1] == 0:
             reference = self.reference(found[0])
         elif found is not None:

@@ -10,6 +10,7 @@ flow::begin_stage patch
 file delete [file join $flow::stage_dir metrics.txt]
 
 namespace eval patch {
+  variable deferred {}
   variable added {}
   variable flops {}
   variable removed {}
@@ -82,10 +83,32 @@ proc patch::add_flop {name master_name} {
 }
 
 proc patch::connect {name pin reference} {
+  variable deferred
   set iterm [[patch::inst $name] findITerm $pin]
   set net [patch::net $reference]
   $iterm connect $net
   patch::touch $net
+  if {[lindex $reference 0] ne "new" && [llength [patch::branches $net]] > 1} {
+    lappend deferred [list $iterm $net]
+  }
+}
+
+# Nets that carry a net's signal through plain buffers, the net itself first
+proc patch::branches {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
+        lappend found $output
+      }
+    }
+  }
+  return $found
 }
 
 proc patch::rewire {name pin reference} {
@@ -265,6 +288,50 @@ for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
 if {[llength $pending] > 0} {
   error "patch: [llength $pending] new cell(s) connect to no placed cell, such as [[lindex $pending 0] getName]"
 }
+
+# Move each new load of a buffered base net to the nearest branch of its buffer tree
+# A few loads a branch keep the tree's slew. A port net has no driving cell, so its loads go to the buffer behind
+# its pin, which stays the port's only load.
+set branch_loads {}
+set moved_loads 0
+foreach entry $patch::deferred {
+  lassign $entry iterm root
+  set here [patch::centre [$iterm getInst]]
+  set best ""
+  foreach limit {6 -1} {
+    foreach net [patch::branches $root] {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      set taken [expr {[dict exists $branch_loads [$net getName]] ? [dict get $branch_loads [$net getName]] : 0}]
+      if {$driver eq "" || ($limit >= 0 && $taken >= $limit)} {
+        continue
+      }
+      set distance [patch::distance $here [patch::centre $driver]]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+  }
+  dict incr branch_loads [$best getName]
+  if {$best ne $root} {
+    $iterm disconnect
+    $iterm connect $best
+    patch::touch $best
+    incr moved_loads
+  }
+}
+puts "patch: [llength $patch::deferred] new load(s) of buffered nets, $moved_loads moved to a branch nearer to them"
 
 # Clock each new flop from the nearest leaf driver of the ungated clk tree
 # A leaf takes new flops only up to the largest fanout of the ungated leaves of the built tree, so that its slew and

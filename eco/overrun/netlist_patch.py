@@ -122,6 +122,8 @@ class Side:
             name = plain(instance.name)
             master = instance.cell
             if master not in cells and master not in macros:
+                if instance.pins:
+                    raise CheckError(f"{label}: {name} is a {master}, which no Liberty or LEF given describes")
                 continue
             self.masters[name] = master
             connections = {}
@@ -240,13 +242,12 @@ class Side:
 # Comparison of the two netlists, cut at registers, ports, macros and clock gates
 
 class Comparison:
-    def __init__(self, base, new, removed, added):
+    def __init__(self, base, new, removed):
         self.base = base
         self.new = new
         self.base_registers = base.registers()
         self.new_registers = new.registers()
         self.removed = removed
-        self.added = added
         self.base_clock_nets, self.base_clock_cells = base.clock_network()
         self.new_clock_nets, _ = new.clock_network()
         self.root_memo = {}
@@ -784,7 +785,7 @@ def main():
             if strangers:
                 raise CheckError(f"{len(strangers)} register(s) without a match")
             say(f"the patch changes the modules {', '.join(sorted(touched))}")
-        comparison = Comparison(base, new, {base_registers[key] for key in removed}, added)
+        comparison = Comparison(base, new, {base_registers[key] for key in removed})
 
         # Keep every clock as it is, and clock new registers from the clock port alone
         for key, name in new_registers.items():
@@ -799,6 +800,13 @@ def main():
         for name in new.masters:
             if new.kind(name) in ("gate", "macro") and name not in base.masters:
                 raise CheckError(f"{new.kind(name)} {name} of the new netlist is not in the base")
+        for net in comparison.new_clock_nets:
+            for name, pin in new.loads.get(net, []):
+                if name != "port" and new.kind(name) in ("gate", "macro"):
+                    found = new.clock_path(net)
+                    old = base.clock_path(base.pins[name][pin])
+                    if old != found:
+                        raise CheckError(f"{name}/{pin} is clocked from {found} in the new netlist, from {old} in the base")
 
         # Pair the sinks and prove them equal
         base_sinks = comparison.sinks(base, comparison.base_clock_nets)

@@ -10,6 +10,7 @@ flow::begin_stage patch
 file delete [file join $flow::stage_dir metrics.txt]
 
 namespace eval patch {
+  variable placed {}
   variable deferred {}
   variable added {}
   variable flops {}
@@ -170,6 +171,29 @@ proc patch::neighbours {inst limit} {
   return $found
 }
 
+# Move a new cell to the mean of the placed cells it connects to, if it has any
+proc patch::to_centre {inst} {
+  variable placed
+  set points {}
+  foreach other [patch::neighbours $inst 40] {
+    if {[$other getPlacementStatus] ne "NONE" || [dict exists $placed [$other getName]]} {
+      lappend points [patch::centre $other]
+    }
+  }
+  if {[llength $points] == 0} {
+    return 0
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+  dict set placed [$inst getName] 1
+  return 1
+}
+
 proc patch::centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -222,6 +246,33 @@ proc patch::chain {chain} {
   }
 }
 
+# Nearest leaf with room, and its distance
+proc patch::nearest_leaf {inst leaves room} {
+  set here [patch::centre $inst]
+  set best ""
+  dict for {net point} $leaves {
+    if {[dict get $room $net] <= 0} {
+      continue
+    }
+    set distance [patch::distance $here $point]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no leaf of the clk tree has room for [$inst getName]"
+  }
+  return $best
+}
+
+proc patch::leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Load the signed-off top with the partition views
 set timing_corners {SS_eol FF_eol}
 define_corners {*}$timing_corners
@@ -260,28 +311,12 @@ foreach entry $patch::removed {
 
 # Place each new cell at the mean of the cells it connects to, new cells once they have a place
 set pending [lmap name $patch::added {patch::inst $name}]
-set placed {}
 for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
   set waiting {}
   foreach inst $pending {
-    set points {}
-    foreach other [patch::neighbours $inst 40] {
-      if {[$other getPlacementStatus] ne "NONE" || [dict exists $placed [$other getName]]} {
-        lappend points [patch::centre $other]
-      }
-    }
-    if {[llength $points] == 0} {
+    if {![patch::to_centre $inst]} {
       lappend waiting $inst
-      continue
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-    dict set placed [$inst getName] 1
   }
   set pending $waiting
 }
@@ -333,15 +368,12 @@ foreach entry $patch::deferred {
 }
 puts "patch: [llength $patch::deferred] new load(s) of buffered nets, $moved_loads moved to a branch nearer to them"
 
-# Clock each new flop from the nearest leaf driver of the ungated clk tree
-# A leaf takes new flops only up to the largest fanout of the ungated leaves of the built tree, so that its slew and
-# delay stay within what the tree builder balanced there. Leaves that also clock a macro are left alone.
+# Find the leaves of the ungated clk tree that clock flops alone, with their drivers' places and fanouts
 set leaves {}
-set room {}
-set widest 0
+set fanouts {}
 dict for {net found} [flow::clock_tree clk] {
   lassign $found kind gated
-  if {$kind ne "leaf"} {
+  if {$kind ne "leaf" || $gated} {
     continue
   }
   set driver ""
@@ -357,35 +389,87 @@ dict for {net found} [flow::clock_tree clk] {
       }
     }
   }
-  if {!$gated && $flops_only && $driver ne ""} {
-    set widest [expr {max($widest, $sinks)}]
+  if {$flops_only && $driver ne ""} {
     dict set leaves $net [patch::centre $driver]
-    dict set room $net $sinks
+    dict set fanouts $net $sinks
   }
 }
-dict for {net sinks} $room {
-  dict set room $net [expr {$widest - $sinks}]
-}
+set widest [tcl::mathfunc::max {*}[dict values $fanouts]]
 puts "patch: [dict size $leaves] leaf nets of the ungated clk tree clock flops alone, the widest has $widest sinks"
-foreach name $patch::flops {
+
+# Clock each new flop from the nearest leaf driver with room, move it beside that driver and legalize
+# The flops stand by their leaf drivers and the new gates follow them, because the router's repair can buffer a long
+# data net but not a leaf of the clock tree. A leaf takes a few new flops at most, and never more than the widest
+# leaf's fanout. The number is lowered until every leaf that takes new flops stays under the target slew on
+# placement estimates, with a margin under the 50 ps limit for the extracted wires.
+set clock_slew_target 45.0
+set start_places {}
+foreach name $patch::added {
   set inst [patch::inst $name]
-  set here [patch::centre $inst]
-  set best ""
-  dict for {net point} $leaves {
-    set distance [patch::distance $here $point]
-    if {[dict get $room $net] > 0 && ($best eq "" || $distance < $nearest)} {
-      set best $net
-      set nearest $distance
+  $inst setPlacementStatus PLACED
+  dict set start_places $name [$inst getLocation]
+}
+global_connect
+flow::read_sdc_checked [flow::setting FLOW_SDC] $mode
+set_propagated_clock [all_clocks]
+flow::set_rc
+set gates [lmap name $patch::added {
+  expr {[lsearch -exact $patch::flops $name] < 0 ? [patch::inst $name] : [continue]}
+}]
+foreach cap {8 7 6 5 4 3} {
+  dict for {name place} $start_places {
+    [patch::inst $name] setLocation {*}$place
+  }
+  set room {}
+  dict for {net sinks} $fanouts {
+    dict set room $net [expr {min($cap, $widest - $sinks)}]
+  }
+  set clocked {}
+  foreach name $patch::flops {
+    set inst [patch::inst $name]
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+    lassign [patch::nearest_leaf $inst $leaves $room] net distance
+    $clock connect $net
+    dict incr room $net -1
+    dict set clocked $name [list $net $distance]
+    $inst setLocation {*}[dict get $leaves $net]
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $gates {
+      patch::to_centre $inst
     }
   }
-  if {$best eq ""} {
-    error "patch: no leaf of the clk tree has room for $name"
+  detailed_placement
+  estimate_parasitics -placement
+  set leaf_slews {}
+  foreach entry [dict values $clocked] {
+    set net [lindex $entry 0]
+    if {![dict exists $leaf_slews $net]} {
+      dict set leaf_slews $net [patch::leaf_slew $net]
+    }
   }
-  [$inst findITerm CLK] connect $best
-  dict incr room $best -1
-  patch::touch $best
-  puts "patch: $name clocked from [$best getName], [format %.1f [flow::um $nearest]] um from its driver"
+  set worst_slew [tcl::mathfunc::max {*}[dict values $leaf_slews]]
+  puts "patch: with $cap new flop(s) a leaf at most, the worst leaf slew is [format %.1f $worst_slew] ps"
+  if {$worst_slew <= $clock_slew_target} {
+    break
+  }
 }
+if {$worst_slew > $clock_slew_target} {
+  flow::fail "the leaves that clock new flops reach [format %.1f $worst_slew] ps, over $clock_slew_target ps"
+}
+dict for {name entry} $clocked {
+  lassign $entry net distance
+  patch::touch $net
+  puts "patch: $name clocked from [$net getName], [format %.1f [flow::um $distance]] um from where its data put it"
+}
+dict for {net slew} $leaf_slews {
+  set count [llength [lsearch -all -index 0 [dict values $clocked] $net]]
+  puts "patch: leaf [$net getName] clocks $count new flop(s), slew [format %.1f $slew] ps"
+}
+flow::write_metric new_flop_leaf_slew_ps [format %.1f $worst_slew]
 
 # Thread the new flops into the chain link nearest to them, in a short path from the link's head
 if {[llength $patch::flops] > 0} {
@@ -470,12 +554,7 @@ if {$chained != $flop_count} {
 }
 puts "patch: $chained of $flop_count top flops on the chains"
 
-# Legalize the new cells beside their loads, the start cells held
-foreach name $patch::added {
-  [patch::inst $name] setPlacementStatus PLACED
-}
-global_connect
-detailed_placement
+# Free the start cells again
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -69,3 +69,11 @@ $(OVERRUN_TOP)/patch/design.odb: $(OVERRUN_TOP)/patch/inputs.sha
 	  2>&1 | tee $(OVERRUN_TOP)/patch/check.log
 
 patch-overrun: $(OVERRUN_TOP)/patch/design.odb
+
+# Scan shift simulation of the patched top, every chain from the top's ports
+OVERRUN_SCAN_NETLIST ?= $(OVERRUN_TOP)/patch/design.v
+
+.PHONY: scan-shift-overrun
+scan-shift-overrun: $(OVERRUN_TOP)/patch/design.odb
+	$(SCAN_SHIFT) --netlist $(OVERRUN_SCAN_NETLIST) --block-netlist $(SCAN_PARTITION_NETLIST) \
+	  --expect-chains 36 --work $(BUILD)/scan/tone_mapper_overrun

@@ -471,9 +471,8 @@ dict for {net slew} $leaf_slews {
 }
 flow::write_metric new_flop_leaf_slew_ps [format %.1f $worst_slew]
 
-# Thread the new flops into the chain link nearest to them, in a short path from the link's head
+# Thread the new flops into the chain link nearest to them, in a short path from the link's driver
 if {[llength $patch::flops] > 0} {
-  set centre {0 0}
   set sum_x 0
   set sum_y 0
   foreach name $patch::flops {
@@ -498,6 +497,11 @@ if {[llength $patch::flops] > 0} {
   lassign $best chain tail link
   set order {}
   set here [patch::centre $tail]
+  foreach iterm [[$link getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set here [patch::centre [$iterm getInst]]
+    }
+  }
   set left [lmap name $patch::flops {patch::inst $name}]
   while {[llength $left] > 0} {
     set index 0

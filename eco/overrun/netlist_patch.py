@@ -860,15 +860,15 @@ def main():
             loads[net] = loads.get(net, 0) + count
         for name, pin, net in rewired:
             loads[net] -= 1
+        # A removed register's scan input net passes to the next flop of its chain, so it keeps its load
         gone = set(comparison.removed)
+        freed = [net for name, pin, net in rewired]
         for name in comparison.removed:
             for pin, net in base.pins[name].items():
-                if base.direction(name, pin) == "input":
+                if base.direction(name, pin) == "input" and pin != "SI":
                     loads[net] -= 1
-        pending = [base.driver[net][0] for name, pin, net in rewired if base.driver.get(net, ("port",))[0] != "port"]
-        for name in comparison.removed:
-            pending += [base.driver[net][0] for pin, net in base.pins[name].items()
-                        if base.direction(name, pin) == "input" and base.driver.get(net, ("port",))[0] != "port"]
+                    freed.append(net)
+        pending = [base.driver[net][0] for net in freed if base.driver.get(net, ("port",))[0] != "port"]
         while pending:
             name = pending.pop()
             if name in gone or base.kind(name) != "logic" or name in comparison.base_clock_cells:

@@ -41,10 +41,10 @@ index 8d22f47..855b91f 100644
      end
 diff --git a/rtl/top/overrun_monitor.sv b/rtl/top/overrun_monitor.sv
 new file mode 100644
-index 0000000..0c318fe
+index 0000000..4e5bf03
 --- /dev/null
 +++ b/rtl/top/overrun_monitor.sv
-@@ -0,0 +1,139 @@
+@@ -0,0 +1,177 @@
 +// Symbol period overrun monitor
 +
 +module overrun_monitor (
@@ -72,6 +72,10 @@ index 0000000..0c318fe
 +  logic       first_beat;
 +  logic       limit_zero;
 +  logic [2:0] opening;
++  logic [2:0] closing;
++  logic [2:0][2:0] started;
++  logic [2:0][2:0] starting;
++  logic [2:0][3:0] started_code;
 +  logic [2:0] armed;
 +  logic [2:0][7:0] remaining_low;
 +  logic [2:0][7:0] remaining_high;
@@ -109,6 +113,7 @@ index 0000000..0c318fe
 +  always_comb begin
 +    for (int radio = 0; radio < 3; radio++) begin
 +      opening[radio] = first_beat && (radio_s == 2'(radio)) && enable_s[radio];
++      closing[radio] = first_beat && started_code[radio][radio_s];
 +    end
 +  end
 +
@@ -121,6 +126,39 @@ index 0000000..0c318fe
 +    end
 +  end
 +
++  // Note the other codes started since each opening
++  // Each radio keeps a bit for each of the three other codes, in code order. The second
++  // symbol of one other code ends the interval at its first beat, which is not counted.
++  always_comb begin
++    for (int radio = 0; radio < 3; radio++) begin
++      for (int code = 0; code < 4; code++) begin
++        if (code < radio) begin
++          starting[radio][code] = first_beat && (radio_s == 2'(code));
++          started_code[radio][code] = started[radio][code];
++        end else if (code > radio) begin
++          starting[radio][code - 1] = first_beat && (radio_s == 2'(code));
++          started_code[radio][code] = started[radio][code - 1];
++        end else begin
++          started_code[radio][code] = 1'b0;
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      started <= '0;
++    end else begin
++      for (int radio = 0; radio < 3; radio++) begin
++        if (opening[radio]) begin
++          started[radio] <= 3'd0;
++        end else begin
++          started[radio] <= started[radio] | starting[radio];
++        end
++      end
++    end
++  end
++
 +  // Count down each radio's interval
 +  // The count loads with the limit at the first beat, which is itself the first busy cycle,
 +  // and the overrun falls on the busy cycle that finds one left. Each count steps in two
@@ -130,7 +168,7 @@ index 0000000..0c318fe
 +      overrun_now[radio] = 1'b0;
 +      if (opening[radio]) begin
 +        overrun_now[radio] = limit_zero;
-+      end else if (enable_s[radio] && armed[radio] && busy) begin
++      end else if (enable_s[radio] && armed[radio] && busy && !closing[radio]) begin
 +        overrun_now[radio] = (remaining_high[radio] == 8'd0) && (remaining_low[radio] == 8'd1);
 +      end
 +    end
@@ -149,7 +187,7 @@ index 0000000..0c318fe
 +          armed[radio] <= !limit_zero;
 +          remaining_low[radio] <= limit[7:0];
 +          remaining_high[radio] <= limit[15:8];
-+        end else if (!enable_s[radio]) begin
++        end else if (!enable_s[radio] || closing[radio]) begin
 +          armed[radio] <= 1'b0;
 +        end else if (armed[radio] && busy) begin
 +          armed[radio] <= !overrun_now[radio];

@@ -30,6 +30,8 @@ module overrun_monitor_tb;
   bit          at_first;
   bit [2:0]    open;
   bit [2:0]    done;
+  bit [3:0]    started [3];
+  int unsigned early_closes;
   int unsigned busy_count [3];
   int unsigned held_limit [3];
   int unsigned reference_total;
@@ -63,17 +65,28 @@ module overrun_monitor_tb;
       end else if (beat && at_first && sampled_radio == 2'(radio)) begin
         open[radio] = 1'b1;
         done[radio] = 1'b0;
+        started[radio] = 4'd0;
         busy_count[radio] = 1;
-        held_limit[radio] = limit;
+        held_limit[radio] = 32'(limit);
         if (held_limit[radio] == 0) begin
           done[radio] = 1'b1;
           fresh++;
         end
+      end else if (beat && at_first && open[radio] && started[radio][sampled_radio]) begin
+        open[radio] = 1'b0;
+        early_closes++;
       end else if (open[radio] && !done[radio] && busy) begin
         busy_count[radio]++;
         if (busy_count[radio] == held_limit[radio] + 1) begin
           done[radio] = 1'b1;
           fresh++;
+        end
+      end
+    end
+    if (beat && at_first) begin
+      for (int radio = 0; radio < 3; radio++) begin
+        if (sampled_radio != 2'(radio)) begin
+          started[radio][sampled_radio] = 1'b1;
         end
       end
     end
@@ -96,6 +109,7 @@ module overrun_monitor_tb;
     at_first = 1'b1;
     open = 3'd0;
     done = 3'd0;
+    started = '{default: 4'd0};
     backlog = 0;
     sampled_valid = 1'b0;
     sampled_ready = 1'b0;
@@ -175,8 +189,8 @@ module overrun_monitor_tb;
   endtask
 
   task automatic report(string name);
-    $display("%s: %0d overruns expected, %0d seen, %0d edges, %0d bursts, backlog peak %0d, %0d errors",
-             name, reference_total, seen_total, checked_edges, burst_total, backlog_peak, errors);
+    $display("%s: %0d overruns expected, %0d seen, %0d edges, %0d bursts, %0d early closes, backlog peak %0d, %0d errors",
+             name, reference_total, seen_total, checked_edges, burst_total, early_closes, backlog_peak, errors);
   endtask
 
   // Run a source that streams one radio at full rate for as long as the largest limit allows
@@ -188,6 +202,50 @@ module overrun_monitor_tb;
     repeat (cycles) @(posedge clk);
     #0.1;
     coded_valid = 1'b0;
+  endtask
+
+  // Send one symbol at full rate
+  task automatic send_symbol(bit [1:0] code, int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      coded_valid = 1'b1;
+      coded_ready = 1'b1;
+      coded_radio = code;
+      coded_last = (beat == beats - 1);
+      @(posedge clk);
+      #0.1;
+    end
+    coded_valid = 1'b0;
+    coded_last = 1'b0;
+  endtask
+
+  task automatic send_symbols(int codes [$], int beats);
+    foreach (codes[index]) begin
+      send_symbol(2'(codes[index]), beats);
+    end
+  endtask
+
+  // Start a directed case from a fresh core
+  int unsigned directed_start;
+  int unsigned directed_seen_start;
+
+  task automatic start_directed(bit [2:0] enables, bit [15:0] limit_value);
+    reset_core(2);
+    coded_ready = 1'b1;
+    radio_enable = enables;
+    limit = limit_value;
+    directed_start = reference_total;
+    directed_seen_start = seen_total;
+    settle(2);
+  endtask
+
+  task automatic check_directed(string name, int unsigned expected);
+    settle(10);
+    $display("%s: %0d overruns in the model, %0d seen, %0d expected", name,
+             reference_total - directed_start, seen_total - directed_seen_start, expected);
+    if (reference_total - directed_start != expected || seen_total - directed_seen_start != expected) begin
+      $display("%s: wrong overrun count", name);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -245,6 +303,43 @@ module overrun_monitor_tb;
       errors++;
     end
     report("largest limit");
+
+    // Period of three symbols of 10 beats, so every interval holds 30 busy cycles
+    $display("arrival order A,B,C then A,C,B at full rate");
+    start_directed(3'b111, 35);
+    send_symbols('{0, 1, 2, 0, 1, 2, 0, 2, 1, 0, 2, 1, 0, 1, 2, 0, 1, 2}, 10);
+    check_directed("order change, limit 35", 0);
+    start_directed(3'b111, 29);
+    send_symbols('{0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2}, 10);
+    check_directed("fixed order, limit 29", 10);
+
+    // Radio A sends one symbol and stays enabled, so its interval ends at the second other symbol
+    $display("enabled radio silent while other symbols stream");
+    start_directed(3'b011, 20);
+    send_symbol(0, 10);
+    send_symbols('{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3}, 10);
+    check_directed("reserved code 3, limit 20", 0);
+    start_directed(3'b011, 19);
+    send_symbol(0, 10);
+    send_symbols('{3, 3, 3, 3, 3, 3, 3, 3, 3, 3}, 10);
+    check_directed("reserved code 3, limit 19", 1);
+    start_directed(3'b011, 20);
+    send_symbol(0, 10);
+    send_symbols('{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2}, 10);
+    check_directed("dropped radio C, limit 20", 0);
+    start_directed(3'b011, 19);
+    send_symbol(0, 10);
+    send_symbols('{2, 2, 2, 2, 2, 2, 2, 2, 2, 2}, 10);
+    check_directed("dropped radio C, limit 19", 1);
+    start_directed(3'b011, 30);
+    send_symbol(0, 10);
+    send_symbols('{3, 2, 3, 2, 3, 2, 3, 2, 3, 2, 3, 2, 3, 2, 3, 2}, 10);
+    check_directed("codes 3 and 2 in turn, limit 30", 0);
+    start_directed(3'b011, 29);
+    send_symbol(0, 10);
+    send_symbols('{3, 2, 3, 2, 3, 2, 3, 2}, 10);
+    check_directed("codes 3 and 2 in turn, limit 29", 1);
+    report("directed");
 
     if (errors == 0 && seen_total == reference_total && burst_total > 0) begin
       $display("UNIT PASS");

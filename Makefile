@@ -701,6 +701,7 @@ final-top: $(TOP)/final/tone_mapper.gds $(TOP)/final/layout.png
 
 # Overrun ECO of release 1.3
 include eco/overrun/overrun.mk
+include eco/overrun/layout.mk
 
 # Unit bench of the overrun monitor, on the patched copy of the RTL
 .PHONY: overrun-unit

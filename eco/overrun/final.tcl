@@ -41,6 +41,16 @@ foreach pin [get_pins u_partition*/clk] {
     "[format %.1f [get_property $pin arrival_max_rise]] [format %.1f [get_property $pin arrival_min_rise]]"
 }
 
+# List the clock trunks that every stage held, for the comparison of the wires with the base
+set rerouted [eco::read_nets [file join [flow::setting FLOW_BUILD] trunks rerouted_trunks.txt]]
+set stream [open [file join $flow::stage_dir held_trunks.txt] w]
+foreach net [concat [flow::trunk_nets clk] [flow::trunk_nets hclk]] {
+  if {$net ni $rerouted} {
+    puts $stream [$net getName]
+  }
+}
+close $stream
+
 # Report clock wire by layer for both clocks
 set outside 0.0
 foreach clock {clk hclk} {

@@ -114,8 +114,10 @@ $(ECO)/final/layout.png: $(ECO)/final/design.odb
 	  IMAGE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/lib/image.tcl 2>&1 | tail -1
 
 # Nets whose wires differ from the base's final layout, each with whether its pins changed, for the run record
+# The rule fails where a clock trunk that the stages held has other wires than in the base.
 $(ECO)/final/rerouted_nets.tsv: $(ECO)/final/design.odb $(ECO_START_DEF) eco/overrun/net_changes.py
-	python3 eco/overrun/net_changes.py wires --before $(ECO_START_DEF) --after $(ECO)/final/design.def --out $@
+	python3 eco/overrun/net_changes.py wires --before $(ECO_START_DEF) --after $(ECO)/final/design.def \
+	  --held $(ECO)/final/held_trunks.txt --out $@
 
 # Except list of the frozen check, from the base, the patch and the repair's list of the cells it touched
 # The committed list must equal the one that this build gives, so the rule fails where they differ.

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--cells-out", help="for pins, a file for the cells that are new, moved or resized")
+    parser.add_argument("--held", help="for wires, a file of nets whose wires must equal the base's")
     args = parser.parse_args()
     before, after = read_def(args.before), read_def(args.after)
     moved_pins = set(changed_pins(before, after))
@@ -85,6 +86,15 @@ def main():
             stream.write(f"{name}\t{kind}\n")
     print(f"net_changes: {len(rerouted)} net(s) with other wires, {len(kept_pins)} of them with unchanged pins, "
           f"listed in {args.out}")
+
+    # Fail on a held net whose wires moved
+    if args.held:
+        with open(args.held) as stream:
+            held = [line.strip() for line in stream if line.strip()]
+        moved = sorted(set(held) & set(rerouted))
+        print(f"net_changes: {len(held) - len(moved)} of {len(held)} held net(s) keep the base's wires")
+        if moved:
+            sys.exit(f"net_changes: FAIL, held nets with other wires: {', '.join(moved[:10])}")
 
 
 if __name__ == "__main__":

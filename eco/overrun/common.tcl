@@ -2,6 +2,13 @@
 
 namespace eval eco {}
 
+# Begin a stage with no metrics of an earlier run, and return its start time
+proc eco::begin_stage {name} {
+  flow::begin_stage $name
+  file delete -force [file join $flow::stage_dir metrics.txt]
+  return [clock milliseconds]
+}
+
 # Read the setup and hold corners, the partition views and the kit
 proc eco::read_views {} {
   set corners {SS_eol FF_eol}
@@ -115,8 +122,9 @@ proc eco::report_run_time {started} {
 
 # Route some nets again with every other net held as routed, and check the result
 # A new or moved cell can stand under a held net's wire, which then shuts in its pins. Held nets with metal below M4
-# over such cells are therefore let go before the route, and each held net that a marker names after it, and the route
-# is repeated. Clock trunks are never let go. Returns the nets that were let go.
+# over such cells are therefore let go before the route. After it, each held net that a marker names or that has metal
+# within a micron of one is let go, and the route is repeated. Clock trunks are never let go. Returns the nets that were
+# let go.
 proc eco::route_nets {changed cells guides} {
   set block [ord::get_db_block]
   set trunk_layers [split $::clock_trunk_layers -]
@@ -151,7 +159,7 @@ proc eco::route_nets {changed cells guides} {
       lappend held_trunks $net
     }
   }
-  set released [eco::nets_over_cells $cells $held $held_trunks {M1 M2 M3} 0.3]
+  set released [eco::nets_near [lmap inst $cells {flow::box_of $inst}] $held $held_trunks {M1 M2 M3} 0.3]
   foreach net $released {
     dict set free [$net getName] 1
   }
@@ -162,7 +170,7 @@ proc eco::route_nets {changed cells guides} {
 
   # Route in detail and count the markers without the guards, letting go of held nets in the way
   set report [file join $flow::stage_dir violations.rpt]
-  set release_rounds 4
+  set release_rounds 6
   for {set round 1} {$round <= $release_rounds} {incr round} {
     foreach net $held {
       $net setSpecial
@@ -179,9 +187,9 @@ proc eco::route_nets {changed cells guides} {
     if {$markers == 0} {
       break
     }
-    set blocking {}
+    set blocking [eco::nets_near [eco::marker_boxes $report] $held $held_trunks {M1 M2 M3 M4 M5} 1.0]
     foreach net [eco::marker_nets $report] {
-      if {![dict exists $free [$net getName]] && $net ni $held_trunks} {
+      if {![dict exists $free [$net getName]] && $net ni $held_trunks && $net ni $blocking} {
         lappend blocking $net
       }
     }
@@ -238,17 +246,17 @@ proc eco::read_kept_guides {path} {
   puts "eco: read the guides of $path without the $dropped net(s) that the design no longer holds"
 }
 
-# Held nets other than the trunks with metal on some layers within a margin of some cells
-proc eco::nets_over_cells {cells held trunks layers margin} {
+# Held nets other than the trunks with metal on some layers within a margin of some boxes
+proc eco::nets_near {boxes held trunks layers margin} {
   set grow [expr {round($margin * [flow::dbu])}]
   set bucket [expr {2 * [flow::dbu]}]
-  set boxes {}
-  foreach inst $cells {
-    lassign [flow::box_of $inst] x1 y1 x2 y2
+  set buckets {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
     set box [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
     for {set bx [expr {[lindex $box 0] / $bucket}]} {$bx <= [lindex $box 2] / $bucket} {incr bx} {
       for {set by [expr {[lindex $box 1] / $bucket}]} {$by <= [lindex $box 3] / $bucket} {incr by} {
-        dict lappend boxes "$bx $by" $box
+        dict lappend buckets "$bx $by" $box
       }
     }
   }
@@ -259,21 +267,33 @@ proc eco::nets_over_cells {cells held trunks layers margin} {
     }
     foreach shape [flow::net_layer_boxes $net $layers] {
       lassign $shape layer x1 y1 x2 y2
-      set over 0
-      for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket && !$over} {incr bx} {
-        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket && !$over} {incr by} {
-          if {[dict exists $boxes "$bx $by"] && [flow::boxes_near [dict get $boxes "$bx $by"] [list $x1 $y1 $x2 $y2] 0] ne ""} {
-            set over 1
+      set near 0
+      for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket && !$near} {incr bx} {
+        for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket && !$near} {incr by} {
+          if {[dict exists $buckets "$bx $by"] && [flow::boxes_near [dict get $buckets "$bx $by"] [list $x1 $y1 $x2 $y2] 0] ne ""} {
+            set near 1
           }
         }
       }
-      if {$over} {
+      if {$near} {
         lappend found $net
         break
       }
     }
   }
   return $found
+}
+
+# Boxes of the markers of a detailed route report, in database units
+proc eco::marker_boxes {report} {
+  set dbu [flow::dbu]
+  set stream [open $report]
+  set boxes {}
+  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $stream]] {
+    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  }
+  close $stream
+  return $boxes
 }
 
 # Cells named in a file, one a line, where a name that the design lacks fails
@@ -298,6 +318,15 @@ proc eco::repair_limits {controls level margin} {
   unset_case_analysis $controls
   repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis $level $controls
+}
+
+# Write cells, one name a line
+proc eco::write_cells {cells path} {
+  set stream [open $path w]
+  foreach inst $cells {
+    puts $stream [$inst getName]
+  }
+  close $stream
 }
 
 # Write nets, one name a line
@@ -430,4 +459,126 @@ proc eco::crowded_trunks {nets layers} {
     lappend crowded [list $net $other $layer [flow::um $distance]]
   }
   return $crowded
+}
+
+# Master and place of every cell
+proc eco::cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Clock cells of both clocks, by name
+proc eco::clock_cells {} {
+  set names {}
+  foreach inst [dict keys [flow::clock_cell_pins {clk hclk}]] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Repair slew and load, then the ends that fail setup in either mode and hold in either mode
+# Only ends under the margins are repaired, and in place where the router's own hooks allow, so that the base's cells
+# keep their sites wherever the patch costs nothing. The new scan links are timed only in shift, so hold is repaired
+# there too.
+proc eco::repair_failing {setup_margin hold_margin limit_margin} {
+  set test_controls [get_ports {scan_en test_mode}]
+  set test_level [expr {$::mode eq "shift"}]
+  set ::repair_margin $setup_margin
+  set ::hold_margin $hold_margin
+  eco::repair_limits $test_controls $test_level $limit_margin
+  if {![flow::hook eco_setup_repair]} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  flow::repair_shift_setup [flow::setting FLOW_SDC] $::mode $::setup_margin
+  foreach timing_mode [list $::mode shift] {
+    flow::read_sdc_checked [flow::setting FLOW_SDC] $timing_mode
+    if {![flow::hook eco_hold_repair]} {
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_margin
+    }
+  }
+  flow::read_sdc_checked [flow::setting FLOW_SDC] $::mode
+  eco::repair_limits $test_controls $test_level $limit_margin
+}
+
+# Legalize the new and resized cells with every other cell locked
+proc eco::legalize {before} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# Print each cell that a repair resized, moved or removed, and each it added, and add them to a list
+# A touched clock cell fails, since the clock tree is frozen. Returns the new, resized and moved cells.
+proc eco::list_touched {before clock_cells listing} {
+  set block [ord::get_db_block]
+  set stream [open $listing a]
+  set counts {added 0 resized 0 moved 0 removed 0}
+  set touched {}
+  dict for {name was} $before {
+    lassign $was master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set line "removed $name $master"
+    } else {
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {$now eq $was} {
+        continue
+      }
+      lappend touched $inst
+      set line [expr {[lindex $now 0] ne $master ? "resized" : "moved"}]
+      append line " $name $master [lindex $now 0] [flow::um $x] [flow::um $y] $orient"
+      append line " [flow::um [lindex $now 1]] [flow::um [lindex $now 2]] [lindex $now 3]"
+    }
+    dict incr counts [lindex $line 0]
+    if {[dict exists $clock_cells $name]} {
+      flow::fail "the repair touched the clock cell $name"
+    }
+    puts $stream $line
+    puts "eco: $line"
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict incr counts added
+      lappend touched $inst
+      puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  close $stream
+  puts "eco: [dict get $counts added] cell(s) added, [dict get $counts resized] resized, [dict get $counts moved]\
+    moved and [dict get $counts removed] removed, listed in $listing"
+  return $touched
+}
+
+# Pins over a slew, capacitance or fanout limit, and the worst setup and hold slack
+# The pins of the clock network are left out, since the clock tree is frozen and no repair may mend them.
+proc eco::misses {report clock_cells} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set stream [open $report]
+  set over 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)$} [string trim $line] -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || (![get_property $pin is_register_clock]
+                         && ![dict exists $clock_cells [get_full_name [get_cells -of_objects $pin]]])} {
+        incr over
+      }
+    }
+  }
+  close $stream
+  return [list $over [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

@@ -5,8 +5,7 @@ source [file join $flow::root flow lib layout.tcl]
 source [file join $flow::root flow lib route.tcl]
 source [file join $flow::root flow tone_mapper setup.tcl]
 source [file join $flow::root eco overrun common.tcl]
-flow::begin_stage extract
-set started [clock milliseconds]
+set started [eco::begin_stage extract]
 
 # Load the routed patch and save it as this stage's database before extraction, which drops the router's patches
 eco::load route

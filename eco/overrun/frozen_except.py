@@ -57,7 +57,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="the base's final DEF, the frozen check's start")
     parser.add_argument("--patch", required=True, help="the patch stage's DEF")
-    parser.add_argument("--repair", required=True, help="the repair stage's list of the cells it touched")
+    parser.add_argument("--repair", required=True, nargs="+",
+                        help="the lists of the cells that the repairs touched, in the order of the repairs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     start, patch = components(args.start), components(args.patch)
@@ -74,18 +75,27 @@ def main():
     # Base cells that the repair moved or removed
     # A cell resized on its own site is no change to the placement, and the repair stage fails where it touches a clock
     # cell, so an entry for such a cell would match nothing. It is only noted.
+    # A cell that several repairs touched is judged from its first master and place to its last.
+    first, last = {}, {}
+    for path in args.repair:
+        for words in repair_lines(path):
+            if words[1] in start:
+                first.setdefault(words[1], words)
+                last[words[1]] = words
     touched, in_place = [], []
-    for words in repair_lines(args.repair):
-        kind, name = words[0], words[1]
-        if name not in start:
+    for name in sorted(first):
+        was, now = first[name], last[name]
+        if now[0] == "removed":
+            touched.append((name, f"{start[name][0]} removed"))
             continue
-        if kind == "removed":
-            touched.append((name, f"{words[2]} removed"))
-        elif kind == "resized" and words[4:7] == words[7:10]:
-            in_place.append((name, f"{words[2]} to {words[3]} in place"))
-        else:
-            size = f"{words[2]} to {words[3]}, " if kind == "resized" else ""
-            touched.append((name, f"{size}from {' '.join(words[4:7])} to {' '.join(words[7:10])}"))
+        master, place = now[3], now[7:10]
+        old_place = was[4:7] if was[0] != "removed" else place
+        resized = master != start[name][0]
+        if place == old_place and resized:
+            in_place.append((name, f"{start[name][0]} to {master} in place"))
+        elif place != old_place:
+            size = f"{start[name][0]} to {master}, " if resized else ""
+            touched.append((name, f"{size}from {' '.join(old_place)} to {' '.join(place)}"))
     groups.append(("Base cells that the timing repair resized and moved, moved or removed", touched))
 
     with open(args.out, "w") as stream:

@@ -11,6 +11,10 @@ ECO_ENV := FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_PARTITION=$(abspath $(PARTITION)/
 ECO_LAYOUT := $(TOP_LAYOUT) eco/overrun/common.tcl tools/hooks/clock_trunks.tcl
 ECO_ROUTE := eco/overrun/route.tcl tools/hooks/wiring_check.tcl
 
+# The base's final DEF and global route guides come with its stages
+$(TOP)/final/design.def: $(TOP)/final/design.odb ;
+$(ECO_BASE_GUIDES): $(TOP)/global_route/design.odb ;
+
 # $(1) stage, $(2) script, $(3) extra environment
 eco_stage = $(call run_stage,tone_mapper_overrun,$(1),$(2),$(ECO_ENV) $(3))
 
@@ -36,8 +40,9 @@ $(ECO)/route/inputs.sha: $(ECO)/patch/design.odb $(ECO)/route/changed_nets.txt $
 $(ECO)/route/design.odb: $(ECO)/route/inputs.sha
 	$(call eco_stage,route,eco/overrun/route.tcl,$(ECO_ROUTE_ENV))
 
-# The stages that route leave their guides for the next
+# The stages that route leave their guides for the next, and the second route the cells its repairs touched
 $(foreach stage,route reroute antenna,$(ECO)/$(stage)/route.guide): $(ECO)/%/route.guide: $(ECO)/%/design.odb ;
+$(ECO)/reroute/cells.txt: $(ECO)/reroute/design.odb ;
 
 # Extraction
 
@@ -123,9 +128,10 @@ $(ECO)/final/rerouted_nets.tsv: $(ECO)/final/design.odb $(ECO_START_DEF) eco/ove
 # The committed list must equal the one that this build gives, so the rule fails where they differ.
 ECO_EXCEPT := signoff/tone_mapper_overrun.frozen.toml
 
-frozen-except-overrun: $(ECO)/patch/design.odb $(ECO)/repair/cells.txt $(ECO)/final/design.odb $(ECO_START_DEF)
+frozen-except-overrun: $(ECO)/patch/design.odb $(ECO)/repair/cells.txt $(ECO)/reroute/cells.txt \
+    $(ECO)/final/design.odb $(ECO_START_DEF)
 	python3 eco/overrun/frozen_except.py --start $(ECO_START_DEF) --patch $(ECO)/patch/design.def \
-	  --repair $(ECO)/repair/cells.txt --out $(ECO)/frozen.toml
+	  --repair $(ECO)/repair/cells.txt $(ECO)/reroute/cells.txt --out $(ECO)/frozen.toml
 	@if cmp -s $(ECO)/frozen.toml $(ECO_EXCEPT); then \
 	  echo "frozen_except: $(ECO_EXCEPT) matches this build"; \
 	else \

@@ -5,8 +5,7 @@ source [file join $flow::root flow lib layout.tcl]
 source [file join $flow::root flow lib route.tcl]
 source [file join $flow::root flow tone_mapper setup.tcl]
 source [file join $flow::root eco overrun common.tcl]
-flow::begin_stage trunks
-set started [clock milliseconds]
+set started [eco::begin_stage trunks]
 
 # Load the antenna stage
 eco::load antenna

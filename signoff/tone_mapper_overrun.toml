@@ -9,7 +9,8 @@ def = "build/tone_mapper_overrun/final/design.def"
 gds = "build/tone_mapper_overrun/final/tone_mapper.gds"
 
 # The base's final layout is the start. Its ports, pins, outline, placement and clock tree stay, but for the cells that
-# the except list names. A cell that the repair resized on its own site keeps its place and needs no entry.
+# the except list names. A cell that a repair resized on its own site keeps its place, and the fill has no signal pin,
+# so neither is compared by these keeps and an entry for either would match no change, which fails the check.
 [frozen]
 start = "build/tone_mapper/final/design.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

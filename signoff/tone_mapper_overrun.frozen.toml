@@ -534,6 +534,9 @@ except = [
   "u_stream_parser._8078_",  # from 123.228 128.25 R180 to 123.12 128.25 R180
   "u_stream_parser._8083_",  # from 123.282 124.74 R0 to 123.336 124.74 R0
   "u_stream_parser._8090_",  # from 124.092 125.55 R180 to 124.2 125.55 R180
+  "u_stream_parser.g_hold[0].held[4]$_SDFF_PN0_",  # from 122.958 121.23 MX to 122.904 121.23 MX
+  "u_stream_parser.g_hold[1].held[4]$_SDFF_PN0_",  # from 122.364 121.77 MX to 122.31 121.77 MX
+  "u_stream_parser.g_packer[6].u_packer._1770_",  # from 113.238 176.31 R180 to 113.292 176.31 R180
   "u_stream_parser.u_entry_fetch._1326_",  # from 122.364 116.1 R0 to 122.31 116.1 R0
   "u_stream_parser.u_entry_fetch._1341_",  # from 120.042 117.99 R180 to 119.934 117.99 R180
   "u_stream_parser.u_entry_fetch._1346_",  # from 119.07 124.47 R180 to 118.962 124.47 R180
@@ -611,6 +614,8 @@ except = [
   "u_table_store._636_",  # from 117.504 113.94 MY to 117.558 113.94 MY
   "u_table_store._640_",  # from 116.964 113.94 MY to 116.856 113.94 MY
   "u_table_store._668_",  # from 118.854 127.44 MY to 118.962 127.44 MY
+  "u_table_store.g_ru_table[1].u_ru_table._02_",  # from 119.664 113.94 MY to 119.61 113.94 MY
+  "u_table_store.g_ru_table[2].u_ru_table._02_",  # from 120.258 113.67 MX to 120.366 113.67 MX
   "u_table_store.u_user_table._02_",  # from 120.15 113.94 R0 to 120.204 113.94 R0
 ]
 # Base cells that the timing repair resized on their own sites, which keep their places

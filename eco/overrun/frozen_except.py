@@ -35,7 +35,8 @@ def components(path):
 
 
 def repair_lines(path):
-    """The repair's list: removed NAME MASTER, or resized or moved NAME OLD NEW X Y ORIENT X Y ORIENT."""
+    """A repair's list: removed NAME MASTER, or resized or moved NAME OLD NEW X Y ORIENT X Y ORIENT.
+    The database escapes the brackets of bus names, which the frozen check does not."""
     entries = []
     with open(path) as stream:
         for line in stream:
@@ -43,7 +44,7 @@ def repair_lines(path):
             if not words or words[0] == "added":
                 continue
             if words[0] == "removed" and len(words) == 3 or words[0] in ("resized", "moved") and len(words) == 10:
-                entries.append(words)
+                entries.append([words[0], unescape(words[1])] + words[2:])
             else:
                 sys.exit(f"frozen_except: FAIL, cannot read the repair's line '{line.strip()}' in {path}")
     return entries

@@ -1,6 +1,4 @@
 # Overrun ECO layout stages
-# The stages follow the patch of the base's final top. Each keeps a digest of its inputs, as the base's stages do, and
-# runs again only when their content changes.
 
 .PHONY: route-overrun repair-overrun final-overrun rerouted-overrun frozen-except-overrun
 
@@ -28,6 +26,7 @@ $(ECO)/route/changed_nets.txt: $(ECO)/patch/design.odb $(ECO_START_DEF) eco/over
 $(ECO)/route/changed_cells.txt: $(ECO)/route/changed_nets.txt ;
 
 # Incremental route of the patched nets with every other net held
+# Each stage keeps a digest of its inputs, as the base's stages do, and runs again only when their content changes.
 
 ECO_ROUTE_ENV := FLOW_STEP=route FLOW_CHANGED_NETS=$(abspath $(ECO)/route/changed_nets.txt) \
                  FLOW_CHANGED_CELLS=$(abspath $(ECO)/route/changed_cells.txt) FLOW_GUIDES=$(abspath $(ECO_BASE_GUIDES))

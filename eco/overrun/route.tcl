@@ -27,15 +27,15 @@ flow::save
 
 # Repair again on the extracted routes while a limit or the timing misses, and route the changed nets again
 # The repair before this stage timed its new and resized nets on estimates, and their routes through the crowded
-# spine came out slower, up to 117 ps of slew against 80. Each round therefore keeps 10% of each limit and 5 ps of
+# spine came out slower, up to 117 ps of slew against 80. Each round therefore keeps 10% of each limit and 10 ps of
 # setup in hand, and its touched cells are listed as the repair stage lists its own.
 if {$step eq "reroute"} {
   set listing [file join $flow::stage_dir cells.txt]
   close [open $listing w]
   set clock_cells [eco::clock_cells]
-  set repair_rounds 5
+  set repair_rounds 8
   set limit_margin 10
-  set round_setup_margin 5
+  set round_setup_margin 10
   for {set round 1} {$round <= $repair_rounds} {incr round} {
     set spef [file join $flow::stage_dir routed.spef]
     extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules

@@ -15,7 +15,12 @@ The stream parser was rebuilt for release 1.1 to recover its area. Its new
 section of the specification was read against the interface and the
 requirements by a reviewer who had no part in it, and the findings are N1 to
 N6. Parser unit bench segments are named by the functions of
-``tests/parser/make_parser_cases.py`` that write them.
+``tests/parser/make_parser_cases.py`` that write them. The plan of release
+1.3, the overrun monitor made as a functional ECO of the 1.2 top, was read by
+one more independent reviewer against the requirements, the interface, the
+period section of the specification and the 1.2 record, and the findings are
+E1 to E5. The monitor's own cases follow in a table of their own, each with
+the segment of the bench's ``overrun`` run, or the run, that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +297,125 @@ N6. Parser unit bench segments are named by the functions of
        ``coded_ready`` is low meanwhile, as it did for release 1.0.
      - The ``back_to_back`` segment, a short radio B symbol followed at once
        by a mapped and a dropped symbol, under the two-beat check.
+   * - E1
+     - An interval built from the scheduler's events cannot see the radio A
+       write, about 5,400 of the 12,160 cycles. It either flags a workload
+       followed by a 1.5 us gap or misses a BCC share that stretches the
+       period to 14,000, and no scheduler event can be checked at the ports.
+     - serious
+     - The measure is defined from the coded-bit port alone (idle and busy
+       cycles, first beats), and its reset limit is derived in the
+       specification. The probe tables were measured again on the 1.2 RTL.
+     - ``overrun``: workload with idle gaps, BCC share above a quarter and
+       the probe tables, at a paced and a full-rate source
+   * - E2
+     - Radio A at the 3.2 us guard interval with B and C at 0.8 us puts a
+       second B and C symbol into some radio A intervals, and a radio A stopped
+       for 60 us collects the others' work into one interval. Both flag
+       falsely.
+     - serious
+     - Both are never-flag cases. A ``CONTROL`` write that stops a radio ends
+       its interval, and an interval closes at a second symbol of another
+       radio. The same rule keeps a change of arrival order from flagging,
+       which a first RTL showed on the 1.2 workload (14,972 busy cycles in
+       one radio B interval).
+     - ``overrun``: paced source with the guard-interval mix, and a radio
+       stopped, rewritten and restarted while the others run; ``workload``
+       with its change of order
+   * - E3
+     - The ECO's repair resizes and moves start cells and replaces the fill,
+       while the first text listed under ``except`` only the cells that the
+       patch removed and the flops that it added, so the placement keep
+       fails.
+     - serious
+     - Repair of failing paths only, by sizing in place and new buffers. The
+       except list names each start cell that the repair touched, as the stage
+       prints it, generated and committed with its generator, and the fill
+       by pattern.
+     - The frozen check of ``signoff/tone_mapper_overrun.toml`` under the
+       release bars
+   * - E4
+     - The first text edited ``rtl/`` in place and rebuilt the base from the
+       repository's history or a committed database, which a shallow clone
+       cannot do and which changes the frozen design's RTL.
+     - serious
+     - ``rtl/``, ``tb/`` and the 1.2 scripts stay unchanged. The RTL and bench
+       changes are patches in ``eco/overrun/`` that make applies to a copy,
+       with their own sign-off configuration. The rebuilt base is compared
+       with the 1.2 record's checksums.
+     - ``make release`` from a clean checkout, with ``make check-base``
+   * - E5
+     - Setup and hold repair after the incremental route with no route after
+       it leaves new buffers unrouted, and the router also moves nets whose
+       pins did not change.
+     - serious
+     - The stages are patch, legalization, incremental route with the clock
+       trunks held, extraction, repair, route again, antenna repair, crowded
+       trunks, fill and GDS. The record lists the nets rerouted whose pins
+       did not change.
+     - The routing, antenna, DRC, LVS and slack checks of the ECO
+       configuration, and its frozen check's ``nets_rerouted``
+
+Overrun monitor cases
+---------------------
+
+Each case was seen to pass in the ``overrun`` run of the patched bench, on
+the patched RTL, and each count is checked by the bench's model of the
+monitor, which runs in every run of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Item
+     - Case and expected outcome
+     - Covered by
+   * - M1
+     - Sustained workload at full rate in both orders, with the change of
+       order: never flags
+     - ``workload``, which also requires that the model counts no overrun
+   * - M2
+     - Idle gap between packets and the guard-interval mix at a paced
+       source: never flags
+     - ``overrun``, guard-interval mix and idle gap
+   * - M3
+     - Radio stopped, its tables rewritten and restarted while the others
+       run: never flags
+     - ``overrun``, stop, rewrite and restart
+   * - M4
+     - Probe tables of 224 and 256 RU26 entries, full rate and paced: keep up
+       on the 1.2 RTL and so never flag (moved from the flagged list)
+     - ``overrun``, cases ``overrun_ru26_224`` and ``overrun_ru26_256``
+   * - M5
+     - BCC on every tone of one partition, full rate and paced at one set
+       per 13,600 cycles: flags
+     - ``overrun``, case ``overrun_bcc_share``
+   * - M6
+     - Limit 0, every interval overruns; limit 65,535, none
+     - ``overrun``, limit 0 and limit 65535 (2,000 busy cycles; the edge at
+       65,536 busy cycles is covered only by the monitor's unit bench)
+   * - M7
+     - ``OVERRUNS`` at saturation, with an overrun and a length error in
+       each cycle
+     - ``overrun``, saturation
+   * - M8
+     - Interrupt and its enable, and three radios overrunning in one cycle
+     - ``overrun``, interrupt and three radios
+   * - M9
+     - Radio stop during an interval: no overrun, an earlier one stands
+     - ``overrun``, radio stopped during an interval
+   * - M10
+     - Counter clear, ``IRQ_STATUS`` write of 1 and limit write in the cycles
+       of new overruns
+     - ``overrun``, writes during overruns
+   * - M11
+     - Core reset, fabric reset and both in mid-interval, each with an
+       access in the first cycle after it ends
+     - ``overrun``, the three resets; ``reset_core``, ``reset_fabric`` and
+       ``reset_both`` with the model
+   * - M12
+     - One partition's ``status_idle`` stuck at 1 (``STATUS[3]``), which the
+       1.2 bench did not catch
+     - ``overrun``, STATUS[3] with one partition carrying a slow BCC lane;
+       failed with the fault put in by hand for each partition, and caught
+       by the mutant check

@@ -360,7 +360,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses within the block's 8 KB region.
-Only word transfers are accepted. Reset values are 0 and reserved bits read 0.
+Only word transfers are accepted. Reset values are 0, except that of
+``OVERRUN_LIMIT``, and reserved bits read 0.
 ``ID`` is answered by the fabric side. Every other register lives in the
 ``clk`` domain and is cleared by ``rst_n`` alone.
 
@@ -369,20 +370,23 @@ Only word transfers are accepted. Reset values are 0 and reserved bits read 0.
    ===============  =======================  ==========================  ======================================
    Address          Name                     Access                      Fields
    ===============  =======================  ==========================  ======================================
-   0x000            ``ID``                   RO                          0x544D_0100
+   0x000            ``ID``                   RO                          0x544D_0103
    0x004            ``CONTROL``              RW                          [2:0] enable of radio A, B, C
    0x008            ``STATUS``               RO                          [2:0] radio A, B, C running,
                                                                          [3] partitions busy
-   0x00C            ``IRQ_STATUS``           RW1C                        [0] length error
-   0x010            ``IRQ_ENABLE``           RW                          [0] length error
+   0x00C            ``IRQ_STATUS``           RW1C                        [0] length error, [1] overrun
+   0x010            ``IRQ_ENABLE``           RW                          [0] length error, [1] overrun
    0x014            ``LENGTH_ERRORS``        RO, a write clears          [15:0] count
    0x018            ``DROPPED_SYMBOLS``      RO, a write clears          [15:0] count
+   0x01C            ``OVERRUNS``             RO, a write clears          [15:0] count
    0x020            ``USER_RANGE_A``         RW, every radio stopped     [5:0] base, [13:8] limit (inclusive)
    0x024            ``USER_RANGE_B``         RW, every radio stopped     as ``USER_RANGE_A``
    0x028            ``USER_RANGE_C``         RW, every radio stopped     as ``USER_RANGE_A``
    0x030            ``ENTRIES_A``            RW, radio A stopped         [8:0] entries in use, 0 to 256
    0x034            ``ENTRIES_B``            RW, radio B stopped         as ``ENTRIES_A``
    0x038            ``ENTRIES_C``            RW, radio C stopped         as ``ENTRIES_A``
+   0x040            ``OVERRUN_LIMIT``        RW                          [15:0] limit in ``clk`` cycles,
+                                                                         reset value 13,600 (0x3520)
    0x0400-0x07FC    ``RU_TABLE_A[0..255]``   RW, radio A stopped         RU entry
    0x0800-0x0BFC    ``RU_TABLE_B[0..255]``   RW, radio B stopped         RU entry
    0x0C00-0x0FFC    ``RU_TABLE_C[0..255]``   RW, radio C stopped         RU entry
@@ -392,6 +396,11 @@ Only word transfers are accepted. Reset values are 0 and reserved bits read 0.
 The access column names the condition under which a write is performed. An
 ``ENTRIES`` write stores bits [8:0], and any value from 257 to 511 is stored
 and read back as 256. Bits above 8 are ignored.
+
+``ID`` holds in its low half the release in which the register map last
+changed, major in [15:8] and minor in [7:0]. The overrun monitor came with
+release 1.3, so ``ID`` reads 0x544D_0103. Releases 1.0 to 1.2 read
+0x544D_0100.
 
 A radio is running (``STATUS``) while it is enabled, and from the first beat
 of each of its mapped symbols until every partition has issued the last read
@@ -463,6 +472,63 @@ The owner of user entry e is the first radio (A, B, C in that order) whose
 range holds it, base <= e <= limit. An entry that no range holds has no owner,
 and a range with base above limit holds no entry.
 
+Overrun monitor
+~~~~~~~~~~~~~~~
+
+The overrun monitor tells you when the block falls behind the symbol rate, for
+example because a table puts BCC on more than a quarter of the tones or many
+users into small RUs. It watches the coded-bit port alone, so you can predict
+its counts from the port signals.
+
+Each cycle of ``clk`` is either idle or busy. A cycle is idle when
+``coded_ready`` is high and ``coded_valid`` is low, that is when the block
+could take a beat and the source has none. Every other cycle is busy: the
+source offers a beat, or the block holds ``coded_ready`` low.
+
+A symbol is measured when its radio's enable in ``CONTROL`` is set in the
+cycle in which the port takes its first beat, which is when the symbol is
+mapped and not dropped. Each radio has its own interval:
+
+* The first beat of a measured symbol of radio r opens an interval of r. If
+  an interval of r is open, the same beat closes it.
+* The count of an interval is the number of busy cycles from the cycle that
+  takes its first beat up to, but not including, the cycle that takes the
+  first beat of the radio's next measured symbol.
+* The interval overruns in its (L+1)th busy cycle, where L is the value of
+  ``OVERRUN_LIMIT`` when the interval opened. An interval overruns at most
+  once. With L = 0 every interval overruns in the cycle that opens it.
+* An interval of r holds at most one symbol of each other radio code. At
+  the first beat of a symbol of another code (0 to 3, measured or dropped)
+  whose previous symbol also started in the interval, the interval closes
+  without an overrun, and that beat's cycle is not counted in it.
+* A ``CONTROL`` write that clears the radio's enable closes its interval
+  without an overrun, in the cycle in which the core performs the write. An
+  overrun that has already happened stands. The radio's next measured symbol
+  after it is enabled again opens a new interval.
+
+Each overrun adds 1 to ``OVERRUNS``, which saturates at 65,535, and sets
+``IRQ_STATUS[1]``. Overruns of several radios in the same cycle each count.
+The registers show an overrun within 4 ``clk`` cycles of the busy cycle in
+which it happens.
+
+With a source that sends one set of A, B and C symbols in each period and
+keeps to the rule of Transfers and framing, the idle cycles are those in which
+it waits for its next symbol, and an interval's count is the time that the
+block kept the source busy. While the block keeps up, the source is idle for part of
+each period, and in every case that the specification measures the count
+stays below the reset limit. When the block falls behind, the source always has a beat
+waiting, every cycle is busy, and the count of each interval grows to the
+block's own period. An interval that holds two symbols of another radio is
+not one set of symbols. It is closed so that a change of arrival order (A, B,
+C followed by A, C, B), or a radio that is enabled but sends nothing while
+other symbols stream, does not add more than a set to one interval. At the
+reset value of 13,600 cycles, the period limit of the specification, the
+monitor therefore stays silent for the sustained workload in either order,
+for gaps between packets, for radios with different guard intervals and for
+a radio that is stopped and started again, and it flags tables that need
+more than 13,600 cycles per set. The specification's Period section
+gives the measured figures.
+
 Responses
 ~~~~~~~~~
 
@@ -524,7 +590,8 @@ any order and overlap in any way.
      - Stream parser, buffer state, scheduler, partitions, aligner and every
        register except ``ID``. The radios stop, and counters, ranges and
        ``ENTRIES`` become 0. A symbol in progress is lost, and the next beat
-       taken starts a symbol.
+       taken starts a symbol. Open overrun intervals end without a count, and
+       ``OVERRUN_LIMIT`` returns to 13,600.
      - Table and buffer contents. The fabric side keeps running and answers
        ERROR to accesses that need the core.
    * - ``hresetn``
@@ -592,6 +659,37 @@ Requests that meet
      - Order free. The count afterwards is 0 or 1.
    * - ``IRQ_STATUS`` write of 1 in the cycle of a new length error
      - The new error wins and ``IRQ_STATUS[0]`` stays set.
+   * - Write that clears ``OVERRUNS`` in the cycle of a new overrun
+     - Order free. The count afterwards is 0 or 1.
+   * - ``IRQ_STATUS`` write of 1 to bit 1 in the cycle of a new overrun
+     - The new overrun wins and ``IRQ_STATUS[1]`` stays set.
+   * - An overrun and a length error in the same cycle
+     - Both ``IRQ_STATUS`` bits are set and both counters count.
+   * - A new overrun while ``OVERRUNS`` is 65,535
+     - The count stays 65,535 and ``IRQ_STATUS[1]`` is set.
+   * - ``OVERRUN_LIMIT`` write while a radio runs
+     - The new limit applies to intervals that open after the core performs
+       the write. An open interval keeps the limit with which it opened. For
+       an interval that opens in the cycle of the write, the order is free.
+   * - ``CONTROL`` write that clears a radio's enable during its interval
+     - The interval ends without an overrun in the cycle in which the core
+       performs the write, and an overrun that already happened stands. If
+       the write meets the first beat of the radio's next symbol, the order
+       is free: the symbol is either measured and mapped or dropped.
+   * - Core reset alone during an interval
+     - Every interval ends without a count and the monitor's registers return
+       to their reset values. Since every radio is disabled after reset, the
+       first measured symbol follows a ``CONTROL`` write.
+   * - Fabric reset alone during an interval
+     - The core keeps counting. ``ahb_irq`` is low during the reset and
+       follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again within three ``hclk``
+       cycles after the fabric side leaves reset.
+   * - Access to ``OVERRUNS`` or ``OVERRUN_LIMIT`` in the first cycle after
+       a reset ends
+     - As for every other core register (Resets). After a core reset the
+       access gets ERROR while the fabric side still sees the core in reset,
+       and later ones read the reset values. After a fabric reset the access
+       waits and completes with the values that the core kept.
    * - Coded beats while the next symbol's buffer space is not free
      - Up to two beats are taken, then ``coded_ready`` stays low and the
        source holds the next beat. Nothing is lost.

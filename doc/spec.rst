@@ -717,15 +717,46 @@ cycles. The sustained workload of the testbench reports the steady-state
 period as ``FIGURE period_cycles``.
 
 The period limit holds for the allocations that the EHT PHY clause allows,
-where multi-user MIMO is used only in RUs of 242 tones and more. The
-scheduler and the stream parser take about 8 cycles for each table entry, so
-tables that the registers accept but the standard does not, with many users
-sharing RUs below 242 tones, are mapped correctly but can take longer than
-13,600 cycles. Radio A tables of 224 and
-256 entries of RU26 groups gave 15,659 and 16,703 cycles in a probe of the
-bench, while eight users in each RU52 gave 12,764.
+where multi-user MIMO is used only in RUs of 242 tones and more. Tables that
+the registers accept but the standard does not, with many users sharing RUs
+below 242 tones or BCC on more than a quarter of a partition's tones, are
+mapped correctly but can take longer than 13,600 cycles.
 
-.. table:: Measured period, bench vectors and probes of the same bench
+In release 1.0, radio A tables of 224 and 256 entries of RU26 groups gave
+15,659 and 16,703 cycles in a probe of the bench, about 8 cycles for each
+table entry in the scheduler and the stream parser. Those tables were not
+kept. The probes were built again for release 1.3 as bench vectors
+(``overrun_ru26_224``, ``overrun_ru26_256`` and ``overrun_bcc_share``, written
+by ``eco/overrun/make_cases.py``) and measured on the release 1.2 RTL, which
+has the parser of release 1.1, with the ``workload`` run's own method: a
+full-rate source, three sets in the order A, B, C and three in the order A,
+C, B, and the period taken between the ends of consecutive sets. Radios B and
+C carry the ``workload`` tables in the two RU26 cases.
+
+.. table:: Measured period on the release 1.2 RTL, full-rate source
+
+   ===========================================================  ===========  ===========
+   Radio A table (radios B and C)                               A, B, C      A, C, B
+   ===========================================================  ===========  ===========
+   ``workload`` (RU242 with eight users, BCC in both slots)     12,160       12,160
+   ``overrun_ru26_224``: 224 entries, 28 RU26 with eight        8,774        8,772
+   single-stream users each, BCC at 256-QAM on streams 0 and 4
+   of every fourth RU26
+   ``overrun_ru26_256``: 256 entries, 32 RU26, the same         9,806        9,804
+   pattern
+   ``overrun_bcc_share``: 16 RU242 with eight single-stream     15,216       15,216
+   users, BCC at 256-QAM on streams 0 and 4 of every RU (B: 8
+   RU242, C: 4 RU106, with four users and BCC on stream 0)
+   ===========================================================  ===========  ===========
+
+The RU26 tables now take about 32 cycles for each radio A entry and keep up
+with the period, so the monitor does not flag them. In ``overrun_bcc_share``
+a quarter of each radio's stream tones is BCC, all of it on partition 0's
+streams, so partition 0 maps BCC on every tone of both its slots, far above
+a quarter of its tones, and the set takes 15,216 cycles. The release 1.0 figures
+below are those of the table that follows, measured on that RTL.
+
+.. table:: Measured period on the release 1.0 RTL, bench vectors and probes of the same bench
 
    ==============================================  ============  ===========  ===========
    Allocation (BCC on at most a quarter)           Busy cycles   A, B, C      A, C, B
@@ -739,6 +770,74 @@ bench, while eight users in each RU52 gave 12,764.
 Before the halves, the same ``workload`` gave 12,224 cycles in the order A, B,
 C and 13,418 in the order A, C, B, and the RU52 allocation gave 13,695 in the
 order A, C, B.
+
+Overrun monitor
+~~~~~~~~~~~~~~~
+
+The 13,600-cycle period holds only for the allocations that the standard
+allows with BCC on at most a quarter of the tones, and the registers accept
+other tables. The overrun monitor in the top therefore measures, for each
+radio, how long the block keeps the source busy between two of the radio's
+symbols, and flags an interval whose count passes ``OVERRUN_LIMIT`` (Tone
+mapper interface, Overrun monitor). The count is formed from the coded-bit
+port alone. The radio A write, about 5,400 cycles of each period, happens
+before the scheduler knows of the symbol, so an interval that only the
+scheduler sees would miss it and could not be checked from the interface.
+
+A cycle counts when a beat is offered or ``coded_ready`` is low. A source
+that keeps to the interface's rule is then idle only while it has nothing to
+send. While the block keeps up, each interval counts the beats of the
+radios' symbols and the short waits for buffer space, well below a period.
+When the block falls behind, the source's next beat is always waiting, every
+cycle counts, and the count of each interval reaches the block's own period.
+Gaps between packets and a radio that waits for its next symbol are idle
+cycles and do not count. A ``CONTROL`` write that stops a radio ends its
+interval, so a radio that is stopped for its tables to be rewritten does not
+collect the other radios' work.
+
+The limit is counted in ``clk`` cycles, and 16 bits reach 65,535 cycles, four
+times the longest symbol period of 16 us (3.2 us guard interval). Its reset
+value is the period limit of 13,600 cycles, the symbol period at the 0.8 us
+guard interval, because a set of symbols that takes longer than that at a
+full-rate source cannot be sustained at the shortest symbol period.
+
+Each radio's interval is a 16-bit down-counter, loaded with the limit when
+the interval opens, that steps in two bytes like the error counters, so no
+carry runs through 16 bits. The port signals are registered before use, and
+an overrun reaches the registers 3 cycles after the busy cycle in which it
+falls. Overruns of radios that fall in the same cycle wait in a small
+backlog and are counted one a cycle.
+
+The ``overrun`` run of the bench measures every case at the reset limit of
+13,600 cycles. The counts below are the largest interval of each case in a
+build of the patched RTL with the patched bench.
+
+.. table:: Interval counts at the reset limit (``overrun`` and ``workload`` runs)
+
+   =====================================================  ===============  ==============  =========
+   Case and source                                        Largest count    Overruns        Expected
+   =====================================================  ===============  ==============  =========
+   ``workload``, full rate, both orders                   12,160           0               none
+   Guard-interval mix, paced (A every 16,000 cycles,      10,673           0               none
+   B and C every 13,600), then an idle gap
+   Radio A stopped, rewritten and restarted while B and   under the limit  0               none
+   C run
+   ``overrun_ru26_224``, full rate and paced              6,995            0               none
+   ``overrun_ru26_256``, full rate and paced              7,735            0               none
+   ``overrun_bcc_share``, full rate, 2 sets               15,216           3 (second set)  flag
+   ``overrun_bcc_share``, paced at one set per 13,600     10,838, 12,455,  3 (third set)   flag
+   cycles, 3 sets                                         14,071
+   =====================================================  ===============  ==============  =========
+
+The RU26 probes keep up with the period and so move to the cases that never
+flag. At a paced source a table that only just misses the period flags late:
+the backlog grows by the difference between the block's period and the
+source's, so ``overrun_bcc_share`` (15,216 against 13,600) flags in its third
+set, and a table at 13,700 would take many sets. An interval closes at the
+second symbol of another radio, so a radio whose symbols come less often
+than two of another radio's is measured only up to that symbol. In the
+guard-interval mix the radio A intervals that hold a second radio B symbol
+are cut there and are not judged whole.
 
 Latency
 ~~~~~~~

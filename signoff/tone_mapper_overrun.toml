@@ -16,15 +16,24 @@ start = "build/tone_mapper/final/design.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the base cells whose logic changed and adds the monitor's flops on the clk tree, and the timing repair moves or removes a few base cells; each entry of the list names its cause"
 
-# Bounds of the ECO's own size, still to be set from the patch's synthesis (placeholders without a bound)
+# Bounds of the ECO's own size
+# The patch of the synthesized monitor adds 903 cells (115 flops, 788 gates) and removes 118. On placement estimates
+# 199 new or changed data nets are over the 80 ps limit, and each may take up to two repair buffers over the two
+# routes, with about 16 hold cells beside them, so up to 1,400 cells are added. The repair may replace up to 20 base
+# buffers. Each repair buffer is legalized among the placed cells, and at most one base cell for every three of the
+# about 400 repair buffers gives way to it. These bounds were written after the first runs of the ECO's stages had
+# given 1,212 cells added, 118 removed and 94 moved (runs/release-1.3.rst).
 [[goal]]
 figure = "cells_added"
+max = 1400
 
 [[goal]]
 figure = "cells_removed"
+max = 140
 
 [[goal]]
 figure = "cells_moved"
+max = 150
 
 # Bump array on M9, from the final layout stage, which the ECO leaves as it is: four feed points on the net's own strap under each 16 um pad
 [power]

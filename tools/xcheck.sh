@@ -2,10 +2,12 @@
 # Four-state reset simulation in poppy
 set -eu
 
-# Take the RTL from a copy when one is named
+# Take the RTL, and the bench's folder, from a copy when one is named
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
 rtl=$(cd "$rtl" && pwd)
+tb=${2:-$root/tb}
+tb=$(cd "$tb" && pwd)
 work=${XCHECK_DIR:-$root/build/tb/xcheck}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -17,8 +19,8 @@ list=$work/files.f
   ls "$rtl"/partition/*.sv
   ls "$rtl"/top/*_pkg.sv 2>/dev/null || true
   ls "$rtl"/top/*.sv | grep -v '_pkg\.sv$'
-  ls "$root"/tb/macros/*.sv
-  echo "$root/tb/xcheck_tb.sv"
+  ls "$tb"/macros/*.sv
+  echo "$tb/xcheck_tb.sv"
 } > "$list"
 echo "xcheck: $(wc -l < "$list") files from $rtl"
 

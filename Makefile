@@ -270,6 +270,8 @@ own-checks:
 	$(call own_check,clock_trunk_layers,$(MAKE) --no-print-directory trunk-layers,trunk_layers: (reading \S+def|(PASS|FAIL)$(comma)))
 	$(call own_check,clock_trunk_spacing,$(MAKE) --no-print-directory trunk-spacing test-trunk-spacing,trunk_spacing: (reading \S+def|(PASS|FAIL)$(comma))|^[0-9]+ passed)
 	$(call own_check,xcheck,XCHECK_DIR=$(OWN_CHECKS)/xcheck sh tools/xcheck.sh,^XCHECK PASS|xcheck: FAIL)
+	$(call own_check,xcheck_overrun,$(call need,$(BUILD)/overrun/design.json) && XCHECK_DIR=$(OWN_CHECKS)/xcheck_overrun \
+	  sh tools/xcheck.sh $(BUILD)/overrun/src/rtl $(BUILD)/overrun/src/tb,^XCHECK PASS|xcheck: FAIL|xcheck: [0-9]+ files)
 	@echo "own checks, as the lines to carry into signoff/pending:"
 	@cat $(OWN_CHECKS)/summary.txt
 	@! grep -q '^[a-z_]* *FAIL ' $(OWN_CHECKS)/summary.txt

@@ -717,6 +717,15 @@ overrun-unit: $(BUILD)/overrun/design.json
 	$(OVERRUN_UNIT)/obj/overrun_monitor_tb | tee $(OVERRUN_UNIT)/run.log
 	@grep -q '^UNIT PASS' $(OVERRUN_UNIT)/run.log
 
+# Picture of the ECO's top with the cells of the patch and of its repair marked
+.PHONY: overrun-image
+overrun-image: $(ECO_TOP)/final/design.odb
+	python3 eco/overrun/mark_cells.py --def $(ECO_TOP)/final/design.def --added $(ECO_TOP)/patch/cells_added.txt \
+	  --repaired $(ECO_TOP)/repair/cells.txt --repaired $(ECO_TOP)/reroute/cells.txt \
+	  --lef $(PARTITION)/abstract/tone_partition.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef --width 400 --svg $(ECO_TOP)/final/marked.svg
+	magick $(ECO_TOP)/final/marked.svg -strip -colors 16 doc/images/tone_mapper_overrun.png
+
 # Hand-off rules of both top layouts, after every variable that they name
 $(eval $(call top_handoff_rules,tone_mapper))
 $(eval $(call top_handoff_rules,tone_mapper_overrun))

@@ -22,7 +22,7 @@ tone_mapper_overrun,exceptions,11
 tone_mapper_overrun,hold_slack_ns,0.008821
 tone_mapper_overrun,max_delays_ns,1
 tone_mapper_overrun,period_ns,1
-tone_mapper_overrun,power_mw,26.2317
+tone_mapper_overrun,power_mw,255.702
 tone_mapper_overrun,setup_slack_ns,0.041696
 tone_mapper_overrun,synth_cells,22148
 tone_mapper_overrun,timed_endpoints,17366

@@ -882,6 +882,10 @@ Sizes
    All levels                    110,000   85,114       120,801                    36
    ============================  ========  ===========  ============  ===========  ======
 
+The overrun monitor of release 1.3 adds 598 cells to the top's synthesis
+(22,148) and 1,094 to its routed layout (30,110), which stays within the
+cell limit at synthesis.
+
 The sizing parameter is ``BCC_UNITS``, which the requirements allow from 2 to
 4 and the throughput budget fixes at 4. Counts are standard cells without taps,
 fill and macros. The synthesized and planned sizes are the synthesized and

@@ -67,3 +67,5 @@ top-ports-57ee9b1,tone_mapper,final,0.109,0.000,0.010,0,0,n/a,57ee9b1,ports buff
 top-setup-hook-e12ad4f,tone_mapper,final,0.075,0.000,0.009,0,0,4114,e12ad4f,setup repair on failing paths at the global route and in the ECO; sign-off slack and electrical groups; SLVT 6.8%; own trunk spacing check fails on one trunk pair
 top-trunk-eco-7ca9b0c,tone_mapper,final,0.075,0.000,0.009,0,0,4114,7ca9b0c,ECO routes the crowded trunk again; whole sign-off run with --record passes; every own check and hand-off check passes
 release-1.2-9e29d56,tone_mapper,final,0.075,0.000,0.009,0,0,4114,9e29d56,clean checkout through make release exits 0: both levels SIGNOFF PASS under the release bars (29 and 30 checks with lock and record); own and hand-off checks pass; a second clean build of 7ca9b0c gave the same layout
+overrun-eco-c988779,tone_mapper_overrun,final,0.042,0.000,0.009,0,0,4237,c988779,overrun ECO on the rebuilt 1.2 top (base equal to the 1.2 checksums); 1212 cells added; 118 removed; 94 moved; seven repair rounds in the second route; sign-off function and partial record runs pass; own and hand-off checks pass; two more clean builds give the same ECO layout
+release-1.3-45007b7,tone_mapper_overrun,final,0.042,0.000,0.009,0,0,4237,45007b7,clean checkout through make release: tone_partition and tone_mapper_overrun SIGNOFF PASS under the release bars (29 and 31 checks with frozen; lock; levels and record); base check; own and hand-off checks pass; three builds give the same ECO layout

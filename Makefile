@@ -202,33 +202,30 @@ scan-shift-selftest: $(PARTITION)/global_place/design.odb
 	$(SCAN_SHIFT) --selftest --netlist $(PARTITION)/global_place/design.v --work $(BUILD)/scan/selftest
 
 # Whole sign-off of every level, with the project's own checks
-# The partition runs first, because the top's level check reads the partition's verdict. The top is signed off as
-# release 1.3, the overrun ECO on the rebuilt release 1.2 top, under its own configuration.
+# The partition runs first, because the top's level check reads the partition's verdict.
 
 .PHONY: signoff own-checks release record
 SIGNOFF_FLAGS ?=
 
-signoff: final-partition abstract-partition handoff-partition final-overrun
+signoff: final-partition abstract-partition handoff-partition final-top
 	status=0; \
 	signoff run signoff/tone_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tone_mapper_overrun.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tone_mapper.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Release: both whole runs under the release bars, the own checks, the rebuilt base against the release 1.2
-# record, then both hand-off sets and their read-back checks, which run even when sign-off fails so that every
-# result is seen
+# Release: both whole runs under the release bars, the own checks, then both hand-off sets and their read-back
+# checks, which run even when sign-off fails so that every result is seen
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # Renew runs/signoff.csv from what is built, after the release run of the same build
 record:
 	signoff run signoff/tone_partition.toml -j $(THREADS) --record
-	signoff run signoff/tone_mapper_overrun.toml -j $(THREADS) --record
+	signoff run signoff/tone_mapper.toml -j $(THREADS) --record
 
 # Own checks of the finished levels
 # Each check runs on what is built, and a check whose input is missing fails.
@@ -237,8 +234,8 @@ OWN_CHECKS := $(BUILD)/own_checks
 OWN_PARTITION_DEF ?= $(PARTITION)/final/design.def
 OWN_PARTITION_NETLIST ?= $(PARTITION)/final/design.v
 OWN_PARTITION_LEF ?= $(PARTITION)/abstract/tone_partition.lef
-OWN_TOP_DEF ?= $(ECO_TOP)/final/design.def
-OWN_TOP_NETLIST ?= $(ECO_TOP)/final/design.v
+OWN_TOP_DEF ?= $(TOP)/final/design.def
+OWN_TOP_NETLIST ?= $(TOP)/final/design.v
 
 comma := ,
 
@@ -270,8 +267,6 @@ own-checks:
 	$(call own_check,clock_trunk_layers,$(MAKE) --no-print-directory trunk-layers,trunk_layers: (reading \S+def|(PASS|FAIL)$(comma)))
 	$(call own_check,clock_trunk_spacing,$(MAKE) --no-print-directory trunk-spacing test-trunk-spacing,trunk_spacing: (reading \S+def|(PASS|FAIL)$(comma))|^[0-9]+ passed)
 	$(call own_check,xcheck,XCHECK_DIR=$(OWN_CHECKS)/xcheck sh tools/xcheck.sh,^XCHECK PASS|xcheck: FAIL)
-	$(call own_check,xcheck_overrun,$(call need,$(BUILD)/overrun/design.json) && XCHECK_DIR=$(OWN_CHECKS)/xcheck_overrun \
-	  sh tools/xcheck.sh $(BUILD)/overrun/src/rtl $(BUILD)/overrun/src/tb,^XCHECK PASS|xcheck: FAIL|xcheck: [0-9]+ files)
 	@echo "own checks, as the lines to carry into signoff/pending:"
 	@cat $(OWN_CHECKS)/summary.txt
 	@! grep -q '^[a-z_]* *FAIL ' $(OWN_CHECKS)/summary.txt
@@ -301,9 +296,9 @@ area:
 
 POWER_SHARE := $(BUILD)/power
 POWER_PARTITION_RUN ?= $(BUILD)/signoff/tone_partition
-POWER_TOP_RUN ?= $(BUILD)/signoff/tone_mapper_overrun
+POWER_TOP_RUN ?= $(BUILD)/signoff/tone_mapper
 POWER_PARTITION_DEF ?= $(PARTITION)/final/design.def
-POWER_TOP_DEF ?= $(ECO_TOP)/final/design.def
+POWER_TOP_DEF ?= $(TOP)/final/design.def
 
 .PHONY: power-share test-power-share
 power-share: test-power-share
@@ -313,7 +308,7 @@ power-share: test-power-share
 	  $(addprefix --lef ,$(PARTITION_LEFS)) --config signoff/tone_partition.toml \
 	  --out $(POWER_SHARE)/tone_partition.txt || status=1; \
 	python3 scripts/power_share.py --level tone_mapper --run $(POWER_TOP_RUN) --def $(POWER_TOP_DEF) \
-	  $(addprefix --lef ,$(TOP_LEFS)) --config signoff/tone_mapper_overrun.toml \
+	  $(addprefix --lef ,$(TOP_LEFS)) --config signoff/tone_mapper.toml \
 	  --out $(POWER_SHARE)/tone_mapper.txt || status=1; \
 	echo; grep -h '^POWER SHARE' $(POWER_SHARE)/tone_partition.txt $(POWER_SHARE)/tone_mapper.txt 2>/dev/null; \
 	exit $$status
@@ -325,8 +320,8 @@ test-power-share:
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 
 FLAT_DIR := $(BUILD)/flat
-FLAT_TOP_NETLIST ?= $(ECO_TOP)/final/design.v
-FLAT_TOP_SPEF ?= $(ECO_TOP)/final/design.spef
+FLAT_TOP_NETLIST ?= $(TOP)/final/design.v
+FLAT_TOP_SPEF ?= $(TOP)/final/design.spef
 FLAT_TOP_SPEF_SS_eol ?= $(FLAT_TOP_SPEF)
 FLAT_TOP_SPEF_FF_eol ?= $(FLAT_TOP_SPEF)
 FLAT_PARTITION_NETLIST ?= $(PARTITION)/final/design.v
@@ -481,12 +476,9 @@ handoff-partition: $(PARTITION)/constraints/tone_partition_func.sdc $(PARTITION)
 
 # Top
 # The top's views are written in one session for each mode and corner, because its constraints hold scan_en and
-# test_mode in each mode. They are timed with the partition views of the same corner. The same rules serve the
-# release 1.2 layout (TOP) and the overrun ECO's layout (ECO_TOP), each in its own folder; the hand-off is the ECO's.
+# test_mode in each mode. They are timed with the partition views of the same corner.
 
-ECO_TOP := $(BUILD)/tone_mapper_overrun
-TOP_HANDOFF := $(ECO_TOP)/handoff
-BASE_HANDOFF := $(TOP)/handoff
+TOP_HANDOFF := $(TOP)/handoff
 
 # $(1) level folder name under build, $(2) mode, $(3) corner
 top_view = $(call run_stage,$(1),views,flow/tone_mapper/handoff.tcl,$(TOP_ENV) FLOW_STEP=views \
@@ -530,14 +522,7 @@ $(BUILD)/$(1)/handoff/contents.sha256: $(BUILD)/$(1)/views/tone_mapper.lef $(BUI
 	$$(call seal_handoff,$(BUILD)/$(1)/handoff)
 endef
 
-.PHONY: handoff-base check-base
 handoff-top: $(TOP_HANDOFF)/contents.sha256
-handoff-base: $(BASE_HANDOFF)/contents.sha256
-
-# Show that the rebuilt 1.2 top equals release 1.2: its netlist, physical netlist and abstract against the
-# checksums of the release record
-check-base: handoff-base
-	cd $(BASE_HANDOFF) && sha256sum --check --strict $(abspath eco/overrun/base.sha256)
 
 # Hand-off checks
 # Each check reads a level's hand-off folder back in fresh timing sessions and ends with one PASS or FAIL line. The
@@ -567,8 +552,8 @@ handoff-check: handoff
 	$(LAYOUT_PYTHON) scripts/handoff_check.py contents $(PARTITION_CHECK) --layout-def $(PARTITION)/final/design.def \
 	  --supply-layers M6 --obstructed-layers $(ROUTING_LAYERS) --black-boxes 'fakeram_256x64' \
 	  --expect-cell fakeram_256x64=8 --work $(HANDOFF_CHECKS)/contents_tone_partition || status=1; \
-	$(LAYOUT_PYTHON) scripts/handoff_check.py contents $(TOP_CHECK) --layout-def $(ECO_TOP)/final/design.def \
-	  --supply-layers M9 --obstructed-layers $(ROUTING_LAYERS) M7 M8 M9 --bumps $(ECO_TOP)/final/power_sources.toml \
+	$(LAYOUT_PYTHON) scripts/handoff_check.py contents $(TOP_CHECK) --layout-def $(TOP)/final/design.def \
+	  --supply-layers M9 --obstructed-layers $(ROUTING_LAYERS) M7 M8 M9 --bumps $(TOP)/final/power_sources.toml \
 	  --black-boxes 'fakeram.*' --expect-cell tone_partition=4 --expect-cell fakeram_256x64=8 \
 	  --expect-cell fakeram7_256x32=3 --expect-cell fakeram7_64x28=1 \
 	  --work $(HANDOFF_CHECKS)/contents_tone_mapper || status=1; \
@@ -578,7 +563,7 @@ handoff-check: handoff
 	  --work $(HANDOFF_CHECKS)/boundary_tone_mapper || status=1; \
 	$(HANDOFF_CHECK) constraints $(PARTITION_CHECK) --recorded $(PARTITION)/constraints \
 	  --work $(HANDOFF_CHECKS)/constraints_tone_partition || status=1; \
-	$(HANDOFF_CHECK) constraints $(TOP_CHECK) --recorded $(ECO_TOP)/constraints \
+	$(HANDOFF_CHECK) constraints $(TOP_CHECK) --recorded $(TOP)/constraints \
 	  --work $(HANDOFF_CHECKS)/constraints_tone_mapper || status=1; \
 	exit $$status
 
@@ -601,11 +586,11 @@ trunk-layers:
 	@status=0; \
 	python3 scripts/trunk_layers.py --def $(PARTITION)/final/design.def $(addprefix --lef ,$(PARTITION_LEFS)) \
 	  --clock clk --layers M5-M6 | tee $(TRUNK_REPORTS)/tone_partition.rpt || status=1; \
-	if [ -f $(ECO_TOP)/final/design.def ]; then \
-	  python3 scripts/trunk_layers.py --def $(ECO_TOP)/final/design.def $(addprefix --lef ,$(TOP_LEFS)) \
+	if [ -f $(TOP)/final/design.def ]; then \
+	  python3 scripts/trunk_layers.py --def $(TOP)/final/design.def $(addprefix --lef ,$(TOP_LEFS)) \
 	    --clock clk --clock hclk --layers M6-M7 | tee $(TRUNK_REPORTS)/tone_mapper.rpt || status=1; \
 	else \
-	  echo "trunk_layers: FAIL, the top has no routed layout at $(ECO_TOP)/final/design.def" \
+	  echo "trunk_layers: FAIL, the top has no routed layout at $(TOP)/final/design.def" \
 	    | tee $(TRUNK_REPORTS)/tone_mapper.rpt; \
 	  status=1; \
 	fi; \
@@ -622,7 +607,7 @@ trunk-spacing:
 	@status=0; \
 	python3 scripts/trunk_spacing.py --def $(PARTITION)/final/design.def $(PARTITION_SPACING) \
 	  | tee $(TRUNK_SPACING)/tone_partition.rpt || status=1; \
-	python3 scripts/trunk_spacing.py --def $(ECO_TOP)/final/design.def $(TOP_SPACING) \
+	python3 scripts/trunk_spacing.py --def $(TOP)/final/design.def $(TOP_SPACING) \
 	  | tee $(TRUNK_SPACING)/tone_mapper.rpt || status=1; \
 	exit $$status
 
@@ -701,31 +686,5 @@ route-top: $(TOP)/route/design.odb
 eco-top: $(TOP)/eco/design.odb
 final-top: $(TOP)/final/tone_mapper.gds $(TOP)/final/layout.png
 
-# Overrun ECO of release 1.3
-include eco/overrun/overrun.mk
-include eco/overrun/layout.mk
-
-# Unit bench of the overrun monitor, on the patched copy of the RTL
-.PHONY: overrun-unit
-OVERRUN_UNIT := $(BUILD)/overrun/unit
-
-overrun-unit: $(BUILD)/overrun/design.json
-	@mkdir -p $(OVERRUN_UNIT)
-	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module overrun_monitor_tb \
-	  -Mdir $(OVERRUN_UNIT)/obj -o overrun_monitor_tb $(BUILD)/overrun/src/rtl/top/overrun_monitor.sv \
-	  eco/overrun/unit/overrun_monitor_tb.sv > $(OVERRUN_UNIT)/build.log 2>&1 || { tail -30 $(OVERRUN_UNIT)/build.log; false; }
-	$(OVERRUN_UNIT)/obj/overrun_monitor_tb | tee $(OVERRUN_UNIT)/run.log
-	@grep -q '^UNIT PASS' $(OVERRUN_UNIT)/run.log
-
-# Picture of the ECO's top with the cells of the patch and of its repair marked
-.PHONY: overrun-image
-overrun-image: $(ECO_TOP)/final/design.odb
-	python3 eco/overrun/mark_cells.py --def $(ECO_TOP)/final/design.def --added $(ECO_TOP)/patch/cells_added.txt \
-	  --repaired $(ECO_TOP)/repair/cells.txt --repaired $(ECO_TOP)/reroute/cells.txt \
-	  --lef $(PARTITION)/abstract/tone_partition.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-	  --lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef --width 400 --svg $(ECO_TOP)/final/marked.svg
-	magick $(ECO_TOP)/final/marked.svg -strip -colors 16 doc/images/tone_mapper_overrun.png
-
-# Hand-off rules of both top layouts, after every variable that they name
+# Hand-off rules of the top, after every variable that they name
 $(eval $(call top_handoff_rules,tone_mapper))
-$(eval $(call top_handoff_rules,tone_mapper_overrun))

@@ -37,6 +37,7 @@
       "rtl/top/ahb_slave.sv",
       "rtl/top/entry_fetch.sv",
       "rtl/top/lane_aligner.sv",
+      "rtl/top/overrun_monitor.sv",
       "rtl/top/pass_scheduler.sv",
       "rtl/top/register_file.sv",
       "rtl/top/reset_control.sv",
@@ -65,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=workload"
+      "+test=workload",
+      "+test=overrun"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,6 +5,7 @@ import random
 
 import pytest
 
+import make_overrun_cases
 import make_vectors
 import tone_model as tm
 
@@ -222,6 +223,18 @@ def test_committed_vectors_are_current(name, tmp_path):
     assert expect[-1] == tm.EXPECT_END and all(len(line) == 84 for line in expect)
     assert decode_expect(expect[-2]).last == 1
 
+
+
+@pytest.mark.parametrize("name", list(make_overrun_cases.BUILDERS))
+def test_committed_overrun_vectors_are_current(name, tmp_path):
+    folder = CASES / name
+    assert folder.is_dir(), f"{folder} is missing: run model/make_overrun_cases.py"
+    make_overrun_cases.main([name, "--out", str(tmp_path)])
+    for file_name in ("ahb.hex", "beats.hex", "expect.hex", "case.txt"):
+        assert (folder / file_name).read_bytes() == (tmp_path / name / file_name).read_bytes(), \
+            f"{name}/{file_name} differs from the generator's output"
+    first_line = (folder / "case.txt").read_text().splitlines()[0]
+    assert first_line == f"Case {name}, written by model/make_overrun_cases.py."
 
 def test_workload_fits_buffer_and_share():
     case = make_vectors.BUILDERS["workload"]()

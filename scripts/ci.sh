@@ -40,12 +40,10 @@ step grade make grade
 step xcheck sh tools/xcheck.sh
 step partition_unit sh tests/partition/run.sh
 step parser_unit sh tests/parser/run.sh
+step monitor_unit sh tests/monitor/run.sh
 step top_smoke sh tests/top/run_smoke.sh
 step rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 step rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_partition
-step overrun_source make overrun-source
-step overrun_unit make overrun-unit
-step rtl_overrun verdict build/ci/overrun_function.log signoff/tone_mapper_overrun.toml --only lock,design,bench,coverage -j 8 --out build/ci/signoff_overrun
 step place_partition make place-partition
 step floorplan_check make check-floorplan
 step scan_shift make scan-shift-partition scan-shift-selftest

@@ -19,10 +19,6 @@ LAYOUT_FILES = [
     "tone_mapper/eco/design.def",
     "tone_mapper/final/design.def",
     "tone_mapper/final/tone_mapper.gds",
-    "tone_mapper_overrun/patch/design.def",
-    "tone_mapper_overrun/reroute/design.def",
-    "tone_mapper_overrun/final/design.def",
-    "tone_mapper_overrun/final/tone_mapper.gds",
 ]
 
 

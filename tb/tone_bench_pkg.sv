@@ -11,12 +11,19 @@ package tone_bench_pkg;
   localparam logic [12:0] ADDR_IRQ_ENABLE      = 13'h010;
   localparam logic [12:0] ADDR_LENGTH_ERRORS   = 13'h014;
   localparam logic [12:0] ADDR_DROPPED_SYMBOLS = 13'h018;
+  localparam logic [12:0] ADDR_OVERRUNS        = 13'h01C;
   localparam logic [12:0] ADDR_USER_RANGE      = 13'h020;
   localparam logic [12:0] ADDR_ENTRIES         = 13'h030;
+  localparam logic [12:0] ADDR_OVERRUN_LIMIT   = 13'h040;
   localparam logic [12:0] ADDR_RU_TABLE        = 13'h400;
   localparam logic [12:0] ADDR_USER_TABLE      = 13'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'h544D_0100;
+  localparam logic [31:0] ID_VALUE = 32'h544D_0103;
+
+  // Overrun monitor
+  localparam int LIMIT_RESET  = 13600;
+  localparam int SHOW_CYCLES  = 4;
+  localparam int COUNT_TOP    = 65535;
 
   // AHB encodings
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
@@ -105,8 +112,8 @@ package tone_bench_pkg;
     case (address)
       ADDR_ID: return 32'hFFFF_FFFF;
       ADDR_CONTROL, ADDR_STATUS: return 32'h0000_0007;
-      ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: return 32'h0000_0001;
-      ADDR_LENGTH_ERRORS, ADDR_DROPPED_SYMBOLS: return 32'h0000_FFFF;
+      ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: return 32'h0000_0003;
+      ADDR_LENGTH_ERRORS, ADDR_DROPPED_SYMBOLS, ADDR_OVERRUNS, ADDR_OVERRUN_LIMIT: return 32'h0000_FFFF;
       13'h020, 13'h024, 13'h028: return 32'h0000_3F3F;
       13'h030, 13'h034, 13'h038: return 32'h0000_01FF;
       default: return 32'h0000_0000;

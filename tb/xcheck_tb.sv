@@ -128,7 +128,7 @@ module xcheck_tb;
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    if ($isunknown(ahb_hrdata) || ahb_hrdata !== 32'h544D_0100) begin
+    if ($isunknown(ahb_hrdata) || ahb_hrdata !== 32'h544D_0103) begin
       failures++;
       $display("XCHECK identity read gave %h", ahb_hrdata);
     end

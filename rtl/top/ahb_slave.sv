@@ -29,7 +29,7 @@ module ahb_slave (
   input  logic        response_error
 );
 
-  localparam logic [31:0] IDENTITY = 32'h544D_0100;
+  localparam logic [31:0] IDENTITY = 32'h544D_0103;
 
   typedef enum logic [2:0] {
     READY,
@@ -70,11 +70,13 @@ module ahb_slave (
 
   always_comb begin
     mapped = 1'b0;
-    if (word <= 11'h006) begin
+    if (word <= 11'h007) begin
       mapped = 1'b1;
     end else if (word >= 11'h008 && word <= 11'h00A) begin
       mapped = 1'b1;
     end else if (word >= 11'h00C && word <= 11'h00E) begin
+      mapped = 1'b1;
+    end else if (word == 11'h010) begin
       mapped = 1'b1;
     end else if (word >= 11'h100 && word <= 11'h43F) begin
       mapped = 1'b1;

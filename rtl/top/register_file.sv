@@ -25,9 +25,11 @@ module register_file (
   input  logic [2:0]       radio_busy,
   input  logic             length_error,
   input  logic             dropped_symbol,
+  input  logic             overrun,
   input  logic [3:0]       partition_idle,
   output logic [2:0]       radio_enable,
   output logic [2:0][8:0]  radio_entries,
+  output logic [15:0]      overrun_limit,
   output logic             core_irq
 );
 
@@ -44,8 +46,8 @@ module register_file (
 
   // Register words answered here
   // ID never reaches the core, because the slave answers it on the fabric side.
-  localparam int READ_WORDS = 12;
-  localparam int READ_WORD [READ_WORDS] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 13, 14};
+  localparam int READ_WORDS = 14;
+  localparam int READ_WORD [READ_WORDS] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 13, 14, 7, 16};
 
   state_t state;
   logic request_c;
@@ -54,10 +56,14 @@ module register_file (
   logic partitions_busy;
   logic irq_status;
   logic irq_enable;
+  logic overrun_status;
+  logic overrun_enable;
   logic [15:0] length_errors;
   logic [15:0] dropped_symbols;
   logic        length_low_full;
   logic        dropped_low_full;
+  logic [15:0] overruns;
+  logic        overruns_low_full;
   logic [2:0][5:0] range_base;
   logic [2:0][5:0] range_limit;
   logic [31:0] read_value;
@@ -70,6 +76,8 @@ module register_file (
   logic write_irq_enable;
   logic write_clear_length;
   logic write_clear_dropped;
+  logic write_clear_overruns;
+  logic write_limit;
   logic [2:0] write_range;
   logic [2:0] write_entries;
   logic is_table;
@@ -81,6 +89,7 @@ module register_file (
   logic [10:0] word;
   logic clear_length_errors;
   logic clear_dropped_symbols;
+  logic clear_overruns;
 
   // Synchronize the request
   sync_bit u_request (
@@ -140,14 +149,16 @@ module register_file (
   always_comb begin
     word_value[0] = {29'd0, radio_enable};
     word_value[1] = {28'd0, partitions_busy, running};
-    word_value[2] = {31'd0, irq_status};
-    word_value[3] = {31'd0, irq_enable};
+    word_value[2] = {30'd0, overrun_status, irq_status};
+    word_value[3] = {30'd0, overrun_enable, irq_enable};
     word_value[4] = {16'd0, length_errors};
     word_value[5] = {16'd0, dropped_symbols};
     for (int radio = 0; radio < 3; radio++) begin
       word_value[6 + radio] = {18'd0, range_limit[radio], 2'd0, range_base[radio]};
       word_value[9 + radio] = {23'd0, radio_entries[radio]};
     end
+    word_value[12] = {16'd0, overruns};
+    word_value[13] = {16'd0, overrun_limit};
   end
 
   always_comb begin
@@ -175,6 +186,8 @@ module register_file (
       write_irq_enable <= 1'b0;
       write_clear_length <= 1'b0;
       write_clear_dropped <= 1'b0;
+      write_clear_overruns <= 1'b0;
+      write_limit <= 1'b0;
       write_range <= 3'd0;
       write_entries <= 3'd0;
     end else begin
@@ -210,6 +223,8 @@ module register_file (
           write_irq_enable <= write_allowed && (word == 11'h004);
           write_clear_length <= write_allowed && (word == 11'h005);
           write_clear_dropped <= write_allowed && (word == 11'h006);
+          write_clear_overruns <= write_allowed && (word == 11'h007);
+          write_limit <= write_allowed && (word == 11'h010);
           for (int radio = 0; radio < 3; radio++) begin
             write_range[radio] <= write_allowed && (word == 11'h008 + 11'(radio));
             write_entries[radio] <= write_allowed && (word == 11'h00C + 11'(radio));
@@ -294,22 +309,29 @@ module register_file (
       radio_enable <= 3'd0;
       irq_status <= 1'b0;
       irq_enable <= 1'b0;
+      overrun_status <= 1'b0;
+      overrun_enable <= 1'b0;
       length_errors <= 16'd0;
       dropped_symbols <= 16'd0;
+      overruns <= 16'd0;
       length_low_full <= 1'b0;
       dropped_low_full <= 1'b0;
+      overruns_low_full <= 1'b0;
+      overrun_limit <= 16'd13600;
       range_base <= '0;
       range_limit <= '0;
       radio_entries <= '0;
       core_irq <= 1'b0;
       clear_length_errors <= 1'b0;
       clear_dropped_symbols <= 1'b0;
+      clear_overruns <= 1'b0;
     end else begin
       // Count saturating, and clear one cycle after the write
       // Each count steps in two bytes, and the upper byte follows a flag that tells that the
       // lower byte is all ones, so no carry runs through sixteen bits.
       clear_length_errors <= 1'b0;
       clear_dropped_symbols <= 1'b0;
+      clear_overruns <= 1'b0;
       if (clear_length_errors) begin
         length_errors <= 16'd0;
         length_low_full <= 1'b0;
@@ -330,6 +352,16 @@ module register_file (
           dropped_symbols[15:8] <= dropped_symbols[15:8] + 8'd1;
         end
       end
+      if (clear_overruns) begin
+        overruns <= 16'd0;
+        overruns_low_full <= 1'b0;
+      end else if (overrun && !(overruns_low_full && overruns[15:8] == 8'hFF)) begin
+        overruns[7:0] <= overruns[7:0] + 8'd1;
+        overruns_low_full <= (overruns[7:0] == 8'hFE);
+        if (overruns_low_full) begin
+          overruns[15:8] <= overruns[15:8] + 8'd1;
+        end
+      end
 
       if (state == EXECUTE) begin
         if (write_control) begin
@@ -337,12 +369,18 @@ module register_file (
         end
         if (write_irq_status) begin
           irq_status <= irq_status & ~request_data[0];
+          overrun_status <= overrun_status & ~request_data[1];
         end
         if (write_irq_enable) begin
           irq_enable <= request_data[0];
+          overrun_enable <= request_data[1];
+        end
+        if (write_limit) begin
+          overrun_limit <= request_data[15:0];
         end
         clear_length_errors <= write_clear_length;
         clear_dropped_symbols <= write_clear_dropped;
+        clear_overruns <= write_clear_overruns;
         for (int radio = 0; radio < 3; radio++) begin
           if (write_range[radio]) begin
             range_base[radio] <= request_data[5:0];
@@ -354,12 +392,15 @@ module register_file (
         end
       end
 
-      // Let a new length error win over a clearing write
+      // Let a new event win over a clearing write
       if (length_error) begin
         irq_status <= 1'b1;
       end
+      if (overrun) begin
+        overrun_status <= 1'b1;
+      end
 
-      core_irq <= irq_status & irq_enable;
+      core_irq <= (irq_status & irq_enable) | (overrun_status & overrun_enable);
     end
   end
 

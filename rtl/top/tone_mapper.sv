@@ -63,6 +63,8 @@ module tone_mapper (
   logic [2:0]       scheduler_busy;
   logic             length_error;
   logic             dropped_symbol;
+  logic [15:0]      overrun_limit;
+  logic             overrun;
 
   logic [2:0]        table_request;
   logic [2:0][1:0]   table_select;
@@ -181,9 +183,11 @@ module tone_mapper (
     .radio_busy       (parser_busy | queue_holding | scheduler_busy),
     .length_error     (length_error),
     .dropped_symbol   (dropped_symbol),
+    .overrun          (overrun),
     .partition_idle   (status_idle),
     .radio_enable     (radio_enable),
     .radio_entries    (radio_entries),
+    .overrun_limit    (overrun_limit),
     .core_irq         (core_irq)
   );
 
@@ -259,6 +263,19 @@ module tone_mapper (
     .pop_empty        (head_empty),
     .idle_next        (scheduler_idle_next),
     .radio_holding    (queue_holding)
+  );
+
+  // Symbol period monitor
+  overrun_monitor u_overrun_monitor (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .coded_valid  (coded_valid),
+    .coded_ready  (coded_ready),
+    .coded_radio  (coded_radio),
+    .coded_last   (coded_last),
+    .radio_enable (radio_enable),
+    .limit        (overrun_limit),
+    .overrun      (overrun)
   );
 
   // Descriptors to the partitions

@@ -5,13 +5,13 @@ import argparse
 import pathlib
 import sys
 
-REPOSITORY = pathlib.Path(__file__).resolve().parent.parent.parent
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY / "model"))
 
 import make_vectors as mv
 import tone_model as tm
 
-HEADER = "written by eco/overrun/make_cases.py"
+HEADER = "written by model/make_overrun_cases.py"
 
 
 def new_case(name, seed, description):
@@ -129,11 +129,11 @@ BUILDERS = {
 }
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the overrun run's vectors into tests/cases.")
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     names = arguments.cases or list(BUILDERS)
     unknown = [name for name in names if name not in BUILDERS]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the ECO's top with the patched cells marked"""
+"""Picture of a layout with two lists of cells marked (drew the release 1.3 overrun ECO's picture)"""
 
 import argparse
 import re

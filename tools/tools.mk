@@ -89,20 +89,6 @@ $(SYNTH_DIR)/tone_mapper/synth.v: $(SYNTH_DIR)/tone_mapper/inputs.sha
 synth-partition: $(SYNTH_DIR)/tone_partition/synth.v
 synth-top: $(SYNTH_DIR)/tone_mapper/synth.v
 
-# Synthesis of a level from a list of sources written by another rule, such as a patched copy of the RTL
-# $(1) folder under SYNTH_DIR, $(2) top, $(3) source list, $(4) extra words for the script
-define synthesize_list
-	@echo "synthesis: $(2) into $(SYNTH_DIR)/$(1)"
-	@mkdir -p $(SYNTH_DIR)/$(1)
-	set -o pipefail; $(GATESYN) tools/synth.tcl top=$(2) out=$(SYNTH_DIR)/$(1) libs=$(KIT_LIB_DIR) \
-	  sdc=constraints/$(2).sdc sources=$(3) threads=$(TOOL_THREADS) $(4) \
-	  2>&1 | tee $(SYNTH_DIR)/$(1)/synth.log
-	@test -s $(SYNTH_DIR)/$(1)/synth.v
-endef
-
-# Version of the synthesis tool, for the digests of rules outside this folder
-SYNTHESIS_VERSION = $(GATESYN_VERSION)
-
 # Equivalence of a partition netlist with its RTL
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with the inputs below it.
 NETLIST ?= $(SYNTH_DIR)/tone_partition/synth.v

@@ -727,7 +727,7 @@ In release 1.0, radio A tables of 224 and 256 entries of RU26 groups gave
 table entry in the scheduler and the stream parser. Those tables were not
 kept. The probes were built again for release 1.3 as bench vectors
 (``overrun_ru26_224``, ``overrun_ru26_256`` and ``overrun_bcc_share``, written
-by ``eco/overrun/make_cases.py``) and measured on the release 1.2 RTL, which
+by ``model/make_overrun_cases.py``) and measured on the release 1.2 RTL, which
 has the parser of release 1.1, with the ``workload`` run's own method: a
 full-rate source, three sets in the order A, B, C and three in the order A,
 C, B, and the period taken between the ends of consecutive sets. Radios B and
@@ -810,7 +810,7 @@ backlog and are counted one a cycle.
 
 The ``overrun`` run of the bench measures every case at the reset limit of
 13,600 cycles. The counts below are the largest interval of each case in a
-build of the patched RTL with the patched bench.
+build of the release 1.3 RTL with its bench, which release 1.4 keeps.
 
 .. table:: Interval counts at the reset limit (``overrun`` and ``workload`` runs)
 

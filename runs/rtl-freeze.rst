@@ -123,3 +123,37 @@ outside the parser (pass scheduler, AHB slave and symbol queue). The model compa
 passes all 11 cases, and the parser's own unit bench (``tests/parser/run.sh``)
 passes. The alternatives weighed, the synthesis figures and the register check
 are in the Stream parser area record.
+
+Overrun monitor folded in for release 1.4
+-----------------------------------------
+
+Release 1.3 added the overrun monitor as a functional ECO: its RTL and bench
+changes stood as patches applied to a copy, and the routed 1.2 top was patched
+(``runs/release-1.3.rst``). The reason for this RTL change is that ECO. For
+release 1.4 the patched copy that release 1.3 builds from commit 45007b7
+becomes ``rtl/``, ``tb/`` and ``design.json``: ``rtl/top/overrun_monitor.sv``
+is new, and ``ahb_slave.sv``, ``register_file.sv`` and ``tone_mapper.sv``
+change as the patch changed them. ``diff -r`` of ``rtl/`` and ``tb/`` against
+the patched copy in that commit's build (``build/overrun/src``) is empty, as is
+the comparison of ``design.json``, and the bench equals the locked one. The
+register map is that of release 1.3, so ``ID`` stays 0x544D_0103. The
+partition's design description lists the monitor among the top's sources for
+its bench, which instantiates the top, and runs ``overrun`` too; the
+partition's own sources are unchanged.
+
+On commit 352cefb,
+``signoff run signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 6``
+gives:
+
+================================  ==================  ==================
+Figure                            Release 1.3         352cefb
+================================  ==================  ==================
+Bench runs                        12 of 12 pass       12 of 12 pass
+Sustained period, both orders     12,160 cycles       12,160 cycles
+Lines and branches covered        98.6%, 97.5%        98.6%, 97.5%
+Mutants caught, all and control   29 of 30, 18 of 20  29 of 30, 18 of 20
+================================  ==================  ==================
+
+The release 1.3 figures are those of its record, taken on the patched copy.
+The three survivors named by the run lie in the pass scheduler
+(``pass_scheduler.sv`` lines 162 and 284), as in release 1.3.

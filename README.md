@@ -10,34 +10,26 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 <img src="doc/images/tone_mapper.png" width="280" alt="routed top level: four partitions beside the spine, keep-out at the south edge">
 
-## Status: release 1.3
+## Status: release 1.3 signed off, release 1.4 under way
 
-Release 1.3 is commit 45007b7. It adds an overrun monitor to the top, which flags a radio whose
-symbols take the block longer than `OVERRUN_LIMIT` (13,600 cycles after reset), with a counter, an interrupt bit
-and a new `ID` (0x544D_0103); the registers and the measure are in [doc/interface.rst](doc/interface.rst),
-Overrun monitor. It was made as a functional ECO of the signed-off 1.2 top: `rtl/`, `tb/` and the 1.2 flow
-scripts are unchanged, the RTL and bench changes are patches in `eco/overrun/` that make applies to a copy in
-`build/overrun/src`, and the ECO's scripts in `eco/overrun/` patch the routed 1.2 top and route it again. The
-partition is unchanged. From a clean checkout, `make release` built the partition, the 1.2 top and the ECO,
-checked the rebuilt 1.2 top against the 1.2 record, and ran the sign-off command's whole runs under the release
-bars: SIGNOFF PASS for `tone_partition` (29 checks) and for the ECO configuration `tone_mapper_overrun` (31
-checks, the frozen, lock, level and record checks among them), in both modes at SS_eol, TT and FF_eol. Every own
-check and every hand-off check passed, and `make release` ended without an error. Two other clean builds gave the
-same ECO layout (`make compare-builds`). The runs, excerpts and the side-by-side figures of 1.2 and 1.3 are in
-`runs/release-1.3.rst`; every figure in the table below comes from that release build unless it names another run.
+Release 1.3 is commit 45007b7 and is the latest signed-off release. It added an overrun monitor to the top, which
+flags a radio whose symbols take the block longer than `OVERRUN_LIMIT` (13,600 cycles after reset), with a counter,
+an interrupt bit and a new `ID` (0x544D_0103); the registers and the measure are in
+[doc/interface.rst](doc/interface.rst), Overrun monitor. Release 1.3 was made as a functional ECO of the signed-off
+1.2 top, with the RTL and bench changes as patches and the ECO's own layout stages and configuration; all of these
+stay at 45007b7, which builds and signs off release 1.3 with `make release` (`runs/release-1.3.rst`).
 
-The ECO adds 1,212 cells (the patch's 903, of which 115 flops, and the repair's buffers) and removes 118,
-moves 94 base cells and routes 2,907 nets again, 1,010 of them with unchanged pins; every clock trunk keeps its
-1.2 wires. Its own configuration, `signoff/tone_mapper_overrun.toml`, includes the locked top limits and holds
-the `[frozen]` table (start: the rebuilt 1.2 top) and the ECO's size goals. `make check-base` shows that the
-rebuilt 1.2 top's netlist, physical netlist and abstract equal the release 1.2 record's checksums.
+Release 1.4 folds the monitor into the RTL of record and re-implements the top from it. The fold is done:
+`rtl/`, `tb/` and `design.json` are the patched copy that release 1.3 builds, the bench equals the locked one,
+and the ECO's patches, stages and configuration have left this branch (`runs/rtl-freeze.rst`, Overrun monitor
+folded in for release 1.4). The top's layout in this commit is not yet signed off: the figures in the table below
+are still release 1.3's, from its release build, and the re-implemented top has no record yet.
 
-To build release 1.2 from this checkout, run `make final-top handoff-base` (the 1.2 top, `build/tone_mapper`)
-and sign it off with `signoff run signoff/tone_mapper.toml`; or check out commit 9e29d56 and run
-`make release` there. Release 1.1 is commit 36f49ae and release 1.0 is commit 03843ea; build either the same
-way from its commit. Their records are `runs/release-1.2.rst`, `runs/release-1.1.rst` and `runs/release-1.0.rst`.
+Each earlier release was signed off with the bench in its own commit's `tb/`, so beside the current locked bench
+its lock check no longer matches: releases 1.3 (45007b7), 1.2 (9e29d56), 1.1 (36f49ae) and 1.0 (03843ea) build with
+`make release` from their own commits, and their records are `runs/release-1.3.rst` to `runs/release-1.0.rst`.
 
-| target | specification | measured (release 1.3; 1.2 in parentheses where the top changed) | state |
+| target | specification | measured (release 1.3 at 45007b7; 1.2 in parentheses where the top changed) | state |
 |---|---|---|---|
 | core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +73.6 ps; top +41.7 ps (+75.4); flat over the hierarchy +22.2 ps (+62.3) | met |
 | hold at FF_eol | 8 ps uncertainty | partition +11.3 ps; top +8.8 ps (+9.2); flat +9.0 ps (+9.4) | met |
@@ -62,19 +54,18 @@ way from its commit. Their records are `runs/release-1.2.rst`, `runs/release-1.1
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7 with the M8 and M9 mesh | met |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC of both levels | `make handoff`, top views from the ECO layout; contents, boundary (partition 1.03 ps, top 1.38 ps, tolerance 2.0 ps) and SDC read-back checks pass at both levels | met |
 
-Verification of release 1.3 runs on the patched copy. The patched bench keeps every 1.2 run and adds
-`overrun`, which covers each case of the monitor (`doc/design_review.rst`, Overrun monitor cases); a model of the
-monitor, built from the port signals alone, checks the registers and `ahb_irq` in every run. Coverage of the
-patched RTL reaches 98.6% of lines and 97.5% of branches (1.2: 98.4% and 97.2%), the mutant check catches 29 of
-30 mutants and 18 of 20 in control logic, the `STATUS[3]` mutant that survived the 1.2 bench among them, and the
-four-state reset check passes on the patched RTL. The monitor also has a unit bench (`make overrun-unit`),
-which checks it cycle by cycle against its own model and reaches the 65,536-busy-cycle edge of the largest
-limit. Continuous integration applies the patches and runs the unit bench and the ECO configuration's design,
-bench and coverage checks; its mutant check runs only in `make signoff` and `make release`, to keep the
-landing checks near their time.
+Verification runs on `rtl/` with the bench in `tb/`, which keeps every 1.2 run and adds `overrun`, covering each
+case of the monitor (`doc/design_review.rst`, Overrun monitor cases); a model of the monitor, built from the port
+signals alone, checks the registers and `ahb_irq` in every run. On the fold (352cefb), the sign-off command's
+lock, design, bench, coverage and mutant checks of the top pass all twelve runs, cover 98.6% of lines and 97.5% of
+branches and catch 29 of 30 mutants and 18 of 20 in control logic, as release 1.3 did on its patched copy. The
+monitor's unit bench (`tests/monitor/run.sh`) checks it cycle by cycle against its own model and reaches the
+65,536-busy-cycle edge of the largest limit; continuous integration runs it beside the other unit benches.
 
 Open items and known weaknesses:
 
+- Release 1.4 is open: the top has not yet been re-implemented and signed off from the folded RTL, and the items
+  below are those of release 1.3's build.
 - The ECO's bounds on cells added, removed and moved were written after the first runs of its stages had given
   1,212, 118 and 94. The estimate from the patch's synthesis made before those runs was 1,200, 140 and 50, and
   the added and moved figures exceed it: the repair of the patched nets needed seven rounds, and its slew repair
@@ -120,12 +111,9 @@ simulation and equivalence tools, which are named only in [tools/](tools/README.
 | `make final-partition`, `make final-top` | each level through the clock tree, routing, its timing ECO stage and its GDS |
 | `make abstract-partition` | the partition's LEF and Liberty for the top, one corner a session |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/LEVEL/handoff`, and their read-back checks |
-| `make own-checks` | the project's own checks on the partition and the ECO's top: floorplan and SLVT, scan shift of every chain, flat timing and clock tree over the hierarchy at SS_eol, TT and FF_eol, trunk layers and trunk spacing, four-state reset of the 1.2 and the patched RTL |
-| `make overrun-source`, `make overrun-unit` | the patched copy of the RTL and bench in `build/overrun`, and the overrun monitor's unit bench on it |
-| `make final-overrun` | the overrun ECO on the rebuilt 1.2 top: patch, route, extraction, repair, route again, antenna, trunks, fill, GDS, in `build/tone_mapper_overrun` |
-| `make check-base`, `make frozen-except-overrun` | the rebuilt 1.2 top against the 1.2 record's checksums; the ECO's frozen except list against the build |
-| `make signoff` | the partition and the overrun ECO to GDS, the sign-off command on the partition and on the ECO configuration, then the own checks |
-| `make release`, `make record` | `make signoff` under the release bars, the base check and the hand-off checks; then the record of the sign-off figures in `runs/signoff.csv` |
+| `make own-checks` | the project's own checks on the routed partition and top: floorplan and SLVT, scan shift of every chain, flat timing and clock tree over the hierarchy at SS_eol, TT and FF_eol, trunk layers and trunk spacing, four-state reset of the RTL |
+| `make signoff` | both levels to GDS, the sign-off command on each level, then the own checks |
+| `make release`, `make record` | `make signoff` under the release bars and the hand-off checks; then the record of the sign-off figures in `runs/signoff.csv` |
 | `make area`, `make compare-builds OTHER_BUILD=...` | the cell inventory by unit and kind; the comparison of two builds' layouts |
 | `make images` | the layout pictures in `doc/images` |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
@@ -140,11 +128,10 @@ committed files.
 | rtl/ | SystemVerilog of both levels (`common`, `partition`, `top`) |
 | tb/ | top-level bench, four-state reset check, project models of the three SRAM macros |
 | model/ | reference model in Python, its tests and the vector generator |
-| tests/ | bench vectors (`cases`, generated by the model) and the unit benches of the partition and the top |
+| tests/ | bench vectors (`cases`, generated by the model's case writers) and the unit benches of the partition, the stream parser, the top and the overrun monitor |
 | constraints/ | SDC of each level, mode from `SIGNOFF_MODE` |
 | flow/ | floorplan, power grid, scan, placement and per-block settings |
 | signoff/ | sign-off configurations, the locked limits and the open items |
 | runs/ | table of runs and their records |
 | doc/ | specification, interface, integration notes, design review |
-| eco/overrun/ | the overrun monitor's RTL and bench patches, their vector generator and unit bench, and the ECO's scripts |
 | tools/ | everything that names a particular tool |

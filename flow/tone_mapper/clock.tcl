@@ -145,7 +145,11 @@ file rename -force [file join $flow::stage_dir timing.rpt] [file join $flow::sta
 set test_controls [get_ports {scan_en test_mode}]
 set test_level [expr {$mode eq "shift"}]
 flow::repair_limits $test_controls $test_level
-repair_timing -setup
+if {[sta::worst_slack_cmd max] < 0} {
+  # Size only, and only where the tree left a miss: a plain repair that had met by sizing went on to buffer 1,317
+  # nets for the margin that it keeps in hand on a placement, and ended 4 ps lower.
+  repair_timing -setup -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level
 detailed_placement

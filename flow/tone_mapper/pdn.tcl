@@ -30,8 +30,11 @@ define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Tables join the M5 straps from their M4 pins, and M6 straps of their own carry the current up to M7
+# The straps stand at twice the top's M6 pitch and no closer. Over a table M6 is the only layer across it, and the
+# north-west table stands in front of a partition's port band: at 1.35 um these straps left 1 to 7 tracks in a
+# global-route cell over the tables, where every overflow of the top's global route lay.
 define_pdn_grid -name tables -voltage_domains Core -macro -cells $table_master -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid tables -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid tables -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
 add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -50,18 +50,22 @@ if {$step eq "global_place"} {
   buffer_ports -inputs -outputs
   set_case_analysis [expr {$mode eq "shift"}] $test_controls
 
-  # Repair slew, capacitance and fanout, then legalize
+  # Size up the drivers of nets over a limit, then repair slew, capacitance and fanout, and legalize
+  # Most nets over the 80 ps limit have an x1 driver and a few loads close by, which the next size up drives within
+  # it. The repair alone splits each such net with a buffer or more.
   estimate_parasitics -placement
+  flow::size_limit_drivers $dont_use $size_rounds
   repair_design
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
 
-  # Repair setup on the legal placement only where it misses, then legalize again
+  # Repair setup on the legal placement only where it misses, by sizing alone, then legalize again
   # A repair that aims past zero here buys its margin with thousands of buffers, before the clock tree and the
-  # routes change every path.
+  # routes change every path. Buffers bought here stood on paths that the later stages time anew: one run of the
+  # same netlist took 37 of them and another 1,204 for the same slack.
   estimate_parasitics -placement
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup
+    repair_timing -setup -skip_buffering
     detailed_placement
   }
   optimize_mirroring

@@ -46,8 +46,11 @@ set scan_gate_master AND2x2_ASAP7_75t_R
 set scan_port_side north
 
 # Placement
-set place_density 0.55
+# At 0.55 the sized placement left 3 or 4 cells of the first global route over capacity at the table faces, and at
+# 0.65 the spine's M3 overflowed north of the tables. At 0.60 the wires are shorter and neither route overflowed.
+set place_density 0.60
 set place_pad 1
+set size_rounds 3
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
 # Clock tree and routing

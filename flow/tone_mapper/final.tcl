@@ -37,6 +37,10 @@ foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $spef
 }
 flow::report_timing_summary
+
+# List the ten worst setup paths of the core clock at SS_eol, each from its own endpoint
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scenes SS_eol -path_group clk \
+  -format full > [file join $flow::stage_dir worst_setup_clk.rpt]
 flow::report_clock_tree $timing_corners
 
 # Report latency and skew with the partitions' insertion, and the arrival at each partition pin

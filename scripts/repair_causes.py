@@ -54,7 +54,7 @@ def analyse(cells, nets, library):
             roots[passed] = net
         return net
 
-    trees = defaultdict(lambda: {"buffers": 0, "sinks": Counter()})
+    trees = defaultdict(lambda: {"buffers": 0, "sinks": Counter(), "kinds": Counter()})
     for cell, master in cells.items():
         if not REPAIR.match(cell):
             continue
@@ -63,6 +63,7 @@ def analyse(cells, nets, library):
             continue
         root = roots.get(output[0]) or root_of(output[0])
         trees[root]["buffers"] += 1
+        trees[root]["kinds"][REPAIR.match(cell).group(1)] += 1
 
     # Count the end loads of each tree by kind
     def end_loads(net, tally, depth=0):
@@ -204,6 +205,56 @@ def main():
     print("%-48s %8s" % ("unit", "buffers"))
     for unit, count in units.most_common():
         print("%-48s %8d" % (unit, count))
+
+    # Buffers by cause and by the repair that put them in
+    # Scan enable and partition port nets are told by their loads, the rest by the unit that drives the split net.
+    causes = defaultdict(Counter)
+    driver = {}
+    for owner, pins in nets.items():
+        for pin_name, net in pins.items():
+            if library[cells[owner]]["pins"].get(re.sub(r"\[\d+\]$", "", pin_name), "INPUT") == "OUTPUT":
+                driver[net] = (owner, pin_name)
+
+    # A glue cell of the level is traced back through one-input cells (the synthesis's inverters and buffers) to the
+    # unit that it serves, or to a port
+    def origin(cell, depth=0):
+        if "." in cell or depth > 8:
+            return cell
+        inputs = [net for pin, net in nets.get(cell, {}).items() if
+                  library[cells[cell]]["pins"].get(re.sub(r"\[\d+\]$", "", pin), "INPUT") == "INPUT"]
+        if len(inputs) != 1:
+            return cell
+        if inputs[0] not in driver:
+            return "port"
+        return origin(driver[inputs[0]][0], depth + 1)
+    for root, tree in trees.items():
+        cell, pin = tree["driver"]
+        sinks = tree["sinks"]
+        load_count = sum(sinks.values()) or 1
+        enables = sinks["flop SE"] + sinks["clock gate SE"]
+        if enables * 2 > load_count:
+            cause = "scan enable"
+        elif (cell != "port" and cells[cell].startswith("tone_partition")) or sinks["partition pin"] * 2 > load_count:
+            cause = "partition port nets"
+        else:
+            source = "port" if cell == "port" else origin(cell)
+            parts = source.split(".")
+            if source == "port":
+                cause = "top ports"
+            elif len(parts) == 1:
+                cause = "level glue"
+            elif parts[0] == "u_reset_control":
+                cause = "reset fan-out"
+            elif parts[0] == "u_stream_parser" and len(parts) > 2 and parts[1].startswith("g_packer"):
+                cause = "u_stream_parser packers"
+            else:
+                cause = re.sub(r"^overrun_", "", parts[0])
+        causes[cause].update(tree["kinds"])
+    kinds = sorted({kind for counts in causes.values() for kind in counts})
+    print()
+    print("%-28s %s %8s" % ("cause", " ".join("%10s" % kind for kind in kinds), "total"))
+    for cause, counts in sorted(causes.items(), key=lambda item: -sum(item[1].values())):
+        print("%-28s %s %8d" % (cause, " ".join("%10d" % counts[kind] for kind in kinds), sum(counts.values())))
 
     # Buffers by fan-out of the net they split
     print()

@@ -333,7 +333,7 @@ module top_smoke_tb;
 
     // Check the identity register
     ahb_transfer(1'b0, 13'h000, 32'd0, read_data, error);
-    if (read_data !== 32'h544D_0100 || error) begin
+    if (read_data !== 32'h544D_0103 || error) begin
       $display("SMOKE FAIL ID read %08x error %0d", read_data, error);
       $fatal(1);
     end
@@ -383,9 +383,9 @@ module top_smoke_tb;
     end
 
     // Refuse an unmapped address
-    ahb_transfer(1'b0, 13'h01C, 32'd0, read_data, error);
+    ahb_transfer(1'b0, 13'h02C, 32'd0, read_data, error);
     if (!error) begin
-      $display("SMOKE FAIL read of unmapped address 01C answered OKAY");
+      $display("SMOKE FAIL read of unmapped address 02C answered OKAY");
       $fatal(1);
     end
     $display("unmapped address refused: ok");

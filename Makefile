@@ -118,7 +118,7 @@ TOP_COMMON := $(FLOW_LIBRARY) flow/tone_mapper/setup.tcl $(TOP_SDC) $(GRADED) \
               $(PARTITION)/abstract/tone_partition.lef $(PARTITION)/abstract/tone_partition_SS_eol.lib
 
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_COMMON) \
-    flow/tone_mapper/floorplan.tcl flow/tone_mapper/pdn.tcl flow/scan/swap.tcl FORCE
+    flow/tone_mapper/floorplan.tcl flow/tone_mapper/pins.tcl flow/tone_mapper/pdn.tcl flow/scan/swap.tcl FORCE
 	$(call digest,$(TOP_ENV))
 
 $(TOP)/floorplan/design.odb: $(TOP)/floorplan/inputs.sha

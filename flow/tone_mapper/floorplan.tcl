@@ -186,6 +186,9 @@ set west_reach [expr {max($spine_west, $keepout_x1 - $lane_reach)}]
 set east_reach [expr {min($spine_east, $keepout_x2 + $lane_reach)}]
 set_io_pin_constraint -pin_names $west_lanes -region bottom:[format %.3f $west_reach]-[format %.3f [expr {$keepout_x1 - 0.2}]]
 set_io_pin_constraint -pin_names $east_lanes -region bottom:[format %.3f [expr {$keepout_x2 + 0.2}]]-[format %.3f $east_reach]
+# Keep every signal pin where releases 1.2 and 1.3 put it, so that the chip's routes to the block stay; the regions
+# above and place_pins then serve only a port that the file does not name
+source [file join [file dirname [info script]] pins.tcl]
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # Build the power grid

@@ -1,32 +1,18 @@
 name,figure,value
 tone_mapper,bench_period_cycles,12160
-tone_mapper,cell_area_um2,4113.95
+tone_mapper,cell_area_um2,4061.27
 tone_mapper,core_area_um2,9821.74
 tone_mapper,die_area_um2,65156.8
-tone_mapper,excepted_endpoints,7962
+tone_mapper,excepted_endpoints,8280
 tone_mapper,exceptions,11
-tone_mapper,hold_slack_ns,0.009181
+tone_mapper,hold_slack_ns,0.009567
 tone_mapper,max_delays_ns,1
 tone_mapper,period_ns,1
-tone_mapper,power_mw,255.443
-tone_mapper,setup_slack_ns,0.075394
-tone_mapper,synth_cells,21550
-tone_mapper,timed_endpoints,16906
-tone_mapper,wire_length_um,249804
-tone_mapper_overrun,bench_period_cycles,12160
-tone_mapper_overrun,cell_area_um2,4237.09
-tone_mapper_overrun,core_area_um2,9821.74
-tone_mapper_overrun,die_area_um2,65156.8
-tone_mapper_overrun,excepted_endpoints,8280
-tone_mapper_overrun,exceptions,11
-tone_mapper_overrun,hold_slack_ns,0.008821
-tone_mapper_overrun,max_delays_ns,1
-tone_mapper_overrun,period_ns,1
-tone_mapper_overrun,power_mw,255.702
-tone_mapper_overrun,setup_slack_ns,0.041696
-tone_mapper_overrun,synth_cells,22148
-tone_mapper_overrun,timed_endpoints,17366
-tone_mapper_overrun,wire_length_um,264952
+tone_mapper,power_mw,255.745
+tone_mapper,setup_slack_ns,0.078051
+tone_mapper,synth_cells,22148
+tone_mapper,timed_endpoints,17366
+tone_mapper,wire_length_um,248036
 tone_partition,bench_period_cycles,12160
 tone_partition,cell_area_um2,3012.14
 tone_partition,core_area_um2,11417

@@ -61,12 +61,14 @@ collect() {
 waiting=()
 mkdir -p build/ci
 
-# The function checks of both levels run beside the other steps, since they take most of the time
-background rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_top
-background rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_partition
 step model python3 -m pytest -q model
 step power_share_test make test-power-share
 step grade make grade
+
+# The function checks of both levels run beside the other steps, since they take most of the time. They read the
+# graded libraries, so they start once the grade is made.
+background rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_top
+background rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_partition
 step xcheck sh tools/xcheck.sh
 step partition_unit sh tests/partition/run.sh
 step parser_unit sh tests/parser/run.sh

@@ -32,48 +32,18 @@ verdict() {
     tail -1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
 }
 
-# Run a step in the background, its output kept aside until collect reads it back
-background() {
-    local name=$1
-    shift
-    ( step "$name" "$@" > "build/ci/$name.out" 2>&1
-      grep -q "^=== step $name passed" "build/ci/$name.out" ) &
-    waiting+=("$!:$name")
-}
-
-# Wait for the background steps, show their output and count them
-collect() {
-    local entry pid name
-    for entry in "${waiting[@]}"; do
-        pid=${entry%%:*}
-        name=${entry#*:}
-        if wait "$pid"; then
-            passed=$((passed + 1))
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
-        fi
-        cat "build/ci/$name.out"
-    done
-    waiting=()
-}
-
-waiting=()
 mkdir -p build/ci
 
 step model python3 -m pytest -q model
 step power_share_test make test-power-share
 step grade make grade
-
-# The function checks of both levels run beside the other steps, since they take most of the time. They read the
-# graded libraries, so they start once the grade is made.
-background rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_top
-background rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_partition
 step xcheck sh tools/xcheck.sh
 step partition_unit sh tests/partition/run.sh
 step parser_unit sh tests/parser/run.sh
 step monitor_unit sh tests/monitor/run.sh
 step top_smoke sh tests/top/run_smoke.sh
+step rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
+step rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_partition
 step place_partition make place-partition
 step floorplan_check make check-floorplan
 step scan_shift make scan-shift-partition scan-shift-selftest
@@ -82,7 +52,6 @@ step early_partition verdict build/ci/partition_early.log signoff/tone_partition
 step partition_views make abstract-partition synth-top ABSTRACT_SOURCE=detail_place
 step early_top verdict build/ci/top_early.log signoff/tone_mapper.toml --early build/synth/tone_mapper/synth.v --out build/ci/early_top
 
-collect
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

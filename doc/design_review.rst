@@ -19,8 +19,16 @@ N6. Parser unit bench segments are named by the functions of
 1.3, the overrun monitor made as a functional ECO of the 1.2 top, was read by
 one more independent reviewer against the requirements, the interface, the
 period section of the specification and the 1.2 record, and the findings are
-E1 to E5. The monitor's own cases follow in a table of their own, each with
-the segment of the bench's ``overrun`` run, or the run, that covers it.
+E1 to E5; the files and checks that their rows name (the ECO's patches in
+``eco/overrun/``, its configuration and ``make check-base``) stand in commit
+45007b7, from which release 1.3 builds. The monitor's own cases follow in a
+table of their own, each with
+the segment of the bench's ``overrun`` run, or the run, that covers it. The
+plan of release 1.4, which folds the monitor into the RTL and implements the
+top again from it with its repair buffers removed at their causes, was read by
+one more independent review round against the requirements, the 1.3 record,
+both levels' repair records, the Makefile, the landing checks and the
+sign-off configurations, and the findings are F1 to F5.
 
 .. list-table::
    :header-rows: 1
@@ -355,13 +363,62 @@ the segment of the bench's ``overrun`` run, or the run, that covers it.
        did not change.
      - The routing, antenna, DRC, LVS and slack checks of the ECO
        configuration, and its frozen check's ``nets_rerouted``
+   * - F1
+     - With the 1.3 bench locked, any landing before the fold fails the
+       lock check, and a rebuild of releases 1.0 to 1.3 beside the new lock
+       fails it too, since their ``tb/`` holds the bench of their own time.
+     - serious
+     - The fold is the first landing of release 1.4. The README says that
+       each earlier release was signed off with the bench of its own commit.
+     - The landing checks' lock step on the fold (the top's
+       ``--only lock,design,bench,coverage,mutants`` run on 352cefb passes
+       its lock check)
+   * - F2
+     - A cap of 27,000 routed top cells leaves 3,309 repair buffers, 44%
+       fewer than 1.2's 5,923, while the records show only 1,503 short nets
+       that sizing removes, and the partition's sizing cut its limit buffers
+       by about a quarter. The cap would force the fallback or give up setup.
+     - serious
+     - A cap of 28,100: 1.2's other cells, the monitor's 598 synthesized
+       cells and 4,420 repair buffers.
+     - ``runs/release-1.4.rst``, repair buffers by cause in 1.3 and 1.4
+   * - F3
+     - The partition's design description lists the top's sources for its
+       bench. After the fold the top instantiates the monitor, which that
+       list lacks, so the partition's bench, its whole run and the top's
+       level check fail.
+     - serious
+     - The fold adds ``rtl/top/overrun_monitor.sv`` to every design
+       description that lists the top's sources.
+     - The partition's bench step in the landing checks; its whole run in
+       ``make release``
+   * - F4
+     - A top power below 1.3's 26.2 mW works against driver sizing: the
+       partition's 1.2 sizing raised register and logic power more than the
+       removed buffers saved (+0.34 mW).
+     - serious
+     - At most 26.7 mW for the top's own cells, with the registers', logic's,
+       buffers' and clock tree's shares before and after.
+     - The top's power figure in ``runs/release-1.4.rst``
+   * - F5
+     - Removing all that the build does not run would delete the generator
+       of the ``overrun`` cases, which their first lines name, and
+       ``scripts/repair_causes.py``, which this release uses.
+     - serious
+     - Only the ECO's patches, layout stages, frozen list and configuration
+       leave; the case writer moves to ``model/make_overrun_cases.py``, and
+       scripts that records use stay.
+     - ``model/test_symbols.py``, which writes the ``overrun`` cases again
+       and compares them and their first lines with the committed files
+       (seen to fail on a changed first line)
 
 Overrun monitor cases
 ---------------------
 
 Each case was seen to pass in the ``overrun`` run of the patched bench, on
-the patched RTL, and each count is checked by the bench's model of the
-monitor, which runs in every run of the bench.
+the patched RTL of release 1.3, which release 1.4 keeps as its RTL and bench,
+and each count is checked by the bench's model of the monitor, which runs in
+every run of the bench.
 
 .. list-table::
    :header-rows: 1

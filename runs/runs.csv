@@ -69,3 +69,13 @@ top-trunk-eco-7ca9b0c,tone_mapper,final,0.075,0.000,0.009,0,0,4114,7ca9b0c,ECO r
 release-1.2-9e29d56,tone_mapper,final,0.075,0.000,0.009,0,0,4114,9e29d56,clean checkout through make release exits 0: both levels SIGNOFF PASS under the release bars (29 and 30 checks with lock and record); own and hand-off checks pass; a second clean build of 7ca9b0c gave the same layout
 overrun-eco-c988779,tone_mapper_overrun,final,0.042,0.000,0.009,0,0,4237,c988779,overrun ECO on the rebuilt 1.2 top (base equal to the 1.2 checksums); 1212 cells added; 118 removed; 94 moved; seven repair rounds in the second route; sign-off function and partial record runs pass; own and hand-off checks pass; two more clean builds give the same ECO layout
 release-1.3-45007b7,tone_mapper_overrun,final,0.042,0.000,0.009,0,0,4237,45007b7,clean checkout through make release: tone_partition and tone_mapper_overrun SIGNOFF PASS under the release bars (29 and 31 checks with frozen; lock; levels and record); base check; own and hand-off checks pass; three builds give the same ECO layout
+fold-baseline,tone_mapper,global_route,-0.002,-0.002,0.010,10,,,352cefb,folded RTL (22148 synthesized cells) with the 1.2 flow; 5128 limit and 2152 setup buffers at detailed placement; 7 gcells over at the first global route and 10 after repair at the table faces; stopped
+trial-A-sizing,tone_mapper,global_route,-0.090,-20.029,0.010,4,,,uncommitted,drivers sized before the slew repair (3 rounds): 3878 limit and 37 setup buffers at detailed placement; 27026 cells at the tree; the global route's repair added 589 buffers; 4 gcells over on M6 over the tables
+trial-B-density,tone_mapper,global_route,0.014,0.000,0.009,1,,,uncommitted,A at placement density 0.65: 3693 limit and 1204 setup buffers at detailed placement; 27992 cells at the tree; first global route clear; 1 gcell over on M3 after repair
+trial-E-sizing-only,tone_mapper,global_route,0.006,0.000,0.010,0,,,uncommitted,A at 0.60 with setup repaired by sizing alone at detailed placement; the tree's plain setup repair then added 1317 buffers after sizing had met; 28739 cells at the global route
+trial-F-tree-sizing,tone_mapper,global_route,0.009,0.000,0.010,2,,,uncommitted,E with the tree's setup repair by sizing alone and only on a miss; 27035 cells at the tree; 4 gcells over at the first route and 2 after repair on M6 over the tables; G (0.65) and H (0.55) left 1 and 7
+trial-I-adjust,tone_mapper,global_route,0.004,0.000,0.010,2,,,uncommitted,F with the M2-M4 route adjustment at 0.10: still 2 over on M6 over the tables; J (0.65) and K (0.55) left 1 and 7
+trial-L-table-straps,tone_mapper,global_route,0.013,0.000,0.011,0,,,uncommitted,F with the RU tables' M6 straps at 2.7 um pitch in place of 1.35: no gcell over in either route; 27632 cells; routed with no violation; ECO setup +0.069 at 27653 cells; N (adjustment 0.10) also clear and M (0.65) left 2
+trial-L-signoff,tone_mapper,final,0.076,0.000,0.011,0,0,,773dccb,L with the shift-mode aim in the ECO; sign-off slack check func +0.0761 and shift +0.0818 at SS_eol; hold +0.0107; the first L build read shift +0.0589 at SS_eol
+release-1.4-e4077bd,tone_partition,final,0.074,0.000,0.011,0,0,3012,e4077bd,layout of release 1.2 rebuilt; clean clone built at d92b3ac and fast-forwarded to e4077bd: make release exits 0 with SIGNOFF PASS (29 checks) under the release bars; a clean clone of e4077bd also passed its whole run
+release-1.4-e4077bd,tone_mapper,final,0.078,0.000,0.010,0,0,4061,e4077bd,same make release: SIGNOFF PASS (30 checks with lock; levels and record) under the release bars; own and hand-off checks pass; 27681 routed cells without taps and fill; 4204 repair buffers; flat setup +0.062 and hold +0.0097; three clean builds give the same layout

@@ -10,90 +10,100 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 <img src="doc/images/tone_mapper.png" width="280" alt="routed top level: four partitions beside the spine, keep-out at the south edge">
 
-## Status: release 1.3 signed off, release 1.4 under way
+## Status: release 1.4
 
-Release 1.3 is commit 45007b7 and is the latest signed-off release. It added an overrun monitor to the top, which
-flags a radio whose symbols take the block longer than `OVERRUN_LIMIT` (13,600 cycles after reset), with a counter,
-an interrupt bit and a new `ID` (0x544D_0103); the registers and the measure are in
-[doc/interface.rst](doc/interface.rst), Overrun monitor. Release 1.3 was made as a functional ECO of the signed-off
-1.2 top, with the RTL and bench changes as patches and the ECO's own layout stages and configuration; all of these
-stay at 45007b7, which builds and signs off release 1.3 with `make release` (`runs/release-1.3.rst`).
+Release 1.4 is commit e4077bd. It makes the overrun monitor of release 1.3 part of the RTL of record and
+implements the top again from it, with its repair buffers removed at their causes; the function, the ports, the
+clocks, the modes and the partition are those of release 1.3. The monitor flags a radio whose symbols take the
+block longer than `OVERRUN_LIMIT` (13,600 cycles after reset), with a counter, an interrupt bit and `ID`
+0x544D_0103 ([doc/interface.rst](doc/interface.rst), Overrun monitor). A clean clone under `/work`, beside the locked limits, built both levels at six
+threads from d92b3ac, was fast-forwarded to e4077bd, which adds only the sign-off record and a measuring
+script, and `make THREADS=6 release` ran there without rebuilding a stage: SIGNOFF PASS for `tone_partition` (29
+checks) and `tone_mapper` (30 checks, lock, levels and record among them) under the release bars, in both modes at
+SS_eol, TT and FF_eol, every own check and every hand-off check passing, and no error from `make`. A clean clone
+of e4077bd built everything again with `make release` and gave the same layouts (`make compare-builds`), as did a
+third clean build. The runs, excerpts and the
+side-by-side figures of 1.3 and 1.4 are in `runs/release-1.4.rst`; every figure in the table below comes from that
+release build unless it names another run.
 
-Release 1.4 folds the monitor into the RTL of record and re-implements the top from it. The fold is done:
-`rtl/`, `tb/` and `design.json` are the patched copy that release 1.3 builds, the bench equals the locked one,
-and the ECO's patches, stages and configuration have left this branch (`runs/rtl-freeze.rst`, Overrun monitor
-folded in for release 1.4). The top's layout in this commit is not yet signed off: the figures in the table below
-are still release 1.3's, from its release build, and the re-implemented top has no record yet.
+What changed for release 1.4:
+
+- The fold: `rtl/`, `tb/` and `design.json` are the copy that release 1.3 patched and signed off, the bench is the
+  locked one, and the partition's bench lists the monitor (`runs/rtl-freeze.rst`). The ECO's patches, layout
+  stages and configuration left this branch.
+- The top's flow sizes the drivers of nets over a limit before the slew repair, as the partition's does, and
+  repairs setup at the placement and after the clock tree by sizing alone and only on a miss; it places at a
+  density of 0.60, and the RU tables' M6 straps stand at 2.7 um, which cleared the last overflows of the global
+  route over the tables. The routed top holds 27,681 cells without taps, fill and macros (1.3: 30,110 placed), and
+  4,204 repair buffers (1.3: 6,537), none of them for setup (`runs/release-1.4.rst`, Repair buffers of the top).
+- Every signal pin stays where releases 1.2 and 1.3 put it (`flow/tone_mapper/pins.tcl`); the timing views are new
+  (`doc/integration.rst`, Hand-off views).
 
 Each earlier release was signed off with the bench in its own commit's `tb/`, so beside the current locked bench
 its lock check no longer matches: releases 1.3 (45007b7), 1.2 (9e29d56), 1.1 (36f49ae) and 1.0 (03843ea) build with
 `make release` from their own commits, and their records are `runs/release-1.3.rst` to `runs/release-1.0.rst`.
 
-| target | specification | measured (release 1.3 at 45007b7; 1.2 in parentheses where the top changed) | state |
+| target | specification | measured (release 1.4; 1.3 in parentheses where the top changed) | state |
 |---|---|---|---|
-| core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +73.6 ps; top +41.7 ps (+75.4); flat over the hierarchy +22.2 ps (+62.3) | met |
-| hold at FF_eol | 8 ps uncertainty | partition +11.3 ps; top +8.8 ps (+9.2); flat +9.0 ps (+9.4) | met |
-| shift mode, 100 MHz | both levels | partition setup +347.3 ps; top +96.8 ps; flat +85.9 ps with rst_n through both levels | met |
+| core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz; 1.4 aims: top at least +70 ps, flat at least +55 ps | partition +73.6 ps; top +78.1 ps (+41.7); flat over the hierarchy +62.3 ps (+22.2) | met |
+| hold at FF_eol | 8 ps uncertainty; 1.4 aim: top and flat at least +8 ps | partition +11.3 ps; top +9.6 ps (+8.8); flat +9.7 ps (+9.0) | met |
+| shift mode, 100 MHz | both levels | partition setup +347.3 ps; top +137.8 ps (+96.8); flat +126.7 ps with rst_n through both levels | met |
 | fabric clock | 400 MHz, asynchronous | crossings check of the top passes | met |
 | port budgets | partition 500 ps; coded 400/500, precoder 500/400, AHB 1,100 ps | both runs' slack checks pass | met |
 | sustained period, all three radios, BCC on a quarter of the tones, both arrival orders | at most 13,600 cycles | 12,160 cycles in both orders (`workload` run) | met |
 | request-to-point latency at the partition port | at most 14 cycles | 12 cycles worst (RTL assertion) | met |
-| overrun monitor | never flags the workload, gaps, guard-interval mix, a stopped radio; flags a table that misses the period | `overrun` run: as specified; the RU26 probe tables keep up on the 1.2 RTL (8,774 and 9,806 cycles) and do not flag | met |
+| overrun monitor | never flags the workload, gaps, guard-interval mix, a stopped radio; flags a table that misses the period | `overrun` run: as specified; the RU26 probe tables keep up (8,774 and 9,806 cycles on the 1.2 RTL) and do not flag | met |
 | clock insertion and skew in the partition | 250 ps, 40 ps | 150.1 ps, 15.6 ps | met |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 383.8 ps, 33.3 ps global skew at SS_eol (384.0, 33.6) | met |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 357.1 ps, 23.8 ps global skew at SS_eol (383.8, 33.3) | met |
 | clock slew, data slew | 50 ps, 80 ps | electrical checks of both levels pass | met |
 | clock trunk layers and spacing | M5-M6 in the partition, M6-M7 at the top, non-default rule | 0 um of trunk wire below the allowed layers other than pin vias, and no trunk wire below its rule's spacing, at both levels | met |
 | partition utilization (cells and taps over core less macros) | 52% | 52.8% (76.0% with macros) | met |
-| SLVT share | at most 25% of cells | 3.0% partition, 6.9% top (6.8%) | met |
-| die area | at most 12,300 um2 partition, 71,100 um2 top | 11,889 um2; 65,157 um2, unchanged by the ECO | met |
+| SLVT share | at most 25% of cells; 1.4 aim at the top 10% | 3.0% partition, 8.9% top (6.9%) | met |
+| die area | at most 12,300 um2 partition, 71,100 um2 top; 1.4 aim: the 1.2 outline or smaller | 11,889 um2; 65,157 um2, the 1.2 outline | met |
 | channel between partition pairs | at most 12 um | 8.0 um north to south, spine 38 um | met |
-| static IR drop | 2% per rail, 0.8% partition, 1.2% top | partition 0.27% at 57.4 mW; top 0.66% and 0.78% from the bump array, 255.7 mW in all at TT (255.4) | met |
-| cells | top synthesized at most 28,000 | partition 19,450 placed (15,891 synthesized), top 30,110 placed (22,148 synthesized; 1.2: 29,016 and 21,550) | met |
+| static IR drop | 2% per rail, 0.8% partition, 1.2% top; 1.4 aim at the top 1.0% | partition 0.27% at 57.4 mW; top 0.66% and 0.78% from the bump array | met |
+| power at TT on the workload | 1.4 aim: the top's own cells at most 26.7 mW | 255.7 mW in all, 26.3 mW of it the top's own cells (26.2) | met |
+| cells | top synthesized at most 28,000; 1.4 aim: routed top at most 28,100 without taps and fill | partition 19,450 placed (15,891 synthesized); top 27,681 routed without taps, fill and macros (30,110), 22,148 synthesized | met |
+| repair buffers of the top | removed at their causes, by cause in `runs/release-1.4.rst` | 4,204 (6,537), none for setup | met |
 | SRAM macros | 36 | 36 (8 per partition, 4 at the top) | met |
 | DRC and LVS | no class of error beyond a stock block's | both levels: no rule beyond the stock ones on the sampled windows, LVS clean | met |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7 with the M8 and M9 mesh | met |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC of both levels | `make handoff`, top views from the ECO layout; contents, boundary (partition 1.03 ps, top 1.38 ps, tolerance 2.0 ps) and SDC read-back checks pass at both levels | met |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC of both levels | `make handoff`; no pin moved against 1.3, 698 of 708 arcs changed (`doc/integration.rst`); contents, boundary (partition 1.03 ps, top 0.85 ps, tolerance 2.0 ps) and SDC read-back checks pass at both levels | met |
 
 Verification runs on `rtl/` with the bench in `tb/`, which keeps every 1.2 run and adds `overrun`, covering each
 case of the monitor (`doc/design_review.rst`, Overrun monitor cases); a model of the monitor, built from the port
-signals alone, checks the registers and `ahb_irq` in every run. On the fold (352cefb), the sign-off command's
-lock, design, bench, coverage and mutant checks of the top pass all twelve runs, cover 98.6% of lines and 97.5% of
-branches and catch 29 of 30 mutants and 18 of 20 in control logic, as release 1.3 did on its patched copy. The
-monitor's unit bench (`tests/monitor/run.sh`) checks it cycle by cycle against its own model and reaches the
-65,536-busy-cycle edge of the largest limit; continuous integration runs it beside the other unit benches.
+signals alone, checks the registers and `ahb_irq` in every run. In the release run the top's bench passes all twelve runs, covers 98.6% of lines and 97.5% of
+branches and catches 29 of 30 mutants and 18 of 20 in control logic, as release 1.3 did on its patched copy; the
+partition's run, whose bench instantiates the top, catches 29 of 30 and 17 of 20. The monitor's unit bench
+(`tests/monitor/run.sh`) checks it cycle by cycle against its own model and reaches the 65,536-busy-cycle edge of
+the largest limit; continuous integration runs it beside the other unit benches.
 
 Open items and known weaknesses:
 
-- Release 1.4 is open: the top has not yet been re-implemented and signed off from the folded RTL, and the items
-  below are those of release 1.3's build.
-- The ECO's bounds on cells added, removed and moved were written after the first runs of its stages had given
-  1,212, 118 and 94. The estimate from the patch's synthesis made before those runs was 1,200, 140 and 50, and
-  the added and moved figures exceed it: the repair of the patched nets needed seven rounds, and its slew repair
-  moves base cells.
-- The top's setup margin fell from +75.4 to +41.7 ps and the flat one from +62.3 to +22.2 ps, on a path inside
-  the patch (`u_overrun_monitor.overrun_seen[0]` to `backlog[1]`). The patch places each new flop beside the
-  clock leaf that takes it, up to 45 um from its logic, and the repair strings 16 small buffers along that net.
-- The top's hold margin fell from +9.2 to +8.8 ps, on a scan link into `u_register_file.core_irq`, which the
-  patch rewired.
-- Scan chain 33 of the top now holds 1,263 flops, about 10% more than the other top chains.
+- The landing checks lost the ECO's steps but are still above their 20-minute aim: all 17 passed in 33 minutes in
+  a dry run on d92b3ac with an empty HOME, next to a sign-off run of the partition. Running both levels' function
+  checks beside the other steps was tried and was slower (the parser bench's build was starved), so the order
+  stays sequential; the function checks of both levels take 19 of the 33 minutes.
+- 238 of the top's M7 pins are 1 nm deeper than in 1.3, with the same edge, centre and layer; the placer centres a
+  pin on the 1 nm grid. All 698 arcs of the views that changed need the chip to be timed again with the 1.4 views.
+- More repair buffers could go: 671 drivers over a limit after the third sizing round have no larger cell, and
+  1,836 buffers still sit on nets of one to four loads; a fourth round and a placement of the parser's selects by
+  region were not tried (`runs/release-1.4.rst`).
 - An overrun interval closes at the second symbol of another radio, so a radio whose symbols come less often than
   two of another radio's is judged only up to that symbol, and an interval left open after a radio's last symbol
   counts until another radio sends twice. A table that only just misses the period flags late at a paced source
   (the `overrun_bcc_share` case flags in its third set).
 - The release 1.0 probe tables were not kept; the probes were built again and keep up on the 1.2 RTL, so they
   moved to the cases that never flag.
-- The frozen check does not judge the fill or cells resized in place with these keeps, so the fill is not
-  named in the except list; the sign-off command takes one reason for the whole list, and each entry's cause
-  stands in a comment.
 - The sign-off command's DRC runs its deck on a sample of windows, not the whole die.
 - The partition's setup margin is +73.6 ps (1.1: +85.2 ps), and its power and wire rose in 1.2
   (`runs/partition-repair.rst`); about 1,200 repair buffers remain on the store's nets.
-- The router can land a clock trunk's via one track from another trunk without a marker. The top's ECO stages
-  find such pairs; the partition relies on the own trunk spacing check.
+- The router can land a clock trunk's via one track from another trunk without a marker. The top's ECO stage finds
+  such pairs; the partition relies on the own trunk spacing check.
 - The sign-off routing check holds nets with a non-default rule to the LEF spacing only; the trunks' rule
   spacing is checked by the project's own report.
-- No formal equivalence of the 1.0 and 1.1 RTL was run; the top's SPEF differs between sessions in the fifth
-  digit of one net; through the views the top's outputs read up to 30.5 ps worse than in its own timing
+- No formal equivalence of the 1.0 and 1.1 RTL was run; in release 1.2 the top's SPEF differed between sessions in the fifth
+  digit of one net; through the views the top's outputs read up to 23.3 ps worse than in its own timing
   (`doc/integration.rst`).
 - Random start states beyond the sign-off command's seeds were tried only on the RTL.
 

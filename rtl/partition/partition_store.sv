@@ -71,13 +71,24 @@ module partition_store (
       logic       write_hit;
       logic       enable;
       logic [7:0] address;
+      logic       sram_clk;
 
       assign write_hit = write_valid[buffer] & (write_word[buffer][1:0] == 2'(bank));
       assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)));
       assign address = write_hit ? write_word[buffer][9:2] : bank_row[bank];
 
+      // Clock the macro only on its own accesses
+      // The reset stays out of this enable, because a macro holds no reset state and both write_valid and
+      // bank_read are low throughout a reset.
+      clock_gate u_sram_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (sram_clk)
+      );
+
       sram_256x64 u_sram (
-        .clk        (clk),
+        .clk        (sram_clk),
         .enable     (enable),
         .write      (write_hit),
         .address    (address),

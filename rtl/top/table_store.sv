@@ -3,6 +3,7 @@
 module table_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [2:0]        request,
   input  logic [2:0][1:0]   select,
@@ -83,9 +84,23 @@ module table_store (
     end
   end
 
+  // Clock each table only on its own commands
+  // The reset stays out of these enables, because a table holds no reset state and command_valid is low
+  // throughout a reset.
+  logic [3:0] table_clk;
+
+  for (genvar table_number = 0; table_number < 4; table_number++) begin : g_table_gate
+    clock_gate u_table_gate (
+      .clk       (clk),
+      .enable    (enable[table_number]),
+      .scan_en   (scan_en),
+      .gated_clk (table_clk[table_number])
+    );
+  end
+
   for (genvar radio = 0; radio < 3; radio++) begin : g_ru_table
     sram_256x32 u_ru_table (
-      .clk        (clk),
+      .clk        (table_clk[radio]),
       .enable     (enable[radio]),
       .write      (command_write),
       .address    (command_index),
@@ -95,7 +110,7 @@ module table_store (
   end
 
   sram_64x28 u_user_table (
-    .clk        (clk),
+    .clk        (table_clk[3]),
     .enable     (enable[3]),
     .write      (command_write),
     .address    (command_index[5:0]),

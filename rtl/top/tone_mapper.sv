@@ -200,6 +200,7 @@ module tone_mapper (
   table_store u_table_store (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .request    (table_request),
     .select     (table_select),
     .index      (table_index),

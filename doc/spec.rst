@@ -432,6 +432,19 @@ clock gate behind a wrapper, with the test enable tied to ``scan_en``. A clock
 gate's enable includes the reset, so that a synchronous reset reaches every
 gated flop.
 
+Each SRAM macro has a clock gate of its own, and this is the one exception to
+that rule. The gate's enable is exactly the macro's chip enable, so the macro
+is clocked only in the cycles in which it is written or read, and ``scan_en``
+opens it as it opens the other gates. A macro holds no reset state, and every
+chip enable is low from the second cycle of a reset on, because it is decoded
+from registers that the reset clears (the store's write and read valid bits,
+the table store's command valid bit). A bank's enable is its write hit or a
+read of its buffer, and a table's enable is a command that selects it. Both
+are decoded from registers in the cycle before the access, so the gate latches
+the enable while ``clk`` is low and the macro sees ``ce_in`` and its clock
+edge in the same cycle as before the gate was added. The gate's setup and hold
+against ``clk`` are timed as clock gating checks.
+
 What each reset does alone:
 
 * ``rst_n`` clears the stream parser, buffer state, scheduler, partitions,
@@ -485,6 +498,9 @@ Test
 Each partition has 8 scan chains and the top's own logic has 4, three in
 ``clk`` and one in ``hclk``. No chain crosses a clock domain. The top brings
 every chain to its own ports, 36 in all. Shift runs at 100 MHz on both clocks.
+In ``shift`` every clock gate is held open by ``scan_en``, the macro gates
+included, so each macro is clocked in every shift cycle. The macros are on no
+chain, and their chip enables follow the shifted registers.
 
 
 Floorplan
@@ -617,6 +633,14 @@ by that OCV spread and is not the skew. Within a partition the same definition
 is taken over the partition's own registers. Of the 100 ps skew limit, 40 ps
 is used inside each partition, which leaves 60 ps for the difference in
 arrival between the four partition clock pins and the top's own registers.
+Each macro's gate is taken off the clock before the tree is built and is then
+fed one level above the leaf driver nearest the macro's clock pin. The gate
+drives the pin's 25 fF through a buffer of its own in the channel beside the
+pin, because the gate alone would leave a slower edge than the 50 ps clock
+limit. The gate and the buffer together take about one buffer stage more than
+the buffer alone, which the feed one level higher makes up, so the macros are
+clocked close to the registers of their leaf and hold at the macro inputs is
+kept.
 Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
 script reports trunk wire by layer. A second script reports each trunk

@@ -157,3 +157,25 @@ Mutants caught, all and control   29 of 30, 18 of 20  29 of 30, 18 of 20
 The release 1.3 figures are those of its record, taken on the patched copy.
 The three survivors named by the run lie in the pass scheduler
 (``pass_scheduler.sv`` lines 162 and 284), as in release 1.3.
+
+Release 1.5
+-----------
+
+The reason for the release 1.5 change is the power of release 1.4
+(``runs/release-1.4.rst``, Power). At TT on the workload the block draws
+255.7 mW, 57.4 mW in each partition and 26.3 mW in the top's own cells, of
+which the RU and user tables take 18.28 mW. The PDK's macro views charge
+1.345 pJ on each edge of the clock pin with no condition on ``ce_in``, so each
+of the 36 macros draws about 2.69 mW from its clock pin at 1.0 GHz in every
+cycle, whether or not it is accessed. The store enables a bank only on a
+write or on a read of its buffer, and the table store enables a table only on
+a command, so most of that power is drawn in cycles in which the macro does
+nothing.
+
+Each macro is therefore clocked through a gate of its own behind the clock
+gate wrapper, in ``partition_store.sv`` (eight banks) and ``table_store.sv``
+(four tables, which now takes ``scan_en``). The gate's enable is exactly the
+macro's existing chip enable, and its test enable is ``scan_en``. No enable
+was narrowed, since the counts of ``runs/macro-clock-power.rst`` show no
+macro enabled in a cycle whose data nothing uses. The ports, the register
+map (``ID`` stays 0x544D_0103), the bench and ``design.json`` do not change.

@@ -175,7 +175,5 @@ nothing.
 Each macro is therefore clocked through a gate of its own behind the clock
 gate wrapper, in ``partition_store.sv`` (eight banks) and ``table_store.sv``
 (four tables, which now takes ``scan_en``). The gate's enable is exactly the
-macro's existing chip enable, and its test enable is ``scan_en``. No enable
-was narrowed, since the counts of ``runs/macro-clock-power.rst`` show no
-macro enabled in a cycle whose data nothing uses. The ports, the register
+macro's existing chip enable, and its test enable is ``scan_en``. The ports, the register
 map (``ID`` stays 0x544D_0103), the bench and ``design.json`` do not change.

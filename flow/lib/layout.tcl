@@ -43,6 +43,48 @@ proc flow::clock_cell_output {iterm} {
   return ""
 }
 
+# Clock gate in front of a macro's clock pin
+# The gate must drive that pin alone and take its enable from the net on the macro's chip enable.
+proc flow::macro_gate {macro} {
+  set net [[$macro findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    flow::fail "[$macro getName] has no clock net"
+    return ""
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    flow::fail "[$macro getName] is clocked by no clock gate"
+    return ""
+  }
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    flow::fail "[$gate getName] drives more than [$macro getName]"
+    return ""
+  }
+  set enable [[$gate findITerm ENA] getNet]
+  set chip_enable [[$macro findITerm ce_in] getNet]
+  if {$enable eq "NULL" || $enable ne $chip_enable} {
+    flow::fail "[$gate getName] is not enabled by the chip enable of [$macro getName]"
+    return ""
+  }
+  return $gate
+}
+
+# Input net of the clock buffer that drives a leaf driver, or the leaf driver's own input net at the top of a tree
+proc flow::feed_above {driver} {
+  set feed [[$driver findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $feed
+}
+
 # Nets of a clock from its port, each with its kind: trunk (clock cells only) or leaf (a register or macro pin)
 proc flow::clock_nets {port} {
   set kinds {}

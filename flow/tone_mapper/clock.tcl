@@ -28,16 +28,20 @@ set_dont_use $dont_use
 set_wire_rc -clock -layer M6
 set_placement_padding -global -left $place_pad -right $place_pad
 
-# Take the table SRAMs off the clock before the tree is built
+# Take each table SRAM's clock gate off the clock before the tree is built
 set block [ord::get_db_block]
-set table_clocks {}
+set table_gates {}
 foreach master [list $table_master $user_table_master] {
   foreach inst [flow::macros_of $master] {
-    set pin [$inst findITerm clk]
-    lappend table_clocks $pin
-    $pin disconnect
+    set gate [flow::macro_gate $inst]
+    if {$gate eq ""} {
+      continue
+    }
+    lappend table_gates [list $inst $gate]
+    [$gate findITerm CLK] disconnect
   }
 }
+flow::stop_on_problems "table clock gates"
 
 # Build both trees, with the builder's own bounds on skew and slew where the tool has them
 # The skew bound leaves room for the 34 ps that the partition's own registers spread within 100 ps, and for the
@@ -54,8 +58,11 @@ if {![flow::hook clock_tree]} {
 }
 report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
-# Hang each table SRAM on the nearest leaf driver of the register tree
+# Hang each table SRAM's gate on the register tree
+# The gate drives the SRAM's 25 fF pin through a buffer of its own, and the two add about one buffer stage, so the
+# gate is fed one level above the nearest leaf driver, where a buffer alone was fed before.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_master ICGx2_ASAP7_75t_SL
 set leaf_drivers {}
 set feeds {}
 dict for {net found} [flow::clock_tree clk] {
@@ -71,8 +78,9 @@ dict for {net found} [flow::clock_tree clk] {
 if {$leaf_drivers eq ""} {
   error "clock: the tree has no leaf buffer to hang the SRAMs on"
 }
-foreach pin $table_clocks {
-  set sram [$pin getInst]
+foreach pair $table_gates {
+  lassign $pair sram gate
+  set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] located pin_x pin_y
   set best ""
   foreach driver $leaf_drivers {
@@ -83,31 +91,43 @@ foreach pin $table_clocks {
       set best_distance $distance
     }
   }
+  set feed [flow::feed_above $best]
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+  [$gate findITerm CLK] connect $feed
+
+  # Move the SRAM's pin from the gate's output to a buffer behind it
+  set gated_net [[$gate findITerm GCLK] getNet]
   set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
-  set feed [[$best findITerm A] getNet]
   set copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
-  [$copy findITerm A] connect $feed
+  [$copy findITerm A] connect $gated_net
   set sram_net [odb::dbNet_create $block ${name}_net]
   $sram_net setSigType CLOCK
   [$copy findITerm Y] connect $sram_net
+  $pin disconnect
   $pin connect $sram_net
 
-  # Place the copy beside the pin edge
+  # Place the gate and the buffer beside the pin edge
   set box [$sram getBBox]
   set gap [expr {round($macro_halo * [flow::dbu])}]
+  set height [[$copy getMaster] getHeight]
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - 2 * $height)}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $gap - [[$copy getMaster] getWidth]}]
+    set gate_x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
+    set gate_x $x
   }
-  $copy setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$copy getMaster] getHeight])}]
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  puts "clock: [$sram getName] hangs on [$feed getName] through $name"
+  $gate setLocation $gate_x [expr {$y + $height}]
+  $gate setPlacementStatus PLACED
+  puts "clock: [$sram getName] hangs on [$feed getName] through [$gate getName] and $name"
   lappend feeds $feed
 }
 
-# Give each net that took an SRAM's buffer a stronger driver
-# The tables stand close together, so several of their buffers can land on one trunk net, whose BUFx6f then left a
+# Give each net that took an SRAM's gate a stronger driver
+# The tables stand close together, so several of their gates can land on one trunk net, whose BUFx6f then left a
 # 62 ps edge against the 50 ps clock limit.
 set feed_driver BUFx16f_ASAP7_75t_L
 foreach feed [lsort -unique $feeds] {

@@ -31,14 +31,18 @@ set_case_analysis $test_level $test_controls
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 
-# Take the banks off the clock, so the tree builder puts them on no tree of their own
+# Take each bank's clock gate off the clock, so the tree builder sees neither the gate nor its bank
 set block [ord::get_db_block]
-set bank_clocks {}
+set bank_gates {}
 foreach inst [flow::macros_of $macro_master] {
-  set pin [$inst findITerm clk]
-  lappend bank_clocks $pin
-  $pin disconnect
+  set gate [flow::macro_gate $inst]
+  if {$gate eq ""} {
+    continue
+  }
+  lappend bank_gates [list $inst $gate]
+  [$gate findITerm CLK] disconnect
 }
+flow::stop_on_problems "bank clock gates"
 
 # Build the tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -47,12 +51,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
 report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
-# Hang each bank on the register tree
-# A bank's clock pin gets a driver of its own beside the nearest leaf driver's, fed from that driver's input, so it
-# loads no leaf net with its 25 fF. The pin weighs as much as 40 register clock pins, and a copy of the leaf's
-# BUFx8 left its edge at 50.5 ps, so the bank's driver is larger. Feeding it from higher up, to clock the banks
-# early, slowed every register below the loaded trunk by about 5 ps.
+# Hang each bank's gate on the register tree
+# A bank's clock pin weighs as much as 40 register clock pins, so the gate drives it through a buffer of its own
+# (a copy of the leaf's BUFx8 left its edge at 50.5 ps). The gate and that buffer add about one buffer stage to the
+# bank's clock, so the gate is fed one level above the nearest leaf driver, where a buffer alone was fed before.
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_master ICGx2_ASAP7_75t_SL
 set leaf_drivers {}
 dict for {net found} [flow::clock_tree clk] {
   if {$found ne {leaf 0}} {
@@ -67,8 +71,9 @@ dict for {net found} [flow::clock_tree clk] {
 if {$leaf_drivers eq ""} {
   error "clock: the tree has no leaf buffer to hang the banks on"
 }
-foreach pin $bank_clocks {
-  set bank [$pin getInst]
+foreach pair $bank_gates {
+  lassign $pair bank gate
+  set pin [$bank findITerm clk]
   lassign [$pin getAvgXY] located pin_x pin_y
   set best ""
   foreach driver $leaf_drivers {
@@ -79,26 +84,38 @@ foreach pin $bank_clocks {
       set best_distance $distance
     }
   }
+  set feed [flow::feed_above $best]
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+  [$gate findITerm CLK] connect $feed
+
+  # Move the bank's pin from the gate's output to a buffer behind it
+  set gated_net [[$gate findITerm GCLK] getNet]
   set name "bank_clock_[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]"
-  set feed [[$best findITerm A] getNet]
   set copy [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] $name]
-  [$copy findITerm A] connect $feed
+  [$copy findITerm A] connect $gated_net
   set bank_net [odb::dbNet_create $block ${name}_net]
   $bank_net setSigType CLOCK
   [$copy findITerm Y] connect $bank_net
+  $pin disconnect
   $pin connect $bank_net
 
-  # Place the copy in the channel beside the pin, on the side that the pin faces
+  # Place the gate and the buffer in the channel beside the pin, on the side that the pin faces
   set box [$bank getBBox]
   set gap [expr {round($macro_halo * [flow::dbu])}]
+  set height [[$copy getMaster] getHeight]
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - 2 * $height)}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $gap - [[$copy getMaster] getWidth]}]
+    set gate_x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
+    set gate_x $x
   }
-  $copy setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$copy getMaster] getHeight])}]
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  puts "clock: [$bank getName] hangs on [$feed getName] through $name"
+  $gate setLocation $gate_x [expr {$y + $height}]
+  $gate setPlacementStatus PLACED
+  puts "clock: [$bank getName] hangs on [$feed getName] through [$gate getName] and $name"
 }
 
 # Place the clock cells clear of the straps and of each other's trunk pins, then legalize the rest around them

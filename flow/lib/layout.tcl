@@ -44,7 +44,7 @@ proc flow::clock_cell_output {iterm} {
 }
 
 # Clock gate in front of a macro's clock pin
-# The gate must drive that pin alone and take its enable from the net on the macro's chip enable.
+# The gate must drive that pin alone and take its enable from the net on the macro's chip enable, buffers aside.
 proc flow::macro_gate {macro} {
   set net [[$macro findITerm clk] getNet]
   if {$net eq "NULL"} {
@@ -65,13 +65,30 @@ proc flow::macro_gate {macro} {
     flow::fail "[$gate getName] drives more than [$macro getName]"
     return ""
   }
-  set enable [[$gate findITerm ENA] getNet]
-  set chip_enable [[$macro findITerm ce_in] getNet]
+  set enable [flow::buffered_source [[$gate findITerm ENA] getNet]]
+  set chip_enable [flow::buffered_source [[$macro findITerm ce_in] getNet]]
   if {$enable eq "NULL" || $enable ne $chip_enable} {
     flow::fail "[$gate getName] is not enabled by the chip enable of [$macro getName]"
     return ""
   }
   return $gate
+}
+
+# Net ahead of any buffers that the repair put on a net
+proc flow::buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 
 # Input net of the clock buffer that drives a leaf driver, or the leaf driver's own input net at the top of a tree

@@ -58,6 +58,7 @@ report_cts -out_file [file join $flow::stage_dir cts.rpt]
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_gate_master ICGx2_ASAP7_75t_SL
 set leaf_drivers {}
+set feeds {}
 dict for {net found} [flow::clock_tree clk] {
   if {$found ne {leaf 0}} {
     continue
@@ -116,6 +117,21 @@ foreach pair $bank_gates {
   $gate setLocation $gate_x [expr {$y + $height}]
   $gate setPlacementStatus PLACED
   puts "clock: [$bank getName] hangs on [$feed getName] through [$gate getName] and $name"
+  lappend feeds $feed
+}
+
+# Give each net that took a bank's gate a stronger driver
+# Up to three gates land on one of the BUFx8 nets one level above the leaves, and in trial their load made every
+# register below that net 11 ps later.
+set feed_driver BUFx12f_ASAP7_75t_L
+foreach feed [lsort -unique $feeds] {
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUFx([0-9]+)} [[[$iterm getInst] getMaster] getName] -> strength]
+        && $strength < 12} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $feed_driver]
+      puts "clock: [[$iterm getInst] getName] drives [$feed getName] as $feed_driver"
+    }
+  }
 }
 
 # Place the clock cells clear of the straps and of each other's trunk pins, then legalize the rest around them

@@ -266,6 +266,9 @@ own-checks:
 	  $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol,^CLOCK TREE)
 	$(call own_check,clock_trunk_layers,$(MAKE) --no-print-directory trunk-layers,trunk_layers: (reading \S+def|(PASS|FAIL)$(comma)))
 	$(call own_check,clock_trunk_spacing,$(MAKE) --no-print-directory trunk-spacing test-trunk-spacing,trunk_spacing: (reading \S+def|(PASS|FAIL)$(comma))|^[0-9]+ passed)
+	$(call own_check,macro_clocks_partition,$(MAKE) --no-print-directory test-macro-clocks && \
+	  python3 scripts/macro_clock_check.py --def $(OWN_PARTITION_DEF) --expect 8,^MACRO CLOCKS|^[0-9]+ passed)
+	$(call own_check,macro_clocks_top,python3 scripts/macro_clock_check.py --def $(OWN_TOP_DEF) --expect 4,^MACRO CLOCKS)
 	$(call own_check,xcheck,XCHECK_DIR=$(OWN_CHECKS)/xcheck sh tools/xcheck.sh,^XCHECK PASS|xcheck: FAIL)
 	@echo "own checks, as the lines to carry into signoff/pending:"
 	@cat $(OWN_CHECKS)/summary.txt
@@ -614,6 +617,19 @@ trunk-spacing:
 # Show that the report fails on a wire moved next to a trunk and on a trunk without its rule
 test-trunk-spacing:
 	python3 scripts/test_trunk_spacing.py --def $(PARTITION)/final/design.def $(PARTITION_SPACING)
+
+# Macro clocks of each routed level, every macro on a clock gate of its own opened by the macro's chip enable
+.PHONY: macro-clocks test-macro-clocks
+
+macro-clocks: test-macro-clocks
+	@status=0; \
+	python3 scripts/macro_clock_check.py --def $(PARTITION)/final/design.def --expect 8 || status=1; \
+	python3 scripts/macro_clock_check.py --def $(TOP)/final/design.def --expect 4 || status=1; \
+	exit $$status
+
+# Show that the check fails on an ungated macro, two macros on one gate and a gate on another enable
+test-macro-clocks:
+	python3 -m pytest -q scripts/test_macro_clock_check.py
 
 # Top clock tree, routing, ECO and GDS
 # Judge a floorplan or setting at global-route-top, which fails on overflow, before routing in detail.

@@ -631,6 +631,47 @@ macro-clocks: test-macro-clocks
 test-macro-clocks:
 	python3 -m pytest -q scripts/test_macro_clock_check.py
 
+# Macro clock arrivals and hold slack of each routed level, one session a corner, in the functional mode
+# The top is timed with the partition views of the same corner, as its sign-off is.
+MACRO_TIMING := $(BUILD)/macro_timing
+MACRO_TIMING_PARTITION ?= $(PARTITION)
+MACRO_TIMING_TOP ?= $(TOP)
+MACRO_TIMING_KIT ?= $(KIT_LIB_DIR)
+MACRO_TIMER ?= $(PNR)
+MACRO_TIMING_LIBERTY_SS_eol = $(patsubst $(KIT_LIB_DIR)/%,$(MACRO_TIMING_KIT)/%,$(SLOW_LIBS) $(MACRO_LIBS))
+MACRO_TIMING_LIBERTY_FF_eol = $(patsubst $(KIT_LIB_DIR)/%,$(MACRO_TIMING_KIT)/%,$(FAST_LIBS) $(MACRO_LIBS))
+
+# $(1) design, $(2) corner, $(3) level folder, $(4) constraints, $(5) further Liberty
+define macro_timing_session
+	@mkdir -p $(MACRO_TIMING)
+	env MACRO_DESIGN=$(1) MACRO_MODE=func MACRO_CORNER=$(2) MACRO_OUT=$(MACRO_TIMING)/$(1)_$(2).txt \
+	  MACRO_LIBERTY="$(MACRO_TIMING_LIBERTY_$(2)) $(5)" MACRO_NETLIST=$(3)/final/design.v \
+	  MACRO_SPEF=$(3)/final/design.spef MACRO_SDC=$(4) \
+	  $(MACRO_TIMER) -no_init -no_splash -exit -threads $(THREADS) scripts/macro_clock_timing.tcl 2>&1 \
+	  | tee $(MACRO_TIMING)/$(1)_$(2).log
+endef
+
+# $(1) design; the late arrival at SS_eol beside the early arrival and the hold slack at FF_eol
+define macro_timing_table
+	@awk 'FNR == NR { late[$$2] = $$9; next } \
+	  { printf "MACRO TIMING %s %s (%s): SS_eol late %s ps, FF_eol early %s ps, FF_eol hold %s ps at %s\n", \
+	    "$(1)", $$2, $$3, ($$2 in late ? late[$$2] : "none"), $$7, $$11, $$13 }' \
+	  $(MACRO_TIMING)/$(1)_SS_eol.txt $(MACRO_TIMING)/$(1)_FF_eol.txt | tee $(MACRO_TIMING)/$(1).txt
+endef
+
+.PHONY: macro-timing-partition macro-timing-top
+macro-timing-partition:
+	$(call macro_timing_session,tone_partition,SS_eol,$(MACRO_TIMING_PARTITION),$(PARTITION_SDC))
+	$(call macro_timing_session,tone_partition,FF_eol,$(MACRO_TIMING_PARTITION),$(PARTITION_SDC))
+	$(call macro_timing_table,tone_partition)
+
+macro-timing-top:
+	$(call macro_timing_session,tone_mapper,SS_eol,$(MACRO_TIMING_TOP),$(TOP_SDC),\
+	  $(MACRO_TIMING_PARTITION)/abstract/tone_partition_SS_eol.lib)
+	$(call macro_timing_session,tone_mapper,FF_eol,$(MACRO_TIMING_TOP),$(TOP_SDC),\
+	  $(MACRO_TIMING_PARTITION)/abstract/tone_partition_FF_eol.lib)
+	$(call macro_timing_table,tone_mapper)
+
 # Top clock tree, routing, ECO and GDS
 # Judge a floorplan or setting at global-route-top, which fails on overflow, before routing in detail.
 

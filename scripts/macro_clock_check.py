@@ -185,7 +185,13 @@ def check_macro(masters, nets, pin_net, macro):
     enable = pin_net.get((gate, "ENA"))
     chip_enable = pin_net.get((macro, MACRO_ENABLE))
     found["enable"] = enable
-    found["test_enable"] = pin_net.get((gate, "SE"))
+    test_enable = pin_net.get((gate, "SE"))
+    found["test_enable"] = "none"
+    if test_enable:
+        root, passed = buffer_root(masters, nets, pin_net, test_enable)
+        ports = [pin for inst, pin in nets[root] if inst == "PIN"]
+        source = "port %s" % ports[0] if ports else "net %s" % plain(root)
+        found["test_enable"] = "%s from %s through %d buffer(s)" % (plain(test_enable), source, len(passed))
     if chip_enable is None:
         misses.append("%s has no net" % MACRO_ENABLE)
     elif enable is None:
@@ -229,7 +235,7 @@ def main():
         passed += 1
         print("macro_clocks: PASS %s (%s) on gate %s (%s) through %s, enable %s, test enable %s"
               % (plain(macro), masters[macro], plain(gate), masters[gate], path, plain(found["enable"]),
-                 plain(found["test_enable"] or "none")))
+                 found["test_enable"]))
 
     # Sum up
     problems = []

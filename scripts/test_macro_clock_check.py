@@ -104,7 +104,7 @@ def test_gated_banks_pass(tmp_path):
     status, output = check(tmp_path / "design.def", "--expect", "2")
     assert status == 0
     assert "MACRO CLOCKS: PASS, 2 of 2 macros on their own gate" in output
-    assert "enable enable_0, test enable scan_en" in output
+    assert "enable enable_0, test enable scan_en from port scan_en through 0 buffer(s)" in output
 
 
 @pytest.mark.parametrize("change, message", [

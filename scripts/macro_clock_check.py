@@ -200,9 +200,9 @@ def check_macro(masters, nets, pin_net, macro):
         enable_root, enable_buffers = buffer_root(masters, nets, pin_net, enable)
         chip_root, chip_buffers = buffer_root(masters, nets, pin_net, chip_enable)
         if enable_root == chip_root:
-            misses.append("ENA net %s and %s net %s are buffered copies of net %s (%d buffer(s) to ENA, %d to %s)"
-                          % (plain(enable), MACRO_ENABLE, plain(chip_enable), plain(enable_root),
-                             len(enable_buffers), len(chip_buffers), MACRO_ENABLE))
+            found["enable"] = ("%s, a buffered copy of net %s like %s net %s (%d buffer(s) to ENA, %d to %s)"
+                               % (plain(enable), plain(enable_root), MACRO_ENABLE, plain(chip_enable),
+                                  len(enable_buffers), len(chip_buffers), MACRO_ENABLE))
         else:
             misses.append("ENA net %s is not the %s net %s" % (plain(enable), MACRO_ENABLE, plain(chip_enable)))
     return misses, found

@@ -107,14 +107,28 @@ def test_gated_banks_pass(tmp_path):
     assert "enable enable_0, test enable scan_en from port scan_en through 0 buffer(s)" in output
 
 
+def test_buffered_enable_passes(tmp_path):
+    write_def(tmp_path / "design.def", buffered_enable(CELLS))
+    status, output = check(tmp_path / "design.def", "--expect", "2")
+    assert status == 0
+    assert "enable enable_0, a buffered copy of net enable_0 like ce_in net enable_0_hold" in output
+
+
+def other_buffered_enable(cells):
+    """Feed the macro's chip enable from a buffered copy of the other bank's enable."""
+    changed = connect(cells, FIRST_MACRO, "ce_in", "enable_1_hold")
+    changed["hold_1"] = ("BUFx2_ASAP7_75t_R", {"A": "enable_1", "Y": "enable_1_hold"})
+    return changed
+
+
 @pytest.mark.parametrize("change, message", [
     (ungated, "no gate, net clk is driven by no buffer or gate (its other pins: port clk); 2 buffer(s) up from the pin, "
               "the first bank_clock (BUFx12f_ASAP7_75t_R) fed by net clknet_0"),
     (shared_gate, "also drives u_store.g_buffer[0].g_bank[1].u_sram.u_macro clk"),
     (other_enable, "ENA net enable_1 is not the ce_in net enable_0"),
     (register_on_gate, "also drives r1 CLK (SDFHx1_ASAP7_75t_R)"),
-    (buffered_enable, "ENA net enable_0 and ce_in net enable_0_hold are buffered copies of net enable_0"),
     (inverted_clock, "net gated_0_inverted is driven by no buffer or gate"),
+    (other_buffered_enable, "ENA net enable_0 is not the ce_in net enable_1_hold"),
 ])
 def test_bad_clock_fails(tmp_path, change, message):
     write_def(tmp_path / "design.def", change(CELLS))

@@ -28,7 +28,14 @@ plan of release 1.4, which folds the monitor into the RTL and implements the
 top again from it with its repair buffers removed at their causes, was read by
 one more independent review round against the requirements, the 1.3 record,
 both levels' repair records, the Makefile, the landing checks and the
-sign-off configurations, and the findings are F1 to F5.
+sign-off configurations, and the findings are F1 to F5. The plan of release
+1.5, which clocks every SRAM macro through a gate opened by its chip enable
+and implements both levels again, was read by one more independent review
+round against the requirements, the 1.4 and 1.2 records, the clock, test and
+throughput sections of the specification, the integration notes, the store
+and table store RTL, the SRAM and clock gate wrappers, the macro models, both
+levels' clock stages, the power share script and the PDK's macro view, and
+the findings are G1 to G7.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +418,77 @@ sign-off configurations, and the findings are F1 to F5.
      - ``model/test_symbols.py``, which writes the ``overrun`` cases again
        and compares them and their first lines with the committed files
        (seen to fail on a changed first line)
+   * - G1
+     - Both clock stages take each macro pin off the tree and hang it on a
+       buffer fed from a leaf driver's input. With the gate in the RTL the
+       gate is left without a load and every macro is clocked in every
+       cycle, with no saving and a netlist whose macro clocks differ from the
+       RTL's. The RTL unit check cannot see it.
+     - serious
+     - The stages take the gate off the tree, hang it where the buffer was
+       fed, and put the macro pin on a buffer behind the gate. A check of
+       each final DEF shows every macro pin behind a gate of its own whose
+       enable is the macro's chip enable.
+     - ``scripts/macro_clock_check.py`` in the own checks of both levels
+       (seen to fail on every macro of both 1.4 layouts, and its tests);
+       the power figures in ``runs/release-1.5.rst``
+   * - G2
+     - An ICGx1 on a 25 fF pin leaves an edge far over the 50 ps clock
+       limit. Behind the existing buffer, each macro pin comes 33 to 42 ps
+       later at SS, the partition's skew over registers and SRAM pins rises
+       toward 50 to 60 ps against 40 ps, and hold at the macro inputs loses
+       15 to 20 ps at FF.
+     - serious
+     - The gate is sized up and fed one level above the leaf driver, so the
+       macro pins arrive close to their registers. Skew stays within 40 and
+       100 ps, and the record gives the macro pin arrivals beside 1.4's and
+       the hold slack at the macro pins. The partition cap allows hold
+       buffers, counted by cause (19,550 cells).
+     - The clock, slew and slack checks of both sign-off runs; the own skew
+       and insertion check; ``make macro-timing-partition`` and
+       ``macro-timing-top``
+   * - G3
+     - Targets of 48, 20 and 212 mW against an estimate near 42, 16 and
+       185 mW would pass with two banks of a partition left ungated.
+     - serious
+     - Each target is the estimate from the measured enable counts plus
+       0.5 mW a partition and 0.3 mW at the top, set before the first
+       layout run.
+     - The power checks of both sign-off runs against
+       ``runs/macro-clock-power.rst``
+   * - G4
+     - The chip's supply plan takes the larger of the TT workload and the
+       FF_eol flat estimate, which uses the timer's default activity and
+       clocks every macro pin in every cycle, so the saving never reaches
+       the plan.
+     - serious
+     - The flat estimates use the workload's activity on the gated macro
+       clocks, and the integration notes give 1.5's current per rail beside
+       1.4's.
+     - The power table of ``doc/integration.rst`` from the release build
+   * - G5
+     - A mutant that only opens a macro gate wider survives the locked
+       bench, since a clocked cycle with the chip enable low does nothing.
+     - minor
+     - Such a survivor is named in the record with the unit-bench clock
+       check that catches it.
+     - The unit benches' gate check, seen to fail on a gate held open and
+       on a gate driven by another bank's enable
+   * - G6
+     - The rule that a clock gate's enable includes the reset does not fit
+       the macro gates.
+     - minor
+     - The specification states the exception (a macro holds no reset
+       state, and its chip enable is low through a reset).
+     - The four-state reset check
+   * - G7
+     - The sign-off power run gives each instance's internal, switching and
+       leakage power only, so the macros' clock-pin share cannot be read
+       from it.
+     - minor
+     - The clock-pin share is computed as 2 x 1.345 pJ per clocked cycle
+       and marked as an estimate.
+     - The power table of ``runs/release-1.5.rst``
 
 Overrun monitor cases
 ---------------------

@@ -4,6 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/partition}
+rtl=${RTL:-$root/rtl}
 seed=${SEED:-1}
 
 echo "generating vectors with seed $seed"
@@ -12,7 +13,7 @@ python3 "$root/tests/partition/make_partition_cases.py" "$build/cases" --seed "$
 echo "building the bench"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tone_partition_tb -Mdir "$build/obj" -o tone_partition_tb \
-  "$root"/rtl/common/*.sv "$root"/tb/macros/*.sv "$root"/rtl/partition/*.sv \
+  "$rtl"/common/*.sv "$root"/tb/macros/*.sv "$rtl"/partition/*.sv "$root"/tests/common/macro_clock_check.sv \
   "$root/tests/partition/tone_partition_tb.sv" > "$build/verilate.log" 2>&1 || {
   tail -40 "$build/verilate.log"
   exit 1

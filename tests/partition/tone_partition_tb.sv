@@ -11,6 +11,7 @@ module tone_partition_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic [1:0]   store_valid = '0;
   logic [19:0]  store_addr = '0;
   logic [127:0] store_data = '0;
@@ -41,7 +42,7 @@ module tone_partition_tb;
   tone_partition dut (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .test_mode        (1'b0),
     .scan_in          (8'd0),
     .scan_out         (scan_out),
@@ -154,6 +155,45 @@ module tone_partition_tb;
     end
   end
 
+  // Check the clock pin of every bank macro
+  logic [1:0][3:0] gate_mismatch;
+  logic [1:0][3:0] gate_used;
+  logic [1:0][3:0] gate_scanned;
+  logic            gate_report = 1'b0;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_check_buffer
+    for (genvar bank = 0; bank < 4; bank++) begin : g_check_bank
+      macro_clock_check #(
+        .NAME ($sformatf("g_buffer[%0d].g_bank[%0d]", buffer, bank))
+      ) u_check (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .macro_clk (dut.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.clk),
+        .ce_in     (dut.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.ce_in),
+        .report    (gate_report),
+        .mismatch  (gate_mismatch[buffer][bank]),
+        .used      (gate_used[buffer][bank]),
+        .scanned   (gate_scanned[buffer][bank])
+      );
+    end
+  end
+
+  always @(negedge clk) begin
+    if (gate_mismatch != '0) begin
+      fail("clock gate check: a bank macro's clock differs from its enable");
+    end
+  end
+
+  // Open every gate with scan_en while the partition is idle
+  task automatic scan_window(input int cycles);
+    $display("scan_en high for %0d cycles", cycles);
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (cycles) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
   // Run one phase of descriptors and wait until the partition drains
   task automatic run_phase(input string name, input int percent);
     int want_released [2];
@@ -258,6 +298,13 @@ module tone_partition_tb;
     run_phase("c", 80);
 
     if (errors != 0) fail($sformatf("%0d entries differ from the model", errors));
+
+    scan_window(16);
+    gate_report = 1'b1;
+    @(negedge clk);
+    if (gate_used != '1 || gate_scanned != '1) begin
+      fail("clock gate check: a bank macro was never enabled or saw no scan_en cycle");
+    end
     $display("BENCH PASS");
     $finish;
   end

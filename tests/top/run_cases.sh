@@ -22,7 +22,7 @@ for folder in "$repository"/tests/cases/*/; do
   length_errors=$(sed -n 's/^length_errors \([0-9]*\)$/\1/p' "$folder/case.txt")
   dropped=$(sed -n 's/^dropped_symbols \([0-9]*\)$/\1/p' "$folder/case.txt")
   echo "cases: $name"
-  if "$binary" +case="${folder%/}" +log="$work" +length_errors="${length_errors:-0}" +dropped_symbols="${dropped:-0}" "$@" \
+  if "$binary" +case="${folder%/}" +log="$work" +length_errors="${length_errors:-0}" +dropped_symbols="${dropped:-0}" +allow_unused_macros "$@" \
       > "$work/$name.log" 2>&1 && grep -q "SMOKE PASS" "$work/$name.log"; then
     grep "SMOKE PASS" "$work/$name.log"
   else

@@ -4,6 +4,7 @@ set -euo pipefail
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 work=${SMOKE_BUILD:-$repository/build/top/smoke}
+rtl=${RTL:-$repository/rtl}
 threads=${THREADS:-4}
 
 echo "smoke: writing the case into $work"
@@ -12,10 +13,10 @@ python3 "$repository/tests/top/make_smoke.py" "$work"
 echo "smoke: building the simulation"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --top-module top_smoke_tb -Mdir "$work/obj" \
-  "$repository/rtl/top/mapper_tables_pkg.sv" \
-  $(ls "$repository"/rtl/top/*.sv | grep -v mapper_tables_pkg) \
-  "$repository"/rtl/common/*.sv "$repository"/rtl/partition/*.sv "$repository"/tb/macros/*.sv \
-  "$repository/tests/top/top_smoke_tb.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
+  "$rtl/top/mapper_tables_pkg.sv" \
+  $(ls "$rtl"/top/*.sv | grep -v mapper_tables_pkg) \
+  "$rtl"/common/*.sv "$rtl"/partition/*.sv "$repository"/tb/macros/*.sv \
+  "$repository/tests/common/macro_clock_check.sv" "$repository/tests/top/top_smoke_tb.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 
 echo "smoke: running"
 "$work/obj/Vtop_smoke_tb" +case="$work" "$@" | tee "$work/run.log"

@@ -13,6 +13,7 @@ module top_smoke_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
 
   logic [63:0] coded_data = '0;
   logic [1:0]  coded_radio = '0;
@@ -66,7 +67,7 @@ module top_smoke_tb;
     .rst_n               (rst_n),
     .hclk                (hclk),
     .hresetn             (hresetn),
-    .scan_en             (1'b0),
+    .scan_en             (scan_en),
     .test_mode           (1'b0),
     .scan_in             (36'd0),
     .scan_out            (scan_out),
@@ -98,6 +99,68 @@ module top_smoke_tb;
     .ahb_hresp           (ahb_hresp),
     .ahb_irq             (ahb_irq)
   );
+
+  // Gather the clock and enable pins of every macro
+  // Slots 0 to 2 are the RU tables, 3 the user table, and 4 + 8 * partition + 4 * buffer + bank the banks.
+  localparam int MACROS = 36;
+  logic [MACROS - 1:0] macro_clk;
+  logic [MACROS - 1:0] macro_enable;
+
+  for (genvar radio = 0; radio < 3; radio++) begin : g_ru_pins
+    assign macro_clk[radio] = dut.u_table_store.g_ru_table[radio].u_ru_table.u_macro.clk;
+    assign macro_enable[radio] = dut.u_table_store.g_ru_table[radio].u_ru_table.u_macro.ce_in;
+  end
+  assign macro_clk[3] = dut.u_table_store.u_user_table.u_macro.clk;
+  assign macro_enable[3] = dut.u_table_store.u_user_table.u_macro.ce_in;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_bank_pins
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      localparam int SLOT = 4 + 4 * buffer + bank;
+      assign macro_clk[SLOT] = dut.u_partition0.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.clk;
+      assign macro_enable[SLOT] = dut.u_partition0.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.ce_in;
+      assign macro_clk[SLOT + 8] = dut.u_partition1.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.clk;
+      assign macro_enable[SLOT + 8] = dut.u_partition1.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.ce_in;
+      assign macro_clk[SLOT + 16] = dut.u_partition2.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.clk;
+      assign macro_enable[SLOT + 16] = dut.u_partition2.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.ce_in;
+      assign macro_clk[SLOT + 24] = dut.u_partition3.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.clk;
+      assign macro_enable[SLOT + 24] = dut.u_partition3.u_store.g_buffer[buffer].g_bank[bank].u_sram.u_macro.ce_in;
+    end
+  end
+
+  function automatic string macro_name(input int slot);
+    if (slot < 3) return $sformatf("u_table_store.g_ru_table[%0d]", slot);
+    if (slot == 3) return "u_table_store.u_user_table";
+    return $sformatf("u_partition%0d.u_store.g_buffer[%0d].g_bank[%0d]", (slot - 4) / 8, ((slot - 4) / 4) % 2,
+                     (slot - 4) % 4);
+  endfunction
+
+  // Check each macro's clock pulses against its enable
+  logic [MACROS - 1:0] gate_mismatch;
+  logic [MACROS - 1:0] gate_used;
+  logic [MACROS - 1:0] gate_scanned;
+  logic                gate_report = 1'b0;
+
+  for (genvar slot = 0; slot < MACROS; slot++) begin : g_gate_check
+    macro_clock_check #(
+      .NAME (macro_name(slot))
+    ) u_check (
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .macro_clk (macro_clk[slot]),
+      .ce_in     (macro_enable[slot]),
+      .report    (gate_report),
+      .mismatch  (gate_mismatch[slot]),
+      .used      (gate_used[slot]),
+      .scanned   (gate_scanned[slot])
+    );
+  end
+
+  always @(negedge clk) begin
+    if (gate_mismatch != '0) begin
+      $display("SMOKE FAIL clock gate check: a macro's clock differs from its enable");
+      $fatal(1);
+    end
+  end
 
   // Run one AHB transfer
   task automatic ahb_transfer(input logic write, input logic [12:0] address, input logic [31:0] data,
@@ -299,6 +362,7 @@ module top_smoke_tb;
     logic error;
     int line;
     longint first_beat_cycle;
+    longint traffic_end;
     logic [2:0] enabled;
     int running_radio;
 
@@ -447,11 +511,29 @@ module top_smoke_tb;
       errors++;
     end
 
+    // Open every gate with scan_en after the traffic
+    // A case that leaves some macros unused sets +allow_unused_macros, and each macro is then still
+    // checked in its idle cycles and with scan_en.
+    traffic_end = cycle;
+    $display("scan_en high for 16 cycles");
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (16) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (4) @(negedge clk);
+    gate_report = 1'b1;
+    @(negedge clk);
+    if (gate_scanned != '1 || (gate_used != '1 && !$test$plusargs("allow_unused_macros"))) begin
+      $display("SMOKE FAIL clock gate check: %0d macros saw no scan_en cycle, %0d were never enabled",
+               $countones(~gate_scanned), $countones(~gate_used));
+      errors++;
+    end
+
     if (errors != 0) begin
       $display("SMOKE FAIL %0d errors", errors);
       $fatal(1);
     end
-    $display("SMOKE PASS %0d precoder beats in %0d cycles", beats_out, cycle - first_beat_cycle);
+    $display("SMOKE PASS %0d precoder beats in %0d cycles", beats_out, traffic_end - first_beat_cycle);
     $finish;
   end
 

@@ -201,6 +201,12 @@ scan-shift-top: $(TOP)/detail_place/design.odb
 scan-shift-selftest: $(PARTITION)/global_place/design.odb
 	$(SCAN_SHIFT) --selftest --netlist $(PARTITION)/global_place/design.v --work $(BUILD)/scan/selftest
 
+# Clock gate check of the unit benches on patched copies of the RTL
+
+.PHONY: gate-selftest
+gate-selftest:
+	sh tests/gate_selftest.sh partition top
+
 # Whole sign-off of every level, with the project's own checks
 # The partition runs first, because the top's level check reads the partition's verdict.
 

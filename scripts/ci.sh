@@ -42,6 +42,7 @@ step partition_unit sh tests/partition/run.sh
 step parser_unit sh tests/parser/run.sh
 step monitor_unit sh tests/monitor/run.sh
 step top_smoke sh tests/top/run_smoke.sh
+step gate_selftest sh tests/gate_selftest.sh partition
 step rtl_top verdict build/ci/top_function.log signoff/tone_mapper.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 step rtl_partition verdict build/ci/partition_function.log signoff/tone_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_partition
 step place_partition make place-partition

@@ -317,6 +317,37 @@ power-share: test-power-share
 test-power-share:
 	python3 -m pytest -q scripts/test_power_share.py
 
+# Enabled cycles of every macro in the workload run, and the power with the macro clocks gated
+# The level figures are release 1.4's sign-off power at TT: the partition's own run, which has the activity of
+# u_partition0, and the top's own cells. The block counts four copies of the partition's run.
+
+ENABLES := $(BUILD)/power/enables
+ESTIMATE_PARTITION_MW ?= 57.4
+ESTIMATE_TOP_MW ?= 26.3
+MACRO_LIBERTY := $(addprefix $(KIT_SOURCE)/,fakeram_256x64.lib fakeram7_256x32.lib fakeram7_64x28.lib)
+
+.PHONY: enables test-enables macro-clock-estimate test-macro-clock-estimate
+enables: $(ENABLES)/enables.csv
+
+$(ENABLES)/enables.csv: $(TOP_RTL) $(wildcard tb/*.sv tb/macros/*.sv) design.json tests/power/count_enables.sv \
+                        tests/power/run.sh tests/power/enable_counts.py | test-enables
+	BUILD=$(abspath $(ENABLES)) THREADS=$(THREADS) sh tests/power/run.sh
+
+# Show that the count table fails on a missing macro, a zero count and an unread line
+test-enables:
+	python3 -m pytest -q tests/power/test_enable_counts.py
+
+macro-clock-estimate: $(ENABLES)/enables.csv test-macro-clock-estimate
+	@mkdir -p $(POWER_SHARE)
+	python3 scripts/macro_clock_estimate.py --enables $(ENABLES)/enables.csv $(addprefix --liberty ,$(MACRO_LIBERTY)) \
+	  --period-ns 1.0 --power tone_partition=$(ESTIMATE_PARTITION_MW) --power tone_mapper=$(ESTIMATE_TOP_MW) \
+	  --instance tone_partition=u_partition0 --copies tone_partition=4 \
+	  --margin tone_partition=0.5 --margin tone_mapper=0.3 --out $(POWER_SHARE)/macro_clock_estimate.txt
+
+# Show that the estimate fails on a clock pin energy with a condition or a slew, and on counts that do not add up
+test-macro-clock-estimate:
+	python3 -m pytest -q scripts/test_macro_clock_estimate.py
+
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 
 FLAT_DIR := $(BUILD)/flat

@@ -306,14 +306,17 @@ power-share: test-power-share
 	@status=0; \
 	python3 scripts/power_share.py --level tone_partition --run $(POWER_PARTITION_RUN) --def $(POWER_PARTITION_DEF) \
 	  $(addprefix --lef ,$(PARTITION_LEFS)) --config signoff/tone_partition.toml \
+	  --macro-liberty $(KIT_SOURCE)/fakeram_256x64.lib --period-ns 1.0 \
 	  --out $(POWER_SHARE)/tone_partition.txt || status=1; \
 	python3 scripts/power_share.py --level tone_mapper --run $(POWER_TOP_RUN) --def $(POWER_TOP_DEF) \
 	  $(addprefix --lef ,$(TOP_LEFS)) --config signoff/tone_mapper.toml \
-	  --out $(POWER_SHARE)/tone_mapper.txt || status=1; \
+	  --macro-liberty $(KIT_SOURCE)/fakeram7_256x32.lib --macro-liberty $(KIT_SOURCE)/fakeram7_64x28.lib \
+	  --period-ns 1.0 --out $(POWER_SHARE)/tone_mapper.txt || status=1; \
 	echo; grep -h '^POWER SHARE' $(POWER_SHARE)/tone_partition.txt $(POWER_SHARE)/tone_mapper.txt 2>/dev/null; \
 	exit $$status
 
-# Show that the table fails on a cut power file, an instance outside the layout and a total unlike the report's
+# Show that the table fails on a cut power file, an instance outside the layout, a total unlike the report's and a
+# macro clock pin that the activity lacks or that would draw more than the macro's internal power
 test-power-share:
 	python3 -m pytest -q scripts/test_power_share.py
 

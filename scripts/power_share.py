@@ -10,6 +10,7 @@ import tomllib
 from collections import defaultdict
 
 from cell_inventory import InventoryError, plain, read_def, table
+from macro_energy import LibertyError, read_clock_energy
 
 REPAIR_PREFIXES = ("rebuffer", "load_slew", "max_length", "max_cap", "split", "wire", "fanout",
                    "hold", "input", "output", "remap")
@@ -149,7 +150,7 @@ def marked_clock_nets(path):
 
 # Power file and configuration
 
-def read_power(path):
+def read_power(path, components=None):
     powers = {}
     with open(path, newline="") as stream:
         text = stream.read()
@@ -175,6 +176,8 @@ def read_power(path):
         if name in powers:
             raise ShareError("%s line %d: instance %s is listed twice" % (path, number, name))
         powers[name] = (fields[1], total * 1000.0)
+        if components is not None:
+            components[name] = {"internal": internal * 1000.0, "switching": switching * 1000.0, "leakage": leakage * 1000.0}
     if not powers:
         raise ShareError("%s lists no instance" % path)
     return powers
@@ -207,6 +210,53 @@ def report_power(path):
     if not isinstance(value, (int, float)):
         raise ShareError("%s has no power_mw figure" % path)
     return float(value)
+
+
+ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+
+
+def read_activity(path):
+    """Toggles per second and duty of each pin and port, as the power run annotated them."""
+    rates = {}
+    ended = 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            line = line.rstrip("\n")
+            if not line.startswith("set \"::so::activity("):
+                ended = ended or number
+                continue
+            found = ACTIVITY.match(line)
+            if not found:
+                raise ShareError("%s line %d: cannot read %r" % (path, number, line[:120]))
+            if ended:
+                raise ShareError("%s line %d: an activity follows the code that applies them (line %d)" % (
+                    path, number, ended))
+            try:
+                rates[found.group(1).replace("\\", "")] = (float(found.group(2)), float(found.group(3)))
+            except ValueError:
+                raise ShareError("%s line %d: the toggle rate or duty is not a number" % (path, number))
+    if not rates:
+        raise ShareError("%s holds no activity" % path)
+    return rates
+
+
+def clock_pin_power(powers, components, energy, rates, clock_pins):
+    """Power of each macro's clock pin: the Liberty's energy per edge times the edges of the run's activity."""
+    found = {}
+    for name, (master, value) in powers.items():
+        if master not in energy:
+            continue
+        plain_name = name.replace("/", ".")
+        keys = ["%s.%s" % (plain_name, pin) for pin in sorted(clock_pins) if "%s.%s" % (plain_name, pin) in rates]
+        if len(keys) != 1:
+            raise ShareError("the activity has %d clock pin(s) of macro %s (%s)" % (len(keys), name, master))
+        edge_pj = (energy[master]["rise_pj"] + energy[master]["fall_pj"]) / 2.0
+        value_mw = edge_pj * rates[keys[0]][0] * 1e-9
+        if value_mw > components[name]["internal"] * (1.0 + 1e-6) + 1e-9:
+            raise ShareError("the clock pin of %s would draw %.4f mW, more than the %.4f mW of internal power "
+                             "that the run gives the macro" % (name, value_mw, components[name]["internal"]))
+        found[name] = (value_mw, rates[keys[0]][0] / 2.0)
+    return found
 
 
 # Kinds
@@ -259,6 +309,10 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration of the level")
     parser.add_argument("--macro-clock-pin", action="append", default=[], metavar="PIN",
                         help="clock pin of the macros (default clk)")
+    parser.add_argument("--macro-liberty", action="append", default=[], metavar="LIB",
+                        help="Liberty of the SRAM macros, to give their clock pin power apart as an estimate")
+    parser.add_argument("--activity", help="activity of the power run (default RUN/activity/activity.tcl)")
+    parser.add_argument("--period-ns", type=float, help="clock period, to give the macros' clocked share of cycles")
     parser.add_argument("--out", help="text file for the table and the summary line")
     options = parser.parse_args()
     macro_clock_pins = set(options.macro_clock_pin or ["clk"])
@@ -290,7 +344,8 @@ def main():
         # Read the power of each instance
         power_path = os.path.join(options.run, "power", "instances.tsv")
         say("reading %s" % power_path)
-        powers = read_power(power_path)
+        components = {}
+        powers = read_power(power_path, components)
         report_path = os.path.join(options.run, "report.json")
         reported = report_power(report_path)
         say("%d instances, %.3f mW in the power file, %.3f mW in %s" % (
@@ -315,12 +370,34 @@ def main():
         if physical:
             say("note: %d tap, fill or decap instance(s) have no line in the power file" % len(physical))
 
+        # Estimate each SRAM macro's clock pin power from its Liberty and the run's activity
+        # The run gives a macro's internal power whole, so the clock pin's part of it is computed here.
+        energy = {}
+        clock_pins = {}
+        for path in options.macro_liberty:
+            energy.update(read_clock_energy(path))
+            say("read the clock pin energy of %s from %s" % (", ".join(sorted(read_clock_energy(path))), path))
+        if energy:
+            activity_path = options.activity or os.path.join(options.run, "activity", "activity.tcl")
+            say("reading %s" % activity_path)
+            clock_pins = clock_pin_power(powers, components, energy, read_activity(activity_path), macro_clock_pins)
+
         # Sort every instance into one kind
         rows = defaultdict(lambda: [0, 0.0])
         kinds = defaultdict(lambda: [0, 0.0])
         repair_on_clock = 0
         for name, (master, value) in powers.items():
             kind, row = kind_of(name, master, library[master], tree)
+            if name in clock_pins:
+                pin_mw = clock_pins[name][0]
+                rows[("macros", "%s, Liberty clock pin (estimate)" % master)][0] += 1
+                rows[("macros", "%s, Liberty clock pin (estimate)" % master)][1] += pin_mw
+                leakage_mw = components[name]["leakage"]
+                rows[("macros", "%s, Liberty other pins and outputs" % master)][1] += value - pin_mw - leakage_mw
+                rows[("macros", "%s, Liberty leakage" % master)][1] += leakage_mw
+                kinds[kind][0] += 1
+                kinds[kind][1] += value
+                continue
             repair_on_clock += kind == "clock tree" and bool(REPAIR.match(name))
             rows[(kind, row)][0] += 1
             rows[(kind, row)][1] += value
@@ -331,12 +408,20 @@ def main():
 
         # Add what the configuration gives each macro on top of its Liberty power
         added, reports = read_configuration(options.config)
+        if energy:
+            unsplit = sorted({master for name, (master, value) in powers.items()
+                              if library[master]["class"][:1] == ["BLOCK"] and master not in energy
+                              and master not in reports})
+            if unsplit:
+                raise ShareError("no Liberty given for %s, so its clock pin cannot be given apart" % (
+                    ", ".join(unsplit)))
         macros = defaultdict(int)
         for name, (master, value) in powers.items():
             if library[master]["class"][:1] == ["BLOCK"]:
                 macros[master] += 1
         additions = []
         blocks = []
+        block_names = {master for master in macros if master in reports and master not in added}
         for master, count in sorted(macros.items()):
             if master in added:
                 additions.append((master, count, float(added[master]), "power.macro_mw"))
@@ -376,7 +461,7 @@ def main():
         if abs(kind_total - reported) > TOLERANCE_MW:
             raise ShareError("the table adds up to %.4f mW and the report gives power_mw %.4f mW" % (
                 kind_total, reported))
-    except (ShareError, InventoryError, OSError, ValueError) as error:
+    except (ShareError, InventoryError, LibertyError, OSError, ValueError) as error:
         say("FAIL %s" % error)
         return 1
 
@@ -401,6 +486,17 @@ def main():
         value = kinds[kind][1]
         parts.append("%s %.3f mW (%.2f%%, %.2f%% of standard cells)" % (
             kind, value, 100.0 * value / kind_total, 100.0 * value / cell_power if cell_power else 0.0))
+    if clock_pins:
+        pin_total = sum(value for value, cycles in clock_pins.values())
+        text_share = ""
+        if options.period_ns:
+            share = sum(cycles for value, cycles in clock_pins.values()) * options.period_ns * 1e-9 / len(clock_pins)
+            text_share = ", clocked on %.1f%% of cycles" % (100.0 * share)
+        parts.append("SRAM clock pins %.3f mW (estimate, %d macros%s)" % (pin_total, len(clock_pins), text_share))
+    hardened = [label for (kind, label) in rows if kind == "macros" and label.split(",")[0] in block_names]
+    if hardened:
+        own = kind_total - sum(rows[("macros", label)][1] for label in hardened)
+        parts.insert(0, "%.3f mW without the hardened blocks" % own)
     summary = "POWER SHARE %s: %.3f mW in all, %.3f mW in standard cells; %s" % (
         options.level, kind_total, cell_power, "; ".join(parts))
     print()

@@ -166,6 +166,7 @@ def test_block_by_own_run(layout):
     assert status == 0
     assert re.search(r"^\s+fakeram_256x64, own run \(3\.500 mW each\)\s+3\.500\s", output, re.M)
     assert row(output, "macros") == ("1", 5.5)
+    assert "; 1.080 mW without the hardened blocks;" in output
 
 
 def test_block_by_liberty(layout):
@@ -181,3 +182,76 @@ def test_block_total_unmatched(layout):
     status, output = share(layout)
     assert status == 1
     assert "report gives power_mw 5.0000" in output
+
+
+# Clock pin of the macro apart, from the kit's Liberty and the run's activity
+LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM",
+                       "fakeram_256x64.lib")
+
+
+def write_activity(folder, rate):
+    lines = ['set "::so::activity(clk)" {2e+09 0.5}',
+             'set "::so::activity(u_sram.u_macro.addr_in\\[0\\])" {1e+08 0.5}']
+    if rate is not None:
+        lines.append('set "::so::activity(u_sram.u_macro.clk)" {%s 0.5}' % rate)
+    lines.append("foreach name [array names ::so::activity] { }")
+    (folder / "run" / "activity").mkdir(exist_ok=True)
+    (folder / "run" / "activity" / "activity.tcl").write_text("\n".join(lines) + "\n")
+
+
+def share_with_clock_pin(folder):
+    command = [sys.executable, SCRIPT, "--level", "tiny", "--run", "run", "--def", "design.def",
+               "--config", "level.toml", "--macro-liberty", LIBERTY, "--period-ns", "1.0", "--out", "power/tiny.txt"]
+    for path in LEFS:
+        command += ["--lef", path]
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    print(result.stdout)
+    return result.returncode, result.stdout
+
+
+def uncounted_row(output, label):
+    found = re.search(r"^\s+%s\s+([0-9.]+)\s+[0-9.]+%%$" % re.escape(label), output, re.M)
+    assert found, "no row %s without a count" % label
+    return float(found.group(1))
+
+
+def test_clock_pin_apart(layout):
+    # A macro clocked on half the cycles of 1.0 GHz: 1e9 edges a second of 1.345 pJ
+    write_activity(layout, "1e+09")
+    status, output = share_with_clock_pin(layout)
+    assert status == 0
+    assert row(output, "fakeram_256x64, Liberty clock pin (estimate)") == ("1", 1.345)
+    assert uncounted_row(output, "fakeram_256x64, Liberty leakage") == 0.1
+    assert uncounted_row(output, "fakeram_256x64, Liberty other pins and outputs") == 0.555
+    assert row(output, "macros") == ("1", 5.5)
+    assert "SRAM clock pins 1.345 mW (estimate, 1 macros, clocked on 50.0% of cycles)" in output
+
+
+def test_clock_pin_not_in_activity(layout):
+    write_activity(layout, None)
+    status, output = share_with_clock_pin(layout)
+    assert status == 1
+    assert "the activity has 0 clock pin(s) of macro u_sram.u_macro" in output
+    assert not (layout / "power" / "tiny.txt").exists()
+
+
+def test_clock_pin_above_internal_power(layout):
+    write_activity(layout, "2e+09")
+    status, output = share_with_clock_pin(layout)
+    assert status == 1
+    assert "more than the 1.6000 mW of internal power" in output
+
+
+def test_activity_missing(layout):
+    status, output = share_with_clock_pin(layout)
+    assert status == 1
+    assert "FAIL" in output and "activity.tcl" in output
+
+
+def test_activity_unread_line(layout):
+    write_activity(layout, "1e+09")
+    path = layout / "run" / "activity" / "activity.tcl"
+    path.write_text(path.read_text().replace("{1e+09 0.5}", "{fast 0.5}"))
+    status, output = share_with_clock_pin(layout)
+    assert status == 1
+    assert "cannot read" in output or "not a number" in output

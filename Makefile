@@ -369,17 +369,26 @@ FLAT_TOP_SPEF_TT ?= $(FLAT_TOP_SPEF)
 FLAT_PARTITION_SPEF_TT ?= $(FLAT_PARTITION_SPEF)
 FLAT_SESSIONS := func_SS_eol func_FF_eol shift_SS_eol shift_FF_eol
 
+# Workload activity of the flat design, from both levels' sign-off power runs; empty leaves the default alone
+FLAT_ACTIVITY ?= $(FLAT_DIR)/activity.tcl
+FLAT_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
+
 # $(1) mode, $(2) corner; a session that stops leaves no done file, and the judgement then fails
 define flat_session
 	@rm -rf $(FLAT_DIR)/$(1)_$(2) && mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	-env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SDC=$(TOP_SDC) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
+	  FLAT_ACTIVITY=$(if $(filter func,$(1)),$(FLAT_ACTIVITY)) \
 	  $(PNR) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1)_$(2)/session.log
 endef
 
-.PHONY: flat-sessions flat-timing flat-clocks
-flat-sessions: $(GRADED)
+$(FLAT_DIR)/activity.tcl: $(POWER_TOP_RUN)/activity/activity.tcl $(POWER_PARTITION_RUN)/activity/activity.tcl
+	python3 scripts/flat_activity.py --top $(POWER_TOP_RUN)/activity/activity.tcl \
+	  --partition $(POWER_PARTITION_RUN)/activity/activity.tcl $(addprefix --instance ,$(FLAT_PARTITIONS)) --out $@
+
+.PHONY: flat-sessions flat-timing flat-clocks flat-power test-flat-power
+flat-sessions: $(GRADED) $(FLAT_ACTIVITY)
 	$(call flat_session,func,SS_eol)
 	$(call flat_session,func,FF_eol)
 	$(call flat_session,shift,SS_eol)
@@ -391,6 +400,15 @@ flat-timing: flat-sessions
 
 flat-clocks: flat-sessions
 	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol
+
+# Power and current per rail at each corner, at the default and at the workload's activity
+flat-power: flat-sessions test-flat-power
+	python3 scripts/flat_power.py $(foreach corner,SS_eol TT FF_eol,--session $(corner)=$(FLAT_DIR)/func_$(corner) \
+	  --liberty $(corner)=$(firstword $(FLAT_LIBERTY_$(corner)))) --out $(FLAT_DIR)/power.txt
+
+# Show that the flat activity and power fail on a partition the top lacks, a missing report and an unread one
+test-flat-power:
+	python3 -m pytest -q scripts/test_flat_power.py
 
 # Compare this build's layouts with another build's, to show that the flow repeats itself
 .PHONY: compare-builds

@@ -216,3 +216,45 @@ if {$mode eq "func"} {
 
 write_file [file join $out_dir done] "mode $mode corner $corner seconds [expr {[clock seconds] - $start}]\n"
 puts "flat_timing: finished in [expr {[clock seconds] - $start}] s"
+
+# Write the power at the workload's activity, in the functional mode
+# The activity comes from both levels' sign-off power runs, and every partition copy takes the partition run's, as
+# the top's sign-off power does. A leaf pin left without it would fall back to the default activity, so the session
+# stops without the report unless nearly every one has it. This comes after the done file, so that the timing
+# judgement does not depend on the power runs.
+if {$mode eq "func" && [info exists ::env(FLAT_ACTIVITY)] && $::env(FLAT_ACTIVITY) ne ""} {
+  source [input_files FLAT_ACTIVITY]
+  set unit_seconds [sta::time_ui_sta 1.0]
+  set leaf_pins 0
+  set annotated 0
+  set missing {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical]} {
+      continue
+    }
+    incr leaf_pins
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {[info exists flat_activity($name)]} {
+      lassign $flat_activity($name) rate duty
+      set_power_activity -pins $pin -density [expr {$rate * $unit_seconds}] -duty $duty
+      incr annotated
+    } else {
+      lappend missing $name
+    }
+  }
+  write_file [file join $out_dir activity_missing.txt] [join [concat $missing [list "pins [llength $missing]"]] \n]\n
+  foreach port [get_ports *] {
+    set name [string map {\\ {} / .} [get_full_name $port]]
+    if {[get_property $port direction] eq "input" && [info exists flat_activity($name)]} {
+      lassign $flat_activity($name) rate duty
+      set_power_activity -input_ports $port -density [expr {$rate * $unit_seconds}] -duty $duty
+    }
+  }
+  set share [expr {$leaf_pins ? 100.0 * $annotated / $leaf_pins : 0.0}]
+  puts [format "flat_timing: workload activity on %d of %d leaf pins (%.1f%%)" $annotated $leaf_pins $share]
+  if {$share < 95.0} {
+    error "flat_timing: the workload activity covers [format %.1f $share]% of the leaf pins, not 95%"
+  }
+  report_power -digits 4 > [file join $out_dir power_workload.rpt]
+  puts "flat_timing: power at the workload's activity written to power_workload.rpt"
+}

@@ -375,8 +375,9 @@ def main():
         energy = {}
         clock_pins = {}
         for path in options.macro_liberty:
-            energy.update(read_clock_energy(path))
-            say("read the clock pin energy of %s from %s" % (", ".join(sorted(read_clock_energy(path))), path))
+            found = read_clock_energy(path)
+            energy.update(found)
+            say("read the clock pin energy of %s from %s" % (", ".join(sorted(found)), path))
         if energy:
             activity_path = options.activity or os.path.join(options.run, "activity", "activity.tcl")
             say("reading %s" % activity_path)

@@ -315,16 +315,50 @@ power-share: test-power-share
 	@status=0; \
 	python3 scripts/power_share.py --level tone_partition --run $(POWER_PARTITION_RUN) --def $(POWER_PARTITION_DEF) \
 	  $(addprefix --lef ,$(PARTITION_LEFS)) --config signoff/tone_partition.toml \
+	  --macro-liberty $(KIT_SOURCE)/fakeram_256x64.lib --period-ns 1.0 \
 	  --out $(POWER_SHARE)/tone_partition.txt || status=1; \
 	python3 scripts/power_share.py --level tone_mapper --run $(POWER_TOP_RUN) --def $(POWER_TOP_DEF) \
 	  $(addprefix --lef ,$(TOP_LEFS)) --config signoff/tone_mapper.toml \
-	  --out $(POWER_SHARE)/tone_mapper.txt || status=1; \
+	  --macro-liberty $(KIT_SOURCE)/fakeram7_256x32.lib --macro-liberty $(KIT_SOURCE)/fakeram7_64x28.lib \
+	  --period-ns 1.0 --out $(POWER_SHARE)/tone_mapper.txt || status=1; \
 	echo; grep -h '^POWER SHARE' $(POWER_SHARE)/tone_partition.txt $(POWER_SHARE)/tone_mapper.txt 2>/dev/null; \
 	exit $$status
 
-# Show that the table fails on a cut power file, an instance outside the layout and a total unlike the report's
+# Show that the table fails on a cut power file, an instance outside the layout, a total unlike the report's and a
+# macro clock pin that the activity lacks or that would draw more than the macro's internal power
 test-power-share:
 	python3 -m pytest -q scripts/test_power_share.py
+
+# Enabled cycles of every macro in the workload run, and the power with the macro clocks gated
+# The level figures are release 1.4's sign-off power at TT: the partition's own run, which has the activity of
+# u_partition0, and the top's own cells. The block counts four copies of the partition's run.
+
+ENABLES := $(BUILD)/power/enables
+ESTIMATE_PARTITION_MW ?= 57.4
+ESTIMATE_TOP_MW ?= 26.3
+MACRO_LIBERTY := $(addprefix $(KIT_SOURCE)/,fakeram_256x64.lib fakeram7_256x32.lib fakeram7_64x28.lib)
+
+.PHONY: enables test-enables macro-clock-estimate test-macro-clock-estimate
+enables: $(ENABLES)/enables.csv
+
+$(ENABLES)/enables.csv: $(TOP_RTL) $(wildcard tb/*.sv tb/macros/*.sv) design.json tests/power/count_enables.sv \
+                        tests/power/run.sh tests/power/enable_counts.py | test-enables
+	BUILD=$(abspath $(ENABLES)) THREADS=$(THREADS) sh tests/power/run.sh
+
+# Show that the count table fails on a missing macro, a zero count and an unread line
+test-enables:
+	python3 -m pytest -q tests/power/test_enable_counts.py
+
+macro-clock-estimate: $(ENABLES)/enables.csv test-macro-clock-estimate
+	@mkdir -p $(POWER_SHARE)
+	python3 scripts/macro_clock_estimate.py --enables $(ENABLES)/enables.csv $(addprefix --liberty ,$(MACRO_LIBERTY)) \
+	  --period-ns 1.0 --power tone_partition=$(ESTIMATE_PARTITION_MW) --power tone_mapper=$(ESTIMATE_TOP_MW) \
+	  --instance tone_partition=u_partition0 --copies tone_partition=4 \
+	  --margin tone_partition=0.5 --margin tone_mapper=0.3 --out $(POWER_SHARE)/macro_clock_estimate.txt
+
+# Show that the estimate fails on a clock pin energy with a condition or a slew, and on counts that do not add up
+test-macro-clock-estimate:
+	python3 -m pytest -q scripts/test_macro_clock_estimate.py
 
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 
@@ -344,17 +378,26 @@ FLAT_TOP_SPEF_TT ?= $(FLAT_TOP_SPEF)
 FLAT_PARTITION_SPEF_TT ?= $(FLAT_PARTITION_SPEF)
 FLAT_SESSIONS := func_SS_eol func_FF_eol shift_SS_eol shift_FF_eol
 
+# Workload activity of the flat design, from both levels' sign-off power runs; empty leaves the default alone
+FLAT_ACTIVITY ?= $(FLAT_DIR)/activity.tcl
+FLAT_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
+
 # $(1) mode, $(2) corner; a session that stops leaves no done file, and the judgement then fails
 define flat_session
 	@rm -rf $(FLAT_DIR)/$(1)_$(2) && mkdir -p $(FLAT_DIR)/$(1)_$(2)
 	-env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SDC=$(TOP_SDC) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
+	  FLAT_ACTIVITY=$(if $(filter func,$(1)),$(FLAT_ACTIVITY)) \
 	  $(PNR) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1)_$(2)/session.log
 endef
 
-.PHONY: flat-sessions flat-timing flat-clocks
-flat-sessions: $(GRADED)
+$(FLAT_DIR)/activity.tcl: $(POWER_TOP_RUN)/activity/activity.tcl $(POWER_PARTITION_RUN)/activity/activity.tcl
+	python3 scripts/flat_activity.py --top $(POWER_TOP_RUN)/activity/activity.tcl \
+	  --partition $(POWER_PARTITION_RUN)/activity/activity.tcl $(addprefix --instance ,$(FLAT_PARTITIONS)) --out $@
+
+.PHONY: flat-sessions flat-timing flat-clocks flat-power test-flat-power
+flat-sessions: $(GRADED) $(FLAT_ACTIVITY)
 	$(call flat_session,func,SS_eol)
 	$(call flat_session,func,FF_eol)
 	$(call flat_session,shift,SS_eol)
@@ -366,6 +409,15 @@ flat-timing: flat-sessions
 
 flat-clocks: flat-sessions
 	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol
+
+# Power and current per rail at each corner, at the default and at the workload's activity
+flat-power: flat-sessions test-flat-power
+	python3 scripts/flat_power.py $(foreach corner,SS_eol TT FF_eol,--session $(corner)=$(FLAT_DIR)/func_$(corner) \
+	  --liberty $(corner)=$(firstword $(FLAT_LIBERTY_$(corner)))) --out $(FLAT_DIR)/power.txt
+
+# Show that the flat activity and power fail on a partition the top lacks, a missing report and an unread one
+test-flat-power:
+	python3 -m pytest -q scripts/test_flat_power.py
 
 # Compare this build's layouts with another build's, to show that the flow repeats itself
 .PHONY: compare-builds

@@ -91,15 +91,74 @@ proc flow::buffered_source {net} {
   return $net
 }
 
-# Input net of the clock buffer that drives a leaf driver, or the leaf driver's own input net at the top of a tree
-proc flow::feed_above {driver} {
-  set feed [[$driver findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
+# Size up each clock buffer whose net leaves an edge slower than a limit at any of its loads
+# The slew repair passes over clock nets, and the tree builder can leave a long trunk net a few ps over the clock
+# limit once it is routed.
+proc flow::size_clock_drivers {ports limit dont_use} {
+  set sized 0
+  foreach port $ports {
+    dict for {net kind} [flow::clock_nets $port] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        foreach edge {rise fall} {
+          set slew [get_property $pin slew_max_$edge]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+      if {$worst <= $limit} {
+        continue
+      }
+      set next [flow::next_size [[$driver getMaster] getName] $dont_use]
+      if {$next eq ""} {
+        puts "clock: [$driver getName] leaves [format %.1f $worst] ps on [$net getName] and has no larger size"
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      puts "clock: [$driver getName] leaves [format %.1f $worst] ps on [$net getName], now $next"
+      incr sized
     }
   }
-  return $feed
+  estimate_parasitics -placement
+  return $sized
+}
+
+# Clock buffers that drive the inputs of leaf drivers
+proc flow::leaf_parents {leaf_drivers} {
+  set parents {}
+  foreach driver $leaf_drivers {
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        dict set parents [$iterm getInst] 1
+      }
+    }
+  }
+  return [flow::by_name [dict keys $parents]]
+}
+
+# Cell of a list nearest to a pin, by the distance along the axes
+proc flow::nearest_cell {cells pin} {
+  lassign [$pin getAvgXY] located pin_x pin_y
+  set best ""
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Nets of a clock from its port, each with its kind: trunk (clock cells only) or leaf (a register or macro pin)

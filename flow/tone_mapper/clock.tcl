@@ -59,8 +59,9 @@ if {![flow::hook clock_tree]} {
 report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
 # Hang each table SRAM's gate on the register tree
-# The gate drives the SRAM's 25 fF pin through a buffer of its own, and the two add about one buffer stage, so the
-# gate is fed one level above the nearest leaf driver, where a buffer alone was fed before.
+# The gate drives the SRAM's 25 fF pin through a buffer of its own. Gate and buffer take about 25 ps more than the
+# buffer alone, so the gate is fed beside the clock buffer nearest the SRAM one level above the leaf drivers, as in
+# the partition.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_gate_master ICGx2_ASAP7_75t_SL
 set leaf_drivers {}
@@ -75,23 +76,15 @@ dict for {net found} [flow::clock_tree clk] {
     }
   }
 }
-if {$leaf_drivers eq ""} {
-  error "clock: the tree has no leaf buffer to hang the SRAMs on"
+set feed_buffers [flow::leaf_parents $leaf_drivers]
+if {$feed_buffers eq ""} {
+  error "clock: the tree has no buffer above its leaf drivers to hang the SRAMs beside"
 }
 foreach pair $table_gates {
   lassign $pair sram gate
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] located pin_x pin_y
-  set best ""
-  foreach driver $leaf_drivers {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set feed [flow::feed_above $best]
+  set feed [[[flow::nearest_cell $feed_buffers $pin] findITerm A] getNet]
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
   [$gate findITerm CLK] connect $feed
 

@@ -62,5 +62,6 @@ set place_density 0.90
 # A fourth round of sizing mended as many nets as the larger inputs broke upstream.
 set size_rounds 3
 # Setup repair of the placement aims this far past zero. In trial it cost no more buffers than an aim of zero,
-# and left the routed partition about 40 ps more slack.
-set setup_margin 40
+# and left the routed partition about 40 ps more slack. The aim rose from 40 to 60 ps when the netlist with the
+# macro gates came out of synthesis with an address unit path that the routed partition met by 41 ps only.
+set setup_margin 60

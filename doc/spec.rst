@@ -633,14 +633,19 @@ by that OCV spread and is not the skew. Within a partition the same definition
 is taken over the partition's own registers. Of the 100 ps skew limit, 40 ps
 is used inside each partition, which leaves 60 ps for the difference in
 arrival between the four partition clock pins and the top's own registers.
-Each macro's gate is taken off the clock before the tree is built and is then
-fed one level above the leaf driver nearest the macro's clock pin. The gate
+Each macro's gate is taken off the clock before the tree is built. The gate
 drives the pin's 25 fF through a buffer of its own in the channel beside the
 pin, because the gate alone would leave a slower edge than the 50 ps clock
-limit. The gate and the buffer together take about one buffer stage more than
-the buffer alone, which the feed one level higher makes up, so the macros are
-clocked close to the registers of their leaf and hold at the macro inputs is
-kept.
+limit. The gate and the buffer take about 25 ps more at SS_eol than a buffer
+alone fed from a leaf driver's input, which would leave the macros about
+40 ps of skew over the registers. The gate is therefore fed one level higher,
+through a feed buffer of its own placed beside the clock buffer nearest the
+macro among those that drive leaf drivers, on that buffer's input net. The
+feed buffer carries only the gate and the wire to it, so it is faster than
+the loaded buffer beside it, and the macros are clocked within the registers'
+spread. The north banks' pins lie 40 um beyond the band where the tree's
+buffers stand, and a gate hung there on the higher net directly would see a
+slower edge than the clock limit.
 Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
 script reports trunk wire by layer. A second script reports each trunk

@@ -53,9 +53,14 @@ report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
 # Hang each bank's gate on the register tree
 # A bank's clock pin weighs as much as 40 register clock pins, so the gate drives it through a buffer of its own
-# (a copy of the leaf's BUFx8 left its edge at 50.5 ps). The gate and that buffer add about one buffer stage to the
-# bank's clock, so the gate is fed one level above the nearest leaf driver, where a buffer alone was fed before.
+# (a copy of the leaf's BUFx8 left its edge at 50.5 ps). Gate and buffer take about 25 ps more than the buffer alone,
+# which was fed from the nearest leaf driver's input and left the banks 41 ps of skew over the registers in trial.
+# Each gate therefore has a feed buffer of its own, a lightly loaded copy of the clock buffer nearest the bank one
+# level above the leaf drivers, beside it on the same input net. The north banks' pins lie 40 um beyond the band
+# where the tree's buffers stand: hung on that input net directly, their gates read 54 ps at their clock inputs
+# against the 50 ps limit.
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_feed_buffer BUFx12f_ASAP7_75t_L
 set macro_gate_master ICGx2_ASAP7_75t_SL
 set leaf_drivers {}
 set feeds {}
@@ -69,25 +74,24 @@ dict for {net found} [flow::clock_tree clk] {
     }
   }
 }
-if {$leaf_drivers eq ""} {
-  error "clock: the tree has no leaf buffer to hang the banks on"
+set feed_buffers [flow::leaf_parents $leaf_drivers]
+if {$feed_buffers eq ""} {
+  error "clock: the tree has no buffer above its leaf drivers to hang the banks beside"
 }
 foreach pair $bank_gates {
   lassign $pair bank gate
   set pin [$bank findITerm clk]
   lassign [$pin getAvgXY] located pin_x pin_y
-  set best ""
-  foreach driver $leaf_drivers {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set feed [flow::feed_above $best]
+  set parent [flow::nearest_cell $feed_buffers $pin]
+  set feed [[$parent findITerm A] getNet]
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
-  [$gate findITerm CLK] connect $feed
+  set feed_name "bank_feed_[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]"
+  set feed_copy [odb::dbInst_create $block [[ord::get_db] findMaster $bank_feed_buffer] $feed_name]
+  [$feed_copy findITerm A] connect $feed
+  set feed_net [odb::dbNet_create $block ${feed_name}_net]
+  $feed_net setSigType CLOCK
+  [$feed_copy findITerm Y] connect $feed_net
+  [$gate findITerm CLK] connect $feed_net
 
   # Move the bank's pin from the gate's output to a buffer behind it
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -116,13 +120,17 @@ foreach pair $bank_gates {
   $copy setPlacementStatus PLACED
   $gate setLocation $gate_x [expr {$y + $height}]
   $gate setPlacementStatus PLACED
-  puts "clock: [$bank getName] hangs on [$feed getName] through [$gate getName] and $name"
+
+  # Place the gate's own feed buffer beside the clock buffer whose input net it shares
+  lassign [$parent getLocation] parent_x parent_y
+  $feed_copy setLocation $parent_x [expr {min($parent_y + $height, [[$block getCoreArea] yMax] - $height)}]
+  $feed_copy setPlacementStatus PLACED
+  puts "clock: [$bank getName] hangs on [$feed getName] through $feed_name, [$gate getName] and $name"
   lappend feeds $feed
 }
 
 # Give each net that took a bank's gate a stronger driver
-# Up to three gates land on one of the BUFx8 nets one level above the leaves, and in trial their load made every
-# register below that net 11 ps later.
+# Fed one level higher, three gates on one BUFx8 net made every register below it 11 ps later in trial.
 set feed_driver BUFx12f_ASAP7_75t_L
 foreach feed [lsort -unique $feeds] {
   foreach iterm [$feed getITerms] {
@@ -131,6 +139,18 @@ foreach feed [lsort -unique $feeds] {
       [$iterm getInst] swapMaster [[ord::get_db] findMaster $feed_driver]
       puts "clock: [[$iterm getInst] getName] drives [$feed getName] as $feed_driver"
     }
+  }
+}
+
+# Size up the clock buffers that leave an edge near the limit, a size a round
+# The routed partition read 53 ps on a trunk net of the bank data gate's tree that the placement read below 50, and
+# 57 ps at the far gates of a feed net that one round had taken from 73 ps to a BUFx16f.
+estimate_parasitics -placement
+set clock_slew_margin 40
+set clock_size_rounds 3
+for {set round 1} {$round <= $clock_size_rounds} {incr round} {
+  if {[flow::size_clock_drivers clk $clock_slew_margin $dont_use] == 0} {
+    break
   }
 }
 

@@ -100,7 +100,7 @@ Lanes
 ~~~~~
 
 A partition has two tone lanes that share each stream-symbol. Every cycle it
-reads one 256-bit window of four consecutive words, one from each bank of the
+places one 256-bit window of four consecutive words, one from each bank of the
 buffer being read, and both lanes take their bits from that window. The lanes
 are paired so that their bits always lie close together:
 
@@ -188,6 +188,19 @@ select comes straight from the address. The wanted bits of both lanes always
 lie within 192 bits of the first, and the first lies within 63 bits of the
 window's start, so every step fits one window. The model's tests check this
 fit for every RU size, modulation, rotation and offset, for L = 1, 2 and 4.
+
+Bank reads. A step enables only the banks whose words it uses, so that each
+macro is clocked only when its data is taken. An LDPC step's last bit lies
+p + N - 1 + c + o bits past the window's start, where p < 64 is the first
+bit's place in word w0, N the bits per lane, c the chunk offset (counted only
+when N exceeds s) and o lane 1's offset (counted only when lane 1 has a tone).
+With c < 32 and o < 64 that is at most 168 bits, so a step uses the words from
+w0 to w0 + floor(last / 64), at most three, and every one of them holds a used
+bit because no gap between used bits reaches 64. A BCC step enables all four
+banks, since its group can take bits from every word of the window. A bank
+that is not read keeps its last word in the bank data register, and no used
+select points there. In the workload run this leaves 64% fewer LDPC reads,
+the reads whose words nothing used (``runs/macro-clock-power.rst``).
 
 Constellation. The QAM stage first converts each axis's Gray-coded bits to
 the level index v, and then looks up the scaled magnitude of the level

@@ -175,5 +175,14 @@ nothing.
 Each macro is therefore clocked through a gate of its own behind the clock
 gate wrapper, in ``partition_store.sv`` (eight banks) and ``table_store.sv``
 (four tables, which now takes ``scan_en``). The gate's enable is exactly the
-macro's existing chip enable, and its test enable is ``scan_en``. The ports, the register
+macro's existing chip enable, and its test enable is ``scan_en``.
+
+The access counts then showed that 62% of the bank reads in the workload
+fetch a word that the gather never uses, because every step read all four
+banks of its buffer while an LDPC step takes its bits from at most three words
+and mostly from one or two (``runs/macro-clock-power.rst``). The read enable of
+each bank is therefore narrowed to the words that the step uses: the address
+unit registers a four-bit bank mask beside the window's first word, all ones
+for BCC, and the store enables a bank on a read only where its bit is set
+(specification, Bank reads). The ports, the register
 map (``ID`` stays 0x544D_0103), the bench and ``design.json`` do not change.

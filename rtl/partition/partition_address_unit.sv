@@ -40,6 +40,7 @@ module partition_address_unit (
   output logic [2:0]  window_half,
   output logic [23:0] window_tone,
   output logic [9:0]  window_word,
+  output logic [3:0]  window_banks,
   output logic [7:0]  window_ldpc_byte,
   output logic [5:0]  window_lane_offset,
   output logic [4:0]  window_chunk_offset,
@@ -204,6 +205,7 @@ module partition_address_unit (
   logic [15:0] bcc_address [2][4];
   logic [15:0] lane_min [2];
   logic [9:0]  window_first;
+  logic [3:0]  banks_used;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -242,6 +244,7 @@ module partition_address_unit (
       window_half <= address_half;
       window_tone <= address_tone;
       window_word <= window_first;
+      window_banks <= banks_used;
       window_ldpc_byte <= address_ldpc[7:0];
       window_lane_offset <= address_lane_offset;
       window_chunk_offset <= address_chunk_offset;
@@ -258,6 +261,30 @@ module partition_address_unit (
   logic       window_fits;
 
   assign address_bits = (address_half == 3'd1 && address_modulation == 3'd0) ? 4'd1 : {address_half, 1'b0};
+
+  // Find the banks whose words the step uses
+  // An LDPC bit lies at most 63 + 11 + 31 + 63 = 168 bits past the window's first bit, from the word offset, the
+  // lane's bits, the chunk offset and lane 1's offset, so an LDPC step never needs the window's fourth word and
+  // needs its third only past bit 127. Every word up to the last bit holds a used bit, because no gap between
+  // used bits reaches 64. A BCC step can use all four words.
+  logic [7:0] ldpc_last;
+  logic [3:0] offset_used;
+
+  always_comb begin
+    ldpc_last = {2'd0, address_ldpc[5:0]} + {4'd0, address_bits} - 8'd1;
+    if (address_bits > {1'b0, address_half}) begin
+      ldpc_last = ldpc_last + {3'd0, address_chunk_offset};
+    end
+    if (address_lane_valid[1]) begin
+      ldpc_last = ldpc_last + {2'd0, address_lane_offset};
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      offset_used[offset] = address_bcc || (2'(offset) <= ldpc_last[7:6]);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      banks_used[bank] = offset_used[2'(bank) - window_first[1:0]];
+    end
+  end
 
   always_comb begin
     window_fits = 1'b1;

@@ -12,6 +12,7 @@ module partition_store (
   input  logic         read_valid,
   input  logic         read_buffer,
   input  logic [9:0]   read_word,
+  input  logic [3:0]   read_banks,
 
   output logic [255:0] bank_data
 );
@@ -42,6 +43,7 @@ module partition_store (
   // A bank numbered below w0 mod 4 reads the next row, because its window word lies past the row end.
   logic       bank_read;
   logic       bank_buffer;
+  logic [3:0] bank_wanted;
   logic [7:0] bank_row [4];
 
   always_ff @(posedge clk) begin
@@ -55,6 +57,7 @@ module partition_store (
   always_ff @(posedge clk) begin
     if (read_valid) begin
       bank_buffer <= read_buffer;
+      bank_wanted <= read_banks;
       for (int bank = 0; bank < 4; bank++) begin
         bank_row[bank] <= read_word[9:2] + {7'd0, (2'(bank) < read_word[1:0])};
       end
@@ -63,7 +66,8 @@ module partition_store (
 
   // Drive the macros
   // A write wins over a read of the same macro, because the stream parser only writes buffers
-  // that have been released.
+  // that have been released. A read enables only the banks whose words the step uses, and the others
+  // keep their last read data in the bank data register, where no used select points.
   logic [63:0] read_data [2][4];
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
@@ -74,7 +78,7 @@ module partition_store (
       logic       sram_clk;
 
       assign write_hit = write_valid[buffer] & (write_word[buffer][1:0] == 2'(bank));
-      assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)));
+      assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)) & bank_wanted[bank]);
       assign address = write_hit ? write_word[buffer][9:2] : bank_row[bank];
 
       // Clock the macro only on its own accesses

@@ -247,6 +247,7 @@ module tone_partition (
   logic [2:0]  window_half;
   logic [23:0] window_tone;
   logic [9:0]  window_word;
+  logic [3:0]  window_banks;
   logic [7:0]  window_ldpc_byte;
   logic [5:0]  window_lane_offset;
   logic [4:0]  window_chunk_offset;
@@ -290,6 +291,7 @@ module tone_partition (
     .window_half         (window_half),
     .window_tone         (window_tone),
     .window_word         (window_word),
+    .window_banks        (window_banks),
     .window_ldpc_byte    (window_ldpc_byte),
     .window_lane_offset  (window_lane_offset),
     .window_chunk_offset (window_chunk_offset),
@@ -309,6 +311,7 @@ module tone_partition (
     .read_valid  (window_valid & window_lane_valid[0]),
     .read_buffer (window_buffer),
     .read_word   (window_word),
+    .read_banks  (window_banks),
     .bank_data   (bank_data)
   );
 

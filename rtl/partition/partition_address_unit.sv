@@ -282,7 +282,7 @@ module partition_address_unit (
       offset_used[offset] = address_bcc || (2'(offset) <= ldpc_last[7:6]);
     end
     for (int bank = 0; bank < 4; bank++) begin
-      banks_used[bank] = offset_used[2'(bank) - window_first[1:0]];
+      banks_used[bank] = offset_used[2'(bank) - address_ldpc[7:6]];
     end
   end
 

@@ -401,12 +401,16 @@ flat-timing: flat-sessions
 flat-clocks: flat-sessions
 	python3 scripts/flat_timing.py clocks $(FLAT_DIR)/func_SS_eol $(FLAT_DIR)/func_TT $(FLAT_DIR)/func_FF_eol
 
-# Power and current per rail at each corner, at the default and at the workload's activity
+# Power and current per rail at each corner, at the default and at the workload's activity, and the latter with the
+# specification's power per macro added as sign-off adds it
 flat-power: flat-sessions test-flat-power
 	python3 scripts/flat_power.py $(foreach corner,SS_eol TT FF_eol,--session $(corner)=$(FLAT_DIR)/func_$(corner) \
-	  --liberty $(corner)=$(firstword $(FLAT_LIBERTY_$(corner)))) --out $(FLAT_DIR)/power.txt
+	  --liberty $(corner)=$(firstword $(FLAT_LIBERTY_$(corner)))) \
+	  --config signoff/tone_partition.toml --config signoff/tone_mapper.toml \
+	  --macros fakeram_256x64=32 --macros fakeram7_256x32=3 --macros fakeram7_64x28=1 --out $(FLAT_DIR)/power.txt
 
-# Show that the flat activity and power fail on a partition the top lacks, a missing report and an unread one
+# Show that the flat activity and power fail on a partition the top lacks, a missing or unread report and a macro
+# without an added power
 test-flat-power:
 	python3 -m pytest -q scripts/test_flat_power.py
 

@@ -8,6 +8,7 @@ import re
 import sys
 
 from cell_inventory import table
+from power_share import ShareError, read_configuration
 
 REPORTS = (("default", "power.rpt"), ("workload", "power_workload.rpt"))
 NUMBER = r"([-+]?\d*\.?\d+(?:[eE][-+]?\d+)?)"
@@ -55,6 +56,10 @@ def main():
                         help="folder of a functional flat timing session")
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=LIB",
                         help="a standard cell library of the corner, for its supply")
+    parser.add_argument("--config", action="append", default=[],
+                        help="sign-off configuration whose power.macro_mw is added per macro")
+    parser.add_argument("--macros", action="append", default=[], metavar="MACRO=COUNT",
+                        help="macro instances of the block that get the configuration's added power")
     parser.add_argument("--out", help="text file for the table and the summary lines")
     options = parser.parse_args()
 
@@ -65,6 +70,20 @@ def main():
         libraries = dict(value.split("=", 1) for value in options.liberty if "=" in value)
         if len(sessions) != len(options.session) or set(sessions) != set(libraries):
             raise FlatPowerError("give each corner as CORNER=PATH once with --session and with --liberty")
+        # Add the specification's power per macro, which sign-off adds to the Liberty's
+        added_mw = 0.0
+        figures = {}
+        for path in options.config:
+            figures.update(read_configuration(path)[0])
+        for value in options.macros:
+            master, separator, count = value.partition("=")
+            if not separator or master not in figures:
+                raise FlatPowerError("--macros %s names no macro with power.macro_mw in %s" % (
+                    value, ", ".join(options.config) or "no configuration"))
+            added_mw += float(figures[master]) * int(count)
+        if options.macros:
+            say("the specification adds %.1f mW for the macros" % added_mw)
+
         results = []
         for corner, folder in sessions.items():
             volts = supply_of(libraries[corner])
@@ -74,7 +93,7 @@ def main():
                 powers[activity] = read_report(path)
                 say("%s %s activity: %.1f mW from %s" % (corner, activity, powers[activity]["Total"], path))
             results.append((corner, volts, powers))
-    except (FlatPowerError, OSError, ValueError) as error:
+    except (FlatPowerError, ShareError, OSError, ValueError) as error:
         say("FAIL %s" % error)
         return 1
 
@@ -85,13 +104,20 @@ def main():
         for activity, name in REPORTS:
             total = powers[activity]["Total"]
             row += ["%.1f mW" % total, "%.1f mW" % powers[activity]["Macro"], "%.0f mA" % (total / volts)]
-        lines.append(row)
-        summaries.append("FLAT POWER %s: default activity %.1f mW (%.0f mA), workload activity %.1f mW (%.0f mA)" % (
+        summary = "FLAT POWER %s: default activity %.1f mW (%.0f mA), workload activity %.1f mW (%.0f mA)" % (
             corner, powers["default"]["Total"], powers["default"]["Total"] / volts, powers["workload"]["Total"],
-            powers["workload"]["Total"] / volts))
-    text = table("Flat power of the block with the SRAMs' Liberty power alone (estimates)",
-                 ["Corner", "Supply", "Default activity", "of it SRAMs", "Current", "Workload activity",
-                  "of it SRAMs", "Current"], lines)
+            powers["workload"]["Total"] / volts)
+        if options.macros:
+            total = powers["workload"]["Total"] + added_mw
+            row += ["%.1f mW" % total, "%.0f mA" % (total / volts)]
+            summary += ", with the added macro power %.1f mW (%.0f mA)" % (total, total / volts)
+        lines.append(row)
+        summaries.append(summary)
+    header = ["Corner", "Supply", "Default activity", "of it SRAMs", "Current", "Workload activity", "of it SRAMs",
+              "Current"]
+    if options.macros:
+        header += ["Workload, %.1f mW added" % added_mw, "Current"]
+    text = table("Flat power of the block, the SRAMs at their Liberty power unless added (estimates)", header, lines)
     print(text)
     print("\n".join(summaries))
     if options.out:

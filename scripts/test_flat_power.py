@@ -105,3 +105,19 @@ def test_power_unread_report(folder):
     status, output = power(folder)
     assert status == 1
     assert "is not the sum of its parts" in output
+
+
+def test_power_with_added_macro_power(folder):
+    (folder / "limits.toml").write_text("[power]\nmacro_mw = { tiny_ram = 2.5 }\n")
+    status, output = run(POWER, ["--session", "FF_eol=func_FF_eol", "--liberty", "FF_eol=cells.lib.gz",
+                                 "--config", "limits.toml", "--macros", "tiny_ram=10"], folder)
+    assert status == 0
+    assert "with the added macro power 200.0 mW (260 mA)" in output
+
+
+def test_power_added_macro_unknown(folder):
+    (folder / "limits.toml").write_text("[power]\nmacro_mw = { tiny_ram = 2.5 }\n")
+    status, output = run(POWER, ["--session", "FF_eol=func_FF_eol", "--liberty", "FF_eol=cells.lib.gz",
+                                 "--config", "limits.toml", "--macros", "other_ram=10"], folder)
+    assert status == 1
+    assert "names no macro with power.macro_mw" in output

@@ -321,12 +321,12 @@ test-power-share:
 	python3 -m pytest -q scripts/test_power_share.py
 
 # Enabled cycles of every macro in the workload run, and the power with the macro clocks gated
-# The level figures are release 1.4's sign-off power at TT: the partition's own run, which has the activity of
-# u_partition0, and the top's own cells. The block counts four copies of the partition's run.
+# The level figures are release 1.4's sign-off power at TT from its release build: the partition's own run, which
+# has the activity of u_partition0, and the top's own cells. The block counts four copies of the partition's run.
 
 ENABLES := $(BUILD)/power/enables
-ESTIMATE_PARTITION_MW ?= 57.4
-ESTIMATE_TOP_MW ?= 26.3
+ESTIMATE_PARTITION_MW ?= 57.367
+ESTIMATE_TOP_MW ?= 26.278
 MACRO_LIBERTY := $(addprefix $(KIT_SOURCE)/,fakeram_256x64.lib fakeram7_256x32.lib fakeram7_64x28.lib)
 
 .PHONY: enables test-enables macro-clock-estimate test-macro-clock-estimate

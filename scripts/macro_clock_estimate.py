@@ -142,7 +142,7 @@ def main():
             if used:
                 results[level] = (estimate, target)
             lines.append([level + (" (%s)" % owner if owner else ""), str(entry["macros"]),
-                          "%.3f" % entry["idle"], "%.1f" % power[level], "%.2f" % entry["saving"],
+                          "%.3f" % entry["idle"], "%.3f" % power[level], "%.2f" % entry["saving"],
                           "%.2f" % estimate, "%.2f" % target if used else "",
                           "level's figure" if used else "this instance's counts"])
     text += "\n" + table("Estimate with the macro clocks gated (clock pin power times the idle share of each macro)",

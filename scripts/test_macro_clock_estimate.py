@@ -55,8 +55,8 @@ def test_estimate(folder):
     status, output = estimate(folder)
     assert status == 0
     # 3 pJ a cycle at 1 GHz, so 3 mW times the idle share
-    assert re.search(r"^\s+part \(u_part0\)\s+1\s+0\.750\s+10\.0\s+2\.25\s+7\.75\s+8\.25\s", output, re.M)
-    assert re.search(r"^\s+part \(u_part1\)\s+1\s+0\.900\s+10\.0\s+2\.70\s+7\.30\s+this", output, re.M)
+    assert re.search(r"^\s+part \(u_part0\)\s+1\s+0\.750\s+10\.000\s+2\.25\s+7\.75\s+8\.25\s", output, re.M)
+    assert re.search(r"^\s+part \(u_part1\)\s+1\s+0\.900\s+10\.000\s+2\.70\s+7\.30\s+this", output, re.M)
     assert "block 25.0 mW before, 17.6 mW estimate, 18.9 mW target" in output
     assert (folder / "estimate.txt").exists()
 

@@ -7,7 +7,7 @@ at both slews of its table and with no ``when`` condition on ``ce_in``, so
 each macro draws 2.69 mW at 1.0 GHz whether it is accessed or not. The same
 figure stands in all three macros used here (``fakeram_256x64``,
 ``fakeram7_256x32`` and ``fakeram7_64x28``), beside 0.129 mW of leakage and
-0.013 pJ per edge on each signal pin. The store enables a bank only on a write
+0.013 pJ per edge on each input pin. The store enables a bank only on a write
 or on a read of its own buffer, and the table store enables a table only on a
 command, so most of that clock pin energy is drawn on idle cycles. This record
 measures the enables of release 1.4 and sets the power targets of release 1.5
@@ -23,10 +23,12 @@ counter samples on the bench's ``clk``, ahead of any macro clock gate. A cycle
 with ``ce_in`` high is a read when ``we_in`` is low and a write when it is
 high. The sign-off power check takes the activity of the workload run from
 its start to its end (neither configuration sets a window), so the counts
-cover the whole run too: 87,015 cycles, reset and table writes included. The
-script fails when a macro is missing from the run, when a macro has no read or
-no write, or when a line cannot be read, and its test shows each of these
-(``make test-enables``).
+cover the whole run too: 87,015 cycles, reset and table writes included. Both
+sign-off power runs of the release 1.4 build report ``workload_ns`` 87,015,
+and the partition run's ``ce_in`` duty of 32.36% on the first bank equals
+its count here. The script fails when a macro is missing from the run, when a
+macro has no read or no write, or when a line cannot be read, and its test
+shows each of these (``make test-enables``).
 
 The run on the gated RTL (cf3e1c8) ended with::
 
@@ -71,6 +73,46 @@ partition 0 reads more than they do. The counts do not show whether the
 gather uses each bank's word, so whether a read could enable fewer than four
 banks was not examined.
 
+Power by kind in release 1.4
+----------------------------
+
+A clean release build of e4077bd (``make THREADS=6 release``) gave SIGNOFF
+PASS at both levels, with 57.367 mW for the partition and 255.745 mW for the
+block at TT on the workload. ``make power-share`` on those runs and their
+routed DEFs sorts each instance into a kind. The run gives each instance's
+internal, switching and leakage power only, so each macro's clock pin share is
+computed from the Liberty's 1.345 pJ per edge and the clock pin's edges in the
+run's activity (every cycle in 1.4), and is an estimate.
+
+.. table:: Power at TT on the workload by kind, release 1.4 sign-off runs (mW)
+
+   ================================================  ==================  ======================
+   Kind                                              ``tone_partition``  ``tone_mapper``, own
+   ================================================  ==================  ======================
+   SRAM clock pins (estimate)                        21.520              10.760
+   SRAM leakage                                      1.031               0.516
+   SRAM other pins and outputs                       0.036               0.000
+   Specification's added power per macro             28.000              7.000
+   Registers                                         3.354               3.655
+   Other logic                                       1.259               1.268
+   Clock tree, clock gates included                  1.383               1.760
+   Repair, hold and port buffers                     0.783               1.319
+   Total                                             57.367              26.278
+   ================================================  ==================  ======================
+
+The top's run counts each partition copy at the partition run's 57.367 mW,
+229.467 mW in all, which with the top's own cells gives the block's 255.745
+mW. The clock pins of the 36 macros draw 96.8 mW of it (4 x 21.520 + 10.760),
+38% of the block, and the standard cells of both levels 35.1 mW. The summary
+lines read::
+
+   POWER SHARE tone_partition: 57.367 mW in all, 6.779 mW in standard cells; repair buffers 0.783 mW
+     (1.37%, 11.55% of standard cells); clock tree 1.383 mW (2.41%, 20.40% of standard cells);
+     SRAM clock pins 21.520 mW (estimate, 8 macros, clocked on 100.0% of cycles)
+   POWER SHARE tone_mapper: 255.745 mW in all, 8.002 mW in standard cells; 26.278 mW without the hardened
+     blocks; repair buffers 1.319 mW (0.52%, 16.48% of standard cells); clock tree 1.760 mW (0.69%,
+     21.99% of standard cells); SRAM clock pins 10.760 mW (estimate, 4 macros, clocked on 100.0% of cycles)
+
 Estimate with the macro clocks gated
 ------------------------------------
 
@@ -78,11 +120,12 @@ The estimate of each level is its 1.4 sign-off figure at TT on the workload
 less, for each of its macros, 2.69 mW times the macro's share of idle cycles.
 Sign-off's partition power uses the activity of one copy, ``u_partition0``
 (the instance that the partition's design description names for its bench),
-and the top's power counts each of the four
-copies at that run's figure. The partition estimate and target therefore take
+and the top's power counts each of the four copies at that run's figure. The
+partition estimate and target therefore take
 the counts of ``u_partition0``, and the block is four times the partition plus
-the top's own cells. The 1.4 figures are the partition's 57.4 mW and the
-top's own 26.3 mW (release 1.4 record and integration notes). The targets add
+the top's own cells. The 1.4 figures are the partition's 57.367 mW and the
+top's own 26.278 mW from the release build's runs above, which the release 1.4
+record and the integration notes give as 57.4 and 26.3 mW. The targets add
 0.5 mW per partition and 0.3 mW at the top for the gates and the buffers that
 their clock pins may need. ``make macro-clock-estimate``
 (``scripts/macro_clock_estimate.py``) reads the clock pin energy from the
@@ -93,22 +136,23 @@ kit's Liberty and gives:
    =====================================  ======  ==================  ========  ===========  =============  ===========
    Level                                  Macros  Idle share, summed  1.4 (mW)  Saving (mW)  Estimate (mW)  Target (mW)
    =====================================  ======  ==================  ========  ===========  =============  ===========
-   ``tone_partition`` (``u_partition0``)  8       5.868               57.4      15.78        41.62          42.12
-   ``u_partition1`` to ``3``, own counts  8       6.223               57.4      16.74        40.66
-   ``tone_mapper``, own cells             4       3.978               26.3      10.70        15.60          15.90
-   Block, four partitions and the top     36                          255.9     73.8         182.1          184.4
+   ``tone_partition`` (``u_partition0``)  8       5.868               57.367    15.78        41.58          42.08
+   ``u_partition1`` to ``3``, own counts  8       6.223               57.367    16.74        40.63
+   ``tone_mapper``, own cells             4       3.978               26.278    10.70        15.58          15.88
+   Block, four partitions and the top     36                          255.745   73.84        181.9          184.2
    =====================================  ======  ==================  ========  ===========  =============  ===========
 
 ::
 
-   MACRO CLOCK ESTIMATE: tone_partition 41.62 mW (target 42.12); tone_mapper 15.60 mW (target 15.90);
-     block 255.9 mW before, 182.1 mW estimate, 184.4 mW target
+   MACRO CLOCK ESTIMATE: tone_partition 41.58 mW (target 42.08); tone_mapper 15.58 mW (target 15.88);
+     block 255.7 mW before, 181.9 mW estimate, 184.2 mW target
 
-The 1.4 block figure of the release record, 255.7 mW, comes from the
-unrounded level figures. Were each partition copy charged with its own
-counts, the block would come to about 179.2 mW. The targets lie below the
-43, 16.5 and 189 mW first expected, because the banks and tables are enabled
-less often than the throughput table suggested.
+The release 1.5 targets at TT on the workload are therefore at most 42.08 mW
+for the partition, 15.88 mW for the top's own cells and 184.2 mW for the
+block. Were each partition copy charged with its own counts, the block would
+come to about 179.0 mW. The targets lie below the 43, 16.5 and 189 mW first
+expected, because the banks and tables are enabled less often than the
+throughput table suggested.
 
 The saving rests on the kit's macro model, which charges the clock pin's
 energy whatever the chip enable. A compiled memory whose Liberty charges
@@ -116,3 +160,42 @@ little on a disabled cycle would return less. The macros have typical views
 only, so these figures are estimates like every macro figure of the project.
 The estimate leaves the signal pins, the leakage and the specification's
 added figure per macro as they are, and it does not count the gates.
+
+Flat estimate with the workload's activity
+------------------------------------------
+
+The integration notes plan the chip's supply from the larger of the TT
+workload figure and the FF_eol flat estimate, 377 mA per rail in 1.4. The flat
+timing sessions made that estimate at the timer's default activity, which
+clocks every macro pin on every cycle and would hide the gated clocks. Each
+functional flat session now also writes the power at the workload's activity,
+taken from both levels' sign-off power runs with every partition copy at the
+partition run's activity, as sign-off's top power takes it, and stops without
+that report when under 95% of the leaf pins are annotated. ``make
+flat-power`` tabulates both with the current per rail, and the workload
+figure also with the specification's added power per macro (119.0 mW for the
+36 macros), as sign-off adds it.
+
+On the release 1.4 build every one of the 437,895 leaf pins took the
+workload's activity, and the default rows equal those of the integration
+notes:
+
+.. table:: Flat power of release 1.4 per corner, SRAMs at their Liberty power unless stated (estimates)
+
+   ======  ======  ================  =======  =================  =======  ========================  =======
+   Corner  Supply  Default activity  Current  Workload activity  Current  Workload, 119.0 mW added  Current
+   ======  ======  ================  =======  =================  =======  ========================  =======
+   SS_eol  0.63 V  218.7 mW          347 mA   130.7 mW           207 mA   249.7 mW                  396 mA
+   TT      0.70 V  246.8 mW          353 mA   137.2 mW           196 mA   256.1 mW                  366 mA
+   FF_eol  0.77 V  290.1 mW          377 mA   147.7 mW           192 mA   266.7 mW                  346 mA
+   ======  ======  ================  =======  =================  =======  ========================  =======
+
+The flat TT figure with the added macro power, 256.1 mW, lies 0.4 mW above
+sign-off's 255.7 mW. The flat sessions read each level's ``design.spef`` at
+every corner, and the difference was not traced further. At the workload's
+activity the standard cells draw about a quarter of what the default activity
+gives them, so the FF_eol estimate (192 mA, or 346 mA with the added macro
+power) falls below the TT workload's 365 mA. With the added macro power the
+SS_eol row carries the most current, 396 mA, because the added figure is the
+same at every supply. Which row the supply plan takes is left to the
+integration notes of release 1.5.

@@ -647,18 +647,17 @@ is taken over the partition's own registers. Of the 100 ps skew limit, 40 ps
 is used inside each partition, which leaves 60 ps for the difference in
 arrival between the four partition clock pins and the top's own registers.
 Each macro's gate is taken off the clock before the tree is built. The gate
-drives the pin's 25 fF through a buffer of its own in the channel beside the
-pin, because the gate alone would leave a slower edge than the 50 ps clock
-limit. The gate and the buffer take about 25 ps more at SS_eol than a buffer
-alone fed from a leaf driver's input, which would leave the macros about
-40 ps of skew over the registers. The gate is therefore fed one level higher,
-through a feed buffer of its own placed beside the clock buffer nearest the
-macro among those that drive leaf drivers, on that buffer's input net. The
-feed buffer carries only the gate and the wire to it, so it is faster than
-the loaded buffer beside it, and the macros are clocked within the registers'
-spread. The north banks' pins lie 40 um beyond the band where the tree's
-buffers stand, and a gate hung there on the higher net directly would see a
-slower edge than the clock limit.
+is an ICGx8DC, which drives the macro's 25 fF clock pin itself with a 38 ps
+edge at SS_eol, about the delay of the buffer that clocked the macro before.
+Its 5.9 fF clock pin stands beside the macro's pin, up to 40 um beyond the
+band where the tree's buffers stand, so it is fed by a feed buffer of its own,
+placed beside the clock buffer above the leaf drivers nearest the macro and
+on that buffer's input net. The feed buffer carries only the gate and the
+wire to it, so it is faster than the loaded buffer beside it, and the macros
+are clocked within the registers' spread. The other sizes of gate are barred
+from synthesis and repair, and a smaller gate behind a buffer came 25 ps
+later than the buffer alone, which left the macros about 40 ps of skew over
+the registers.
 Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
 script reports trunk wire by layer. A second script reports each trunk

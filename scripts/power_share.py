@@ -20,7 +20,7 @@ REPAIR = re.compile(r"^(%s)\d+$" % "|".join(REPAIR_PREFIXES))
 CLOCK_ROWS = (
     ("leaf buffers", re.compile(r"^clkbuf_leaf_")),
     ("tree buffers", re.compile(r"^clkbuf_")),
-    ("bank clock buffers", re.compile(r"^bank_clock_")),
+    ("bank clock buffers", re.compile(r"^bank_(clock|feed)_")),
     ("SRAM clock buffers", re.compile(r"^sram_clock_")),
     ("other cells on clock nets", re.compile(r"")),
 )

@@ -52,16 +52,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -appl
 report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
 # Hang each bank's gate on the register tree
-# A bank's clock pin weighs as much as 40 register clock pins, so the gate drives it through a buffer of its own
-# (a copy of the leaf's BUFx8 left its edge at 50.5 ps). Gate and buffer take about 25 ps more than the buffer alone,
-# which was fed from the nearest leaf driver's input and left the banks 41 ps of skew over the registers in trial.
-# Each gate therefore has a feed buffer of its own, a lightly loaded copy of the clock buffer nearest the bank one
-# level above the leaf drivers, beside it on the same input net. The north banks' pins lie 40 um beyond the band
-# where the tree's buffers stand: hung on that input net directly, their gates read 54 ps at their clock inputs
-# against the 50 ps limit.
-set bank_clock_buffer BUFx12f_ASAP7_75t_L
+# The gate drives the bank's 25 fF clock pin itself, as an ICGx8DC, whose edge there is 38 ps at SS_eol. It is fed by
+# a buffer of its own, a lightly loaded copy of the clock buffer nearest the bank one level above the leaf drivers,
+# beside it on the same input net, which reaches the north banks' pins 40 um beyond the band where the tree's
+# buffers stand. In trial, an ICGx2 behind a BUFx12f took 25 ps more than the bank's buffer alone, which left the
+# banks 41 ps of skew over the registers fed from the nearest leaf driver's input and 39 ps behind the feed buffer,
+# and the ICGx8DC's 5.9 fF clock pin on the leaf driver's input net left that net's edge over the clock limit.
 set bank_feed_buffer BUFx12f_ASAP7_75t_L
-set macro_gate_master ICGx2_ASAP7_75t_SL
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
 set leaf_drivers {}
 set feeds {}
 dict for {net found} [flow::clock_tree clk] {
@@ -85,6 +83,7 @@ foreach pair $bank_gates {
   set parent [flow::nearest_cell $feed_buffers $pin]
   set feed [[$parent findITerm A] getNet]
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   set feed_name "bank_feed_[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]"
   set feed_copy [odb::dbInst_create $block [[ord::get_db] findMaster $bank_feed_buffer] $feed_name]
   [$feed_copy findITerm A] connect $feed
@@ -93,44 +92,30 @@ foreach pair $bank_gates {
   [$feed_copy findITerm Y] connect $feed_net
   [$gate findITerm CLK] connect $feed_net
 
-  # Move the bank's pin from the gate's output to a buffer behind it
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set name "bank_clock_[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]"
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] $name]
-  [$copy findITerm A] connect $gated_net
-  set bank_net [odb::dbNet_create $block ${name}_net]
-  $bank_net setSigType CLOCK
-  [$copy findITerm Y] connect $bank_net
-  $pin disconnect
-  $pin connect $bank_net
-
-  # Place the gate and the buffer in the channel beside the pin, on the side that the pin faces
+  # Place the gate in the channel beside the pin, on the side that the pin faces
   set box [$bank getBBox]
   set gap [expr {round($macro_halo * [flow::dbu])}]
-  set height [[$copy getMaster] getHeight]
-  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - 2 * $height)}]
+  set height [[$gate getMaster] getHeight]
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - $height)}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $gap - [[$copy getMaster] getWidth]}]
-    set gate_x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
-    set gate_x $x
   }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  $gate setLocation $gate_x [expr {$y + $height}]
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # Place the gate's own feed buffer beside the clock buffer whose input net it shares
+  # Place the gate's feed buffer beside the clock buffer whose input net it shares
   lassign [$parent getLocation] parent_x parent_y
   $feed_copy setLocation $parent_x [expr {min($parent_y + $height, [[$block getCoreArea] yMax] - $height)}]
   $feed_copy setPlacementStatus PLACED
-  puts "clock: [$bank getName] hangs on [$feed getName] through $feed_name, [$gate getName] and $name"
+  puts "clock: [$bank getName] hangs on [$feed getName] through $feed_name and [$gate getName]"
   lappend feeds $feed
 }
 
-# Give each net that took a bank's gate a stronger driver
-# Fed one level higher, three gates on one BUFx8 net made every register below it 11 ps later in trial.
+# Give each net that took a bank's feed buffer a stronger driver
+# Three gates hung directly on one BUFx8 net one level above the leaves made every register below it 11 ps later in
+# trial.
 set feed_driver BUFx12f_ASAP7_75t_L
 foreach feed [lsort -unique $feeds] {
   foreach iterm [$feed getITerms] {

@@ -18,7 +18,7 @@ ADDED = [
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|split|wire|fanout)\d+$"), BUFFER),
     ("restructured logic", re.compile(r"^remap\d+$"), re.compile(r"^(?!DFF|SDF|ICG|TAP|FILLER|DECAP)")),
     ("hold buffers", re.compile(r"^hold\d+$"), BUFFER),
-    ("clock tree", re.compile(r"^(clkbuf_|clkload\d|bank_clock_|bank_feed_|sram_clock_)"), BUFFER),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload\d|bank_clock_|bank_feed_|sram_clock_|sram_feed_)"), BUFFER),
     ("taps", re.compile(r"^(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)"), re.compile(r"^TAPCELL")),
     ("fill and decap", re.compile(r"^FILLER_"), re.compile(r"^(FILLER|DECAP)")),
     # A tie copy is named after the load it was copied for, so it is matched last and by its master

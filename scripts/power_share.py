@@ -21,7 +21,7 @@ CLOCK_ROWS = (
     ("leaf buffers", re.compile(r"^clkbuf_leaf_")),
     ("tree buffers", re.compile(r"^clkbuf_")),
     ("bank clock buffers", re.compile(r"^bank_(clock|feed)_")),
-    ("SRAM clock buffers", re.compile(r"^sram_clock_")),
+    ("SRAM clock buffers", re.compile(r"^sram_(clock|feed)_")),
     ("other cells on clock nets", re.compile(r"")),
 )
 

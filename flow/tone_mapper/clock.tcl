@@ -59,11 +59,12 @@ if {![flow::hook clock_tree]} {
 report_cts -out_file [file join $flow::stage_dir cts.rpt]
 
 # Hang each table SRAM's gate on the register tree
-# The gate drives the SRAM's 25 fF pin through a buffer of its own. Gate and buffer take about 25 ps more than the
-# buffer alone, so the gate is fed beside the clock buffer nearest the SRAM one level above the leaf drivers, as in
-# the partition.
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_gate_master ICGx2_ASAP7_75t_SL
+# The gate is an ICGx8DC that drives the SRAM's 25 fF clock pin itself, as in the partition, fed by a buffer of its
+# own beside the clock buffer that drives the nearest leaf driver, on that buffer's input net. Fed from the input of
+# the nearest buffer of that level instead, one table hung on a net near the root of this deeper tree and came
+# 160 ps before the registers.
+set sram_feed_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
 set leaf_drivers {}
 set feeds {}
 dict for {net found} [flow::clock_tree clk] {
@@ -76,51 +77,49 @@ dict for {net found} [flow::clock_tree clk] {
     }
   }
 }
-set feed_buffers [flow::leaf_parents $leaf_drivers]
-if {$feed_buffers eq ""} {
-  error "clock: the tree has no buffer above its leaf drivers to hang the SRAMs beside"
+if {$leaf_drivers eq ""} {
+  error "clock: the tree has no leaf buffer to hang the SRAMs on"
 }
 foreach pair $table_gates {
   lassign $pair sram gate
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] located pin_x pin_y
-  set feed [[[flow::nearest_cell $feed_buffers $pin] findITerm A] getNet]
+  set parent [lindex [flow::leaf_parents [list [flow::nearest_cell $leaf_drivers $pin]]] 0]
+  if {$parent eq ""} {
+    error "clock: the leaf driver nearest [$sram getName] has no clock buffer above it"
+  }
+  set feed [[$parent findITerm A] getNet]
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
-  [$gate findITerm CLK] connect $feed
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set feed_name "sram_feed_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
+  set feed_copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_feed_buffer] $feed_name]
+  [$feed_copy findITerm A] connect $feed
+  set feed_net [odb::dbNet_create $block ${feed_name}_net]
+  $feed_net setSigType CLOCK
+  [$feed_copy findITerm Y] connect $feed_net
+  [$gate findITerm CLK] connect $feed_net
 
-  # Move the SRAM's pin from the gate's output to a buffer behind it
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
-  [$copy findITerm A] connect $gated_net
-  set sram_net [odb::dbNet_create $block ${name}_net]
-  $sram_net setSigType CLOCK
-  [$copy findITerm Y] connect $sram_net
-  $pin disconnect
-  $pin connect $sram_net
-
-  # Place the gate and the buffer beside the pin edge
+  # Place the gate beside the pin edge and its feed buffer beside the clock buffer whose input net it shares
   set box [$sram getBBox]
   set gap [expr {round($macro_halo * [flow::dbu])}]
-  set height [[$copy getMaster] getHeight]
-  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - 2 * $height)}]
+  set height [[$gate getMaster] getHeight]
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - $height)}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $gap - [[$copy getMaster] getWidth]}]
-    set gate_x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
-    set gate_x $x
   }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  $gate setLocation $gate_x [expr {$y + $height}]
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts "clock: [$sram getName] hangs on [$feed getName] through [$gate getName] and $name"
+  lassign [$parent getLocation] parent_x parent_y
+  $feed_copy setLocation $parent_x [expr {min($parent_y + $height, [[$block getCoreArea] yMax] - $height)}]
+  $feed_copy setPlacementStatus PLACED
+  puts "clock: [$sram getName] hangs on [$feed getName] through $feed_name and [$gate getName]"
   lappend feeds $feed
 }
 
-# Give each net that took an SRAM's gate a stronger driver
-# The tables stand close together, so several of their gates can land on one trunk net, whose BUFx6f then left a
+# Give each net that took an SRAM's feed buffer a stronger driver
+# The tables stand close together, so several of their feed buffers can land on one trunk net, whose BUFx6f then left a
 # 62 ps edge against the 50 ps clock limit.
 set feed_driver BUFx16f_ASAP7_75t_L
 foreach feed [lsort -unique $feeds] {

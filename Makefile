@@ -360,6 +360,22 @@ macro-clock-estimate: $(ENABLES)/enables.csv test-macro-clock-estimate
 test-macro-clock-estimate:
 	python3 -m pytest -q scripts/test_macro_clock_estimate.py
 
+# Bank reads of every bench run against the banks that the gather uses
+# The check fails on a used bank that its step did not read and on a read outside a step.
+
+BANK_USE := $(BUILD)/power/bank_use
+
+.PHONY: bank-use test-bank-use
+bank-use: $(BANK_USE)/bank_use.csv
+
+$(BANK_USE)/bank_use.csv: $(TOP_RTL) $(wildcard tb/*.sv tb/macros/*.sv) design.json tests/power/count_bank_use.sv \
+                          tests/power/run_bank_use.sh tests/power/bank_use.py | test-bank-use
+	BUILD=$(abspath $(BANK_USE)) THREADS=$(THREADS) sh tests/power/run_bank_use.sh
+
+# Show that the table fails on a used bank not read, a stray read, an unread line, a cut count and no count
+test-bank-use:
+	python3 -m pytest -q tests/power/test_bank_use.py
+
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 
 FLAT_DIR := $(BUILD)/flat

@@ -365,7 +365,7 @@ test-macro-clock-estimate:
 
 BANK_USE := $(BUILD)/power/bank_use
 
-.PHONY: bank-use test-bank-use
+.PHONY: bank-use test-bank-use bank-use-selftest
 bank-use: $(BANK_USE)/bank_use.csv
 
 $(BANK_USE)/bank_use.csv: $(TOP_RTL) $(wildcard tb/*.sv tb/macros/*.sv) design.json tests/power/count_bank_use.sv \
@@ -375,6 +375,10 @@ $(BANK_USE)/bank_use.csv: $(TOP_RTL) $(wildcard tb/*.sv tb/macros/*.sv) design.j
 # Show that the table fails on a used bank not read, a stray read, an unread line, a cut count and no count
 test-bank-use:
 	python3 -m pytest -q tests/power/test_bank_use.py
+
+# Show that the check fails on copies of the RTL whose LDPC bank mask is too narrow
+bank-use-selftest:
+	THREADS=$(THREADS) sh tests/bank_use_selftest.sh
 
 # Flat timing of the top with the partitions' netlists in place, one session a mode and corner
 

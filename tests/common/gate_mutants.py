@@ -38,8 +38,8 @@ LEVELS = {
             ("  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer\n",
              SELECT.format(width="[1:0][3:0]", count=8, first="[0][0]", second="[0][1]")
              + "  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer\n"),
-            ("      assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)));\n",
-             "      assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)));\n"
+            ("      assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)) & bank_wanted[bank]);\n",
+             "      assign enable = write_hit | (bank_read & (bank_buffer == 1'(buffer)) & bank_wanted[bank]);\n"
              "      assign macro_enable[buffer][bank] = enable;\n"),
             ("        .enable    (enable),\n        .scan_en   (scan_en),\n        .gated_clk (sram_clk)\n",
              "        .enable    (gate_enable[buffer][bank]),\n        .scan_en   (gate_scan[buffer][bank]),\n"

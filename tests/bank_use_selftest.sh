@@ -57,7 +57,12 @@ for mutant in 1 2; do
       tail -5 "$log"
       status=1
     fi
-    grep -m 3 "used but not read\|used banks not read" "$log"
+    if ! grep -q "^BANK USE FAIL: .*\(used but not read\|used banks not read\)" "$log"; then
+      echo "selftest: the table script did not fail on a used bank not read in $log"
+      status=1
+    fi
+    grep -m 2 "used but not read" "$log"
+    grep "^BANK USE FAIL" "$log"
   else
     echo "selftest: no bench was built in $work/copy"
     status=1

@@ -12,6 +12,7 @@ KINDS = ("ldpc", "bcc")
 ERRORS = ("stray_reads", "unread_uses", "misplaced_steps")
 LINE = re.compile(r"^BANK_USE (\S+?)\.u_bank_use(?:\.\S+)? (.*)$")
 FAILURE = re.compile(r"^BANK_USE_FAIL (\S+?)\.u_bank_use(?:\.\S+)? (.*)$")
+FAILURE_KINDS = ("used but not read", "stray read", "gather not two cycles")
 
 
 class BankUseError(Exception):
@@ -70,16 +71,20 @@ def check_run(name, counts):
         raise BankUseError(f"{name}: {len(design)} partitions of the design counted, not 4")
     problems = 0
     for instance, entry in sorted(counts.items()):
+        for failure in entry["failures"][:3]:
+            say(f"{name}: {instance} {failure}")
+        # A bench that stops on a wrong point skips the counters' final report, so the failures seen
+        # before it are named with the cut count.
         if "cycles" not in entry or len(entry["steps"]) != 2 or len(entry["bank"]) != 16 \
                 or len(entry["offset"]) != 8 or len(entry["errors"]) != 3:
-            raise BankUseError(f"{name}: {instance} printed an incomplete count")
+            kinds = sorted({kind for kind in FAILURE_KINDS for failure in entry["failures"] if kind in failure})
+            seen = f", after {len(entry['failures'])} failures ({', '.join(kinds)})" if entry["failures"] else ""
+            raise BankUseError(f"{name}: {instance} printed an incomplete count{seen}")
         for (buffer, bank, kind), (reads, used) in entry["bank"].items():
             if used > reads:
                 raise BankUseError(f"{name}: {instance} bank {buffer}.{bank} {kind} has {used} used of {reads} reads")
         if sum(reads for reads, _ in entry["bank"].values()) != sum(reads for reads, _ in entry["offset"].values()):
             raise BankUseError(f"{name}: {instance} counts reads by bank and by offset that differ")
-        for failure in entry["failures"][:3]:
-            say(f"{name}: {instance} {failure}")
         if entry["failures"] and not any(entry["errors"].values()):
             raise BankUseError(f"{name}: {instance} reported a failure but counted no error")
         for error, number in entry["errors"].items():

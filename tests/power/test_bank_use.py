@@ -73,6 +73,18 @@ def test_used_but_unread(folder):
     assert "BANK USE FAIL: 1 used banks not read" in output
 
 
+def test_used_but_unread_without_count(folder):
+    name = INSTANCES[0] + ".u_bank_use"
+    lines = [line for line in log_lines() if not line.startswith("BANK_USE " + name)]
+    lines.insert(1, "BANK_USE_FAIL %s.unnamedblk7 bank 1 of buffer 0 (window offset 1) used but not read at cycle 9"
+                 % name)
+    (folder / "run_1.log").write_text("\n".join(lines) + "\n")
+    status, output = tabulate(folder)
+    assert status == 1
+    assert "BANK USE FAIL: +test=ldpc_sizes: tone_mapper_tb.dut.u_partition0 printed an incomplete count, after 1" \
+        " failures (used but not read)" in output
+
+
 def test_stray_read(folder):
     lines = [line.replace("stray_reads 0", "stray_reads 3") if INSTANCES[0] in line else line for line in log_lines()]
     (folder / "run_2.log").write_text("\n".join(lines) + "\n")

@@ -35,7 +35,7 @@ verdict() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q model
-step power_share_test make test-power-share
+step script_tests make test-power-share test-macro-clocks test-enables test-macro-clock-estimate test-bank-use test-flat-power
 step grade make grade
 step xcheck sh tools/xcheck.sh
 step partition_unit sh tests/partition/run.sh

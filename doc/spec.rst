@@ -654,10 +654,10 @@ band where the tree's buffers stand, so it is fed by a feed buffer of its own,
 placed beside the clock buffer above the leaf drivers nearest the macro and
 on that buffer's input net. The feed buffer carries only the gate and the
 wire to it, so it is faster than the loaded buffer beside it, and the macros
-are clocked within the registers' spread. The other sizes of gate are barred
-from synthesis and repair, and a smaller gate behind a buffer came 25 ps
-later than the buffer alone, which left the macros about 40 ps of skew over
-the registers.
+are clocked within the registers' spread. The clock stage sets this gate by
+name, since the repair steps may not use the PDK's DC clock gates, and a
+smaller gate behind a buffer came 25 ps later than the buffer alone, which
+left the macros about 40 ps of skew over the registers.
 Clock trunks, every clock net above the leaf drivers, get a
 non-default rule and are kept to their two layers at each level, and a project
 script reports trunk wire by layer. A second script reports each trunk

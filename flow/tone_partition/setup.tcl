@@ -59,8 +59,10 @@ set trunk_net_gap 0.6
 # packs that logic tighter than 0.80 did, with 2,577 slew buffers against 2,876 and 12 ps more setup slack at the
 # global route.
 set place_density 0.90
-# A fourth round of sizing mended as many nets as the larger inputs broke upstream.
-set size_rounds 3
+# On the release 1.2 netlist a fourth round of sizing mended as many nets as the larger inputs broke upstream. On the
+# netlist with the narrowed bank reads it made 524 more drivers larger and left the routed partition 191 cells
+# smaller (19,578), with 22 ps of clock skew against 30; a fifth round left 19,675.
+set size_rounds 4
 # Setup repair of the placement aims this far past zero. In trial it cost no more buffers than an aim of zero,
 # and left the routed partition about 40 ps more slack. The aim rose from 40 to 60 ps when the netlist with the
 # macro gates came out of synthesis with an address unit path that the routed partition met by 41 ps only.

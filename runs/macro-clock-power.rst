@@ -68,8 +68,8 @@ one of the other partitions on 22.2%, against the 30% that the
 specification's throughput table suggests. The run also holds the reset and
 the table writes at its start. Partitions 1 to 3 have identical counts, and
 partition 0 reads more than they do. The counts do not show whether the
-gather uses each bank's word, so whether a read could enable fewer than four
-banks was not examined.
+gather uses each bank's word, which is measured under "Bank reads that nothing
+used" below.
 
 Estimate with the macro clocks gated
 ------------------------------------
@@ -116,3 +116,116 @@ little on a disabled cycle would return less. The macros have typical views
 only, so these figures are estimates like every macro figure of the project.
 The estimate leaves the signal pins, the leakage and the specification's
 added figure per macro as they are, and it does not count the gates.
+
+Bank reads that nothing used
+----------------------------
+
+Up to the gated RTL (2bddf85) every step read all four banks of its buffer,
+although an LDPC step takes its bits from one to three words of the window.
+``make bank-use`` (``tests/power/run_bank_use.sh``) builds the locked
+testbench with Verilator and a counter bound to every partition, and runs all
+twelve runs of the design description. The counter follows each window read
+to its gather two cycles later and marks the banks that a used select points
+into (a valid lane, an index below the modulation's bits and, in BCC, the
+current group's four bits). A run fails when a bank that a used select points
+into was not read for its step, because it was not enabled or was written
+instead, when a bank is read outside a step or outside the step's buffer, and
+when a gather does not follow its read by two cycles. The table script fails
+on a missing or cut log, an unreadable line, an incomplete count and runs that
+counted nothing (``make test-bank-use``).
+
+The gated RTL passes the check too, since it reads every bank of a step. Run
+on a copy of its RTL (``RTL=`` names the folder), 62.1% of the workload's
+598,752 bank reads fetched a word that nothing used, 11.5 mW of clock-pin power over the four partitions once
+the gates are in (estimate). LDPC never used the window's third or fourth
+word in the workload, and the fourth in no run at all.
+
+The address unit now registers a four-bit bank mask beside the window's first
+word, and the store enables a bank on a read only where its bit is set
+(37f3cd9, specification, Bank reads). An LDPC step's last bit lies at most
+63 + 11 + 31 + 63 = 168 bits past the window's start, and no gap between its
+used bits reaches 64, so the words from w0 to w0 + floor(last / 64) are exactly
+the ones that it uses. A BCC step still reads all four banks. With the mask
+every run passes the check, the steps and the 227,043 used reads are the same
+as before, and the workload's reads fall to 261,804:
+
+.. table:: Workload reads by offset from the window's first word, four partitions
+
+   ======  =================  =============  ================  ============  =========  ==========
+   Offset  LDPC reads before  Unused before  LDPC reads after  Unused after  BCC reads  BCC unused
+   ======  =================  =============  ================  ============  =========  ==========
+   0       130,752            0              130,752           0             18,936     0
+   1       130,752            75,444         55,308            0             18,936     357
+   2       130,752            130,752        0                 0             18,936     15,468
+   3       130,752            130,752        0                 0             18,936     18,936
+   ======  =================  =============  ================  ============  =========  ==========
+
+.. table:: Workload reads per buffer, summed over its four banks
+
+   ============  ======  ============  =============  ===========  ============
+   Instance      Buffer  Reads before  Unused before  Reads after  Unused after
+   ============  ======  ============  =============  ===========  ============
+   u_partition0  0       105,348       59,925         63,699       18,276
+   u_partition0  1       68,208        37,842         42,042       11,676
+   u_partition1  0       86,628        56,125         32,099       1,596
+   u_partition1  1       55,104        35,182         19,922       0
+   ============  ======  ============  =============  ===========  ============
+
+Partitions 2 and 3 count as partition 1, except 21 more unused BCC reads in
+partition 2's buffer 0. The unused reads left are all BCC reads, 13.3% of the
+workload's reads and 1.08 mW of clock-pin power (0.93 mW of it in
+``u_partition0``). Over all twelve runs BCC uses the window's fourth word 578
+times (``bcc_sizes``, ``tables``, ``framing``, the three reset runs and
+``overrun``), so it cannot be dropped as LDPC's was.
+
+``make bank-use-selftest`` (``tests/bank_use_selftest.sh``) patches a copy of
+the RTL in the build folder whose LDPC mask is chosen at run time. The check
+passes on the copy without a mutant and fails on a mask of the first word
+only and on a mask whose last bit leaves out the chunk offset. The bench then
+stops on a wrong point, so the counters' final report is cut and the table
+script names the failures seen before it. For the chunk offset::
+
+   BANK_USE_FAIL tone_mapper_tb.dut.u_partition0.u_bank_use... bank 1 of buffer 0 (window offset 1) used but not read at cycle 9177
+   BANK USE FAIL: +test=ldpc_sizes: tone_mapper_tb.dut.u_partition0 printed an incomplete count, after 2 failures (used but not read)
+   selftest: 4 passed, 0 failed
+
+``make enables`` on 37f3cd9 ended with::
+
+   ENABLE COUNTS PASS: 36 macros over 87015 cycles, banks enabled on 11.2% of them on average
+
+.. table:: Enabled cycles of the buffer banks with the narrowed reads, workload run, 87,015 cycles
+
+   ============  ======  ==================  ==============  ==============
+   Instance      Buffer  Reads a bank        Writes a bank   Enabled share
+   ============  ======  ==================  ==============  ==============
+   u_partition0  0       15,855 to 15,957    1,814 to 1,821  20.3 to 20.4%
+   u_partition0  1       10,465 to 10,535    1,176           13.4 to 13.5%
+   u_partition1  0       7,935 to 8,077      1,954 to 1,961  11.4 to 11.5%
+   u_partition1  1       4,921 to 5,019      1,274           7.1 to 7.2%
+   ============  ======  ==================  ==============  ==============
+
+Partitions 2 and 3 have partition 1's counts, and the tables' counts do not
+change. ``make macro-clock-estimate`` on these counts gives the estimate below
+beside the targets, which stay as they were set before the first layout run.
+The script's own target column adds the margins to the new estimate (40.02 mW
+for the partition) and is not the target.
+
+.. table:: Estimate at TT on the workload with the narrowed reads (estimates)
+
+   ==================================  =====================  ===================  ===========
+   Level                               Before narrowing (mW)  With narrowing (mW)  Target (mW)
+   ==================================  =====================  ===================  ===========
+   ``tone_partition`` (u_partition0)   41.62                  39.52                42.12
+   ``tone_mapper``, own cells          15.60                  15.60                15.90
+   Block, four partitions and the top  182.1                  173.7                184.4
+   ==================================  =====================  ===================  ===========
+
+::
+
+   MACRO CLOCK ESTIMATE: tone_partition 39.52 mW (target 40.02); tone_mapper 15.60 mW (target 15.90);
+     block 255.9 mW before, 173.7 mW estimate, 176.0 mW target
+
+With each partition copy charged with its own counts, the block comes to
+about 168.8 mW. The check covers the bench's twelve runs only. The bound of
+168 bits rests on the specification's derivation, and the runs reach the
+window's third word in LDPC 2,640 times and its fourth never.

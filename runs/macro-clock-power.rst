@@ -12,9 +12,8 @@ or on a read of its own buffer, and the table store enables a table only on a
 command, so most of that clock pin energy is drawn on idle cycles. This record
 measures the enables of release 1.4 and sets the power targets of release 1.5
 from them and from the 1.4 sign-off figures alone. It was committed (e700fc3)
-after the first clock-stage trial of the gated partition had started, but
-before any layout figure of the gated design existed, and no layout figure
-entered it.
+after the first clock-stage trials of the gated partition had run, and no
+figure of those trials entered it.
 
 Enable counts
 -------------

@@ -79,3 +79,19 @@ trial-L-table-straps,tone_mapper,global_route,0.013,0.000,0.011,0,,,uncommitted,
 trial-L-signoff,tone_mapper,final,0.076,0.000,0.011,0,0,,773dccb,L with the shift-mode aim in the ECO; sign-off slack check func +0.0761 and shift +0.0818 at SS_eol; hold +0.0107; the first L build read shift +0.0589 at SS_eol
 release-1.4-e4077bd,tone_partition,final,0.074,0.000,0.011,0,0,3012,e4077bd,layout of release 1.2 rebuilt; clean clone built at d92b3ac and fast-forwarded to e4077bd: make release exits 0 with SIGNOFF PASS (29 checks) under the release bars; a clean clone of e4077bd also passed its whole run
 release-1.4-e4077bd,tone_mapper,final,0.078,0.000,0.010,0,0,4061,e4077bd,same make release: SIGNOFF PASS (30 checks with lock; levels and record) under the release bars; own and hand-off checks pass; 27681 routed cells without taps and fill; 4204 repair buffers; flat setup +0.062 and hold +0.0097; three clean builds give the same layout
+gate-P1-feed-above-leaf,tone_partition,final,0.056,0.000,0.011,0,,,6fb2ceb,gated RTL cf3e1c8; ICGx2 behind BUFx12f fed one level above the nearest leaf driver; placement setup aim 40; 19154 cells; one clock slew miss of 53.05 ps on the bank data gate's trunk; banks 150 to 172 ps at SS_eol at the tree stage
+gate-P2-feed-drivers,tone_partition,final,0.041,0.000,0.012,0,,,6fb2ceb,P1 with the feed nets' drivers as BUFx12f; registers 117.6 to 177.5 ps; the address unit path met by 41 ps only
+gate-P3-setup-aim-60,tone_partition,final,0.098,0.000,0.012,0,,,uncommitted,P2 with the placement setup aim at 60 ps and clock buffers sized while over 40 ps; 19023 cells; two clock slew misses of 57 ps at the north-east gates' clock inputs
+gate-P4-leaf-feed,tone_partition,final,0.106,0.000,0.012,0,,,uncommitted,P3 with the gates fed from the nearest leaf driver's input; 19307 cells; no limit miss; banks 179.8 to 196.9 ps against registers 156.0 to 170.3: 40.8 ps of skew
+gate-P7-feed-x24,tone_partition,final,0.111,0.000,0.012,0,,,uncommitted,P3 with three sizing rounds of the clock buffers (feed drivers to BUFx24); still 54.3 and 53.8 ps at the north-east gates: the edge is set by the 85 um wire
+gate-P6-mouth,tone_partition,cts,,,,,,,uncommitted,P3 with the gates at the channels' mouths: banks up to 209 ps at the tree stage and clock cells off their sites; stopped
+gate-P8-buffer-drives-pin,tone_partition,final,0.109,0.000,0.012,0,,,uncommitted,gate and BUFx12f beside the feed and the buffer driving the wire to the pin: four slew misses at the bank pins (51 to 78 ps)
+gate-P9-feed-buffer,tone_partition,final,0.101,0.000,0.012,0,,,uncommitted,gated RTL; a BUFx12f feed buffer of each gate beside the nearest buffer above the leaf drivers; ICGx2 and BUFx12f at the pin; 19098 cells; no limit miss; 32.5 ps of skew
+gate-P11-narrowed,tone_partition,final,0.077,0.000,0.012,0,,,uncommitted,P9 on the narrowed bank reads (16013 synthesized cells); 19821 cells; 39.4 ps of skew (banks 176.0 to 195.1 ps)
+gate-P12-P13-higher-feeds,tone_partition,final,0.075,0.000,0.012,0,,,uncommitted,P11 with late banks fed a level higher (P12) or also at smaller feed sizes (P13): 40.1 ps of skew at 19913 cells (P12); P13 no better at the tree stage
+gate-P14-dc-gate-leaf,tone_partition,final,,,0.012,0,,,uncommitted,ICGx8DC driving the bank pin fed from the nearest leaf driver's input: four slew misses at the gates' clock inputs (53 to 79 ps; 5.9 fF pin)
+gate-P15-dc-gate-feed,tone_partition,final,0.077,0.000,0.012,0,,,353f739,ICGx8DC driving the bank pin behind a BUFx12f feed buffer beside the nearest buffer above the leaf drivers; no limit miss; 30.3 ps of skew; 19769 cells
+gate-R4-sizing-4,tone_partition,final,0.074,0.000,0.012,0,,,be83266,P15 with four driver sizing rounds before the slew repair; 19578 cells; 22.0 ps of skew; no limit miss
+gate-R5-sizing-5,tone_partition,final,0.107,0.000,0.012,0,,,uncommitted,P15 with five sizing rounds: 19675 cells
+gate-T0-top-leaf-parents,tone_mapper,final,0.070,0.000,0.008,0,0,,uncommitted,top on P7's views with ICGx2 and BUFx12f fed from the nearest buffer above the leaf drivers: RU table 0 hung near the root at 192.7 ps; 291 hold buffers at the tree stage
+gate-T1-top-dc-gate,tone_mapper,final,0.070,0.000,0.009,0,0,,55d771d,top on P15's views with ICGx8DC at each table behind a feed buffer beside the buffer that drives the nearest leaf driver: tables 355.1 to 359.1 ps at SS_eol (1.4: 353.0 to 356.2); 27974 cells; no limit or router violation

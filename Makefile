@@ -56,7 +56,7 @@ PARTITION_ENV := FLOW_NETLIST=$(abspath $(PARTITION_NETLIST)) FLOW_SDC=$(abspath
 PARTITION_COMMON := $(FLOW_LIBRARY) flow/tone_partition/setup.tcl $(PARTITION_SDC) $(GRADED)
 
 $(PARTITION)/floorplan/inputs.sha: $(PARTITION_NETLIST) $(PARTITION_COMMON) \
-    flow/tone_partition/floorplan.tcl flow/tone_partition/pdn.tcl flow/scan/swap.tcl FORCE
+    flow/tone_partition/floorplan.tcl flow/tone_partition/pins.tcl flow/tone_partition/pdn.tcl flow/scan/swap.tcl FORCE
 	$(call digest,$(PARTITION_ENV))
 
 $(PARTITION)/floorplan/design.odb: $(PARTITION)/floorplan/inputs.sha

@@ -106,6 +106,9 @@ foreach names $groups {
   set_io_pin_constraint -pin_names $names -region left:[format %.3f $bottom]-[format %.3f $top_of_group]
   set top_of_group $bottom
 }
+# Keep every signal pin where release 1.2 put it, since the top's floorplan and routes rest on them; the regions
+# above and place_pins then serve only a port that the file does not name
+source [file join [file dirname [info script]] pins.tcl]
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Keep logic out of the deep end of each channel, where only the macro pins' wires run

@@ -511,3 +511,21 @@ proc flow::markers_with_nets {report} {
   close $stream
   return $count
 }
+
+# Nets named by the markers of a violation report
+proc flow::violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $stream
+  return $nets
+}

@@ -158,6 +158,16 @@ foreach entry [flow::crowded_trunks $trunk_nets $trunk_layers] {
   }
   puts "eco: trunks $pair [format %.3f $distance] um apart on $layer, [$net getName] routed again"
 }
+
+# Route afresh each net on which the routing stage left a marker
+foreach name [flow::violation_nets [file join [flow::setting FLOW_BUILD] route violations.rpt]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ni $rerouted && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+    puts "eco: $name routed again for the routing stage's marker"
+  }
+}
 global_route -end_incremental
 
 # Route the changed nets, then fill the rows again

@@ -138,11 +138,11 @@ $(TOP)/global_place/design.odb: $(TOP)/global_place/inputs.sha
 	$(call run_stage,tone_mapper,global_place,flow/tone_mapper/place.tcl,$(TOP_ENV) FLOW_STEP=global_place)
 
 $(TOP)/detail_place/inputs.sha: $(TOP)/global_place/design.odb $(TOP_COMMON) \
-    flow/tone_mapper/place.tcl FORCE
-	$(call digest,$(TOP_ENV))
+    flow/tone_mapper/place.tcl tools/hooks/sizing_repair.tcl FORCE
+	$(call digest,$(TOP_ENV) FLOW_HOOKS=$(abspath tools/hooks))
 
 $(TOP)/detail_place/design.odb: $(TOP)/detail_place/inputs.sha
-	$(call run_stage,tone_mapper,detail_place,flow/tone_mapper/place.tcl,$(TOP_ENV) FLOW_STEP=detail_place)
+	$(call run_stage,tone_mapper,detail_place,flow/tone_mapper/place.tcl,$(TOP_ENV) FLOW_HOOKS=$(abspath tools/hooks) FLOW_STEP=detail_place)
 
 floorplan-top: $(TOP)/floorplan/design.odb
 place-top: $(TOP)/global_place/design.odb
@@ -766,7 +766,7 @@ TOP_LAYOUT_ENV := $(TOP_ENV) FLOW_HOOKS=$(abspath tools/hooks)
 $(PARTITION)/abstract/tone_partition_FF_eol.lib: $(PARTITION)/abstract/tone_partition.lef ;
 
 $(TOP)/cts/inputs.sha: $(TOP)/detail_place/design.odb $(TOP_LAYOUT) flow/tone_mapper/clock.tcl \
-    tools/hooks/clock_tree.tcl FORCE
+    tools/hooks/clock_tree.tcl tools/hooks/sizing_repair.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
 $(TOP)/cts/design.odb: $(TOP)/cts/inputs.sha

@@ -160,7 +160,9 @@ flow::repair_limits $test_controls $test_level
 if {[sta::worst_slack_cmd max] < 0} {
   # Size only, and only where the tree left a miss: a plain repair that had met by sizing went on to buffer 1,317
   # nets for the margin that it keeps in hand on a placement, and ended 4 ps lower.
-  repair_timing -setup -skip_buffering
+  if {![flow::hook sizing_repair]} {
+    repair_timing -setup -skip_buffering
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 flow::repair_limits $test_controls $test_level

@@ -65,7 +65,9 @@ if {$step eq "global_place"} {
   # same netlist took 37 of them and another 1,204 for the same slack.
   estimate_parasitics -placement
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_buffering
+    if {![flow::hook sizing_repair]} {
+      repair_timing -setup -skip_buffering
+    }
     detailed_placement
   }
   optimize_mirroring

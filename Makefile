@@ -131,14 +131,14 @@ $(TOP)/scan/design.odb: $(TOP)/scan/inputs.sha
 	$(call run_stage,tone_mapper,scan,flow/scan/insert.tcl,$(TOP_ENV))
 
 $(TOP)/global_place/inputs.sha: $(TOP)/scan/design.odb $(TOP_COMMON) $(SCAN_LIBRARY) \
-    flow/tone_mapper/place.tcl FORCE
+    flow/tone_mapper/place.tcl flow/lib/layout.tcl FORCE
 	$(call digest,$(TOP_ENV))
 
 $(TOP)/global_place/design.odb: $(TOP)/global_place/inputs.sha
 	$(call run_stage,tone_mapper,global_place,flow/tone_mapper/place.tcl,$(TOP_ENV) FLOW_STEP=global_place)
 
 $(TOP)/detail_place/inputs.sha: $(TOP)/global_place/design.odb $(TOP_COMMON) \
-    flow/tone_mapper/place.tcl tools/hooks/sizing_repair.tcl FORCE
+    flow/tone_mapper/place.tcl flow/lib/layout.tcl tools/hooks/sizing_repair.tcl FORCE
 	$(call digest,$(TOP_ENV) FLOW_HOOKS=$(abspath tools/hooks))
 
 $(TOP)/detail_place/design.odb: $(TOP)/detail_place/inputs.sha

@@ -91,10 +91,10 @@ proc flow::buffered_source {net} {
   return $net
 }
 
-# Size up each clock buffer whose net leaves an edge slower than a limit at any of its loads
+# Size up each clock driver of the given kinds whose net leaves an edge slower than a limit at any of its loads
 # The slew repair passes over clock nets, and the tree builder can leave a long trunk net a few ps over the clock
 # limit once it is routed.
-proc flow::size_clock_drivers {ports limit dont_use} {
+proc flow::size_clock_drivers {ports limit dont_use {drivers BUF}} {
   set sized 0
   foreach port $ports {
     dict for {net kind} [flow::clock_nets $port] {
@@ -104,7 +104,7 @@ proc flow::size_clock_drivers {ports limit dont_use} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![regexp "^($drivers)" [[$driver getMaster] getName]]} {
         continue
       }
       set worst 0.0
@@ -119,7 +119,12 @@ proc flow::size_clock_drivers {ports limit dont_use} {
       if {$worst <= $limit} {
         continue
       }
-      set next [flow::next_size [[$driver getMaster] getName] $dont_use]
+      # Take the faster threshold of the same size where no larger one is left, as for a gate at its largest size
+      set master [[$driver getMaster] getName]
+      set next [flow::next_size $master $dont_use]
+      if {$next eq "" && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} {
+        set next $faster
+      }
       if {$next eq ""} {
         puts "clock: [$driver getName] leaves [format %.1f $worst] ps on [$net getName] and has no larger size"
         continue

@@ -132,6 +132,17 @@ foreach feed [lsort -unique $feeds] {
   }
 }
 
+# Size up the clock buffers and gates that leave an edge near the limit, a size a round
+# A parser gate's ICGx5 left 50.6 ps at two buffer inputs of its routed tree.
+estimate_parasitics -placement
+set clock_slew_margin 40
+set clock_size_rounds 3
+for {set round 1} {$round <= $clock_size_rounds} {incr round} {
+  if {[flow::size_clock_drivers {clk hclk} $clock_slew_margin $dont_use BUF|ICG] == 0} {
+    break
+  }
+}
+
 # Place the clock cells clear of the straps and of each other's trunk pins, then legalize the rest around them
 flow::place_clock_cells {clk hclk} $strap_layers $strap_margin $trunk_pin_gap $trunk_net_gap $place_pad
 global_connect

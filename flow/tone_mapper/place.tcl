@@ -1,6 +1,7 @@
 # Top placement
 
 source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow::root flow lib layout.tcl]
 source [file join $flow::root flow scan swap.tcl]
 source [file join $flow::root flow scan stitch.tcl]
 source [file join [file dirname [info script]] setup.tcl]

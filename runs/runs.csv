@@ -95,3 +95,7 @@ gate-R4-sizing-4,tone_partition,final,0.074,0.000,0.012,0,,,be83266,P15 with fou
 gate-R5-sizing-5,tone_partition,final,0.107,0.000,0.012,0,,,uncommitted,P15 with five sizing rounds: 19675 cells
 gate-T0-top-leaf-parents,tone_mapper,final,0.070,0.000,0.008,0,0,,uncommitted,top on P7's views with ICGx2 and BUFx12f fed from the nearest buffer above the leaf drivers: RU table 0 hung near the root at 192.7 ps; 291 hold buffers at the tree stage
 gate-T1-top-dc-gate,tone_mapper,final,0.070,0.000,0.009,0,0,,55d771d,top on P15's views with ICGx8DC at each table behind a feed buffer beside the buffer that drives the nearest leaf driver: tables 355.1 to 359.1 ps at SS_eol (1.4: 353.0 to 356.2); 27974 cells; no limit or router violation
+gate-P16-pins-held,tone_partition,final,0.063,0.000,0.013,0,,,18b0856,R4 with the 1.2 signal pins held: no pin moved; 19666 cells; 29.2 ps of skew; sign-off slack run setup +0.0814 and hold +0.0121
+gate-T2-top-P16-views,tone_mapper,route,0.007,0.000,0.005,0,1,,18b0856,top on P16's views: one minimum-area marker on a parser clock net's M4 pin landing stopped the routing stage
+gate-T3-top-eco-markers,tone_mapper,final,0.069,0.000,0.010,0,0,,a94a734,T2 with the marker's net routed again in the ECO stage: clean; 29567 cells with 2353 rebuffer cells from setup repair at the placement (1338 despite -skip_buffering) and the global route
+gate-P17-T5-release-candidate,tone_mapper,final,0.070,0.000,0.010,0,0,,d6ea14c,sizing-only hook at the top's placement and tree and clock drivers sized while over 40 ps (gates and SLVT flavour at the largest size): top 27880 cells; partition 19666 cells with flow setup +0.0735 and hold +0.0122 and 28.5 ps of skew

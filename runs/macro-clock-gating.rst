@@ -71,6 +71,8 @@ every register and bank clock pin, with the routed parasitics):
    P14   ICGx8DC at the pin, leaf driver's input         33.8       4 (79 ps)   19,906  n/a
    P15   ICGx8DC at the pin behind the feed buffer       30.3       none        19,769  +77.1
    P16   P15 with four sizing rounds and the 1.2 pins    29.2       none        19,666  +63.2
+   P17   P16 with an SLVT feed buffer where the largest  28.5       none        19,666  +73.5
+         size still read over 40 ps
    ====  ==============================================  =========  ==========  ======  ==================
 
 An ICGx2 behind a buffer adds about 25 ps to each bank, and the north banks'
@@ -124,31 +126,33 @@ the target: 19,769 with three sizing rounds, 19,578 with four (be83266) and
 setup aim of 60 ps in place of 40 took the gated netlist's address unit path
 from +41 ps to about +100 ps in the flow.
 
-The partition's sign-off slack run on the candidate's build gave setup
-+81.4 ps at SS_eol, hold +12.1 ps at FF_eol, shift setup +227.8 ps and
-15.2 ps of clock skew (``signoff run signoff/tone_partition.toml --only
-slack,electrical,clocks``).
+On P16 the partition's sign-off slack run gave setup +81.4 ps at SS_eol,
+hold +12.1 ps at FF_eol and shift setup +227.8 ps (``signoff run
+signoff/tone_partition.toml --only slack,electrical,clocks``). The figures of
+the candidate, P17, are those of its whole runs below.
 
 Top cells
 ---------
 
 The top's cell target is 28,100 routed cells without taps and fill. On the
-views of P15 the top routed at 27,974 cells. On the candidate's views, with
-the partition's pins held, the first global route missed setup by 0.44 ps in
-the stream parser, and the repair that this started, with the placement's,
-left 2,353 ``rebuffer`` cells that release 1.4 did not have: 29,567 cells. The
-cause was traced no further than the cell inventory by kind, and no attempt
-to bring the top back under the target was made.
+views of P15 the top routed at 27,974 cells. On the views with the partition's
+pins held, the placement's setup repair, which runs only on a miss and by
+sizing alone, still buffered once its sizing had met: its sizing row reached
++28.8 ps with no end missing, and the next row added 1,338 buffers, and the
+global route's repair added 1,016 more, so that the top routed at 29,567
+cells. A hook now holds that repair to sizes and swaps (``tools/``, hooks),
+and the clock stage sizes the top's clock buffers and gates while their nets
+read over 40 ps at the placement, after a parser gate's ICGx5 left 50.6 ps at
+two buffer inputs of the routed top. With both the top routes at 27,880
+cells, with no limit or router violation. One router marker (minimum area on
+a pin via's M4 landing of a parser clock net) is left by the routing stage to
+the ECO stage, which routes its net again.
 
 Open
 ----
 
-* Release 1.5 is not made: no clean clone ran ``make release`` on the
-  candidate, ``runs/signoff.csv`` holds the development build's figures, the
-  layouts of the candidate were not compared between two clean builds (two
-  clean builds of be83266, before the pins were held, gave the same layouts),
-  and the release record, the hand-off views' comparison with 1.4 and the
-  integration notes' power and current per rail were not written.
-* Partition cells 19,666 against 19,550, and top cells 29,567 against 28,100.
-* The top's flat timing, skew through the hierarchy and the flat power at the
-  workload's activity were not run on the candidate.
+* Partition cells 19,666 against the 19,550 target, after three attempts
+  (three, four and five sizing rounds: 19,769, 19,578 and 19,675 before the
+  pins were held). The narrowed reads' netlist limits it: 122 more
+  synthesized cells than release 1.4 and about 390 more slew buffers in the
+  gather.

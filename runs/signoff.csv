@@ -14,16 +14,16 @@ tone_mapper,synth_cells,22148
 tone_mapper,timed_endpoints,17366
 tone_mapper,wire_length_um,248036
 tone_partition,bench_period_cycles,12160
-tone_partition,cell_area_um2,2960.09
+tone_partition,cell_area_um2,2960.35
 tone_partition,core_area_um2,11441.6
 tone_partition,die_area_um2,11914.4
 tone_partition,excepted_endpoints,276
 tone_partition,exceptions,3
-tone_partition,hold_slack_ns,0.01209
+tone_partition,hold_slack_ns,0.011145
 tone_partition,max_delays_ns,1
 tone_partition,period_ns,1
-tone_partition,power_mw,38.7277
-tone_partition,setup_slack_ns,0.081361
+tone_partition,power_mw,38.7391
+tone_partition,setup_slack_ns,0.085335
 tone_partition,synth_cells,16013
 tone_partition,timed_endpoints,13497
-tone_partition,wire_length_um,147907
+tone_partition,wire_length_um,147841

@@ -33,9 +33,9 @@ def mirror_first_macro(text):
 
 
 def move_port_east(text):
-    """Put job_valid on the east edge."""
+    """Put job_valid on the east edge; a pin held by the floorplan's pin file is FIXED, the others PLACED."""
     die_x = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", text).group(1)
-    pattern = re.compile(r"(- job_valid \+ NET .*?\+ PLACED \( )-?\d+( -?\d+ \) )\w+", re.S)
+    pattern = re.compile(r"(- job_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+( -?\d+ \) )\w+", re.S)
     return pattern.sub(lambda match: f"{match.group(1)}{die_x}{match.group(2)}W", text, count=1)
 
 

@@ -50,6 +50,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set cell_area [expr {$netlist_area + $scan_area + $growth_area + $tap_area}]
   set free_area [expr {$cell_area / $target_utilization}]
   set core_height [expr {ceil(($free_area + $macro_area) / $core_width / $row_height) * $row_height}]
+  if {$held_core_height > 0} {
+    puts "floorplan: pass $pass fits [format %.3f $core_height] um of core height, held at [format %.3f $held_core_height] um"
+    set core_height $held_core_height
+  }
   set band_height [expr {$core_height - 2 * $macro_height}]
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]

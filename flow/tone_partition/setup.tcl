@@ -18,6 +18,9 @@ set target_utilization 0.52
 # Sizing and repair in placement, the clock tree and hold repair add about 21% to the scan netlist's cell area by
 # the routed layout. In release 1.1, whose placement also buffered while it spread the cells, they added 29%.
 set placement_growth 1.21
+# Keep release 1.2's outline, on which the top's floorplan and routes rest; the netlist with the macro gates and the
+# narrowed bank reads would fit one row more (125.82 um of core height).
+set held_core_height 125.55
 set channel_width 12.0
 set core_margin 1.08
 set macro_halo 1.0

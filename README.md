@@ -10,38 +10,55 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 <img src="doc/images/tone_mapper.png" width="280" alt="routed top level: four partitions beside the spine, keep-out at the south edge">
 
-## Status: release 1.4
+## Status: release 1.4; release 1.5 in progress
 
-Release 1.4 is commit e4077bd. It makes the overrun monitor of release 1.3 part of the RTL of record and
-implements the top again from it, with its repair buffers removed at their causes; the function, the ports, the
-clocks, the modes and the partition are those of release 1.3. The monitor flags a radio whose symbols take the
-block longer than `OVERRUN_LIMIT` (13,600 cycles after reset), with a counter, an interrupt bit and `ID`
-0x544D_0103 ([doc/interface.rst](doc/interface.rst), Overrun monitor). A clean clone under `/work`, beside the locked limits, built both levels at six
-threads from d92b3ac, was fast-forwarded to e4077bd, which adds only the sign-off record and a measuring
-script, and `make THREADS=6 release` ran there without rebuilding a stage: SIGNOFF PASS for `tone_partition` (29
-checks) and `tone_mapper` (30 checks, lock, levels and record among them) under the release bars, in both modes at
-SS_eol, TT and FF_eol, every own check and every hand-off check passing, and no error from `make`. A clean clone
-of e4077bd built everything again with `make release` and gave the same layouts (`make compare-builds`), as did a
-third clean build. The runs, excerpts and the
-side-by-side figures of 1.3 and 1.4 are in `runs/release-1.4.rst`; every figure in the table below comes from that
-release build unless it names another run.
+Release 1.4 (commit e4077bd) is the latest signed-off release, and the table below gives its figures. Release 1.5
+is not made yet: this branch holds its RTL and flow, and its candidate was signed off on the development build
+only (@CANDIDATE@). No clean clone has run `make release` on it.
 
-What changed for release 1.4:
+Release 1.5 clocks each of the 36 SRAM macros through a clock gate of its own, opened by the macro's chip enable and
+by `scan_en`, and narrows each partition bank's read enable to the words that a step uses, since the access counts
+showed 62% of the bank reads fetching words that nothing used. The function, the ports, the register map (`ID`
+0x544D_0103), the bench, the clocks, the modes, the outlines and every signal pin stay as in release 1.4.
 
-- The fold: `rtl/`, `tb/` and `design.json` are the copy that release 1.3 patched and signed off, the bench is the
-  locked one, and the partition's bench lists the monitor (`runs/rtl-freeze.rst`). The ECO's patches, layout
-  stages and configuration left this branch.
-- The top's flow sizes the drivers of nets over a limit before the slew repair, as the partition's does, and
-  repairs setup at the placement and after the clock tree by sizing alone and only on a miss; it places at a
-  density of 0.60, and the RU tables' M6 straps stand at 2.7 um, which cleared the last overflows of the global
-  route over the tables. The routed top holds 27,681 cells without taps, fill and macros (1.3: 30,110 placed), and
-  4,204 repair buffers (1.3: 6,537), none of them for setup (`runs/release-1.4.rst`, Repair buffers of the top).
-- Every signal pin stays where releases 1.2 and 1.3 put it (`flow/tone_mapper/pins.tcl`); the timing views are new
-  (`doc/integration.rst`, Hand-off views).
+- RTL: a `clock_gate` in front of every macro in `partition_store.sv` and `table_store.sv`, its enable exactly the
+  macro's chip enable (the specification's one exception to the rule that a gate's enable includes the reset), and
+  a four-bit bank mask from the address unit, so that an LDPC step reads at most the three words that its bits can
+  reach (specification, Bank reads; `runs/rtl-freeze.rst`, Release 1.5).
+- Clock stages: each macro's gate is an ICGx8DC beside the macro's pin, which it drives directly, fed by a buffer of
+  its own beside the clock buffer one level above the leaf drivers, so that the macros are clocked within the
+  registers' spread (specification, Physical plan). `scripts/macro_clock_check.py` shows from each final DEF every
+  macro behind a gate of its own whose enable is the macro's chip enable.
+- Partition: its signal pins and outline are held at release 1.2's (`flow/tone_partition/pins.tcl`), its drivers
+  are sized in four rounds before the slew repair, and its placement repair aims at 60 ps of setup.
+- Top: setup is repaired by sizing alone at the placement and after the tree (a hook in `tools/`), clock buffers and
+  gates are sized while their nets read over 40 ps, and the ECO stage routes the nets of the routing stage's last
+  markers again.
+- Tests: the partition and top unit benches check that each macro's clock pulses exactly in its enabled cycles and
+  in every `scan_en` cycle (`make gate-selftest` shows the check failing on three kinds of bad gate), and
+  `make bank-use` checks over all twelve bench runs that every bank that a used select points into was read.
+- Power: the enable counts, the 1.4 power by kind, the estimate and the targets are in `runs/macro-clock-power.rst`;
+  the trials and the candidate's figures are in `runs/macro-clock-gating.rst`.
+
+@TABLE15@
+
+Open for release 1.5:
+
+- `make release` from a clean clone of one commit, two clean builds compared, the release record, the hand-off
+  views' comparison with 1.4 and the integration notes' power and current per rail.
+- The partition's cell target, 19,550 placed cells: the candidate holds @PCELLS@ after three attempts (three, four and
+  five sizing rounds), because the netlist with the narrowed reads came out of synthesis 122 cells larger than 1.4's
+  and its gather took about 390 more slew buffers.
+- The top's flat timing, skew through the hierarchy and flat power at the workload's activity were not run on the
+  candidate.
 
 Each earlier release was signed off with the bench in its own commit's `tb/`, so beside the current locked bench
-its lock check no longer matches: releases 1.3 (45007b7), 1.2 (9e29d56), 1.1 (36f49ae) and 1.0 (03843ea) build with
-`make release` from their own commits, and their records are `runs/release-1.3.rst` to `runs/release-1.0.rst`.
+its lock check no longer matches: releases 1.4 (e4077bd), 1.3 (45007b7), 1.2 (9e29d56), 1.1 (36f49ae) and 1.0 (03843ea)
+build with `make release` from their own commits, and their records are `runs/release-1.4.rst` to
+`runs/release-1.0.rst`. Release 1.4's record says that a third clean clone's `make release` had its top run
+stopped; that run was not repeated.
+
+The table gives release 1.4's figures, from its release build (`runs/release-1.4.rst`).
 
 | target | specification | measured (release 1.4; 1.3 in parentheses where the top changed) | state |
 |---|---|---|---|
@@ -125,6 +142,9 @@ simulation and equivalence tools, which are named only in [tools/](tools/README.
 | `make signoff` | both levels to GDS, the sign-off command on each level, then the own checks |
 | `make release`, `make record` | `make signoff` under the release bars and the hand-off checks; then the record of the sign-off figures in `runs/signoff.csv` |
 | `make gate-selftest` | the unit benches' clock gate check on patched copies of the RTL, which must fail with a gate held open, on another macro's enable or without its test enable, at a partition bank and at an RU table |
+| `make macro-clocks`, `make macro-timing-partition`, `make macro-timing-top` | the check that every macro of each final DEF is clocked through a gate of its own on its chip enable; the macro clock pins' arrivals and the hold slack at the macro inputs |
+| `make enables`, `make macro-clock-estimate`, `make bank-use`, `make bank-use-selftest` | the macros' enabled cycles in the workload run and the clock-pin power estimate from them; the check over every bench run that each bank a used select points into was read, and its failure on two too narrow bank masks |
+| `make flat-power` | the flat power and current per rail at each corner, at the timer's default and at the workload's activity |
 | `make area`, `make compare-builds OTHER_BUILD=...` | the cell inventory by unit and kind; the comparison of two builds' layouts |
 | `make images` | the layout pictures in `doc/images` |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |

@@ -773,7 +773,7 @@ $(TOP)/cts/design.odb: $(TOP)/cts/inputs.sha
 	$(call run_stage,tone_mapper,cts,flow/tone_mapper/clock.tcl,$(TOP_LAYOUT_ENV))
 
 $(TOP)/global_route/inputs.sha: $(TOP)/cts/design.odb $(TOP_LAYOUT) flow/tone_mapper/route.tcl \
-    tools/hooks/clock_trunks.tcl tools/hooks/setup_repair.tcl FORCE
+    tools/hooks/clock_trunks.tcl tools/hooks/sizing_repair.tcl FORCE
 	$(call digest,$(TOP_LAYOUT_ENV))
 
 $(TOP)/global_route/design.odb: $(TOP)/global_route/inputs.sha

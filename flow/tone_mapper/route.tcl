@@ -52,10 +52,11 @@ if {$step eq "global_route"} {
   # Repair limits and hold on the global routes, and setup only where it misses
   flow::hold_clock_cells {clk hclk} LOCKED
   flow::repair_limits $test_controls $test_level
+  # Size only where the global routes miss, and leave the margin to the ECO stage: on the views of release 1.5 the
+  # buffering repair took the top from 27,880 to 29,010 cells for a miss of 9.7 ps.
   if {[sta::worst_slack_cmd max] < 0} {
-    set repair_margin $setup_margin
-    if {![flow::hook setup_repair]} {
-      repair_timing -setup -setup_margin $repair_margin
+    if {![flow::hook sizing_repair]} {
+      repair_timing -setup -skip_buffering
     }
   }
   flow::repair_shift_setup [flow::setting FLOW_SDC] $mode $setup_margin

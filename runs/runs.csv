@@ -100,3 +100,4 @@ gate-T2-top-P16-views,tone_mapper,route,0.007,0.000,0.005,0,1,,18b0856,top on P1
 gate-T3-top-eco-markers,tone_mapper,final,0.069,0.000,0.010,0,0,,a94a734,T2 with the marker's net routed again in the ECO stage: clean; 29567 cells with 2353 rebuffer cells from setup repair at the placement (1338 despite -skip_buffering) and the global route
 gate-P17-T5-release-candidate,tone_mapper,final,0.070,0.000,0.010,0,0,,d6ea14c,sizing-only hook at the top's placement and tree and clock drivers sized while over 40 ps (gates and SLVT flavour at the largest size): top 27880 cells; partition 19666 cells with flow setup +0.0735 and hold +0.0122 and 28.5 ps of skew
 gate-P18-outline-held,tone_partition,final,0.080,0.000,0.012,0,,,12e78fa,P17 with the core height held at release 1.2's 125.55 um (outline 93.1 x 127.7 um): 19689 cells; 25.5 ps of skew; no pin moved; no limit miss
+gate-T6-top-held-outline,tone_mapper,final,0.072,0.000,0.010,0,0,,7e5c34d,top on P18's views with the global route's setup repair by sizing alone: 29218 cells; the shift mode's repair at the global route added 1476 buffers (29010 cells with the buffering repair)

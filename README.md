@@ -14,7 +14,9 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 Release 1.4 (commit e4077bd) is the latest signed-off release, and the table below gives its figures. Release 1.5
 is not made yet: this branch holds its RTL and flow, and its candidate was signed off on the development build
-only (@CANDIDATE@). No clean clone has run `make release` on it.
+only: at commit a5c698d, `signoff run` with `--record` ended SIGNOFF PASS for `tone_partition` (28 checks) and
+`tone_mapper` (29 checks, levels among them), but two cell targets and the top's power target are missed (below), the
+own checks were not run on it, and no clean clone has run `make release` on it.
 
 Release 1.5 clocks each of the 36 SRAM macros through a clock gate of its own, opened by the macro's chip enable and
 by `scan_en`, and narrows each partition bank's read enable to the words that a step uses, since the access counts
@@ -40,15 +42,29 @@ showed 62% of the bank reads fetching words that nothing used. The function, the
 - Power: the enable counts, the 1.4 power by kind, the estimate and the targets are in `runs/macro-clock-power.rst`;
   the trials and the candidate's figures are in `runs/macro-clock-gating.rst`.
 
-@TABLE15@
+| release 1.5 target (issue's aims) | candidate (a5c698d, development build) | state |
+|---|---|---|
+| every macro clocked through its own gate on its chip enable | 8 of 8 and 4 of 4 macros (`make macro-clocks`) | met |
+| partition setup at least +70 ps, hold at least +10 ps, shift positive | +84.1 ps, +12.0 ps, +289.2 ps | met |
+| partition insertion at most 250 ps, skew at most 40 ps | 149.6 ps, 12.4 ps (sign-off clocks check) | met |
+| partition IR drop at most 0.8%, outline 93.1 x 127.7 um, no pin moved | 0.18%, 93.1 x 127.7 um, no pin moved | met |
+| partition at most 19,550 placed cells | 19,689 | missed |
+| top setup at least +70 ps, hold at least +8 ps | +77.6 ps, +9.1 ps (shift +129.7 ps) | met |
+| top at most 28,100 routed cells without taps and fill | 29,218 | missed |
+| power at TT: partition at most 42.08 mW, top's own cells 15.878 mW, block 184.2 mW | 38.88 mW, 15.882 mW, 171.4 mW (1.4: 57.37, 26.28, 255.7 mW) | top's own cells missed by 0.004 mW |
+| coverage at least 98.6% lines, 97.5% branches (top) | 98.63%, 97.47% (1.4: 98.62%, 97.45%) | as 1.4 |
+| flat timing, skew through the hierarchy, flat power | not run on the candidate | open |
 
 Open for release 1.5:
 
 - `make release` from a clean clone of one commit, two clean builds compared, the release record, the hand-off
   views' comparison with 1.4 and the integration notes' power and current per rail.
-- The partition's cell target, 19,550 placed cells: the candidate holds @PCELLS@ after three attempts (three, four and
+- The partition's cell target, 19,550 placed cells: the candidate holds 19,689 after three attempts (three, four and
   five sizing rounds), because the netlist with the narrowed reads came out of synthesis 122 cells larger than 1.4's
   and its gather took about 390 more slew buffers.
+- The top's cell target, 28,100 cells: 29,218, of which 1,476 buffers come from the shift mode's setup repair at the
+  global route; a top on a partition outline one row taller routed at 27,880. Sizing that repair alone was not tried.
+- The top's own cells draw 15.882 mW against 15.878 mW.
 - The top's flat timing, skew through the hierarchy and flat power at the workload's activity were not run on the
   candidate.
 

@@ -5,6 +5,7 @@ module ahb_slave (
   input  logic        bus_rst_n,
   input  logic        fabric_rst_n,
   input  logic        core_in_reset,
+  input  logic        core_state_known,
 
   input  logic        ahb_hsel,
   input  logic [12:0] ahb_haddr,
@@ -90,7 +91,9 @@ module ahb_slave (
   // the reset is taken and answered. The bus deasserts hresetn on a clock edge, and from the
   // reset state with the bus idle every flop here loads its reset value again, so a release
   // near the edge cannot upset one. The crossing stays on the synchronized reset, and the
-  // access waits in its data phase until that reset has ended.
+  // access waits in its data phase until that reset has ended and the core flag shows the
+  // core's state again. Deciding on the flag earlier would issue a request to a core that it
+  // reads as running while it is in reset, and the core could perform it after the ERROR.
   always_ff @(posedge hclk) begin
     if (!bus_rst_n) begin
       state <= READY;
@@ -127,7 +130,7 @@ module ahb_slave (
         end
 
         START: begin
-          if (!fabric_rst_n) begin
+          if (!fabric_rst_n || !core_state_known) begin
             state <= START;
           end else if (core_in_reset) begin
             ahb_hresp <= 1'b1;
@@ -186,7 +189,7 @@ module ahb_slave (
   // These flops have no reset and load only as a request starts, a cycle ahead of the request
   // itself. The core never sees them change while the request is high.
   always_ff @(posedge hclk) begin
-    if (state == START && fabric_rst_n && !core_in_reset && !acknowledge_h) begin
+    if (state == START && fabric_rst_n && core_state_known && !core_in_reset && !acknowledge_h) begin
       request_address <= pending_address;
       request_data <= ahb_hwdata;
       request_write <= pending_write;

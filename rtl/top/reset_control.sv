@@ -9,11 +9,13 @@ module reset_control (
   output logic core_rst_n,
   output logic fabric_rst_n,
   output logic core_in_reset_h,
+  output logic core_state_known_h,
   output logic fabric_in_reset_c
 );
 
   logic core_in_reset;
   logic fabric_in_reset;
+  logic [1:0] core_flag_age;
 
   // Synchronize each reset in its own domain
   reset_sync u_core_reset (
@@ -31,8 +33,8 @@ module reset_control (
   );
 
   // Carry each reset into the other domain
-  // The fabric flag leaves its own reset at 0 so that an access in the first cycle after
-  // hresetn is not refused. A core that is still in reset is then caught two cycles later.
+  // The core flag leaves the fabric reset at 0, and it shows the core's state only once it has
+  // sampled that state twice, so the slave waits for core_state_known_h before it decides.
   assign core_in_reset = ~core_rst_n;
   assign fabric_in_reset = ~fabric_rst_n;
 
@@ -42,6 +44,17 @@ module reset_control (
     .d     (core_in_reset),
     .q     (core_in_reset_h)
   );
+
+  // Mark the core flag valid two fabric cycles after the fabric reset
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
+      core_flag_age <= 2'b00;
+    end else begin
+      core_flag_age <= {core_flag_age[0], 1'b1};
+    end
+  end
+
+  assign core_state_known_h = core_flag_age[1];
 
   sync_bit #(.RESET_VALUE(1'b1)) u_fabric_flag (
     .clk   (clk),

@@ -45,6 +45,7 @@ module tone_mapper (
   logic core_rst_n;
   logic fabric_rst_n;
   logic core_in_reset_h;
+  logic core_state_known_h;
   logic fabric_in_reset_c;
 
   logic        request;
@@ -123,42 +124,44 @@ module tone_mapper (
 
   // Resets
   reset_control u_reset_control (
-    .clk               (clk),
-    .hclk              (hclk),
-    .rst_n             (rst_n),
-    .hresetn           (hresetn),
-    .test_mode         (test_mode),
-    .core_rst_n        (core_rst_n),
-    .fabric_rst_n      (fabric_rst_n),
-    .core_in_reset_h   (core_in_reset_h),
-    .fabric_in_reset_c (fabric_in_reset_c)
+    .clk                (clk),
+    .hclk               (hclk),
+    .rst_n              (rst_n),
+    .hresetn            (hresetn),
+    .test_mode          (test_mode),
+    .core_rst_n         (core_rst_n),
+    .fabric_rst_n       (fabric_rst_n),
+    .core_in_reset_h    (core_in_reset_h),
+    .core_state_known_h (core_state_known_h),
+    .fabric_in_reset_c  (fabric_in_reset_c)
   );
 
   // Register access
   ahb_slave u_ahb_slave (
-    .hclk            (hclk),
-    .bus_rst_n       (hresetn),
-    .fabric_rst_n    (fabric_rst_n),
-    .core_in_reset   (core_in_reset_h),
-    .ahb_hsel        (ahb_hsel),
-    .ahb_haddr       (ahb_haddr),
-    .ahb_htrans      (ahb_htrans),
-    .ahb_hwrite      (ahb_hwrite),
-    .ahb_hsize       (ahb_hsize),
-    .ahb_hready      (ahb_hready),
-    .ahb_hwdata      (ahb_hwdata),
-    .ahb_hrdata      (ahb_hrdata),
-    .ahb_hreadyout   (ahb_hreadyout),
-    .ahb_hresp       (ahb_hresp),
-    .ahb_irq         (ahb_irq),
-    .core_irq        (core_irq),
-    .request         (request),
-    .request_address (request_address),
-    .request_data    (request_data),
-    .request_write   (request_write),
-    .acknowledge     (acknowledge),
-    .response_data   (response_data),
-    .response_error  (response_error)
+    .hclk             (hclk),
+    .bus_rst_n        (hresetn),
+    .fabric_rst_n     (fabric_rst_n),
+    .core_in_reset    (core_in_reset_h),
+    .core_state_known (core_state_known_h),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hready       (ahb_hready),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_irq          (ahb_irq),
+    .core_irq         (core_irq),
+    .request          (request),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .request_write    (request_write),
+    .acknowledge      (acknowledge),
+    .response_data    (response_data),
+    .response_error   (response_error)
   );
 
   register_file u_register_file (

@@ -24,3 +24,7 @@ grep -q "SMOKE PASS" "$work/run.log"
 
 echo "smoke: checking the store writes"
 python3 "$repository/tests/top/check_store.py" "$work"
+
+echo "smoke: releasing the core reset across the first write after the fabric reset"
+"$work/obj/Vtop_smoke_tb" +reset_release | tee "$work/reset_release.log"
+grep -q "RESET RELEASE PASS" "$work/reset_release.log"

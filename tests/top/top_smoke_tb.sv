@@ -58,6 +58,7 @@ module top_smoke_tb;
   logic busy_seen = 1'b0;
   int length_errors = 0;
   int dropped_symbols = 0;
+  int ready_low_cycles = 0;
 
   always #(CLOCK_PERIOD / 2) clk = ~clk;
   always #(FABRIC_PERIOD / 2) hclk = ~hclk;
@@ -176,7 +177,13 @@ module top_smoke_tb;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = data;
-    do @(posedge hclk); while (!ahb_hreadyout);
+    ready_low_cycles = 0;
+    do begin
+      @(posedge hclk);
+      if (!ahb_hreadyout) begin
+        ready_low_cycles++;
+      end
+    end while (!ahb_hreadyout);
     read_data = ahb_hrdata;
     error = ahb_hresp;
   endtask
@@ -357,7 +364,111 @@ module top_smoke_tb;
     hold_ready = 1'b0;
   end
 
-  initial begin
+  // Registers written across the reset release
+  localparam int RELEASE_REGISTERS = 3;
+  localparam int RELEASE_STEP = 250;
+  localparam int RELEASE_DELAYS = 41;
+  localparam logic [12:0] RELEASE_ADDRESS [RELEASE_REGISTERS] = '{13'h040, 13'h010, 13'h004};
+  localparam logic [31:0] RELEASE_VALUE [RELEASE_REGISTERS] = '{32'h0000_123F, 32'h0000_0003, 32'h0000_0001};
+  localparam logic [31:0] RELEASE_RESET [RELEASE_REGISTERS] = '{32'h0000_3520, 32'h0000_0000, 32'h0000_0000};
+
+  function automatic string release_name(input int index);
+    return (index == 0) ? "OVERRUN_LIMIT" : (index == 1) ? "IRQ_ENABLE" : "CONTROL";
+  endfunction
+
+  // Write a register in the first address phase after both resets
+  task automatic release_trial(input int index, input int delay, output logic error, output logic bad);
+    logic [31:0] read_data;
+    logic [31:0] status;
+    logic [31:0] want;
+    logic read_error;
+    int low_cycles;
+    string response;
+    string line;
+
+    // Hold both resets for the minimum length
+    @(negedge hclk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (17) @(posedge hclk);
+
+    // Release hresetn after this edge and rst_n the delay after the next one
+    // hresetn rises 100 ps after the edge, as a bus flop drives it, so its synchronizer first
+    // samples it high at the next edge, which also samples the write's address phase.
+    fork
+      #100 hresetn = 1'b1;
+      #(FABRIC_PERIOD + delay) rst_n = 1'b1;
+    join_none
+
+    // Write in the first address phase
+    ahb_transfer(1'b1, RELEASE_ADDRESS[index], RELEASE_VALUE[index], read_data, error);
+    low_cycles = ready_low_cycles;
+
+    // Let both sides settle and read the register back
+    repeat (10) @(posedge hclk);
+    ahb_transfer(1'b0, RELEASE_ADDRESS[index], 32'd0, read_data, read_error);
+    want = error ? RELEASE_RESET[index] : RELEASE_VALUE[index];
+    bad = read_error || read_data !== want;
+    response = error ? "ERROR" : "OKAY";
+    line = $sformatf("reset release %s %0.2f ns: %s, hreadyout low %0d cycles, read %08x", release_name(index),
+                     real'(delay) / 1000.0, response, low_cycles, read_data);
+    if (read_error) begin
+      line = {line, " with ERROR"};
+    end
+
+    // Check that radio A runs only after an OKAY
+    if (RELEASE_ADDRESS[index] == 13'h004) begin
+      ahb_transfer(1'b0, 13'h008, 32'd0, status, read_error);
+      bad = bad || read_error || status[2:0] !== want[2:0];
+      line = {line, $sformatf(", STATUS %08x", status)};
+    end
+    if (bad) begin
+      line = {line, " FAIL"};
+    end
+    $display("%s", line);
+  endtask
+
+  // Sweep the core reset release over the first write
+  // The sweep is one flat loop, because the simulator loses the counts of nested loops around
+  // a task that waits.
+  task automatic reset_release_sweep();
+    int okay = 0;
+    int failures = 0;
+    string delays [RELEASE_REGISTERS];
+    string failed = "";
+    logic error;
+    logic bad;
+
+    for (int trial = 0; trial < RELEASE_REGISTERS * RELEASE_DELAYS; trial++) begin
+      int index;
+      int delay;
+      index = trial / RELEASE_DELAYS;
+      delay = RELEASE_STEP * (trial % RELEASE_DELAYS);
+      release_trial(index, delay, error, bad);
+      if (!error) begin
+        okay++;
+      end
+      if (bad) begin
+        failures++;
+        delays[index] = {delays[index], $sformatf(" %0.2f", real'(delay) / 1000.0)};
+      end
+    end
+
+    // Report the trials
+    if (failures != 0) begin
+      for (int index = 0; index < RELEASE_REGISTERS; index++) begin
+        if (delays[index] != "") begin
+          failed = {failed, ", ", release_name(index), " at", delays[index], " ns"};
+        end
+      end
+      $display("RESET RELEASE FAIL %0d of %0d trials%s", failures, RELEASE_REGISTERS * RELEASE_DELAYS, failed);
+      $fatal(1);
+    end
+    $display("RESET RELEASE PASS %0d trials (%0d OKAY, %0d ERROR)", RELEASE_REGISTERS * RELEASE_DELAYS, okay,
+             RELEASE_REGISTERS * RELEASE_DELAYS - okay);
+  endtask
+
+  initial begin : smoke_sequence
     logic [31:0] read_data;
     logic error;
     int line;
@@ -365,6 +476,14 @@ module top_smoke_tb;
     longint traffic_end;
     logic [2:0] enabled;
     int running_radio;
+
+    // Run only the reset release sweep when asked
+    // The simulator runs on to the next wait after $finish, so the block is left as well.
+    if ($test$plusargs("reset_release")) begin
+      reset_release_sweep();
+      $finish;
+      disable smoke_sequence;
+    end
 
     if (!$value$plusargs("case=%s", folder)) begin
       $display("SMOKE FAIL no +case=FOLDER");

@@ -88,16 +88,24 @@ set_output_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_out[35]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[35]}]
 
 # Resets
+# In shift, scan_en holds every scan flop on its scan input and every clock gate open, so neither the resets nor the
+# crossings below carry anything there. Their paths are bounded by the shift period so that repair does not buffer them.
+if {$timing_mode eq "shift"} {
+    set reset_bound 10000
+} else {
+    set reset_bound 1000
+}
+
 # rst_n is asynchronous and reaches only its synchronizer (every flop in test mode), so it gets a bound without clock latency.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer samples rst_n at any time, so its hold check is dropped.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn is asynchronous like rst_n and gets the same bound. It also resets the bus side of the AHB slave directly.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports hresetn]
 # The synchronizer samples hresetn at any time, and a bus-side flop reloads its reset value whichever edge sees the release, so no hold check applies.
 set_false_path -hold -from [get_ports hresetn]
 # Each partition synchronizes its rst_n again, so the pin is bounded like a reset port.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_partition*/rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -to [get_pins u_partition*/rst_n]
 # The pin feeds only the partition's reset synchronizer, which the partition's own crossing check proves, so its hold check is dropped.
 # A partition that then leaves reset a cycle after the others only takes its first descriptor a cycle later, because each partition has its own job and point handshakes.
 set_false_path -hold -to [get_pins u_partition*/rst_n]
@@ -120,11 +128,11 @@ set fabric_sources [concat [clock_registers hclk {*[./]request*}] [clock_registe
 set core_sources [concat [clock_registers clk {*[./]acknowledge*}] [clock_registers clk {*[./]response_*}] \
     [clock_registers clk {*[./]core_irq*}] [clock_registers clk {*u_core_reset[./]held*}]]
 
-# The request flag, the held request bundle and the fabric reset reach the core through synchronizers, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from $fabric_sources -to [get_clocks clk]
+# The request flag, the held request bundle and the fabric reset reach the core through synchronizers, so one core period bounds them in func.
+set_max_delay $reset_bound -ignore_clock_latency -from $fabric_sources -to [get_clocks clk]
 # A synchronizer or a held bundle takes these values at any phase of the core clock, so no hold check applies.
 set_false_path -hold -from $fabric_sources -to [get_clocks clk]
 # The acknowledge, the held response bundle, the interrupt and the core reset reach the fabric side the same way.
-set_max_delay 1000 -ignore_clock_latency -from $core_sources -to [get_clocks hclk]
+set_max_delay $reset_bound -ignore_clock_latency -from $core_sources -to [get_clocks hclk]
 # A synchronizer or a held bundle takes these values at any phase of the fabric clock, so no hold check applies.
 set_false_path -hold -from $core_sources -to [get_clocks hclk]

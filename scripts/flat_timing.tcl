@@ -86,14 +86,14 @@ set_propagated_clock [all_clocks]
 # Bound rst_n into the partitions by both levels' shares
 # In shift, test_mode bypasses the reset synchronizers of both levels, so rst_n runs from the top's port through the
 # partition's rst_n pin to every partition register. The top's SDC bounds its own part to that pin, and the
-# partition's SDC bounds its part from its port, 1 ns each, so the path through both levels gets 2 ns.
+# partition's SDC bounds its part from its port, a shift period each, so the path through both levels gets two.
 set partition_resets [get_pins -quiet {u_partition*/rst_n}]
 if {$mode eq "shift"} {
   if {[llength $partition_resets] != 4} {
     error "flat_timing: [llength $partition_resets] partition rst_n pins found for the reset bound, expected 4"
   }
-  set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n] -through $partition_resets
-  puts "flat_timing: rst_n through the [llength $partition_resets] partition rst_n pins bounded at 2000 ps"
+  set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_n] -through $partition_resets
+  puts "flat_timing: rst_n through the [llength $partition_resets] partition rst_n pins bounded at 20000 ps"
 }
 
 # Read the top's parasitics again, because a port load set after them is timed wrongly until then

@@ -51,8 +51,8 @@ proc flow::global_route_overflow {report iterations} {
 }
 
 # Repair setup in the shift mode, then read the given mode's constraints again
-# In shift, test_mode takes rst_n past the synchronizers straight to every register within its 1 ns bound, a path
-# that the functional mode does not time. Reading the other mode's constraints over the first replaces every one.
+# The shift mode times the scan chains at their own budgets and the resets, which test_mode takes past the
+# synchronizers, at the shift period. Reading the other mode's constraints over the first replaces every one.
 # The repair there may not size down or change thresholds, because with the slow shift clock it would otherwise
 # make cells slower everywhere for area and leave the functional mode short.
 proc flow::repair_shift_setup {sdc mode margin} {

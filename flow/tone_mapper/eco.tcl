@@ -117,8 +117,7 @@ set repair_margin $eco_setup_margin
 if {![flow::hook setup_repair]} {
   repair_timing -setup -setup_margin $repair_margin
 }
-# The shift mode takes the same aim, since the top's setup figure is the lower of both modes: with no aim there, the
-# reset bound from rst_n into the parser's registers was left at +58.9 ps while the functional mode stood at +76.2.
+# The shift mode takes the same aim, since the top's setup figure is the lower of both modes.
 flow::repair_shift_setup [flow::setting FLOW_SDC] $mode $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 flow::repair_limits $test_controls $test_level

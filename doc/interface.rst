@@ -86,12 +86,14 @@ every ``scan_out`` bit is held at 0 by ``scan_en``.
    ``precoder_ready``                           400 ps
    ``precoder_`` outputs                                     500 ps
    ``ahb_`` ports                               1.1 ns       1.1 ns        ``hclk`` period 2.5 ns
-   ``rst_n``, ``hresetn``                                                  1 ns maximum delay without clock latency, no hold check
+   ``rst_n``, ``hresetn`` in ``func``                                      1 ns maximum delay without clock latency, no hold check
+   ``rst_n``, ``hresetn`` in ``shift``                                     10 ns maximum delay without clock latency, no hold check
    ``scan_in``, ``scan_out``                    4 ns         4 ns          ``shift`` mode, clock of the chain
    Partition data and control ports             500 ps       500 ps        Registered on both sides
    ===========================================  ===========  ============  ========================================
 
-The ``coded_``, ``precoder_`` and ``ahb_`` ports are driven by a
+The partition's ``rst_n`` has the same bound as the top's reset ports in each
+mode. The ``coded_``, ``precoder_`` and ``ahb_`` ports are driven by a
 ``BUFx4_ASAP7_75t_R`` at their inputs and load 5 fF at their outputs.
 
 
@@ -106,7 +108,8 @@ A beat is taken at a rising edge of ``clk`` where ``coded_valid`` and
 after the previous ``coded_last`` beat (or after the core leaves reset) up to
 and including the next beat with ``coded_last`` high. The radio of a symbol is
 ``coded_radio`` of its first beat, and ``coded_radio`` on the other beats has
-no effect.
+no effect. Once offered, a beat stays on the port unchanged until it is
+taken.
 
 Within a symbol you send the users of the radio's RU table in table order,
 entry 0 first, and every entry starts on a new beat. The beats of entry e
@@ -129,12 +132,14 @@ is low.
 
 To sustain one set of A, B and C symbols in 13,600 cycles, the source must
 offer a beat in every cycle in which ``coded_ready`` is high and it has a beat
-to send. The 13,600 cycles hold for the allocations that the
-EHT PHY clause allows, with multi-user MIMO only in RUs of 242 tones and more.
-Other tables that the registers accept are mapped correctly, but their symbols
-can take longer. A source that sends at its average rate (about 0.57 beats a cycle)
-cannot keep up, because the radio A symbol must be written in full before its
-passes start.
+to send. The 13,600 cycles hold for the allocations that the EHT PHY clause
+allows, with multi-user MIMO only in RUs of 242 tones and more, and with at
+most a quarter of each radio's data tones in RUs that hold a BCC user. Every
+step of such an RU takes ceil(N/4) cycles in all partitions. Other tables that
+the registers accept are mapped correctly, but their symbols can take longer.
+A source that sends at its average rate (about 0.57 beats a cycle) cannot keep
+up, because the radio A symbol must be written in full before its passes
+start.
 
 Length check
 ~~~~~~~~~~~~
@@ -170,6 +175,10 @@ checked against its expected length. The error counters saturate at 65,535.
      - ``LENGTH_ERRORS``
 
 A length error sets ``IRQ_STATUS[0]``, and each erroneous symbol counts once.
+``LENGTH_ERRORS``, ``DROPPED_SYMBOLS`` and ``IRQ_STATUS[0]`` show a symbol
+within 4 ``clk`` cycles after the block places its deciding beat: the first
+beat of a dropped symbol, the ``coded_last`` beat of a short one, or the beat
+that completes the expected count.
 
 Stream parsing and buffer layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,9 +257,9 @@ each other in table order. The last beat of a pass has ``precoder_last`` high.
    ==========================  ========================================================
 
 Every lane field (i, q, tone and stream) is 0 where the lane's valid bit is 0.
-The data outputs change only when a beat is loaded into the output register,
-and they are 0 after reset. While ``precoder_valid`` is high and
-``precoder_ready`` is low the beat is held.
+Every ``precoder_`` output except ``precoder_valid`` changes only when a beat
+is loaded into the output register, and is 0 after reset. While
+``precoder_valid`` is high and ``precoder_ready`` is low the beat is held.
 
 The tone index counts data tones only, so pilot and null tones are inserted
 after the precoder.
@@ -406,7 +415,8 @@ A radio is running (``STATUS``) while it is enabled, and from the first beat
 of each of its mapped symbols until every partition has issued the last read
 of that symbol's last pass. It is stopped when its ``STATUS`` bit, as seen by
 the core when it performs the write, is 0. ``STATUS`` can fall before the last
-precoder beat of the radio's last pass has left the block.
+precoder beat of the radio's last pass has left the block, with at most 16
+beats of the pass still to leave.
 
 ``STATUS[3]`` is 1 while any partition holds a descriptor or has points in its
 pipeline or output queue, that is while any partition's ``status_idle`` is
@@ -415,7 +425,8 @@ reset. A read of 0 from the whole register therefore means that no radio is
 enabled, no symbol is held and every partition is empty. Poll for it after you
 clear the enables, for example before you stop ``clk``. Up to two entries of
 each partition and one precoder beat can then still wait in the aligner, and
-they leave as the precoder takes them.
+they leave as the precoder takes them. ``hclk`` must keep running. Only
+``clk`` can be stopped.
 
 Stopping a radio
 ~~~~~~~~~~~~~~~~
@@ -476,9 +487,9 @@ Overrun monitor
 ~~~~~~~~~~~~~~~
 
 The overrun monitor tells you when the block falls behind the symbol rate, for
-example because a table puts BCC on more than a quarter of the tones or many
-users into small RUs. It watches the coded-bit port alone, so you can predict
-its counts from the port signals.
+example because more than a quarter of a radio's data tones lie in RUs that
+hold a BCC user, or because many users share small RUs. It watches the
+coded-bit port alone, so you can predict its counts from the port signals.
 
 Each cycle of ``clk`` is either idle or busy. A cycle is idle when
 ``coded_ready`` is high and ``coded_valid`` is low, that is when the block
@@ -486,8 +497,8 @@ could take a beat and the source has none. Every other cycle is busy: the
 source offers a beat, or the block holds ``coded_ready`` low.
 
 A symbol is measured when its radio's enable in ``CONTROL`` is set in the
-cycle in which the port takes its first beat, which is when the symbol is
-mapped and not dropped. Each radio has its own interval:
+cycle in which the port takes its first beat, ``ENTRIES`` = 0 included. Each
+radio has its own interval:
 
 * The first beat of a measured symbol of radio r opens an interval of r. If
   an interval of r is open, the same beat closes it.
@@ -509,7 +520,8 @@ mapped and not dropped. Each radio has its own interval:
 Each overrun adds 1 to ``OVERRUNS``, which saturates at 65,535, and sets
 ``IRQ_STATUS[1]``. Overruns of several radios in the same cycle each count.
 The registers show an overrun within 4 ``clk`` cycles of the busy cycle in
-which it happens.
+which it happens, and up to two cycles later where overruns fall together,
+since they are counted one a cycle.
 
 With a source that sends one set of A, B and C symbols in each period and
 keeps to the rule of Transfers and framing, the idle cycles are those in which
@@ -548,8 +560,10 @@ ERROR response takes the usual two cycles.
    Write to a ``USER_RANGE`` register while any radio runs          None
    Write to ``ENTRIES`` or ``RU_TABLE`` of a running radio          None
    Write to a user entry whose owner runs                           None
-   Access other than to ``ID`` while the core is in reset           None
-   Access other than to ``ID`` during which the core enters reset   A write may or may not have been performed
+   Access other than to ``ID`` while the core is in reset (Resets)  None
+   Access other than to ``ID`` during which the core enters reset   ERROR, or OKAY where the core completed it
+                                                                    first. A write answered ERROR may or may
+                                                                    not have been performed.
    ===============================================================  ==========================================
 
 A write to ``ID`` or ``STATUS`` is ignored and gets OKAY. A write to a user
@@ -571,8 +585,8 @@ it, both when it asserts and when it releases. The core therefore enters and
 leaves reset within 1 to 3 ``clk`` cycles of a change of ``rst_n``, and the
 fabric side within 1 to 3 ``hclk`` cycles of a change of ``hresetn``. With
 ``test_mode`` high the synchronizers are bypassed. The partitions synchronize
-the core reset again and leave reset two ``clk`` cycles after the top, all in
-the same cycle.
+the core reset again and leave reset about two ``clk`` cycles after the top,
+not necessarily all in the same cycle.
 
 Each reset must be held low for at least 16 ``hclk`` cycles and 40 ``clk``
 cycles, which is 40 ns in ``func``, and both clocks must run meanwhile because
@@ -607,14 +621,19 @@ No port takes a transfer while the logic behind it is in reset:
   waiting for ``precoder_ready`` is withdrawn.
 * While the fabric side is in reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
   is 0, and no transfer is taken.
-* While the core is in reset, every access except to ``ID`` gets ERROR.
+* While the core is in reset, every access except to ``ID`` gets ERROR,
+  unless it is the first access after a fabric reset and the core leaves
+  reset while it waits (see below).
 
 After ``hresetn`` rises, a transfer whose address phase is sampled at the
 first rising edge of ``hclk`` or later is taken normally. The bus side of the
 slave is reset by ``hresetn`` itself, and an access that needs the core waits
 in its data phase (``ahb_hreadyout`` low) until the fabric side of the crossing
-has left its synchronized reset, about two ``hclk`` cycles later. The bus must
-release ``hresetn`` on a rising edge of ``hclk``, as AHB-Lite requires.
+has left its synchronized reset and sampled the core's reset state again,
+about four ``hclk`` cycles later. It then gets ERROR if the core is in reset
+and is performed otherwise, also where its address phase came while the core
+was still in reset. The bus must release ``hresetn`` on a rising edge of
+``hclk``, as AHB-Lite requires.
 
 After ``rst_n`` rises, an access that starts while the fabric side still sees
 the core in reset gets ERROR. The fabric side sees the core out of reset
@@ -696,9 +715,13 @@ Requests that meet
    * - Precoder backpressure
      - The beat is held, the partitions stop at their credit limit and
        ``coded_ready`` eventually falls. Nothing is lost.
-   * - Register access while the core is in reset, or as it enters reset
-     - ERROR, except ``ID``. A table write that meets the start of the reset
-       may or may not be performed.
+   * - Register access while the core is in reset
+     - ERROR, except ``ID``. The first access after a fabric reset can be
+       performed instead (Resets).
+   * - Register access other than to ``ID`` during which the core enters
+       reset
+     - ERROR, or OKAY where the core completed it first. A write answered
+       ERROR may or may not have been performed.
    * - Register access while the fabric side is in reset
      - Not taken. A request already taken by the core may complete there.
    * - Access after a fabric reset of the minimum length
@@ -724,6 +747,7 @@ The output is defined only for tables that keep these rules:
   lie within the radio (8 for A, 4 for B and C).
 * No stream is used by two users of one RU.
 * BCC is used only within the limits given under RU sizes and modulations.
+* Every user's modulation code is 0 to 6.
 * ``tone_base`` plus N_SD of the RU is at most 4096.
 * Each stream's sections of a symbol take at most 1024 words for radio A and
   at most 512 words for radios B and C.

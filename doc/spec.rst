@@ -412,10 +412,16 @@ acknowledge rises. Each side sees the other's reset through a
 peer-in-reset flag, which is the other domain's synchronized reset passed
 through a two-flop synchronizer. While the core is in reset the slave answers
 ERROR and clears its end of the handshake, and while the fabric side is in
-reset the core clears its end and performs no pending access. This keeps a
+reset the core clears its end and performs no pending access. The fabric
+side's flag is held at 0 through the fabric reset, so after that reset the
+slave holds an access in its data phase until the flag has passed its
+synchronizer, about four ``hclk`` cycles after ``hresetn`` rises. The access
+then gets ERROR if the core is in reset and is issued otherwise, also where
+its address phase came while the core was still in reset. This keeps a
 fabric reset from turning a held bundle into a write of zero to entry 0, keeps
-a core reset from leaving an access waiting, and keeps a stale acknowledgement
-from completing the first access after a short fabric reset.
+a core reset from leaving an access waiting, keeps a stale acknowledgement
+from completing the first access after a short fabric reset, and keeps a write
+answered ERROR from being performed by a core that leaves reset meanwhile.
 
 
 Clocks, resets and modes
@@ -439,11 +445,11 @@ crossing bundles and data registers fed from SRAM, because the PDK's scan flops
 have no asynchronous reset. ``rst_n`` and ``hresetn`` are each sampled by a
 two-flop synchronizer in their own domain, and ``test_mode`` bypasses the
 synchronizers. The top drives each partition's ``rst_n`` from its own
-synchronized core reset, and the partition synchronizes it again, so all
-partitions leave reset in the same cycle. Clock gates are the PDK's integrated
-clock gate behind a wrapper, with the test enable tied to ``scan_en``. A clock
-gate's enable includes the reset, so that a synchronous reset reaches every
-gated flop.
+synchronized core reset, and the partition synchronizes it again, so the
+partitions leave reset about two ``clk`` cycles after the top, not necessarily
+all in the same cycle. Clock gates are the PDK's integrated clock gate behind
+a wrapper, with the test enable tied to ``scan_en``. A clock gate's enable
+includes the reset, so that a synchronous reset reaches every gated flop.
 
 Each SRAM macro has a clock gate of its own, and this is the one exception to
 that rule. The gate's enable is exactly the macro's chip enable, so the macro
@@ -502,8 +508,9 @@ must see the core reset and drop its request before the core leaves reset.
 Both chains end within 19 ns, so the 40 ns minimum leaves about twice the
 worst round trip. The pipelines need far less, because a synchronous reset
 clears every flop in the first cycle in which the synchronized reset is seen
-and the partitions see it two cycles later. The length is given in cycles of
-both clocks so that it also holds in ``shift`` and with ``test_mode`` high.
+and the partitions see it about two cycles later. The length is given in
+cycles of both clocks so that it also holds in ``shift`` and with
+``test_mode`` high.
 
 Test
 ~~~~
@@ -758,10 +765,13 @@ cycles. The sustained workload of the testbench reports the steady-state
 period as ``FIGURE period_cycles``.
 
 The period limit holds for the allocations that the EHT PHY clause allows,
-where multi-user MIMO is used only in RUs of 242 tones and more. Tables that
-the registers accept but the standard does not, with many users sharing RUs
-below 242 tones or BCC on more than a quarter of a partition's tones, are
-mapped correctly but can take longer than 13,600 cycles.
+where multi-user MIMO is used only in RUs of 242 tones and more, and with at
+most a quarter of each radio's data tones in RUs that hold a BCC user. In a
+pass that holds the BCC user's stream, every step of such an RU takes
+ceil(N/4) cycles in all partitions, because the lanes of all partitions
+advance step by step. The budget above counts a quarter of the steps at that
+rate. Other tables that the registers accept are mapped correctly but can
+take longer than 13,600 cycles.
 
 In release 1.0, radio A tables of 224 and 256 entries of RU26 groups gave
 15,659 and 16,703 cycles in a probe of the bench, about 8 cycles for each
@@ -792,10 +802,10 @@ C carry the ``workload`` tables in the two RU26 cases.
 
 The RU26 tables now take about 32 cycles for each radio A entry and keep up
 with the period, so the monitor does not flag them. In ``overrun_bcc_share``
-a quarter of each radio's stream tones is BCC, all of it on partition 0's
-streams, so partition 0 maps BCC on every tone of both its slots, far above
-a quarter of its tones, and the set takes 15,216 cycles. The release 1.0 figures
-below are those of the table that follows, measured on that RTL.
+a quarter of each radio's stream tones is BCC, but every RU holds a BCC user,
+so every step of both passes takes two cycles, and the set takes 15,216
+cycles. The release 1.0 figures below are those of the table that follows,
+measured on that RTL.
 
 .. table:: Measured period on the release 1.0 RTL, bench vectors and probes of the same bench
 
@@ -815,12 +825,11 @@ order A, C, B.
 Overrun monitor
 ~~~~~~~~~~~~~~~
 
-The 13,600-cycle period holds only for the allocations that the standard
-allows with BCC on at most a quarter of the tones, and the registers accept
-other tables. The overrun monitor in the top therefore measures, for each
-radio, how long the block keeps the source busy between two of the radio's
-symbols, and flags an interval whose count passes ``OVERRUN_LIMIT`` (Tone
-mapper interface, Overrun monitor). The count is formed from the coded-bit
+The 13,600-cycle period holds only for the allocations given under
+Throughput, and the registers accept other tables. The overrun monitor in the
+top therefore measures, for each radio, how long the block keeps the source
+busy between two of the radio's symbols, and flags an interval whose count
+passes ``OVERRUN_LIMIT`` (Tone mapper interface, Overrun monitor). The count is formed from the coded-bit
 port alone. The radio A write, about 5,400 cycles of each period, happens
 before the scheduler knows of the symbol, so an interval that only the
 scheduler sees would miss it and could not be checked from the interface.

@@ -83,7 +83,7 @@ The table gives release 1.4's figures, from its release build (`runs/release-1.4
 | shift mode, 100 MHz | both levels | partition setup +347.3 ps; top +137.8 ps (+96.8); flat +126.7 ps with rst_n through both levels | met |
 | fabric clock | 400 MHz, asynchronous | crossings check of the top passes | met |
 | port budgets | partition 500 ps; coded 400/500, precoder 500/400, AHB 1,100 ps | both runs' slack checks pass | met |
-| sustained period, all three radios, BCC on a quarter of the tones, both arrival orders | at most 13,600 cycles | 12,160 cycles in both orders (`workload` run) | met |
+| sustained period, all three radios, at most a quarter of each radio's data tones in RUs that hold a BCC user, both arrival orders | at most 13,600 cycles | 12,160 cycles in both orders (`workload` run) | met |
 | request-to-point latency at the partition port | at most 14 cycles | 12 cycles worst (RTL assertion) | met |
 | overrun monitor | never flags the workload, gaps, guard-interval mix, a stopped radio; flags a table that misses the period | `overrun` run: as specified; the RU26 probe tables keep up (8,774 and 9,806 cycles on the 1.2 RTL) and do not flag | met |
 | clock insertion and skew in the partition | 250 ps, 40 ps | 150.1 ps, 15.6 ps | met |

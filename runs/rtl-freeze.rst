@@ -186,3 +186,15 @@ unit registers a four-bit bank mask beside the window's first word, all ones
 for BCC, and the store enables a bank on a read only where its bit is set
 (specification, Bank reads). The ports, the register
 map (``ID`` stays 0x544D_0103), the bench and ``design.json`` do not change.
+
+First access after a fabric reset
+---------------------------------
+
+A write in the first address phase after ``hresetn`` could be answered ERROR
+and still be performed where ``rst_n`` was released a few ns after it
+(``runs/fabric-reset-access.rst``). ``reset_control.sv`` now gives the AHB
+slave a flag that rises two ``hclk`` cycles after the fabric's synchronized
+reset ends, once the core's reset state has passed its synchronizer, and
+``ahb_slave.sv`` holds the access in its data phase until then. The ports,
+the register map (``ID`` stays 0x544D_0103), the bench and ``design.json``
+do not change. The partition's RTL does not change.

@@ -101,3 +101,5 @@ gate-T3-top-eco-markers,tone_mapper,final,0.069,0.000,0.010,0,0,,a94a734,T2 with
 gate-P17-T5-release-candidate,tone_mapper,final,0.070,0.000,0.010,0,0,,d6ea14c,sizing-only hook at the top's placement and tree and clock drivers sized while over 40 ps (gates and SLVT flavour at the largest size): top 27880 cells; partition 19666 cells with flow setup +0.0735 and hold +0.0122 and 28.5 ps of skew
 gate-P18-outline-held,tone_partition,final,0.080,0.000,0.012,0,,,12e78fa,P17 with the core height held at release 1.2's 125.55 um (outline 93.1 x 127.7 um): 19689 cells; 25.5 ps of skew; no pin moved; no limit miss
 gate-T6-top-held-outline,tone_mapper,final,0.072,0.000,0.010,0,0,,7e5c34d,top on P18's views with the global route's setup repair by sizing alone: 29218 cells; the shift mode's repair at the global route added 1476 buffers (29010 cells with the buffering repair)
+reset-shift-bound-partition,tone_partition,final,0.080,0.000,0.012,0,0,3014,5391846,partition with the reset bounded by the shift period in shift: 19689 cells, sign-off setup +84.1 ps, hold +12.0 ps and 38.88 mW, as gate-P18
+reset-shift-bound-top,tone_mapper,final,0.072,0.000,0.010,0,0,4109,3c80c11,top with the first-access repair and the reset and crossing bounds at the shift period in shift: the shift repair at the global route found no miss; sign-off setup +81.1 ps and hold +10.3 ps; 27892 cells without taps and fill (29218 in gate-T6)

@@ -149,6 +149,21 @@ The block's 171.1 mW holds 15.58 mW for the top's own cells and tables
 boundary (worst 0.95 ps in the partition and 0.87 ps at the top, tolerance
 2.0 ps) and SDC read-back checks at both levels.
 
-Not run on this commit: ``make release``, a second clean build with ``make
-compare-builds``, the comparison of the hand-off views with release 1.4's and
-the flat power at the workload's activity.
+The clone was then fast-forwarded to e822a5e, which adds only this record,
+``runs/signoff.csv`` and other documents, and ``make release`` ran there. No
+stage was rebuilt, and ``make`` reported no error:
+
+.. code-block:: text
+
+   SIGNOFF PASS tone_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tone_mapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks: floorplan_partition, floorplan_top, scan_shift_partition, scan_shift_top, flat_timing,
+     skew_insertion, clock_trunk_layers, clock_trunk_spacing, macro_clocks_partition, macro_clocks_top, xcheck: PASS
+   HANDOFF CONTENTS, BOUNDARY and SDC PASS at both levels
+
+Both whole runs have ``"release": true`` and nothing unrun. ``make
+compare-builds`` found the development build's layouts the same as the clean
+clone's at every stage it compares, the GDS differing only in date stamps.
+
+Not run on this commit: the comparison of the hand-off views with release
+1.4's and the flat power at the workload's activity.

@@ -10,14 +10,17 @@ OCV, tighter transition limits) as one top level, `tone_mapper`, holding four id
 
 <img src="doc/images/tone_mapper.png" width="280" alt="routed top level: four partitions beside the spine, keep-out at the south edge">
 
-## Status: signed off at commit 3c80c11; release 1.4 is the latest release
+## Status: signed off at commit e822a5e; release 1.4 is the latest named release
 
 At commit 3c80c11 a clean clone (empty build folder, eight threads) built both levels from nothing and ran
-`make signoff`: `signoff run` ended SIGNOFF PASS for `tone_partition` (28 checks) and for `tone_mapper` (29 checks,
-levels among them), in every mode and corner, and every own check passed. The table below gives that run's figures,
-and `runs/fabric-reset-access.rst` records it. A development build of the same content gave identical DEFs. No
-release was made from the commit: `make release` (the release bars) did not run, and release 1.4 (commit e4077bd)
-stays the latest release.
+`make signoff` with `--record`: `signoff run` ended SIGNOFF PASS for `tone_partition` (28 checks) and for
+`tone_mapper` (29 checks, levels among them), in every mode and corner, and every own check passed. The clone was
+then fast-forwarded to e822a5e, which adds only the sign-off record (`runs/signoff.csv`) and documents, and
+`make release` ran there without rebuilding a stage: SIGNOFF PASS under the release bars for `tone_partition` (29
+checks) and `tone_mapper` (30 checks), with nothing unrun, and every own check and hand-off check passed. The
+table below gives those runs' figures, and `runs/fabric-reset-access.rst` records them. A development build of the
+same content gave the same layouts (`make compare-builds`). No release number was given to this commit, so
+release 1.4 (commit e4077bd) stays the latest named release.
 
 Since release 1.4 the design has changed in these ways, with the ports, the register map (`ID`
 0x544D_0103), the bench, the clocks, the modes, the outlines and every signal pin as in release 1.4:
@@ -35,7 +38,7 @@ Since release 1.4 the design has changed in these ways, with the ports, the regi
 No ECO script or metal patch was needed by this layout or left behind: the timing ECO stage of each level is part
 of the build.
 
-| target | specification | measured (3c80c11, clean clone) | state |
+| target | specification | measured (3c80c11 and e822a5e, clean clone) | state |
 |---|---|---|---|
 | core clock, setup at SS_eol (aged, 5% OCV) | 1.0 GHz | partition +84.1 ps; top +81.1 ps; flat over the hierarchy +71.6 ps | met |
 | hold at FF_eol | 8 ps uncertainty | partition +12.0 ps; top +10.3 ps; flat +10.4 ps | met |
@@ -77,9 +80,9 @@ build with `make release` from their own commits, and their records are `runs/re
 
 Open items and known weaknesses:
 
-- No release was made at 3c80c11: `make release`, two clean builds compared with `make compare-builds`, a release
-  record, the comparison of the hand-off views with release 1.4's, and the integration notes' power, current per
-  rail and changed arcs, which still give release 1.4's figures.
+- No release number, release record or `ID` change was made for this commit. The hand-off views were not compared
+  with release 1.4's, and the integration notes' power, current per rail and changed arcs still give release 1.4's
+  figures.
 - The partition holds 19,689 placed cells against the release 1.5 aim of 19,550, after three attempts (three, four
   and five sizing rounds), because the netlist with the narrowed reads came out of synthesis 122 cells larger than
   1.4's and its gather took about 390 more slew buffers (`runs/macro-clock-gating.rst`).

@@ -134,9 +134,10 @@ To sustain one set of A, B and C symbols in 13,600 cycles, the source must
 offer a beat in every cycle in which ``coded_ready`` is high and it has a beat
 to send. The 13,600 cycles hold for the allocations that the EHT PHY clause
 allows, with multi-user MIMO only in RUs of 242 tones and more, and with at
-most a quarter of each radio's data tones in RUs that hold a BCC user. Every
-step of such an RU takes ceil(N/4) cycles in all partitions. Other tables that
-the registers accept are mapped correctly, but their symbols can take longer.
+most a quarter of each radio's data tones in RUs that hold a BCC user. In
+each pass that holds a BCC user's stream, every step of such an RU takes
+ceil(N/4) cycles in all partitions. Other tables that the registers accept are
+mapped correctly, but their symbols can take longer.
 A source that sends at its average rate (about 0.57 beats a cycle) cannot keep
 up, because the radio A symbol must be written in full before its passes
 start.

@@ -86,9 +86,9 @@ Open items and known weaknesses:
 - The partition holds 19,689 placed cells against the release 1.5 aim of 19,550, after three attempts (three, four
   and five sizing rounds), because the netlist with the narrowed reads came out of synthesis 122 cells larger than
   1.4's and its gather took about 390 more slew buffers (`runs/macro-clock-gating.rst`).
-- The first access after a fabric reset waits about four `hclk` cycles more than it did; which answer an access
-  gets where the core leaves reset during that wait depends on the phase of the clocks, and both answers are
-  specified.
+- The first access after a fabric reset waits in its data phase until about four `hclk` cycles after `hresetn`
+  rises. Which answer it gets where the core leaves reset during that wait depends on the phase of the clocks, and
+  both answers are specified.
 - The landing checks are above their 20-minute aim: all 18 passed in about 32 minutes in a dry run on 3c80c11
   with an empty HOME, next to a sign-off run of the top.
 - An overrun interval closes at the second symbol of another radio, so a radio whose symbols come less often than
